@@ -1,0 +1,306 @@
+Epsomite-WSB interface
+======================
+
+The write staging buffer manager (``wsb``) takes host write descriptors on
+``clk_core``, stages each admitted write in a buffer slot, hands slots to the
+disk formatter on ``clk_fmt`` and retires them when the formatter reports that
+the adjacent-track check passed. This note gives everything that can be seen at
+the ports. A testbench built from it alone must be able to check the block.
+
+Ports
+-----
+
+Every stream is valid/ready. A transfer happens on a rising edge of the
+stream's clock where both are high. A source never withdraws valid or changes
+data before the transfer. The block's own outputs keep this rule too.
+
+=====================  ====  =====  ========  ====  ==========================================
+port                   dir   width  clock     edge  use
+=====================  ====  =====  ========  ====  ==========================================
+``clk_core``           in    1      (118 MHz) N     core clock, 8.474 ns
+``clk_fmt``            in    1      (90 MHz)  N     formatter clock, 11.111 ns, asynchronous
+``rst_core_n``         in    1      clk_core  N     core reset, active low
+``rst_fmt_n``          in    1      clk_fmt   N     formatter-side reset, active low
+``host_desc_valid``    in    1      clk_core  W     descriptor or config packet
+``host_desc_ready``    out   1      clk_core  W
+``host_desc_data``     in    64     clk_core  W
+``host_resp_valid``    out   1      clk_core  W     admit or config response
+``host_resp_ready``    in    1      clk_core  W
+``host_resp_data``     out   32     clk_core  W
+``fmt_cmd_valid``      out   1      clk_fmt   E     drain command
+``fmt_cmd_ready``      in    1      clk_fmt   E
+``fmt_cmd_data``       out   64     clk_fmt   E
+``fmt_chk_valid``      in    1      clk_fmt   E     adjacent-track check result
+``fmt_chk_ready``      out   1      clk_fmt   E
+``fmt_chk_data``       in    48     clk_fmt   E
+``scan_en``            in    1      both      N     scan shift enable
+``scan_mode``          in    1      both      N     test mode, bypasses the reset synchronizers
+``scan_in``            in    8      both      N     chain inputs (7 core, 1 formatter)
+``scan_out``           out   8      both      N     chain outputs
+=====================  ====  =====  ========  ====  ==========================================
+
+In functional use ``scan_en`` and ``scan_mode`` are held low. Chains 0 to 6
+are clocked by ``clk_core`` and chain 7 by ``clk_fmt``. In the RTL the scan
+outputs are driven low, and chains exist only in the netlist after stitching.
+
+Descriptor
+----------
+
+``host_desc_data`` carries a write descriptor or a configuration packet,
+selected by the type field. Sectors are 4 KiB.
+
+=========  =====  ==========================================================
+bits       field  meaning
+=========  =====  ==========================================================
+[63:62]    type   0 write, 1 configuration, 2 and 3 invalid
+[61:54]    zone   zone number, 0 to 255
+[53:38]    offset first sector of the write within the zone
+[37:32]    len_m1 length in sectors less one (1 to 64 sectors)
+[31:12]    page   buffer page that holds the data, returned in the command
+[11:4]     tag    returned in the response
+[3:0]      rsvd   must be zero, otherwise the packet is invalid
+=========  =====  ==========================================================
+
+A configuration packet uses the same type, zone and tag fields:
+
+=========  ======  =========================================================
+bits       field   meaning
+=========  ======  =========================================================
+[63:62]    type    1
+[61:54]    zone    zone for ``ZONE_RESET`` and ``ZONE_FINISH``
+[53:51]    opcode  see below
+[50:34]    value   17-bit operand
+[33:12]    rsvd    ignored
+[11:4]     tag     returned in the response
+[3:0]      rsvd    must be zero, otherwise the packet is invalid
+=========  ======  =========================================================
+
+======  ===============  ==============================================================
+opcode  name             action
+======  ===============  ==============================================================
+0       ``SET_CAPACITY`` zone capacity in sectors, 1 to 65536, for all zones
+1       ``SET_TRACK``    ``sectors_per_track``, 0 to 1023 (value above 1023 is invalid)
+2       ``ZONE_RESET``   write pointer to 0, zone open, when the zone is idle
+3       ``ZONE_FINISH``  zone closed, when it holds no early write
+4 to 7  (none)           invalid
+======  ===============  ==============================================================
+
+A ``SET_CAPACITY`` value of 0 or above 65536 is invalid. After a core reset
+the capacity is 65536 and ``sectors_per_track`` is 256, and every zone is open
+with its write pointer at 0. A zone is idle when it has no slot waiting to be
+drained, no slot issued and not yet retired (including rewrites) and no early
+write. ``ZONE_RESET`` of a zone that is not idle and ``ZONE_FINISH`` of a zone
+that holds an early write are answered ``CFG_BUSY`` and change nothing.
+Configuration takes effect for every descriptor accepted after the packet.
+
+Response
+--------
+
+One response is returned for every descriptor and packet, in the order in
+which they were accepted.
+
+=========  ======  =========================================================
+bits       field   meaning
+=========  ======  =========================================================
+[31:24]    tag     the descriptor's tag
+[23:20]    status  see below
+[19:10]    slot    slot number for ``ADMITTED`` and ``EARLY``, else 0
+[9:0]      rsvd    0
+=========  ======  =========================================================
+
+======  ====================  ===============================================
+status  name                  meaning
+======  ====================  ===============================================
+0       ``ADMITTED``          linked at the zone's chain tail
+1       ``EARLY``             beyond the write pointer, held as the early write
+2       ``REJ_STATE``         the zone is closed
+3       ``REJ_POINTER``       starts below the write pointer, or overlaps the early write
+4       ``REJ_BOUNDARY``      offset plus length exceeds the zone capacity
+5       ``REJ_EARLY_BUSY``    beyond the write pointer while an early write is held
+6       ``REJ_HAZARD``        range meets a pending-rewrite entry of the zone
+8       ``CFG_DONE``          configuration applied
+9       ``CFG_BUSY``          configuration refused, nothing changed
+15      ``INVALID``           bad type, opcode, value or reserved bits
+======  ====================  ===============================================
+
+Write decision
+~~~~~~~~~~~~~~
+
+Let ``L = len_m1 + 1`` and ``end = offset + L`` (17 bits). A zone holds its
+write pointer ``WP``, its state (open or closed) and at most one early write
+``E`` (offset ``E.offset``, length ``E.len``). The first rule that applies
+gives the status:
+
+#. zone closed: ``REJ_STATE``
+#. ``end > capacity``: ``REJ_BOUNDARY``
+#. ``offset < WP``, or ``offset == WP`` and ``E`` is held and ``end > E.offset``: ``REJ_POINTER``
+#. the range meets a pending-rewrite entry of the zone (below): ``REJ_HAZARD``
+#. ``offset > WP`` and ``E`` is held: ``REJ_EARLY_BUSY``
+#. ``offset == WP``: ``ADMITTED``. ``WP`` becomes ``end``. If ``E`` is held and
+   ``end == E.offset``, the early write is linked behind the new slot in the
+   same step and ``WP`` becomes ``E.offset + E.len``.
+#. otherwise (``offset > WP``): ``EARLY``. The write gets a slot and is held,
+   not linked, until ``WP`` reaches it.
+
+A descriptor that is refused changes no state. The slot number given for
+``ADMITTED`` and ``EARLY`` is any slot that is free at the decision; which one is
+free for the block to choose.
+
+Pending-rewrite entries
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When a slot fails its check, the block records a pending-rewrite entry
+``{zone, start = offset, guard_end = offset + L + sectors_per_track, slot}``,
+using ``sectors_per_track`` at the time of the failure. A write of that zone
+meets the entry when ``offset < guard_end`` and ``end > start``, that is when it
+overlaps the failed range or starts less than one track after its end. The
+entry is removed when the slot is released. A slot that fails again keeps its
+entry. The table holds ``PRT_ENTRIES`` entries (32 in this design).
+
+If a failure finds the table full, the slot gets no entry. ``host_desc_ready``
+is then held low until every slot that failed without an entry has been
+released. The check stream is never held for this.
+
+Drain command
+-------------
+
+=========  ========  ======================================================
+bits       field     meaning
+=========  ========  ======================================================
+[63:56]    zone
+[55:40]    offset
+[39:34]    len_m1
+[33:14]    page
+[13:4]     slot
+[3]        rewrite   1 when the slot has been issued before
+[2:0]      rsvd      0
+=========  ========  ======================================================
+
+Check result
+------------
+
+=========  ========  ======================================================
+bits       field     meaning
+=========  ========  ======================================================
+[47:38]    slot
+[37]       last      final result for this command
+[36]       all_pass  every sector of the slot passed, mask ignored
+[35]       half      0 for sectors 0 to 31, 1 for sectors 32 to 63
+[34:3]     mask      bit i set: sector ``32*half + i`` of the slot passed
+[2]        rewrite   the command's rewrite flag, echoed
+[1:0]      rsvd      ignored
+=========  ========  ======================================================
+
+For each command the formatter sends either one result with ``last`` and
+``all_pass`` set, or, when a sector failed, one result per half that the slot
+covers (half 0 only for ``L <= 32``, half 0 then half 1 otherwise), with
+``last`` set on the final one. The block writes each half mask into the slot's
+sector bitmap. On the last result the slot passes if ``all_pass`` is set or if
+every one of its ``L`` sectors is marked passed in the bitmap and the last mask.
+
+Ordering
+--------
+
+Chains
+~~~~~~
+
+Each zone's admitted slots form a chain in offset order. The chain is
+contiguous, because a slot is admitted only at ``WP``. Commands of one zone
+are always issued in chain order, one slot at a time. Across zones the block
+issues in C-SCAN order of the key ``{zone, offset}`` among the zones that are
+in its 32-entry drain window at the time, so the order between zones is free
+for the block to choose. A zone never has more than 31 commands issued whose
+last result has not yet arrived, counting only results that the block still
+acts on (below). One zone alone can therefore keep the rate of one slot every
+two core cycles only while the check latency stays under 62 core cycles.
+
+Release and rewrite
+~~~~~~~~~~~~~~~~~~~
+
+Results come back in command order (see the integration notes), so the last
+result of a zone that the block acts on always belongs to that zone's oldest
+issued and unretired slot. Slots of one zone are therefore retired in offset
+order.
+
+* A slot that passes is released: its slot number returns to the free list and
+  its pending-rewrite entry, if any, is removed.
+* A slot S that fails is requeued. Because a rewrite of S damages up to one
+  track after it, every later slot of the zone that was already issued is
+  rewritten too. The zone's chain is rewound to S: the next commands of that
+  zone are S, then every later slot of the chain in offset order, each with the
+  rewrite flag set, and then the rest of the chain. The results of the zone's
+  other commands that were already issued when S's last result arrived are
+  discarded: they neither release nor requeue.
+* A slot is never issued a second time while a last result of its earlier
+  command is still to be acted on, so each result that the block acts on
+  belongs to exactly one command.
+
+Meeting points
+~~~~~~~~~~~~~~
+
+========================================================  ==========================================================
+requests that meet                                        outcome
+========================================================  ==========================================================
+two descriptors of one zone, back to back                 in acceptance order; the second sees the first's update
+a descriptor and a configuration packet of one zone       in acceptance order
+descriptor and a pending-rewrite insert of its zone       entry seen if the failing last result was accepted by the
+                                                          block at least 24 core cycles before the descriptor; not
+                                                          seen if accepted after it; in between the order is free
+``ZONE_RESET`` and a failing last result of the zone      the reset is refused while any slot of the zone is
+                                                          unretired, so the failure always wins
+admit linking behind a tail that is being drained         the new slot is issued after the tail, in chain order
+release of slot S and an admit                            S can be given out only after its release; otherwise free
+two results of one slot (half 0, half 1)                  acted on in arrival order
+new write and a rewind of its zone                        the new write is issued after all rewrites of the zone
+``SET_TRACK`` and a failure                               the entry uses the value in force when the failure is acted on
+========================================================  ==========================================================
+
+Flow control and rates
+----------------------
+
+* ``host_desc_ready`` is low while the core is in reset or initialising (about
+  520 core cycles after ``rst_core_n`` rises, while the memories are cleared
+  and the free lists filled), while no slot is free, while slots that failed
+  without a pending-rewrite entry are unreleased, and while the three-entry
+  response queue could not hold the response.
+* Descriptors are accepted at most one every two core cycles. With
+  ``host_resp_ready`` high and no stall, the response is valid at most 7 core
+  cycles after the edge on which the descriptor was accepted.
+* Sustained, one descriptor is admitted, one slot drained and one check
+  result retired every two core cycles.
+* ``fmt_chk_ready`` may go low when the check FIFO is full, never because of
+  the pending-rewrite table.
+
+Resets
+------
+
+Both resets are active low. Each is synchronized in its own domain for
+assertion and release, so it acts on a clock edge of that domain two edges
+after it is seen. In ``scan_mode`` the synchronizers are bypassed.
+
+``rst_core_n`` must be held low for at least 8 ``clk_core`` periods
+(67.8 ns). ``rst_fmt_n`` must be held low for at least 8 ``clk_fmt`` periods
+(88.9 ns). The derivation is in the plan.
+
+``rst_core_n`` alone
+  Clears all core state. The memories are re-initialised and every zone is
+  open and empty afterwards. ``host_resp_valid`` and ``host_desc_ready`` are low
+  from the edge on which the reset acts. The formatter side is not reset. A
+  command that ``fmt_cmd_valid`` is presenting stays valid until it is accepted.
+  Commands queued for the formatter are dropped. The block then sends no
+  command, and accepts and drops check results, until every command that the
+  formatter accepted before the reset has returned its last result.
+
+``rst_fmt_n`` alone
+  Resets the block's formatter side, and the formatter with it, so every
+  command that was issued and not yet retired is lost. ``fmt_cmd_valid`` and
+  ``fmt_chk_ready`` are low while the reset acts. The host side keeps
+  running. After release the block rewinds every zone to its oldest unretired
+  slot and issues those slots again, in chain order and with the rewrite flag
+  set, before anything newer of the same zone. Recovery of all 256 zones takes
+  about 300 core cycles, during which no command is sent.
+
+Both together
+  Everything is cleared, including the clock-crossing FIFOs.
+
+No port accepts a transfer while the logic behind it is in reset.

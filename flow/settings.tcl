@@ -1,0 +1,86 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters { lappend lef_files $sram_dir/lef/$master.lef }
+set lib_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set lib_files(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+  lappend lib_files(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend lib_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set sdc_files {flow/wsb_func.sdc flow/wsb_io.sdc}
+set thread_count 8
+
+# FLOORPLAN
+set die_width 1924.8                 ;# provisional until RTL freeze
+set aspect_ratio 1.3
+set core_margin_x 12.0               ;# 25 Metal2 tracks
+set core_margin_y 11.34              ;# 3 rows
+set site_name CoreSite
+set keepout_width_fraction 0.18
+set keepout_height_fraction 0.22
+set keepout_layers {Metal1 Metal2 Metal3}
+set halo_pin_edge 40.0
+set halo_other_edge 10.0
+set spine_offset 60.0                ;# spine centre line above core centre
+set spine_gap 150.0                  ;# north-south routing gap between the spine halves
+set spine_back_gap 20.0              ;# between back-to-back macros
+set north_row_gaps {150.0}
+set south_row_gaps {60.0 40.0}
+set utilization_range {45.0 60.0}    ;# before RTL freeze
+
+# Macros by role: instance pattern and kit master.
+set macros {
+  zone_ram   *u_zone_ram*u_macro     RM_IHPSG13_1P_256x64_c2_bm_bist
+  desc_ram_0 *u_desc_ram*0*u_macro   RM_IHPSG13_2P_512x32_c2_bm_bist
+  desc_ram_1 *u_desc_ram*1*u_macro   RM_IHPSG13_2P_512x32_c2_bm_bist
+  link_ram_0 *u_link_ram*0*u_macro   RM_IHPSG13_2P_512x32_c2_bm_bist
+  link_ram_1 *u_link_ram*1*u_macro   RM_IHPSG13_2P_512x32_c2_bm_bist
+  bitmap_ram_0 *u_bitmap_ram*0*u_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+  bitmap_ram_1 *u_bitmap_ram*1*u_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+  free_ram_0 *u_free_ram*0*u_macro   RM_IHPSG13_1P_512x16_c2_bm_bist
+  free_ram_1 *u_free_ram*1*u_macro   RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+set north_row {desc_ram_1 link_ram_1}
+set spine_upper {zone_ram bitmap_ram_1}
+set spine_lower {free_ram_1 bitmap_ram_0}
+set south_row {desc_ram_0 link_ram_0 free_ram_0}
+
+# PINS
+set host_pins {host_*}
+set fmt_pins {fmt_*}
+set north_pins {clk_core clk_fmt rst_core_n rst_fmt_n scan_*}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set signal_layers {Metal1 Metal5}
+
+# POWER GRID
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 30.0                ;# below the 38.8 um reach of the SRAMs' short VDD! pins
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+
+# SCAN
+set scan_cells {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains {clk_core 7 clk_fmt 1}
+set async_inputs {rst_core_n rst_fmt_n}
+set scan_band_height 60.0            ;# stitching order is serpentine over bands this high
+
+# PLACEMENT
+set place_density 0.65
+set max_wire_length 800
+set channel_density_target 65.0

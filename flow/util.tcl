@@ -1,0 +1,259 @@
+proc read_libraries {{corners {slow fast}}} {
+  global lib_files
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $lib_files($corner) { read_liberty -corner $corner $lib }
+  }
+}
+
+proc read_constraints {} {
+  global sdc_files platform_dir
+  foreach sdc $sdc_files { read_sdc $sdc }
+  source $platform_dir/setRC.tcl
+}
+
+proc load_stage {odb {corners {slow fast}}} {
+  global thread_count
+  set_thread_count $thread_count
+  read_libraries $corners
+  read_db $odb
+  read_constraints
+}
+
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The one instance of a master whose name matches the pattern.
+proc find_macro {pattern master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# Die and keep-out corners in DBU.
+proc die_box {} {
+  set box [[ord::get_db_block] getDieArea]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc keepout_box {} {
+  global keepout_width_fraction keepout_height_fraction
+  lassign [die_box] x0 y0 x1 y1
+  set width [expr {($x1 - $x0) * $keepout_width_fraction}]
+  set height [expr {($y1 - $y0) * $keepout_height_fraction}]
+  return [list [expr {round($x1 - $width)}] [expr {round($y1 - $height)}] $x1 $y1]
+}
+
+# Edge of the macro that holds its signal pins: N, S, E or W, from the placed shapes.
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set sums {N 0 S 0 E 0 W 0}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set cx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set cy [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [list N [expr {[$box yMax] - $cy}] S [expr {$cy - [$box yMin]}] \
+                   E [expr {[$box xMax] - $cx}] W [expr {$cx - [$box xMin]}]]
+    set nearest [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    dict incr sums $nearest
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $sums] 0]
+}
+
+# The port that clocks a register pin, traced back through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate; break }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach name {CLK A} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} { set iterm $input; break }
+    }
+    if {$iterm eq ""} { return "" }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"
+                && [$master findMTerm Q] ne "NULL"}]
+}
+
+# The cell that drives a net, looking through buffers; an input port gives its name.
+proc source_of {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; break }
+    }
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} { return [list inst $inst] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Synchronizer stages: a first stage samples an asynchronous input or a register of the
+# other clock, and a second stage samples a first stage. Returns {inst {first|second clock}}.
+proc synchronizer_stages {} {
+  global async_inputs
+  set domain [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst]} { dict set domain $inst [clock_root [$inst findITerm CLK]] }
+  }
+  set stages [dict create]
+  dict for {inst clock} $domain {
+    set source [source_of [[$inst findITerm D] getNet]]
+    lassign $source kind object
+    if {$kind eq "port" && $object in $async_inputs} {
+      dict set stages $inst [list first $clock]
+    } elseif {$kind eq "inst" && [dict exists $domain $object] && [dict get $domain $object] ne $clock} {
+      dict set stages $inst [list first $clock]
+    }
+  }
+  dict for {inst clock} $domain {
+    if {[dict exists $stages $inst]} continue
+    lassign [source_of [[$inst findITerm D] getNet]] kind object
+    if {$kind eq "inst" && [dict exists $stages $object]} {
+      dict set stages $inst [list second $clock]
+    }
+  }
+  return $stages
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The net past a chain of single-load buffers, as a port buffer leaves it.
+proc through_buffers {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return $net }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} { return $net }
+    set net [[$inst findITerm X] getNet]
+  }
+}
+
+proc remove_unloaded_ties {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+  odb::dbNet_destroy $net
+}
+
+proc macro_of {role} {
+  global macros
+  foreach {name pattern master} $macros {
+    if {$name eq $role} { return [find_macro $pattern $master] }
+  }
+  error "no macro role $role"
+}
+
+# Channel A lies between the north row and the spine line, channel B between the spine line
+# and the south row, and the east end beyond the spine, below the keep-out.
+proc channel_regions {} {
+  global north_row south_row spine_upper spine_lower halo_other_edge
+  set core [[ord::get_db_block] getCoreArea]
+  set north [[[macro_of [lindex $north_row 0]] getBBox] yMin]
+  foreach role $north_row { set north [expr {min($north, [[[macro_of $role] getBBox] yMin])}] }
+  set south [[[macro_of [lindex $south_row 0]] getBBox] yMax]
+  foreach role $south_row { set south [expr {max($south, [[[macro_of $role] getBBox] yMax])}] }
+  set upper [[macro_of [lindex $spine_upper 0]] getBBox]
+  set lower [[macro_of [lindex $spine_lower 0]] getBBox]
+  set spine_line [expr {([$upper yMin] + [$lower yMax]) / 2}]
+  set east [$core xMin]
+  foreach role [concat $spine_upper $spine_lower] {
+    set east [expr {max($east, [[[macro_of $role] getBBox] xMax] + [dbu $halo_other_edge])}]
+  }
+  set keepout_bottom [lindex [keepout_box] 1]
+  return [list \
+    channel_A [list [$core xMin] $spine_line $east $north] \
+    channel_B [list [$core xMin] $south $east $spine_line] \
+    east_end [list $east [$core yMin] [$core xMax] $keepout_bottom]]
+}
+
+proc overlap {a0 a1 b0 b1} {
+  return [expr {max(0, min($a1, $b1) - max($a0, $b0))}]
+}
+
+# Standard-cell area (by cell centre) and row area inside a box, in square microns.
+proc region_density {box} {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    set rows [expr {$rows + double([overlap $x0 $x1 [$r xMin] [$r xMax]]) * [overlap $y0 $y1 [$r yMin] [$r yMax]]}]
+  }
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set b [$inst getBBox]
+    set cx [expr {([$b xMin] + [$b xMax]) / 2}]
+    set cy [expr {([$b yMin] + [$b yMax]) / 2}]
+    if {$cx < $x0 || $cx >= $x1 || $cy < $y0 || $cy >= $y1} continue
+    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
+  return [list [expr {$cells / $scale}] [expr {$rows / $scale}]]
+}
+
+# Standard-cell area over core area less macros and keep-out, in percent.
+proc utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy]}]
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set b [$inst getBBox]
+    if {[$master isBlock]} {
+      set free [expr {$free - double([overlap [$core xMin] [$core xMax] [$b xMin] [$b xMax]]) \
+                               * [overlap [$core yMin] [$core yMax] [$b yMin] [$b yMax]]}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  lassign [keepout_box] x0 y0 x1 y1
+  set free [expr {$free - double([overlap [$core xMin] [$core xMax] $x0 $x1]) * [overlap [$core yMin] [$core yMax] $y0 $y1]}]
+  return [expr {100.0 * $cells / $free}]
+}

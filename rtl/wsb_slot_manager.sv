@@ -1,0 +1,771 @@
+// Slot memories, free lists, per-zone chain tables, refill finder and recovery walk.
+module wsb_slot_manager
+  import wsb_pkg::*;
+(
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+    input  logic             fmt_down,
+
+    // SEQUENCING
+    output logic             phase,
+    output logic             init_active,
+    output logic [8:0]       init_index,
+    output logic             init_done,
+
+    // FREE SLOTS
+    output logic [1:0]       prefetch_valid,
+    output logic [1:0][8:0]  prefetch_slot,
+    output logic             prefer_bank_1,
+    output logic [1:0][9:0]  bank_free,
+    input  logic             take_valid,
+    input  logic             take_bank,
+    input  logic             push_valid,
+    input  logic [9:0]       push_slot,
+
+    // ADMIT
+    input  logic [7:0]       busy_zone,
+    output logic             busy,
+    output logic             no_entry_clear,
+    input  logic             new_valid,
+    input  logic [9:0]       new_slot,
+    input  desc_word_t       new_desc,
+    input  link_word_t       new_link,
+    input  logic             tail_write,
+    input  logic [9:0]       tail_slot,
+    input  logic [9:0]       tail_next,
+    input  logic             commit_valid,
+    input  logic [7:0]       commit_zone,
+    input  logic [9:0]       commit_slot,
+
+    // SLOT WORD READS
+    input  logic             fetch_valid,
+    input  logic [9:0]       fetch_slot,
+    input  logic             read_valid,
+    input  logic [9:0]       read_slot,
+    output desc_word_t       port_desc,
+    output link_word_t       port_link,
+    output logic             fetch_rewrite,
+
+    // DRAIN ISSUE AND REFILL
+    input  logic             issue_valid,
+    input  logic [7:0]       issue_zone,
+    input  logic [9:0]       issue_slot,
+    input  logic [4:0]       issue_count,
+    input  logic             issue_first,
+    input  logic             issue_drop,
+    input  logic             alloc_valid,
+    input  logic [7:0]       alloc_zone,
+    output logic             cand_valid,
+    output logic [7:0]       cand_zone,
+    output logic [9:0]       cand_slot,
+    output logic [4:0]       cand_count,
+
+    // RECOVERY
+    output logic             recovering,
+    output logic [4:0]       writeback_index,
+    input  logic             writeback_valid,
+    input  logic [7:0]       writeback_zone,
+    input  logic [9:0]       writeback_head,
+    output logic             window_clear,
+
+    // VERIFY
+    input  logic [7:0]       look_zone,
+    input  logic [9:0]       look_slot,
+    output logic [4:0]       look_out,
+    output logic [4:0]       look_discard,
+    output logic             look_no_entry,
+    input  logic [7:0]       update_zone,
+    input  logic [9:0]       update_slot,
+    input  logic             update_out_write,
+    input  logic [4:0]       update_out,
+    input  logic             update_discard_write,
+    input  logic [4:0]       update_discard,
+    input  logic             update_retire_write,
+    input  logic [9:0]       update_retire,
+    input  logic             update_rewind,
+    input  logic             update_release,
+    input  logic             update_no_entry_set,
+    input  logic             update_no_entry_clear
+);
+
+  typedef enum logic [1:0] {
+    REC_IDLE,
+    REC_DOWN,
+    REC_WRITEBACK,
+    REC_WALK
+  } recovery_state_t;
+
+  // FREE LISTS
+  logic [9:0]       stack_depth [2];
+  logic [1:0]       prefetch_pending;
+  logic [1:0]       pop_read;
+  logic [1:0]       push_write;
+  logic [1:0]       free_en;
+  logic [1:0]       free_we;
+  logic [8:0]       free_addr [2];
+  logic [15:0]      free_wdata [2];
+  logic [15:0]      free_rdata [2];
+
+  // SLOT WORD CAPTURE
+  logic [1:0]       desc_a_en;
+  logic [1:0]       link_a_en;
+  logic [1:0]       port_b_en;
+  logic [8:0]       port_b_addr;
+  logic [8:0]       link_a_addr;
+  logic [31:0]      link_a_wdata;
+  logic [31:0]      link_a_wmask;
+  logic [31:0]      desc_a_rdata [2];
+  logic [31:0]      link_a_rdata [2];
+  logic [31:0]      desc_b_rdata [2];
+  logic [31:0]      link_b_rdata [2];
+  logic [31:0]      desc_b_q [2];
+  logic [31:0]      link_b_q [2];
+  logic             read_bank_sampled;
+  logic             read_bank_captured;
+  logic [9:0]       fetch_slot_q;
+
+  // PER-ZONE TABLES
+  logic [9:0]       head_slot [ZONES];
+  logic [ZONES-1:0] head_valid;
+  logic [ZONES-1:0] in_window;
+  logic [4:0]       outstanding [ZONES];
+  logic [4:0]       discard [ZONES];
+  logic [9:0]       retire [ZONES];
+  logic [31:0]      issued [32];
+  logic [31:0]      no_entry [32];
+  logic [10:0]      no_entry_count;
+  logic [10:0]      no_entry_count_next;
+
+  // TABLE WRITE PORTS
+  logic             commit_write;
+  logic             head_we;
+  logic [7:0]       head_wzone;
+  logic [9:0]       head_wslot;
+  logic             out_we;
+  logic [7:0]       out_wzone;
+  logic [4:0]       out_wvalue;
+  logic             discard_we;
+  logic [7:0]       discard_wzone;
+  logic [4:0]       discard_wvalue;
+  logic             retire_we;
+  logic [7:0]       retire_wzone;
+  logic [9:0]       retire_wvalue;
+  logic             issued_we;
+  logic [9:0]       issued_wslot;
+  logic             no_entry_we;
+
+  // ZONE SELECTS
+  logic [ZONES-1:0] head_select;
+  logic [ZONES-1:0] retire_select;
+  logic [ZONES-1:0] out_select;
+  logic [ZONES-1:0] discard_select;
+  logic [ZONES-1:0] drop_select;
+  logic [ZONES-1:0] rewind_select;
+  logic [ZONES-1:0] alloc_select;
+  logic [ZONES-1:0] cand_select;
+  logic [ZONES-1:0] busy_vector;
+
+  // FINDER
+  logic [ZONES-1:0] eligible;
+  logic [31:0]      group_any;
+  logic [31:0]      group_any_q;
+  logic [4:0]       rr_group;
+  logic [4:0]       finder_group;
+  logic             finder_found;
+  logic [4:0]       finder_group_q;
+  logic             finder_valid_q;
+  logic [7:0]       group_bits;
+  logic [2:0]       finder_member;
+  logic             member_found;
+  logic [7:0]       next_zone;
+  logic             cand_load;
+
+  // RECOVERY
+  recovery_state_t  rec_state;
+  logic [8:0]       rec_index;
+  logic             rec_head_request;
+  logic [7:0]       rec_head_zone;
+  logic [9:0]       rec_head_slot;
+  logic             rec_advance;
+  logic             rec_head_write;
+  logic             rec_walk_write;
+  logic [7:0]       lookup_zone;
+  logic [4:0]       lookup_out;
+
+  // PHASE AND INITIALISATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      init_active <= 1'b1;
+      init_index <= 9'd0;
+      init_done <= 1'b0;
+    end else begin
+      phase <= ~phase;
+      if (init_active) begin
+        init_index <= init_index + 9'd1;
+        if (init_index == 9'(INIT_WORDS - 1)) begin
+          init_active <= 1'b0;
+          init_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // FREE LIST STACKS
+  // Phase 0 pops into the prefetch register of a bank, phase 1 pushes a
+  // released slot. Initialisation writes every word and leaves both stacks full.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_free
+    logic capture_clk;
+
+    assign pop_read[bank] = init_done & ~phase & ~prefetch_valid[bank] & ~prefetch_pending[bank]
+                          & (stack_depth[bank] != 10'd0);
+    assign push_write[bank] = push_valid & (push_slot[9] == 1'(bank));
+
+    assign free_en[bank] = init_active | pop_read[bank] | push_write[bank];
+    assign free_we[bank] = init_active | push_write[bank];
+    assign free_addr[bank] = init_active ? init_index
+                           : (push_write[bank] ? stack_depth[bank][8:0] : stack_depth[bank][8:0] - 9'd1);
+    assign free_wdata[bank] = init_active ? {7'd0, init_index} : {7'd0, push_slot[8:0]};
+
+    wsb_clock_gate u_capture_gate (
+        .clk        (clk),
+        .enable     (prefetch_pending[bank] & phase),
+        .test_enable(scan_en),
+        .gated_clk  (capture_clk)
+    );
+
+    logic [8:0] capture_q;
+
+    always_ff @(posedge capture_clk) begin
+      capture_q <= free_rdata[bank][8:0];
+    end
+
+    assign prefetch_slot[bank] = capture_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stack_depth[bank] <= 10'(BANK_SLOTS);
+        prefetch_valid[bank] <= 1'b0;
+        prefetch_pending[bank] <= 1'b0;
+      end else begin
+        if (pop_read[bank]) begin
+          stack_depth[bank] <= stack_depth[bank] - 10'd1;
+        end else if (push_write[bank]) begin
+          stack_depth[bank] <= stack_depth[bank] + 10'd1;
+        end
+
+        if (pop_read[bank]) begin
+          prefetch_pending[bank] <= 1'b1;
+        end else if (phase) begin
+          prefetch_pending[bank] <= 1'b0;
+        end
+
+        if (prefetch_pending[bank] && phase) begin
+          prefetch_valid[bank] <= 1'b1;
+        end else if (take_valid && take_bank == 1'(bank)) begin
+          prefetch_valid[bank] <= 1'b0;
+        end
+      end
+    end
+
+    assign bank_free[bank] = stack_depth[bank] + {9'd0, prefetch_valid[bank]} + {9'd0, prefetch_pending[bank]};
+  end
+
+  wsb_sram_1p512x16 u_free_ram_0 (
+      .clk  (clk),
+      .en   (free_en[0]),
+      .we   (free_we[0]),
+      .addr (free_addr[0]),
+      .wdata(free_wdata[0]),
+      .wmask({16{1'b1}}),
+      .rdata(free_rdata[0])
+  );
+
+  wsb_sram_1p512x16 u_free_ram_1 (
+      .clk  (clk),
+      .en   (free_en[1]),
+      .we   (free_we[1]),
+      .addr (free_addr[1]),
+      .wdata(free_wdata[1]),
+      .wmask({16{1'b1}}),
+      .rdata(free_rdata[1])
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefer_bank_1 <= 1'b0;
+    end else begin
+      prefer_bank_1 <= bank_free[1] > bank_free[0];
+    end
+  end
+
+  // SLOT DESCRIPTOR AND LINK MEMORIES
+  // Port A takes the admit writes (new slot in phase 1, old tail in phase 0).
+  // Port B reads for the verify in phase 0 and for the drain in phase 1.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_slot
+    assign desc_a_en[bank] = new_valid & (new_slot[9] == 1'(bank));
+    assign link_a_en[bank] = desc_a_en[bank] | (tail_write & (tail_slot[9] == 1'(bank)));
+    assign port_b_en[bank] = (fetch_valid & (fetch_slot[9] == 1'(bank)))
+                           | (read_valid & (read_slot[9] == 1'(bank)));
+
+    always_ff @(posedge clk) begin
+      desc_b_q[bank] <= desc_b_rdata[bank];
+      link_b_q[bank] <= link_b_rdata[bank];
+    end
+  end
+
+  assign port_b_addr = fetch_valid ? fetch_slot[8:0] : read_slot[8:0];
+  assign link_a_addr = new_valid ? new_slot[8:0] : tail_slot[8:0];
+  assign link_a_wdata = new_valid ? new_link : {21'd0, tail_next, 1'b1};
+  assign link_a_wmask = new_valid ? {32{1'b1}} : LINK_NEXT_MASK;
+
+  wsb_sram_2p512x32 u_desc_ram_0 (
+      .clk    (clk),
+      .a_en   (desc_a_en[0]),
+      .a_we   (1'b1),
+      .a_addr (new_slot[8:0]),
+      .a_wdata(new_desc),
+      .a_wmask({32{1'b1}}),
+      .a_rdata(desc_a_rdata[0]),
+      .b_en   (port_b_en[0]),
+      .b_we   (1'b0),
+      .b_addr (port_b_addr),
+      .b_wdata(32'd0),
+      .b_wmask(32'd0),
+      .b_rdata(desc_b_rdata[0])
+  );
+
+  wsb_sram_2p512x32 u_desc_ram_1 (
+      .clk    (clk),
+      .a_en   (desc_a_en[1]),
+      .a_we   (1'b1),
+      .a_addr (new_slot[8:0]),
+      .a_wdata(new_desc),
+      .a_wmask({32{1'b1}}),
+      .a_rdata(desc_a_rdata[1]),
+      .b_en   (port_b_en[1]),
+      .b_we   (1'b0),
+      .b_addr (port_b_addr),
+      .b_wdata(32'd0),
+      .b_wmask(32'd0),
+      .b_rdata(desc_b_rdata[1])
+  );
+
+  wsb_sram_2p512x32 u_link_ram_0 (
+      .clk    (clk),
+      .a_en   (link_a_en[0]),
+      .a_we   (1'b1),
+      .a_addr (link_a_addr),
+      .a_wdata(link_a_wdata),
+      .a_wmask(link_a_wmask),
+      .a_rdata(link_a_rdata[0]),
+      .b_en   (port_b_en[0]),
+      .b_we   (1'b0),
+      .b_addr (port_b_addr),
+      .b_wdata(32'd0),
+      .b_wmask(32'd0),
+      .b_rdata(link_b_rdata[0])
+  );
+
+  wsb_sram_2p512x32 u_link_ram_1 (
+      .clk    (clk),
+      .a_en   (link_a_en[1]),
+      .a_we   (1'b1),
+      .a_addr (link_a_addr),
+      .a_wdata(link_a_wdata),
+      .a_wmask(link_a_wmask),
+      .a_rdata(link_a_rdata[1]),
+      .b_en   (port_b_en[1]),
+      .b_we   (1'b0),
+      .b_addr (port_b_addr),
+      .b_wdata(32'd0),
+      .b_wmask(32'd0),
+      .b_rdata(link_b_rdata[1])
+  );
+
+  always_ff @(posedge clk) begin
+    read_bank_sampled <= fetch_valid ? fetch_slot[9] : read_slot[9];
+    read_bank_captured <= read_bank_sampled;
+    fetch_slot_q <= fetch_slot;
+  end
+
+  assign port_desc = desc_b_q[read_bank_captured];
+  assign port_link = link_b_q[read_bank_captured];
+
+  // The rewrite flag of a fetched slot is looked up while its words are read,
+  // so it arrives together with them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_rewrite <= 1'b0;
+    end else begin
+      fetch_rewrite <= issued[fetch_slot_q[9:5]][fetch_slot_q[4:0]];
+    end
+  end
+
+  // HEAD WRITE PORT
+  // An admit sets the head only when the zone has no unissued slot. A drain
+  // that drops the same zone on this edge issued the old tail without seeing
+  // the new link, so the new slot still becomes the head.
+  assign commit_write = commit_valid
+                      & (~head_valid[commit_zone]
+                         | (issue_valid & issue_drop & (issue_zone == commit_zone)));
+
+  assign head_we = commit_write | update_rewind | rec_head_write;
+
+  always_comb begin
+    if (commit_write) begin
+      head_wzone = commit_zone;
+      head_wslot = commit_slot;
+    end else if (update_rewind) begin
+      head_wzone = update_zone;
+      head_wslot = update_slot;
+    end else begin
+      head_wzone = rec_head_zone;
+      head_wslot = rec_head_slot;
+    end
+  end
+
+  // COUNT AND POINTER WRITE PORTS
+  // The drain writes on phase 1 cycles and the verify on phase 0 cycles, and
+  // the recovery walk runs only while both are stopped.
+  assign out_we = issue_valid | update_out_write | rec_walk_write;
+  assign out_wzone = issue_valid ? issue_zone : (update_out_write ? update_zone : rec_index[7:0]);
+  assign out_wvalue = issue_valid ? issue_count : (update_out_write ? update_out : 5'd0);
+
+  assign discard_we = update_discard_write | rec_walk_write;
+  assign discard_wzone = update_discard_write ? update_zone : rec_index[7:0];
+  assign discard_wvalue = update_discard_write ? update_discard : 5'd0;
+
+  assign retire_we = (issue_valid & issue_first) | update_retire_write;
+  assign retire_wzone = issue_valid ? issue_zone : update_zone;
+  assign retire_wvalue = issue_valid ? issue_slot : update_retire;
+
+  assign issued_we = issue_valid | update_release;
+  assign issued_wslot = issue_valid ? issue_slot : update_slot;
+  assign no_entry_we = update_no_entry_set | update_no_entry_clear;
+
+  // ZONE SELECTS
+  assign head_select = zone_select(head_we, head_wzone);
+  assign retire_select = zone_select(retire_we, retire_wzone);
+  assign out_select = zone_select(out_we, out_wzone);
+  assign discard_select = zone_select(discard_we, discard_wzone);
+  assign drop_select = zone_select(issue_valid & issue_drop, issue_zone);
+  assign rewind_select = zone_select(update_rewind, update_zone);
+  assign alloc_select = zone_select(alloc_valid, alloc_zone);
+  assign cand_select = zone_select(cand_valid, cand_zone);
+
+  // PER-ZONE TABLES
+  // Each zone has its own gates: a gate shared by several zones would need a
+  // hold multiplexer on every bit of the zones that are not written.
+  for (genvar zone = 0; zone < ZONES; zone++) begin : g_zone
+    logic head_clk;
+    logic retire_clk;
+    logic out_clk;
+    logic discard_clk;
+    logic head_set;
+    logic head_clear;
+    logic window_set;
+    logic window_clear_here;
+
+    wsb_clock_gate u_head_gate (
+        .clk        (clk),
+        .enable     (head_select[zone]),
+        .test_enable(scan_en),
+        .gated_clk  (head_clk)
+    );
+
+    logic [9:0] head_q;
+    logic [9:0] retire_q;
+    logic [4:0] out_q;
+    logic [4:0] discard_q;
+
+    always_ff @(posedge head_clk) begin
+      head_q <= head_wslot;
+    end
+
+    assign head_slot[zone] = head_q;
+
+    wsb_clock_gate u_retire_gate (
+        .clk        (clk),
+        .enable     (retire_select[zone]),
+        .test_enable(scan_en),
+        .gated_clk  (retire_clk)
+    );
+
+    always_ff @(posedge retire_clk) begin
+      retire_q <= retire_wvalue;
+    end
+
+    assign retire[zone] = retire_q;
+
+    wsb_clock_gate u_out_gate (
+        .clk        (clk),
+        .enable     (out_select[zone]),
+        .test_enable(scan_en),
+        .gated_clk  (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_q <= 5'd0;
+      end else begin
+        out_q <= out_wvalue;
+      end
+    end
+
+    assign outstanding[zone] = out_q;
+
+    wsb_clock_gate u_discard_gate (
+        .clk        (clk),
+        .enable     (discard_select[zone]),
+        .test_enable(scan_en),
+        .gated_clk  (discard_clk)
+    );
+
+    always_ff @(posedge discard_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        discard_q <= 5'd0;
+      end else begin
+        discard_q <= discard_wvalue;
+      end
+    end
+
+    assign discard[zone] = discard_q;
+
+    assign head_set = head_select[zone];
+    assign head_clear = drop_select[zone];
+    assign window_set = alloc_select[zone];
+    assign window_clear_here = window_clear | drop_select[zone] | rewind_select[zone];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_valid[zone] <= 1'b0;
+        in_window[zone] <= 1'b0;
+      end else begin
+        head_valid[zone] <= head_set | (head_valid[zone] & ~head_clear);
+        in_window[zone] <= window_set | (in_window[zone] & ~window_clear_here);
+      end
+    end
+
+    assign eligible[zone] = head_valid[zone] & ~in_window[zone]
+                          & (outstanding[zone] != 5'(ZONE_CAP))
+                          & ~cand_select[zone];
+    assign busy_vector[zone] = head_valid[zone] | (out_q != 5'd0) | (discard_q != 5'd0);
+  end
+
+  // PER-SLOT VECTORS
+  for (genvar word = 0; word < 32; word++) begin : g_word
+    logic issued_clk;
+    logic no_entry_clk;
+
+    wsb_clock_gate u_issued_gate (
+        .clk        (clk),
+        .enable     (issued_we && issued_wslot[9:5] == 5'(word)),
+        .test_enable(scan_en),
+        .gated_clk  (issued_clk)
+    );
+
+    logic [31:0] issued_q;
+    logic [31:0] no_entry_q;
+
+    always_ff @(posedge issued_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issued_q <= 32'd0;
+      end else begin
+        issued_q[issued_wslot[4:0]] <= issue_valid;
+      end
+    end
+
+    assign issued[word] = issued_q;
+
+    wsb_clock_gate u_no_entry_gate (
+        .clk        (clk),
+        .enable     (no_entry_we && update_slot[9:5] == 5'(word)),
+        .test_enable(scan_en),
+        .gated_clk  (no_entry_clk)
+    );
+
+    always_ff @(posedge no_entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        no_entry_q <= 32'd0;
+      end else begin
+        no_entry_q[update_slot[4:0]] <= update_no_entry_set;
+      end
+    end
+
+    assign no_entry[word] = no_entry_q;
+  end
+
+  assign no_entry_count_next = no_entry_count
+                             + {10'd0, update_no_entry_set}
+                             - {10'd0, update_no_entry_clear};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      no_entry_count <= 11'd0;
+    end else begin
+      no_entry_count <= no_entry_count_next;
+    end
+  end
+
+  assign no_entry_clear = no_entry_count_next == 11'd0;
+
+  // LOOKUPS
+  assign busy = busy_vector[busy_zone];
+  // The count lookup serves the verify in phase 1, the finder in phase 0 and
+  // the recovery walk while both are stopped.
+  assign lookup_zone = recovering ? rec_index[7:0] : (phase ? look_zone : next_zone);
+  assign lookup_out = outstanding[lookup_zone];
+  assign look_out = lookup_out;
+  assign look_discard = discard[lookup_zone];
+  assign look_no_entry = no_entry[look_slot[9:5]][look_slot[4:0]];
+
+  // REFILL FINDER
+  // Stage 1 picks a group of eight zones round-robin from last cycle's group
+  // summary, stage 2 picks a zone in it from the current table contents. A
+  // candidate loads in phase 0 and is taken by a refill in phase 1.
+  for (genvar group = 0; group < 32; group++) begin : g_group
+    assign group_any[group] = |eligible[group*8+:8];
+  end
+
+  always_comb begin
+    finder_group = 5'd0;
+    finder_found = 1'b0;
+    for (int group = 31; group >= 0; group--) begin
+      if (group_any_q[group]) begin
+        finder_group = 5'(group);
+        finder_found = 1'b1;
+      end
+    end
+    for (int group = 31; group >= 0; group--) begin
+      if (group_any_q[group] && 5'(group) >= rr_group) begin
+        finder_group = 5'(group);
+      end
+    end
+  end
+
+  assign group_bits = eligible[finder_group_q*8+:8];
+
+  always_comb begin
+    finder_member = 3'd0;
+    for (int member = 7; member >= 0; member--) begin
+      if (group_bits[member]) begin
+        finder_member = 3'(member);
+      end
+    end
+  end
+
+  assign member_found = finder_valid_q & (|group_bits);
+  assign next_zone = {finder_group_q, finder_member};
+  assign cand_load = member_found & ~phase & ~cand_valid & ~recovering & init_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_any_q <= 32'd0;
+      finder_group_q <= 5'd0;
+      finder_valid_q <= 1'b0;
+      rr_group <= 5'd0;
+      cand_valid <= 1'b0;
+    end else begin
+      group_any_q <= group_any;
+      finder_group_q <= finder_group;
+      finder_valid_q <= finder_found;
+      if (recovering) begin
+        cand_valid <= 1'b0;
+      end else if (cand_load) begin
+        cand_valid <= 1'b1;
+        rr_group <= finder_group_q + 5'd1;
+      end else if (alloc_valid) begin
+        cand_valid <= 1'b0;
+      end
+    end
+  end
+
+  // A head or count written on the load edge is taken from the write port,
+  // and later writes to the candidate zone keep the candidate current.
+  always_ff @(posedge clk) begin
+    if (cand_load) begin
+      cand_zone <= next_zone;
+      cand_slot <= (head_we && head_wzone == next_zone) ? head_wslot : head_slot[next_zone];
+      cand_count <= (out_we && out_wzone == next_zone) ? out_wvalue : lookup_out;
+    end else begin
+      if (head_we && head_wzone == cand_zone) begin
+        cand_slot <= head_wslot;
+      end
+      if (out_we && out_wzone == cand_zone) begin
+        cand_count <= out_wvalue;
+      end
+    end
+  end
+
+  // RECOVERY WALK
+  // After a formatter reset the window heads are written back first, then
+  // every zone with commands outstanding is rewound to its retire pointer.
+  always_comb begin
+    rec_head_request = 1'b0;
+    rec_head_zone = writeback_zone;
+    rec_head_slot = writeback_head;
+    if (rec_state == REC_WRITEBACK) begin
+      rec_head_request = writeback_valid;
+    end else if (rec_state == REC_WALK) begin
+      rec_head_request = look_out != 5'd0;
+      rec_head_zone = rec_index[7:0];
+      rec_head_slot = retire[rec_index[7:0]];
+    end
+  end
+
+  // A recovery head write waits while an admit commit holds the head port.
+  assign rec_advance = ~fmt_down & ~(rec_head_request & commit_write);
+  assign rec_head_write = rec_head_request & rec_advance;
+  assign rec_walk_write = (rec_state == REC_WALK) & rec_advance;
+  assign window_clear = (rec_state == REC_WRITEBACK) & rec_advance & (rec_index[4:0] == 5'd31);
+  assign writeback_index = rec_index[4:0];
+  assign recovering = rec_state != REC_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_state <= REC_IDLE;
+      rec_index <= 9'd0;
+    end else begin
+      case (rec_state)
+        REC_IDLE: begin
+          if (fmt_down) begin
+            rec_state <= REC_DOWN;
+          end
+        end
+        REC_DOWN: begin
+          if (!fmt_down) begin
+            rec_state <= REC_WRITEBACK;
+            rec_index <= 9'd0;
+          end
+        end
+        REC_WRITEBACK: begin
+          if (fmt_down) begin
+            rec_state <= REC_DOWN;
+          end else if (rec_advance) begin
+            if (rec_index[4:0] == 5'd31) begin
+              rec_state <= REC_WALK;
+              rec_index <= 9'd0;
+            end else begin
+              rec_index <= rec_index + 9'd1;
+            end
+          end
+        end
+        default: begin
+          if (fmt_down) begin
+            rec_state <= REC_DOWN;
+          end else if (rec_advance) begin
+            if (rec_index[7:0] == 8'd255) begin
+              rec_state <= REC_IDLE;
+              rec_index <= 9'd0;
+            end else begin
+              rec_index <= rec_index + 9'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,58 @@
+// Two-port 512-word by 32-bit SRAM with both ports on one clock.
+module wsb_sram_2p512x32 (
+    input  logic        clk,
+    input  logic        a_en,
+    input  logic        a_we,
+    input  logic [8:0]  a_addr,
+    input  logic [31:0] a_wdata,
+    input  logic [31:0] a_wmask,
+    output logic [31:0] a_rdata,
+    input  logic        b_en,
+    input  logic        b_we,
+    input  logic [8:0]  b_addr,
+    input  logic [31:0] b_wdata,
+    input  logic [31:0] b_wmask,
+    output logic [31:0] b_rdata
+);
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+      // PORT A
+      .A_CLK      (clk),
+      .A_MEN      (a_en),
+      .A_WEN      (a_we),
+      .A_REN      (a_en & ~a_we),
+      .A_ADDR     (a_addr),
+      .A_DIN      (a_wdata),
+      .A_DLY      (1'b1),
+      .A_DOUT     (a_rdata),
+      .A_BM       (a_wmask),
+      .A_BIST_CLK (1'b0),
+      .A_BIST_EN  (1'b0),
+      .A_BIST_MEN (1'b0),
+      .A_BIST_WEN (1'b0),
+      .A_BIST_REN (1'b0),
+      .A_BIST_ADDR('0),
+      .A_BIST_DIN ('0),
+      .A_BIST_BM  ('0),
+
+      // PORT B
+      .B_CLK      (clk),
+      .B_MEN      (b_en),
+      .B_WEN      (b_we),
+      .B_REN      (b_en & ~b_we),
+      .B_ADDR     (b_addr),
+      .B_DIN      (b_wdata),
+      .B_DLY      (1'b1),
+      .B_DOUT     (b_rdata),
+      .B_BM       (b_wmask),
+      .B_BIST_CLK (1'b0),
+      .B_BIST_EN  (1'b0),
+      .B_BIST_MEN (1'b0),
+      .B_BIST_WEN (1'b0),
+      .B_BIST_REN (1'b0),
+      .B_BIST_ADDR('0),
+      .B_BIST_DIN ('0),
+      .B_BIST_BM  ('0)
+  );
+
+endmodule

@@ -1,0 +1,1273 @@
+`define WAIT_FOR(condition, limit, what) \
+  begin \
+    int waited = 0; \
+    while (!(condition)) begin \
+      @(posedge clk_core); \
+      waited++; \
+      if (waited > (limit)) timed_out(what); \
+    end \
+  end
+
+module wsb_tb;
+  import wsb_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CLOCKS AND RESETS
+
+  real core_period_ns = 8.474;
+  real fmt_period_ns = 11.111;
+  real fmt_phase_ns = 1.0;
+  logic clk_core = 1'b0;
+  logic clk_fmt = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fmt_n = 1'b0;
+
+  // PORTS
+
+  logic host_desc_valid = 1'b0;
+  logic host_desc_ready;
+  logic [63:0] host_desc_data = '0;
+  logic host_resp_valid;
+  logic host_resp_ready = 1'b1;
+  logic [31:0] host_resp_data;
+  logic fmt_cmd_valid;
+  logic fmt_cmd_ready;
+  logic [63:0] fmt_cmd_data;
+  logic fmt_chk_valid;
+  logic fmt_chk_ready;
+  logic [47:0] fmt_chk_data;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  logic cmd_ready_q = 1'b0;
+  logic chk_valid_q = 1'b0;
+  logic [47:0] chk_data_q = '0;
+
+  assign fmt_cmd_ready = cmd_ready_q & rst_fmt_n;
+  assign fmt_chk_valid = chk_valid_q & rst_fmt_n;
+  assign fmt_chk_data = chk_data_q;
+
+  wsb dut (
+    .clk_core(clk_core),
+    .clk_fmt(clk_fmt),
+    .rst_core_n(rst_core_n),
+    .rst_fmt_n(rst_fmt_n),
+    .host_desc_valid(host_desc_valid),
+    .host_desc_ready(host_desc_ready),
+    .host_desc_data(host_desc_data),
+    .host_resp_valid(host_resp_valid),
+    .host_resp_ready(host_resp_ready),
+    .host_resp_data(host_resp_data),
+    .fmt_cmd_valid(fmt_cmd_valid),
+    .fmt_cmd_ready(fmt_cmd_ready),
+    .fmt_cmd_data(fmt_cmd_data),
+    .fmt_chk_valid(fmt_chk_valid),
+    .fmt_chk_ready(fmt_chk_ready),
+    .fmt_chk_data(fmt_chk_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+
+  localparam int GEN_NONE = 0;
+  localparam int GEN_RANDOM = 1;
+  localparam int GEN_MANY_ZONES = 2;
+  localparam int GEN_ONE_ZONE = 3;
+  localparam int GEN_FILL = 4;
+
+  string test_name = "workload";
+  int seed = 1;
+  real watchdog_us = 3000.0;
+  wsb_ref sb;
+  wsb_random host_rng;
+  wsb_random fmt_rng;
+  bit finished = 1'b0;
+
+  // host side knobs
+  int generator = GEN_NONE;
+  int desc_gap_percent = 0;
+  int resp_ready_percent = 100;
+  int resp_ready_forced = -1;
+  bit host_hold = 1'b0;
+  int random_zones[$];
+  int stream_zone_base = 0;
+  int stream_zone_count = 48;
+  int stream_length = 64;
+  int fill_zone_base = 100;
+  int generated = 0;
+
+  // formatter knobs
+  int cmd_ready_percent = 100;
+  bit cmd_ready_off = 1'b0;
+  int result_gap_percent = 0;
+  int latency_min = 4;
+  int latency_spread = 0;
+  bit hold_results = 1'b0;
+  bit hold_rewrites = 1'b0;
+  int rewrite_passes = 0;
+  bit block_after_fail = 1'b0;
+  int fail_percent = 0;
+  int mask_pass_percent = 0;
+  bit watch_chk_stall = 1'b0;
+  logic [31:0] fail_plan[int];
+  int attempts[int];
+
+  // HOST SIDE
+
+  longint core_cycle = 0;
+  int core_low_run = 0;
+  int core_high_run = 0;
+  int core_last_low_run = 0;
+  bit core_armed = 1'b0;
+  real core_fall_ns = 0.0;
+  longint last_accept_cycle = -10;
+  longint resp_ready_low_cycle = 0;
+  bit resp_waiting = 1'b0;
+  logic [31:0] resp_waiting_data = '0;
+  bit host_taken = 1'b0;
+  bit init_reported = 1'b0;
+  localparam int INIT_CYCLES_AT_LEAST = 400;   // the text gives about 520
+  int presented_seq = 0;
+  int next_seq = 1;
+  logic [63:0] host_queue[$];
+  int host_queue_seq[$];
+  bit lost_seq[int];
+  int accepted_count = 0;
+  bit measuring = 1'b0;
+  longint admit_cycles[$];
+  real drain_ns[$];
+  real retire_ns[$];
+
+  always @(negedge rst_core_n) core_fall_ns = $realtime;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (!rst_core_n) begin
+      core_low_run++;
+      core_high_run = 0;
+    end else begin
+      if (core_low_run > 0) core_last_low_run = core_low_run;
+      core_low_run = 0;
+      core_high_run++;
+    end
+    if (!core_armed && core_low_run >= 4) core_armed = 1'b1;
+    if (core_armed && !finished) begin
+      core_checks();
+      drive_host();
+      if (sb.errors > 40) finish_run();
+    end
+  end
+
+  function automatic void core_checks();
+    bit in_reset = core_low_run >= 4 || (core_high_run >= 1 && core_high_run <= 2 && core_last_low_run >= 4);
+    bit reset_window = core_low_run >= 1 && core_low_run <= 3;
+    bit near_reset = core_low_run > 0 || core_high_run <= 3;
+    if (core_low_run == 1) sb.core_reset_seen(core_fall_ns, $realtime);
+    if (core_low_run == 4) sb.core_reset_acted();
+
+    // ready and valid during reset and initialisation
+    if (in_reset && host_desc_ready) fail("reset rule", "host_desc_ready high while the core logic is in reset");
+    if (core_low_run > 0) init_reported = 1'b0;
+    if (!init_reported && host_desc_ready && core_high_run >= 1 && core_high_run < INIT_CYCLES_AT_LEAST && core_last_low_run >= 4) begin
+      fail("initialisation", $sformatf("host_desc_ready high %0d core cycles after the core reset, before the memories can be cleared", core_high_run));
+      init_reported = 1'b1;
+    end
+    if (in_reset && host_resp_valid) fail("reset rule", "host_resp_valid high while the core logic is in reset");
+
+    // response stream
+    if (resp_waiting && !near_reset) begin
+      if (!host_resp_valid) fail("valid rule", "host_resp_valid fell while the response waited");
+      else if (host_resp_data != resp_waiting_data) fail("valid rule", "host_resp_data changed while the response waited");
+    end
+    if (host_resp_valid && host_resp_ready && !in_reset) begin
+      if (reset_window) sb.response_during_reset(host_resp_data, $realtime);
+      else sb.response(host_resp_data, $realtime, core_cycle, resp_ready_low_cycle);
+    end
+    resp_waiting = host_resp_valid && !host_resp_ready;
+    resp_waiting_data = host_resp_data;
+    if (!host_resp_ready) resp_ready_low_cycle = core_cycle;
+
+    // descriptor stream
+    if (host_desc_valid && host_desc_ready) begin
+      if (last_accept_cycle == core_cycle - 1) fail("admission rate", "descriptors accepted on two consecutive core cycles");
+      last_accept_cycle = core_cycle;
+      if (in_reset || reset_window) begin
+        sb.lose(presented_seq);
+        lost_seq[presented_seq] = 1'b1;
+      end else begin
+        void'(sb.accept(presented_seq, host_desc_data, $realtime, core_cycle));
+        accepted_count++;
+        if (measuring) admit_cycles.push_back(core_cycle);
+      end
+      host_taken = 1'b1;
+    end
+  endfunction
+
+  function automatic void drive_host();
+    if (!host_desc_valid || host_taken) begin
+      logic [63:0] word;
+      int seq;
+      host_taken = 1'b0;
+      if (next_descriptor(word, seq)) begin
+        host_desc_valid <= 1'b1;
+        host_desc_data <= word;
+        presented_seq = seq;
+      end else begin
+        host_desc_valid <= 1'b0;
+      end
+    end
+    if (resp_ready_forced >= 0) host_resp_ready <= resp_ready_forced[0];
+    else host_resp_ready <= resp_ready_percent >= 100 || host_rng.chance(resp_ready_percent);
+  endfunction
+
+  function automatic bit blocked(logic [63:0] word);
+    if (word[63:62] == 2'd0 || (word[63:62] == 2'd1 && (word[53:51] == 3'(ZONE_RESET) || word[53:51] == 3'(ZONE_FINISH)))) begin
+      return sb.zone_blocked(int'(word[61:54]));
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit next_descriptor(output logic [63:0] word, output int seq);
+    word = '0;
+    seq = 0;
+    if (host_hold) return 1'b0;
+    if (desc_gap_percent > 0 && host_rng.chance(desc_gap_percent)) return 1'b0;
+    if (host_queue.size() > 0) begin
+      if (blocked(host_queue[0])) return 1'b0;
+      word = host_queue.pop_front();
+      seq = host_queue_seq.pop_front();
+      return 1'b1;
+    end
+    case (generator)
+      GEN_RANDOM: return random_descriptor(word, seq);
+      GEN_MANY_ZONES: return stream_descriptor(stream_zone_base + generated % stream_zone_count, word, seq);
+      GEN_ONE_ZONE: return stream_descriptor(stream_zone_base, word, seq);
+      GEN_FILL: return fill_descriptor(word, seq);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // DESCRIPTOR SOURCES
+
+  function automatic int take_seq();
+    int seq = next_seq;
+    next_seq++;
+    return seq;
+  endfunction
+
+  function automatic int send(logic [63:0] word, int seq);
+    host_queue.push_back(word);
+    host_queue_seq.push_back(seq);
+    return seq;
+  endfunction
+
+  function automatic int write(int zone, int offset, int length);
+    int seq = take_seq();
+    return send(pack_write(zone, offset, length, seq, seq), seq);
+  endfunction
+
+  function automatic int packet(int zone, int opcode, int value);
+    int seq = take_seq();
+    return send(pack_config(zone, opcode, value, seq), seq);
+  endfunction
+
+  function automatic int raw(logic [63:0] word);
+    int seq = take_seq();
+    word[11:4] = 8'(seq);
+    return send(word, seq);
+  endfunction
+
+  function automatic bit stream_descriptor(int zone, output logic [63:0] word, output int seq);
+    int pointer = sb.write_pointer[zone];
+    word = '0;
+    seq = 0;
+    if (pointer + stream_length > sb.capacity) return 1'b0;
+    seq = take_seq();
+    word = pack_write(zone, pointer, stream_length, seq, seq);
+    generated++;
+    return 1'b1;
+  endfunction
+
+  function automatic bit fill_descriptor(output logic [63:0] word, output int seq);
+    int zone = fill_zone_base + generated % 16;
+    seq = take_seq();
+    word = pack_write(zone, sb.write_pointer[zone], 1, seq, seq);
+    generated++;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [63:0] invalid_word(int seq);
+    logic [63:0] word = {host_rng.draw(), host_rng.draw()};
+    case (host_rng.below(4))
+      0: word[63:62] = 2'd2 + 2'(host_rng.below(2));
+      1: begin
+        word[63:62] = 2'd0;
+        word[3:0] = 4'd1 + 4'(host_rng.below(15));
+      end
+      2: begin
+        word[63:62] = 2'd1;
+        word[53:51] = 3'd4 + 3'(host_rng.below(4));
+        word[3:0] = 4'd0;
+      end
+      default: begin
+        word[63:62] = 2'd1;
+        word[3:0] = 4'd8;
+      end
+    endcase
+    word[31:12] = 20'(seq);
+    word[11:4] = 8'(seq);
+    return word;
+  endfunction
+
+  function automatic bit random_descriptor(output logic [63:0] word, output int seq);
+    int zone = random_zones[host_rng.below(random_zones.size())];
+    int pick;
+    int pointer;
+    int length;
+    wsb_desc held;
+    word = '0;
+    seq = 0;
+    for (int tries = 0; tries < 8 && sb.zone_blocked(zone); tries++) begin
+      zone = random_zones[host_rng.below(random_zones.size())];
+    end
+    if (sb.zone_blocked(zone)) return 1'b0;
+    seq = take_seq();
+    pick = host_rng.below(100);
+    pointer = sb.write_pointer[zone];
+    held = sb.early[zone];
+    length = host_rng.sector_count();
+    if (pick < 3) begin
+      word = pack_config(zone, SET_TRACK, host_rng.chance(10) ? 1024 : host_rng.below(48), seq);
+    end else if (pick < 4) begin
+      int capacities[6] = '{512, 1024, 4096, 65536, 65536, 0};
+      word = pack_config(zone, SET_CAPACITY, capacities[host_rng.below(6)], seq);
+    end else if (pick < 7 || (pick < 30 && pointer + 64 > sb.capacity)) begin
+      word = pack_config(zone, ZONE_RESET, 0, seq);
+    end else if (pick < 8) begin
+      word = pack_config(zone, ZONE_FINISH, 0, seq);
+    end else if (pick < 10) begin
+      word = invalid_word(seq);
+    end else if (pick < 14) begin
+      word = pack_write(zone, (pointer > 0) ? host_rng.below(pointer) : 0, length, seq, seq);
+    end else if (pick < 24 && held == null) begin
+      word = pack_write(zone, pointer + 1 + host_rng.below(80), length, seq, seq);
+    end else begin
+      if (held != null) begin
+        int gap = held.offset - pointer;
+        if (gap <= 64 && host_rng.chance(60)) length = gap;
+        else if (gap < length && host_rng.chance(70)) length = gap;
+      end
+      word = pack_write(zone, pointer, length, seq, seq);
+    end
+    return 1'b1;
+  endfunction
+
+  // FORMATTER SIDE
+
+  longint fmt_cycle = 0;
+  int fmt_low_run = 0;
+  int fmt_high_run = 0;
+  int fmt_last_low_run = 0;
+  bit fmt_armed = 1'b0;
+  bit cmd_waiting = 1'b0;
+  logic [63:0] cmd_waiting_data = '0;
+  real cmd_presented_ns = 0.0;
+  logic [47:0] fmt_words[$];
+  longint fmt_due[$];
+  bit fmt_first[$];
+  bit fmt_rewrite[$];
+  bit fmt_fails[$];
+  int taken_commands = 0;
+  int stall_run = 0;
+
+  always @(posedge clk_fmt) begin
+    fmt_cycle++;
+    if (!rst_fmt_n) begin
+      fmt_low_run++;
+      fmt_high_run = 0;
+    end else begin
+      if (fmt_low_run > 0) fmt_last_low_run = fmt_low_run;
+      fmt_low_run = 0;
+      fmt_high_run++;
+    end
+    if (!fmt_armed && fmt_low_run >= 4) fmt_armed = 1'b1;
+    if (fmt_armed && !finished) begin
+      fmt_checks();
+      drive_formatter();
+    end
+  end
+
+  function automatic void fmt_checks();
+    bit in_reset = fmt_low_run >= 4 || (fmt_high_run >= 1 && fmt_high_run <= 2 && fmt_last_low_run >= 4);
+    bit near_reset = fmt_low_run > 0 || fmt_high_run <= 3;
+    if (fmt_low_run == 1) begin
+      sb.fmt_reset_begin($realtime);
+      fmt_words.delete();
+      fmt_due.delete();
+      fmt_first.delete();
+      fmt_rewrite.delete();
+      fmt_fails.delete();
+    end
+    if (fmt_high_run == 1 && fmt_last_low_run > 0) sb.fmt_reset_end($realtime);
+
+    // ready and valid during reset
+    if (in_reset && fmt_cmd_valid) fail("reset rule", "fmt_cmd_valid high while the formatter side is in reset");
+    if (in_reset && fmt_chk_ready) fail("reset rule", "fmt_chk_ready high while the formatter side is in reset");
+
+    // command stream
+    if (cmd_waiting && !near_reset) begin
+      if (!fmt_cmd_valid) fail("valid rule", "fmt_cmd_valid fell while the command waited");
+      else if (fmt_cmd_data != cmd_waiting_data) fail("valid rule", "fmt_cmd_data changed while the command waited");
+    end
+    if (fmt_cmd_valid && !cmd_waiting) cmd_presented_ns = $realtime;
+    if (fmt_cmd_valid && fmt_cmd_ready) begin
+      void'(sb.command(fmt_cmd_data, $realtime, cmd_presented_ns));
+      take_command(fmt_cmd_data);
+      if (measuring) drain_ns.push_back($realtime);
+    end
+    cmd_waiting = fmt_cmd_valid && !fmt_cmd_ready;
+    cmd_waiting_data = fmt_cmd_data;
+
+    // result stream
+    if (fmt_chk_valid && fmt_chk_ready) begin
+      sb.result(fmt_chk_data, $realtime);
+      if (measuring && fmt_chk_data[37]) retire_ns.push_back($realtime);
+      if (block_after_fail && fmt_chk_data[37] && fmt_fails[0]) cmd_ready_off = 1'b1;
+      void'(fmt_words.pop_front());
+      void'(fmt_due.pop_front());
+      void'(fmt_first.pop_front());
+      void'(fmt_rewrite.pop_front());
+      void'(fmt_fails.pop_front());
+      chk_valid_q = 1'b0;
+    end
+    if (watch_chk_stall && fmt_chk_valid && !fmt_chk_ready) begin
+      stall_run++;
+      if (stall_run == 9) fail("check stream", "fmt_chk_ready low for more than 8 formatter cycles with a result waiting");
+    end else begin
+      stall_run = 0;
+    end
+  endfunction
+
+  // The result word stays on the port until taken, so only a free port loads the next word.
+  function automatic void drive_formatter();
+    cmd_ready_q <= !cmd_ready_off && (cmd_ready_percent >= 100 || fmt_rng.chance(cmd_ready_percent));
+    if (!rst_fmt_n) begin
+      chk_valid_q <= 1'b0;
+      return;
+    end
+    if (chk_valid_q) return;
+    if (fmt_words.size() > 0 && fmt_due[0] <= fmt_cycle && !hold_results &&
+        !(hold_rewrites && fmt_first[0] && fmt_rewrite[0] && rewrite_passes == 0) &&
+        !(result_gap_percent > 0 && fmt_rng.chance(result_gap_percent))) begin
+      if (hold_rewrites && fmt_first[0] && fmt_rewrite[0]) rewrite_passes--;
+      chk_valid_q <= 1'b1;
+      chk_data_q <= fmt_words[0];
+    end
+  endfunction
+
+  function automatic logic [47:0] result_word(int slot, bit last, bit all_pass, bit half, logic [31:0] mask, bit rewrite);
+    logic [47:0] word;
+    word[47:38] = 10'(slot);
+    word[37] = last;
+    word[36] = all_pass;
+    word[35] = half;
+    word[34:3] = mask;
+    word[2] = rewrite;
+    word[1:0] = 2'(fmt_rng.below(4));
+    return word;
+  endfunction
+
+  function automatic void push_word(logic [47:0] word, longint due, bit first, bit rewrite, bit fails);
+    fmt_words.push_back(word);
+    fmt_due.push_back(due);
+    fmt_first.push_back(first);
+    fmt_rewrite.push_back(rewrite);
+    fmt_fails.push_back(fails);
+  endfunction
+
+  function automatic void take_command(logic [63:0] command);
+    int page = int'(command[33:14]);
+    int length = int'(command[39:34]) + 1;
+    int slot = int'(command[13:4]);
+    bit rewrite = command[3];
+    int attempt = attempts.exists(page) ? attempts[page] : 0;
+    bit fail;
+    bit mask_pass;
+    longint due = fmt_cycle + latency_min + ((latency_spread > 0) ? fmt_rng.below(latency_spread + 1) : 0);
+    attempts[page] = attempt + 1;
+    taken_commands++;
+    if (fail_plan.exists(page)) fail = attempt < 32 && fail_plan[page][attempt];
+    else fail = fail_percent > 0 && fmt_rng.chance(fail_percent);
+    mask_pass = !fail && mask_pass_percent > 0 && fmt_rng.chance(mask_pass_percent);
+    if (!fail && !mask_pass) begin
+      push_word(result_word(slot, 1'b1, 1'b1, 1'b0, fmt_rng.draw(), rewrite), due, 1'b1, rewrite, 1'b0);
+    end else begin
+      // Sectors beyond the slot get random bits, because the block must ignore them.
+      logic [31:0] mask0 = sector_bits(length) | ~sector_bits(length) & fmt_rng.draw();
+      logic [31:0] mask1 = sector_bits(length - 32) | ~sector_bits(length - 32) & fmt_rng.draw();
+      if (fail) begin
+        int sector = fmt_rng.below(length);
+        if (sector < 32) mask0[sector] = 1'b0;
+        else mask1[sector - 32] = 1'b0;
+        if (fmt_rng.chance(30)) mask0 = mask0 & fmt_rng.draw();
+      end
+      if (length <= 32) begin
+        push_word(result_word(slot, 1'b1, 1'b0, 1'b0, mask0, rewrite), due, 1'b1, rewrite, fail);
+      end else begin
+        push_word(result_word(slot, 1'b0, 1'b0, 1'b0, mask0, rewrite), due, 1'b1, rewrite, fail);
+        push_word(result_word(slot, 1'b1, 1'b0, 1'b1, mask1, rewrite), due, 1'b0, rewrite, fail);
+      end
+    end
+  endfunction
+
+  // CLOCK GENERATION
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+    end
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // The formatter clock starts at a phase drawn from the seed, so each seed crosses differently.
+  initial begin
+    int phase_seed = 1;
+    if ($value$plusargs("seed=%d", phase_seed)) begin
+    end
+    fmt_phase_ns = 0.25 + ((phase_seed * 3571) % 10000) / 1000.0;
+    #(fmt_phase_ns);
+    forever begin
+      clk_fmt = 1'b1;
+      #5.555;
+      clk_fmt = 1'b0;
+      #5.556;
+    end
+  end
+
+  // HELPERS
+
+  function automatic void fail(string check, string detail);
+    sb.now_ns = $realtime;
+    sb.error(check, detail);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    sb.report();
+    if (sb.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", sb.errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void timed_out(string what);
+    fail("time-out", $sformatf("waiting for %s", what));
+    finish_run();
+  endfunction
+
+  function automatic bit answered(int seq);
+    return lost_seq.exists(seq) || (sb.by_seq.exists(seq) && sb.by_seq[seq].responded);
+  endfunction
+
+  function automatic wsb_desc desc_of(int seq);
+    return sb.by_seq.exists(seq) ? sb.by_seq[seq] : null;
+  endfunction
+
+  function automatic bit host_idle();
+    return host_queue.size() == 0 && !host_desc_valid && generator == GEN_NONE;
+  endfunction
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic expect_status(int seq, int status);
+    wsb_desc desc;
+    `WAIT_FOR(answered(seq), 4000, $sformatf("the response to tag %0d", seq % 256))
+    desc = desc_of(seq);
+    if (desc == null) begin
+      fail("directed case", $sformatf("descriptor tag %0d was lost in a reset", seq % 256));
+    end else if (desc.status != status) begin
+      fail("directed case", $sformatf("%s answered %s, the case needs %s", desc.name(), status_name(desc.status), status_name(status)));
+    end
+  endtask
+
+  task automatic wait_answered();
+    `WAIT_FOR(host_queue.size() == 0 && !host_desc_valid && sb.pending.size() == 0, 6000, "the host stream to be answered")
+  endtask
+
+  task automatic wait_settled(int limit);
+    `WAIT_FOR(host_idle() && sb.settled($realtime) && fmt_words.size() == 0, limit, "the traffic to drain")
+  endtask
+
+  task automatic wait_retired(int seq);
+    `WAIT_FOR(desc_of(seq) != null && desc_of(seq).retired, 8000, $sformatf("the slot of tag %0d to be released", seq % 256))
+  endtask
+
+  task automatic wait_failures(int seq, int count);
+    `WAIT_FOR(desc_of(seq) != null && desc_of(seq).failures >= count, 8000, $sformatf("failure %0d of tag %0d", count, seq % 256))
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+  endtask
+
+  task automatic wait_issues(int seq, int count);
+    `WAIT_FOR(attempts.exists(seq) && attempts[seq] >= count, 8000, $sformatf("command %0d of tag %0d", count, seq % 256))
+  endtask
+
+  task automatic reset_core(real length_ns);
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reset_fmt(real length_ns);
+    rst_fmt_n = 1'b0;
+    #(length_ns);
+    rst_fmt_n = 1'b1;
+  endtask
+
+  // Both fall together and each rises after its own minimum length.
+  task automatic reset_both();
+    rst_core_n = 1'b0;
+    rst_fmt_n = 1'b0;
+    #(8 * core_period_ns);
+    rst_core_n = 1'b1;
+    #(8 * fmt_period_ns - 8 * core_period_ns);
+    rst_fmt_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    `WAIT_FOR(host_desc_ready && rst_core_n && core_high_run > 2, 3000, "host_desc_ready after the core reset")
+  endtask
+
+  task automatic fill_all_slots();
+    int previous;
+    wait_settled(20000);
+    cmd_ready_off = 1'b1;
+    generated = 0;
+    generator = GEN_FILL;
+    `WAIT_FOR(sb.live_slots() >= SLOTS, 6000, "all 1024 slots to be admitted with the formatter stopped")
+    previous = accepted_count;
+    wait_cycles(300);
+    if (accepted_count != previous || sb.live_slots() != SLOTS) begin
+      fail("slot count", $sformatf("%0d descriptors accepted with every slot held", accepted_count - previous));
+    end
+    generator = GEN_NONE;
+    cmd_ready_off = 1'b0;
+    wait_settled(20000);
+    if (!host_desc_ready) fail("slot count", "host_desc_ready low after every slot was released");
+    $display("note: all %0d slots were held at once and released", SLOTS);
+  endtask
+
+  // TESTS
+
+  task automatic test_decisions();
+    int first;
+    int held;
+    int busy;
+
+    // ordinary writes
+    for (int zone = 0; zone < 8; zone++) begin
+      int lengths[6] = '{1, 8, 32, 33, 64, 17};
+      int offset = 0;
+      foreach (lengths[index]) begin
+        void'(write(zone, offset, lengths[index]));
+        offset += lengths[index];
+      end
+    end
+    wait_settled(8000);
+    for (int seq = 1; seq < next_seq; seq++) expect_status(seq, ADMITTED);
+
+    // early writes
+    expect_status(write(10, 0, 8), ADMITTED);
+    expect_status(write(10, 16, 8), EARLY);
+    expect_status(write(10, 24, 8), REJ_EARLY_BUSY);
+    expect_status(write(10, 8, 16), REJ_POINTER);
+    expect_status(write(10, 4, 4), REJ_POINTER);
+    expect_status(packet(10, ZONE_FINISH, 0), CFG_BUSY);
+    expect_status(packet(10, ZONE_RESET, 0), CFG_BUSY);
+    expect_status(write(10, 8, 8), ADMITTED);
+    expect_status(write(10, 24, 8), ADMITTED);
+    expect_status(write(11, 40, 8), EARLY);
+    expect_status(write(11, 0, 16), ADMITTED);
+    expect_status(write(11, 16, 25), REJ_POINTER);
+    expect_status(write(11, 16, 24), ADMITTED);
+    expect_status(write(11, 48, 1), ADMITTED);
+
+    // back to back in one zone, early linked at once
+    first = write(12, 64, 64);
+    void'(write(12, 0, 64));
+    void'(write(12, 128, 1));
+    expect_status(first, EARLY);
+    expect_status(first + 1, ADMITTED);
+    expect_status(first + 2, ADMITTED);
+
+    // capacity and boundary
+    expect_status(packet(0, SET_CAPACITY, 0), INVALID);
+    expect_status(packet(0, SET_CAPACITY, 65537), INVALID);
+    expect_status(packet(0, SET_CAPACITY, 128), CFG_DONE);
+    expect_status(write(13, 0, 64), ADMITTED);
+    expect_status(write(13, 64, 64), ADMITTED);
+    expect_status(write(13, 128, 1), REJ_BOUNDARY);
+    expect_status(write(14, 100, 64), REJ_BOUNDARY);
+    expect_status(write(14, 65, 63), EARLY);
+    expect_status(write(14, 0, 64), ADMITTED);
+    expect_status(write(14, 64, 1), ADMITTED);
+    expect_status(write(14, 128, 1), REJ_BOUNDARY);
+
+    // closed zone
+    expect_status(packet(13, ZONE_FINISH, 0), CFG_DONE);
+    expect_status(write(13, 128, 1), REJ_STATE);
+    expect_status(write(13, 0, 1), REJ_STATE);
+    expect_status(write(13, 300, 1), REJ_STATE);
+    wait_settled(8000);
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    expect_status(packet(13, ZONE_RESET, 0), CFG_DONE);
+    expect_status(write(13, 0, 64), ADMITTED);
+    expect_status(packet(0, SET_CAPACITY, 65536), CFG_DONE);
+    expect_status(write(13, 64, 64), ADMITTED);
+    expect_status(write(13, 128, 1), ADMITTED);
+
+    // zone reset while busy
+    hold_results = 1'b1;
+    busy = write(16, 0, 64);
+    wait_issues(busy, 1);
+    expect_status(packet(16, ZONE_RESET, 0), CFG_BUSY);
+    expect_status(packet(16, ZONE_FINISH, 0), CFG_DONE);
+    expect_status(write(16, 64, 8), REJ_STATE);
+    cmd_ready_off = 1'b1;
+    held = write(17, 0, 8);
+    expect_status(held, ADMITTED);
+    wait_cycles(40);
+    expect_status(packet(17, ZONE_RESET, 0), CFG_BUSY);
+    cmd_ready_off = 1'b0;
+    hold_results = 1'b0;
+    wait_retired(busy);
+    wait_retired(held);
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    expect_status(packet(16, ZONE_RESET, 0), CFG_DONE);
+    expect_status(write(16, 0, 8), ADMITTED);
+    expect_status(packet(17, ZONE_RESET, 0), CFG_DONE);
+    expect_status(write(17, 0, 8), ADMITTED);
+    first = write(18, 0, 8);
+    void'(packet(18, ZONE_RESET, 0));
+    expect_status(first, ADMITTED);
+    expect_status(first + 1, CFG_BUSY);
+
+    // packets that are invalid
+    expect_status(raw(64'h8000_0000_0000_0000), INVALID);
+    expect_status(raw(64'hC123_4567_89AB_CDE0), INVALID);
+    expect_status(raw(pack_write(19, 0, 8, next_seq, 0) | 64'h1), INVALID);
+    expect_status(raw(pack_write(19, 0, 8, next_seq, 0) | 64'h8), INVALID);
+    expect_status(write(19, 0, 8), ADMITTED);
+    for (int opcode = 4; opcode < 8; opcode++) expect_status(packet(19, opcode, 0), INVALID);
+    expect_status(raw(pack_config(19, ZONE_FINISH, 0, 0) | 64'h2), INVALID);
+    expect_status(write(19, 8, 8), ADMITTED);
+    expect_status(packet(0, SET_TRACK, 1024), INVALID);
+    expect_status(packet(0, SET_TRACK, 1023), CFG_DONE);
+    expect_status(raw(pack_config(0, SET_TRACK, 256, 0) | 64'h0000_0003_FFFF_F000), CFG_DONE);
+    expect_status(raw(pack_config(0, SET_CAPACITY, 65536, 0) | 64'h0000_0002_ABCD_E000), CFG_DONE);
+    wait_settled(8000);
+  endtask
+
+  task automatic test_hazard();
+    int failed;
+    int next;
+    int later;
+    int first;
+    int second;
+    int other;
+
+    expect_status(packet(0, SET_TRACK, 16), CFG_DONE);
+    fail_plan[next_seq] = 32'b1;
+    failed = write(20, 0, 16);
+    hold_rewrites = 1'b1;
+    wait_failures(failed, 1);
+
+    // refused within the failed range and one track after it
+    expect_status(write(20, 16, 8), REJ_HAZARD);
+    expect_status(write(20, 31, 1), REJ_HAZARD);
+    expect_status(write(20, 20, 64), REJ_HAZARD);
+    expect_status(write(20, 32, 8), EARLY);
+    expect_status(write(20, 16, 16), REJ_HAZARD);
+    expect_status(write(21, 0, 8), ADMITTED);
+    expect_status(write(21, 8, 8), ADMITTED);
+    hold_rewrites = 1'b0;
+    wait_retired(failed);
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    expect_status(write(20, 16, 16), ADMITTED);
+    expect_status(write(20, 40, 8), ADMITTED);
+
+    // guard taken with the track size at the failure
+    expect_status(packet(0, SET_TRACK, 64), CFG_DONE);
+    fail_plan[next_seq] = 32'b1;
+    failed = write(24, 0, 8);
+    hold_rewrites = 1'b1;
+    wait_failures(failed, 1);
+    expect_status(packet(0, SET_TRACK, 16), CFG_DONE);
+    expect_status(write(24, 71, 1), REJ_HAZARD);
+    expect_status(write(24, 72, 8), EARLY);
+    expect_status(write(24, 71, 1), REJ_HAZARD);
+    expect_status(write(24, 8, 64), REJ_HAZARD);
+    hold_rewrites = 1'b0;
+    wait_retired(failed);
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    expect_status(write(24, 8, 64), ADMITTED);
+
+    // a rewrite that fails twice, with a write refused and retried
+    fail_plan[next_seq] = 32'b11;
+    failed = write(25, 0, 16);
+    hold_rewrites = 1'b1;
+    wait_failures(failed, 1);
+    expect_status(write(25, 16, 8), REJ_HAZARD);
+    rewrite_passes = 1;
+    wait_failures(failed, 2);
+    expect_status(write(25, 16, 8), REJ_HAZARD);
+    rewrite_passes = 1;
+    wait_retired(failed);
+    hold_rewrites = 1'b0;
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    later = write(25, 16, 8);
+    expect_status(later, ADMITTED);
+    wait_retired(later);
+    if (desc_of(failed).issues != 3) fail("directed case", $sformatf("%s issued %0d times, the case needs 3", desc_of(failed).name(), desc_of(failed).issues));
+
+    // two adjacent slots of one zone both fail
+    hold_results = 1'b1;
+    fail_plan[next_seq] = 32'b1;
+    first = write(26, 0, 8);
+    fail_plan[next_seq] = 32'b11;
+    second = write(26, 8, 8);
+    wait_issues(second, 1);
+    hold_results = 1'b0;
+    wait_retired(second);
+    if (desc_of(first).failures != 1 || desc_of(second).failures != 1) begin
+      fail("directed case", "adjacent failures were not both acted on once");
+    end
+
+    // zone 5: A fails, B passes behind it, and neither B nor its slot may be released early
+    expect_status(packet(0, SET_TRACK, 64), CFG_DONE);
+    hold_results = 1'b1;
+    fail_plan[next_seq] = 32'b1;
+    first = write(5, 0, 64);
+    second = write(5, 64, 64);
+    wait_issues(second, 1);
+    hold_rewrites = 1'b1;
+    hold_results = 1'b0;
+    wait_issues(first, 2);
+    wait_cycles(60);
+    for (int zone = 30; zone < 38; zone++) void'(write(zone, 0, 8));
+    wait_answered();
+    hold_rewrites = 1'b0;
+    wait_retired(second);
+    if (desc_of(second).issues < 2) fail("directed case", "slot B of zone 5 was not rewritten after A");
+
+    // zone reset requested while a failing check of the zone is outstanding
+    hold_results = 1'b1;
+    fail_plan[next_seq] = 32'b1;
+    failed = write(9, 0, 64);
+    wait_issues(failed, 1);
+    wait_cycles(20);
+    expect_status(packet(9, ZONE_RESET, 0), CFG_BUSY);
+    hold_rewrites = 1'b1;
+    hold_results = 1'b0;
+    wait_failures(failed, 1);
+    expect_status(packet(9, ZONE_RESET, 0), CFG_BUSY);
+    rewrite_passes = 1;
+    wait_retired(failed);
+    hold_rewrites = 1'b0;
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    expect_status(packet(9, ZONE_RESET, 0), CFG_DONE);
+    other = write(9, 0, 64);
+    expect_status(other, ADMITTED);
+    wait_retired(other);
+    wait_settled(8000);
+  endtask
+
+  // Each of the first writes fails once and is held, so the table fills and the last failure finds no entry.
+  task automatic fill_rewrite_table(int zone_base, int count, output int without);
+    int seqs[$];
+    int commands_before = taken_commands;
+    int failures_before = sb.failures_acted;
+    hold_results = 1'b1;
+    hold_rewrites = 1'b1;
+    rewrite_passes = 0;
+    watch_chk_stall = 1'b1;
+    result_gap_percent = 50;
+    for (int index = 0; index < count; index++) begin
+      fail_plan[next_seq] = 32'b1;
+      seqs.push_back(write(zone_base + index, 0, 8));
+    end
+    wait_answered();
+    `WAIT_FOR(taken_commands >= commands_before + count, 4000, "every first command to reach the formatter")
+    hold_results = 1'b0;
+    `WAIT_FOR(sb.failures_acted >= failures_before + count, 4000, "every first result to return")
+    without = -1;
+    foreach (seqs[index]) begin
+      if (desc_of(seqs[index]).waits_without_entry) without = seqs[index];
+    end
+    if (without < 0) fail("rewrite table", $sformatf("%0d failures outstanding and none went without an entry", count));
+  endtask
+
+  task automatic test_prt_full();
+    int without;
+    int probe;
+    int previous;
+
+    // 33 failures ahead of any rewrite pass
+    expect_status(packet(0, SET_TRACK, 16), CFG_DONE);
+    fill_rewrite_table(40, PRT_ENTRIES + 1, without);
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    previous = accepted_count;
+    for (int zone = 120; zone < 124; zone++) void'(write(zone, 0, 8));
+    wait_cycles(400);
+    if (accepted_count != previous) fail("host_desc_ready hold", "descriptors accepted while a slot without an entry waits");
+    hold_rewrites = 1'b0;
+    if (without >= 0) wait_retired(without);
+    wait_answered();
+    wait_settled(10000);
+    watch_chk_stall = 1'b0;
+
+    // the slot without an entry is in flight when the formatter resets
+    fill_rewrite_table(160, PRT_ENTRIES + 1, without);
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    probe = write(130, 0, 8);
+    if (without >= 0) begin
+      `WAIT_FOR(attempts[without] >= 2, 4000, "the rewrite of the slot without an entry")
+    end
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    #(0.3 * fmt_period_ns);
+    reset_fmt(8 * fmt_period_ns);
+    wait_cycles(400);
+    if (answered(probe)) fail("host_desc_ready hold", "host stream reopened before the slot without an entry passed");
+    hold_rewrites = 1'b0;
+    if (without >= 0) wait_retired(without);
+    expect_status(probe, ADMITTED);
+    wait_settled(10000);
+    watch_chk_stall = 1'b0;
+    result_gap_percent = 0;
+  endtask
+
+  task automatic test_backpressure();
+    desc_gap_percent = 30;
+    resp_ready_percent = 70;
+    cmd_ready_percent = 60;
+    result_gap_percent = 30;
+    latency_min = 1;
+    latency_spread = 20;
+    fail_percent = 5;
+    mask_pass_percent = 5;
+    random_zones = '{1, 2, 3, 4, 5, 6, 7, 8, 60, 61, 62, 63, 64, 65, 66, 67};
+    generator = GEN_RANDOM;
+    wait_cycles(6000);
+    finish_random();
+
+    // response backpressure with sustained admission
+    desc_gap_percent = 0;
+    resp_ready_percent = 100;
+    cmd_ready_percent = 100;
+    result_gap_percent = 0;
+    latency_min = 4;
+    latency_spread = 0;
+    fail_percent = 0;
+    mask_pass_percent = 0;
+    resp_ready_forced = 1;
+    stream_zone_base = 140;
+    stream_zone_count = 32;
+    stream_length = 8;
+    generator = GEN_MANY_ZONES;
+    wait_cycles(100);
+    for (int low = 1; low <= 16; low++) begin
+      int start;
+      resp_ready_forced = 0;
+      wait_cycles(low);
+      resp_ready_forced = 1;
+      wait_cycles(10);
+      start = accepted_count;
+      wait_cycles(40);
+      if (accepted_count - start < 19) begin
+        fail("admission after response stall", $sformatf("%0d descriptors in 40 cycles after host_resp_ready was low for %0d cycles",
+                 accepted_count - start, low));
+      end
+    end
+    generator = GEN_NONE;
+    resp_ready_forced = -1;
+    wait_settled(10000);
+  endtask
+
+  task automatic finish_random();
+    generator = GEN_NONE;
+    wait_answered();
+    expect_status(packet(0, SET_CAPACITY, 65536), CFG_DONE);
+    foreach (random_zones[index]) begin
+      int zone = random_zones[index];
+      for (int round = 0; round < 40 && sb.early[zone] != null; round++) begin
+        int gap = sb.early[zone].offset - sb.write_pointer[zone];
+        int seq = write(zone, sb.write_pointer[zone], (gap > 64) ? 64 : gap);
+        `WAIT_FOR(answered(seq), 4000, "a write that closes an early gap")
+        if (desc_of(seq).status != ADMITTED) wait_cycles(200);
+      end
+      if (sb.early[zone] != null) fail("directed case", $sformatf("early write of zone %0d could not be linked", zone));
+    end
+    wait_settled(30000);
+  endtask
+
+  task automatic test_random();
+    desc_gap_percent = 20;
+    resp_ready_percent = 80;
+    cmd_ready_percent = 75;
+    result_gap_percent = 20;
+    latency_min = 1;
+    latency_spread = 30;
+    fail_percent = 6;
+    mask_pass_percent = 5;
+    random_zones = '{0, 3, 17, 40, 41, 77, 128, 129, 200, 201, 254, 255};
+    expect_status(packet(0, SET_CAPACITY, 1024), CFG_DONE);
+    expect_status(packet(0, SET_TRACK, 8), CFG_DONE);
+    generator = GEN_RANDOM;
+    wait_cycles(9000);
+    finish_random();
+    desc_gap_percent = 0;
+    resp_ready_percent = 100;
+    cmd_ready_percent = 100;
+    result_gap_percent = 0;
+    fail_percent = 0;
+    mask_pass_percent = 0;
+    fill_all_slots();
+  endtask
+
+  // One reset per step, its start moved one core cycle further from a fresh write each time.
+  task automatic reset_sweep(string kind, int steps);
+    cmd_ready_percent = 40;
+    for (int step = 0; step < steps; step++) begin
+      int zone = 16 + step * 6;
+      int trigger;
+      real start_ns;
+      fail_plan[next_seq + 1] = 32'b1;
+      trigger = write(zone, sb.write_pointer[zone], 33);
+      void'(write(zone + 1, sb.write_pointer[zone + 1], 64));
+      void'(write(zone + 2, sb.write_pointer[zone + 2], 8));
+      `WAIT_FOR(desc_of(trigger) != null || lost_seq.exists(trigger), 3000, "the write that starts a reset step")
+      for (int index = 3; index < 6; index++) void'(write(zone + index, sb.write_pointer[zone + index], 16));
+      start_ns = (desc_of(trigger) != null) ? desc_of(trigger).accepted_ns : $realtime;
+      start_ns += (step + 0.05 + 0.9 * host_rng.below(1000) / 1000.0) * core_period_ns;
+      if (start_ns > $realtime) #(start_ns - $realtime);
+      case (kind)
+        "core": reset_core(8 * core_period_ns);
+        "fmt": reset_fmt(8 * fmt_period_ns);
+        default: reset_both();
+      endcase
+      if (kind != "fmt") wait_core_ready();
+      wait_settled(8000);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int seqs[$];
+
+    // core reset with commands at the formatter, their results held until new slots exist
+    latency_min = 2;
+    hold_results = 1'b1;
+    for (int zone = 0; zone < 8; zone++) begin
+      if (zone % 3 == 0) fail_plan[next_seq] = 32'b1;
+      void'(write(zone, 0, 16));
+      void'(write(zone, 16, 64));
+      void'(write(zone, 80, 8));
+    end
+    wait_answered();
+    `WAIT_FOR(taken_commands >= 12, 4000, "commands to reach the formatter")
+    #(0.37 * core_period_ns);
+    reset_core(8 * core_period_ns);
+    wait_core_ready();
+    for (int zone = 0; zone < 8; zone++) begin
+      seqs.push_back(write(zone, 0, 8));
+      seqs.push_back(write(zone, 8, 8));
+    end
+    foreach (seqs[index]) expect_status(seqs[index], ADMITTED);
+    hold_results = 1'b0;
+    wait_settled(10000);
+    for (int round = 0; round < 40; round++) begin
+      int zone = round % 8;
+      void'(write(zone, sb.write_pointer[zone] + (round / 8) * 4, 4));
+    end
+    wait_settled(10000);
+
+    // reset start swept over a write and its transfers
+    reset_sweep("core", 40);
+    fill_all_slots();
+  endtask
+
+  task automatic test_fmt_reset();
+    int failed;
+    int seqs[$];
+
+    // over 32 slots outstanding on several zones, zone 3 at its limit
+    hold_results = 1'b1;
+    for (int index = 0; index < 40; index++) seqs.push_back(write(3, index * 8, 8));
+    for (int zone = 0; zone < 6; zone++) begin
+      if (zone != 3) for (int index = 0; index < 4; index++) void'(write(zone, index * 16, 16));
+    end
+    fail_plan[seqs[4]] = 32'b10;
+    wait_answered();
+    for (int previous = -1; previous != taken_commands; ) begin
+      previous = taken_commands;
+      wait_cycles(200);
+    end
+    $display("note: %0d commands outstanding at the formatter reset, zone 3 peaked at %0d", sb.at_formatter.size(), sb.peak_outstanding[3]);
+    #(0.61 * fmt_period_ns);
+    reset_fmt(8 * fmt_period_ns);
+    hold_results = 1'b0;
+    wait_settled(20000);
+
+    // a failed slot waits for its rewrite when the formatter resets
+    fail_plan[next_seq] = 32'b1;
+    failed = write(7, 0, 16);
+    void'(write(7, 16, 16));
+    void'(write(7, 32, 16));
+    block_after_fail = 1'b1;
+    wait_failures(failed, 1);
+    reset_fmt(8 * fmt_period_ns);
+    block_after_fail = 1'b0;
+    cmd_ready_off = 1'b0;
+    wait_settled(10000);
+    if (desc_of(failed).live_issues != 2) fail("directed case", $sformatf("%s acted on %0d times, the case needs 2", desc_of(failed).name(), desc_of(failed).live_issues));
+
+    // reset start swept over a write and its transfers
+    latency_min = 1;
+    reset_sweep("fmt", 40);
+  endtask
+
+  task automatic test_both_reset();
+    latency_min = 1;
+    reset_sweep("both", 36);
+    fill_all_slots();
+  endtask
+
+  function automatic real mean_interval_cycles(real first_ns, real last_ns, int count);
+    if (count < 2) return 99.0;
+    return (last_ns - first_ns) / core_period_ns / (count - 1);
+  endfunction
+
+  task automatic measure_phase(string phase, int warm_cycles, int window_cycles, inout real admit, inout real drain, inout real retire);
+    real admit_now;
+    real drain_now;
+    real retire_now;
+    wait_cycles(warm_cycles);
+    admit_cycles.delete();
+    drain_ns.delete();
+    retire_ns.delete();
+    measuring = 1'b1;
+    wait_cycles(window_cycles);
+    measuring = 1'b0;
+    admit_now = (admit_cycles.size() < 2) ? 99.0 : real'(admit_cycles[$] - admit_cycles[0]) / (admit_cycles.size() - 1);
+    drain_now = (drain_ns.size() < 2) ? 99.0 : mean_interval_cycles(drain_ns[0], drain_ns[$], drain_ns.size());
+    retire_now = (retire_ns.size() < 2) ? 99.0 : mean_interval_cycles(retire_ns[0], retire_ns[$], retire_ns.size());
+    $display("note: %s phase, %0d admitted, %0d drained, %0d retired: intervals %0.3f %0.3f %0.3f core cycles",
+             phase, admit_cycles.size(), drain_ns.size(), retire_ns.size(), admit_now, drain_now, retire_now);
+    if (admit_now > admit) admit = admit_now;
+    if (drain_now > drain) drain = drain_now;
+    if (retire_now > retire) retire = retire_now;
+  endtask
+
+  task automatic test_workload();
+    real admit = 0.0;
+    real drain = 0.0;
+    real retire = 0.0;
+    latency_min = 6;
+
+    // many zones
+    stream_zone_base = 0;
+    stream_zone_count = 48;
+    stream_length = 64;
+    generator = GEN_MANY_ZONES;
+    measure_phase("many-zone", 300, 2000, admit, drain, retire);
+    generator = GEN_NONE;
+    wait_settled(10000);
+
+    // one zone streaming
+    stream_zone_base = 200;
+    generator = GEN_ONE_ZONE;
+    measure_phase("single-zone", 300, 1400, admit, drain, retire);
+    generator = GEN_NONE;
+    wait_settled(10000);
+
+    $display("FIGURE admit_interval %0.2f", admit);
+    $display("FIGURE drain_interval %0.2f", drain);
+    $display("FIGURE retire_interval %0.2f", retire);
+    $display("FIGURE admit_latency %0d", sb.max_latency);
+    if (admit >= 2.005 || drain >= 2.005 || retire >= 2.005) begin
+      fail("sustained rate", $sformatf("intervals %0.3f %0.3f %0.3f core cycles, goal 2.0", admit, drain, retire));
+    end
+  endtask
+
+  // MAIN SEQUENCE
+
+  initial begin
+    real core_reset_ns = 20 * 8.474;
+    real fmt_reset_ns = 20 * 11.111;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+    end
+    if ($value$plusargs("watchdog_us=%f", watchdog_us)) begin
+    end
+    sb = new(core_period_ns, fmt_period_ns);
+    host_rng = new(seed * 2 + 1);
+    fmt_rng = new(seed * 2 + 2);
+    $display("note: test %s, seed %0d, clk_core %0.3f ns, clk_fmt %0.3f ns from %0.3f ns", test_name, seed, core_period_ns, fmt_period_ns, fmt_phase_ns);
+
+    // power-on reset, at the minimum length for the reset runs
+    if (test_name == "core_reset" || test_name == "fmt_reset" || test_name == "both_reset") begin
+      core_reset_ns = 8 * core_period_ns;
+      fmt_reset_ns = 8 * fmt_period_ns;
+    end
+    fork
+      begin
+        #(core_reset_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(fmt_reset_ns);
+        rst_fmt_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "decisions": test_decisions();
+      "hazard": test_hazard();
+      "prt_full": test_prt_full();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      "core_reset": test_core_reset();
+      "fmt_reset": test_fmt_reset();
+      "both_reset": test_both_reset();
+      default: fail("bench", $sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_settled(20000);
+    sb.final_check($realtime);
+    finish_run();
+  end
+
+  initial begin
+    real limit_us = 3000.0;
+    if ($value$plusargs("watchdog_us=%f", limit_us)) begin
+    end
+    #(limit_us * 1000.0);
+    fail("watchdog", $sformatf("test %s still running after %0.0f us", test_name, limit_us));
+    finish_run();
+  end
+
+endmodule
