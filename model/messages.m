@@ -1,10 +1,9 @@
 -- Cut down to finish in five minutes: at most four commands and results are
--- between drain and verify (the drain stalls beyond that), so a zone never
--- has two rewound commands in flight behind two live ones while the other
--- zone has a command too. Left out are ZONE_FINISH, SET_TRACK and
--- SET_CAPACITY, both resets together, the C-SCAN choice between zones (any
--- zone with a head may issue) and the bitmap halves, which the pipeline
--- model covers.
+-- between drain and verify, and the drain stalls beyond that. Without the
+-- limit each zone could have three (two live, one discarded) at once. Left
+-- out are ZONE_FINISH, SET_TRACK and SET_CAPACITY, both resets together, the
+-- C-SCAN choice between zones (any zone with a head may issue) and the bitmap
+-- halves, which the pipeline model covers.
 
 -- SIZES
 const

@@ -360,9 +360,9 @@ end;
 
 -- PHASE 1 EDGE: verify acts, fetches land, admit edges 0, 2 and 4
 procedure PhaseOne(accept: boolean; kind: Kind; z: Zone; offset: Sector; wide: boolean);
-var zoneWrite: 0..3; descB: 0..3; linkA: 0..3; bitmapPort: 0..3; push: 0..3; d: Descriptor;
+var zoneWrite: 0..3; descB: 0..3; linkA: 0..3; bitmapPort: 0..3; d: Descriptor;
 begin
-  zoneWrite := 0; descB := 0; linkA := 0; bitmapPort := 0; push := 0;
+  zoneWrite := 0; descB := 0; linkA := 0; bitmapPort := 0;
 
   for w: Zone do
     if window[w].fetch = FETCHING then

@@ -27,6 +27,7 @@ module wsb_async_fifo #(
   localparam int PtrWidth = AddrWidth + 1;
   localparam logic [PtrWidth-1:0] FullFlip = {2'b11, {(PtrWidth - 2) {1'b0}}};
 
+  logic [3:0]              wr_down_recent;  // ~wr_up over the last four cycles
   logic                    wr_clear_n;
   logic                    wr_ptr_rst_n;
   logic                    wr_accept;
@@ -35,6 +36,7 @@ module wsb_async_fifo #(
   logic [PtrWidth-1:0]     wr_gray;
   logic [PtrWidth-1:0]     rd_gray_at_wr;   // read pointer on wr_clk
 
+  logic [3:0]              rd_down_recent;
   logic                    rd_clear_n;
   logic                    rd_ptr_rst_n;
   logic                    rd_take;
@@ -48,11 +50,14 @@ module wsb_async_fifo #(
 
   // WRITE POINTER
 
-  // The pointers clear only while both domains are in reset. The condition is
-  // registered so that no glitch reaches the clear pins, and scan_en holds the
-  // clear off during shift because there is no scan_mode bypass at this level.
+  // The pointers clear only while both domains are in reset. The clear waits
+  // four cycles into the own reset so that the far side sees this side go
+  // down before it sees the pointer jump. The condition is registered so that
+  // no glitch reaches the clear pins, and scan_en holds the clear off during
+  // shift because there is no scan_mode bypass at this level.
   always_ff @(posedge wr_clk) begin
-    wr_clear_n <= wr_up | ~wr_peer_down;
+    wr_down_recent <= {wr_down_recent[2:0], ~wr_up};
+    wr_clear_n <= wr_up | ~(&wr_down_recent) | ~wr_peer_down;
   end
 
   assign wr_ptr_rst_n = wr_clear_n | scan_en;
@@ -103,7 +108,8 @@ module wsb_async_fifo #(
   // READ POINTER
 
   always_ff @(posedge rd_clk) begin
-    rd_clear_n <= rd_up | ~rd_peer_down;
+    rd_down_recent <= {rd_down_recent[2:0], ~rd_up};
+    rd_clear_n <= rd_up | ~(&rd_down_recent) | ~rd_peer_down;
   end
 
   assign rd_ptr_rst_n = rd_clear_n | scan_en;

@@ -29,7 +29,7 @@ module wsb_fmt_bridge (
 
   logic        core_up;             // core_rst_n released one cycle late
   logic        fmt_up_at_core;
-  logic [2:0]  fmt_down_recent;   // fmt_down over the last three cycles
+  logic [2:0]  fmt_down_recent;     // fmt_down over the last three cycles
   logic        core_hold;
   logic        fmt_hold_at_core;
   logic        cmd_fifo_full;

@@ -192,6 +192,11 @@ module wsb_slot_manager
   logic             rec_walk_write;
   logic [7:0]       lookup_zone;
   logic [4:0]       lookup_out;
+  logic [ZONES-1:0] lookup_select;
+  logic [ZONES-1:0] finder_select;
+  logic [ZONES-1:0] walk_select;
+  logic [9:0]       finder_head;
+  logic [9:0]       walk_retire;
 
   // PHASE AND INITIALISATION
   always_ff @(posedge clk or negedge rst_n) begin
@@ -558,6 +563,8 @@ module wsb_slot_manager
   for (genvar word = 0; word < 32; word++) begin : g_word
     logic issued_clk;
     logic no_entry_clk;
+    logic [31:0] issued_q;
+    logic [31:0] no_entry_q;
 
     wsb_clock_gate u_issued_gate (
         .clk        (clk),
@@ -565,9 +572,6 @@ module wsb_slot_manager
         .test_enable(scan_en),
         .gated_clk  (issued_clk)
     );
-
-    logic [31:0] issued_q;
-    logic [31:0] no_entry_q;
 
     always_ff @(posedge issued_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -616,9 +620,25 @@ module wsb_slot_manager
   // The count lookup serves the verify in phase 1, the finder in phase 0 and
   // the recovery walk while both are stopped.
   assign lookup_zone = recovering ? rec_index[7:0] : (phase ? look_zone : next_zone);
-  assign lookup_out = outstanding[lookup_zone];
+  assign lookup_select = zone_select(1'b1, lookup_zone);
+  assign finder_select = zone_select(1'b1, next_zone);
+  assign walk_select = zone_select(1'b1, rec_index[7:0]);
+
+  // Table reads are decoded AND-OR trees, which map smaller than a mux tree.
+  always_comb begin
+    lookup_out = 5'd0;
+    look_discard = 5'd0;
+    finder_head = 10'd0;
+    walk_retire = 10'd0;
+    for (int zone = 0; zone < ZONES; zone++) begin
+      lookup_out = lookup_out | ({5{lookup_select[zone]}} & outstanding[zone]);
+      look_discard = look_discard | ({5{lookup_select[zone]}} & discard[zone]);
+      finder_head = finder_head | ({10{finder_select[zone]}} & head_slot[zone]);
+      walk_retire = walk_retire | ({10{walk_select[zone]}} & retire[zone]);
+    end
+  end
+
   assign look_out = lookup_out;
-  assign look_discard = discard[lookup_zone];
   assign look_no_entry = no_entry[look_slot[9:5]][look_slot[4:0]];
 
   // REFILL FINDER
@@ -687,7 +707,7 @@ module wsb_slot_manager
   always_ff @(posedge clk) begin
     if (cand_load) begin
       cand_zone <= next_zone;
-      cand_slot <= (head_we && head_wzone == next_zone) ? head_wslot : head_slot[next_zone];
+      cand_slot <= (head_we && head_wzone == next_zone) ? head_wslot : finder_head;
       cand_count <= (out_we && out_wzone == next_zone) ? out_wvalue : lookup_out;
     end else begin
       if (head_we && head_wzone == cand_zone) begin
@@ -711,7 +731,7 @@ module wsb_slot_manager
     end else if (rec_state == REC_WALK) begin
       rec_head_request = look_out != 5'd0;
       rec_head_zone = rec_index[7:0];
-      rec_head_slot = retire[rec_index[7:0]];
+      rec_head_slot = walk_retire;
     end
   end
 

@@ -67,15 +67,28 @@ simulate() {
 }
 
 # BRIDGE TEST
+# The plain run uses rtl/wsb_sync.sv. The others use the synchronizer model
+# in the testbench, with random, late-pointer and all-late resolution, and
+# once at the six-period reset length that the synchronizer depths allow.
 failed=0
 build "$repo/rtl" "$out/bridge"
 build "$repo/rtl" "$out/bridge_random_sync" random
-for variant in bridge bridge_random_sync; do
-  if simulate "$out/$variant/sim" "$out/$variant.log" "$@"; then
-    echo "$variant: $(grep '^bridge:' "$out/$variant.log")"
+runs=(
+  "bridge@@bridge"
+  "bridge_random_sync@@bridge_random_sync"
+  "bridge_slow_pointers@@bridge_random_sync@@+slow_pointers"
+  "bridge_slow_sync@@bridge_random_sync@@+slow_sync"
+  "bridge_six_periods@@bridge_random_sync@@+core_reset_cycles=6 +fmt_reset_cycles=6 +random_trials=600"
+)
+for run in "${runs[@]}"; do
+  IFS='@' read -r name _ simulator _ options <<< "$run"
+  read -r -a arguments <<< "${options:-}"
+  if simulate "$out/$simulator/sim" "$out/$name.log" "${arguments[@]}" "$@"; then
+    line=$(grep '^bridge:' "$out/$name.log")
+    echo "$name: ${line#bridge: }"
   else
-    echo "$variant: FAILED, see $out/$variant.log"
-    grep -m5 ERROR "$out/$variant.log" || tail -5 "$out/$variant.log"
+    echo "$name: FAILED, see $out/$name.log"
+    grep -m5 ERROR "$out/$name.log" || tail -5 "$out/$name.log"
     failed=1
   fi
 done
@@ -89,14 +102,14 @@ mutants=(
   "wsb_fmt_bridge.sv@@assign cmd_read_flush = core_down | fmt_hold;@@assign cmd_read_flush = ~fmt_up;"
   "wsb_fmt_bridge.sv@@end else if (inflight == '0 && !fmt_cmd_valid) begin@@end else if (inflight == '0) begin"
   "wsb_fmt_bridge.sv@@assign chk_read_flush = fmt_down | core_hold | chk_flush;@@assign chk_read_flush = ~core_up | chk_flush;"
-  "wsb_async_fifo.sv@@wr_clear_n <= wr_up | ~wr_peer_down;@@wr_clear_n <= wr_up;"
+  "wsb_async_fifo.sv@@wr_clear_n <= wr_up | ~(&wr_down_recent) | ~wr_peer_down;@@wr_clear_n <= wr_up | ~(&wr_down_recent);"
   "wsb_fmt_bridge.sv@@assign cmd_full = cmd_fifo_full | fmt_down | core_hold | fmt_hold_at_core;@@assign cmd_full = cmd_fifo_full | fmt_down | core_hold;"
-  "wsb_fmt_bridge.sv@@fmt_hold <= core_down | (|core_down_recent);@@fmt_hold <= core_down;"
+  "wsb_fmt_bridge.sv@@core_hold <= fmt_down | (|fmt_down_recent);@@core_hold <= fmt_down;"
 )
 survivors=0
 for index in "${!mutants[@]}"; do
   copy="$out/mutant$index"
-  rm -rf "$copy.rtl"
+  rm -rf "$copy.rtl" "$copy.log" "$copy.six.log"
   mkdir -p "$copy.rtl"
   for file in "${bridge_rtl[@]}"; do cp "$repo/rtl/$file" "$copy.rtl/"; done
   MUTANT="${mutants[$index]}" DIRECTORY="$copy.rtl" python3 - <<'PY'
@@ -109,14 +122,13 @@ if before not in text:
 open(path, "w").write(text.replace(before, after, 1))
 PY
   build "$copy.rtl" "$copy" random
-  if simulate "$copy/sim" "$copy.log" +random_trials=400; then
+  if simulate "$copy/sim" "$copy.log" +random_trials=400 \
+    && simulate "$copy/sim" "$copy.six.log" +core_reset_cycles=6 +fmt_reset_cycles=6 +random_trials=600; then
     echo "mutant $index survived: ${mutants[$index]##*@@}"
     survivors=$((survivors + 1))
   else
-    echo "mutant $index killed: $(grep -m1 ERROR "$copy.log" || tail -1 "$copy.log")"
+    echo "mutant $index killed: $(awk '/ERROR/ { print; exit }' "$copy.log" "$copy.six.log" 2>/dev/null)"
   fi
 done
-if [[ $survivors -ne 0 ]]; then
-  echo "run_bridge: $survivors mutants survived" >&2
-  exit 1
-fi
+echo "mutants: $((${#mutants[@]} - survivors)) killed, $survivors survived"
+[[ $survivors -eq 0 ]] || exit 1

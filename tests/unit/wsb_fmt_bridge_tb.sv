@@ -13,7 +13,8 @@ module wsb_fmt_bridge_tb;
     BothTogether,
     BothShifted,
     FmtThenCore,
-    CoreThenFmt
+    CoreThenFmt,
+    EndTogether
   } scenario_t;
 
   typedef struct {
@@ -594,7 +595,7 @@ module wsb_fmt_bridge_tb;
 
     // sweep of the reset start across a command and a result transfer
     for (int on_result = 0; on_result < 2; on_result++) begin
-      for (int scenario = CoreAlone; scenario <= CoreThenFmt; scenario++) begin
+      for (int scenario = CoreAlone; scenario <= EndTogether; scenario++) begin
         for (int step = 0; step < Offsets; step++) begin
           automatic realtime offset = step * (CorePeriod + FmtPeriod) / Offsets;
           automatic realtime shift = -64.0 + 8.0 * step;
@@ -604,6 +605,10 @@ module wsb_fmt_bridge_tb;
           end
           if (scenario == CoreThenFmt) begin
             shift = core_reset_length + 10.0 - 3.0 * step;
+          end
+          // The formatter reset ends from 20 ns before to 25 ns after the core reset.
+          if (scenario == EndTogether) begin
+            shift = core_reset_length - fmt_reset_length - 20.0 + 3.0 * step;
           end
           errors_before = errors;
           run_trial(number, scenario_t'(scenario), on_result[0], offset, shift, core_reset_length, fmt_reset_length,
@@ -616,7 +621,7 @@ module wsb_fmt_bridge_tb;
 
     // random trials with longer resets and chk_flush pulses
     for (int trial = 0; trial < random_trials; trial++) begin
-      automatic scenario_t scenario = scenario_t'($urandom_range(CoreThenFmt));
+      automatic scenario_t scenario = scenario_t'($urandom_range(EndTogether));
       automatic realtime offset = $urandom_range(0, 20000) / 1000.0;
       automatic realtime shift = ($urandom_range(0, 200000) / 1000.0) - 100.0;
       automatic realtime core_length = core_reset_length * (1.0 + $urandom_range(0, 3) * $urandom_range(0, 100) / 100.0);
@@ -652,10 +657,23 @@ module wsb_sync #(
 
   logic [WIDTH-1:0] meta;
   logic [WIDTH-1:0] d_before;
+  int               late_percent = 50;
+
+  // With +slow_pointers every Gray pointer change is late and every level
+  // change is on time, the worst case for a pointer that jumps in a reset.
+  // With +slow_sync every change is late.
+  initial begin
+    if ($test$plusargs("slow_pointers")) begin
+      late_percent = WIDTH > 1 ? 100 : 0;
+    end
+    if ($test$plusargs("slow_sync")) begin
+      late_percent = 100;
+    end
+  end
 
   always @(posedge clk) begin
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      if (d[bit_index] !== d_before[bit_index] && $urandom_range(1) == 1) begin
+      if (d[bit_index] !== d_before[bit_index] && $urandom_range(99) < late_percent) begin
         meta[bit_index] <= meta[bit_index];
       end else begin
         meta[bit_index] <= d[bit_index];
