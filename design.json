@@ -63,7 +63,8 @@
       "+test=random +seed=2",
       "+test=core_reset",
       "+test=fmt_reset",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=zones"
     ],
     "timescale": "1ns/1ps"
   },
@@ -79,8 +80,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/wsb_func.sdc",
-      "flow/wsb_io.sdc"
+      "flow/wsb.sdc"
     ]
   },
   "goal": {

@@ -14,6 +14,7 @@ RUNS=(
   "+test=core_reset"
   "+test=fmt_reset"
   "+test=both_reset"
+  "+test=zones"
 )
 
 out=build/tb
@@ -31,7 +32,7 @@ fi
 mkdir -p $out
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
   +define+FUNCTIONAL -I$sram -y $sram +libext+.v -v $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v \
-  -MAKEFLAGS OPT_FAST=-O1 --top-module wsb_tb -Mdir $out/obj -o bench \
+  --x-initial unique --x-assign unique -MAKEFLAGS OPT_FAST=-O1 --top-module wsb_tb -Mdir $out/obj -o bench \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $rtl tb/wsb_ref_pkg.sv tb/wsb_tb.sv > $out/build.log 2>&1
 if [ ! -x $out/obj/bench ] || grep -q '^%Error' $out/build.log; then

@@ -976,7 +976,6 @@ package wsb_ref_pkg;
       for (int index = recent.size() - 1; index >= 0; index--) begin
         wsb_acted acted = recent[index];
         wsb_desc desc = acted.desc;
-        if ($test$plusargs("modeltrace")) $display("rollback? %s passed %0d at %0.3f owner %s retired %0d", desc.name(), acted.passed, acted.at_ns, slot_owner[desc.slot] == null ? "none" : slot_owner[desc.slot].name(), desc.retired);
         if (acted.at_ns <= at_ns - seen_window_ns || desc.epoch != epoch) continue;
         if (acted.passed) begin
           // A later result that the block surely acted on means every earlier one was acted on too.

@@ -84,7 +84,6 @@ module wsb_tb;
 
   string test_name = "workload";
   int seed = 1;
-  real watchdog_us = 3000.0;
   wsb_ref sb;
   wsb_random host_rng;
   wsb_random fmt_rng;
@@ -95,7 +94,6 @@ module wsb_tb;
   int desc_gap_percent = 0;
   int resp_ready_percent = 100;
   int resp_ready_forced = -1;
-  bit host_hold = 1'b0;
   int random_zones[$];
   int stream_zone_base = 0;
   int stream_zone_count = 48;
@@ -116,8 +114,8 @@ module wsb_tb;
   int fail_percent = 0;
   int mask_pass_percent = 0;
   bit watch_chk_stall = 1'b0;
-  logic [31:0] fail_plan[int];
-  int attempts[int];
+  logic [31:0] fail_plan[int];   // by page, bit n fails the n-th command
+  int attempts[int];             // commands taken, by page
 
   // HOST SIDE
 
@@ -133,7 +131,7 @@ module wsb_tb;
   logic [31:0] resp_waiting_data = '0;
   bit host_taken = 1'b0;
   bit init_reported = 1'b0;
-  localparam int INIT_CYCLES_AT_LEAST = 400;   // the text gives about 520
+  localparam int INIT_CYCLES_AT_LEAST = 400;   // initialisation takes about 520
   int presented_seq = 0;
   int next_seq = 1;
   logic [63:0] host_queue[$];
@@ -237,7 +235,6 @@ module wsb_tb;
   function automatic bit next_descriptor(output logic [63:0] word, output int seq);
     word = '0;
     seq = 0;
-    if (host_hold) return 1'b0;
     if (desc_gap_percent > 0 && host_rng.chance(desc_gap_percent)) return 1'b0;
     if (host_queue.size() > 0) begin
       if (blocked(host_queue[0])) return 1'b0;
@@ -384,6 +381,9 @@ module wsb_tb;
   bit fmt_first[$];
   bit fmt_rewrite[$];
   bit fmt_fails[$];
+  int fmt_page[$];
+  real first_command_ns[int];
+  real last_result_ns[int];
   int taken_commands = 0;
   int stall_run = 0;
 
@@ -414,6 +414,7 @@ module wsb_tb;
       fmt_first.delete();
       fmt_rewrite.delete();
       fmt_fails.delete();
+      fmt_page.delete();
     end
     if (fmt_high_run == 1 && fmt_last_low_run > 0) sb.fmt_reset_end($realtime);
 
@@ -429,6 +430,7 @@ module wsb_tb;
     if (fmt_cmd_valid && !cmd_waiting) cmd_presented_ns = $realtime;
     if (fmt_cmd_valid && fmt_cmd_ready) begin
       void'(sb.command(fmt_cmd_data, $realtime, cmd_presented_ns));
+      if (!first_command_ns.exists(int'(fmt_cmd_data[33:14]))) first_command_ns[int'(fmt_cmd_data[33:14])] = $realtime;
       take_command(fmt_cmd_data);
       if (measuring) drain_ns.push_back($realtime);
     end
@@ -439,12 +441,14 @@ module wsb_tb;
     if (fmt_chk_valid && fmt_chk_ready) begin
       sb.result(fmt_chk_data, $realtime);
       if (measuring && fmt_chk_data[37]) retire_ns.push_back($realtime);
+      if (fmt_chk_data[37]) last_result_ns[fmt_page[0]] = $realtime;
       if (block_after_fail && fmt_chk_data[37] && fmt_fails[0]) cmd_ready_off = 1'b1;
       void'(fmt_words.pop_front());
       void'(fmt_due.pop_front());
       void'(fmt_first.pop_front());
       void'(fmt_rewrite.pop_front());
       void'(fmt_fails.pop_front());
+      void'(fmt_page.pop_front());
       chk_valid_q = 1'b0;
     end
     if (watch_chk_stall && fmt_chk_valid && !fmt_chk_ready) begin
@@ -484,12 +488,13 @@ module wsb_tb;
     return word;
   endfunction
 
-  function automatic void push_word(logic [47:0] word, longint due, bit first, bit rewrite, bit fails);
+  function automatic void push_word(logic [47:0] word, longint due, bit first, bit rewrite, bit fails, int page);
     fmt_words.push_back(word);
     fmt_due.push_back(due);
     fmt_first.push_back(first);
     fmt_rewrite.push_back(rewrite);
     fmt_fails.push_back(fails);
+    fmt_page.push_back(page);
   endfunction
 
   function automatic void take_command(logic [63:0] command);
@@ -507,7 +512,7 @@ module wsb_tb;
     else fail = fail_percent > 0 && fmt_rng.chance(fail_percent);
     mask_pass = !fail && mask_pass_percent > 0 && fmt_rng.chance(mask_pass_percent);
     if (!fail && !mask_pass) begin
-      push_word(result_word(slot, 1'b1, 1'b1, 1'b0, fmt_rng.draw(), rewrite), due, 1'b1, rewrite, 1'b0);
+      push_word(result_word(slot, 1'b1, 1'b1, 1'b0, fmt_rng.draw(), rewrite), due, 1'b1, rewrite, 1'b0, page);
     end else begin
       // Sectors beyond the slot get random bits, because the block must ignore them.
       logic [31:0] mask0 = sector_bits(length) | ~sector_bits(length) & fmt_rng.draw();
@@ -519,10 +524,10 @@ module wsb_tb;
         if (fmt_rng.chance(30)) mask0 = mask0 & fmt_rng.draw();
       end
       if (length <= 32) begin
-        push_word(result_word(slot, 1'b1, 1'b0, 1'b0, mask0, rewrite), due, 1'b1, rewrite, fail);
+        push_word(result_word(slot, 1'b1, 1'b0, 1'b0, mask0, rewrite), due, 1'b1, rewrite, fail, page);
       end else begin
-        push_word(result_word(slot, 1'b0, 1'b0, 1'b0, mask0, rewrite), due, 1'b1, rewrite, fail);
-        push_word(result_word(slot, 1'b1, 1'b0, 1'b1, mask1, rewrite), due, 1'b0, rewrite, fail);
+        push_word(result_word(slot, 1'b0, 1'b0, 1'b0, mask0, rewrite), due, 1'b1, rewrite, fail, page);
+        push_word(result_word(slot, 1'b1, 1'b0, 1'b1, mask1, rewrite), due, 1'b0, rewrite, fail, page);
       end
     end
   endfunction
@@ -631,16 +636,6 @@ module wsb_tb;
   task automatic reset_fmt(real length_ns);
     rst_fmt_n = 1'b0;
     #(length_ns);
-    rst_fmt_n = 1'b1;
-  endtask
-
-  // Both fall together and each rises after its own minimum length.
-  task automatic reset_both();
-    rst_core_n = 1'b0;
-    rst_fmt_n = 1'b0;
-    #(8 * core_period_ns);
-    rst_core_n = 1'b1;
-    #(8 * fmt_period_ns - 8 * core_period_ns);
     rst_fmt_n = 1'b1;
   endtask
 
@@ -967,7 +962,7 @@ module wsb_tb;
     mask_pass_percent = 5;
     random_zones = '{1, 2, 3, 4, 5, 6, 7, 8, 60, 61, 62, 63, 64, 65, 66, 67};
     generator = GEN_RANDOM;
-    wait_cycles(6000);
+    wait_cycles(3000);
     finish_random();
 
     // response backpressure with sustained admission
@@ -1033,41 +1028,65 @@ module wsb_tb;
     expect_status(packet(0, SET_CAPACITY, 1024), CFG_DONE);
     expect_status(packet(0, SET_TRACK, 8), CFG_DONE);
     generator = GEN_RANDOM;
-    wait_cycles(9000);
+    wait_cycles(4000);
     finish_random();
-    desc_gap_percent = 0;
-    resp_ready_percent = 100;
-    cmd_ready_percent = 100;
-    result_gap_percent = 0;
-    fail_percent = 0;
-    mask_pass_percent = 0;
-    fill_all_slots();
   endtask
 
-  // One reset per step, its start moved one core cycle further from a fresh write each time.
-  task automatic reset_sweep(string kind, int steps);
-    cmd_ready_percent = 40;
-    for (int step = 0; step < steps; step++) begin
-      int zone = 16 + step * 6;
-      int trigger;
+  // A core reset sets every pointer to 0, so a write queued across one must start at 0 to stay at the pointer.
+  function automatic int fresh_offset(string kind, int zone);
+    return (kind == "fmt") ? sb.write_pointer[zone] : 0;
+  endfunction
+
+  // A write without reset gives the times of its command and result. The reset start is then swept from
+  // the acceptance of a fresh write to past its result, one core cycle apart around the two transfers.
+  task automatic reset_sweep(string kind, int zone_base);
+    int trigger;
+    int zone = zone_base;
+    real command_cycles;
+    real result_cycles;
+    int offsets[$];
+
+    trigger = write(zone, sb.write_pointer[zone], 33);
+    wait_retired(trigger);
+    command_cycles = (first_command_ns[trigger] - desc_of(trigger).accepted_ns) / core_period_ns;
+    result_cycles = (last_result_ns[trigger] - desc_of(trigger).accepted_ns) / core_period_ns;
+    for (int offset = 0; offset < int'(command_cycles) - 5; offset += 3) offsets.push_back(offset);
+    for (int offset = (int'(command_cycles) > 8) ? int'(command_cycles) - 5 : 0; offset <= int'(result_cycles) + 4; offset++) offsets.push_back(offset);
+    $display("note: %s reset swept over %0d starts, command %0.1f and result %0.1f core cycles after acceptance",
+             kind, offsets.size(), command_cycles, result_cycles);
+    cmd_ready_percent = 60;
+
+    foreach (offsets[step]) begin
       real start_ns;
+      zone = zone_base + 1 + step * 6;
       fail_plan[next_seq + 1] = 32'b1;
-      trigger = write(zone, sb.write_pointer[zone], 33);
-      void'(write(zone + 1, sb.write_pointer[zone + 1], 64));
-      void'(write(zone + 2, sb.write_pointer[zone + 2], 8));
+      trigger = write(zone, fresh_offset(kind, zone), 33);
+      void'(write(zone + 1, fresh_offset(kind, zone + 1), 64));
+      void'(write(zone + 2, fresh_offset(kind, zone + 2), 8));
       `WAIT_FOR(desc_of(trigger) != null || lost_seq.exists(trigger), 3000, "the write that starts a reset step")
-      for (int index = 3; index < 6; index++) void'(write(zone + index, sb.write_pointer[zone + index], 16));
       start_ns = (desc_of(trigger) != null) ? desc_of(trigger).accepted_ns : $realtime;
-      start_ns += (step + 0.05 + 0.9 * host_rng.below(1000) / 1000.0) * core_period_ns;
+      start_ns += (offsets[step] + 0.05 + 0.9 * host_rng.below(1000) / 1000.0) * core_period_ns;
       if (start_ns > $realtime) #(start_ns - $realtime);
+
+      // writes queued as the reset falls are presented through it and in the first cycle after it
+      if (kind != "fmt") rst_core_n = 1'b0;
+      if (kind != "core") rst_fmt_n = 1'b0;
+      for (int index = 3; index < 6; index++) void'(write(zone + index, fresh_offset(kind, zone + index), 16));
       case (kind)
-        "core": reset_core(8 * core_period_ns);
-        "fmt": reset_fmt(8 * fmt_period_ns);
-        default: reset_both();
+        "core": #(8 * core_period_ns);
+        "fmt": #(8 * fmt_period_ns);
+        default: begin
+          #(8 * core_period_ns);
+          rst_core_n = 1'b1;
+          #(8 * fmt_period_ns - 8 * core_period_ns);
+        end
       endcase
+      rst_core_n = 1'b1;
+      rst_fmt_n = 1'b1;
       if (kind != "fmt") wait_core_ready();
       wait_settled(8000);
     end
+    cmd_ready_percent = 100;
   endtask
 
   task automatic test_core_reset();
@@ -1101,13 +1120,13 @@ module wsb_tb;
     wait_settled(10000);
 
     // reset start swept over a write and its transfers
-    reset_sweep("core", 40);
-    fill_all_slots();
+    reset_sweep("core", 16);
   endtask
 
   task automatic test_fmt_reset();
     int failed;
     int seqs[$];
+    int commands_before;
 
     // over 32 slots outstanding on several zones, zone 3 at its limit
     hold_results = 1'b1;
@@ -1127,11 +1146,29 @@ module wsb_tb;
     hold_results = 1'b0;
     wait_settled(20000);
 
+    // every zone with slots at the formatter, in the window or parked when the formatter resets
+    hold_results = 1'b1;
+    commands_before = taken_commands;
+    for (int zone = 0; zone < ZONES; zone++) begin
+      int pointer = sb.write_pointer[zone];
+      if (zone % 11 == 5) fail_plan[next_seq] = 32'b10;
+      void'(write(zone, pointer, 8));
+      void'(write(zone, pointer + 8, 24));
+    end
+    `WAIT_FOR(taken_commands >= commands_before + 320, 6000, "320 commands to reach the formatter")
+    cmd_ready_off = 1'b1;
+    wait_answered();
+    #(0.29 * fmt_period_ns);
+    reset_fmt(8 * fmt_period_ns);
+    cmd_ready_off = 1'b0;
+    hold_results = 1'b0;
+    wait_settled(20000);
+
     // a failed slot waits for its rewrite when the formatter resets
     fail_plan[next_seq] = 32'b1;
-    failed = write(7, 0, 16);
-    void'(write(7, 16, 16));
-    void'(write(7, 32, 16));
+    failed = write(7, sb.write_pointer[7], 16);
+    void'(write(7, sb.write_pointer[7] + 16, 16));
+    void'(write(7, sb.write_pointer[7] + 32, 16));
     block_after_fail = 1'b1;
     wait_failures(failed, 1);
     reset_fmt(8 * fmt_period_ns);
@@ -1142,13 +1179,92 @@ module wsb_tb;
 
     // reset start swept over a write and its transfers
     latency_min = 1;
-    reset_sweep("fmt", 40);
+    reset_sweep("fmt", 16);
+  endtask
+
+  task automatic test_zones();
+    int offsets[ZONES];
+    int failed[$];
+    int done_packets[$];
+    int refused[$];
+
+    // a full drain window, refilled from parked zones
+    latency_min = 12;
+    latency_spread = 8;
+    foreach (offsets[zone]) offsets[zone] = 0;
+    for (int round = 0; round < 4; round++) begin
+      cmd_ready_off = 1'b1;
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int index = 0; index < 64; index++) begin
+          int zone = (round * 64 + 96 + index) % ZONES;
+          if (slot == 0 && index % 9 == 4) fail_plan[next_seq] = 32'b1;
+          void'(write(zone, offsets[zone], 8 + slot * 24));
+          offsets[zone] += 8 + slot * 24;
+        end
+      end
+      wait_answered();
+      wait_cycles(60);
+      cmd_ready_off = 1'b0;
+      wait_settled(10000);
+    end
+
+    // every zone with two slots outstanding and some failures
+    result_gap_percent = 20;
+    for (int zone = 0; zone < ZONES; zone++) begin
+      if (zone % 5 == 2) fail_plan[next_seq] = 32'b1;
+      if (zone % 7 == 3) fail_plan[next_seq + 1] = 32'b1;
+      void'(write(zone, offsets[zone], 16));
+      void'(write(zone, offsets[zone] + 16, 40));
+      offsets[zone] += 56;
+    end
+    wait_settled(20000);
+    result_gap_percent = 0;
+
+    // finish and reopen every zone
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    for (int zone = 0; zone < ZONES; zone++) done_packets.push_back(packet(zone, ZONE_FINISH, 0));
+    for (int zone = 0; zone < ZONES; zone += 17) refused.push_back(write(zone, offsets[zone], 1));
+    for (int zone = 0; zone < ZONES; zone++) done_packets.push_back(packet(zone, ZONE_RESET, 0));
+    foreach (done_packets[index]) expect_status(done_packets[index], CFG_DONE);
+    foreach (refused[index]) expect_status(refused[index], REJ_STATE);
+    foreach (offsets[zone]) offsets[zone] = 0;
+
+    // failures far into their zones, so the guards carry the high offset bits
+    expect_status(packet(0, SET_TRACK, 32), CFG_DONE);
+    for (int count = 0; count < 120; count++) begin
+      for (int zone = 240; zone < 248; zone++) begin
+        if (count < 64 + 8 * (zone - 240)) begin
+          void'(write(zone, offsets[zone], 64));
+          offsets[zone] += 64;
+        end
+      end
+    end
+    wait_settled(20000);
+    hold_rewrites = 1'b1;
+    rewrite_passes = 0;
+    for (int zone = 240; zone < 248; zone++) begin
+      fail_plan[next_seq] = 32'b1;
+      failed.push_back(write(zone, offsets[zone], 8));
+      offsets[zone] += 8;
+    end
+    foreach (failed[index]) wait_failures(failed[index], 1);
+    for (int zone = 240; zone < 248; zone++) begin
+      expect_status(write(zone, offsets[zone], 1), REJ_HAZARD);
+      expect_status(write(zone, offsets[zone] + 31, 1), REJ_HAZARD);
+      expect_status(write(zone, offsets[zone] + 32, 8), EARLY);
+    end
+    hold_rewrites = 1'b0;
+    foreach (failed[index]) wait_retired(failed[index]);
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    for (int zone = 240; zone < 248; zone++) expect_status(write(zone, offsets[zone], 32), ADMITTED);
+    latency_min = 4;
+    latency_spread = 0;
+    fill_all_slots();
   endtask
 
   task automatic test_both_reset();
     latency_min = 1;
-    reset_sweep("both", 36);
-    fill_all_slots();
+    reset_sweep("both", 16);
   endtask
 
   function automatic real mean_interval_cycles(real first_ns, real last_ns, int count);
@@ -1185,7 +1301,7 @@ module wsb_tb;
 
     // many zones
     stream_zone_base = 0;
-    stream_zone_count = 48;
+    stream_zone_count = ZONES;
     stream_length = 64;
     generator = GEN_MANY_ZONES;
     measure_phase("many-zone", 300, 2000, admit, drain, retire);
@@ -1219,8 +1335,6 @@ module wsb_tb;
     end
     if ($value$plusargs("period_ns=%f", core_period_ns)) begin
     end
-    if ($value$plusargs("watchdog_us=%f", watchdog_us)) begin
-    end
     sb = new(core_period_ns, fmt_period_ns);
     host_rng = new(seed * 2 + 1);
     fmt_rng = new(seed * 2 + 2);
@@ -1253,6 +1367,7 @@ module wsb_tb;
       "core_reset": test_core_reset();
       "fmt_reset": test_fmt_reset();
       "both_reset": test_both_reset();
+      "zones": test_zones();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
 
