@@ -155,7 +155,7 @@ using ``sectors_per_track`` at the time of the failure. A write of that zone
 meets the entry when ``offset < guard_end`` and ``end > start``, that is when it
 overlaps the failed range or starts less than one track after its end. The
 entry is removed when the slot is released. A slot that fails again keeps its
-entry. The table holds ``PRT_ENTRIES`` entries (32 in this design).
+entry. The table holds ``PRT_ENTRIES`` entries (24 in this design, the smallest of the accepted 24 to 40, because the first synthesis counted 54,000 cells against the planned 31,000).
 
 If a failure finds the table full, the slot gets no entry. ``host_desc_ready``
 is then held low until every slot that failed without an entry has been

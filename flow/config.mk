@@ -15,7 +15,7 @@ ifeq ($(RTL_FILES),)
 endif
 export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(WSB_ROOT)/$(file)))
 export VERILOG_INCLUDE_DIRS = $(foreach dir,$(RTL_INCLUDES),$(WSB_ROOT)/$(dir))
-export SDC_FILE = $(WSB_ROOT)/flow/wsb_func.sdc
+export SDC_FILE = $(WSB_ROOT)/flow/wsb.sdc
 
 # MACROS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

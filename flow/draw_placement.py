@@ -34,7 +34,8 @@ for line in open(shapes_file):
         x0, y0, x1, y1 = x0 - 3, y0 - 3, x1 + 3, y1 + 3
     top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
     if kind in ("macro", "region") and len(fields) > 5:
-        label = fields[5].split(".")[0].replace("u_", "") if kind == "macro" else fields[5]
+        # A macro is named by its wrapper instance (u_desc_ram_1 in u_slot_manager.u_desc_ram_1.u_macro).
+        label = fields[5].split(".")[-2].replace("u_", "") if kind == "macro" else fields[5]
         if kind == "macro":
             label += " pins " + fields[6]
         text = db.DText(label, db.DTrans(db.DVector(x0 + 10, (y0 + y1) / 2)))

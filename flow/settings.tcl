@@ -15,11 +15,13 @@ foreach master $sram_masters {
   lappend lib_files(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
   lappend lib_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
-set sdc_files {flow/wsb_func.sdc flow/wsb_io.sdc}
+set sdc_files {flow/wsb.sdc}
 set thread_count 8
 
 # FLOORPLAN
-set die_width 1924.8                 ;# provisional until RTL freeze
+# The provisional 1,900 um core was sized for 31,000 cells. The first synthesis gave
+# 1.69 mm2 of cells with scan, so the outline is widened to about 53% until RTL freeze.
+set die_width 2430.0
 set aspect_ratio 1.3
 set core_margin_x 12.0               ;# 25 Metal2 tracks
 set core_margin_y 11.34              ;# 3 rows

@@ -6,8 +6,12 @@ proc read_libraries {{corners {slow fast}}} {
   }
 }
 
+# The flow times the functional mode unless MODE says otherwise.
 proc read_constraints {} {
   global sdc_files platform_dir
+  if {![info exists ::MODE]} {
+    set ::MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+  }
   foreach sdc $sdc_files { read_sdc $sdc }
   source $platform_dir/setRC.tcl
 }

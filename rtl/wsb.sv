@@ -2,7 +2,7 @@
 module wsb
   import wsb_pkg::*;
 #(
-    parameter int PRT_ENTRIES = 32
+    parameter int PRT_ENTRIES = 24
 ) (
     input  logic        clk_core,
     input  logic        clk_fmt,

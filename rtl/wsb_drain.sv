@@ -72,7 +72,7 @@ module wsb_drain
   logic [19:0]  entry_page [N];
   logic [9:0]   entry_next [N];
   logic [4:0]   entry_count [N];              // copy of the zone's outstanding count
-  logic [N-1:0] zone_less [N];                // zone_less[i][j] for i < j: zone of i below zone of j
+  logic [N-1:0][N-1:0] zone_below;            // zone_below[i][j]: zone of entry i below zone of entry j
   logic [7:0]   last_zone;
 
   // SELECTION
@@ -110,13 +110,6 @@ module wsb_drain
   logic [7:0]   new_last_zone;
   logic [N-1:0] alloc_below;                  // entries whose zone is above the new zone
 
-  function automatic logic less_than(input int first, input int second, input logic [N-1:0] matrix [N]);
-    if (first < second) begin
-      return matrix[first][second];
-    end
-    return ~matrix[second][first];
-  endfunction
-
   // C-SCAN SELECTION
   // Zones in the window are distinct and a chain only moves up in offset, so
   // the smallest key at or above the last one is the smallest zone among the
@@ -127,14 +120,10 @@ module wsb_drain
     end
     upper_candidate = candidate & entry_upper;
     pool = (|upper_candidate) ? upper_candidate : candidate;
-    for (int index = 0; index < N; index++) begin
-      win[index] = pool[index];
-      for (int other = 0; other < N; other++) begin
-        if (other != index) begin
-          win[index] = win[index] & (~pool[other] | less_than(index, other, zone_less));
-        end
-      end
-    end
+  end
+
+  for (genvar index = 0; index < N; index++) begin : g_win
+    assign win[index] = pool[index] & (&(~pool | zone_below[index] | (N'(1) << index)));
   end
 
   assign select_enable = ~phase & init_done & ~recovering & ~cmd_full;
@@ -370,14 +359,22 @@ module wsb_drain
     end
 
     // ORDER MATRIX
+    // One flop per pair holds the order, written when either entry is refilled.
+    assign zone_below[index][index] = 1'b0;
+
     for (genvar other = index + 1; other < N; other++) begin : g_pair
+      logic below_q;
+
       always_ff @(posedge clk) begin
         if (alloc) begin
-          zone_less[index][other] <= cand_zone < entry_zone[other];
+          below_q <= cand_zone < entry_zone[other];
         end else if (refill && free_index == 5'(other)) begin
-          zone_less[index][other] <= ~alloc_below[index];
+          below_q <= ~alloc_below[index];
         end
       end
+
+      assign zone_below[index][other] = below_q;
+      assign zone_below[other][index] = ~below_q;
     end
   end
 

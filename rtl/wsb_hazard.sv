@@ -1,6 +1,6 @@
 // Pending-rewrite table in flops and its one-cycle range match.
 module wsb_hazard #(
-    parameter int PRT_ENTRIES = 32
+    parameter int PRT_ENTRIES = 24
 ) (
     input  logic                   clk,
     input  logic                   rst_n,

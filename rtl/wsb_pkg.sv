@@ -114,10 +114,10 @@ package wsb_pkg;
   function automatic logic [ZONES-1:0] zone_select(input logic enable, input logic [7:0] zone);
     logic [15:0] high;
     logic [15:0] low;
-    high = 16'(enable) << zone[7:4];
+    high = 16'd1 << zone[7:4];
     low = 16'd1 << zone[3:0];
     for (int index = 0; index < ZONES; index++) begin
-      zone_select[index] = high[index/16] & low[index%16];
+      zone_select[index] = enable & high[index/16] & low[index%16];
     end
   endfunction
 

@@ -142,6 +142,7 @@ module wsb_slot_manager
   logic             head_we;
   logic [7:0]       head_wzone;
   logic [9:0]       head_wslot;
+  logic             drain_port;
   logic             out_we;
   logic [7:0]       out_wzone;
   logic [4:0]       out_wvalue;
@@ -184,10 +185,19 @@ module wsb_slot_manager
   // RECOVERY
   recovery_state_t  rec_state;
   logic [8:0]       rec_index;
-  logic             rec_head_request;
+  logic             rec_read_head;
+  logic [7:0]       rec_read_zone;
+  logic [9:0]       rec_read_slot;
+  logic             rec_step;
+  logic             rec_b_valid;                // write stage of the walk
+  logic             rec_b_head;
+  logic             rec_b_walk;
+  logic             rec_b_last;
+  logic [7:0]       rec_b_zone;
+  logic [9:0]       rec_b_slot;
+  logic             rec_write;
   logic [7:0]       rec_head_zone;
   logic [9:0]       rec_head_slot;
-  logic             rec_advance;
   logic             rec_head_write;
   logic             rec_walk_write;
   logic [7:0]       lookup_zone;
@@ -418,8 +428,10 @@ module wsb_slot_manager
 
   assign head_we = commit_write | update_rewind | rec_head_write;
 
+  // The data select uses the commit request rather than the late head check,
+  // so the wide write bus is off the drain path.
   always_comb begin
-    if (commit_write) begin
+    if (commit_valid) begin
       head_wzone = commit_zone;
       head_wslot = commit_slot;
     end else if (update_rewind) begin
@@ -433,21 +445,23 @@ module wsb_slot_manager
 
   // COUNT AND POINTER WRITE PORTS
   // The drain writes on phase 1 cycles and the verify on phase 0 cycles, and
-  // the recovery walk runs only while both are stopped.
+  // the recovery walk runs only while both are stopped. The data buses select
+  // by phase so that the late issue decision reaches only the gate enables.
   assign out_we = issue_valid | update_out_write | rec_walk_write;
-  assign out_wzone = issue_valid ? issue_zone : (update_out_write ? update_zone : rec_index[7:0]);
-  assign out_wvalue = issue_valid ? issue_count : (update_out_write ? update_out : 5'd0);
+  assign drain_port = phase & ~recovering;
+  assign out_wzone = drain_port ? issue_zone : (update_out_write ? update_zone : rec_b_zone);
+  assign out_wvalue = drain_port ? issue_count : (update_out_write ? update_out : 5'd0);
 
   assign discard_we = update_discard_write | rec_walk_write;
-  assign discard_wzone = update_discard_write ? update_zone : rec_index[7:0];
+  assign discard_wzone = update_discard_write ? update_zone : rec_b_zone;
   assign discard_wvalue = update_discard_write ? update_discard : 5'd0;
 
   assign retire_we = (issue_valid & issue_first) | update_retire_write;
-  assign retire_wzone = issue_valid ? issue_zone : update_zone;
-  assign retire_wvalue = issue_valid ? issue_slot : update_retire;
+  assign retire_wzone = phase ? issue_zone : update_zone;
+  assign retire_wvalue = phase ? issue_slot : update_retire;
 
   assign issued_we = issue_valid | update_release;
-  assign issued_wslot = issue_valid ? issue_slot : update_slot;
+  assign issued_wslot = phase ? issue_slot : update_slot;
   assign no_entry_we = update_no_entry_set | update_no_entry_clear;
 
   // ZONE SELECTS
@@ -577,7 +591,7 @@ module wsb_slot_manager
       if (!rst_n) begin
         issued_q <= 32'd0;
       end else begin
-        issued_q[issued_wslot[4:0]] <= issue_valid;
+        issued_q[issued_wslot[4:0]] <= phase;
       end
     end
 
@@ -722,26 +736,56 @@ module wsb_slot_manager
   // RECOVERY WALK
   // After a formatter reset the window heads are written back first, then
   // every zone with commands outstanding is rewound to its retire pointer.
+  // Each step reads in one cycle and writes in the next.
   always_comb begin
-    rec_head_request = 1'b0;
-    rec_head_zone = writeback_zone;
-    rec_head_slot = writeback_head;
+    rec_read_head = 1'b0;
+    rec_read_zone = writeback_zone;
+    rec_read_slot = writeback_head;
     if (rec_state == REC_WRITEBACK) begin
-      rec_head_request = writeback_valid;
-    end else if (rec_state == REC_WALK) begin
-      rec_head_request = look_out != 5'd0;
-      rec_head_zone = rec_index[7:0];
-      rec_head_slot = walk_retire;
+      rec_read_head = writeback_valid;
+    end else begin
+      rec_read_head = look_out != 5'd0;
+      rec_read_zone = rec_index[7:0];
+      rec_read_slot = walk_retire;
     end
   end
 
-  // A recovery head write waits while an admit commit holds the head port.
-  assign rec_advance = ~fmt_down & ~(rec_head_request & commit_write);
-  assign rec_head_write = rec_head_request & rec_advance;
-  assign rec_walk_write = (rec_state == REC_WALK) & rec_advance;
-  assign window_clear = (rec_state == REC_WRITEBACK) & rec_advance & (rec_index[4:0] == 5'd31);
+  // A head write waits while an admit commit holds the head port.
+  assign rec_write = rec_b_valid & ~fmt_down & ~(rec_b_head & commit_valid);
+  assign rec_head_write = rec_write & rec_b_head;
+  assign rec_walk_write = rec_write & rec_b_walk;
+  assign rec_head_zone = rec_b_zone;
+  assign rec_head_slot = rec_b_slot;
+  assign rec_step = ((rec_state == REC_WRITEBACK) | (rec_state == REC_WALK))
+                  & ~fmt_down & (~rec_b_valid | rec_write);
+  assign window_clear = rec_write & rec_b_last;
   assign writeback_index = rec_index[4:0];
-  assign recovering = rec_state != REC_IDLE;
+  assign recovering = (rec_state != REC_IDLE) | rec_b_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_b_valid <= 1'b0;
+      rec_b_head <= 1'b0;
+      rec_b_walk <= 1'b0;
+      rec_b_last <= 1'b0;
+    end else if (fmt_down) begin
+      rec_b_valid <= 1'b0;
+    end else if (rec_step) begin
+      rec_b_valid <= 1'b1;
+      rec_b_head <= rec_read_head;
+      rec_b_walk <= rec_state == REC_WALK;
+      rec_b_last <= (rec_state == REC_WRITEBACK) & (rec_index[4:0] == 5'd31);
+    end else if (rec_write) begin
+      rec_b_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_step) begin
+      rec_b_zone <= rec_read_zone;
+      rec_b_slot <= rec_read_slot;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -763,7 +807,7 @@ module wsb_slot_manager
         REC_WRITEBACK: begin
           if (fmt_down) begin
             rec_state <= REC_DOWN;
-          end else if (rec_advance) begin
+          end else if (rec_step) begin
             if (rec_index[4:0] == 5'd31) begin
               rec_state <= REC_WALK;
               rec_index <= 9'd0;
@@ -775,7 +819,7 @@ module wsb_slot_manager
         default: begin
           if (fmt_down) begin
             rec_state <= REC_DOWN;
-          end else if (rec_advance) begin
+          end else if (rec_step) begin
             if (rec_index[7:0] == 8'd255) begin
               rec_state <= REC_IDLE;
               rec_index <= 9'd0;

@@ -207,8 +207,8 @@ module wsb_verify
   end
 
   // TABLE LOOKUP
-  // The lookup sees every verify update, which lands on phase 0 edges. A drain
-  // issue of the same zone on the next edge is carried as a flag.
+  // Verify updates land at the end of a phase 0 cycle, before this lookup. A
+  // drain issue of the same zone at the end of the next cycle is carried as a flag.
   assign look_zone = v3_zone;
   assign look_slot = v3_slot;
   assign owner_slot = v3_slot;

@@ -4,7 +4,7 @@ package wsb_ref_pkg;
 
   localparam int ZONES = 256;
   localparam int SLOTS = 1024;
-  localparam int PRT_ENTRIES = 32;
+  localparam int PRT_ENTRIES = 24;
   localparam int ZONE_ISSUE_LIMIT = 31;
   localparam int SEEN_AFTER_CYCLES = 24;
   localparam int MAX_ADMIT_LATENCY = 7;

@@ -1,0 +1,118 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_DIR ?= build/flow
+export NUM_CORES := 8
+ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
+ORFS_NETLIST := $(ORFS_WORK)/results/ihp-sg13g2/wsb/base/1_2_yosys.v
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# ORFS is called through a plain name so that make -n prints the synthesis step instead of running it.
+ORFS_MAKE := make
+
+# SOURCES
+ifeq ($(RTL_FILES),)
+  ifneq ($(wildcard design.json),)
+    RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  else
+    RTL_FILES := $(shell cat build/rtl/FILES 2>/dev/null)
+  endif
+endif
+COMMON := flow/settings.tcl flow/util.tcl flow/wsb.sdc
+
+# CONTENT HASHES
+# Every stage target is visited on each run. Its recipe hashes the contents of the stage's
+# inputs, the previous stage's output among them, and runs the stage only when that hash
+# differs from the one kept beside the output. Dates play no part.
+# $(call stage,NAME,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(FLOW_DIR)
+	@key=$$(sha256sum $(2) | sha256sum | cut -c1-16); \
+	if [ -f $@ ] && [ "$$(cat $@.sha 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged, $@ kept"; \
+	else \
+	  rm -f $@.sha; start=$$(date +%s); \
+	  { $(3); } 2>&1 | tee $(FLOW_DIR)/$(1).log && \
+	  echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/$(1).log $(FLOW_DIR)/times.log && \
+	  echo $$key > $@.sha; \
+	fi
+endef
+
+.PHONY: all synth floorplan scan pdn global-place place reports ci-flow check-floorplan \
+        check-floorplan-negative ci model bench cts route finish FORCE
+all: place
+
+# SYNTHESIS
+synth: $(FLOW_DIR)/synth.v
+
+$(FLOW_DIR)/synth.v: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL file list in design.json or build/rtl/FILES" >&2; exit 1; }
+	$(call stage,synth,$(RTL_FILES) flow/config.mk flow/cell_count.awk, \
+	  rm -rf $(ORFS_WORK) && \
+	  $(ORFS_MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	    RTL_FILES="$(RTL_FILES)" $(ORFS_NETLIST) && \
+	  cp $(ORFS_NETLIST) $@ && \
+	  cp $(ORFS_WORK)/reports/ihp-sg13g2/wsb/base/synth_stat.txt $(FLOW_DIR)/synth_stat.txt && \
+	  awk -f flow/cell_count.awk $(FLOW_DIR)/synth_stat.txt > $(FLOW_DIR)/synth_cells.rpt && \
+	  cat $(FLOW_DIR)/synth_cells.rpt)
+
+# FLOORPLAN, SCAN AND POWER GRID
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+scan: $(FLOW_DIR)/3_scan_replace.odb
+pdn: $(FLOW_DIR)/4_pdn.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth.v FORCE
+	$(call stage,floorplan,$< flow/floorplan.tcl $(COMMON),$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_DIR)/3_scan_replace.odb: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stage,scan_replace,$< flow/scan_replace.tcl $(COMMON),$(OPENROAD) flow/scan_replace.tcl)
+
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_scan_replace.odb FORCE
+	$(call stage,pdn,$< flow/pdn.tcl $(COMMON),$(OPENROAD) flow/pdn.tcl)
+
+# PLACEMENT
+global-place: $(FLOW_DIR)/5_1_global_place.odb
+place: $(FLOW_DIR)/5_place.odb reports
+
+$(FLOW_DIR)/5_1_global_place.odb: $(FLOW_DIR)/4_pdn.odb FORCE
+	$(call stage,global_place,$< flow/global_place.tcl $(COMMON),$(OPENROAD) flow/global_place.tcl)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_1_global_place.odb FORCE
+	$(call stage,place,$< flow/place.tcl $(COMMON),$(OPENROAD) flow/place.tcl)
+
+reports: $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/5_place.odb FORCE
+	$(call stage,report_place,$< flow/report_place.tcl flow/draw_placement.py $(COMMON), \
+	  $(OPENROAD) flow/report_place.tcl && \
+	  $(PYTHON_EXE) flow/draw_placement.py $(FLOW_DIR)/place_shapes.txt $@)
+
+# CHECKS
+# The flow check reads the SDC once for each mode.
+ci-flow: $(FLOW_DIR)/5_1_global_place.odb
+	for mode in func shift; do \
+	  MODE=$$mode PLACED_DB=$< $(OPENROAD) scripts/check_flow.tcl 2>&1 | tee $(FLOW_DIR)/check_flow_$$mode.log \
+	    || exit 1; \
+	done
+
+check-floorplan: $(FLOW_DIR)/5_place.odb
+	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+
+check-floorplan-negative: $(FLOW_DIR)/5_place.odb
+	scripts/check_floorplan_negative.sh $< $(FLOW_DIR)/negative
+
+# OTHER TARGETS
+ci:
+	scripts/ci.sh
+
+model:
+	$(MAKE) -C model
+
+bench:
+	@test -x tb/run.sh || { echo "tb/run.sh is missing" >&2; exit 1; }
+	tb/run.sh
+
+cts route finish:
+	@echo "$@: this stage has no script yet" >&2; exit 1
+
+FORCE:

@@ -1,0 +1,56 @@
+#!/bin/bash
+# Landing checks: sign-off function checks, bridge unit test, flow through placement, early sign-off, floorplan.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+names=()
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: PASS $1"
+  else
+    failed=$((failed + 1))
+    names+=("$1")
+    echo "ci: FAIL $1 (exit $2, log build/ci/$1.log)"
+  fi
+}
+
+# SIGNOFF FUNCTION CHECKS
+# Mutants repeat the bench many times, so they run beside the flow.
+signoff run signoff/wsb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
+  > build/ci/signoff_function.log 2>&1 &
+function_pid=$!
+
+# BRIDGE UNIT TEST
+tests/unit/run_bridge.sh > build/ci/unit_bridge.log 2>&1
+record unit_bridge $?
+
+# FLOW THROUGH GLOBAL PLACEMENT
+make ci-flow > build/ci/flow_global_place.log 2>&1
+record flow_global_place $?
+
+# DETAILED PLACEMENT AND FLOORPLAN CHECK
+make place check-floorplan > build/ci/check_floorplan.log 2>&1
+status=$?
+grep -q '^FAIL' build/flow/check_floorplan.log 2>/dev/null && status=1
+record check_floorplan $status
+
+# The floorplan check must also reject a database with a cell in the keep-out.
+make check-floorplan-negative > build/ci/check_floorplan_negative.log 2>&1
+record check_floorplan_negative $?
+
+# EARLY SIGNOFF
+signoff run signoff/wsb.toml --early build/flow/5_place.odb --out build/signoff/ci_early \
+  > build/ci/signoff_early.log 2>&1
+record signoff_early $?
+tail -3 build/ci/signoff_early.log
+
+wait $function_pid
+record signoff_function $?
+grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF' build/ci/signoff_function.log
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
