@@ -6,8 +6,10 @@ and recomputing its budgets. Only faults that could be shown with a failing
 case were kept. A second review of the revised ordering and reset design found
 the cases N1 to N5. Each row gives the fix as the design now has it
 (*Epsomite-WSB plan* and *Epsomite-WSB interface*) and the run that covers it.
-Bench runs are named by their plusargs. A status of "planned" means that the
-run exists in the plan only and nothing is covered yet.
+Bench runs are named by their plusargs, r01 is the first synthesis and r02 the
+first placement. A status of "run and passed" means that every named run was
+made and passed. A status of "planned" means that the row needs routing or a
+sign-off run that has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +29,9 @@ run exists in the plan only and nothing is covered yet.
      - high
      - ``ZONE_RESET`` is done only when the zone is idle, otherwise it is
        answered ``CFG_BUSY``.
-     - ``test=failures``, ``test=config``, message model
-     - planned
+     - ``test=decisions`` (zone reset while busy), ``test=hazard`` (zone
+       reset with a failing check outstanding), message model
+     - run and passed
    * - R2
      - A pending-rewrite entry is removed at issue. The rewrite of S goes out
        and its entry with it, a write one track later is admitted, S fails
@@ -36,8 +39,9 @@ run exists in the plan only and nothing is covered yet.
      - high
      - The entry is kept until the slot passes. A repeated failure keeps the
        same entry.
-     - ``test=failures``, message model
-     - planned
+     - ``test=hazard`` (a rewrite that fails twice, with a write refused and
+       retried), message model
+     - run and passed
    * - R3
      - Entries are freed only by check results, so holding the check stream
        on a full table deadlocks.
@@ -45,8 +49,8 @@ run exists in the plan only and nothing is covered yet.
      - A failure on a full table gets no entry and sets the slot's no-entry
        bit. ``host_desc_ready`` is held low until every such slot is released,
        and the check stream is never held.
-     - ``test=prt_full``, both models
-     - planned
+     - ``test=prt_full``, message model
+     - run and passed
    * - R4
      - Two rewrites of one zone are each held by the other's entry. S1 and S2
        of zone 9 both fail and neither can issue, and sixteen such zones fill
@@ -54,8 +58,9 @@ run exists in the plan only and nothing is covered yet.
      - medium
      - Rewrites are never held by the table. A zone's rewrites go through its
        chain in chain order.
-     - ``test=failures``, message model
-     - planned
+     - ``test=hazard`` (two adjacent slots of one zone both fail), message
+       model
+     - run and passed
    * - R5
      - After a core reset alone, results of commands issued before it act on
        the new state. Slot 5 is freed by the reset, given out again and
@@ -63,20 +68,22 @@ run exists in the plan only and nothing is covered yet.
      - high
      - The formatter side counts commands accepted less last results. After a
        core reset it drops results and sends no command until the count is
-       zero.
+       zero and its output register is empty.
      - ``test=core_reset``, message model
-     - planned
+     - run and passed
    * - R6
      - A reset that clears the other domain's FIFO flops directly corrupts a
        64-bit word in flight, or lets the reader see 10 entries in a depth-8
        FIFO.
      - high
      - Each reset reaches the other domain as a synchronized level, which
-       stops that side at a clock edge before its reader flushes. Pointers are
-       cleared only when both resets are asserted.
-     - ``test=reset_sweep``, ``test=core_reset``, ``test=fmt_reset``,
-       clock-domain crossing check at sign-off
-     - planned
+       stops that side at a clock edge before its reader flushes. Each side
+       stays held for four cycles after a reset. Pointers are cleared only
+       when both resets are asserted, four cycles into each side's own reset.
+     - ``test=core_reset``, ``test=fmt_reset``, ``test=both_reset`` (reset
+       start swept over a write and its transfers), clock-domain crossing
+       check at sign-off
+     - bench run and passed, crossing check planned
    * - R7
      - After ``rst_fmt_n`` the lost slots are requeued in slot order. This
        either deadlocks on a full table or rewrites offset 8 of a zone before
@@ -85,7 +92,7 @@ run exists in the plan only and nothing is covered yet.
      - Recovery rewinds each zone to its oldest unretired slot, so chain order
        is kept without collecting slots in the window.
      - ``test=fmt_reset``, message model
-     - planned
+     - run and passed
    * - R8
      - With one response register, ``host_resp_ready`` going low loses a
        response or cuts admission to one descriptor in 5 cycles.
@@ -93,15 +100,15 @@ run exists in the plan only and nothing is covered yet.
      - Three-entry response queue, with ``host_desc_ready`` taken from its
        free count less the descriptors in flight.
      - ``test=backpressure``, ``test=workload``
-     - planned
+     - run and passed
    * - R9
      - A single zone drains one slot every 6 cycles, because the link read,
        the descriptor read and the window insert form one loop.
      - high
      - Each window entry holds its zone's head and the prefetched next slot,
        and the next key is the head's offset plus its length.
-     - ``test=workload`` (single-zone phase, ``drain_interval`` at most 2.0)
-     - planned
+     - ``test=workload`` (single-zone phase, ``drain_interval`` 2.00)
+     - run and passed
    * - R10
      - Slots over 32 sectors need two results. The bitmap read-modify-write
        then retires one slot in 4 cycles, and the 90 MHz check port cannot
@@ -109,37 +116,43 @@ run exists in the plan only and nothing is covered yet.
      - high
      - A slot that passes gets one all-pass result. Half masks are sent only
        on a failure and are written with the bit mask.
-     - ``test=workload`` (64-sector writes, ``retire_interval`` at most 2.0)
-     - planned
+     - ``test=workload`` (64-sector writes, ``retire_interval`` 2.00)
+     - run and passed
    * - R11
      - Admit writes at edge 4 collide with the refill read on descriptor port
        A and with each other on link port A.
      - low
-     - The old tail's next field is written at edge 4 and the new slot's words
-       at edge 5.
-     - pipeline model, ``test=workload``
-     - planned
+     - The new slot's words are written on port A in the phase 1 cycle after
+       the decision and the old tail's next field in the following phase 0
+       cycle. The drain and the refill fetch on port B, so descriptor port A
+       carries no refill read.
+     - pipeline model (on the port phases of the first plan),
+       ``test=workload``
+     - run and passed
    * - R12
      - Channel A holds 0.386 mm2 of cells in 0.346 mm2 of placeable area.
      - high
      - The head table and the counts are placed in channel B, and the spine
        is moved north.
-     - per-channel density report of the first placement
-     - planned
+     - per-channel density report of r02: channel A 66.4%, B 56.2%, east end
+       71.7%
+     - run and passed
    * - R13
      - Halos of 40 um on every edge leave 72% density and no room for ECOs.
      - medium
      - Halos are 40 um on pin edges and 10 um on the others, for about 65% in
        each channel.
-     - per-channel density report, floorplan check in CI
+     - per-channel density report of r02 (east end 71.7%, above the aim),
+       floorplan check in CI, ECO room at routing
      - planned
    * - R14
      - With fewer cells than planned, the 53% outline is narrower than the
        macro rows.
      - low
      - The minimum core width (1,739 um) is derived, with a fallback
-       arrangement of the rows that keeps the outline.
-     - outline derivation at RTL freeze
+       arrangement of the rows that keeps the outline. The provisional die of
+       2,430 x 1,869 um is wider than that, so the fallback is not used now.
+     - outline derivation, redone at RTL freeze
      - planned
    * - R15
      - The SRAM read margin is 0.8 to 1.1 ns, not the 1.3 ns first assumed.
@@ -156,8 +169,9 @@ run exists in the plan only and nothing is covered yet.
      - high
      - Slots retire in order. A failure rewinds the zone's chain, A and then
        B are rewritten, and B's result is discarded.
-     - ``test=failures``, message model
-     - planned
+     - ``test=hazard`` (zone 5, A fails and B passes behind it), message
+       model
+     - run and passed
    * - N2
      - A slot that fails on a full table has nowhere to wait, because
        rewrites waited in the table. With 33 failures before any rewrite
@@ -165,24 +179,26 @@ run exists in the plan only and nothing is covered yet.
      - high
      - Rewrites wait in their zone's chain. The no-entry bit only holds the
        host stream.
-     - ``test=prt_full``
-     - planned
+     - ``test=prt_full`` (33 failures ahead of any rewrite pass)
+     - run and passed
    * - N3
      - A slot that failed and waits for its rewrite when ``rst_fmt_n`` is
        asserted is issued twice after recovery, once as the waiting rewrite
        and once by the recovery.
      - high
      - Only the chain issues rewrites, and recovery only rewinds.
-     - ``test=fmt_reset``
-     - planned
+     - ``test=fmt_reset`` (a failed slot waits for its rewrite when the
+       formatter resets)
+     - run and passed
    * - N4
      - An asynchronous reset assertion in the middle of a FIFO push leaves a
        word or pointer half written.
      - high
      - Assertion is synchronized in each domain, so pushes stop at a clock
        edge.
-     - ``test=reset_sweep``
-     - planned
+     - ``test=core_reset``, ``test=fmt_reset``, ``test=both_reset`` (reset
+       start swept over a write and its transfers)
+     - run and passed
    * - N5
      - Recovery loses the rewrite flag that the count of slots without an
        entry relied on, so the host stream does not reopen correctly after a
@@ -190,40 +206,68 @@ run exists in the plan only and nothing is covered yet.
      - high
      - A per-slot no-entry bit, set at the failure and cleared at release, is
        kept through the formatter reset.
-     - ``test=fmt_reset``
-     - planned
+     - ``test=fmt_reset``, ``test=prt_full`` (the slot without an entry is in
+       flight when the formatter resets)
+     - run and passed
 
 The first review also checked, and found sound, the field widths against the
-ports and RAM words, the 4-cycle admit latency with its one-deep zone-table
-bypass, the SRAM address hold figures, the 8.0 ns crossing bound, the pin
-counts per edge and the locked limits against the requirements.
+ports and RAM words, the admit latency with its one-deep zone-table bypass
+(now 4 or 5 cycles, 5 measured in ``test=workload``), the SRAM address hold
+figures, the 8.0 ns crossing bound, the pin counts per edge and the locked
+limits against the requirements.
 
-The retire pointers, discard counts and no-entry bits added for N1 to N5 raise
-the flop count well above the first plan (*Epsomite-WSB plan*, section Tables
-in flops). R12 and R14 were decided on the smaller count and are checked again
-at the first placement.
+The retire pointers, discard counts, issued and no-entry vectors and per-zone
+gating added for N1 to N5 raised the flop count to 17,452 in r01, against the
+8,600 first planned (*Epsomite-WSB plan*, section Tables in flops). The
+provisional core then overflowed at 178%, so R12 to R14 are judged on the
+widened die of r02.
+
+Sign-off checks
+---------------
+
+The sign-off command was run for its lock, design, bench, coverage and
+mutants checks. All five passed, and every other check is still to be run.
+
+==========  ==========================================================================
+check       result
+==========  ==========================================================================
+bench       11 of 11 runs passed, ``admit_interval``, ``drain_interval`` and
+            ``retire_interval`` 2.00, ``admit_latency`` 5
+coverage    lines 99.4% (673 of 677), branches 98.3% (290 of 295), limit 90%
+mutants     90% of all mutants caught (27 of 30, limit 85%), 85% of control mutants
+            (17 of 20, limit 70%)
+==========  ==========================================================================
+
+The surviving mutants sit in the drain's zone order matrix and upper flags,
+in the recovery walk's last step, in the refill finder and in one zone's
+discard gate enable.
 
 Model checks
 ------------
 
-Both Murphi models run with ``make model``.
+Both Murphi models run with ``make model``. Each also passed its self-test,
+in which every one of nine edits that remove a rule of the design is reported
+as an error.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 24
+   :widths: 14 46 26 14
 
    * - model
      - what it checks
+     - verdict
      - status
    * - message model
      - Slot ownership, release exactly once and never while a command for the
        slot is at the formatter, chain order with rewind after a failure,
        discarded results, the full-table rule, zone reset, core and formatter
-       resets, and deadlock, at the smallest size where requests collide.
-     - planned
+       resets, and progress, at the smallest size where requests collide.
+     - No error found. 8,926,916 states, 41,268,636 rules fired in 157 s.
+     - run and passed
    * - pipeline model
      - The admit and verify pipelines cycle by cycle with their tables,
        bypasses and stalls. The registered decision must equal that of a
        sequential model, and each memory port has at most one access per
        phase.
-     - planned
+     - No error found. 34,662,317 states, 91,998,936 rules fired in 113 s.
+     - run and passed

@@ -76,7 +76,7 @@ Host
   core cycles. ``host_desc_ready`` and ``host_resp_valid`` stay low until then,
   and the host should wait for ready rather than count cycles.
 * A formatter reset alone does not stop the host side. Admission continues, and
-  no command is sent until the recovery of about 300 core cycles (est.) ends.
+  no command is sent until the recovery of about 290 core cycles (est.) ends.
 
 Resets
 ------
@@ -91,9 +91,10 @@ The derivation of the lengths is in *Epsomite-WSB plan*, section Resets.
 Floorplan
 ---------
 
-The outline is 1.3 times wider than tall. It is provisional at 1,900 x 1,460 um
-of core until RTL freeze, when it is fixed at 53% utilization, and the LEF of
-the frozen design is the reference. Pins are placed by edge:
+The outline is 1.3 times wider than tall. The die is provisional at
+2,430 x 1,869 um until RTL freeze, when the outline is fixed at 53%
+utilization, and the LEF of the frozen design is the reference. Pins are
+placed by edge:
 
 =================================================  ==========================================
 pins                                               edge
@@ -107,11 +108,12 @@ Pin positions and layers are in the LEF. Signals inside the block use Metal1 to
 Metal5.
 
 The keep-out at the northeast corner is 18% of the die width by 22% of its
-height (about 342 x 321 um on the provisional core). It is kept for the chip's
-process and temperature monitor. The block places no cells there, cuts its rows
-and Metal1 rails, and routes nothing on Metal1 to Metal3. Its Metal4 and Metal5
-routes and its Metal5 and TopMetal1 power stripes may cross the corner, so the
-monitor must be built and connected on Metal1 to Metal3. The block has no pins
+height. On the provisional die it runs from (1992.6, 1458.0) um to the die
+corner, 437.4 x 411.2 um. It is kept for the chip's process and temperature
+monitor. The block places no cells there, cuts its rows and Metal1 rails, and
+routes nothing on Metal1 to Metal3. Its Metal4 and Metal5 signal routes and its
+TopMetal1 power stripes may cross the corner, so the monitor must be built and
+connected on Metal1 to Metal3. The block has no pins
 along the keep-out's stretch of the north and east edges, so the chip can reach
 the monitor from there.
 
@@ -119,7 +121,9 @@ Power
 -----
 
 The block's supply pins are its vertical TopMetal1 stripes of ``VDD`` and
-``VSS``. The SRAM supplies are connected inside the block. TopMetal2 carries
+``VSS``. The SRAM supplies are connected inside the block through Metal5
+stripes that run only over the macros, and the standard-cell rails connect
+straight to TopMetal1. TopMetal2 carries
 nothing of the block and is left to the chip.
 
 The block's static IR drop limit is 3% per rail, from its TopMetal1 pins to its
@@ -143,8 +147,10 @@ port            dir    width  use
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk_core`` and chain 7 on ``clk_fmt``. No chain crosses a domain, so there
-are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. The core
-chains hold about 2,200 flops each and the formatter chain about 600 (est.).
+are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In the
+latest placement the core chains hold about 2,430 flops each and the formatter
+chain 458, and the synchronizer flops are on no chain. The counts change until
+RTL freeze.
 
 In ``scan_mode`` the reset inputs act on the flops directly. In functional use
 ``scan_en`` and ``scan_mode`` must be held low and ``scan_in`` tied low. Paths

@@ -14,30 +14,30 @@ Every stream is valid/ready. A transfer happens on a rising edge of the
 stream's clock where both are high. A source never withdraws valid or changes
 data before the transfer. The block's own outputs keep this rule too.
 
-=====================  ====  =====  ========  ====  ==========================================
-port                   dir   width  clock     edge  use
-=====================  ====  =====  ========  ====  ==========================================
-``clk_core``           in    1      (118 MHz) N     core clock, 8.474 ns
-``clk_fmt``            in    1      (90 MHz)  N     formatter clock, 11.111 ns, asynchronous
-``rst_core_n``         in    1      clk_core  N     core reset, active low
-``rst_fmt_n``          in    1      clk_fmt   N     formatter-side reset, active low
-``host_desc_valid``    in    1      clk_core  W     descriptor or config packet
-``host_desc_ready``    out   1      clk_core  W
-``host_desc_data``     in    64     clk_core  W
-``host_resp_valid``    out   1      clk_core  W     admit or config response
-``host_resp_ready``    in    1      clk_core  W
-``host_resp_data``     out   32     clk_core  W
-``fmt_cmd_valid``      out   1      clk_fmt   E     drain command
-``fmt_cmd_ready``      in    1      clk_fmt   E
-``fmt_cmd_data``       out   64     clk_fmt   E
-``fmt_chk_valid``      in    1      clk_fmt   E     adjacent-track check result
-``fmt_chk_ready``      out   1      clk_fmt   E
-``fmt_chk_data``       in    48     clk_fmt   E
-``scan_en``            in    1      both      N     scan shift enable
-``scan_mode``          in    1      both      N     test mode, bypasses the reset synchronizers
-``scan_in``            in    8      both      N     chain inputs (7 core, 1 formatter)
-``scan_out``           out   8      both      N     chain outputs
-=====================  ====  =====  ========  ====  ==========================================
+=====================  ====  =====  =========  ====  ==========================================
+port                   dir   width  clock      edge  use
+=====================  ====  =====  =========  ====  ==========================================
+``clk_core``           in    1      (118 MHz)  N     core clock, 8.474 ns
+``clk_fmt``            in    1      (90 MHz)   N     formatter clock, 11.111 ns, asynchronous
+``rst_core_n``         in    1      clk_core   N     core reset, active low
+``rst_fmt_n``          in    1      clk_fmt    N     formatter-side reset, active low
+``host_desc_valid``    in    1      clk_core   W     descriptor or config packet
+``host_desc_ready``    out   1      clk_core   W
+``host_desc_data``     in    64     clk_core   W
+``host_resp_valid``    out   1      clk_core   W     admit or config response
+``host_resp_ready``    in    1      clk_core   W
+``host_resp_data``     out   32     clk_core   W
+``fmt_cmd_valid``      out   1      clk_fmt    E     drain command
+``fmt_cmd_ready``      in    1      clk_fmt    E
+``fmt_cmd_data``       out   64     clk_fmt    E
+``fmt_chk_valid``      in    1      clk_fmt    E     adjacent-track check result
+``fmt_chk_ready``      out   1      clk_fmt    E
+``fmt_chk_data``       in    48     clk_fmt    E
+``scan_en``            in    1      both       N     scan shift enable
+``scan_mode``          in    1      both       N     test mode, bypasses the reset synchronizers
+``scan_in``            in    8      both       N     chain inputs (7 core, 1 formatter)
+``scan_out``           out   8      both       N     chain outputs
+=====================  ====  =====  =========  ====  ==========================================
 
 In functional use ``scan_en`` and ``scan_mode`` are held low. Chains 0 to 6
 are clocked by ``clk_core`` and chain 7 by ``clk_fmt``. In the RTL the scan
@@ -49,17 +49,17 @@ Descriptor
 ``host_desc_data`` carries a write descriptor or a configuration packet,
 selected by the type field. Sectors are 4 KiB.
 
-=========  =====  ==========================================================
-bits       field  meaning
-=========  =====  ==========================================================
-[63:62]    type   0 write, 1 configuration, 2 and 3 invalid
-[61:54]    zone   zone number, 0 to 255
-[53:38]    offset first sector of the write within the zone
-[37:32]    len_m1 length in sectors less one (1 to 64 sectors)
-[31:12]    page   buffer page that holds the data, returned in the command
-[11:4]     tag    returned in the response
-[3:0]      rsvd   must be zero, otherwise the packet is invalid
-=========  =====  ==========================================================
+=========  ======  ==========================================================
+bits       field   meaning
+=========  ======  ==========================================================
+[63:62]    type    0 write, 1 configuration, 2 and 3 invalid
+[61:54]    zone    zone number, 0 to 255
+[53:38]    offset  first sector of the write within the zone
+[37:32]    len_m1  length in sectors less one (1 to 64 sectors)
+[31:12]    page    buffer page that holds the data, returned in the command
+[11:4]     tag     returned in the response
+[3:0]      rsvd    must be zero, otherwise the packet is invalid
+=========  ======  ==========================================================
 
 A configuration packet uses the same type, zone and tag fields:
 
@@ -75,23 +75,25 @@ bits       field   meaning
 [3:0]      rsvd    must be zero, otherwise the packet is invalid
 =========  ======  =========================================================
 
-======  ===============  ==============================================================
-opcode  name             action
-======  ===============  ==============================================================
-0       ``SET_CAPACITY`` zone capacity in sectors, 1 to 65536, for all zones
-1       ``SET_TRACK``    ``sectors_per_track``, 0 to 1023 (value above 1023 is invalid)
-2       ``ZONE_RESET``   write pointer to 0, zone open, when the zone is idle
-3       ``ZONE_FINISH``  zone closed, when it holds no early write
-4 to 7  (none)           invalid
-======  ===============  ==============================================================
+======  ================  ==============================================================
+opcode  name              action
+======  ================  ==============================================================
+0       ``SET_CAPACITY``  zone capacity in sectors, 1 to 65536, for all zones
+1       ``SET_TRACK``     ``sectors_per_track``, 0 to 1023 (value above 1023 is invalid)
+2       ``ZONE_RESET``    write pointer to 0, zone open, when the zone is idle
+3       ``ZONE_FINISH``   zone closed, when it holds no early write
+4 to 7  (none)            invalid
+======  ================  ==============================================================
 
 A ``SET_CAPACITY`` value of 0 or above 65536 is invalid. After a core reset
 the capacity is 65536 and ``sectors_per_track`` is 256, and every zone is open
 with its write pointer at 0. A zone is idle when it has no slot waiting to be
 drained, no slot issued and not yet retired (including rewrites) and no early
 write. ``ZONE_RESET`` of a zone that is not idle and ``ZONE_FINISH`` of a zone
-that holds an early write are answered ``CFG_BUSY`` and change nothing.
-Configuration takes effect for every descriptor accepted after the packet.
+that holds an early write are answered ``CFG_BUSY`` and change nothing. An
+early write whose gap is never written keeps its slot, so its zone refuses both
+until a core reset. Configuration takes effect for every descriptor accepted
+after the packet.
 
 Response
 --------
@@ -114,9 +116,11 @@ status  name                  meaning
 0       ``ADMITTED``          linked at the zone's chain tail
 1       ``EARLY``             beyond the write pointer, held as the early write
 2       ``REJ_STATE``         the zone is closed
-3       ``REJ_POINTER``       starts below the write pointer, or overlaps the early write
+3       ``REJ_POINTER``       starts below the write pointer, or at it and overlapping
+                              the early write
 4       ``REJ_BOUNDARY``      offset plus length exceeds the zone capacity
-5       ``REJ_EARLY_BUSY``    beyond the write pointer while an early write is held
+5       ``REJ_EARLY_BUSY``    beyond the write pointer while an early write is held,
+                              whether or not it overlaps
 6       ``REJ_HAZARD``        range meets a pending-rewrite entry of the zone
 8       ``CFG_DONE``          configuration applied
 9       ``CFG_BUSY``          configuration refused, nothing changed
@@ -128,8 +132,10 @@ Write decision
 
 Let ``L = len_m1 + 1`` and ``end = offset + L`` (17 bits). A zone holds its
 write pointer ``WP``, its state (open or closed) and at most one early write
-``E`` (offset ``E.offset``, length ``E.len``). The first rule that applies
-gives the status:
+``E`` (offset ``E.offset``, length ``E.len``). A descriptor with type 2 or 3 or
+with non-zero reserved bits is answered ``INVALID`` ahead of every rule below,
+so a write with reserved bits to a closed zone is ``INVALID``. Otherwise the
+first rule that applies gives the status:
 
 #. zone closed: ``REJ_STATE``
 #. ``end > capacity``: ``REJ_BOUNDARY``
@@ -143,8 +149,8 @@ gives the status:
    not linked, until ``WP`` reaches it.
 
 A descriptor that is refused changes no state. The slot number given for
-``ADMITTED`` and ``EARLY`` is any slot that is free at the decision; which one is
-free for the block to choose.
+``ADMITTED`` and ``EARLY`` is any slot that is free at the decision, and the
+block chooses which.
 
 Pending-rewrite entries
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,11 +161,13 @@ using ``sectors_per_track`` at the time of the failure. A write of that zone
 meets the entry when ``offset < guard_end`` and ``end > start``, that is when it
 overlaps the failed range or starts less than one track after its end. The
 entry is removed when the slot is released. A slot that fails again keeps its
-entry. The table holds ``PRT_ENTRIES`` entries (24 in this design, the smallest of the accepted 24 to 40, because the first synthesis counted 54,000 cells against the planned 31,000).
+entry. The table holds ``PRT_ENTRIES`` entries (24 in this design).
 
 If a failure finds the table full, the slot gets no entry. ``host_desc_ready``
 is then held low until every slot that failed without an entry has been
-released. The check stream is never held for this.
+released. The check stream is never held for this. If such a slot fails again
+while the table has room, it may get an entry or stay without one, and the
+hold lasts until it is released either way.
 
 Drain command
 -------------
@@ -211,8 +219,9 @@ issues in C-SCAN order of the key ``{zone, offset}`` among the zones that are
 in its 32-entry drain window at the time, so the order between zones is free
 for the block to choose. A zone never has more than 31 commands issued whose
 last result has not yet arrived, counting only results that the block still
-acts on (below). One zone alone can therefore keep the rate of one slot every
-two core cycles only while the check latency stays under 62 core cycles.
+acts on (below). The block need not reach 31. One zone alone can therefore
+keep the rate of one slot every two core cycles only while the check latency
+stays under 62 core cycles.
 
 Release and rewrite
 ~~~~~~~~~~~~~~~~~~~
@@ -238,34 +247,52 @@ order.
 Meeting points
 ~~~~~~~~~~~~~~
 
+The block accepts a result at ``fmt_chk`` and a descriptor or packet at
+``host_desc``. Where the table below gives a window of 24 core cycles, it runs
+from the edge on which the last result was accepted to the edge on which the
+descriptor or packet was accepted.
+
 ========================================================  ==========================================================
 requests that meet                                        outcome
 ========================================================  ==========================================================
-two descriptors of one zone, back to back                 in acceptance order; the second sees the first's update
+two descriptors of one zone, back to back                 in acceptance order, and the second sees the first's
+                                                          update
 a descriptor and a configuration packet of one zone       in acceptance order
-descriptor and a pending-rewrite insert of its zone       entry seen if the failing last result was accepted by the
-                                                          block at least 24 core cycles before the descriptor; not
-                                                          seen if accepted after it; in between the order is free
+descriptor and a pending-rewrite insert of its zone       The entry is seen if the failing last result came 24 or
+                                                          more core cycles before the descriptor and not seen if it
+                                                          came after it. In between the order is free.
+descriptor and the removal of a pending-rewrite entry     The entry is not seen if the passing last result came 24
+                                                          or more core cycles before the descriptor and is seen if
+                                                          it came after it. In between the order is free.
+``ZONE_RESET`` and the release that leaves the zone idle  ``CFG_DONE`` if the passing last result came 24 or more
+                                                          core cycles before the packet. Closer than that,
+                                                          ``CFG_DONE`` and ``CFG_BUSY`` are both allowed.
 ``ZONE_RESET`` and a failing last result of the zone      the reset is refused while any slot of the zone is
                                                           unretired, so the failure always wins
 admit linking behind a tail that is being drained         the new slot is issued after the tail, in chain order
-release of slot S and an admit                            S can be given out only after its release; otherwise free
+release of slot S and an admit                            S can be given out only after its release, otherwise free
 two results of one slot (half 0, half 1)                  acted on in arrival order
 new write and a rewind of its zone                        the new write is issued after all rewrites of the zone
-``SET_TRACK`` and a failure                               the entry uses the value in force when the failure is acted on
+``SET_TRACK`` and a failure                               The entry uses the value in force when the failure is
+                                                          acted on. A ``SET_TRACK`` accepted from 8 core cycles
+                                                          before to 24 core cycles after the failing last result
+                                                          may or may not be used.
 ========================================================  ==========================================================
 
 Flow control and rates
 ----------------------
 
-* ``host_desc_ready`` is low while the core is in reset or initialising (about
-  520 core cycles after ``rst_core_n`` rises, while the memories are cleared
-  and the free lists filled), while no slot is free, while slots that failed
-  without a pending-rewrite entry are unreleased, and while the three-entry
-  response queue could not hold the response.
-* Descriptors are accepted at most one every two core cycles. With
-  ``host_resp_ready`` high and no stall, the response is valid at most 7 core
-  cycles after the edge on which the descriptor was accepted.
+* ``host_desc_ready`` is low while the core is in reset or initialising, while
+  no slot is free, while slots that failed without a pending-rewrite entry are
+  unreleased, and while the three-entry response queue could not hold the
+  response. Initialisation clears the memories and fills the free lists, and
+  ``host_desc_ready`` stays low for at least 400 core cycles after
+  ``rst_core_n`` rises (about 520 in this design).
+* Descriptors are accepted at most one every two core cycles.
+* The admit latency is the edge on which the response is transferred, less the
+  edge on which the descriptor was accepted, less one. It is at most 7 core
+  cycles whenever ``host_resp_ready`` has been high from 8 cycles before the
+  acceptance until the transfer.
 * Sustained, one descriptor is admitted, one slot drained and one check
   result retired every two core cycles.
 * ``fmt_chk_ready`` may go low when the check FIFO is full, never because of
@@ -275,30 +302,44 @@ Resets
 ------
 
 Both resets are active low. Each is synchronized in its own domain for
-assertion and release, so it acts on a clock edge of that domain two edges
-after it is seen. In ``scan_mode`` the synchronizers are bypassed.
+assertion and release. The first edge of a domain's clock that samples its
+reset low counts as the edge on which the reset is seen. From the fourth such
+edge until the second edge after the reset rises, ``host_desc_ready`` and
+``host_resp_valid`` (core) or ``fmt_cmd_valid`` and ``fmt_chk_ready``
+(formatter side) are low, and transfers on the first three edges may still
+happen. In ``scan_mode`` the synchronizers are bypassed.
 
 ``rst_core_n`` must be held low for at least 8 ``clk_core`` periods
 (67.8 ns). ``rst_fmt_n`` must be held low for at least 8 ``clk_fmt`` periods
-(88.9 ns). The derivation is in the plan.
+(88.9 ns). The derivation is in *Epsomite-WSB plan*, section Resets.
+
+Check results that the block has accepted but not yet acted on when either
+reset acts are dropped.
 
 ``rst_core_n`` alone
   Clears all core state. The memories are re-initialised and every zone is
-  open and empty afterwards. ``host_resp_valid`` and ``host_desc_ready`` are low
-  from the edge on which the reset acts. The formatter side is not reset. A
-  command that ``fmt_cmd_valid`` is presenting stays valid until it is accepted.
-  Commands queued for the formatter are dropped. The block then sends no
-  command, and accepts and drops check results, until every command that the
-  formatter accepted before the reset has returned its last result.
+  open and empty afterwards. The formatter side is not reset. A command that
+  ``fmt_cmd_valid`` is presenting stays valid until it is accepted. Commands
+  queued for the formatter are dropped, but the formatter side sees the reset
+  only after the crossing, so queued commands may still be presented up to
+  4 core periods plus 4 formatter periods after ``rst_core_n`` falls. After
+  that only the command already presented may appear. The block then sends no
+  new command, and accepts and drops check results, until that held command
+  and every command that the formatter accepted before the reset have returned
+  their last results.
 
 ``rst_fmt_n`` alone
   Resets the block's formatter side, and the formatter with it, so every
-  command that was issued and not yet retired is lost. ``fmt_cmd_valid`` and
-  ``fmt_chk_ready`` are low while the reset acts. The host side keeps
-  running. After release the block rewinds every zone to its oldest unretired
-  slot and issues those slots again, in chain order and with the rewrite flag
-  set, before anything newer of the same zone. Recovery of all 256 zones takes
-  about 300 core cycles, during which no command is sent.
+  command that was issued and not yet retired is lost. A last result accepted
+  less than 24 core cycles before ``rst_fmt_n`` falls may be lost with its
+  command, and its slot is then issued again as if the result had not arrived.
+  An older result has been acted on. The host side keeps running. After
+  release the block rewinds every zone to its oldest unretired slot and issues
+  those slots again, in chain order and with the rewrite flag set, before
+  anything newer of the same zone. A slot that was pushed toward the formatter
+  but never presented at ``fmt_cmd_data`` may come back with either flag. A
+  slot that was presented comes back with the flag set. Recovery of all 256
+  zones takes about 290 core cycles, during which no command is sent.
 
 Both together
   Everything is cleared, including the clock-crossing FIFOs.

@@ -14,14 +14,19 @@ beyond it.
 The block is one flat level on IHP SG13G2. The host command block abuts its
 west edge and the disk formatter lies beyond the buffer manager to the east.
 The core runs on ``clk_core`` at 118 MHz and the formatter side on ``clk_fmt``
-at 90 MHz, asynchronous to the core. It contains nine SRAM macros and a planned
-31,000 standard cells (est.), a figure that the tables in flops put at risk
-(section Tables in flops).
+at 90 MHz, asynchronous to the core. It contains nine SRAM macros and 68,805
+logic cells without buffers and ties (first synthesis, run r01). The plan first
+put the logic at 31,000 cells. That figure did not count the tables that
+in-order retire and chain rewind need (section Tables in flops), and the
+planned size is now the synthesized one. Nothing is cut or padded to meet the
+old figure.
 
 Everything that can be seen at the ports is specified in *Epsomite-WSB
 interface*, and this note covers the rest. Figures marked (est.) come from the
-kit's LEF and Liberty files or from hand counts. No run has produced them yet,
-and they are replaced by measured figures as the runs come in.
+kit's LEF and Liberty files, from hand counts or from derivations that no run
+has checked yet. Every measured figure names the run that made it: r01 is the
+first synthesis, r02 the first placement, and bench runs are named by their
+plusargs (``test=workload``).
 
 Units
 -----
@@ -33,13 +38,13 @@ module                 job
                        response queue, ``host_desc_ready``
 ``wsb_hazard``         pending-rewrite table (PRT) in flops and its one-cycle range match
 ``wsb_slot_manager``   free lists, slot allocation, chain linking, per-zone and per-slot
-                       tables in flops
+                       tables in flops, refill finder
 ``wsb_drain``          drain window, C-SCAN issue, refill of parked zones, recovery after
                        a formatter reset
 ``wsb_verify``         check-result intake, bitmap update, release, rewind and discard
 ``wsb_config``         configuration decode, zone capacity and ``sectors_per_track``
-``wsb_fmt_bridge``     both clock-crossing FIFOs, formatter-side output register, command
-                       count and drop mode
+``wsb_fmt_bridge``     both clock-crossing FIFOs, reset levels and holds, formatter-side
+                       output register, command count and drop mode
 ``wsb_async_fifo``     Gray-pointer FIFO, depth 8 (64 bits for commands, 48 for results)
 ``wsb_sram_*``         one wrapper per macro type
 ``wsb_clock_gate``     ``sg13g2_slgcp_1`` with its test enable on ``scan_en``
@@ -52,28 +57,29 @@ Ingest
   The ingest accepts one descriptor or configuration packet every two core
   cycles, reads the zone entry and applies the decision order of *Epsomite-WSB
   interface*, section Write decision. It writes the updated entry back and
-  queues the response. The response queue holds three entries, and
-  ``host_desc_ready`` is derived from its free count less the descriptors in
-  flight.
+  queues the response. The response queue holds three entries. The registered
+  ``host_desc_ready`` drops for one cycle after each acceptance (section
+  Admit).
 
 Hazard
-  The PRT holds ``PRT_ENTRIES`` entries (32 in this design, and the RTL must
-  work for any value from 24 to 40). Every incoming range is compared with all
-  entries of its zone in one cycle. The verify inserts entries and the release
-  removes them.
+  The PRT holds ``PRT_ENTRIES`` entries. The design uses 24, the lowest
+  accepted value, and the RTL must work for any value from 24 to 40. Every
+  incoming range is compared with all entries of its zone in one cycle. The
+  verify inserts entries and the release removes them.
 
 Slot manager
   The slot manager keeps one free-list stack per bank (slot bit 9 is the bank)
   and prefetches one free slot per bank, so the decision can name a slot
-  without a memory read. It links admitted slots at the chain tail and owns the
-  tables listed in section Tables in flops.
+  without a memory read. It links admitted slots at the chain tail, owns the
+  tables listed in section Tables in flops and runs the round-robin finder
+  that picks parked zones for the drain window.
 
 Drain
-  The drain holds the 32-entry window, at most one entry per zone, each with
-  the zone's head slot and its prefetched next slot. It picks the next command
-  in C-SCAN order and pushes it into the bridge. A round-robin finder refills
-  free entries from parked zones. After a formatter reset the drain also runs
-  the recovery walk.
+  The drain holds the 32-entry window, at most one entry per zone. Each entry
+  holds the zone's head slot, its prefetched next slot and a copy of the
+  zone's outstanding count. The drain picks the next command in C-SCAN order
+  and pushes it into the bridge, and it refills free entries from the finder's
+  candidate. After a formatter reset the drain also runs the recovery walk.
 
 Verify
   The verify pops check results from the bridge, one per frame sustained. A
@@ -100,8 +106,15 @@ what happens to a slot after it is admitted.
 * Each zone's admitted slots form a chain in offset order. The chain is
   contiguous, so a slot's successor starts at its offset plus its length.
   Chains are never unlinked at issue.
+* A zone's chain is live while its head is valid or its outstanding or discard
+  count is non-zero. An admit links behind the tail only while the chain is
+  live. After the last release the tail in the zone table is stale and is never
+  linked behind, because its slot may already be reused.
+* An admit that links behind the slot being issued, or behind a window head
+  whose next slot is held or still being fetched, gives the new slot to that
+  window entry. This includes an early write linked in the same step.
 * A zone's slots are issued in chain order, one at a time. The head table gives
-  the next slot to issue for every zone.
+  the next slot to issue for every zone that is not in the window.
 * Across zones the drain issues in C-SCAN order of ``{zone, offset}`` among the
   zones in the window. It takes the smallest key at or above the key last
   issued and wraps to the smallest. Zones that do not fit in the window are
@@ -110,6 +123,9 @@ what happens to a slot after it is admitted.
   two core cycles a single zone therefore keeps full rate only while the time
   from issue to its acted-on last result stays under 62 core cycles. Traffic
   spread over several zones is not limited by this.
+* The head and count writes of an issue land before any result of that zone is
+  acted on. The round trip through the formatter makes this true, and it must
+  stay true if the drain's updates are ever delayed.
 * Results return in command order, so the last result of a zone that the block
   acts on belongs to the slot held in the zone's retire pointer. Slots of a
   zone are retired in offset order.
@@ -118,89 +134,268 @@ what happens to a slot after it is admitted.
   retire pointer moves to the next slot of the chain.
 * A slot S that fails rewinds its zone at one edge. The zone's head becomes S,
   ``discard`` takes the outstanding count less one, ``outstanding`` is cleared
-  and the zone's window entry is dropped. S and every later slot of the chain
-  are then issued again, each with the rewrite flag set, before anything newer
-  of the zone. The last results of the zone's other commands already at the
-  formatter are counted off against ``discard`` and neither release nor
-  requeue.
+  and the zone's window entry is dropped. The outstanding count used here
+  includes the zone's commands issued after the failing result was taken and
+  before it was acted on. S and every later slot of the chain are then issued
+  again, each with the rewrite flag set, before anything newer of the zone. The
+  last results of the zone's other commands already at the formatter are
+  counted off against ``discard`` and neither release nor requeue.
+* A rewind and an admit commit of the same zone leave the head at S in either
+  order, and the new slot stays linked behind the tail.
 * A failure inserts the entry
   ``{zone, start = offset, guard_end = offset + L + sectors_per_track, slot}``
-  unless S already has one. A rewrite that fails again keeps its entry, and the
-  entry is removed when S is released. Only host writes are refused by the PRT.
-  Rewrites are never held by it, because a zone's rewrites go through its
+  unless S already owns one. A rewrite that fails again keeps its entry, and
+  the entry is removed when S is released. Only host writes are refused by the
+  PRT. Rewrites are never held by it, because a zone's rewrites go through its
   chain.
 * If a failure finds the PRT full, S gets its no-entry bit set instead. While
   any no-entry bit is set, ``host_desc_ready`` is low. The bit is cleared when
   S is released and is not touched by a formatter reset. The check stream is
   never held for the PRT, because only check results free its entries.
+* With the chain rewind, the PRT refusal protects no ordering or data property.
+  The message model explores the same 8,926,916 states without an error when
+  the hazard check is removed (section Model checks). The refusal and the host
+  hold after a full table are therefore flow control toward the host.
 * ``ZONE_RESET`` is done only when the zone is idle: no head, outstanding and
   discard both zero, and no early write. The rewind is atomic, so the idle test
   never sees a zone between a failure and its rewind, and no data from before a
   reset can be rewritten after it.
+* An early write whose gap is never written keeps its slot. The zone then
+  refuses both ``ZONE_RESET`` and ``ZONE_FINISH``, and only a core reset frees
+  the slot.
 
 Pipelines
 ---------
 
-The core works in two-cycle frames. Each memory port has at most one access in
-each phase of a frame, at the phase given in section Memories.
+The core works in two-cycle frames. A phase flop toggles on every ``clk_core``
+edge from reset, and in each phase every memory port and every shared table
+port belongs to one unit (section Memories). Phase 0 is the cycle in which the
+admit reads the zone table. Each unit does at most one operation per frame, so
+the sustained rate is one admit, one issue and one retire every two cycles.
+
+Edges below are counted from the first edge of each pipeline. Even edges start
+a phase 0 cycle and odd edges a phase 1 cycle. The drain and the admit commit
+act on even edges and the verify on odd edges, so no table needs more than one
+write port.
 
 Admit
 ~~~~~
 
-Edges are counted from the core edge on which the descriptor is accepted.
+A descriptor is accepted on any edge while ``host_desc_ready`` is high, and
+ready then drops for one cycle. A descriptor accepted on an odd edge waits one
+cycle in the stage 0 register, so edge 0 is the acceptance edge or the one
+after it.
 
 ====  ============================================================================
 edge  step
 ====  ============================================================================
-0     descriptor enters the input register, its zone drives the zone-table
-      address, and the PRT match runs
-1     zone table samples the address, match result registered
-2     zone entry captured in the flop at the macro pins
-3     decision registered (bypass, write-pointer checks, hazard, bank choice,
-      prefetched free slot)
-4     zone-table write, old tail's next field (bit-masked link write), head-table
-      update, response entered in the response queue
-5     descriptor and link words of the new slot written
+0     Stage 0: the zone number drives the zone-table address, ``end = offset + L``
+      is computed and the packet is decoded.
+1     The zone table samples the address. Stage 1: the range is matched against
+      every PRT entry, and the previous descriptor's write-back is compared for
+      the zone-table bypass.
+2     Zone word captured, match bits registered. Stage 2: bypass select,
+      write-pointer, capacity and early-write checks, PRT hit, chain-busy lookup
+      and bank choice.
+3     Decision registered and the prefetched slot taken. In the phase 1 cycle
+      that follows, the zone word is written back and the new slot's descriptor
+      and link words are written on port A.
+4     The response enters the queue and the global registers take a
+      configuration value. In the phase 0 cycle that follows, the old tail's
+      next field is written (link port A, bit mask).
+5     Old-tail write sampled. In the phase 1 cycle that follows, the commit is
+      presented to the head table and the drain window.
+6     Commit registered. The new slot becomes the zone's head if the zone has
+      no unissued slot, and a window entry whose head is the old tail takes the
+      new slot as its next.
 ====  ============================================================================
 
-The response is valid from edge 4, which leaves three cycles of the 7-cycle
-limit in reserve for timing fixes.
+The response is valid at edge 4. With the wait after an odd acceptance this is
+4 or 5 cycles after acceptance, against the interface limit of 7, and
+``test=workload`` measured 5 (``admit_latency``). The commit comes one edge
+after the old-tail write, so a drain link read sampled before that write is
+covered by the snoop at the commit (section Hazards).
 
-Because descriptors are accepted at most every second cycle, the next
-descriptor reads the zone table one edge before this one writes it. A one-deep
-bypass from the registered decision covers this. The descriptor after that
-reads after the write and needs no bypass.
+``host_desc_ready`` is registered. It is high when all of these hold on the
+next edge:
 
-The match at edge 0 cannot see an entry inserted at edges 1 to 3. The decision
-compares every insert made during the descriptor's flight with its range, so a
-decision sees every insert made up to its own edge.
+* initialisation is done
+* the response queue has a credit for every descriptor in flight
+* the no-entry count is zero
+* more banks can still give a slot than there are descriptors not yet decided
 
-A drain that follows the old tail's new next pointer reads the new slot no
-earlier than edge 7, after both link writes.
+The match at edge 1 sees every PRT insert up to edge 1. Inserts land on odd
+edges, and an insert on edge 3 is compared with the descriptor's range
+directly, so the decision sees every insert made before its own edge. A removal
+between match and decision may be missed, which gives a conservative
+``REJ_HAZARD``.
 
-Drain, verify and recovery
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Drain
+~~~~~
 
-The drain issues at most one command per frame. At issue the zone's outstanding
-count is incremented, the retire pointer is set to the slot if the count was
-zero, and the slot's issued bit is set. The rewrite flag of the command is the
-issued bit as it was before. The command is pushed into the command FIFO, never
-while it is full, while the formatter side is down, or during recovery. The
-window entry then advances to its prefetched next slot, whose offset is the
-head's offset plus its length, and reads the new next slot's link word.
+===========  ================================================================
+edge         step
+===========  ================================================================
+e            Selection over the window entries (phase 0).
+e+1          Winner registered. In the phase 1 cycle the command is pushed to
+             the bridge, taken from the entry or, for an entry whose words are
+             still in flight, from the fetch capture. The fetch address is the
+             winner's next slot, or the refill candidate's head when the winner
+             has no next slot or there is no winner.
+e+2          Command written into the bridge FIFO. The entry advances to its
+             next slot or is dropped. The outstanding count, the issued bit and,
+             for the first outstanding command, the retire pointer are written.
+             A refill allocates a free entry. The fetch is sampled by descriptor
+             and link port B, and the fetched slot's issued bit is looked up in
+             the following cycle.
+e+3          Fetch words captured with the rewrite flag. The next winner may be
+             the same entry, which then takes its command from this capture.
+e+4          An entry that was not issued again is filled from the capture.
+===========  ================================================================
 
-The verify takes one result per frame. A partial result is a masked write of
-its half into the bitmap. A last result reads the slot's bitmap word and its
-descriptor, then either discards the result (``discard`` above zero), releases
-the slot or rewinds the zone. Back-to-back results of one zone and of one slot
-are bypassed inside the verify pipeline, so the counts, the retire pointer and
-the bitmap are never read stale.
+The rewrite flag of a command is the slot's issued bit as it was before the
+issue. The loop from the fetch capture through the next-slot field to the
+port B address is one frame long, which lets a single zone issue once per
+frame.
 
-Recovery starts when the formatter side leaves reset. It walks all 256 zones.
-For every zone with a non-zero outstanding count it sets ``head := retire`` and
-``outstanding := 0``, and it clears ``discard`` of every zone. The window and
-every in-window bit are cleared. The walk takes about 300 core cycles (est.),
-and the drain sends nothing until it ends.
+Zones in the window are distinct and a chain only moves up in offset, so the
+smallest C-SCAN key at or above the last one issued is the lowest zone among
+the entries flagged as upper, and the wrap takes the lowest zone overall. The
+zone order is held in a 32 by 32 matrix of flops (496, one per pair), written
+when an entry is refilled. At an issue every other entry's upper flag becomes
+"zone above the winner's zone" and the winner stays upper. A refilled entry of
+the zone issued last counts as below, so it waits for the next sweep.
+
+Entries whose zone has 31 commands outstanding are not selected. Each entry
+keeps a copy of its zone's outstanding count. The copy is incremented at the
+entry's own issue and overwritten by every verify update of that zone, so the
+cap needs no table lookup.
+
+The finder refills free entries from parked zones (head valid, not in the
+window, outstanding below 31) in round-robin order. Stage 1 picks a group of
+eight zones from a registered summary and stage 2 picks the zone. The candidate
+with its head slot and count is loaded in phase 0 and taken in phase 1.
+
+Verify
+~~~~~~
+
+==========  =================================================================
+edge        step
+==========  =================================================================
+p           Result popped (phase 0). A partial result writes its half mask into
+            the bitmap, a last result reads the word. Descriptor and link port
+            B read the slot.
+p+1         After a last result the bitmap word is written to zero (phase 1),
+            whatever the outcome.
+p+2         Bitmap word, descriptor and link words captured. Pass check from the
+            length, the bitmap and the last mask. Guard end computed with
+            ``sectors_per_track``.
+p+3         Outstanding, discard and no-entry lookups. Owner match in the PRT.
+            A drain issue of the same zone on edge p+4 is flagged.
+p+4         Decision: discard, release or rewind (phase 0).
+p+5         Every update lands on this edge: counts, retire pointer, head,
+            window entry, issued and no-entry bits, PRT insert or removal. A
+            release pushes the slot in the following phase 1 cycle.
+==========  =================================================================
+
+A last result of a zone with a non-zero discard count only decrements it.
+Otherwise, with ``n`` the outstanding count including the flagged issue, a pass
+writes ``n - 1`` and, if that is not zero, the retire pointer from the slot's
+link word. A failure writes outstanding 0, discard ``n - 1`` and head ``S``
+with its valid bit, drops the zone's window entry and inserts a PRT entry
+unless the slot owns one. With a full table the slot's no-entry bit is set
+instead. A last result that finds nothing outstanding and nothing to discard is
+ignored.
+
+Results are taken one per frame and stop while ``fmt_down`` is high or the
+recovery walk runs. While ``fmt_down`` is high every stage is cleared, and a
+cleared result leaves its slot outstanding for the recovery.
+
+Recovery
+~~~~~~~~
+
+================  ==========  ===============================================
+step              cycles      action
+================  ==========  ===============================================
+down              any         ``fmt_down`` high, no push and no result
+window writeback  32          each valid entry writes its head slot into the
+                              head table, then the window and every in-window
+                              bit are cleared
+zone walk         256         a zone with commands outstanding gets
+                              head := retire pointer with its valid bit, and
+                              every zone gets outstanding 0 and discard 0
+================  ==========  ===============================================
+
+Each step reads in one cycle and writes in the next. A head write waits one
+cycle when an admit commit holds the head port, so recovery takes about 290
+cycles (est.). A new ``fmt_down`` restarts it from the writeback. The writeback
+is needed because the head table does not follow the window. While a zone is
+in the window its head valid bit stays set and the entry holds the head. The
+writeback also makes the recovery start after the drain's last head write,
+which would otherwise overwrite the rewound head.
+
+Issued bits are kept, so every reissue carries the rewrite flag. Admits
+continue during recovery, and an admit head write made before the walk reaches
+its zone is overwritten by the retire pointer, which is earlier in the same
+chain.
+
+Bypasses and stalls
+~~~~~~~~~~~~~~~~~~~
+
+* Zone table: the previous descriptor's write-back lands one edge after this
+  descriptor's read, so its new zone word replaces the captured one (one deep).
+  The descriptor two ahead writes back before this one's read is sampled.
+* Chain busy: the previous descriptor's head commit lands after this
+  descriptor's lookup, so an admit of the same zone counts as a live chain.
+* PRT insert: an insert on the decision edge is compared with the descriptor's
+  range directly.
+* Window snoop: an admit commit sets the next slot of the entry whose head is
+  the old tail, also while that entry's words are in flight.
+* Drain fetch: a winner whose words are still in flight takes its command
+  fields and next slot from the fetch capture.
+* Verify counts: a drain issue of the same zone on the edge between lookup and
+  update adds one to the outstanding count. Lookups are made in the cycle after
+  the previous result's update edge, so this is the only bypass that
+  back-to-back results of one zone need.
+* Refill candidate: head or count writes to the candidate's zone update the
+  candidate register.
+
+The admit never stalls inside its pipeline, and acceptance stops (ready low)
+for the reasons listed in section Admit. The drain does not push while
+``cmd_full``, ``fmt_down`` or the recovery is set, and then changes no state. A
+recovery head write waits one cycle for an admit commit.
+
+Hazards
+~~~~~~~
+
+Drain finding no successor while an admit links behind the same tail
+  The old-tail write is sampled one edge before the commit. A drain link read
+  sampled before the write left its entry holding the tail, and the snoop at
+  the commit gives it the new slot. A drain that issued the tail and dropped
+  the entry cleared the head valid bit, so the commit sets the head. If the
+  drop and the commit fall on the same edge, the commit wins and the new slot
+  becomes the head. Either way the new slot is reached once, and the drain
+  learns it only after both link writes.
+
+Admit for a zone whose only slot is being drained
+  The admit writes the old tail's next field only while the chain is live, so
+  a retired and reused tail slot is never written. The head is set from the
+  head valid bit at the commit, not from the liveness seen at the decision.
+
+Back-to-back results of one slot in the bitmap
+  Half 0 is written in the phase 0 cycle of its frame and half 1 reads the word
+  in the phase 0 cycle of the next frame, so the read sees the write. The zero
+  write of a last result is in the phase 1 cycle after its read.
+
+Zone reset while the zone's last outstanding slot fails
+  The reset is decided from the busy lookup in stage 2. A failure keeps the
+  zone busy, because the rewind writes outstanding 0, discard and head valid on
+  one edge. A zone that is busy at the lookup only becomes idle later, so the
+  reset is refused and the failure wins.
+
+Rewrite that fails again
+  The verify looks the slot up in the PRT by owner slot and inserts only when
+  it owns no entry. The entry is removed when the slot passes.
 
 Memories
 --------
@@ -216,24 +411,40 @@ instance               kit macro                         size (um)        word p
 ``u_free_ram_0/1``     RM_IHPSG13_1P_512x16_c2_bm_bist   236.8 x 191.34   free slot    the bank's free-slot stack
 =====================  ================================  ===============  ===========  ==============================================
 
-Bank 0 holds slots 0 to 511 and bank 1 slots 512 to 1,023. The phases below
-hold in the worst case, with all traffic in one bank.
+Bank 0 holds slots 0 to 511 and bank 1 slots 512 to 1,023, and each row below
+holds for each bank on its own. The phases hold in the worst case, with all
+traffic in one bank.
 
-=====================  ==================================================  =================================================
-port                   phase 0                                             phase 1
-=====================  ==================================================  =================================================
-zone table             admit read                                          admit or configuration write
-descriptor port A      admit write of the new slot                         parked-zone refill read
-descriptor port B      drain read                                          verify read of the slot's zone, offset, length
-link port A            admit write of the new slot                         admit write of the old tail's next field
-link port B            every drain read (window advance and refill)        verify read of ``next(S)`` for the retire pointer
-bitmap                 partial result masked write, or last result read    write of zero on release, rewind or discard
-free list              admit pop (prefetched)                              release push
-=====================  ==================================================  =================================================
+=====================  ==============================================  =====================================================
+port                   phase 0                                         phase 1
+=====================  ==============================================  =====================================================
+zone table             admit read                                      admit or configuration write
+descriptor port A      (spare)                                         admit write of the new slot
+descriptor port B      verify read of the slot's zone, offset, length  drain fetch (advance or refill)
+link port A            admit write of the old tail's next field        admit write of the new slot
+link port B            verify read of ``next(S)``                      drain fetch (advance or refill)
+bitmap                 partial result masked write, or last result     write of zero after a last result
+                       read
+free list              pop into the prefetch register                  push of a released slot
+=====================  ==============================================  =====================================================
 
-Link port B phase 0 serves both the advance of a window entry after issue and
-the link read of a refill. The two are arbitrated. Each issued slot's link word
-is read once, so one read per frame is enough at one issue per frame.
+The drain fetches in the phase opposite the admit's old-tail write. A drain
+link read and the old-tail write of the same slot then never share a cycle,
+and the commit one edge after the write covers every read sampled before it.
+The refill reads the descriptor on port B together with the link word, so
+descriptor port A is spare in phase 0. Each issued slot's words are fetched
+once, so one fetch per frame is enough at one issue per frame. The descriptor
+and link port B captures serve the verify after a phase 1 edge and the drain
+after a phase 0 edge.
+
+Note that the verify's phase 0 link read can meet the old-tail write of the
+same slot on the other port. The read data are then unused, because the slot
+is its zone's tail and its outstanding count falls to zero.
+
+Each bank's free list keeps one prefetched slot in a gated capture register. A
+bank refills its prefetch three cycles after a take, so two banks in turn give
+one slot per frame. The admit takes the bank with more free slots when both
+have one prefetched.
 
 Every SRAM read is captured in a flop at the macro's pin edge with no logic in
 front of it. Inside the wrappers the BIST pins are tied off and the ``*_DLY``
@@ -247,41 +458,69 @@ The two banks are handled in parallel, so this takes about 520 core cycles.
 Tables in flops
 ---------------
 
-===================  ===============  =======  =========================================================
-table                size             bits     use
-===================  ===============  =======  =========================================================
-head                 256 x 11         2,816    next slot to issue, with valid bit
-retire pointer       256 x 10         2,560    oldest issued and unretired slot
-outstanding          256 x 5          1,280    issued, not retired, results still acted on (cap 31)
-discard              256 x 5          1,280    last results still to arrive that are ignored
-in-window            256 x 1          256      zone has a window entry
-issued               1,024 x 1        1,024    set at issue, cleared at release, gives the rewrite flag
-no-entry             1,024 x 1        1,024    failed on a full PRT, with an 11-bit count of set bits
-PRT                  32 x 52          1,664    valid, zone, start, guard_end (17 bits), slot
-drain window         32 x 72          2,304    zone, head slot, offset, length, page, next slot, valids
-===================  ===============  =======  =========================================================
+=======================  ==================  =======  ============================  =================================================
+table                    size                flops    clock gating                  use
+=======================  ==================  =======  ============================  =================================================
+head slot                256 x 10            2,560    one gate per zone             next slot to issue of a zone outside the window
+head valid               256 x 1             256      none
+in window                256 x 1             256      none                          zone has a window entry
+retire pointer           256 x 10            2,560    one gate per zone             oldest issued and unretired slot
+outstanding count        256 x 5             1,280    one gate per zone             issued, not retired, still acted on (cap 31)
+discard count            256 x 5             1,280    one gate per zone             last results still to arrive that are ignored
+issued                   1,024 x 1           1,024    one gate per 32-bit word      set at issue, cleared at release
+no entry                 1,024 x 1           1,035    one gate per 32-bit word      failed on a full PRT, with an 11-bit count
+PRT                      24 x 52             1,248    one gate per entry            valid, zone, start, guard_end (17 bits), slot
+drain window             32 x 80             2,560    three gates per entry         zone, head, next, offset, length, page, count
+zone order matrix        496                 496      none                          one flop per pair of window entries
+refill candidate         24                  24       none                          finder's zone, head slot and count
+free prefetch            2 x 9               18       one gate per bank             next free slot of each bank
+total                                        14,597
+=======================  ==================  =======  ============================  =================================================
 
-These tables come to about 14,200 flops (est.). With the pipeline registers,
-the response queue and the command FIFO storage the core domain has about
-15,000 flops and the formatter domain about 600 (est.). As scan flops
-(``sg13g2_sdfrbpq_1``, 63.5 um2) the flops alone take about 1.0 mm2 (est.),
-more than the whole cell area first estimated. The retire pointers, discard
-counts and no-entry bits account for about 4,900 of the flops. The first
-synthesis gives the real count, and the outline is then derived from it
-(section Floorplan). ``PRT_ENTRIES`` is set within 24 to 40 at that point to
-come nearest the planned cell count.
+The 256-entry tables are gated per zone rather than per group of eight zones,
+because a gate shared by several zones would need a hold multiplexer on every
+bit of the zones it does not write. A window entry has one gate for the words
+filled from the fetch, one for the zone written at refill and one for head and
+next slot.
+
+The first synthesis (run r01, ORFS with ``ABC_AREA``, slow corner,
+``PRT_ENTRIES`` 32) gave these figures:
+
+=======================================  ==============  ===========
+figure                                   first plan      r01
+=======================================  ==============  ===========
+logic cells, without buffers and ties    31,000 (est.)   68,805
+flip-flops                               8,600 (est.)    17,452
+clock gates                              --              1,234
+=======================================  ==============  ===========
+
+The first plan's flop estimate left out the retire pointers, the discard
+counts, the issued and no-entry vectors and the per-zone gating, and every
+256-entry table also brings its 256-way read multiplexers. Because the design
+is far above the planned cell count, ``PRT_ENTRIES`` is set to 24, the lowest
+accepted value, which takes 416 flops and 8 clock gates off the r01 figures.
+The planned size is corrected to the synthesized one, and nothing else is cut
+or padded.
 
 Resets
 ------
 
 Both resets are active low. ``u_core_rst`` and ``u_fmt_rst``
 (``wsb_reset_sync``) synchronize assertion and release in their own domain with
-two flops. Each reset also reaches the other domain as a level through a
-``wsb_sync`` (``core_down`` on the formatter side, ``fmt_down`` on the core
-side). No flop of one domain is cleared by the other domain's reset. A side
-that sees the other's level first stops at a clock edge of its own and then
-flushes synchronously, the reader setting its pointer to its synchronized copy
-of the writer's pointer.
+two flops. Each side also has a flop that rises one cycle after its own reset
+is released (``core_up``, ``fmt_up``). The other domain samples that flop
+through a ``wsb_sync`` and sees it as ``core_down`` on the formatter side and
+``fmt_down`` on the core side. A reset net therefore drives only clear pins,
+and no flop of one domain is cleared by the other domain's reset. A side that
+sees the other go down stops at a clock edge of its own and then flushes
+synchronously, the reader setting its pointer to its synchronized copy of the
+writer's pointer.
+
+Each side stays held for four cycles after its own reset ends or after the
+other side comes back. The formatter side's hold is synchronized back to the
+core and included in ``cmd_full``, so the core also waits for it. A pointer
+that was cleared or flushed late in a reset has then settled in the far
+synchronizer before either side moves it again.
 
 ====================  ===============================  ===============================  ===========================
                       ``rst_core_n`` alone             ``rst_fmt_n`` alone              both
@@ -297,13 +536,21 @@ after release         520-cycle initialisation         recovery walk, then reiss
 
 In drop mode the formatter side presents no new command, accepts and drops
 every check result and still decrements its command count on each last result.
-It leaves drop mode when ``core_down`` is low and the count is zero, so no
-result from before a core reset reaches the new slot state.
+It leaves drop mode only when ``core_down`` is low, the count is zero and the
+output register is empty. A command held at ``fmt_cmd_data`` when the core
+went down was issued before the reset and is counted when the formatter takes
+it, so its last result is dropped too. No result from before a core reset
+reaches the new slot state.
 
-A FIFO pointer and its synchronizers are cleared only when a side sees its own
-reset and the other side's level together, registered so that no glitch reaches
-a clear pin. Every reader also flushes during a reset of either side, so a
-partial overlap of the two resets leaves both FIFOs consistent.
+A FIFO pointer and its synchronizers are cleared only while both domains are
+in reset. The clear waits four cycles into the side's own reset, so the far
+side sees this side go down before it sees the pointer jump. The condition is
+registered so that no glitch reaches a clear pin, and ``scan_en`` holds the
+clear off during shift. Every reader also flushes during a reset of either
+side, so a partial overlap of the two resets leaves both FIFOs consistent.
+Results still in the check FIFO when either reset acts are dropped by that
+flush. After ``rst_fmt_n`` they belong to lost commands, and after
+``rst_core_n`` to the old slot state.
 
 In ``scan_mode`` the reset synchronizers are bypassed and the minimum lengths
 below do not apply.
@@ -311,41 +558,113 @@ below do not apply.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset must stay asserted until the other domain has seen it and stopped, and
-until every transfer in flight at that moment has been flushed by its reader. A
-two-flop synchronizer passes a level within three edges of its clock, because
-the first edge after the change can go metastable and resolve to the old value.
-The synchronized reset may be up to one period of its own clock shorter than
-the input. We use ``T_core`` = 8.474 ns and ``T_fmt`` = 11.111 ns.
+Every crossing is a two-flop ``wsb_sync``, so a level change reaches the
+receiving logic within three receiving edges: less than one period of phase,
+one edge lost to metastability and two stages. The reset synchronizer of the
+own domain adds three own edges in front of it. The far side is therefore at
+most 3 ``T_core`` + 3 ``T_fmt`` = 58.8 ns behind a reset pin, with
+``T_core`` = 8.474 ns and ``T_fmt`` = 11.111 ns.
 
-==========================================================  =====================  ========
-``rst_fmt_n``                                               edges                  ns
-==========================================================  =====================  ========
-synchronized reset shorter than the input                   1 ``T_fmt``            11.1
-core sees ``fmt_down`` and stops pushing at that edge       3 ``T_core``           25.4
-last write pointer reaches the formatter-side reader        3 ``T_fmt``            33.3
-reader flushes it                                           1 ``T_fmt``            11.1
-total                                                       7.3 ``T_fmt``          81.0
-==========================================================  =====================  ========
+===============  ==============================================================  ==============
+reset            requirement                                                     length needed
+===============  ==============================================================  ==============
+``rst_fmt_n``    The core sees the formatter side go down before the pin is      6 ``T_fmt``
+                 released, so it pushes no command and pops no result after the  (66.7 ns)
+                 release that belongs to the time before the reset.
+``rst_core_n``   The core stays held until the formatter hold has come back      6 ``T_core``
+                 across, 95.3 ns after the pin falls, against at least 6 core    (50.8 ns)
+                 periods from release to the first push.
+``rst_core_n``   The check FIFO keeps flushing until the last result accepted    6 ``T_core``
+                 before drop mode has arrived.                                   (50.8 ns)
+both             The reset lasts until the pointer clear, four cycles into the   6 ``T_core``
+                 reset, has been asserted.                                       (50.8 ns)
+===============  ==============================================================  ==============
 
-==========================================================  =====================  ========
-``rst_core_n``                                              edges                  ns
-==========================================================  =====================  ========
-synchronized reset shorter than the input                   1 ``T_core``           8.5
-formatter side sees ``core_down``                           3 ``T_fmt``            33.3
-formatter side enters drop mode and flushes its reader      1 ``T_fmt``            11.1
-total                                                       6.2 ``T_core``         52.9
-==========================================================  =====================  ========
+The interface specifies 8 periods of each reset's own clock, 67.8 ns for
+``rst_core_n`` and 88.9 ns for ``rst_fmt_n``, which leaves two periods of
+margin in each domain. The bridge's unit testbench, with a synchronizer model
+that resolves at random, late on the pointers or late on every bit, fails at 5
+periods of either clock and showed no failure at 6 periods (6 seeds of 824
+trials in each of the three modes). The block's resets at 8 periods are covered
+by ``test=core_reset``, ``test=fmt_reset`` and ``test=both_reset``, which sweep
+the reset start over a write and its transfers.
 
-We round both up to 8 periods of the reset's own clock, which gives at least
-67.8 ns for ``rst_core_n`` and 88.9 ns for ``rst_fmt_n`` with 14.9 ns and
-7.9 ns of margin.
+Model checks
+------------
 
-The core reset needs no Gray-pointer round trip inside its length. A result
-pushed into the check FIFO just before the formatter side entered drop mode
-reaches the core's reader about 9 core cycles (78 ns) after the core reset
-acts. The core reader flushes continuously from the reset until the end of the
-520-cycle initialisation, so that result is dropped.
+We model the write ordering and replay protocol twice in Murphi and check both
+models with rumur (``make model``, 4 threads). The run fails when a model
+reports an error or runs past 300 s. A self-test applies nine one-line edits,
+each removing one rule of the design, and every edited model must report an
+error.
+
+The message model treats the block and the formatter as atomic actions that
+exchange commands and results through one ordered list, each message queued
+for the formatter, accepted by it or returned in the check FIFO. Slots and
+zones are scalarsets, and idle fields are undefined, so any read of a stale
+tail or retire pointer is an error. It checks that every slot has exactly one
+owner and every chain is contiguous and in order, that a result reaching the
+verify is expected and is discarded exactly when the discard count says so,
+that no slot is released twice or while a command for it is at the formatter,
+that new writes of a zone follow all its rewrites, that no landing write
+damages a retired slot, and that no write from before a reset lands after a
+newer one. Progress is checked by stopping the host, the resets and the
+failures with a ghost switch and building the verifier with
+``--deadlock-detection stuck``, so that every path must drain.
+
+The pipeline model is clocked, one rule per ``clk_core`` edge. It follows the
+admit and verify pipelines and the memory-port phases, and it checks that the
+registered decision equals that of a sequential model taking one descriptor at
+a time, that each memory port has at most one access per phase, that the drain
+never reads a slot's words before the edge after they were written, that the
+pass or fail computed from the bitmap equals the formatter's outcome, and that
+the drain and verify never idle while a slot is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - model
+     - size
+     - verdict
+   * - message
+     - 2 zones, 4 slots, cap 2, 1 PRT entry, capacity 3 sectors, writes of 1
+       or 2 sectors, track 1 sector, 4 messages in flight
+     - No error found. 8,926,916 states, 41,268,636 rules fired in 157 s
+       (230-bit state)
+   * - pipeline
+     - 1 zone, 3 slots, cap 2, 1 PRT entry, capacity 3 sectors, writes of 1
+       sector (narrow or wide), 3 commands at the formatter
+     - No error found. 34,662,317 states, 91,998,936 rules fired in 113 s
+       (333-bit state)
+
+All nine self-test edits were caught. The choices the models had to make are
+stated in section Ordering rules and in the interface (sections Meeting points
+and Resets). The model links an early write in a separate step after the
+admit, which changes no outcome at the ports, because a descriptor in between
+at the same pointer is refused either way.
+
+The models leave out the following:
+
+* Message model: at most four messages in flight (six are possible at this
+  size), no ``ZONE_FINISH``, ``SET_TRACK`` or ``SET_CAPACITY``, no
+  simultaneous resets, no C-SCAN order between zones and no bitmap halves.
+* Pipeline model: one zone, because two zones passed 100 million states
+  without finishing in five minutes. The bypass zone compare, two zones sharing
+  the drain ports, the PRT-full hold, both resets and the rewrite flag are not
+  covered, and the clock-crossing FIFOs are not modelled, so the formatter may
+  answer at once.
+* The pipeline model follows the edges of the first plan: the old-tail write,
+  the head update and the window update at edge 4, a drain that reads in phase
+  0 and skips slots marked young, and the verify update three edges after the
+  pop. The RTL moved the drain fetch to phase 1, commits one edge after the
+  old-tail write and snoops the window instead (section Pipelines). These
+  changes are covered by the bench runs, not by the model.
+* The bitmap zero write at release and requeue looks redundant, because each
+  half is rewritten before it is read. With it removed the pipeline model found
+  no error in 280 s but did not finish, so this is unchecked, and the RTL keeps
+  the write.
+* Progress is checked only for a formatter that eventually passes every check.
 
 Clocks
 ------
@@ -362,13 +681,25 @@ FIFO word is read in the other domain only after its pointer has been
 synchronized. Every crossing path is constrained to 8.0 ns, below one core
 period, so a word is stable before its pointer can be seen.
 
-Clock gates (``wsb_clock_gate``, test enable on ``scan_en``) are placed on
-every PRT entry (32), every group of 8 zones of the head table (32) and of the
-outstanding counts (32), every drain-window entry (32), every 32-bit word of
-the issued and no-entry vectors (64) and every FIFO word (16). Each gate is
-placed beside the registers it feeds. The tree is balanced to the gate inputs
-and a short subtree is built below each gate. Gated registers need no enable
-multiplexer.
+Clock gates (``wsb_clock_gate``, test enable on ``scan_en``) are placed as
+follows, each beside the registers it feeds:
+
+=============================================  =======
+gated registers                                gates
+=============================================  =======
+head, retire, outstanding and discard, per     1,024
+zone
+issued and no-entry vectors, per 32-bit word   64
+PRT, per entry                                 24
+drain window, three per entry                  96
+free prefetch, per bank                        2
+FIFO storage, per word                         16
+total                                          1,226
+=============================================  =======
+
+With 32 PRT entries this is the 1,234 gates counted in r01. The tree is
+balanced to the gate inputs and a short subtree is built below each gate.
+Gated registers need no enable multiplexer.
 
 Scan
 ----
@@ -380,17 +711,15 @@ chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 lockup latches are needed. The RTL declares the scan ports and drives
 ``scan_out`` low, and the stitch reconnects them.
 
-At the planned 8,300 scan flops each core chain holds about 1,100 flops and the
-formatter chain about 600. At the 15,000 core flops now estimated (section
-Tables in flops) each core chain holds about 2,200 (est.), which takes 88 us to
-load at 25 MHz.
+The placement that followed r02 stitched seven core chains of about 2,430 flops
+and one formatter chain of 458. A core chain takes about 97 us to load at
+25 MHz.
 
-The first stage of a synchronizer captures a value from the other domain and
-can be unknown after capture. It is therefore never the last flop of a chain,
-where it would drive ``scan_out`` directly. In ``scan_mode`` the reset
-synchronizers are bypassed so that the tester controls both resets. The SRAM
-macros are not on the chains (BIST tied off), and their reads are observed
-through the capture flops.
+The synchronizer flops are kept out of the chains, because their first stage
+captures a value from the other domain and can be unknown after capture. In
+``scan_mode`` the reset synchronizers are bypassed so that the tester controls
+both resets. The SRAM macros are not on the chains (BIST tied off), and their
+reads are observed through the capture flops.
 
 Floorplan
 ---------
@@ -400,7 +729,7 @@ Floorplan
     north: clk_core, clk_fmt, rst_core_n, rst_fmt_n, scan_*
    +------------------------------------------------+------------+
    | desc b1 (R0)         link b1 (R0)              |  keep-out  |
-   |   pins face south                              |  342 x 321 |
+   |   pins face south                              |  437 x 411 |
    |                                                |  no cells, |
    | channel A: ingest, hazard (PRT), response      |  no M1-M3  |
    |            queue, config                       +------------+
@@ -444,23 +773,27 @@ The outline is 1.3 times wider than tall and is fixed at RTL freeze so that the
 first full pass gives 53%. With the keep-out at 18% x 22% = 3.96% of the area,
 a cell area ``A`` gives a core area of ``(A / 0.53 + 1.087 mm2) / 0.9604``.
 
-Until freeze we use a provisional core of 1,900 x 1,460 um (2.774 mm2). The
-keep-out is 342 x 321 um (0.110 mm2) on that core. The floorplan script takes
-it from the die, which is larger by the core margin. At the first estimate of
-0.80 mm2 of cells the provisional core gives 0.80 / (2.774 - 1.087 - 0.110) =
-51% (est.), and the 53% outline would be about 1,875 x 1,442 um. If the flop
-count of section Tables in flops holds, the cell area is nearer 1.2 mm2 and the
-53% outline about 2,150 x 1,660 um (est.).
+The provisional core of 1,900 x 1,460 um overflowed in r01, where global placement
+stopped at 178% utilization. Until freeze we therefore use a die of
+2,430 x 1,869 um, with a core of 2,405.8 x 1,844.6 um (4.438 mm2) inside a
+margin of 12.0 um by 11.34 um. The keep-out runs from (1992.6, 1458.0) um to
+the die's northeast corner, 437.4 x 411.2 um. The floorplan script takes it
+from the die.
+
+The first placement (r02) reached 57.7% on this die, which puts the cells at
+about 1.84 mm2 (est.). A 53% outline for that area would be about
+2,480 x 1,910 um of core (est.). The figure falls with ``PRT_ENTRIES`` at 24,
+and the whole derivation is redone from the frozen RTL.
 
 The widest macro row is the north half of the spine. Two 784.48 um macros, the
 150 um routing gap between them and a 10 um halo at each end need a core width
 of at least 10 + 784.48 + 150 + 784.48 + 10 = 1,739 um. The north row needs two
 685.49 um macros and 40 um of halos, 1,411 um, west of a keep-out that takes
 18% of the width, so a width of 1,411 / 0.82 = 1,721 um. The south row needs
-1,668 um. A 53% outline is narrower than 1,739 um when the cell area is below
-about 0.61 mm2. In that case the outline is kept and the rows are rearranged,
-with the free lists moved into the spine and the clock-crossing logic placed in
-the channel ends under the keep-out.
+1,668 um. The provisional core is 2,406 um wide, and at the synthesized cell
+count a 53% outline stays well above these widths, so the fallback arrangement
+of the first plan (free lists in the spine, clock-crossing logic in the channel
+ends) is not needed.
 
 Rows and channels
 ~~~~~~~~~~~~~~~~~
@@ -468,26 +801,57 @@ Rows and channels
 Halos are 40 um on pin edges and 10 um on the others, with soft blockages at
 the channel mouths. A north or south row takes 10 + 219.77 + 40 = 269.8 um of
 height and the spine takes 40 + 191.34 + 20 + 191.34 + 40 = 482.7 um, so the
-macros and halos use 1,022 um of the 1,460 um core height. The spine sits 60 um
-north of centre because channel B carries the slot tables and the window. On
-the provisional core this gives these channels:
+macros and halos use 1,022 um of the 1,844.6 um core height. The spine sits
+60 um north of centre because channel B carries the slot tables and the window.
+On the provisional core this gives these channels (derived from the floorplan
+settings):
 
 ==========  =============  ==========================================
 channel     height (um)    span from the south core edge (um)
 ==========  =============  ==========================================
-B           279            270 to 549
-A           159            1,031 to 1,190
+B           471            270 to 741
+A           351            1,224 to 1,575
 ==========  =============  ==========================================
 
-The keep-out reaches down to 1,139 um and so takes the top 51 um of the east
-end of channel A. The gap in the spine is at least 150 um wide for north-south
-routing, because over a macro only Metal5 is free and it runs horizontally.
+The keep-out reaches down to 1,447 um from the south core edge and so takes
+the top 128 um of the east end of channel A. The gap in the spine is at least
+150 um wide for north-south routing, because over a macro only Metal5 is free
+and it runs horizontally.
 
-The halos take about 0.323 mm2, which leaves 1.255 mm2 for cells on the
-provisional core. At 0.80 mm2 of cells that is 64% (est.). We aim at about 65%
-in each channel, which leaves room to upsize or add cells in place for later
-ECOs. The first placement reports the density reached in channel A, channel B
-and the east end.
+We aim at about 65% in each channel, which leaves room to upsize or add cells
+in place for later ECOs. The first placement (r02) reached these densities:
+
+==========  ===============  ===============  =========
+region      cells (um2)      rows (um2)       density
+==========  ===============  ===============  =========
+channel A   479,644          722,717          66.4%
+channel B   563,037          1,001,279        56.2%
+east end    700,714          977,699          71.7%
+==========  ===============  ===============  =========
+
+The east end under the keep-out is above the aim, because the bridge and the
+drain window are placed there together with much of the slot manager.
+
+Placement timing
+~~~~~~~~~~~~~~~~
+
+Timing closure is open. At the slow corner with placement parasitics and ideal
+clocks, r02 reported a setup WNS of -10.8 ns and r03 -8.0 ns on the same die.
+After the first restructuring of the slot manager's lookups, r04 reports:
+
+==============================  ==============
+figure                          value (r04)
+==============================  ==============
+setup WNS                       -5.79 ns
+setup TNS                       -34,556 ns
+violating setup endpoints       8,317
+hold WNS                        -0.48 ns
+==============================  ==============
+
+The long paths run through the refill finder and the per-zone tables: a zone's
+outstanding count, the eligibility of every zone, the round-robin search over
+256 zones and the head table's write path. Placement alone cannot recover
+this, and the fix belongs in the RTL.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~
@@ -522,10 +886,16 @@ edge west of the keep-out. Signals are routed on Metal1 to Metal5.
 
 The keep-out is a placement blockage with routing blockages on Metal1 to
 Metal3, and the standard-cell rows, with their Metal1 rails, are cut there. The
-grid uses the Metal1 rails, horizontal Metal5 stripes (also over the macros,
-crossing their Metal4 supply pins) and vertical TopMetal1 stripes that carry
-the block's supply pins. TopMetal2 stays empty. Static IR drop must stay within
+grid uses the Metal1 rails, vertical TopMetal1 stripes (2.2 um at 75.6 um
+pitch) that carry the block's supply pins, and horizontal Metal5 stripes (2.0 um
+at 30 um pitch) over the SRAMs, where they cross the macros' Metal4 supply pins
+and land on TopMetal1. TopMetal2 stays empty. Static IR drop must stay within
 3% on each rail.
+
+This departs from the plan, which ran the Metal5 stripes over the whole core.
+With Metal5 in the core grid pdngen failed (PDN-0179), so in the grid of r02
+the channels are fed from the Metal1 rails straight to TopMetal1. The IR-drop
+analysis must show that the channels still meet 3% with this grid.
 
 Port timing
 -----------
@@ -567,5 +937,5 @@ We keep room for such a change from the first placement:
 
 The largest change of this kind that we can size is a move of every scan flop
 to its drive-2 twin. ``sg13g2_sdfrbpq_2`` is 9.1 um2 (2.4 um of row) larger
-than ``sg13g2_sdfrbpq_1``, which adds about 0.14 mm2 at 15,600 flops (est.), or
-11 points of channel density.
+than ``sg13g2_sdfrbpq_1``, which adds about 0.16 mm2 at the 17,452 flops of
+r01, or about 5 points of utilization on the provisional core (est.).

@@ -180,6 +180,9 @@ module wsb_slot_manager
   logic [2:0]       finder_member;
   logic             member_found;
   logic [7:0]       next_zone;
+  logic [7:0]       next_zone_q;
+  logic             next_found_q;
+  logic             next_live;
   logic             cand_load;
 
   // RECOVERY
@@ -633,9 +636,9 @@ module wsb_slot_manager
   assign busy = busy_vector[busy_zone];
   // The count lookup serves the verify in phase 1, the finder in phase 0 and
   // the recovery walk while both are stopped.
-  assign lookup_zone = recovering ? rec_index[7:0] : (phase ? look_zone : next_zone);
+  assign lookup_zone = recovering ? rec_index[7:0] : (phase ? look_zone : next_zone_q);
   assign lookup_select = zone_select(1'b1, lookup_zone);
-  assign finder_select = zone_select(1'b1, next_zone);
+  assign finder_select = zone_select(1'b1, next_zone_q);
   assign walk_select = zone_select(1'b1, rec_index[7:0]);
 
   // Table reads are decoded AND-OR trees, which map smaller than a mux tree.
@@ -643,11 +646,13 @@ module wsb_slot_manager
     lookup_out = 5'd0;
     look_discard = 5'd0;
     finder_head = 10'd0;
+    next_live = 1'b0;
     walk_retire = 10'd0;
     for (int zone = 0; zone < ZONES; zone++) begin
       lookup_out = lookup_out | ({5{lookup_select[zone]}} & outstanding[zone]);
       look_discard = look_discard | ({5{lookup_select[zone]}} & discard[zone]);
       finder_head = finder_head | ({10{finder_select[zone]}} & head_slot[zone]);
+      next_live = next_live | (finder_select[zone] & head_valid[zone] & ~in_window[zone]);
       walk_retire = walk_retire | ({10{walk_select[zone]}} & retire[zone]);
     end
   end
@@ -657,8 +662,10 @@ module wsb_slot_manager
 
   // REFILL FINDER
   // Stage 1 picks a group of eight zones round-robin from last cycle's group
-  // summary, stage 2 picks a zone in it from the current table contents. A
-  // candidate loads in phase 0 and is taken by a refill in phase 1.
+  // summary, stage 2 picks a zone in it, stage 3 reads the zone's head and
+  // count. A candidate loads in phase 0 and is taken by a refill in phase 1.
+  // Stage 3 checks the zone again against the current tables, because it may
+  // have been refilled into the window since stage 2 saw it.
   for (genvar group = 0; group < 32; group++) begin : g_group
     assign group_any[group] = |eligible[group*8+:8];
   end
@@ -692,24 +699,27 @@ module wsb_slot_manager
 
   assign member_found = finder_valid_q & (|group_bits);
   assign next_zone = {finder_group_q, finder_member};
-  assign cand_load = member_found & ~phase & ~cand_valid & ~recovering & init_done;
+  assign cand_load = next_found_q & next_live & (lookup_out != 5'(ZONE_CAP))
+                   & ~phase & ~cand_valid & ~recovering & init_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_any_q <= 32'd0;
       finder_group_q <= 5'd0;
       finder_valid_q <= 1'b0;
+      next_found_q <= 1'b0;
       rr_group <= 5'd0;
       cand_valid <= 1'b0;
     end else begin
       group_any_q <= group_any;
       finder_group_q <= finder_group;
       finder_valid_q <= finder_found;
+      next_found_q <= member_found;
       if (recovering) begin
         cand_valid <= 1'b0;
       end else if (cand_load) begin
         cand_valid <= 1'b1;
-        rr_group <= finder_group_q + 5'd1;
+        rr_group <= next_zone_q[7:3] + 5'd1;
       end else if (alloc_valid) begin
         cand_valid <= 1'b0;
       end
@@ -719,10 +729,14 @@ module wsb_slot_manager
   // A head or count written on the load edge is taken from the write port,
   // and later writes to the candidate zone keep the candidate current.
   always_ff @(posedge clk) begin
+    next_zone_q <= next_zone;
+  end
+
+  always_ff @(posedge clk) begin
     if (cand_load) begin
-      cand_zone <= next_zone;
-      cand_slot <= (head_we && head_wzone == next_zone) ? head_wslot : finder_head;
-      cand_count <= (out_we && out_wzone == next_zone) ? out_wvalue : lookup_out;
+      cand_zone <= next_zone_q;
+      cand_slot <= (head_we && head_wzone == next_zone_q) ? head_wslot : finder_head;
+      cand_count <= (out_we && out_wzone == next_zone_q) ? out_wvalue : lookup_out;
     end else begin
       if (head_we && head_wzone == cand_zone) begin
         cand_slot <= head_wslot;

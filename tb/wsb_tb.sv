@@ -917,7 +917,7 @@ module wsb_tb;
     int probe;
     int previous;
 
-    // 33 failures ahead of any rewrite pass
+    // one failure more than the table holds, ahead of any rewrite pass
     expect_status(packet(0, SET_TRACK, 16), CFG_DONE);
     fill_rewrite_table(40, PRT_ENTRIES + 1, without);
     wait_cycles(SEEN_AFTER_CYCLES + 6);

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each run is on the full design at the 8.474 ns core clock. Timing is at the slow
+corner (1.08 V, 125 C) with 5% derates and the specified uncertainty, placement
+parasitics and ideal clocks. Area is the standard-cell area after placement,
+without macros.
+
+=====  ========  =========  ===========  ===========  =======  ========  ====  ================
+run    commit    stage      setup WNS    setup TNS    hold     overflow  DRC   cell area
+=====  ========  =========  ===========  ===========  =======  ========  ====  ================
+r01    8306099   global     (stopped)    (stopped)    n/a      n/a       n/a   2.11 mm2 movable
+                 placement                                                     in 1.18 mm2
+r02    8306099+  detailed   -10.777 ns   -35,630 ns   -0.477   n/a       n/a   1.74 mm2
+                 placement
+r03    8306099+  detailed   -8.027 ns    -38,210 ns   -0.493   n/a       n/a   not reported
+                 placement
+r04    ea52c2b+  detailed   -5.79 ns     -34,556 ns   -0.48    n/a       n/a   not reported
+                 placement
+=====  ========  =========  ===========  ===========  =======  ========  ====  ================
+
+A commit marked + means that run used the RTL of the working tree after that commit,
+while the RTL was still being changed. No run has reached global routing, so there is no overflow or DRC figure yet.
+The records:
+
+* r01_provisional_core.rst: the first synthesis and the overflow of the
+  provisional core.
+* r02_first_placement.rst: the first placed timing and densities.
+* r03 has no record of its own: it repeated r02 on a partly restructured RTL
+  and showed the same finder path, 8,369 failing endpoints.
+* r04_placement_rtl_update.rst: placement after the first RTL restructuring.
