@@ -116,3 +116,19 @@ cts route finish:
 	@echo "$@: this stage has no script yet" >&2; exit 1
 
 FORCE:
+
+# DFT AND RESET SIMULATION
+# These read build/flow/5_place.odb and the RTL only, and write under build/scan_sim and build/xprop.
+.PHONY: scan-sim scan-sim-negative xprop-sim xprop-sim-negative
+
+scan-sim:
+	scripts/scan_sim.sh
+
+scan-sim-negative:
+	scripts/scan_sim_negative.sh
+
+xprop-sim:
+	scripts/xprop.sh
+
+xprop-sim-negative:
+	scripts/xprop_negative.sh

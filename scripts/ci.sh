@@ -42,6 +42,16 @@ record check_floorplan $status
 make check-floorplan-negative > build/ci/check_floorplan_negative.log 2>&1
 record check_floorplan_negative $?
 
+# SCAN SHIFT AND RESET X CHECKS
+make scan-sim > build/ci/scan_sim.log 2>&1
+record scan_sim $?
+make scan-sim-negative > build/ci/scan_sim_negative.log 2>&1
+record scan_sim_negative $?
+make xprop-sim > build/ci/xprop_sim.log 2>&1
+record xprop_sim $?
+make xprop-sim-negative > build/ci/xprop_sim_negative.log 2>&1
+record xprop_sim_negative $?
+
 # EARLY SIGNOFF
 signoff run signoff/wsb.toml --early build/flow/5_place.odb --out build/signoff/ci_early \
   > build/ci/signoff_early.log 2>&1
