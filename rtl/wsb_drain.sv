@@ -71,7 +71,7 @@ module wsb_drain
   logic [5:0]   entry_len_m1 [N];
   logic [19:0]  entry_page [N];
   logic [9:0]   entry_next [N];
-  logic [4:0]   entry_count [N];              // copy of the zone's outstanding count
+  logic [5:0]   entry_next_count [N];         // zone's outstanding count plus one
   logic [N-1:0][N-1:0] zone_below;            // zone_below[i][j]: zone of entry i below zone of entry j
   logic [7:0]   last_zone;
 
@@ -96,7 +96,7 @@ module wsb_drain
   logic [9:0]   w_next;
   logic         w_next_valid;
   logic         w_pending;
-  logic [4:0]   w_count;
+  logic [5:0]   w_next_count;
   logic         issue;
   logic         next_valid;
   logic [9:0]   next_slot;
@@ -109,6 +109,8 @@ module wsb_drain
   logic         refill;
   logic [7:0]   new_last_zone;
   logic [N-1:0] alloc_below;                  // entries whose zone is above the new zone
+  logic [5:0]   cand_next_count;
+  logic [5:0]   update_next_count;
 
   // C-SCAN SELECTION
   // Zones in the window are distinct and a chain only moves up in offset, so
@@ -116,7 +118,7 @@ module wsb_drain
   // upper entries, and the wrap takes the smallest zone overall.
   always_comb begin
     for (int index = 0; index < N; index++) begin
-      candidate[index] = entry_valid[index] & (entry_count[index] != 5'(ZONE_CAP));
+      candidate[index] = entry_valid[index] & (entry_next_count[index] != 6'(ZONE_CAP + 1));
     end
     upper_candidate = candidate & entry_upper;
     pool = (|upper_candidate) ? upper_candidate : candidate;
@@ -139,7 +141,10 @@ module wsb_drain
   end
 
   // WINNER FIELDS
-  assign mux_select = recovering ? (N'(1) << writeback_index) : winner;
+  // Decoded by compares for the same reason as zone_select.
+  for (genvar index = 0; index < N; index++) begin : g_select
+    assign mux_select[index] = recovering ? (writeback_index == 5'(index)) : winner[index];
+  end
 
   always_comb begin
     w_valid = 1'b0;
@@ -152,7 +157,7 @@ module wsb_drain
     w_next = '0;
     w_next_valid = 1'b0;
     w_pending = 1'b0;
-    w_count = '0;
+    w_next_count = '0;
     for (int index = 0; index < N; index++) begin
       if (mux_select[index]) begin
         w_valid = w_valid | entry_valid[index];
@@ -165,7 +170,7 @@ module wsb_drain
         w_next = w_next | entry_next[index];
         w_next_valid = w_next_valid | entry_next_valid[index];
         w_pending = w_pending | entry_pending[index];
-        w_count = w_count | entry_count[index];
+        w_next_count = w_next_count | entry_next_count[index];
       end
     end
   end
@@ -192,8 +197,10 @@ module wsb_drain
   assign issue_valid = issue;
   assign issue_zone = w_zone;
   assign issue_slot = w_head;
-  assign issue_count = w_count + 5'd1;
-  assign issue_first = w_count == 5'd0;
+  // Each entry keeps its count plus one, so that the count an issue writes
+  // to the 256 zones needs no adder behind the field mux.
+  assign issue_count = w_next_count[4:0];
+  assign issue_first = w_next_count == 6'd1;
   assign issue_drop = ~next_valid;
 
   // FETCH AND REFILL
@@ -218,6 +225,8 @@ module wsb_drain
   assign alloc_zone = cand_zone;
 
   assign new_last_zone = issue ? w_zone : last_zone;
+  assign cand_next_count = {1'b0, cand_count} + 6'd1;
+  assign update_next_count = {1'b0, zone_update_count} + 6'd1;
 
   always_comb begin
     for (int index = 0; index < N; index++) begin
@@ -323,7 +332,7 @@ module wsb_drain
         entry_pending[index] <= 1'b0;
         entry_next_valid[index] <= 1'b0;
         entry_upper[index] <= 1'b0;
-        entry_count[index] <= 5'd0;
+        entry_next_count[index] <= 6'd1;
       end else if (window_clear || (zone_hit && zone_update_drop)) begin
         entry_valid[index] <= 1'b0;
         entry_pending[index] <= 1'b0;
@@ -332,12 +341,12 @@ module wsb_drain
           entry_valid[index] <= next_valid;
           entry_pending[index] <= next_valid;
           entry_next_valid[index] <= 1'b0;
-          entry_count[index] <= w_count + 5'd1;
+          entry_next_count[index] <= w_next_count + 6'd1;
         end else if (alloc) begin
           entry_valid[index] <= 1'b1;
           entry_pending[index] <= 1'b1;
           entry_next_valid[index] <= 1'b0;
-          entry_count[index] <= cand_count;
+          entry_next_count[index] <= cand_next_count;
         end else begin
           if (fill) begin
             entry_pending[index] <= 1'b0;
@@ -346,7 +355,7 @@ module wsb_drain
             entry_next_valid[index] <= 1'b1;
           end
           if (zone_hit) begin
-            entry_count[index] <= zone_update_count;
+            entry_next_count[index] <= update_next_count;
           end
         end
 

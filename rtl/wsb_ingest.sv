@@ -114,6 +114,8 @@ module wsb_ingest
   logic            reaches_early;
   logic            chosen_bank;
   logic [9:0]      chosen_slot;
+  logic [3:0]      write_status;
+  logic [3:0]      config_status;
   logic [3:0]      status;
   logic            admitted;
   logic            early;
@@ -281,35 +283,40 @@ module wsb_ingest
   assign chosen_bank = (&prefetch_valid) ? prefer_bank_1 : prefetch_valid[1];
   assign chosen_slot = {chosen_bank, prefetch_slot[chosen_bank]};
 
+  // The write and configuration outcomes are decided apart, so that the late
+  // chain-busy lookup reaches only the configuration status and the tail write.
   always_comb begin
-    status = STATUS_INVALID;
-    if (s2_write) begin
-      if (entry.closed) begin
-        status = STATUS_REJ_STATE;
-      end else if (s2_end > capacity) begin
-        status = STATUS_REJ_BOUNDARY;
-      end else if (below_pointer || (at_pointer && overlaps_early)) begin
-        status = STATUS_REJ_POINTER;
-      end else if (decide_hit) begin
-        status = STATUS_REJ_HAZARD;
-      end else if (!at_pointer && entry.early_valid) begin
-        status = STATUS_REJ_EARLY_BUSY;
-      end else if (at_pointer) begin
-        status = STATUS_ADMITTED;
-      end else begin
-        status = STATUS_EARLY;
-      end
-    end else if (s2_set_capacity || s2_set_track) begin
-      status = STATUS_CFG_DONE;
-    end else if (s2_zone_reset) begin
-      status = (chain_busy || entry.early_valid) ? STATUS_CFG_BUSY : STATUS_CFG_DONE;
-    end else if (s2_zone_finish) begin
-      status = entry.early_valid ? STATUS_CFG_BUSY : STATUS_CFG_DONE;
+    if (entry.closed) begin
+      write_status = STATUS_REJ_STATE;
+    end else if (s2_end > capacity) begin
+      write_status = STATUS_REJ_BOUNDARY;
+    end else if (below_pointer || (at_pointer && overlaps_early)) begin
+      write_status = STATUS_REJ_POINTER;
+    end else if (decide_hit) begin
+      write_status = STATUS_REJ_HAZARD;
+    end else if (!at_pointer && entry.early_valid) begin
+      write_status = STATUS_REJ_EARLY_BUSY;
+    end else if (at_pointer) begin
+      write_status = STATUS_ADMITTED;
+    end else begin
+      write_status = STATUS_EARLY;
     end
   end
 
-  assign admitted = status == STATUS_ADMITTED;
-  assign early = status == STATUS_EARLY;
+  always_comb begin
+    config_status = STATUS_INVALID;
+    if (s2_set_capacity || s2_set_track) begin
+      config_status = STATUS_CFG_DONE;
+    end else if (s2_zone_reset) begin
+      config_status = (chain_busy || entry.early_valid) ? STATUS_CFG_BUSY : STATUS_CFG_DONE;
+    end else if (s2_zone_finish) begin
+      config_status = entry.early_valid ? STATUS_CFG_BUSY : STATUS_CFG_DONE;
+    end
+  end
+
+  assign status = s2_write ? write_status : config_status;
+  assign admitted = s2_write & (write_status == STATUS_ADMITTED);
+  assign early = s2_write & (write_status == STATUS_EARLY);
   assign zone_write = admitted | early | ((s2_zone_reset | s2_zone_finish) & (status == STATUS_CFG_DONE));
 
   always_comb begin

@@ -114,8 +114,12 @@ package wsb_pkg;
   function automatic logic [ZONES-1:0] zone_select(input logic enable, input logic [7:0] zone);
     logic [15:0] high;
     logic [15:0] low;
-    high = 16'd1 << zone[7:4];
-    low = 16'd1 << zone[3:0];
+    // Compares rather than shifts, so that synthesis cannot share one shifter
+    // between decoders whose uses are exclusive and couple their paths.
+    for (int index = 0; index < 16; index++) begin
+      high[index] = zone[7:4] == 4'(index);
+      low[index] = zone[3:0] == 4'(index);
+    end
     for (int index = 0; index < ZONES; index++) begin
       zone_select[index] = enable & high[index/16] & low[index%16];
     end

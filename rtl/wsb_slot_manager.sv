@@ -182,12 +182,16 @@ module wsb_slot_manager
   logic [7:0]       next_zone;
   logic [7:0]       next_zone_q;
   logic             next_found_q;
-  logic             next_live;
+  logic [4:0]       finder_out;
   logic             cand_load;
 
   // RECOVERY
   recovery_state_t  rec_state;
+  recovery_state_t  rec_state_next;
   logic [8:0]       rec_index;
+  logic [8:0]       rec_index_next;
+  logic             rec_b_valid_next;
+  logic             walk_active;                // lookup serves the zone walk
   logic             rec_read_head;
   logic [7:0]       rec_read_zone;
   logic [9:0]       rec_read_slot;
@@ -634,9 +638,9 @@ module wsb_slot_manager
 
   // LOOKUPS
   assign busy = busy_vector[busy_zone];
-  // The count lookup serves the verify in phase 1, the finder in phase 0 and
-  // the recovery walk while both are stopped.
-  assign lookup_zone = recovering ? rec_index[7:0] : (phase ? look_zone : next_zone_q);
+  // The count lookup serves the verify and, while the verify is stopped, the
+  // recovery walk. The finder has its own read.
+  assign lookup_zone = walk_active ? rec_index[7:0] : look_zone;
   assign lookup_select = zone_select(1'b1, lookup_zone);
   assign finder_select = zone_select(1'b1, next_zone_q);
   assign walk_select = zone_select(1'b1, rec_index[7:0]);
@@ -646,13 +650,13 @@ module wsb_slot_manager
     lookup_out = 5'd0;
     look_discard = 5'd0;
     finder_head = 10'd0;
-    next_live = 1'b0;
+    finder_out = 5'd0;
     walk_retire = 10'd0;
     for (int zone = 0; zone < ZONES; zone++) begin
       lookup_out = lookup_out | ({5{lookup_select[zone]}} & outstanding[zone]);
       look_discard = look_discard | ({5{lookup_select[zone]}} & discard[zone]);
       finder_head = finder_head | ({10{finder_select[zone]}} & head_slot[zone]);
-      next_live = next_live | (finder_select[zone] & head_valid[zone] & ~in_window[zone]);
+      finder_out = finder_out | ({5{finder_select[zone]}} & outstanding[zone]);
       walk_retire = walk_retire | ({10{walk_select[zone]}} & retire[zone]);
     end
   end
@@ -664,8 +668,9 @@ module wsb_slot_manager
   // Stage 1 picks a group of eight zones round-robin from last cycle's group
   // summary, stage 2 picks a zone in it, stage 3 reads the zone's head and
   // count. A candidate loads in phase 0 and is taken by a refill in phase 1.
-  // Stage 3 checks the zone again against the current tables, because it may
-  // have been refilled into the window since stage 2 saw it.
+  // A zone outside the window only becomes ineligible by being loaded, so
+  // stage 3 needs no second check: the zone of a load on the edge before is
+  // held back by cand_valid.
   for (genvar group = 0; group < 32; group++) begin : g_group
     assign group_any[group] = |eligible[group*8+:8];
   end
@@ -699,8 +704,7 @@ module wsb_slot_manager
 
   assign member_found = finder_valid_q & (|group_bits);
   assign next_zone = {finder_group_q, finder_member};
-  assign cand_load = next_found_q & next_live & (lookup_out != 5'(ZONE_CAP))
-                   & ~phase & ~cand_valid & ~recovering & init_done;
+  assign cand_load = next_found_q & ~phase & ~cand_valid & ~recovering & init_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -726,17 +730,19 @@ module wsb_slot_manager
     end
   end
 
-  // A head or count written on the load edge is taken from the write port,
-  // and later writes to the candidate zone keep the candidate current.
   always_ff @(posedge clk) begin
     next_zone_q <= next_zone;
   end
 
+  // A head or count written on the load edge is taken from the write port,
+  // and later writes to the candidate zone keep the candidate current. The
+  // load is in phase 0, where only the verify writes heads and counts, so its
+  // bypass compares the verify update alone and stays off the drain paths.
   always_ff @(posedge clk) begin
     if (cand_load) begin
       cand_zone <= next_zone_q;
-      cand_slot <= (head_we && head_wzone == next_zone_q) ? head_wslot : finder_head;
-      cand_count <= (out_we && out_wzone == next_zone_q) ? out_wvalue : lookup_out;
+      cand_slot <= (update_rewind && update_zone == next_zone_q) ? update_slot : finder_head;
+      cand_count <= (update_out_write && update_zone == next_zone_q) ? update_out : finder_out;
     end else begin
       if (head_we && head_wzone == cand_zone) begin
         cand_slot <= head_wslot;
@@ -774,23 +780,50 @@ module wsb_slot_manager
                   & ~fmt_down & (~rec_b_valid | rec_write);
   assign window_clear = rec_write & rec_b_last;
   assign writeback_index = rec_index[4:0];
-  assign recovering = (rec_state != REC_IDLE) | rec_b_valid;
+
+  always_comb begin
+    if (fmt_down) begin
+      rec_b_valid_next = 1'b0;
+    end else if (rec_step) begin
+      rec_b_valid_next = 1'b1;
+    end else if (rec_write) begin
+      rec_b_valid_next = 1'b0;
+    end else begin
+      rec_b_valid_next = rec_b_valid;
+    end
+  end
+
+  // Recovering is kept in a flop of its own because it selects the drain's
+  // winner fields and the table write ports.
+  // The lookup select has its own flop to keep it off the large fanout of
+  // recovering.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recovering <= 1'b0;
+      walk_active <= 1'b0;
+    end else begin
+      recovering <= (rec_state_next != REC_IDLE) | rec_b_valid_next;
+      walk_active <= rec_state_next == REC_WALK;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_b_valid <= 1'b0;
+    end else begin
+      rec_b_valid <= rec_b_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       rec_b_head <= 1'b0;
       rec_b_walk <= 1'b0;
       rec_b_last <= 1'b0;
-    end else if (fmt_down) begin
-      rec_b_valid <= 1'b0;
-    end else if (rec_step) begin
-      rec_b_valid <= 1'b1;
+    end else if (!fmt_down && rec_step) begin
       rec_b_head <= rec_read_head;
       rec_b_walk <= rec_state == REC_WALK;
       rec_b_last <= (rec_state == REC_WRITEBACK) & (rec_index[4:0] == 5'd31);
-    end else if (rec_write) begin
-      rec_b_valid <= 1'b0;
     end
   end
 
@@ -801,48 +834,55 @@ module wsb_slot_manager
     end
   end
 
+  always_comb begin
+    rec_state_next = rec_state;
+    rec_index_next = rec_index;
+    case (rec_state)
+      REC_IDLE: begin
+        if (fmt_down) begin
+          rec_state_next = REC_DOWN;
+        end
+      end
+      REC_DOWN: begin
+        if (!fmt_down) begin
+          rec_state_next = REC_WRITEBACK;
+          rec_index_next = 9'd0;
+        end
+      end
+      REC_WRITEBACK: begin
+        if (fmt_down) begin
+          rec_state_next = REC_DOWN;
+        end else if (rec_step) begin
+          if (rec_index[4:0] == 5'd31) begin
+            rec_state_next = REC_WALK;
+            rec_index_next = 9'd0;
+          end else begin
+            rec_index_next = rec_index + 9'd1;
+          end
+        end
+      end
+      default: begin
+        if (fmt_down) begin
+          rec_state_next = REC_DOWN;
+        end else if (rec_step) begin
+          if (rec_index[7:0] == 8'd255) begin
+            rec_state_next = REC_IDLE;
+            rec_index_next = 9'd0;
+          end else begin
+            rec_index_next = rec_index + 9'd1;
+          end
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_state <= REC_IDLE;
       rec_index <= 9'd0;
     end else begin
-      case (rec_state)
-        REC_IDLE: begin
-          if (fmt_down) begin
-            rec_state <= REC_DOWN;
-          end
-        end
-        REC_DOWN: begin
-          if (!fmt_down) begin
-            rec_state <= REC_WRITEBACK;
-            rec_index <= 9'd0;
-          end
-        end
-        REC_WRITEBACK: begin
-          if (fmt_down) begin
-            rec_state <= REC_DOWN;
-          end else if (rec_step) begin
-            if (rec_index[4:0] == 5'd31) begin
-              rec_state <= REC_WALK;
-              rec_index <= 9'd0;
-            end else begin
-              rec_index <= rec_index + 9'd1;
-            end
-          end
-        end
-        default: begin
-          if (fmt_down) begin
-            rec_state <= REC_DOWN;
-          end else if (rec_step) begin
-            if (rec_index[7:0] == 8'd255) begin
-              rec_state <= REC_IDLE;
-              rec_index <= 9'd0;
-            end else begin
-              rec_index <= rec_index + 9'd1;
-            end
-          end
-        end
-      endcase
+      rec_state <= rec_state_next;
+      rec_index <= rec_index_next;
     end
   end
 
