@@ -837,21 +837,24 @@ Placement timing
 
 Timing closure is open. At the slow corner with placement parasitics and ideal
 clocks, r02 reported a setup WNS of -10.8 ns and r03 -8.0 ns on the same die.
-After the first restructuring of the slot manager's lookups, r04 reports:
+After the first restructuring of the slot manager's lookups, r04 reported
+-5.79 ns. With the refill finder pipelined and the long table paths split, r05
+reports:
 
 ==============================  ==============
-figure                          value (r04)
+figure                          value (r05)
 ==============================  ==============
-setup WNS                       -5.79 ns
-setup TNS                       -34,556 ns
-violating setup endpoints       8,317
-hold WNS                        -0.48 ns
+setup WNS                       -1.425 ns
+setup TNS                       -692 ns
+violating setup endpoints       1,684
+hold WNS (ideal clocks)         -0.48 ns
+formatter clock worst slack     +1.23 ns
 ==============================  ==============
 
-The long paths run through the refill finder and the per-zone tables: a zone's
-outstanding count, the eligibility of every zone, the round-robin search over
-256 zones and the head table's write path. Placement alone cannot recover
-this, and the fix belongs in the RTL.
+The remaining long paths are the recovery walk's head read, the recovery
+state through the drain's field select to the head-table gate enables, and
+the finder's 256-way reads of the candidate's count and head. Each needs a
+further register stage in the RTL.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~

@@ -17,6 +17,8 @@ r03    8306099+  detailed   -8.027 ns    -38,210 ns   -0.493   n/a       n/a   n
                  placement
 r04    ea52c2b+  detailed   -5.79 ns     -34,556 ns   -0.48    n/a       n/a   not reported
                  placement
+r05    1d2681a   detailed   -1.425 ns    -692 ns      -0.476   n/a       n/a   1.73 mm2
+                 placement
 =====  ========  =========  ===========  ===========  =======  ========  ====  ================
 
 A commit marked + means that run used the RTL of the working tree after that commit,
@@ -29,3 +31,7 @@ The records:
 * r03 has no record of its own: it repeated r02 on a partly restructured RTL
   and showed the same finder path, 8,369 failing endpoints.
 * r04_placement_rtl_update.rst: placement after the first RTL restructuring.
+* r05_finder_pipeline.rst: the refill finder pipelined and the long table
+  paths split, repeated exactly by a clean-checkout CI run.
+
+The picture placed.png is the placed design of r05.

@@ -9,27 +9,27 @@ rewritten together with the later slots of its zone. The block is one flat
 level on IHP SG13G2 with nine SRAM macros, a 118 MHz core clock and a 90 MHz
 formatter clock.
 
-![placed design, run r04](runs/placed.png)
+![placed design, run r05](runs/placed.png)
 
 The design is **not signed off**. The RTL and testbench are complete at full
 size and the flow reaches detailed placement, but the core clock misses its
-period by 5.8 ns at placement, and nothing has been routed yet. The open items
+period by 1.43 ns at placement, and nothing has been routed yet. The open items
 are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 8.474 ns (118 MHz), slow corner with OCV | setup WNS -5.79 ns at placement, not met | run r04 |
-| formatter clock | 11.111 ns (90 MHz) | worst slack +1.07 ns at placement | run r04 |
-| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit fed63d7 |
-| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit fed63d7 |
-| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit fed63d7 |
-| admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit fed63d7 |
-| utilization at RTL freeze | 53% | 59.0% on the provisional 2,430 x 1,869 um die | run r04 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, run r04 |
-| macro area | at least 1,086,000 um2 | 1,086,604 um2 (kit LEF sizes) | floorplan, run r04 |
-| standard cells | about 31,000 (estimate) | 62,545 logic cells, 17,050 flip-flops | synthesis of run r04 |
+| core clock | 8.474 ns (118 MHz), slow corner with OCV | setup WNS -1.425 ns, TNS -692 ns at placement, not met | run r05, commit 1d2681a |
+| formatter clock | 11.111 ns (90 MHz) | worst slack +1.23 ns at placement | run r05 |
+| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 1d2681a |
+| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 1d2681a |
+| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 1d2681a |
+| admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 1d2681a |
+| utilization at RTL freeze | 53% | 57.1% on the provisional 2,430 x 1,869 um die | run r05 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, run r05 |
+| macro area | at least 1,086,000 um2 | 1,086,604 um2 (kit LEF sizes) | floorplan, run r05 |
+| standard cells | about 31,000 (estimate) | 63,994 logic cells, 17,094 flip-flops | synthesis of run r05 |
 | static IR drop | at most 3% per rail | not run | |
 | sign-off | SIGNOFF PASS | function checks pass (lock, design, bench, coverage, mutants); the rest is open | `signoff run --only lock,design,bench,coverage,mutants` |
 
@@ -47,7 +47,10 @@ Verilator 5, the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for `make model`
 This is what `.ci/run` calls. It runs the bridge unit test, the sign-off
 function checks (lock, design, bench, coverage, mutants), the flow through
 global placement with its constraint and grid checks in both modes, detailed
-placement with the floorplan check and its failing-input demonstration, and
+placement with the floorplan check, a scan flush through all eight chains of
+the placed netlist (`make scan-sim`), a four-state simulation in which no
+control output is unknown after reset (`make xprop-sim`), a failing-input
+demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
 line of the form `N passed, N failed`.
 
