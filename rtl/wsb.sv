@@ -124,7 +124,8 @@ module wsb
   logic [7:0]             cand_zone;
   logic [9:0]             cand_slot;
   logic [4:0]             cand_count;
-  logic [4:0]             writeback_index;
+  logic                   writeback_load;
+  logic [31:0]            writeback_select;
   logic                   writeback_valid;
   logic [7:0]             writeback_zone;
   logic [9:0]             writeback_head;
@@ -319,7 +320,8 @@ module wsb
       .cand_slot            (cand_slot),
       .cand_count           (cand_count),
       .recovering           (recovering),
-      .writeback_index      (writeback_index),
+      .writeback_load       (writeback_load),
+      .writeback_select     (writeback_select),
       .writeback_valid      (writeback_valid),
       .writeback_zone       (writeback_zone),
       .writeback_head       (writeback_head),
@@ -371,7 +373,8 @@ module wsb
       .alloc_valid      (alloc_valid),
       .alloc_zone       (alloc_zone),
       .recovering       (recovering),
-      .writeback_index  (writeback_index),
+      .writeback_load   (writeback_load),
+      .writeback_select (writeback_select),
       .writeback_valid  (writeback_valid),
       .writeback_zone   (writeback_zone),
       .writeback_head   (writeback_head),

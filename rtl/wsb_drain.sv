@@ -38,7 +38,8 @@ module wsb_drain
 
     // RECOVERY
     input  logic        recovering,
-    input  logic [4:0]  writeback_index,
+    input  logic        writeback_load,
+    input  logic [31:0] writeback_select,
     output logic        writeback_valid,
     output logic [7:0]  writeback_zone,
     output logic [9:0]  writeback_head,
@@ -83,7 +84,6 @@ module wsb_drain
   logic         select_enable;
   logic [N-1:0] winner;
   logic         winner_valid;
-  logic [N-1:0] mux_select;                   // winner, or the writeback entry in recovery
 
   // ISSUE
   logic         w_valid;
@@ -136,16 +136,17 @@ module wsb_drain
       winner <= '0;
     end else begin
       winner_valid <= select_enable & (|pool);
-      winner <= win;
+      if (writeback_load) begin
+        winner <= writeback_select;
+      end else begin
+        winner <= win;
+      end
     end
   end
 
   // WINNER FIELDS
-  // Decoded by compares for the same reason as zone_select.
-  for (genvar index = 0; index < N; index++) begin : g_select
-    assign mux_select[index] = recovering ? (writeback_index == 5'(index)) : winner[index];
-  end
-
+  // During the recovery writeback the winner register holds the entry being
+  // written back, so the field select comes straight from a flop.
   always_comb begin
     w_valid = 1'b0;
     w_zone = '0;
@@ -159,7 +160,7 @@ module wsb_drain
     w_pending = 1'b0;
     w_next_count = '0;
     for (int index = 0; index < N; index++) begin
-      if (mux_select[index]) begin
+      if (winner[index]) begin
         w_valid = w_valid | entry_valid[index];
         w_zone = w_zone | entry_zone[index];
         w_head = w_head | entry_head[index];

@@ -63,7 +63,8 @@ module wsb_slot_manager
 
     // RECOVERY
     output logic             recovering,
-    output logic [4:0]       writeback_index,
+    output logic             writeback_load,
+    output logic [31:0]      writeback_select,
     input  logic             writeback_valid,
     input  logic [7:0]       writeback_zone,
     input  logic [9:0]       writeback_head,
@@ -191,7 +192,6 @@ module wsb_slot_manager
   logic [8:0]       rec_index;
   logic [8:0]       rec_index_next;
   logic             rec_b_valid_next;
-  logic             walk_active;                // lookup serves the zone walk
   logic             rec_read_head;
   logic [7:0]       rec_read_zone;
   logic [9:0]       rec_read_slot;
@@ -207,9 +207,13 @@ module wsb_slot_manager
   logic [9:0]       rec_head_slot;
   logic             rec_head_write;
   logic             rec_walk_write;
-  logic [7:0]       lookup_zone;
-  logic [4:0]       lookup_out;
+  logic [ZONES-1:0] out_pending;
+  logic             walk_pending;
   logic [ZONES-1:0] lookup_select;
+  logic [15:0]      lookup_high_q;
+  logic [15:0]      lookup_low_q;
+  logic [15:0]      finder_high_q;
+  logic [15:0]      finder_low_q;
   logic [ZONES-1:0] finder_select;
   logic [ZONES-1:0] walk_select;
   logic [9:0]       finder_head;
@@ -577,7 +581,8 @@ module wsb_slot_manager
     assign eligible[zone] = head_valid[zone] & ~in_window[zone]
                           & (outstanding[zone] != 5'(ZONE_CAP))
                           & ~cand_select[zone];
-    assign busy_vector[zone] = head_valid[zone] | (out_q != 5'd0) | (discard_q != 5'd0);
+    assign out_pending[zone] = out_q != 5'd0;
+    assign busy_vector[zone] = head_valid[zone] | out_pending[zone] | (discard_q != 5'd0);
   end
 
   // PER-SLOT VECTORS
@@ -638,30 +643,41 @@ module wsb_slot_manager
 
   // LOOKUPS
   assign busy = busy_vector[busy_zone];
-  // The count lookup serves the verify and, while the verify is stopped, the
-  // recovery walk. The finder has its own read.
-  assign lookup_zone = walk_active ? rec_index[7:0] : look_zone;
-  assign lookup_select = zone_select(1'b1, lookup_zone);
-  assign finder_select = zone_select(1'b1, next_zone_q);
+  // The verify, the finder and the recovery walk each have their own read.
+  // The verify registers its lookup zone from the slot word every cycle, so the
+  // same word is registered here decoded and look_zone itself is not used.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 16; index++) begin
+      lookup_high_q[index] <= port_desc.zone[7:4] == 4'(index);
+      lookup_low_q[index] <= port_desc.zone[3:0] == 4'(index);
+    end
+  end
+
   assign walk_select = zone_select(1'b1, rec_index[7:0]);
+
+  for (genvar zone = 0; zone < ZONES; zone++) begin : g_finder_select
+    assign lookup_select[zone] = lookup_high_q[zone/16] & lookup_low_q[zone%16];
+    assign finder_select[zone] = finder_high_q[zone/16] & finder_low_q[zone%16];
+  end
 
   // Table reads are decoded AND-OR trees, which map smaller than a mux tree.
   always_comb begin
-    lookup_out = 5'd0;
+    look_out = 5'd0;
     look_discard = 5'd0;
     finder_head = 10'd0;
     finder_out = 5'd0;
     walk_retire = 10'd0;
+    walk_pending = 1'b0;
     for (int zone = 0; zone < ZONES; zone++) begin
-      lookup_out = lookup_out | ({5{lookup_select[zone]}} & outstanding[zone]);
+      look_out = look_out | ({5{lookup_select[zone]}} & outstanding[zone]);
       look_discard = look_discard | ({5{lookup_select[zone]}} & discard[zone]);
       finder_head = finder_head | ({10{finder_select[zone]}} & head_slot[zone]);
       finder_out = finder_out | ({5{finder_select[zone]}} & outstanding[zone]);
       walk_retire = walk_retire | ({10{walk_select[zone]}} & retire[zone]);
+      walk_pending = walk_pending | (walk_select[zone] & out_pending[zone]);
     end
   end
 
-  assign look_out = lookup_out;
   assign look_no_entry = no_entry[look_slot[9:5]][look_slot[4:0]];
 
   // REFILL FINDER
@@ -730,8 +746,14 @@ module wsb_slot_manager
     end
   end
 
+  // The read select of the next zone is registered decoded, to keep the
+  // compares off the 256-way reads.
   always_ff @(posedge clk) begin
     next_zone_q <= next_zone;
+    for (int index = 0; index < 16; index++) begin
+      finder_high_q[index] <= finder_group_q[4:1] == 4'(index);
+      finder_low_q[index] <= {finder_group_q[0], finder_member} == 4'(index);
+    end
   end
 
   // A head or count written on the load edge is taken from the write port,
@@ -764,7 +786,7 @@ module wsb_slot_manager
     if (rec_state == REC_WRITEBACK) begin
       rec_read_head = writeback_valid;
     end else begin
-      rec_read_head = look_out != 5'd0;
+      rec_read_head = walk_pending;
       rec_read_zone = rec_index[7:0];
       rec_read_slot = walk_retire;
     end
@@ -779,7 +801,16 @@ module wsb_slot_manager
   assign rec_step = ((rec_state == REC_WRITEBACK) | (rec_state == REC_WALK))
                   & ~fmt_down & (~rec_b_valid | rec_write);
   assign window_clear = rec_write & rec_b_last;
-  assign writeback_index = rec_index[4:0];
+
+  // The drain loads its winner register with these, so that during the
+  // writeback it holds the entry of rec_index.
+  assign writeback_load = rec_state_next == REC_WRITEBACK;
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      writeback_select[index] = rec_index_next[4:0] == 5'(index);
+    end
+  end
 
   always_comb begin
     if (fmt_down) begin
@@ -793,17 +824,13 @@ module wsb_slot_manager
     end
   end
 
-  // Recovering is kept in a flop of its own because it selects the drain's
-  // winner fields and the table write ports.
-  // The lookup select has its own flop to keep it off the large fanout of
-  // recovering.
+  // Recovering is kept in a flop of its own because it gates the drain and
+  // selects the table write ports.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recovering <= 1'b0;
-      walk_active <= 1'b0;
     end else begin
       recovering <= (rec_state_next != REC_IDLE) | rec_b_valid_next;
-      walk_active <= rec_state_next == REC_WALK;
     end
   end
 
