@@ -839,22 +839,23 @@ Timing closure is open. At the slow corner with placement parasitics and ideal
 clocks, r02 reported a setup WNS of -10.8 ns and r03 -8.0 ns on the same die.
 After the first restructuring of the slot manager's lookups, r04 reported
 -5.79 ns. With the refill finder pipelined and the long table paths split, r05
-reports:
+reported -1.425 ns, and with the recovery and lookup selects taken from flops
+r06 reports:
 
 ==============================  ==============
-figure                          value (r05)
+figure                          value (r06)
 ==============================  ==============
-setup WNS                       -1.425 ns
-setup TNS                       -692 ns
-violating setup endpoints       1,684
-hold WNS (ideal clocks)         -0.48 ns
-formatter clock worst slack     +1.23 ns
+setup WNS                       -0.881 ns
+setup TNS                       -12.1 ns
+violating setup endpoints       41
+hold WNS (ideal clocks)         -0.47 ns
+formatter clock worst slack     +1.75 ns
 ==============================  ==============
 
-The remaining long paths are the recovery walk's head read, the recovery
-state through the drain's field select to the head-table gate enables, and
-the finder's 256-way reads of the candidate's count and head. Each needs a
-further register stage in the RTL.
+The remaining long paths are the ingest's zone-busy read into the response
+status and the zone-table write, and the finder's eligibility into its decoded
+select flops. Each needs its read moved one cycle earlier. No timing repair has
+been run yet.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~

@@ -19,6 +19,8 @@ r04    ea52c2b+  detailed   -5.79 ns     -34,556 ns   -0.48    n/a       n/a   n
                  placement
 r05    1d2681a   detailed   -1.425 ns    -692 ns      -0.476   n/a       n/a   1.73 mm2
                  placement
+r06    9e3a42e   detailed   -0.881 ns    -12.1 ns     -0.471   n/a       n/a   1.70 mm2
+                 placement
 =====  ========  =========  ===========  ===========  =======  ========  ====  ================
 
 A commit marked + means that run used the RTL of the working tree after that commit,
@@ -34,4 +36,7 @@ The records:
 * r05_finder_pipeline.rst: the refill finder pipelined and the long table
   paths split, repeated exactly by a clean-checkout CI run.
 
-The picture placed.png is the placed design of r05.
+* r06_selects_from_flops.rst: recovery and lookup selects from flops, repeated
+  exactly by a clean-checkout CI run.
+
+The picture placed.png is the placed design of r06.

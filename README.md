@@ -9,27 +9,27 @@ rewritten together with the later slots of its zone. The block is one flat
 level on IHP SG13G2 with nine SRAM macros, a 118 MHz core clock and a 90 MHz
 formatter clock.
 
-![placed design, run r05](runs/placed.png)
+![placed design, run r06](runs/placed.png)
 
 The design is **not signed off**. The RTL and testbench are complete at full
 size and the flow reaches detailed placement, but the core clock misses its
-period by 1.43 ns at placement, and nothing has been routed yet. The open items
+period by 0.88 ns at placement (41 endpoints), and nothing has been routed yet. The open items
 are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 8.474 ns (118 MHz), slow corner with OCV | setup WNS -1.425 ns, TNS -692 ns at placement, not met | run r05, commit 1d2681a |
-| formatter clock | 11.111 ns (90 MHz) | worst slack +1.23 ns at placement | run r05 |
-| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 1d2681a |
-| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 1d2681a |
-| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 1d2681a |
-| admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 1d2681a |
-| utilization at RTL freeze | 53% | 57.1% on the provisional 2,430 x 1,869 um die | run r05 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, run r05 |
-| macro area | at least 1,086,000 um2 | 1,086,604 um2 (kit LEF sizes) | floorplan, run r05 |
-| standard cells | about 31,000 (estimate) | 63,994 logic cells, 17,094 flip-flops | synthesis of run r05 |
+| core clock | 8.474 ns (118 MHz), slow corner with OCV | setup WNS -0.881 ns, TNS -12.1 ns, 41 endpoints at placement, not met | run r06, commit 9e3a42e |
+| formatter clock | 11.111 ns (90 MHz) | worst slack +1.75 ns at placement | run r06 |
+| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 9e3a42e |
+| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 9e3a42e |
+| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 9e3a42e |
+| admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 9e3a42e |
+| utilization at RTL freeze | 53% | 56.7% on the provisional 2,430 x 1,869 um die | run r06 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, run r06 |
+| macro area | at least 1,086,000 um2 | 1,086,604 um2 (kit LEF sizes) | floorplan, run r06 |
+| standard cells | about 31,000 (estimate) | 64,790 logic cells, 17,158 flip-flops | synthesis of run r06 |
 | static IR drop | at most 3% per rail | not run | |
 | sign-off | SIGNOFF PASS | function checks pass (lock, design, bench, coverage, mutants); the rest is open | `signoff run --only lock,design,bench,coverage,mutants` |
 
