@@ -213,6 +213,11 @@ module wsb_slot_manager
   logic [15:0]      lookup_high_q;
   logic [15:0]      lookup_low_q;
   logic [15:0]      finder_high_q;
+  logic [15:0]      busy_high_q;
+  logic [15:0]      busy_low_q;
+  logic [15:0]      cand_high_q;
+  logic [15:0]      cand_low_q;
+  logic [ZONES-1:0] busy_select;
   logic [15:0]      finder_low_q;
   logic [ZONES-1:0] finder_select;
   logic [ZONES-1:0] walk_select;
@@ -483,7 +488,11 @@ module wsb_slot_manager
   assign drop_select = zone_select(issue_valid & issue_drop, issue_zone);
   assign rewind_select = zone_select(update_rewind, update_zone);
   assign alloc_select = zone_select(alloc_valid, alloc_zone);
-  assign cand_select = zone_select(cand_valid, cand_zone);
+  // The candidate's select is kept decoded beside cand_zone (loaded on the
+  // same edge), so that the eligibility vector does not wait for a decode.
+  for (genvar zone = 0; zone < ZONES; zone++) begin : g_cand_select
+    assign cand_select[zone] = cand_valid & cand_high_q[zone/16] & cand_low_q[zone%16];
+  end
 
   // PER-ZONE TABLES
   // Each zone has its own gates: a gate shared by several zones would need a
@@ -642,7 +651,21 @@ module wsb_slot_manager
   assign no_entry_clear = no_entry_count_next == 11'd0;
 
   // LOOKUPS
-  assign busy = busy_vector[busy_zone];
+  // busy_zone is the zone of the descriptor one stage ahead of the decision;
+  // its select is registered decoded, so busy belongs to the zone decided in
+  // this cycle and is read through an AND-OR tree off flops.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 16; index++) begin
+      busy_high_q[index] <= busy_zone[7:4] == 4'(index);
+      busy_low_q[index] <= busy_zone[3:0] == 4'(index);
+    end
+  end
+
+  for (genvar zone = 0; zone < ZONES; zone++) begin : g_busy_select
+    assign busy_select[zone] = busy_high_q[zone/16] & busy_low_q[zone%16];
+  end
+
+  assign busy = |(busy_vector & busy_select);
   // The verify, the finder and the recovery walk each have their own read.
   // The verify registers its lookup zone from the slot word every cycle, so the
   // same word is registered here decoded and look_zone itself is not used.
@@ -763,6 +786,10 @@ module wsb_slot_manager
   always_ff @(posedge clk) begin
     if (cand_load) begin
       cand_zone <= next_zone_q;
+      for (int index = 0; index < 16; index++) begin
+        cand_high_q[index] <= next_zone_q[7:4] == 4'(index);
+        cand_low_q[index] <= next_zone_q[3:0] == 4'(index);
+      end
       cand_slot <= (update_rewind && update_zone == next_zone_q) ? update_slot : finder_head;
       cand_count <= (update_out_write && update_zone == next_zone_q) ? update_out : finder_out;
     end else begin
