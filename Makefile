@@ -39,7 +39,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan pdn global-place place reports ci-flow check-floorplan \
-        check-floorplan-negative ci model bench cts route finish FORCE
+        check-floorplan-negative ci model bench cts global-route route finish FORCE
 all: place
 
 # SYNTHESIS
@@ -112,8 +112,54 @@ bench:
 	@test -x tb/run.sh || { echo "tb/run.sh is missing" >&2; exit 1; }
 	tb/run.sh
 
-cts route finish:
-	@echo "$@: this stage has no script yet" >&2; exit 1
+# CLOCK TREE, ROUTING AND FINISH
+cts: $(FLOW_DIR)/6_cts.odb
+global-route: $(FLOW_DIR)/7_global_route.odb
+route: $(FLOW_DIR)/8_route.odb
+finish: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
+	$(call stage,cts,$< flow/cts.tcl $(COMMON),$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
+	$(call stage,global_route,$< flow/global_route.tcl $(COMMON),$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
+	$(call stage,detail_route,$< flow/detail_route.tcl $(COMMON),$(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_route.odb FORCE
+	$(call stage,finish,$< flow/finish.tcl $(COMMON),$(OPENROAD) flow/finish.tcl)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
+	$(call stage,gds,$< flow/gds.sh,flow/gds.sh)
+
+# SIGN-OFF
+# The sign-off command judges the final database, GDS and netlists; the own checks below
+# measure what it does not: the floorplan targets, the clock trees per domain and the scan
+# chains on the final netlist.
+.PHONY: signoff check-final clock-report clock-report-negative scan-sim-final
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/wsb.toml 2>&1 | tee build/signoff_wsb.log; status=$$?; \
+	$(MAKE) check-final clock-report scan-sim-final xprop-sim || status=1; \
+	exit $$status
+
+check-final: $(FLOW_DIR)/final.odb
+	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_final.log
+
+clock-report: $(FLOW_DIR)/final.odb
+	for corner in slow fast; do \
+	  CLOCK_DB=$< CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/clock_report_$$corner.log || exit 1; \
+	done
+
+# The clock report must reject a database without a tree: the placed one.
+clock-report-negative: $(FLOW_DIR)/5_place.odb
+	@if CLOCK_DB=$< CORNER=slow $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_negative.log 2>&1; then \
+	  echo "clock-report-negative: the placed database passed, FAIL"; exit 1; \
+	fi; grep -E '^clock .*FAIL' $(FLOW_DIR)/clock_report_negative.log && echo "clock-report-negative: rejected, PASS"
+
+scan-sim-final: $(FLOW_DIR)/final.odb
+	SCAN_DB=$< SCAN_OUT=build/scan_sim_final scripts/scan_sim.sh
 
 FORCE:
 

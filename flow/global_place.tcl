@@ -5,10 +5,9 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 load_stage $flow_dir/4_pdn.odb
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The global-route layer adjustments are left to the routing stage: read here, they made the
+# placer inflate cells by a fifth and pack to 93% (run r07).
+set_routing_layers -signal $route_layers
 
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis, so the scan controls get theirs by hand.

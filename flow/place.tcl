@@ -10,6 +10,10 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 report_floating_nets -verbose
 
+# SETUP REPAIR
+# Sizing and buffering against the placement estimate with ideal clocks; hold waits for the tree.
+repair_timing -setup -setup_margin 0.0 -verbose
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -16,12 +16,12 @@ foreach master $sram_masters {
   lappend lib_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 set sdc_files {flow/wsb.sdc}
-set thread_count 8
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # FLOORPLAN
-# The provisional 1,900 um core was sized for 31,000 cells. The first synthesis gave
-# 1.69 mm2 of cells with scan, so the outline is widened to about 53% until RTL freeze.
-set die_width 2430.0
+# The outline is derived in the plan's floorplan section: the routed standard-cell area at
+# 53% of the core less macros and keep-out, at 1.3:1. The RTL is frozen for it.
+set die_width 2650.0
 set aspect_ratio 1.3
 set core_margin_x 12.0               ;# 25 Metal2 tracks
 set core_margin_y 11.34              ;# 3 rows
@@ -36,7 +36,11 @@ set spine_gap 150.0                  ;# north-south routing gap between the spin
 set spine_back_gap 20.0              ;# between back-to-back macros
 set north_row_gaps {150.0}
 set south_row_gaps {60.0 40.0}
-set utilization_range {45.0 60.0}    ;# before RTL freeze
+# Utilization as the plan defines it: standard-cell area (fill aside) over the core less the
+# macros and the keep-out. The outline is sized for 53% once routed; a placed database, before
+# the clock tree and repair, stays below that by their share.
+set utilization_range_routed {51.5 54.5}
+set utilization_range_placed {40.0 50.0}
 
 # Macros by role: instance pattern and kit master.
 set macros {
@@ -86,3 +90,21 @@ set scan_band_height 60.0            ;# stitching order is serpentine over bands
 set place_density 0.65
 set max_wire_length 800
 set channel_density_target 65.0
+# The platform's own list: clock gates are placed by synthesis only, and sighold and the
+# double-drive reset flop are kept out of repair.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CLOCK TREE AND REPAIR
+set cts_cluster_size 8               ;# the kit's fanout limit
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set setup_margin 0.0
+set hold_margin 0.05
+
+# ROUTING
+set route_layers Metal2-Metal5
+set route_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_ratio_margin 30

@@ -24,6 +24,12 @@ proc load_stage {odb {corners {slow fast}}} {
   read_constraints
 }
 
+# A stage after the clock tree: port budgets count from the mean arrival at the registers.
+proc load_built_stage {odb {corners {slow fast}}} {
+  set ::clock_tree_built 1
+  load_stage $odb $corners
+}
+
 proc microns {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -7,12 +7,14 @@ if {[info exists ::MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift}} {
-  error "wsb.sdc: MODE must be func or shift, not '$mode'"
+# The flow's repair steps use a third value, flow: the functional clocks with scan_en and
+# scan_mode left free, so that the shift paths get their hold repair in the same pass.
+if {$mode ni {func shift flow}} {
+  error "wsb.sdc: MODE must be func, shift or flow, not '$mode'"
 }
 
 # CLOCKS
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
   create_clock -name clk_core -period 8.474 [get_ports clk_core]
   create_clock -name clk_fmt -period 11.111 [get_ports clk_fmt]
 } else {
@@ -29,7 +31,7 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode takes the resets through their synchronizers.
   set_case_analysis 0 [get_ports scan_mode]
-} else {
+} elseif {$mode eq "shift"} {
   # Shift mode holds scan shift on.
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode bypasses the reset synchronizers, so that the tester drives the resets directly.
@@ -79,7 +81,7 @@ set_input_delay {*}$fmt_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fmt_outside -max 8.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fmt_outside -min 0.0 [get_ports {scan_out[7]}]
 
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
   # The chains carry no data in functional mode, and the tester budget of 8 ns is for shift
   # only. Setup is dropped on the chain inputs, and their hold check is kept.
   set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -46,10 +46,16 @@ proc fanout_through_buffers {net} {
 
 # UTILIZATION
 check utilization {
-  lassign $utilization_range low high
+  # A database with a clock tree is held to the routed range, one without to the placed one.
+  set built 0
+  foreach inst [$block getInsts] {
+    if {[string match "clkbuf_*" [$inst getName]]} { set built 1; break }
+  }
+  set stage [expr {$built ? "routed" : "placed"}]
+  lassign [set utilization_range_$stage] low high
   set value [utilization]
   report utilization [expr {$value >= $low && $value <= $high}] \
-    [format "%.1f%% of core less macros and keep-out, allowed %.0f%% to %.0f%%" $value $low $high]
+    [format "%.1f%% of core less macros and keep-out (%s), allowed %.1f%% to %.1f%%" $value $stage $low $high]
 }
 
 # KEEP-OUT

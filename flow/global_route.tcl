@@ -1,0 +1,41 @@
+source flow/settings.tcl
+source flow/util.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+
+set ::MODE flow
+load_built_stage $flow_dir/6_cts.odb
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTING
+# Metal2 and Metal3 keep room for pin access and the detailed router's detours; Metal4 and
+# Metal5 are nearly free. Metal1 carries the rails and cell pins only.
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_timing.rpt
+
+# ANTENNAS
+repair_antennas -ratio_margin $antenna_ratio_margin -iterations 5
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $flow_dir/7_global_route.odb

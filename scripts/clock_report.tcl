@@ -1,0 +1,59 @@
+# Clock trees per domain at one corner: insertion delay (source to register clock pin) and
+# the spread of arrivals over the registers, from extracted parasitics. The sign-off command
+# judges the trees against their limits; this report gives the figures per domain.
+# CLOCK_DB: the database (default build/flow/final.odb); CORNER: slow or fast.
+# Prints one line per clock and ends in PASS or FAIL: it fails when it can't measure a clock,
+# when a clock reaches no register, or when a clock has no tree (no insertion delay).
+source flow/settings.tcl
+source flow/util.tcl
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "build/flow/final.odb"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {$corner ni {slow fast}} { error "CORNER must be slow or fast" }
+
+set ::MODE func
+set ::clock_tree_built 1
+load_stage $database $corner
+set_propagated_clock [all_clocks]
+set rules $platform_dir/IHP_rcx_patterns.rules
+if {![file exists $rules]} { error "extraction rules $rules missing" }
+# The platform's extraction rules at their first corner, for both library corners.
+extract_parasitics -ext_model_file $rules
+set spef [file rootname $database]_clock_report_$corner.spef
+write_spef $spef
+read_spef $spef
+
+set failed 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set late {}
+  set early {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    # A pin that the clock does not reach reports no finite arrival.
+    if {![string is double -strict $max] || ![string is double -strict $min]} continue
+    if {abs($max) > 1e3 || abs($min) > 1e3} continue
+    lappend late $max
+    lappend early $min
+  }
+  set count [llength $late]
+  if {!$count} {
+    puts "clock $name: no register arrival measured, FAIL"
+    set failed 1
+    continue
+  }
+  set max [tcl::mathfunc::max {*}$late]
+  set min [tcl::mathfunc::min {*}$early]
+  set mean [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * $count)}]
+  set spread [expr {$max - [tcl::mathfunc::min {*}$late]}]
+  if {$max <= 0.0} {
+    puts "clock $name: no insertion delay, so no clock tree is built, FAIL"
+    set failed 1
+    continue
+  }
+  puts [format "clock %s corner %s: %d register clock pins, insertion %.3f to %.3f ns, mean %.3f ns, late-arrival spread %.3f ns" \
+    $name $corner $count $min $max $mean $spread]
+}
+report_clock_latency
+puts [expr {$failed ? "clock-report: FAIL" : "clock-report: PASS"}]
+exit $failed
