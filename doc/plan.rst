@@ -835,27 +835,26 @@ drain window are placed there together with much of the slot manager.
 Placement timing
 ~~~~~~~~~~~~~~~~
 
-Timing closure is open. At the slow corner with placement parasitics and ideal
-clocks, r02 reported a setup WNS of -10.8 ns and r03 -8.0 ns on the same die.
-After the first restructuring of the slot manager's lookups, r04 reported
--5.79 ns. With the refill finder pipelined and the long table paths split, r05
-reported -1.425 ns, and with the recovery and lookup selects taken from flops
-r06 reports:
+At the slow corner with placement parasitics and ideal clocks, r02 reported a
+setup WNS of -10.8 ns and r03 -8.0 ns on the same die. After the first
+restructuring of the slot manager's lookups, r04 reported -5.79 ns. With the
+refill finder pipelined and the long table paths split, r05 reported
+-1.425 ns, and with the recovery and lookup selects taken from flops r06
+reported -0.881 ns. The chain-busy lookup and the finder's candidate select are
+now registered decoded too, and placement ends in setup repair:
 
-==============================  ==============
-figure                          value (r06)
-==============================  ==============
-setup WNS                       -0.881 ns
-setup TNS                       -12.1 ns
-violating setup endpoints       41
-hold WNS (ideal clocks)         -0.47 ns
-formatter clock worst slack     +1.75 ns
-==============================  ==============
+==============================  ==============  ==============
+figure                          r07 (2,430 um)  r08 (2,650 um)
+==============================  ==============  ==============
+setup WNS                       -0.097 ns       -0.016 ns
+setup TNS                       -0.277 ns       -0.041 ns
+violating setup endpoints       9               3
+hold WNS (ideal clocks)         -0.47 ns        -0.47 ns
+==============================  ==============  ==============
 
-The remaining long paths are the ingest's zone-busy read into the response
-status and the zone-table write, and the finder's eligibility into its decoded
-select flops. Each needs its read moved one cycle earlier. No timing repair has
-been run yet.
+r07 ran on the die of r06 and r08 on the outline derived below; both meet the
+placement bar of about 5% of the period (-0.42 ns). The hold figure is before
+the clock tree, which is where hold is repaired.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~

@@ -7,6 +7,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set ::MODE flow
 load_stage $flow_dir/5_place.odb
 set_dont_use $dont_use_cells
+set cts_hold_margin 0.2
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the tree as well: leaf clusters of 8 at most, and
@@ -32,9 +33,10 @@ report_clock_skew
 # TIMING REPAIR
 # Slew, capacitance and fanout first: repair after placement can leave a long net behind.
 repair_design
-# Setup first, then hold at the fast corner with a margin; buffers may take 10% of the cells.
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+# Hold is repaired here only, with the margin that the clock wires lost on global-route
+# parasitics in run r08 (0.05 ns here left -0.25 ns there, mostly on the chain paths).
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 15 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -23,8 +23,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
+# Setup only: hold repair on global-route parasitics ran at about ten moves a minute on 2,004
+# endpoints (run r08), so hold gets its margin at the tree stage instead.
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_timing.rpt
