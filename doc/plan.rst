@@ -773,25 +773,47 @@ The outline is 1.3 times wider than tall and is fixed at RTL freeze so that the
 first full pass gives 53%. With the keep-out at 18% x 22% = 3.96% of the area,
 a cell area ``A`` gives a core area of ``(A / 0.53 + 1.087 mm2) / 0.9604``.
 
-The provisional core of 1,900 x 1,460 um overflowed in r01, where global placement
-stopped at 178% utilization. Until freeze we therefore use a die of
-2,430 x 1,869 um, with a core of 2,405.8 x 1,844.6 um (4.438 mm2) inside a
-margin of 12.0 um by 11.34 um. The keep-out runs from (1992.6, 1458.0) um to
-the die's northeast corner, 437.4 x 411.2 um. The floorplan script takes it
-from the die.
+The provisional core of 1,900 x 1,460 um overflowed in r01, where global
+placement stopped at 178% utilization, and runs r02 to r07 used a die of
+2,430 x 1,869 um. Run r08 widened it to 2,650 um for an estimated 18% growth
+from placement to routing. The outline is now derived from the routed
+standard-cell area of the frozen RTL.
 
-The first placement (r02) reached 57.7% on this die, which puts the cells at
-about 1.84 mm2 (est.). A 53% outline for that area would be about
-2,480 x 1,910 um of core (est.). The figure falls with ``PRT_ENTRIES`` at 24,
-and the whole derivation is redone from the frozen RTL.
+The RTL is frozen at commit 9083f48. Run r09 took that RTL through the clock
+tree, hold and setup repair and global routing on the 2,650 x 2,038.46 um die
+(commit ed7fa33). Its standard-cell area after global routing, fill aside, is
+2,350,943 um2 in 117,694 cells, of which 13,268 are hold buffers and 6,535 clock
+buffers; that is 58.9% of the core less macros and keep-out, against 44.9% at
+placement (1,797,401 um2), a growth of 31%. Detailed routing adds only the
+antenna diodes.
+
+With a die width ``W`` at 1.3:1, core margins of 12.0 um (x) and 11.34 um (y),
+a keep-out of 0.18 W x 0.22 W/1.3 and the macros' 1,086,605 um2, the free area
+is ``(W - 24)(W/1.3 - 22.68) - 0.030462 W^2 - 1,086,605`` um2. Setting it to
+2,350,943 / 0.53 = 4,435,742 um2 gives ``W`` = 2,761.9 um. We round up to the
+next 10 um, for the repair buffers that the longer wires of a wider die will
+add:
+
+==============================  ==============================
+figure                          value
+==============================  ==============================
+die                             2,770 x 2,130.77 um (5.902 mm2)
+core                            2,746 x 2,108.09 um (5.789 mm2)
+keep-out                        498.6 x 468.77 um (0.234 mm2)
+free area (core less macros     4,468,480 um2
+and keep-out)
+r09's routed cells at this die  52.6%
+==============================  ==============================
+
+Run r10 is the first on this outline; its own routed figure is in its record.
+The floorplan script takes the keep-out and every macro position from the die.
 
 The widest macro row is the north half of the spine. Two 784.48 um macros, the
 150 um routing gap between them and a 10 um halo at each end need a core width
 of at least 10 + 784.48 + 150 + 784.48 + 10 = 1,739 um. The north row needs two
 685.49 um macros and 40 um of halos, 1,411 um, west of a keep-out that takes
 18% of the width, so a width of 1,411 / 0.82 = 1,721 um. The south row needs
-1,668 um. The provisional core is 2,406 um wide, and at the synthesized cell
-count a 53% outline stays well above these widths, so the fallback arrangement
+1,668 um. The derived core is 2,746 um wide, well above these widths, so the fallback arrangement
 of the first plan (free lists in the spine, clock-crossing logic in the channel
 ends) is not needed.
 

@@ -21,7 +21,7 @@ set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # FLOORPLAN
 # The outline is derived in the plan's floorplan section: the routed standard-cell area at
 # 53% of the core less macros and keep-out, at 1.3:1. The RTL is frozen for it.
-set die_width 2650.0
+set die_width 2770.0
 set aspect_ratio 1.3
 set core_margin_x 12.0               ;# 25 Metal2 tracks
 set core_margin_y 11.34              ;# 3 rows
