@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=fmt_reset",
       "+test=both_reset",
-      "+test=zones"
+      "+test=zones",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -15,6 +15,7 @@ RUNS=(
   "+test=fmt_reset"
   "+test=both_reset"
   "+test=zones"
+  "+test=order"
 )
 
 out=build/tb

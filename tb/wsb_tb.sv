@@ -108,6 +108,7 @@ module wsb_tb;
   int latency_min = 4;
   int latency_spread = 0;
   bit hold_results = 1'b0;
+  int result_budget = -1;        // result words still to send, or -1 for no limit
   bit hold_rewrites = 1'b0;
   int rewrite_passes = 0;
   bit block_after_fail = 1'b0;
@@ -116,6 +117,12 @@ module wsb_tb;
   bit watch_chk_stall = 1'b0;
   logic [31:0] fail_plan[int];   // by page, bit n fails the n-th command
   int attempts[int];             // commands taken, by page
+
+  // issue order knobs
+  bit order_check = 1'b0;
+  bit order_exempt[int];         // zones left out of the C-SCAN check, by zone
+  int order_last_key = -1;
+  int order_checked = 0;
 
   // HOST SIDE
 
@@ -429,6 +436,7 @@ module wsb_tb;
     end
     if (fmt_cmd_valid && !cmd_waiting) cmd_presented_ns = $realtime;
     if (fmt_cmd_valid && fmt_cmd_ready) begin
+      if (order_check) check_issue_order(fmt_cmd_data);
       void'(sb.command(fmt_cmd_data, $realtime, cmd_presented_ns));
       if (!first_command_ns.exists(int'(fmt_cmd_data[33:14]))) first_command_ns[int'(fmt_cmd_data[33:14])] = $realtime;
       take_command(fmt_cmd_data);
@@ -459,6 +467,38 @@ module wsb_tb;
     end
   endfunction
 
+  // C-SCAN ORDER
+  // Only used while every zone with an unissued slot has been waiting long enough to be in the drain window,
+  // and no zone is rewinding. A zone at its 31 outstanding commands cannot be issued and is passed over.
+  function automatic void check_issue_order(logic [63:0] command);
+    int zone = int'(command[63:56]);
+    int key = zone * 65536 + int'(command[55:40]);
+    int upper = -1;
+    int lowest = -1;
+    int expected;
+    if (order_exempt.exists(zone) || order_last_key < 0) begin
+      order_last_key = key;
+      return;
+    end
+    for (int candidate = 0; candidate < ZONES; candidate++) begin
+      int head;
+      if (sb.rewinding[candidate]) return;
+      if (sb.next_issue[candidate] >= sb.chain[candidate].size()) continue;
+      if (sb.outstanding[candidate] >= ZONE_ISSUE_LIMIT) continue;
+      head = candidate * 65536 + sb.chain[candidate][sb.next_issue[candidate]].offset;
+      if (head >= order_last_key && (upper < 0 || head < upper)) upper = head;
+      if (lowest < 0 || head < lowest) lowest = head;
+    end
+    expected = (upper >= 0) ? upper : lowest;
+    order_checked++;
+    if (key != expected) begin
+      string step = (upper >= 0) ? "upward" : "at the wrap";
+      fail("issue order", $sformatf("command zone %0d offset %0d after key {%0d, %0d}, C-SCAN gives zone %0d offset %0d %s",
+           zone, command[55:40], order_last_key / 65536, order_last_key % 65536, expected / 65536, expected % 65536, step));
+    end
+    order_last_key = key;
+  endfunction
+
   // The result word stays on the port until taken, so only a free port loads the next word.
   function automatic void drive_formatter();
     cmd_ready_q <= !cmd_ready_off && (cmd_ready_percent >= 100 || fmt_rng.chance(cmd_ready_percent));
@@ -467,10 +507,11 @@ module wsb_tb;
       return;
     end
     if (chk_valid_q) return;
-    if (fmt_words.size() > 0 && fmt_due[0] <= fmt_cycle && !hold_results &&
+    if (fmt_words.size() > 0 && fmt_due[0] <= fmt_cycle && !hold_results && result_budget != 0 &&
         !(hold_rewrites && fmt_first[0] && fmt_rewrite[0] && rewrite_passes == 0) &&
         !(result_gap_percent > 0 && fmt_rng.chance(result_gap_percent))) begin
       if (hold_rewrites && fmt_first[0] && fmt_rewrite[0]) rewrite_passes--;
+      if (result_budget > 0) result_budget--;
       chk_valid_q <= 1'b1;
       chk_data_q <= fmt_words[0];
     end
@@ -730,6 +771,20 @@ module wsb_tb;
     expect_status(packet(0, SET_CAPACITY, 65536), CFG_DONE);
     expect_status(write(13, 64, 64), ADMITTED);
     expect_status(write(13, 128, 1), ADMITTED);
+
+    // idle zone while another zone discards results after its rewind
+    wait_settled(8000);
+    hold_results = 1'b1;
+    fail_plan[next_seq] = 32'b1;
+    first = write(28, 0, 8);
+    for (int index = 1; index < 4; index++) void'(write(28, index * 8, 8));
+    wait_issues(first + 3, 1);
+    result_budget = 1;
+    hold_results = 1'b0;
+    wait_failures(first, 1);
+    expect_status(packet(204, ZONE_RESET, 0), CFG_DONE);
+    result_budget = -1;
+    wait_settled(8000);
 
     // zone reset while busy
     hold_results = 1'b1;
@@ -1125,6 +1180,8 @@ module wsb_tb;
 
   task automatic test_fmt_reset();
     int failed;
+    int first;
+    int last;
     int seqs[$];
     int commands_before;
 
@@ -1145,6 +1202,16 @@ module wsb_tb;
     reset_fmt(8 * fmt_period_ns);
     hold_results = 1'b0;
     wait_settled(20000);
+
+    // one zone alone at the formatter when it resets
+    hold_results = 1'b1;
+    first = sb.write_pointer[216];
+    for (int index = 0; index < 3; index++) last = write(216, first + index * 8, 8);
+    wait_issues(last, 1);
+    wait_cycles(20);
+    reset_fmt(8 * fmt_period_ns);
+    hold_results = 1'b0;
+    wait_settled(10000);
 
     // every zone with slots at the formatter, in the window or parked when the formatter resets
     hold_results = 1'b1;
@@ -1267,6 +1334,79 @@ module wsb_tb;
     reset_sweep("both", 16);
   endtask
 
+  // Position p of the round takes the zone of rank (multiplier * p + start) mod 31, so over the multipliers
+  // every two positions meet as neighbours in key order, in both orders. Position 0 is admitted first with
+  // more slots than the command path holds while the formatter is stopped; it is left out of the check
+  // because it was issued while the other zones were still being admitted.
+  task automatic scan_round(int multiplier, int start, int spread);
+    int zones[31];
+    int offsets[31];
+    for (int position = 0; position < 31; position++) begin
+      zones[position] = ((multiplier * position + start) % 31) * 8 + spread;
+      offsets[position] = sb.write_pointer[zones[position]];
+    end
+    order_exempt.delete();
+    order_exempt[zones[0]] = 1'b1;
+    cmd_ready_off = 1'b1;
+
+    // first zone fills the command path
+    for (int index = 0; index < 16; index++) begin
+      void'(write(zones[0], offsets[0], 4));
+      offsets[0] += 4;
+    end
+    wait_answered();
+    wait_cycles(20);
+
+    // the other zones wait in the window, spaced so that they enter it in position order
+    for (int position = 1; position < 31; position++) begin
+      void'(write(zones[position], offsets[position], 1 + position % 8));
+      offsets[position] += 1 + position % 8;
+      wait_cycles(4);
+    end
+    for (int position = 1; position < 31; position++) begin
+      if ((position + multiplier) % 2 == 1) void'(write(zones[position], offsets[position], 8));
+    end
+    wait_answered();
+    wait_cycles(40);
+
+    order_last_key = -1;
+    order_check = 1'b1;
+    cmd_ready_off = 1'b0;
+    wait_settled(10000);
+    order_check = 1'b0;
+  endtask
+
+  task automatic test_order();
+    int zones[$];
+    int limited = 0;
+
+    // C-SCAN over a full window
+    latency_min = 4;
+    latency_spread = 0;
+    for (int multiplier = 1; multiplier < 31; multiplier++) scan_round(multiplier, (multiplier * 11 + 7) % 31, multiplier % 8);
+    $display("note: C-SCAN order checked on %0d commands", order_checked);
+
+    // 32 zones of 32 slots each, every check result withheld
+    hold_results = 1'b1;
+    for (int index = 0; index < 32; index++) zones.push_back((index * 37 + 11) % ZONES);
+    foreach (zones[index]) begin
+      int offset = sb.write_pointer[zones[index]];
+      for (int slot = 0; slot < 32; slot++) begin
+        void'(write(zones[index], offset, 2));
+        offset += 2;
+      end
+    end
+    wait_answered();
+    for (int previous = -1; previous != taken_commands; ) begin
+      previous = taken_commands;
+      wait_cycles(100);
+    end
+    foreach (zones[index]) if (sb.peak_outstanding[zones[index]] >= ZONE_ISSUE_LIMIT) limited++;
+    $display("note: %0d commands held at the formatter, %0d of 32 zones at %0d outstanding", sb.at_formatter.size(), limited, ZONE_ISSUE_LIMIT);
+    hold_results = 1'b0;
+    wait_settled(20000);
+  endtask
+
   function automatic real mean_interval_cycles(real first_ns, real last_ns, int count);
     if (count < 2) return 99.0;
     return (last_ns - first_ns) / core_period_ns / (count - 1);
@@ -1368,6 +1508,7 @@ module wsb_tb;
       "fmt_reset": test_fmt_reset();
       "both_reset": test_both_reset();
       "zones": test_zones();
+      "order": test_order();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
 
