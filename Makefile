@@ -137,11 +137,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 # The sign-off command judges the final database, GDS and netlists; the own checks below
 # measure what it does not: the floorplan targets, the clock trees per domain and the scan
 # chains on the final netlist.
-.PHONY: signoff check-final clock-report clock-report-negative scan-sim-final
+.PHONY: signoff report-final check-final clock-report clock-report-negative scan-sim-final
 signoff: $(FLOW_DIR)/final.gds
 	signoff run signoff/wsb.toml 2>&1 | tee build/signoff_wsb.log; status=$$?; \
-	$(MAKE) check-final clock-report scan-sim-final xprop-sim || status=1; \
+	$(MAKE) report-final check-final clock-report scan-sim-final xprop-sim || status=1; \
 	exit $$status
+
+report-final: $(FLOW_DIR)/routed.png
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.gds FORCE
+	$(call stage,report_final,$< $(FLOW_DIR)/final.odb flow/report_final.tcl flow/draw_layout.py $(COMMON), \
+	  $(OPENROAD) flow/report_final.tcl && \
+	  $(PYTHON_EXE) flow/draw_layout.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@)
 
 check-final: $(FLOW_DIR)/final.odb
 	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_final.log

@@ -135,16 +135,18 @@ sign-off run that has not been made yet.
      - The head table and the counts are placed in channel B, and the spine
        is moved north.
      - per-channel density report of r02: channel A 66.4%, B 56.2%, east end
-       71.7%
-     - run and passed
+       71.7%; on the derived outline (r10, placed) 40.2%, 46.0% and 45.7%, and
+       global routing without overflow in r09 and r10
+     - run and passed at placement and global route; routed density planned
    * - R13
      - Halos of 40 um on every edge leave 72% density and no room for ECOs.
      - medium
      - Halos are 40 um on pin edges and 10 um on the others, for about 65% in
        each channel.
      - per-channel density report of r02 (east end 71.7%, above the aim),
-       floorplan check in CI, ECO room at routing
-     - planned
+       floorplan check in CI, ECO room at routing; r10 places every channel
+       under 47% before the tree
+     - planned (routed)
    * - R14
      - With fewer cells than planned, the 53% outline is narrower than the
        macro rows.
@@ -152,15 +154,16 @@ sign-off run that has not been made yet.
      - The minimum core width (1,739 um) is derived, with a fallback
        arrangement of the rows that keeps the outline. The provisional die of
        2,430 x 1,869 um is wider than that, so the fallback is not used now.
-     - outline derivation, redone at RTL freeze
-     - planned
+     - outline derivation from the routed cell area of r09 at RTL freeze:
+       2,770 x 2,130.77 um, 52.0% after global route in r10
+     - run and passed
    * - R15
      - The SRAM read margin is 0.8 to 1.1 ns, not the 1.3 ns first assumed.
      - low
      - Every read is captured in a flop at the macro's pin edge with no logic
        in front, and the SRAM clock may be tapped early.
-     - timing report of the macro read paths after placement, slow-corner
-       setup at sign-off
+     - timing report of the macro read paths after routing
+       (``flow/report_final.tcl``), slow-corner setup at sign-off
      - planned
    * - N1
      - Zone 5 has slot A at offset 0 and B at offset 64, 64 sectors each with

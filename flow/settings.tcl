@@ -36,11 +36,6 @@ set spine_gap 150.0                  ;# north-south routing gap between the spin
 set spine_back_gap 20.0              ;# between back-to-back macros
 set north_row_gaps {150.0}
 set south_row_gaps {60.0 40.0}
-# Utilization as the plan defines it: standard-cell area (fill aside) over the core less the
-# macros and the keep-out. The outline is sized for 53% once routed; a placed database, before
-# the clock tree and repair, stays below that by their share.
-set utilization_range_routed {51.5 54.5}
-set utilization_range_placed {40.0 50.0}
 
 # Macros by role: instance pattern and kit master.
 set macros {

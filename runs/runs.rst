@@ -21,10 +21,18 @@ r05    1d2681a   detailed   -1.425 ns    -692 ns      -0.476   n/a       n/a   1
                  placement
 r06    9e3a42e   detailed   -0.881 ns    -12.1 ns     -0.471   n/a       n/a   1.70 mm2
                  placement
+r07    9083f48+  detailed   -0.097 ns    -0.277 ns    -0.472   n/a       n/a   1.79 mm2
+                 placement
+r08    32a22bf+  global     -0.215 ns    -21.6 ns     -0.25    0         n/a   1.80 mm2
+                 route                                                         placed
+r09    ed7fa33   detailed   see record   see record   see      0         see   2.35 mm2
+                 route                                record             record at global route
 =====  ========  =========  ===========  ===========  =======  ========  ====  ================
 
-A commit marked + means that run used the RTL of the working tree after that commit,
-while the RTL was still being changed. No run has reached global routing, so there is no overflow or DRC figure yet.
+A commit marked + means that run used the RTL or flow scripts of the working tree after
+that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
+r08 row is the setup and hold after setup repair on global-route parasitics,
+from hand-run stages (see its record).
 The records:
 
 * r01_provisional_core.rst: the first synthesis and the overflow of the
@@ -38,5 +46,10 @@ The records:
 
 * r06_selects_from_flops.rst: recovery and lookup selects from flops, repeated
   exactly by a clean-checkout CI run.
+* r07_busy_and_candidate_selects.rst: busy and candidate selects from flops,
+  setup repair at placement, and the tree-stage legalization failure that
+  sent the outline and the placer settings back.
+* r08_wider_outline_first_tree.rst: the 2,650 um die, the first clock tree and
+  the global-route layer adjustments.
 
 The picture placed.png is the placed design of r06.

@@ -45,6 +45,11 @@ proc fanout_through_buffers {net} {
 }
 
 # UTILIZATION
+# The outline is sized for 53% once routed. Run r09 grew by 31% from placement to global
+# route (the tree, hold and repair buffers), so a placed database stands near 40%.
+set utilization_range_routed {51.5 54.5}
+set utilization_range_placed {35.0 45.0}
+
 check utilization {
   # A database with a clock tree is held to the routed range, one without to the placed one.
   set built 0

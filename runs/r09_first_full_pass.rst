@@ -1,0 +1,64 @@
+Run r09: first pass through the tree and routing
+================================================
+
+Inputs: commit ed7fa33, the frozen RTL of 9083f48 on the 2,650 x 2,038.46 um die,
+built by ``make finish`` from an empty ``build/flow``.
+
+Stages
+------
+
+==============  ========  ============================================================
+stage           time      result
+==============  ========  ============================================================
+synthesis       94 s      65,036 logic cells, 17,222 flip-flops, 1,226 clock gates
+global place    329 s
+place           209 s     setup WNS -0.016 ns at ideal clocks (as r08)
+clock tree      733 s     12,637 hold buffers for 13,945 endpoints at a 0.2 ns margin;
+                          setup WNS -1.54 ns, TNS -7.20 ns, hold -0.07 ns after repair
+global route    1,150 s   no overflow; setup WNS -0.46 ns, TNS -0.93 ns, hold -0.37 ns
+detailed route  running   violations 88,431 / 36,782 / 33,973 after passes 0, 1 and 2
+==============  ========  ============================================================
+
+Timing
+------
+
+The hold margin of 0.2 ns at the tree stage took the failing hold endpoints on
+global-route parasitics from 2,004 (r08, margin 0.05 ns) to 122, but cost 12,637
+delay cells, and setup at the tree stage fell to -1.54 ns on the candidate's head
+slot (``cand_slot``), which the global-route repair brought back to -0.46 ns.
+The remaining hold misses are chain inputs where the two flip-flops hang on
+branches about 0.95 ns apart at the fast corner:
+
+.. code-block:: text
+
+   1.589    1.589   clock network delay (propagated)     launch, u_slot_manager.g_zone[112].out_q[3]
+   2.540    2.540   clock network delay (propagated)     capture, u_verify.bitmap_q[0][23]
+                    -0.375   slack (VIOLATED)
+
+So the tree itself is the larger problem: the gated branches and the register
+branch are balanced only to within about 0.9 ns, and the clock-gate enables
+lose the branch below each gate.
+
+Area
+----
+
+After global routing the standard cells cover 2,350,943 um2 in 117,694 cells
+(13,268 hold buffers, 6,535 clock buffers), 58.9% of the core less macros and
+keep-out. This figure sets the derived outline of the plan (2,770 um wide),
+which run r10 uses.
+
+Routing
+-------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33973.
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing    10413    626    424    131
+   Short            16484   2304   1824   1762
+
+Detailed routing converges slowly, and almost all of what is left is on
+Metal2, which carries every pin access above the cells and the SRAMs' pins
+(which lie off the routing grid, DRT-0418). Each pass takes about 22 minutes
+on 8 threads. The run was still routing when this record was written, so no
+final database, GDS or sign-off figure comes from it yet.

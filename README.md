@@ -9,29 +9,34 @@ rewritten together with the later slots of its zone. The block is one flat
 level on IHP SG13G2 with nine SRAM macros, a 118 MHz core clock and a 90 MHz
 formatter clock.
 
-![placed design, run r06](runs/placed.png)
+![placed design on the derived outline, run r10](runs/placed.png)
 
-The design is **not signed off**. The RTL and testbench are complete at full
-size and the flow reaches detailed placement, but the core clock misses its
-period by 0.88 ns at placement (41 endpoints), and nothing has been routed yet. The open items
+The design is **not signed off**. The RTL is frozen at commit 9083f48. The
+flow runs from synthesis through the clock tree, global and detailed routing,
+fill and GDS (`make finish`), and `make signoff` runs the sign-off command with
+the project's own checks beside it. The first whole pass (run r09, on a
+2,650 um die) is still being routed at the figures below, and the outline has
+since been moved to the 2,770 x 2,130.77 um derived from its routed cell area
+(run r10). No whole sign-off run has reached its verdict yet. The open items
 are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 8.474 ns (118 MHz), slow corner with OCV | setup WNS -0.881 ns, TNS -12.1 ns, 41 endpoints at placement, not met | run r06, commit 9e3a42e |
-| formatter clock | 11.111 ns (90 MHz) | worst slack +1.75 ns at placement | run r06 |
-| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 9e3a42e |
-| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 9e3a42e |
-| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 9e3a42e |
-| admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 9e3a42e |
-| utilization at RTL freeze | 53% | 56.7% on the provisional 2,430 x 1,869 um die | run r06 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, run r06 |
-| macro area | at least 1,086,000 um2 | 1,086,604 um2 (kit LEF sizes) | floorplan, run r06 |
-| standard cells | about 31,000 (estimate) | 64,790 logic cells, 17,158 flip-flops | synthesis of run r06 |
+| core clock at placement | within about 5% of 8.474 ns (-0.42 ns), slow corner with OCV, ideal clocks | setup WNS -0.016 ns, TNS -0.041 ns, 3 endpoints | run r08, commit 32a22bf |
+| core clock after the tree | 8.474 ns (118 MHz), slow corner with OCV, propagated clocks | setup WNS -0.46 ns, TNS -0.93 ns after setup repair on global-route parasitics, not met | run r09, commit ed7fa33 |
+| hold after the tree | not negative at any corner | -0.37 ns on global-route parasitics (122 endpoints, chain inputs beside late clock branches), not met | run r09 |
+| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
+| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
+| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
+| admit latency | at most 7 core cycles | 5 | bench `test=workload` |
+| utilization at RTL freeze | 53% routed | outline derived from r09's 2.351 mm2 of routed cells: 2,770 x 2,130.77 um die; 52.0% there after global route | runs r09 and r10, commit f0ef2c6 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, run r10 |
+| macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
+| standard cells | about 31,000 (estimate) | 65,036 logic cells and 17,222 flip-flops after synthesis; 116,705 cells after the tree and repair, of which 13,337 hold and 6,484 clock buffers | synthesis and global route of run r10 |
 | static IR drop | at most 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | function checks pass (lock, design, bench, coverage, mutants); the rest is open | `signoff run --only lock,design,bench,coverage,mutants` |
+| sign-off | SIGNOFF PASS | no whole run yet; the function checks are in CI | `make signoff` |
 
 ## Tools
 
@@ -55,9 +60,14 @@ demonstration for each of these three checks, and
 line of the form `N passed, N failed`.
 
 Other targets: `make synth`, `make place` (placed database and reports under
-`build/flow/`), `make model` (the two Murphi models of the ordering protocol,
-outside CI), `make bench` (all testbench runs). Clock tree, routing and the
-hand-off views do not have scripts yet, and their targets fail.
+`build/flow/`), `make cts`, `make global-route`, `make route`, `make finish`
+(fill, `final.odb`, DEF, netlist and `final.gds`), `make signoff` (the sign-off
+command on the final views, then the routed reports and picture, the floorplan
+check on the final database, the clock report per domain, the scan flush on the
+final netlist and the four-state reset check), `make model` (the two Murphi
+models of the ordering protocol, outside CI), `make bench` (all testbench
+runs). Each stage is redone only when the contents of its inputs change.
+Runs are repeatable at the pinned thread count of 8.
 
 ## Layout of the repository
 
