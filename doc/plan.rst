@@ -701,6 +701,17 @@ With 32 PRT entries this is the 1,234 gates counted in r01. The tree is
 balanced to the gate inputs and a short subtree is built below each gate.
 Gated registers need no enable multiplexer.
 
+The trees are built with leaf clusters of at most 8 sinks (the kit's fanout
+limit), a 60 um cluster diameter and a buffer every 200 um, from
+``sg13g2_buf_8`` and ``sg13g2_buf_16``. The SDC is then read again, so that the
+port budgets count from the mean arrival at the registers. Because a gate is
+clocked ahead of its registers by its own delay and the branch below it, every
+gate enable has that much less than a period, about 1.2 ns on the word gates of
+r08. Hold is repaired at the tree stage with a margin of 0.2 ns, which covers
+what the clock wires lose between the placement estimate and global routing.
+In r09 the register arrivals of ``clk_core`` still spread over about 0.9 ns,
+which is the main obstacle to closing both setup and hold.
+
 Scan
 ----
 

@@ -16,7 +16,8 @@ place           209 s     setup WNS -0.016 ns at ideal clocks (as r08)
 clock tree      733 s     12,637 hold buffers for 13,945 endpoints at a 0.2 ns margin;
                           setup WNS -1.54 ns, TNS -7.20 ns, hold -0.07 ns after repair
 global route    1,150 s   no overflow; setup WNS -0.46 ns, TNS -0.93 ns, hold -0.37 ns
-detailed route  running   violations 88,431 / 36,782 / 33,973 after passes 0, 1 and 2
+detailed route  running   violations 88,431 / 36,782 / 33,973 / 3,905 / 559 / 324 /
+                          238 / 198 / 152 / 85 / 52 / 52 / 52 after passes 0 to 12
 ==============  ========  ============================================================
 
 Timing
@@ -57,8 +58,10 @@ Routing
    Metal Spacing    10413    626    424    131
    Short            16484   2304   1824   1762
 
-Detailed routing converges slowly, and almost all of what is left is on
-Metal2, which carries every pin access above the cells and the SRAMs' pins
-(which lie off the routing grid, DRT-0418). Each pass takes about 22 minutes
-on 8 threads. The run was still routing when this record was written, so no
-final database, GDS or sign-off figure comes from it yet.
+Detailed routing converged slowly in its first three passes, and almost all
+of what was left after them was on Metal2, which carries every pin access above the cells and the SRAMs' pins
+(which lie off the routing grid, DRT-0418). The first passes took about 22
+minutes each on 8 threads. The fourth cut the count to 3,905, and the later
+passes of 5 to 10 minutes each were still working on the last 52 violations
+when this record was written, so no final database, GDS or sign-off figure
+comes from it yet.

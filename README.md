@@ -24,7 +24,7 @@ are listed in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at placement | within about 5% of 8.474 ns (-0.42 ns), slow corner with OCV, ideal clocks | setup WNS -0.016 ns, TNS -0.041 ns, 3 endpoints | run r08, commit 32a22bf |
+| core clock at placement | within about 5% of 8.474 ns (-0.42 ns), slow corner with OCV, ideal clocks | setup WNS -0.081 ns, TNS -0.084 ns, 2 endpoints, on the derived outline | run r10, commit f0ef2c6 |
 | core clock after the tree | 8.474 ns (118 MHz), slow corner with OCV, propagated clocks | setup WNS -0.46 ns, TNS -0.93 ns after setup repair on global-route parasitics, not met | run r09, commit ed7fa33 |
 | hold after the tree | not negative at any corner | -0.37 ns on global-route parasitics (122 endpoints, chain inputs beside late clock branches), not met | run r09 |
 | sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
@@ -57,7 +57,8 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`.
+line of the form `N passed, N failed`. On a clean checkout of commit 0c6b96f
+with an empty HOME it printed `10 passed, 0 failed` after about 19 minutes.
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make finish`
@@ -67,7 +68,7 @@ check on the final database, the clock report per domain, the scan flush on the
 final netlist and the four-state reset check), `make model` (the two Murphi
 models of the ordering protocol, outside CI), `make bench` (all testbench
 runs). Each stage is redone only when the contents of its inputs change.
-Runs are repeatable at the pinned thread count of 8.
+The thread count is pinned at 8 so that runs repeat.
 
 ## Layout of the repository
 
