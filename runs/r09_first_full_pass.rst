@@ -16,8 +16,9 @@ place           209 s     setup WNS -0.016 ns at ideal clocks (as r08)
 clock tree      733 s     12,637 hold buffers for 13,945 endpoints at a 0.2 ns margin;
                           setup WNS -1.54 ns, TNS -7.20 ns, hold -0.07 ns after repair
 global route    1,150 s   no overflow; setup WNS -0.46 ns, TNS -0.93 ns, hold -0.37 ns
-detailed route  running   violations 88,431 / 36,782 / 33,973 / 3,905 / 559 / 324 /
-                          238 / 198 / 152 / 85 / 52 / 52 / 52 after passes 0 to 12
+detailed route  8,808 s   violations 88,431 / 36,782 / 33,973 / 3,905 / 559 / 324 /
+                          238 / 198 / 152 / 85 / 52 / 52 / 52 / 25 / 0 over its passes;
+                          then 102 antenna nets, 139 diodes, and a second round
 ==============  ========  ============================================================
 
 Timing
@@ -61,7 +62,19 @@ Routing
 Detailed routing converged slowly in its first three passes, and almost all
 of what was left after them was on Metal2, which carries every pin access above the cells and the SRAMs' pins
 (which lie off the routing grid, DRT-0418). The first passes took about 22
-minutes each on 8 threads. The fourth cut the count to 3,905, and the later
-passes of 5 to 10 minutes each were still working on the last 52 violations
-when this record was written, so no final database, GDS or sign-off figure
-comes from it yet.
+minutes each on 8 threads. The fourth cut the count to 3,905, and passes of 5
+to 10 minutes each took it to zero after 2 h 27 min:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 15:04:54, elapsed time = 02:26:48, memory = 7646.11 (MB), peak = 9150.95 (MB)
+   [INFO ANT-0002] Found 102 net violations.
+   [INFO GRT-0015] Inserted 139 diodes.
+
+   Total wire length = 10,926,205 um   (Metal2 2,752,675, Metal3 3,765,708,
+                                        Metal4 2,045,298, Metal5 2,362,523)
+   Total number of vias = 944711
+
+The antenna repair then started a second routing round, which was still
+running when this record was written, so no final database, GDS or sign-off
+figure comes from r09 yet.

@@ -25,9 +25,19 @@ r07    9083f48+  detailed   -0.097 ns    -0.277 ns    -0.472   n/a       n/a   1
                  placement
 r08    32a22bf+  global     -0.215 ns    -21.6 ns     -0.25    0         n/a   1.80 mm2
                  route                                                         placed
-r09    ed7fa33   detailed   see record   see record   see      0         see   2.35 mm2
-                 route                                record             record at global route
+r09    ed7fa33   detailed   -0.46 ns     -0.93 ns     -0.37    0         0     2.35 mm2
+                 route (1)  at global    at global    at                 (1)   at global route
+                            route        route        global
+                                                      route
+r10    f0ef2c6   detailed   -2.41 ns     -8.76 ns     -0.10    0         n/a   2.33 mm2
+                 route (2)  at global    at global    at                       at global route
+                            route        route        global
+                                                      route
 =====  ========  =========  ===========  ===========  =======  ========  ====  ================
+
+(1) r09's first routing round ended with no router violation; the round
+after its antenna repair was still running when this table was written.
+(2) Still routing when this table was written.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -51,5 +61,8 @@ The records:
   sent the outline and the placer settings back.
 * r08_wider_outline_first_tree.rst: the 2,650 um die, the first clock tree and
   the global-route layer adjustments.
+* r09_first_full_pass.rst: the first pass through every stage from an empty
+  folder, and the cell area behind the derived outline.
+* r10_derived_outline.rst: the derived outline through global routing.
 
-The picture placed.png is the placed design of r06.
+The picture placed.png is the placed design of r10.
