@@ -16,7 +16,7 @@ place           209 s     setup WNS -0.016 ns at ideal clocks (as r08)
 clock tree      733 s     12,637 hold buffers for 13,945 endpoints at a 0.2 ns margin;
                           setup WNS -1.54 ns, TNS -7.20 ns, hold -0.07 ns after repair
 global route    1,150 s   no overflow; setup WNS -0.46 ns, TNS -0.93 ns, hold -0.37 ns
-detailed route  8,808 s   violations 88,431 / 36,782 / 33,973 / 3,905 / 559 / 324 /
+detailed route  11,330 s  violations 88,431 / 36,782 / 33,973 / 3,905 / 559 / 324 /
                           238 / 198 / 152 / 85 / 52 / 52 / 52 / 25 / 0 over its passes;
                           then 102 antenna nets, 139 diodes, and a second round
 ==============  ========  ============================================================
@@ -75,6 +75,43 @@ to 10 minutes each took it to zero after 2 h 27 min:
                                         Metal4 2,045,298, Metal5 2,362,523)
    Total number of vias = 944711
 
-The antenna repair then started a second routing round, which was still
-running when this record was written, so no final database, GDS or sign-off
-figure comes from r09 yet.
+The antenna repair then started a second routing round, which also ended with
+no router violation (``detail_route took 11330 s`` in all), leaving 6 antenna
+nets. Fill, the final database and the GDS (158 MB, every cell merged)
+followed in under a minute. The picture routed.png is this GDS.
+
+Final database
+--------------
+
+From ``flow/report_final.tcl`` (slow corner, parasitics extracted with the
+platform's rules, functional mode) and the own checks:
+
+.. code-block:: text
+
+   setup WNS -2.274 ns   TNS -154.637 ns   setup violating endpoints 377
+   hold WNS -0.077 ns (slow corner)
+   channel_A 61.5%   channel_B 66.3%   east_end 67.4%   utilization 58.8%
+
+   u_ingest.u_zone_ram.u_macro           u_ingest.zone_q[23]                   slack 1.117 ns
+   u_slot_manager.u_free_ram_0.u_macro   u_slot_manager.g_free[0].capture_q[8]  slack 0.875 ns
+   u_slot_manager.u_free_ram_1.u_macro   u_slot_manager.g_free[1].capture_q[8]  slack 0.974 ns
+   u_verify.u_bitmap_ram_0.u_macro       u_verify.bitmap_q[0][37]               slack 0.313 ns
+   u_verify.u_bitmap_ram_1.u_macro       u_verify.bitmap_q[1][18]               slack 0.205 ns
+
+   clock clk_core corner slow: 16757 register clock pins, insertion 2.454 to 3.911 ns, mean 2.961 ns, late-arrival spread 1.199 ns
+   clock clk_fmt corner slow: 478 register clock pins, insertion 1.258 to 1.748 ns, mean 1.525 ns, late-arrival spread 0.357 ns
+
+   FAIL utilization      58.8% of core less macros and keep-out (routed), allowed 51.5% to 54.5%
+   FAIL scan_chains      8 chains (1 1 16 1 1 1 0 1 flip-flops), expected clk_core 7 clk_fmt 1
+
+Setup is far worse on extracted parasitics than on the global-route estimate
+(-0.46 ns), and the core tree's arrivals spread by 1.2 ns. The utilization
+miss is expected on this die and is what the derived outline corrects. The
+chain miss is in the check, not in the chains: its trace looks through
+buffers only, and the tree stage's hold repair put delay cells
+(``sg13g2_dlygate*``) on the chain paths, so every trace stops at the first
+one. The SRAM report lists only the five single-port macros, because it
+follows ``A_DOUT`` and the dual-port macros read on their B port. These
+figures are the flow's own; the sign-off command had not judged this GDS
+when the record was written.
+

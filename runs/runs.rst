@@ -25,18 +25,17 @@ r07    9083f48+  detailed   -0.097 ns    -0.277 ns    -0.472   n/a       n/a   1
                  placement
 r08    32a22bf+  global     -0.215 ns    -21.6 ns     -0.25    0         n/a   1.80 mm2
                  route                                                         placed
-r09    ed7fa33   detailed   -0.46 ns     -0.93 ns     -0.37    0         0     2.35 mm2
-                 route (1)  at global    at global    at                 (1)   at global route
-                            route        route        global
-                                                      route
+r09    ed7fa33   final      -2.274 ns    -154.6 ns    -0.077   0         0     2.35 mm2
+                 database   (own         (own         (slow)             (1)   at global route
+                            report)      report)
 r10    f0ef2c6   detailed   -2.41 ns     -8.76 ns     -0.10    0         n/a   2.33 mm2
                  route (2)  at global    at global    at                       at global route
                             route        route        global
                                                       route
 =====  ========  =========  ===========  ===========  =======  ========  ====  ================
 
-(1) r09's first routing round ended with no router violation; the round
-after its antenna repair was still running when this table was written.
+(1) Router violations; 6 antenna nets remained. The r09 figures come from the
+flow's own report on extracted parasitics, before any sign-off run.
 (2) Still routing when this table was written.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
@@ -65,4 +64,4 @@ The records:
   folder, and the cell area behind the derived outline.
 * r10_derived_outline.rst: the derived outline through global routing.
 
-The picture placed.png is the placed design of r10.
+The picture placed.png is the placed design of r10, and routed.png the GDS of r09.

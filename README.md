@@ -11,13 +11,15 @@ formatter clock.
 
 ![placed design on the derived outline, run r10](runs/placed.png)
 
+![routed GDS of run r09, on the 2,650 um die](runs/routed.png)
+
 The design is **not signed off**. The RTL is frozen at commit 9083f48. The
 flow runs from synthesis through the clock tree, global and detailed routing,
 fill and GDS (`make finish`), and `make signoff` runs the sign-off command with
 the project's own checks beside it. The first whole pass (run r09, on a
-2,650 um die) is still being routed at the figures below, and the outline has
-since been moved to the 2,770 x 2,130.77 um derived from its routed cell area
-(run r10). No whole sign-off run has reached its verdict yet. The open items
+2,650 um die) reached a routed GDS with no router violation, and the outline
+has since been moved to the 2,770 x 2,130.77 um derived from its routed cell
+area (run r10). No whole sign-off run has reached its verdict yet. The open items
 are listed in `signoff/pending`.
 
 ## Targets and results
@@ -27,6 +29,8 @@ are listed in `signoff/pending`.
 | core clock at placement | within about 5% of 8.474 ns (-0.42 ns), slow corner with OCV, ideal clocks | setup WNS -0.081 ns, TNS -0.084 ns, 2 endpoints, on the derived outline | run r10, commit f0ef2c6 |
 | core clock after the tree | 8.474 ns (118 MHz), slow corner with OCV, propagated clocks | setup WNS -0.46 ns, TNS -0.93 ns after setup repair on global-route parasitics, not met | run r09, commit ed7fa33 |
 | hold after the tree | not negative at any corner | -0.37 ns on global-route parasitics (122 endpoints, chain inputs beside late clock branches), not met | run r09 |
+| routed core clock | 8.474 ns, slow corner | setup WNS -2.274 ns, TNS -154.6 ns, 377 endpoints, hold -0.077 ns, on extracted parasitics (own report, not sign-off) | run r09, `flow/report_final.tcl` |
+| routing | no violation, no antenna fault | 0 router violations, 6 antenna nets after one repair round | run r09 |
 | sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
 | sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
 | sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
