@@ -220,9 +220,10 @@ sign-off run that has not been made yet.
        zone 40 at 36 and zone 90 at 0 waiting, the block issues {90, 0} after
        {40, 32}, where C-SCAN of the key {zone, offset} gives {40, 36}.
      - low
-     - Open. Either the compare takes the equal zone as upper, or the
-       interface lets a re-entering zone wait for the next sweep. The order
-       costs throughput only, and no slot is lost or reordered within a zone.
+     - Closed in the interface (section Ordering, Chains): a zone that
+       re-enters the window while it is the zone issued last waits for the
+       next sweep. The RTL is frozen, the order costs throughput only, and no
+       slot is lost or reordered within a zone.
      - seen in a scratch bench run; not in the committed bench, because the
        case depends on the command path holding exactly 9 commands
      - open

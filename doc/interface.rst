@@ -217,7 +217,9 @@ contiguous, because a slot is admitted only at ``WP``. Commands of one zone
 are always issued in chain order, one slot at a time. Across zones the block
 issues in C-SCAN order of the key ``{zone, offset}`` among the zones that are
 in its 32-entry drain window at the time, so the order between zones is free
-for the block to choose. A zone never has more than 31 commands issued whose
+for the block to choose. A zone that leaves the window and enters it again
+while it is still the zone issued last takes its place in the next sweep, as
+a zone below the sweep does. A zone never has more than 31 commands issued whose
 last result has not yet arrived, counting only results that the block still
 acts on (below). The block need not reach 31. One zone alone can therefore
 keep the rate of one slot every two core cycles only while the check latency

@@ -22,7 +22,8 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
 }
 
-# Loads of a net, looking through buffers: {port NAME} and {pin ITERM} entries.
+# Loads of a net, looking through buffers and the hold repair's delay cells (input A, output
+# X): {port NAME} and {pin ITERM} entries.
 proc fanout_through_buffers {net} {
   set found {}
   set pending [list $net]
@@ -34,7 +35,8 @@ proc fanout_through_buffers {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
         lappend pending [[$inst findITerm X] getNet]
       } else {
         lappend found [list pin $iterm]

@@ -4,7 +4,8 @@ read_db $out_dir/5_place.odb
 set block [ord::get_db_block]
 write_verilog $out_dir/wsb_scan.v
 
-# Scan pins and scan outputs on a net, looking through the buffers that repair_design adds.
+# Scan pins and scan outputs on a net, looking through the buffers that repair_design adds and
+# the delay cells that hold repair adds (input A, output X).
 proc chain_loads {net} {
   set flops {}
   set ports {}
@@ -20,7 +21,7 @@ proc chain_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match "sg13g2_sdfrbp*" $master] && [[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
-      } elseif {[string match "sg13g2_buf_*" $master]} {
+      } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
