@@ -115,3 +115,53 @@ follows ``A_DOUT`` and the dual-port macros read on their B port. These
 figures are the flow's own; the sign-off command had not judged this GDS
 when the record was written.
 
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/wsb.toml`` on this final database (commit 507e581, the
+configuration before the structure allowances and crossing entries) ran to its
+verdict in 4,228 s, most of it in the DRC deck:
+
+.. code-block:: text
+
+   SIGNOFF FAIL wsb (not signed off): 10 passed; failed: gatesim, equiv, rtl, placement,
+   macros, grid, routing, power, ir, drc, lvs, corners, parasitics; open: structure,
+   crossings, antenna, slack, clocks, electrical, record
+
+Every check in the failed list failed only on its pending row: the design passed
+the check, and the row, written before the run, had to go. The misses:
+
+==========================  ===========================================================
+check                       r09 final database
+==========================  ===========================================================
+setup, func, slow           -3.103 ns, 922 of 36,268 endpoints, 480.4 ns in all
+                            (finder_high_q[6] to cand_slot[1])
+setup, other corners/modes  func typ +1.708, func fast +3.095, shift slow +2.805 ns
+hold, func and shift        slow -0.070 ns (21 endpoints), typ -0.122 ns (5),
+                            fast -0.228 ns (42), all at scan inputs (SCD)
+electrical                  slow: 106 pins over slew (3.85 ns against 2.51), 68 over
+                            capacitance (583 fF against 300); SRAM inputs over their
+                            pin slew at typ and fast
+clocks                      clock slew at typ: 13 of 17,222 pins, 655 ps against 150,
+                            on a register hung on a level-7 trunk net of the core tree
+antenna                     6 nets, ratio up to 415.65 against 200
+structure, crossings        13 reserved outputs, 3 unread inputs and 869 crossings not
+                            yet listed in the configuration
+==========================  ===========================================================
+
+Passed or within limits: DRC 0 violations, LVS, equivalence with the
+synthesized netlist, RTL comparison, gate-level simulation of both netlists,
+bench, coverage (lines 99.4%, branches 98.3%), mutants (96.7% and 95.0%),
+routing (0 router violations), grid, macros, placement, SDC, exceptions and
+constraints. Figures: power 115.7 mW (clock 43.3 mW, macros 22.2 mW) on the
+bench workload, static IR drop 0.20% (2.4 mV) with the 36 TopMetal1 pin shapes
+of each supply as ideal sources, wire length 10.93 m, 946,124 vias.
+
+The slow-corner setup figure is 0.83 ns worse than the flow's own report,
+because sign-off times the slow corner at 1.12 times the extracted
+capacitance. Measured on this run, the flow's estimates read nets of 30 fF and
+more 1.21 to 1.29 times short against extraction, and short nets long. This is
+the cause of the gap between global route (-0.46 ns) and sign-off (-3.10 ns),
+and is what the wire capacitance factor of r11 and the post-route repair stage
+answer.
