@@ -592,8 +592,8 @@ the reset start over a write and its transfers.
 Model checks
 ------------
 
-We model the write ordering and replay protocol twice in Murphi and check both
-models with rumur (``make model``, 4 threads). The run fails when a model
+The write ordering and replay protocol is modelled twice in Murphi, and both
+models are checked with rumur (``make model``, 4 threads). The run fails when a model
 reports an error or runs past 300 s. A self-test applies nine one-line edits,
 each removing one rule of the design, and every edited model must report an
 error.
@@ -801,7 +801,7 @@ antenna diodes.
 With a die width ``W`` at 1.3:1, core margins of 12.0 um (x) and 11.34 um (y),
 a keep-out of 0.18 W x 0.22 W/1.3 and the macros' 1,086,605 um2, the free area
 is ``(W - 24)(W/1.3 - 22.68) - 0.030462 W^2 - 1,086,605`` um2. Setting it to
-2,350,943 / 0.53 = 4,435,742 um2 gives ``W`` = 2,761.9 um. We round up to the
+2,350,943 / 0.53 = 4,435,742 um2 gives ``W`` = 2,761.9 um, rounded up to the
 next 10 um, for the repair buffers that the longer wires of a wider die will
 add:
 
@@ -851,7 +851,7 @@ the top 128 um of the east end of channel A. The gap in the spine is at least
 150 um wide for north-south routing, because over a macro only Metal5 is free
 and it runs horizontally.
 
-We aim at about 65% in each channel, which leaves room to upsize or add cells
+The aim is about 65% in each channel, which leaves room to upsize or add cells
 in place for later ECOs. The first placement (r02) reached these densities:
 
 ==========  ===============  ===============  =========
@@ -893,8 +893,8 @@ SRAM read margin
 ~~~~~~~~~~~~~~~~
 
 The read path runs from the macro's clock pin to a scan capture flop at its pin
-edge. We take the slow-corner clock-to-output at 0.35 ns clock transition and
-34 fF load, add 5% derate, and subtract it with the 0.25 ns uncertainty and a
+edge. The figure takes the slow-corner clock-to-output at 0.35 ns clock transition and
+34 fF load, adds the 5% derate, and subtracts it with the 0.25 ns uncertainty and a
 0.35 ns setup from the 8.474 ns period.
 
 ==================  =====================  ==============  ===============
@@ -964,14 +964,14 @@ runs on the routed database with outline, pins, macros and grid unchanged. It
 must leave no instance of a listed cell, stay equivalent to the frozen RTL and
 meet the same limits.
 
-We keep room for such a change from the first placement:
+Room for such a change is kept from the first placement:
 
 * about 65% density in each channel, so cells can be upsized in place
 * about 0.3 ns of setup margin on the long channel routes, which take the
   capacitance rise
 * spare cells spread over the channels after placement
 
-The largest change of this kind that we can size is a move of every scan flop
+The largest change of this kind that can be sized is a move of every scan flop
 to its drive-2 twin. ``sg13g2_sdfrbpq_2`` is 9.1 um2 (2.4 um of row) larger
 than ``sg13g2_sdfrbpq_1``, which adds about 0.16 mm2 at the 17,452 flops of
 r01, or about 5 points of utilization on the provisional core (est.).

@@ -26,6 +26,9 @@ estimate_parasitics -global_routing
 # Setup only: hold repair on global-route parasitics ran at about ten moves a minute on 2,004
 # endpoints (run r08), so hold gets its margin at the tree stage instead.
 repair_timing -setup -setup_margin $setup_margin -verbose
+# Setup repair can leave a net over its capacitance limit (run r10: a flip-flop driving
+# 0.48 pF against 0.3), so slew and capacitance are repaired once more.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_timing.rpt

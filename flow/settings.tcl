@@ -96,6 +96,12 @@ set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set setup_margin 0.0
+# Wire capacitance for the estimates, as a factor on the platform's figures per corner. On
+# run r09, extraction from the routed wires gave nets of 30 fF and more (estimated on global
+# routes) 1.21 to 1.29 times the estimate, and sign-off times the slow corner at 1.12 times
+# the extracted capacitance: 1.4 in all. Short nets came out below the estimate, and the
+# fast corner, where hold is judged on short paths at 0.88 times, keeps the platform's figure.
+set wire_cap_scale {slow 1.4 fast 1.0}
 set hold_margin 0.05
 
 # ROUTING

@@ -1,5 +1,6 @@
 proc read_libraries {{corners {slow fast}}} {
   global lib_files
+  set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib $lib_files($corner) { read_liberty -corner $corner $lib }
@@ -13,7 +14,32 @@ proc read_constraints {} {
     set ::MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
   }
   foreach sdc $sdc_files { read_sdc $sdc }
-  source $platform_dir/setRC.tcl
+  set_wire_parasitics
+}
+
+# The platform's wire RC at each loaded corner, with every wire capacitance scaled by that
+# corner's wire_cap_scale (see settings.tcl). Via resistances are taken as they are.
+proc set_wire_parasitics {} {
+  global platform_dir wire_cap_scale
+  set file [open $platform_dir/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set scaled 0
+  foreach line $lines {
+    set pattern {^\s*(set_layer_rc -layer \S+|set_wire_rc -signal|set_wire_rc -clock) -resistance (\S+) -capacitance (\S+)\s*$}
+    if {[regexp $pattern $line -> command resistance capacitance]} {
+      foreach corner $::loaded_corners {
+        set scale [dict get $wire_cap_scale $corner]
+        {*}$command -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+      }
+      incr scaled
+    } elseif {[regexp {^\s*set_layer_rc -via \S+ -resistance \S+\s*$} $line]} {
+      {*}$line
+    } elseif {![regexp {^\s*(#.*)?$} $line]} {
+      error "setRC.tcl: line not understood: $line"
+    }
+  }
+  if {$scaled != 7} { error "setRC.tcl: $scaled wire RC lines, expected 7" }
 }
 
 proc load_stage {odb {corners {slow fast}}} {

@@ -2,8 +2,8 @@ Run r05: refill finder pipelined, long table paths split
 ========================================================
 
 After r04 every failing path began at a zone's outstanding count and crossed the
-refill finder. We read the paths per endpoint group (indices stripped) rather
-than the ten worst, made each justified change and placed again. Five placements
+refill finder. The paths were read per endpoint group (indices stripped) rather
+than the ten worst, each justified change was made, and the design was placed again. Five placements
 followed, each on the full design at 8.474 ns.
 
 .. code-block:: text

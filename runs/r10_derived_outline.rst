@@ -15,7 +15,10 @@ clock tree      412 s     13,337 hold buffers for 13,865 endpoints; setup WNS -1
 global route    1,558 s   no overflow (Metal2 52.3%, Metal3 54.3%, Metal4 21.9%,
                           Metal5 22.8%); setup WNS -2.41 ns, TNS -8.76 ns, hold -0.10 ns;
                           utilization 52.0% (2,327,298 um2 in 116,705 cells)
-detailed route  running
+detailed route  stopped   87,879 violations after the first pass, then 36,318, 33,398,
+                          3,095, 1,123, 580, 336, 252, 145, 103, 85, 59, 51 and 51; the
+                          run ended with the session in the 14th iteration, about
+                          2.4 hours in, and left no routed database
 ==============  ========  ============================================================
 
 The cell area after global routing lands at 52.0%, inside the 51.5 to 54.5%

@@ -36,7 +36,8 @@ r10    f0ef2c6   detailed   -2.41 ns     -8.76 ns     -0.10    0         n/a   2
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
 flow's own report on extracted parasitics, before any sign-off run.
-(2) Still routing when this table was written.
+(2) Detailed routing ended with the session at 51 violations in its 14th
+iteration; no routed database was left.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
