@@ -39,7 +39,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan pdn global-place place reports ci-flow check-floorplan \
-        check-floorplan-negative ci model bench cts global-route route finish FORCE
+        check-floorplan-negative ci model bench cts global-route route eco finish FORCE
 all: place
 
 # SYNTHESIS
@@ -116,6 +116,7 @@ bench:
 cts: $(FLOW_DIR)/6_cts.odb
 global-route: $(FLOW_DIR)/7_global_route.odb
 route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
 finish: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
@@ -127,7 +128,11 @@ $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
 	$(call stage,detail_route,$< flow/detail_route.tcl $(COMMON),$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_route.odb FORCE
+# Post-route repair on extracted parasitics, with only the touched nets rerouted.
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb FORCE
+	$(call stage,eco,$< flow/eco.tcl $(COMMON),$(OPENROAD) flow/eco.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call stage,finish,$< flow/finish.tcl $(COMMON),$(OPENROAD) flow/finish.tcl)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
@@ -139,7 +144,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 # chains on the final netlist.
 .PHONY: signoff report-final check-final clock-report clock-report-negative scan-sim-final
 signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/wsb.toml 2>&1 | tee build/signoff_wsb.log; status=$$?; \
+	signoff run signoff/wsb.toml -D flow=$(FLOW_DIR) 2>&1 | tee build/signoff_wsb.log; status=$$?; \
 	$(MAKE) report-final check-final clock-report scan-sim-final xprop-sim || status=1; \
 	exit $$status
 

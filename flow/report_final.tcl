@@ -2,17 +2,19 @@ source flow/settings.tcl
 source flow/util.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
-# The slow corner alone, on parasitics extracted from the routed wires.
+# The slow corner alone, on parasitics extracted from the routed wires. The kit's extraction
+# rules are nominal; as sign-off does, the slow corner takes 1.12 times the capacitance.
 set ::MODE func
 set ::clock_tree_built 1
 load_stage $flow_dir/final.odb slow
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $flow_dir/final_report.spef
 read_spef $flow_dir/final_report.spef
 
 set report [open $flow_dir/final_summary.rpt w]
-puts $report "slow corner, extracted parasitics, propagated clocks, functional mode"
+puts $report "slow corner, extracted parasitics times 1.12, propagated clocks, functional mode"
 puts $report "setup WNS [format %.3f [sta::worst_slack -max]] ns"
 puts $report "setup TNS [format %.3f [sta::total_negative_slack -max]] ns"
 puts $report "setup violating endpoints [sta::endpoint_violation_count max]"
@@ -27,14 +29,20 @@ puts $report [format "utilization %.1f%% (cells over core less macros and keep-o
 close $report
 
 # SRAM READ PATHS
-# Each macro's read data into its capture flops, worst path per macro.
+# Each macro's read data into its capture flops, worst path per macro and read port. The
+# dual-port macros are read on port B.
 set report [open $flow_dir/final_sram.rpt w]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  set paths [find_timing_paths -path_delay max -through [get_pins $name/A_DOUT*] -group_path_count 1]
-  foreach path $paths {
-    puts $report [format "%-40s %-50s slack %7.3f ns" $name [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  foreach port {A B} {
+    set pins [get_pins -quiet $name/${port}_DOUT*]
+    if {![llength $pins]} continue
+    set paths [find_timing_paths -path_delay max -through $pins -group_path_count 1]
+    foreach path $paths {
+      puts $report [format "%-40s %s %-50s slack %7.3f ns" $name $port \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
   }
 }
 close $report

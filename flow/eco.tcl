@@ -1,0 +1,143 @@
+source flow/settings.tcl
+source flow/util.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+
+# POST-ROUTE REPAIR
+# Global-route parasitics read the long nets short: on run r09 the extracted setup WNS was
+# 1.8 ns worse than at global route, on weak cells that drive 0.1 to 0.2 pF. This stage
+# repairs slew, capacitance, setup and hold on parasitics extracted from the routed wires,
+# legalizes only the cells that it added or resized, and reroutes only the nets that it
+# touched. A net that the repair creates carries no wire parasitics until the next extraction.
+# Margins: slew and capacitance keep a tenth in hand for the rerouted nets; hold gets a
+# small margin on the extracted wires.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_hold_margin 0.02
+
+set ::MODE flow
+load_built_stage $flow_dir/8_route.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Nets keep their extracted parasitics through the repair: with the placement or global-route
+# source, the repair commands estimate every net again and the extraction is lost.
+# The kit's extraction rules are nominal. As sign-off does, the slow corner takes 1.12 times
+# the extracted capacitance and the fast corner 0.88 times.
+proc read_extracted {name} {
+  global platform_dir flow_dir
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $flow_dir/${name}_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $flow_dir/${name}_fast.spef
+  foreach corner {slow fast} { read_spef -corner $corner $flow_dir/${name}_$corner.spef }
+}
+read_extracted eco_before
+puts "ECO before: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/eco_before_electrical.rpt
+
+# What each instance is and where it stands, and which pins each net joins.
+proc inst_state {inst} {
+  lassign [$inst getLocation] x y
+  return [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set before_inst [dict create]
+foreach inst [$block getInsts] { dict set before_inst [$inst getName] [inst_state $inst] }
+set before_net [dict create]
+foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net] }
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
+
+# Legalize only what the repair added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before_inst $name] && [lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets whose pins changed or whose cells moved or changed lose their wires.
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name] || [dict get $before_inst $name] ne [inst_state $inst]} {
+    dict set moved $name 1
+  }
+}
+set wired 0
+foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr wired } }
+puts "ECO: $wired nets with wires before the rip-up"
+# The detailed router stops with DRT-1010 (a non-orthogonal wire) when it reads back some of
+# its own wires that end with an extension on an off-grid macro or port pin: 51 such nets
+# on run r09. Every net with such an end is routed again.
+set ::wire_decoder [odb::dbWireDecoder]
+proc has_extended_point {wire} {
+  $::wire_decoder begin $wire
+  while {1} {
+    set op [$::wire_decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} { return 0 }
+    if {$op == $odb::dbWireDecoder_POINT_EXT} { return 1 }
+  }
+}
+set destroyed 0
+set extended 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]}]
+  if {!$touched && [has_extended_point $wire]} {
+    set touched 1
+    incr extended
+  }
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1; break }
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $moved] instances added, resized or moved; $destroyed routed nets lose their wires, $extended of them for an extended end"
+# Global routing of the nets without wires only: the routed nets stand as blockages. An
+# incremental global route (-start_incremental) ran its overflow iterations over the whole
+# design for more than half an hour on run r09, where this takes minutes. The few
+# overflows that it leaves at the ripped nets are the detailed router's to settle.
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $flow_dir/congestion_eco.rpt -verbose
+global_connect
+
+# DETAILED ROUTING OF THE TOUCHED NETS
+detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 42 -droute_end_iter 64 \
+  -drc_report_iter_step 8 -verbose 1
+if {[check_antennas -report_file $flow_dir/eco_antenna_route.rpt]} {
+  if {[repair_antennas -ratio_margin 0]} {
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+  }
+}
+check_antennas -report_file $flow_dir/eco_antenna.rpt
+
+read_extracted eco_after
+puts "ECO after: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/eco_after_electrical.rpt
+write_db $flow_dir/9_eco.odb
