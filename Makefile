@@ -130,7 +130,9 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
 
 # Post-route repair on extracted parasitics, with only the touched nets rerouted.
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb FORCE
-	$(call stage,eco,$< flow/eco.tcl $(COMMON),$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$< flow/eco_extract.tcl flow/eco.tcl $(COMMON), \
+	  ECO_DB=$< ECO_SPEF=$(FLOW_DIR)/eco_before $(OPENROAD) flow/eco_extract.tcl && \
+	  $(OPENROAD) flow/eco.tcl)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call stage,finish,$< flow/finish.tcl $(COMMON),$(OPENROAD) flow/finish.tcl)

@@ -83,7 +83,11 @@ sign-off run that has not been made yet.
      - ``test=core_reset``, ``test=fmt_reset``, ``test=both_reset`` (reset
        start swept over a write and its transfers), clock-domain crossing
        check at sign-off
-     - bench run and passed, crossing check planned
+     - bench run and passed; the sign-off crossings check passes on r09's
+       final netlist with every crossing listed by scheme (Gray pointers and
+       reset levels into two-flop synchronizers, FIFO words qualified by
+       them, the two resets into their synchronizers), and the bench's reset
+       runs pass on both netlists in the sign-off gate-level simulation
    * - R7
      - After ``rst_fmt_n`` the lost slots are requeued in slot order. This
        either deadlocks on a full table or rewrites offset 8 of a zone before
@@ -136,8 +140,12 @@ sign-off run that has not been made yet.
        is moved north.
      - per-channel density report of r02: channel A 66.4%, B 56.2%, east end
        71.7%; on the derived outline (r10, placed) 40.2%, 46.0% and 45.7%, and
-       global routing without overflow in r09 and r10
-     - run and passed at placement and global route; routed density planned
+       global routing without overflow in r09, r10 and r11; routed on r09's
+       2,650 um die: channel A 61.5%, B 66.3%, east end 67.4% (final
+       database, fill aside)
+     - run and passed at placement and global route; routed densities on the
+       old die above the 65% aim in B and the east end, which the derived
+       outline answers
    * - R13
      - Halos of 40 um on every edge leave 72% density and no room for ECOs.
      - medium
@@ -145,8 +153,10 @@ sign-off run that has not been made yet.
        each channel.
      - per-channel density report of r02 (east end 71.7%, above the aim),
        floorplan check in CI, ECO room at routing; r10 places every channel
-       under 47% before the tree
-     - planned (routed)
+       under 47% before the tree; r09 routed at 61.5 to 67.4% on the old die,
+       and its post-route repair added and resized cells in place without a
+       legalization failure
+     - run on r09; routed densities on the derived outline follow r11
    * - R14
      - With fewer cells than planned, the 53% outline is narrower than the
        macro rows.
@@ -164,7 +174,9 @@ sign-off run that has not been made yet.
        in front, and the SRAM clock may be tapped early.
      - timing report of the macro read paths after routing
        (``flow/report_final.tcl``), slow-corner setup at sign-off
-     - planned
+     - run on r09's final database (nominal extraction, single-port macros
+       only): +0.21 to +1.12 ns; the report now takes sign-off's 1.12
+       capacitance factor and the dual-port macros' port B
    * - N1
      - Zone 5 has slot A at offset 0 and B at offset 64, 64 sectors each with
        64 sectors per track, both issued. A fails and B passes, so B is
@@ -243,9 +255,12 @@ widened die of r02.
 Sign-off checks
 ---------------
 
-The sign-off command was run for its lock, design, bench, coverage and
-mutants checks in a clean-checkout CI run of commit 0c6b96f. All five passed,
-and every other check is still to be run.
+The sign-off command runs its lock, design, bench, coverage and mutants
+checks in every CI run. A whole run on r09's final database (record r09)
+passed these and DRC, LVS, equivalence, the RTL comparison, gate-level
+simulation, IR drop, power, routing, grid, macros and placement; it failed
+on setup, hold, slew and capacitance, clock slew at 13 register pins and 6
+antenna nets, which stand in signoff/pending.
 
 ==========  ==========================================================================
 check       result

@@ -8,6 +8,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 # repairs slew, capacitance, setup and hold on parasitics extracted from the routed wires,
 # legalizes only the cells that it added or resized, and reroutes only the nets that it
 # touched. A net that the repair creates carries no wire parasitics until the next extraction.
+# The routed report (flow/report_final.tcl) extracts the result.
 # Margins: slew and capacitance keep a tenth in hand for the rerouted nets; hold gets a
 # small margin on the extracted wires.
 set eco_slew_margin 10
@@ -20,21 +21,10 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Nets keep their extracted parasitics through the repair: with the placement or global-route
-# source, the repair commands estimate every net again and the extraction is lost.
-# The kit's extraction rules are nominal. As sign-off does, the slow corner takes 1.12 times
-# the extracted capacitance and the fast corner 0.88 times.
-proc read_extracted {name} {
-  global platform_dir flow_dir
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $flow_dir/${name}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $flow_dir/${name}_fast.spef
-  foreach corner {slow fast} { read_spef -corner $corner $flow_dir/${name}_$corner.spef }
-}
-read_extracted eco_before
+# source, the repair commands estimate every net again and the extraction is lost. The
+# parasitics come from flow/eco_extract.tcl, run on the same database in a session of its own.
+foreach corner {slow fast} { read_spef -corner $corner $flow_dir/eco_before_$corner.spef }
 puts "ECO before: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/eco_before_electrical.rpt
 
 # What each instance is and where it stands, and which pins each net joins.
 proc inst_state {inst} {
@@ -81,30 +71,13 @@ foreach inst [$block getInsts] {
 set wired 0
 foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { incr wired } }
 puts "ECO: $wired nets with wires before the rip-up"
-# The detailed router stops with DRT-1010 (a non-orthogonal wire) when it reads back some of
-# its own wires that end with an extension on an off-grid macro or port pin: 51 such nets
-# on run r09. Every net with such an end is routed again.
-set ::wire_decoder [odb::dbWireDecoder]
-proc has_extended_point {wire} {
-  $::wire_decoder begin $wire
-  while {1} {
-    set op [$::wire_decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} { return 0 }
-    if {$op == $odb::dbWireDecoder_POINT_EXT} { return 1 }
-  }
-}
 set destroyed 0
-set extended 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set name [$net getName]
   set touched [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]}]
-  if {!$touched && [has_extended_point $wire]} {
-    set touched 1
-    incr extended
-  }
   if {!$touched} {
     foreach iterm [$net getITerms] {
       if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1; break }
@@ -115,7 +88,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "ECO: [dict size $moved] instances added, resized or moved; $destroyed routed nets lose their wires, $extended of them for an extended end"
+puts "ECO: [dict size $moved] instances added, resized or moved; $destroyed routed nets lose their wires"
 # Global routing of the nets without wires only: the routed nets stand as blockages. An
 # incremental global route (-start_incremental) ran its overflow iterations over the whole
 # design for more than half an hour on run r09, where this takes minutes. The few
@@ -137,7 +110,4 @@ if {[check_antennas -report_file $flow_dir/eco_antenna_route.rpt]} {
 }
 check_antennas -report_file $flow_dir/eco_antenna.rpt
 
-read_extracted eco_after
-puts "ECO after: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/eco_after_electrical.rpt
 write_db $flow_dir/9_eco.odb

@@ -1,0 +1,22 @@
+source flow/settings.tcl
+source flow/util.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+
+# EXTRACTION FOR THE POST-ROUTE REPAIR
+# Run in a session of its own: extract_parasitics rewrites the order of each routed wire in
+# the database, and the detailed router then misreads some of them (DRT-1010, a non-orthogonal
+# wire, on 51 nets of run r09) and finds 1.9 million violations in the rest. The database is
+# not written here. The kit's extraction rules are nominal; as sign-off does, the slow corner
+# takes 1.12 times the extracted capacitance and the fast corner 0.88 times.
+set database $::env(ECO_DB)
+set spef $::env(ECO_SPEF)
+set ::MODE flow
+load_built_stage $database
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef ${spef}_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef ${spef}_fast.spef
+foreach corner {slow fast} { read_spef -corner $corner ${spef}_$corner.spef }
+puts "extracted [file tail $database]: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${spef}_electrical.rpt
