@@ -15,32 +15,45 @@ formatter clock.
 
 The design is **not signed off**. The RTL is frozen at commit 9083f48. The
 flow runs from synthesis through the clock tree, global and detailed routing,
-fill and GDS (`make finish`), and `make signoff` runs the sign-off command with
-the project's own checks beside it. The first whole pass (run r09, on a
-2,650 um die) reached a routed GDS with no router violation, and the outline
-has since been moved to the 2,770 x 2,130.77 um derived from its routed cell
-area (run r10). No whole sign-off run has reached its verdict yet. The open items
-are listed in `signoff/pending`.
+a post-route repair on extracted wires, fill and GDS (`make finish`), and
+`make signoff` runs the sign-off command with the project's own checks beside
+it. The first whole sign-off run, on run r09's final database (a 2,650 um die,
+before the post-route repair stage existed), reached its verdict: DRC, LVS,
+equivalence, gate-level simulation, IR drop and the function checks pass, and
+setup, hold, slew and capacitance, clock slew at 13 register pins and 6
+antenna nets fail. The outline is now the 2,770 x 2,130.77 um derived from
+r09's routed cell area, and run r11 routes it. The open items are listed in
+`signoff/pending`.
 
 ## Targets and results
+
+Sign-off figures are from `signoff run signoff/wsb.toml` on r09's final
+database (commit 507e581 configuration), slow corner at 1.12 times the
+extracted capacitance, fast corner at 0.88 times, 5% OCV.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock at placement | within about 5% of 8.474 ns (-0.42 ns), slow corner with OCV, ideal clocks | setup WNS -0.081 ns, TNS -0.084 ns, 2 endpoints, on the derived outline | run r10, commit f0ef2c6 |
-| core clock after the tree | 8.474 ns (118 MHz), slow corner with OCV, propagated clocks | setup WNS -0.46 ns, TNS -0.93 ns after setup repair on global-route parasitics, not met | run r09, commit ed7fa33 |
-| hold after the tree | not negative at any corner | -0.37 ns on global-route parasitics (122 endpoints, chain inputs beside late clock branches), not met | run r09 |
-| routed core clock | 8.474 ns, slow corner | setup WNS -2.274 ns, TNS -154.6 ns, 377 endpoints, hold -0.077 ns, on extracted parasitics (own report, not sign-off) | run r09, `flow/report_final.tcl` |
-| routing | no violation, no antenna fault | 0 router violations, 6 antenna nets after one repair round | run r09 |
+| setup, functional mode | not negative at slow, typical and fast | slow -3.103 ns (922 of 36,268 endpoints, TNS -480.4 ns), typical +1.708 ns, fast +3.095 ns; not met | sign-off on r09 |
+| setup, shift mode | not negative | slow +2.805 ns, typical +4.879 ns, fast +6.069 ns | sign-off on r09 |
+| hold, both modes | not negative at any corner | slow -0.070 ns (21 endpoints), typical -0.122 ns (5), fast -0.228 ns (42), all at scan inputs; not met | sign-off on r09 |
+| slew, capacitance | Liberty and SDC limits | 106 pins over slew and 68 over capacitance at the slow corner; not met | sign-off on r09 |
+| clocks | clock slew at most 150 ps, arrivals at ports near the mean | 13 of 17,222 register clock pins over (655 ps at typical), on trunk nets of the core tree; not met | sign-off on r09 |
+| routing | no violation, no antenna fault | 0 router violations, DRC 0; 6 antenna nets after one repair round | sign-off on r09 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off on r09 |
+| static IR drop | at most 3% per rail | 0.20% (2.4 mV), TopMetal1 pin shapes as ideal sources | sign-off on r09 |
+| power | reported | 115.7 mW on the bench workload (clock 43.3 mW, SRAMs 22.2 mW) | sign-off on r09 |
 | sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
 | sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
 | sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
 | admit latency | at most 7 core cycles | 5 | bench `test=workload` |
-| utilization at RTL freeze | 53% routed | outline derived from r09's 2.351 mm2 of routed cells: 2,770 x 2,130.77 um die; 52.0% there after global route | runs r09 and r10, commit f0ef2c6 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, run r10 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.4%, branches 98.3%; mutants 96.7% and 95.0% | sign-off in CI |
+| utilization at RTL freeze | 53% routed | outline derived from r09's 2.351 mm2 of routed cells: 2,770 x 2,130.77 um die (5.902 mm2); 52.0% there after global route | runs r09 and r10, commit f0ef2c6 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, runs r09 and r10 |
+| scan | 7 core chains and 1 formatter chain, none ending on a synchronizer's first stage | 8 chains (2,389 to 2,390 and 458 flip-flops), flush and shifted pattern pass on the final netlist | `make scan-sim-final` on r09 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
 | standard cells | about 31,000 (estimate) | 65,036 logic cells and 17,222 flip-flops after synthesis; 116,705 cells after the tree and repair, of which 13,337 hold and 6,484 clock buffers | synthesis and global route of run r10 |
-| static IR drop | at most 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | no whole run yet; the function checks are in CI | `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on r09: setup, hold, electrical, clocks and antenna open | `make signoff` |
 
 ## Tools
 
@@ -65,8 +78,10 @@ line of the form `N passed, N failed`. On a clean checkout of commit 0c6b96f
 with an empty HOME it printed `10 passed, 0 failed` after about 19 minutes.
 
 Other targets: `make synth`, `make place` (placed database and reports under
-`build/flow/`), `make cts`, `make global-route`, `make route`, `make finish`
-(fill, `final.odb`, DEF, netlist and `final.gds`), `make signoff` (the sign-off
+`build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
+post-route repair: slew, capacitance, setup and hold on extracted wires, then
+only the touched nets routed again), `make finish` (fill, `final.odb`, DEF,
+netlist and `final.gds`), `make signoff` (the sign-off
 command on the final views, then the routed reports and picture, the floorplan
 check on the final database, the clock report per domain, the scan flush on the
 final netlist and the four-state reset check), `make model` (the two Murphi
