@@ -103,11 +103,23 @@ global_connect
 # DETAILED ROUTING OF THE TOUCHED NETS
 detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 42 -droute_end_iter 64 \
   -drc_report_iter_step 8 -verbose 1
+write_db $flow_dir/9_eco.odb
+
+# ANTENNAS
+# On run r12 the round after the diodes stopped before routing with DRT-0352 (the
+# incremental global routes of the diode nets were congested), and the routed result was
+# lost with it. The routed database is therefore written first. The round then runs with
+# congestion allowed; if it fails, 9_eco.odb keeps the routed result without the diodes,
+# and the failure is printed.
 if {[check_antennas -report_file $flow_dir/eco_antenna_route.rpt]} {
-  if {[repair_antennas -ratio_margin 0]} {
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+  grt::set_allow_congestion 1
+  if {[catch {
+    if {[repair_antennas -ratio_margin 0]} {
+      detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+    }
+    check_antennas -report_file $flow_dir/eco_antenna.rpt
+    write_db $flow_dir/9_eco.odb
+  } message]} {
+    puts "ECO: antenna round FAILED ($message); 9_eco.odb holds the routed result without it"
   }
 }
-check_antennas -report_file $flow_dir/eco_antenna.rpt
-
-write_db $flow_dir/9_eco.odb

@@ -32,12 +32,26 @@ r10    f0ef2c6   detailed   -2.41 ns     -8.76 ns     -0.10    0         n/a   2
                  route (2)  at global    at global    at                       at global route
                             route        route        global
                                                       route
+r09    507e581   sign-off   -3.103 ns    -480.4 ns    -0.228   0         0     2.35 mm2
+                 (whole)    (slow)       (slow)       (fast)             (3)
+r11    fe92dfe   global     -2.56 ns     -94.0 ns     -0.21    0         n/a   not reported
+                 route (4)  (estimate)   (estimate)
+r12    c46fe16   post-route -1.242 ns    -76.3 ns     +0.021   0         (5)   r09's +0.2%
+                 repair on  (repair's    (endpoints,  (repair)
+                 r09        own)         repair's)
 =====  ========  =========  ===========  ===========  =======  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
 flow's own report on extracted parasitics, before any sign-off run.
 (2) Detailed routing ended with the session at 51 violations in its 14th
 iteration; no routed database was left.
+(3) The first whole sign-off run, on r09's final database: slow corner at 1.12
+times the extracted capacitance. DRC 0, 6 antenna nets.
+(4) The wire capacitance calibrated (slow corner 1.4 times the platform's);
+detailed routing was still running when this table was written.
+(5) Detailed routing of the 2,337 touched nets reached 0 violations; the
+antenna round after it stopped with DRT-0352 and the result was lost (see the
+record). The figures are the repair's own, not sign-off's.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -64,5 +78,9 @@ The records:
 * r09_first_full_pass.rst: the first pass through every stage from an empty
   folder, and the cell area behind the derived outline.
 * r10_derived_outline.rst: the derived outline through global routing.
+* r11_calibrated_wires.rst: the wire capacitance calibrated against r09's
+  extraction, on the derived outline.
+* r12_post_route_repair.rst: the post-route repair stage on r09's routed
+  database, and the two tries that shaped it.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r09.
