@@ -21,9 +21,14 @@ it. The first whole sign-off run, on run r09's final database (a 2,650 um die,
 before the post-route repair stage existed), reached its verdict: DRC, LVS,
 equivalence, gate-level simulation, IR drop and the function checks pass, and
 setup, hold, slew and capacitance, clock slew at 13 register pins and 6
-antenna nets fail. The outline is now the 2,770 x 2,130.77 um derived from
-r09's routed cell area, and run r11 routes it. The open items are listed in
-`signoff/pending`.
+antenna nets fail. The post-route repair stage first ran on r09's routed
+database (run r12): by its own figures on extracted wires it took the
+slow-corner setup WNS from -3.103 to -1.242 ns, and its routing of the touched
+nets reached 0 violations, but the antenna round after it failed and the
+result was lost; the stage has been changed to keep it and is running again.
+The outline is now the 2,770 x 2,130.77 um derived from r09's routed cell
+area, and run r11, with the wire capacitance calibrated against r09's
+extraction, routes it. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
