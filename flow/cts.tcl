@@ -20,6 +20,40 @@ clock_tree_synthesis -sink_clustering_enable \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
   -repair_clock_nets
+
+# REGISTERS ON TRUNK NETS
+# The tree builder hangs a few registers straight on trunk nets that run to the next level's
+# buffers. On run r09, 13 register clock pins on such nets (clknet_7_*, up to 520 um long)
+# had 655 ps of slew at the typical corner, against a limit of 150. Each such register gets
+# a buffer of its own beside it, as the leaf buffers on the same net have.
+proc buffer_trunk_registers {} {
+  global cts_buffers
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $cts_buffers} { incr buffers }
+      if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} { lappend registers $inst }
+    }
+    if {$buffers == 0 || [llength $registers] == 0} continue
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      set name [$inst getName]
+      insert_buffer -buffer_cell [lindex $cts_buffers 0] \
+        -load_pins [get_pins "$name/CLK"] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_trunk_$count -net_name clknet_trunk_$count
+      incr count
+    }
+  }
+  puts "CTS: $count registers on trunk nets got a buffer of their own"
+}
+buffer_trunk_registers
 estimate_parasitics -placement
 detailed_placement
 
@@ -37,6 +71,13 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # Hold is repaired here only, with the margin that the clock wires lost on global-route
 # parasitics in run r08 (0.05 ns here left -0.25 ns there, mostly on the chain paths).
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 15 -verbose
+detailed_placement
+# On run r11 setup repair ended at -0.958 ns, and legalizing the 13,348 hold buffers moved
+# cells by 3.7 um on average and up to 239 um, which left -2.54 ns. Setup is therefore
+# repaired once more on the legal placement, keeping the hold buffers (no buffer removal).
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

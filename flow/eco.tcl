@@ -14,6 +14,7 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 0.02
+set eco_max_displacement {60 16}  ;# um, east-west and north-south (four rows)
 
 set ::MODE flow
 load_built_stage $flow_dir/8_route.odb
@@ -46,19 +47,33 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
 
-# Legalize only what the repair added or resized.
-set locked {}
+# Legalize what the repair added or resized, within a short reach. On run r12 the other
+# cells were locked here, and the detailed placer then moved resized cells (one by 297 um) to
+# the nearest free sites; the nets that followed them made that run's setup WNS -10.2 ns at
+# sign-off. The other cells now stay free to shift, within a reach, and every cell that
+# moves has its nets rerouted below. On r09's crowded rows (58.8%) a reach of 20 by 8 um
+# left 91 cells without a site (DPL-0036) and one of 60 by 16 um left 20; those are then
+# legalized without the bound, and the largest move and the count beyond the reach are
+# printed for the record.
+if {[catch {detailed_placement -max_displacement $eco_max_displacement} message]} {
+  puts "ECO: legalization within $eco_max_displacement um failed ($message); legalizing without the bound"
+  detailed_placement
+}
+check_placement -verbose
+set far 0
+set reach 0.0
+set limit [expr {[lindex $eco_max_displacement 0] + [lindex $eco_max_displacement 1]}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before_inst $name] && [lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  if {![dict exists $before_inst $name]} continue
+  lassign [dict get $before_inst $name] master x y
+  lassign [$inst getLocation] nx ny
+  set distance [expr {[microns [expr {abs($nx - $x) + abs($ny - $y)}]]}]
+  if {$distance > $reach} { set reach $distance }
+  if {$distance > $limit} { incr far }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+puts "ECO: largest move [format %.1f $reach] um; $far cells moved more than $limit um"
+
 
 # Nets whose pins changed or whose cells moved or changed lose their wires.
 set moved [dict create]

@@ -35,6 +35,18 @@ global_route -end_incremental -congestion_report_file $flow_dir/congestion_repai
 
 # ANTENNAS
 repair_antennas -ratio_margin $antenna_ratio_margin -iterations 5
+
+# REPAIR ON THE FINAL GLOBAL ROUTES
+# On run r11 setup repair ended at -0.923 ns, but the stage ended at -2.56 ns: the nets that
+# the repair made or resized were routed again incrementally, and the diodes went in, after
+# the last estimate (an sg13g2_inv_1 then drove 0.556 pF). Slew, capacitance and setup are
+# repaired once more on these routes, keeping the diodes and hold buffers.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_final_repair.rpt
 check_placement -verbose
 global_connect
 

@@ -106,6 +106,10 @@ set hold_margin 0.05
 
 # ROUTING
 set route_layers Metal2-Metal5
-set route_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Capacity held back from global routing per layer. With 0.35 and 0.3 on Metal2 and Metal3,
+# runs r09 and r11 left Metal4 and Metal5 at 22 to 23% use against 53 to 55% on Metal2 and
+# Metal3, and detailed routing took over three hours with nearly every late violation on
+# Metal2, which also carries the pin access. These figures push wires up a layer.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_ratio_margin 30

@@ -1,5 +1,5 @@
 Run r11: wire capacitance calibrated, post-route repair
-======================================================
+=======================================================
 
 Inputs: commit fe92dfe (the frozen RTL on the derived 2,770 x 2,130.77 um die)
 for synthesis to detailed routing, built by ``make route`` from an empty
@@ -46,3 +46,47 @@ on extracted wires is the stage that answers these.
    6    0.556    3.469    2.437    8.003 ^ _144223_/Y (sg13g2_inv_1)
    2    0.106    1.892    1.657   13.480 v _146758_/Y (sg13g2_nand4_1)
                                  -2.558   slack (VIOLATED)   u_ingest.s3_response[20]$_DFF_P_/D
+
+Detailed routing
+----------------
+
+Detailed routing started from the global-route database at 04:32 and ended
+with the session at 08:50, 4 h 18 min in, inside its 14th iteration. The
+violations went from 92,893 after the first pass to 37,976, 35,041, 4,986,
+1,827, 875, 503, 357, 323, 247, 123 and 103, and then stood at 102 in the
+12th and 13th iterations. The report of the 8th iteration holds 323
+violations, 193 of them Metal spacing and 130 shorts: 275 on Metal2, 39 on
+Metal3, 7 on Metal4 and 2 on Metal5, many at clock nets of the zone gates and
+at table flops. No routed database of r11
+exists; run r13 takes the same placement with more capacity held back on
+Metal2 and Metal3 at global routing.
+
+Failing paths by family
+-----------------------
+
+``scripts/endpoint_families.tcl`` folds the bit indices out of each failing
+setup endpoint's start and end register and counts the families, at the slow
+corner in the functional mode. On r09's final database with sign-off's
+extracted parasitics (922 endpoints) and on r11's global-route database with
+its estimates (382 endpoints), the leading families are:
+
+==================================================  =========  ==========  =========  ==========
+family (start to end)                               r09 ends   r09 worst   r11 ends   r11 worst
+==================================================  =========  ==========  =========  ==========
+finder selects to ``cand_slot``, ``cand_count``     14         -3.103      9          -1.112
+``busy_low_q`` to the ingest's stage 3              2          -1.858      3          -2.558
+zone counts ``out_q`` to the finder's selects       (none)     (none)      20         -2.031
+``commit_zone``, ``winner`` to clock-gate enables   437        -1.441      96         -0.888
+``lookup_low_q`` to the verify's stage 4            9          -1.112      2          -0.501
+``rec_index`` to the recovery walk's read           11         -0.903      5          -0.272
+==================================================  =========  ==========  =========  ==========
+
+All of them are 256-way reads of the per-zone flop tables, or a zone number
+decoded into 256 clock-gate enables; the flops of those tables spread over the
+channels among the macros. The paths are long because of wire, not depth: on
+r09, an ``sg13g2_inv_1`` drives 237 fF and an ``sg13g2_a22oi_1`` 117 fF on the
+worst finder path, 0.9 and 1.8 ns each at the slow corner. The flow's own
+losses are larger than any repair gain so far: setup repair reached -0.958 ns
+at the tree stage and -0.923 ns at global route on r11, and both stages ended
+near -2.55 ns after legalization and rerouting. Run r13 repairs again after
+each of those steps.

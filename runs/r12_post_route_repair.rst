@@ -57,9 +57,54 @@ The stage wrote its database only at its end, so the routed result was lost
 with the error, after 1 h 25 min. The stage now writes ``9_eco.odb`` as soon
 as the detailed router ends, runs the antenna round with congestion allowed,
 and keeps the routed result, with the failure printed, if that round fails.
-r12 was started again with this change on the same extraction; it had not
-ended when this record was written, so no repaired database of r12 has been
-judged by the sign-off command.
+
+Second try, and its sign-off
+----------------------------
+
+r12 was run again with that change on the same extraction. Detailed routing
+of the 2,337 nets again reached 0 violations (37,322 after the first pass, then
+8,923, 8,380, 502, 112, 46, 16, 16, 1, 1, 1, 0). The antenna round found 47
+nets and stopped as before:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 47 net violations.
+   ECO: antenna round FAILED (DRT-0352); 9_eco.odb holds the routed result without it
+
+Fill, final database and GDS followed, and the whole sign-off run was started
+on them (``signoff run signoff/wsb.toml -D flow=build/eco_r09b``). It ended
+with the session after 17 checks; DRC, LVS, IR, power, clocks and the rest did
+not run. Of those that did, setup and antennas are far worse than r09's:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 108 s
+           fail nets: 47 nets break an antenna rule: net71547 on Metal3 at u_verify.bitmap_q[0][52]$_DFF_P_/D (ratio 811.85, at most 200.00), ...
+   OPEN  slack        35 of 39 items passed, 312 s
+           fail setup/func/slow_1p08V_125C: -10.165 ns (at least 0), u_slot_manager.finder_high_q[10]$_DFF_P_/Q to u_slot_manager.cand_slot[4]$_DFFE_PP_/D; 1871 of 36268 endpoints miss, by 2032 ns in all
+           fail setup/func/typ_1p20V_25C: -2.297 ns (at least 0), ...
+           fail hold/func/fast_1p32V_m40C: -0.007076 ns (at least 0), ...
+
+Hold improved (fast corner -0.228 to -0.007 ns) and equivalence, gate-level
+simulation, structure, crossings and macros pass, but setup at the slow corner
+went from -3.103 to -10.165 ns. The worst path shows why:
+
+.. code-block:: text
+
+     1  276.3755    4.8872    3.8640   10.7112 v _196319_/Y (sg13g2_nand4_1)
+     1  112.6234    2.2832    3.1003   13.8115 ^ _196340_/Y (sg13g2_nor4_2)
+
+``_196340_`` was resized from ``sg13g2_nor4_1`` to ``_2``. In r09 it stood at
+(474.2, 404.5) um; after the stage it stood at (249.1, 332.6) um, 297 um away
+by Manhattan distance, and the net from ``_196319_`` grew with it. The stage
+had locked every unchanged cell around ``detailed_placement``, so a resized
+cell that no longer fitted went to the nearest free sites, which on r09's
+crowded rows (58.8% utilization) were hundreds of microns off. The stage now
+leaves the other cells free, bounds the move to 60 by 16 um
+(``detailed_placement -max_displacement``), prints the largest move, and stops
+if any cell moved further. A bound of 20 by 8 um failed on r09 (``DPL-0036``,
+91 cells without a site). The antenna round's failure is not solved: 47 nets
+stay over the ratio after the stage's rerouting.
 
 Two earlier tries of the stage failed and shaped it:
 
