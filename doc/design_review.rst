@@ -4,7 +4,7 @@ Epsomite-WSB design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Only faults that could be shown with a failing
 case were kept. A second review of the revised ordering and reset design found
-the cases N1 to N5. Each row gives the fix as the design now has it
+the cases N1 to N5. The rows N6 to N8 come from bench and layout runs. Each row gives the fix as the design now has it
 (*Epsomite-WSB plan* and *Epsomite-WSB interface*) and the run that covers it.
 Bench runs are named by their plusargs, r01 is the first synthesis and r02 the
 first placement. A status of "run and passed" means that every named run was
@@ -153,10 +153,15 @@ sign-off run that has not been made yet.
        each channel.
      - per-channel density report of r02 (east end 71.7%, above the aim),
        floorplan check in CI, ECO room at routing; r10 places every channel
-       under 47% before the tree; r09 routed at 61.5 to 67.4% on the old die,
-       and its post-route repair added and resized cells in place without a
-       legalization failure
-     - run on r09; routed densities on the derived outline follow r11
+       under 47% before the tree; r09 routed at 61.5 to 67.4% on the old die;
+       post-route repair on r09's routed database (run r12): 144 buffers and
+       1,022 resized cells found no site within 20 x 8 um for 91 cells and
+       within 60 x 16 um for 20 (``DPL-0036``), and legalization without a
+       bound moved cells up to 297 um (second try) and 174.8 um (third try,
+       52 cells beyond 76 um)
+     - run on r09 and failed: the old die's rows (58.8% after routing) leave
+       too little ECO room; the derived outline (53%) is meant to answer it,
+       and no routed run of it exists yet
    * - R14
      - With fewer cells than planned, the 53% outline is narrower than the
        macro rows.
@@ -238,6 +243,37 @@ sign-off run that has not been made yet.
        slot is lost or reordered within a zone.
      - seen in a scratch bench run; not in the committed bench, because the
        case depends on the command path holding exactly 9 commands
+     - open
+   * - N7
+     - Clock-gate enables are decoded from a zone or slot number into 256 or
+       1,024 gates spread over the die, and each gate's clock pin arrives
+       about 0.9 ns before the registers it gates (the gated registers sit
+       below it in the tree). After the tree of run r13, without repair,
+       ``u_drain.winner`` into the zones' head gates misses setup by 1.69 ns
+       (254 endpoints) and ``u_verify.v4_out`` into the slots' no-entry gates
+       by 2.01 ns; these are 1,100 of the 1,261 failing endpoints.
+     - high
+     - Not fixed. Candidates: register the decoded enables a cycle earlier
+       (the zone and slot numbers are known a cycle ahead in the drain and
+       verify pipelines), or place each zone's gates at the root of its
+       subtree. Either changes the frozen RTL or the tree and needs the
+       bench, coverage and mutants again.
+     - endpoint families after the tree (record r13); sign-off setup at the
+       slow corner
+     - open
+   * - N8
+     - Reads of per-zone flop tables by a zone number (256 ways) and the
+       finder's scan over all zones end in single registers, so the read
+       spans the die: the finder into ``cand_slot`` missed by 3.103 ns at
+       r09's sign-off (14 endpoints) and the zones' ``out_q`` into the ingest
+       stage 3 decision by 1.17 ns after r13's tree.
+     - high
+     - Not fixed. Each 256-way AND-OR read can be split into 16 registered
+       partial reads of 16 zones, a cycle more of latency: the admit latency
+       is 5 cycles against a limit of 7, and the finder's refill latency is
+       the block's own (*Epsomite-WSB interface*, section Ordering).
+     - endpoint families at sign-off (record r11) and after the tree (record
+       r13)
      - open
 
 The first review also checked, and found sound, the field widths against the

@@ -14,7 +14,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/congestion.rpt -verbose
+# Run r11 cleared its overflow in 17 extra iterations; run r13, on too little Metal2, was
+# still in them after three hours. Thirty bound a route that does not converge.
+global_route -congestion_iterations 30 -congestion_report_file $flow_dir/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 estimate_parasitics -global_routing

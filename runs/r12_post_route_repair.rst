@@ -101,9 +101,10 @@ had locked every unchanged cell around ``detailed_placement``, so a resized
 cell that no longer fitted went to the nearest free sites, which on r09's
 crowded rows (58.8% utilization) were hundreds of microns off. The stage now
 leaves the other cells free, bounds the move to 60 by 16 um
-(``detailed_placement -max_displacement``), prints the largest move, and stops
-if any cell moved further. A bound of 20 by 8 um failed on r09 (``DPL-0036``,
-91 cells without a site). The antenna round's failure is not solved: 47 nets
+(``detailed_placement -max_displacement``), legalizes without the bound if
+that fails, and prints the largest move and the number of cells moved beyond
+the reach. A bound of 20 by 8 um failed on r09 (``DPL-0036``, 91 cells without
+a site). The antenna round's failure is not solved: 47 nets
 stay over the ratio after the stage's rerouting.
 
 Two earlier tries of the stage failed and shaped it:
@@ -117,3 +118,30 @@ Two earlier tries of the stage failed and shaped it:
   Decoding the wires before and after ``extract_parasitics`` shows why: the
   extraction rewrites the order of every routed wire in the database. The
   extraction now runs in a session of its own, on an untouched copy.
+
+Third try: bounded legalization, and the layer adjustments
+----------------------------------------------------------
+
+Commit d7cf597, on the same routed database and extraction. The repair's own
+figures repeated the second try's (setup -3.103 to -1.242 ns, 144 buffers,
+1,022 resized cells, 67 hold buffers). Legalization within 60 by 16 um failed
+and the stage fell back to an unbounded one:
+
+.. code-block:: text
+
+   [ERROR DPL-0036] Detailed placement failed.
+   ECO: legalization within 60 16 um failed (DPL-0036); legalizing without the bound
+   ECO: largest move 174.8 um; 52 cells moved more than 76 um
+   ECO: 4715 instances added, resized or moved; 7750 routed nets lose their wires
+
+With the cells free to shift, 4,715 instances moved and 7,750 nets lost their
+wires, against 2,337 in the second try. The global route of those nets then
+ran its overflow iterations for more than three hours (17 rounds of up to
+50 extra iterations were started),
+and the session ended in them. The cause is the same commit's change of the
+global-route layer adjustments to 0.65/0.5/0.15/0.15: r09 was routed with
+0.35/0.3/0.1/0.1, and its standing wires already use more Metal2 and Metal3
+than the higher adjustments leave (Metal2 139,074 resources in the
+incremental grid, reduced by 67.97%). The adjustments are now 0.5/0.4/0.15/0.15
+for new runs, and ``ROUTE_ADJUSTMENTS`` gives a repair the figures that its
+database was routed with.

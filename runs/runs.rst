@@ -6,40 +6,48 @@ corner (1.08 V, 125 C) with 5% derates and the specified uncertainty, placement
 parasitics and ideal clocks. Area is the standard-cell area after placement,
 without macros.
 
-=====  ========  =========  ===========  ===========  =======  ========  ====  ================
-run    commit    stage      setup WNS    setup TNS    hold     overflow  DRC   cell area
-=====  ========  =========  ===========  ===========  =======  ========  ====  ================
-r01    8306099   global     (stopped)    (stopped)    n/a      n/a       n/a   2.11 mm2 movable
-                 placement                                                     in 1.18 mm2
-r02    8306099+  detailed   -10.777 ns   -35,630 ns   -0.477   n/a       n/a   1.74 mm2
+=====  ========  ==========  ===========  ===========  ========  ========  ====  ================
+run    commit    stage       setup WNS    setup TNS    hold      overflow  DRC   cell area
+=====  ========  ==========  ===========  ===========  ========  ========  ====  ================
+r01    8306099   global      (stopped)    (stopped)    n/a       n/a       n/a   2.11 mm2 movable
+                 placement                                                       in 1.18 mm2
+r02    8306099+  detailed    -10.777 ns   -35,630 ns   -0.477    n/a       n/a   1.74 mm2
                  placement
-r03    8306099+  detailed   -8.027 ns    -38,210 ns   -0.493   n/a       n/a   not reported
+r03    8306099+  detailed    -8.027 ns    -38,210 ns   -0.493    n/a       n/a   not reported
                  placement
-r04    ea52c2b+  detailed   -5.79 ns     -34,556 ns   -0.48    n/a       n/a   not reported
+r04    ea52c2b+  detailed    -5.79 ns     -34,556 ns   -0.48     n/a       n/a   not reported
                  placement
-r05    1d2681a   detailed   -1.425 ns    -692 ns      -0.476   n/a       n/a   1.73 mm2
+r05    1d2681a   detailed    -1.425 ns    -692 ns      -0.476    n/a       n/a   1.73 mm2
                  placement
-r06    9e3a42e   detailed   -0.881 ns    -12.1 ns     -0.471   n/a       n/a   1.70 mm2
+r06    9e3a42e   detailed    -0.881 ns    -12.1 ns     -0.471    n/a       n/a   1.70 mm2
                  placement
-r07    9083f48+  detailed   -0.097 ns    -0.277 ns    -0.472   n/a       n/a   1.79 mm2
+r07    9083f48+  detailed    -0.097 ns    -0.277 ns    -0.472    n/a       n/a   1.79 mm2
                  placement
-r08    32a22bf+  global     -0.215 ns    -21.6 ns     -0.25    0         n/a   1.80 mm2
-                 route                                                         placed
-r09    ed7fa33   final      -2.274 ns    -154.6 ns    -0.077   0         0     2.35 mm2
-                 database   (own         (own         (slow)             (1)   at global route
-                            report)      report)
-r10    f0ef2c6   detailed   -2.41 ns     -8.76 ns     -0.10    0         n/a   2.33 mm2
-                 route (2)  at global    at global    at                       at global route
-                            route        route        global
-                                                      route
-r09    507e581   sign-off   -3.103 ns    -480.4 ns    -0.228   0         0     2.35 mm2
-                 (whole)    (slow)       (slow)       (fast)             (3)
-r11    fe92dfe   global     -2.56 ns     -94.0 ns     -0.21    0         n/a   not reported
-                 route (4)  (estimate)   (estimate)
-r12    c46fe16   post-route -1.242 ns    -76.3 ns     +0.021   0         (5)   r09's +0.2%
-                 repair on  (repair's    (endpoints,  (repair)
-                 r09        own)         repair's)
-=====  ========  =========  ===========  ===========  =======  ========  ====  ================
+r08    32a22bf+  global      -0.215 ns    -21.6 ns     -0.25     0         n/a   1.80 mm2
+                 route                                                           placed
+r09    ed7fa33   final       -2.274 ns    -154.6 ns    -0.077    0         0     2.35 mm2
+                 database    (own         (own         (slow)              (1)   at global route
+                             report)      report)
+r10    f0ef2c6   detailed    -2.41 ns     -8.76 ns     -0.10     0         n/a   2.33 mm2
+                 route (2)   at global    at global    at                        at global route
+                             route        route        global
+                                                       route
+r09    507e581   sign-off    -3.103 ns    -480.4 ns    -0.228    0         0     2.35 mm2
+                 (whole)     (slow)       (slow)       (fast)              (3)
+r11    fe92dfe   global      -2.56 ns     -94.0 ns     -0.21     0         n/a   not reported
+                 route (4)   (estimate)   (estimate)
+r12    c46fe16   post-route  -1.242 ns    -76.3 ns     +0.021    0         (5)   r09's +0.2%
+                 repair on   (repair's    (endpoints,  (repair)
+                 r09         own)         repair's)
+r12    b84e515   sign-off    -10.165 ns   -2,032 ns    -0.007    0         (6)   r09's +0.2%
+                 (partial)   (slow)       (slow)       (fast)
+r12    d7cf597   post-route  (stopped)    (stopped)    n/a       (7)       n/a   n/a
+                 repair on
+                 r09
+r13    d7cf597   tree        -1.16 ns     -8.68 ns     +0.10     (8)       n/a   not reported
+r14    (9)       global      (running)
+                 route
+=====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
 flow's own report on extracted parasitics, before any sign-off run.
@@ -52,6 +60,15 @@ detailed routing was still running when this table was written.
 (5) Detailed routing of the 2,337 touched nets reached 0 violations; the
 antenna round after it stopped with DRT-0352 and the result was lost (see the
 record). The figures are the repair's own, not sign-off's.
+(6) The second try, routed to 0 violations, with fill and GDS; the whole
+sign-off run ended with the session after 17 of its checks. A resized cell
+moved 297 um in legalization; 47 antenna nets.
+(7) Legalization without a bound moved 4,715 cells (up to 174.8 um), and the
+incremental global route overflowed under the new layer adjustments; stopped
+by the end of the session.
+(8) Global routing with adjustments of 0.65/0.5/0.15/0.15 was still in its
+overflow iterations after three hours; stopped by the end of the session.
+(9) The commit that follows d7cf597: layer adjustments 0.5/0.4/0.15/0.15.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -81,6 +98,9 @@ The records:
 * r11_calibrated_wires.rst: the wire capacitance calibrated against r09's
   extraction, on the derived outline.
 * r12_post_route_repair.rst: the post-route repair stage on r09's routed
-  database, and the two tries that shaped it.
+  database, the two tries that shaped it and the later ones.
+* r13_trunk_buffers.rst: registers on trunk nets buffered, repair after
+  legalization, the shape of the core tree and the clock-gate enable paths,
+  and the layer adjustments that overflowed.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r09.

@@ -1,0 +1,151 @@
+r13: trunk-net registers buffered, repair after legalization, upper-layer routing
+=================================================================================
+
+Commit d7cf597, from r11's synthesized netlist (the synthesis inputs are
+unchanged since the RTL freeze), 8 threads, on the derived outline (2,770 x
+2,130.77 um die). Stopped by the end of the session in global routing; no
+routed database.
+
+What changed against r11
+------------------------
+
+* Tree stage: each register that the tree builder hung straight on a trunk net
+  (a clock net that also drives the next level's buffers) gets an
+  ``sg13g2_buf_8`` of its own beside it. On r09 13 such register clock pins had
+  655 ps of slew at the typical corner, against the limit of 150.
+* Tree stage: setup is repaired once more after the hold buffers are legalized,
+  without buffer removal. On r11 that legalization took setup from -0.958 to
+  -2.54 ns.
+* Global-route stage: slew, capacitance and setup are repaired once more after
+  the diodes and the incremental reroutes. On r11 that stage ended at -2.56 ns
+  after its repair had reached -0.923 ns.
+* Global-route layer adjustments raised from 0.35/0.3/0.1/0.1 to 0.65/0.5/0.15/0.15
+  on Metal2 to Metal5, to move wires off Metal2, where r11's detailed routing
+  stalled at 102 violations.
+
+Placement
+---------
+
+Placement repeated r11 exactly (same netlist, same scripts up to the tree):
+
+.. code-block:: text
+
+       final |       7 |     348 |      124 |      0 |   147 |    +0.1% |   -0.459 |      -86.7 |       -2.9 |     27 | u_ingest.s3_zone_write$_DFF_PN0_/D
+
+Clock tree stage (22 minutes)
+-----------------------------
+
+.. code-block:: text
+
+   CTS: 237 registers on trunk nets got a buffer of their own
+   Clock clk_core
+      4.41 source latency u_bridge.u_fmt_up_sync.q$_DFF_P_/CLK ^
+     -2.89 target latency u_hazard.g_entry[16].u_gate.u_cell/CLK ^
+      1.70 setup skew
+   Clock clk_fmt
+      1.11 setup skew
+       final |      33 |     663 |       96 |      0 |   151 |    +0.1% |   -0.924 |     -363.0 |       -9.6 |     24 | u_ingest.s3_response\[20\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 13977 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 13353 hold buffers.
+   max displacement          238.8 u
+       final |      33 |     407 |       42 |      0 |   152 |    +0.1% |   -0.622 |      -34.6 |       -6.7 |     29 | u_slot_manager.cand_slot\[4\]$_DFFE_PP_/D
+   max displacement          232.6 u
+   worst slack max -1.16
+   worst slack min 0.10
+   tns max -8.68
+
+The repair after the hold buffers' legalization took setup from r11's -2.54 ns
+at this point to -0.622 ns, but the legalization that follows it moved a cell
+232.6 um and the stage ended at -1.16 ns (TNS -8.68 ns). Hold ends at +0.10 ns
+against the stage's margin of 0.2 ns.
+
+How the core tree is built
+--------------------------
+
+A probe on the stage's database (slow corner, placement parasitics, clocks
+propagated) shows the shape of the core tree. The tree builder puts the clock
+gates and the SRAM clock pins on one tree from the port, and the registers on
+a second (``clk_core_regs``), and balances them by delay buffers:
+
+.. code-block:: text
+
+     0.363    0.363 ^ clk_core (in)
+     0.297    0.660 ^ wire62408/X (sg13g2_buf_16)
+     0.174    0.833 ^ delaybuf_286_clk_core/X (sg13g2_buf_16)
+     ...      (13 delay buffers, 1.54 ns)
+     0.227    2.200 ^ delaybuf_298_clk_core/X (sg13g2_buf_16)
+     0.102    2.302 ^ clkbuf_regs_0_clk_core/X (sg13g2_buf_16)
+     ...      (12 levels of the register tree)
+     0.001    4.175 ^ u_drain.winner[13]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+
+   capture at a zone's clock gate:
+     0.476    9.547 ^ clkbuf_0_clk_core/X (sg13g2_buf_16)
+     ...      (8 delay buffers and 9 tree levels)
+     0.001   11.753 ^ u_slot_manager.g_zone[232].u_head_gate.u_cell/CLK (sg13g2_slgcp_1)
+
+The registers arrive at about 4.2 ns and the clock gates' clock pins at about
+3.3 ns, since the gated registers sit about 0.9 ns below their gate. Every
+path into a clock gate's enable therefore starts 0.9 ns late and has that much
+less of the period. The SRAM clock pins arrive at 4.02 to 4.24 ns. With 4.2 ns
+of insertion delay and 5% derates, about 0.2 ns of each setup or hold check
+between two branches is derate alone.
+
+The same tree built alone on r13's placed database, without any repair,
+spreads the register arrivals over 0.613 ns (3.867 to 4.480 ns) on
+``clk_core`` and 0.659 ns on ``clk_fmt``, and takes setup from -0.459 ns to
+-2.01 ns (TNS -536.6 ns, 1,261 endpoints). The failing endpoints by family
+(bit indices folded; ``scripts/endpoint_families.tcl`` does the same on a
+stage's database):
+
+.. code-block:: text
+
+   count  worst ns  start -> end
+      32   -2.010 u_verify.v4_out[] -> u_slot_manager.g_word[].u_no_entry_gate.u_cell
+     254   -1.693 u_drain.winner[] -> u_slot_manager.g_zone[].u_head_gate.u_cell
+     139   -1.412 u_verify.v4_out[] -> u_slot_manager.g_zone[].u_discard_gate.u_cell
+     256   -1.175 u_drain.winner[] -> u_slot_manager.g_zone[].u_retire_gate.u_cell
+       1   -1.167 u_slot_manager.g_zone[].out_q[] -> u_ingest.s3_zone_write
+      87   -1.052 u_drain.winner[] -> u_slot_manager.g_zone[].u_out_gate.u_cell
+      16   -0.754 u_slot_manager.g_zone[].out_q[] -> u_slot_manager.finder_low_q[]
+      32   -0.577 u_drain.winner[] -> u_slot_manager.g_word[].u_issued_gate.u_cell
+
+Most of the loss is the clock-gate enables: a zone or slot number decoded into
+256 or 1,024 gate enables spread over the die, captured 0.9 ns early. The same
+tree run with ``-balance_levels`` gave the same arrivals to the picosecond.
+
+Global routing (stopped)
+------------------------
+
+.. code-block:: text
+
+   Layer     Direction    Resources     Resources    Reduction (%)
+   Metal2     Vertical      1243585        408309          67.17%
+   Metal3     Horizontal    1487357        711711          52.15%
+   Metal4     Vertical      1314341       1057534          19.54%
+   Metal5     Horizontal    1569373       1288969          17.87%
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 49/50
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_core_regs
+
+The first global route was still in its overflow iterations after more than
+three hours (11:17 to past 14:30) when the session ended. r11, with the lower
+adjustments, had left a demand of 400,275 on Metal2 and 540,128 on Metal3
+(its final congestion report); the 0.65 adjustment left Metal2 408,309
+resources, so nearly every Metal2 resource was already claimed and the router
+could not clear the overflow. The figures were taken from a smaller block and
+do not fit this one's pin density.
+
+Outcome
+-------
+
+* The repair after legalization works at the tree stage (-2.54 to -0.622 ns
+  before the last legalization); the stage's end (-1.16 ns) is still set by a
+  legalization move of over 200 um.
+* The trunk-net buffers went in (237 registers); whether they clear the clock
+  slew misses is not yet judged, since nothing was routed.
+* The layer adjustments are set back to 0.5/0.4/0.15/0.15 on Metal2 to Metal5
+  (about 584,000 Metal2 and 848,000 Metal3 resources against r11's demand of
+  400,275 and 540,128), and the first global route stops after 30 overflow
+  iterations instead of 50 (r11 needed 17). Run r14 carries these.
+* The clock-gate enable paths and the 0.9 ns below each gate are a finding of
+  their own for the design review (clock-gate enable broadcasts).
