@@ -245,8 +245,9 @@ sign-off run that has not been made yet.
        case depends on the command path holding exactly 9 commands
      - open
    * - N7
-     - Clock-gate enables are decoded from a zone or slot number into 256 or
-       1,024 gates spread over the die, and each gate's clock pin arrives
+     - Clock-gate enables are decoded from a zone number into each of the 256
+       zones' gates (5 or 10 registers each), or from a slot number into the
+       32 slot-word gates, spread over the die, and each gate's clock pin arrives
        about 0.9 ns before the registers it gates (the gated registers sit
        below it in the tree). After the tree of run r13, without repair,
        ``u_drain.winner`` into the zones' head gates misses setup by 1.69 ns

@@ -109,8 +109,9 @@ stage's database):
       16   -0.754 u_slot_manager.g_zone[].out_q[] -> u_slot_manager.finder_low_q[]
       32   -0.577 u_drain.winner[] -> u_slot_manager.g_word[].u_issued_gate.u_cell
 
-Most of the loss is the clock-gate enables: a zone or slot number decoded into
-256 or 1,024 gate enables spread over the die, captured 0.9 ns early. The same
+Most of the loss is the clock-gate enables: a zone number decoded into the
+enables of 256 zones' gates (5 or 10 registers each), or a slot number into 32
+slot-word gates, spread over the die and captured 0.9 ns early. The same
 tree run with ``-balance_levels`` gave the same arrivals to the picosecond.
 
 Global routing (stopped)

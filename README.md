@@ -17,18 +17,23 @@ The design is **not signed off**. The RTL is frozen at commit 9083f48. The
 flow runs from synthesis through the clock tree, global and detailed routing,
 a post-route repair on extracted wires, fill and GDS (`make finish`), and
 `make signoff` runs the sign-off command with the project's own checks beside
-it. The first whole sign-off run, on run r09's final database (a 2,650 um die,
+it. The one whole sign-off run, on run r09's final database (a 2,650 um die,
 before the post-route repair stage existed), reached its verdict: DRC, LVS,
 equivalence, gate-level simulation, IR drop and the function checks pass, and
 setup, hold, slew and capacitance, clock slew at 13 register pins and 6
-antenna nets fail. The post-route repair stage first ran on r09's routed
-database (run r12): by its own figures on extracted wires it took the
-slow-corner setup WNS from -3.103 to -1.242 ns, and its routing of the touched
-nets reached 0 violations, but the antenna round after it failed and the
-result was lost; the stage has been changed to keep it and is running again.
-The outline is now the 2,770 x 2,130.77 um derived from r09's routed cell
-area, and run r11, with the wire capacitance calibrated against r09's
-extraction, routes it. The open items are listed in `signoff/pending`.
+antenna nets fail. Its figures are the table's below.
+
+Later runs have not bettered them. The post-route repair on r09's routed
+database (run r12) reached -1.242 ns by its own figures and routed clean, but
+its legalization moved a resized cell 297 um and sign-off read -10.165 ns; the
+stage now legalizes within a reach first. Run r13, on the derived outline
+(2,770 x 2,130.77 um), ended the clock-tree stage at -1.16 ns and then
+overflowed in global routing under layer adjustments that left Metal2 too
+little capacity; run r14 repeats it with lower adjustments. The largest
+remaining misses are structural: clock-gate enables decoded from a zone number
+into 256 zones' gates (or a slot number into 32), whose clock pins arrive about
+0.9 ns before their registers, and 256-way reads of the per-zone tables (design review rows
+N7 and N8, open). The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
