@@ -106,16 +106,17 @@ set hold_margin 0.05
 
 # ROUTING
 set route_layers Metal2-Metal5
-# Capacity held back from global routing per layer. With 0.35 and 0.3 on Metal2 and Metal3,
-# runs r09 and r11 left Metal4 and Metal5 at 22 to 23% use against 53 to 55% on Metal2 and
-# Metal3, and detailed routing took over three hours with nearly every late violation on
-# Metal2, which also carries the pin access. Run r13 held back 0.65 and 0.5: Metal2 then
-# kept 408,309 routing resources for r11's demand of 400,275, and global routing overflowed
-# and was still in its extra iterations after three hours. These figures leave Metal2 about
-# 584,000 resources and Metal3 about 848,000 (r11's demand at 68% and 64%) and raise the
-# upper layers' share. ROUTE_ADJUSTMENTS overrides them for a repair on a database routed
+# Capacity held back from global routing per layer, Metal2 to Metal5. Runs r09 to r11
+# routed with 0.35/0.3/0.1/0.1 and no overflow, leaving Metal4 and Metal5 at 22 to 23% use
+# against 53 to 55% on Metal2 and Metal3; r11's detailed routing then stalled at 102
+# violations, nearly all on Metal2. Holding back more of Metal2 and Metal3 to push wires up
+# overflowed twice: 0.65/0.5/0.15/0.15 (run r13, still in overflow iterations after three
+# hours) and 0.5/0.4/0.15/0.15 (run r14, 30 iterations and a second round without clearing
+# it; both were stopped before a congestion report). The figures therefore stay at r11's,
+# and the Metal2 stall needs another cure.
+# ROUTE_ADJUSTMENTS overrides them for an experiment, or for a repair on a database routed
 # with other figures, whose incremental routing must see the capacity its wires were routed in.
-set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 if {[info exists ::env(ROUTE_ADJUSTMENTS)]} { set route_adjustments $::env(ROUTE_ADJUSTMENTS) }
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_ratio_margin 30
