@@ -7,11 +7,19 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set ::MODE flow
 load_stage $flow_dir/5_place.odb
 set_dont_use $dont_use_cells
-set cts_hold_margin 0.2
+# Hold margin at the tree stage. At 0.2 ns, r13 brought 13,977 endpoints into repair and
+# inserted 13,353 hold buffers (+6.7% area), though only 615 endpoints missed hold with no
+# margin; at 0.1 ns the same stage inserted 2,839 and ended at -0.99 ns setup instead of
+# -1.16 ns. The post-route repair fixes hold on extracted wires (run r12: 67 buffers).
+set cts_hold_margin 0.1
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the tree as well: leaf clusters of 8 at most, and
 # buffers every 200 um from the root. SRAM clock pins are sinks of the core tree.
+# No non-default routing rule: the tree builder gave the root net of each of its 1,230
+# trees one (2,520 nets, each gated branch's root among them), and 136 of the 323
+# violations where r11's detailed routing stalled were on clock nets, in the windows where
+# the per-zone clock gates stand.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
@@ -19,7 +27,8 @@ clock_tree_synthesis -sink_clustering_enable \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -apply_ndr none
 
 # REGISTERS ON TRUNK NETS
 # The tree builder hangs a few registers straight on trunk nets that run to the next level's
@@ -68,8 +77,9 @@ report_clock_skew
 # Slew, capacitance and fanout first: repair after placement can leave a long net behind.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -verbose
-# Hold is repaired here only, with the margin that the clock wires lost on global-route
-# parasitics in run r08 (0.05 ns here left -0.25 ns there, mostly on the chain paths).
+# Hold is repaired here and after routing only. A margin of 0.05 ns here left -0.25 ns on
+# global-route parasitics in run r08, mostly on the chain paths; what the margin above
+# leaves is for the post-route repair.
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 15 -verbose
 detailed_placement
 # On run r11 setup repair ended at -0.958 ns, and legalizing the 13,348 hold buffers moved

@@ -82,7 +82,13 @@ set async_inputs {rst_core_n rst_fmt_n}
 set scan_band_height 60.0            ;# stitching order is serpentine over bands this high
 
 # PLACEMENT
-set place_density 0.65
+# Target density of global placement. At 0.65 (runs r07 to r14) the densest 125 um windows
+# of r11 stood at 66.5% after placement and at up to 99.7% after the tree stage, with 50 of
+# 262 windows over 80%: the clock and hold buffers go in beside the registers, and the
+# per-zone tables pack registers densest. Legalization then moved cells by up to 240 um and
+# r11's detailed routing stalled in those windows (295 of its 323 violations in x 250 to
+# 500 um, y 370 to 870 um). At 0.55 the tree's growth has room near the registers.
+set place_density 0.55
 set max_wire_length 800
 set channel_density_target 65.0
 # The platform's own list: clock gates are placed by synthesis only, and sighold and the
