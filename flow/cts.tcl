@@ -20,12 +20,17 @@ set cts_hold_margin 0.1
 # trees one (2,520 nets, each gated branch's root among them), and 136 of the 323
 # violations where r11's detailed routing stalled were on clock nets, in the windows where
 # the per-zone clock gates stand.
+# Tree buffers sg13g2_buf_8 only, the root sg13g2_buf_16: given both, the tree builder used
+# buf_16 (45.4 um2, against 23.6) throughout, for leaves of at most 8 registers; r13's
+# tree put 3,946 um2 of clock buffers among the 15,463 um2 of cells in its densest 125 um
+# window.
+set cts_tree_buffers {sg13g2_buf_8}
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers \
+  -buf_list $cts_tree_buffers \
   -root_buf $cts_root_buffer \
   -repair_clock_nets \
   -apply_ndr none

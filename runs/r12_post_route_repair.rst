@@ -142,6 +142,6 @@ and the session ended in them. The cause is the same commit's change of the
 global-route layer adjustments to 0.65/0.5/0.15/0.15: r09 was routed with
 0.35/0.3/0.1/0.1, and its standing wires already use more Metal2 and Metal3
 than the higher adjustments leave (Metal2 139,074 resources in the
-incremental grid, reduced by 67.97%). The adjustments are now 0.5/0.4/0.15/0.15
-for new runs, and ``ROUTE_ADJUSTMENTS`` gives a repair the figures that its
+incremental grid, reduced by 67.97%). The flow is back at r09's figures
+(record r14), and ``ROUTE_ADJUSTMENTS`` gives a repair the figures that its
 database was routed with.

@@ -114,6 +114,35 @@ enables of 256 zones' gates (5 or 10 registers each), or a slot number into 32
 slot-word gates, spread over the die and captured 0.9 ns early. The same
 tree run with ``-balance_levels`` gave the same arrivals to the picosecond.
 
+Tree experiments on the placed database
+---------------------------------------
+
+Two trees were built on r13's placed database with the stage's settings and
+no repair, and timed with placement parasitics at both corners (functional
+clocks, scan controls free, no hold margin). In the second, the 13 SRAM clock
+pins were taken off the clock net before the tree was built and each was then
+hung, through an ``sg13g2_buf_8`` of its own, on the nearest core-tree buffer
+whose output arrives 0.25 ns (within 0.15 ns) before the registers' mean:
+
+.. code-block:: text
+
+                           tree as built        SRAMs hung after the tree
+   clk_core registers      3.867 to 4.480 ns    3.614 to 4.261 ns
+                           mean 4.183           mean 3.908
+   SRAM clock pins         4.02 to 4.24 ns      3.61 to 4.19 ns (taps 57 to 437 um away)
+   setup WNS / TNS         -2.010 / -536.6 ns   -2.402 / -985.1 ns
+   failing endpoints       1,261                2,165
+   hold WNS / TNS          -0.930 / -103.0 ns   -0.471 / -17.5 ns
+   hold failing endpoints  615                  257
+
+Taking the SRAMs off lowers the insertion delay by 0.28 ns and cuts the hold
+misses by more than half, but the tree builder still splits the clock gates
+from the registers (``clk_core_regs``), and the gate enables lose another
+0.2 to 0.5 ns. Setup, the larger miss, gets worse, so the flow keeps the SRAM
+pins on the tree. Both experiments show 615 or fewer hold misses at no margin,
+against the 13,977 endpoints that the stage's hold margin of 0.2 ns brings
+into repair.
+
 Global routing (stopped)
 ------------------------
 
@@ -144,9 +173,10 @@ Outcome
   legalization move of over 200 um.
 * The trunk-net buffers went in (237 registers); whether they clear the clock
   slew misses is not yet judged, since nothing was routed.
-* The layer adjustments are set back to 0.5/0.4/0.15/0.15 on Metal2 to Metal5
-  (about 584,000 Metal2 and 848,000 Metal3 resources against r11's demand of
-  400,275 and 540,128), and the first global route stops after 30 overflow
-  iterations instead of 50 (r11 needed 17). Run r14 carries these.
+* Run r14 tried 0.5/0.4/0.15/0.15 (about 584,000 Metal2 and 848,000 Metal3
+  resources against r11's demand of 400,275 and 540,128) and overflowed as
+  well; the flow is back at r11's 0.35/0.3/0.1/0.1 (record r14). The first
+  global route now stops after 30 overflow iterations instead of 50 (r11
+  needed 17).
 * The clock-gate enable paths and the 0.9 ns below each gate are a finding of
   their own for the design review (clock-gate enable broadcasts).
