@@ -143,6 +143,51 @@ pins on the tree. Both experiments show 615 or fewer hold misses at no margin,
 against the 13,977 endpoints that the stage's hold margin of 0.2 ns brings
 into repair.
 
+The whole tree stage was also run once more on the same placed database with
+a hold margin of 0.1 ns instead of 0.2 (hand-run, 4 threads):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 3073 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2839 hold buffers.
+       final |       1 |    2839 |            0 |    +1.4% |   0.100 |   0.000 | u_slot_manager.g_zone[40].head_q[0]$_DFF_P_/SCD
+       final |      33 |     181 |       25 |      0 |    92 |    +0.0% |   -1.000 |     -413.6 |       -8.9 |     26 | u_ingest.s3_response\[20\]$_DFF_P
+   worst slack max -0.99
+   worst slack min 0.05
+   tns max -8.48
+
+2,839 hold buffers instead of 13,353 (+1.4% area instead of +6.7%), and the
+stage ends at -0.99 ns (TNS -8.48 ns) instead of -1.16 ns, with hold at
++0.05 ns on placement parasitics. The setup floor is the zones' ``out_q`` into
+the ingest stage 3 decision (review row N8), which repair does not move.
+
+Density: cell area in 125 um windows, as a share of the row area in each
+(``scripts/window_density.tcl`` on the stage databases):
+
+.. code-block:: text
+
+   database                      windows over 80%   densest windows
+   r13 placed                    0 of 263           66.5%, 66.1%, 65.6%
+   r13 after the tree stage      52 of 263          99.1%, 98.6%, 98.5%
+   same, hold margin 0.1 ns      31 of 263          99.3%, 98.5%, 97.2%
+
+   densest window (x 125 to 250 um, y 500 to 625 um):
+                 placed            tree, margin 0.2   tree, margin 0.1
+   flops         119   7,559 um2   119   7,559 um2    119   7,559 um2
+   logic         207   1,833 um2    77     849 um2    177   1,680 um2
+   buffers        65     626 um2    30     348 um2     73     660 um2
+   clock gates     0                26     802 um2     26     802 um2
+   clock buffers   0                87   3,946 um2     87   3,946 um2
+   hold buffers    0               118   1,927 um2     50     816 um2
+
+The tree stage adds half again to the cells of the register-dense windows,
+most of it clock buffers: the tree builder used ``sg13g2_buf_16`` (45.4 um2)
+throughout though given ``sg13g2_buf_8`` (23.6 um2) too. The same windows are
+where r11's detailed routing stalled: of the 323 violations in its iteration-8
+report, 295 lie in x 250 to 500 um, y 370 to 870 um, and 136 are on clock nets,
+mostly the root nets of gated branches, which the tree builder gives a
+double-spacing rule (2,520 nets with such a rule in r13's tree).
+
 Global routing (stopped)
 ------------------------
 
@@ -180,3 +225,7 @@ Outcome
   needed 17).
 * The clock-gate enable paths and the 0.9 ns below each gate are a finding of
   their own for the design review (clock-gate enable broadcasts).
+* From the density figures, the flow now places at a target density of 0.55
+  instead of 0.65, builds the tree of ``sg13g2_buf_8`` with a ``sg13g2_buf_16``
+  root and without the non-default rule, and repairs hold at the tree stage
+  with a margin of 0.1 ns. Run r16 carries these.
