@@ -45,8 +45,10 @@ r12    d7cf597   post-route  (stopped)    (stopped)    n/a       (7)       n/a  
                  repair on
                  r09
 r13    d7cf597   tree        -1.16 ns     -8.68 ns     +0.10     (8)       n/a   not reported
-r14    (9)       global      (running)
+r14    eb5c4b7   global      (stopped)    (stopped)    n/a       (9)       n/a   not reported
                  route
+r14    560e182   global      -2.49 ns     -41.5 ns     -0.15     0         n/a   not reported
+                 route (10)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -68,7 +70,10 @@ incremental global route overflowed under the new layer adjustments; stopped
 by the end of the session.
 (8) Global routing with adjustments of 0.65/0.5/0.15/0.15 was still in its
 overflow iterations after three hours; stopped by the end of the session.
-(9) The commit that follows d7cf597: layer adjustments 0.5/0.4/0.15/0.15.
+(9) Layer adjustments 0.5/0.4/0.15/0.15: 30 overflow iterations and part of a
+second round without clearing the overflow; stopped.
+(10) The global-route stage run by hand on r14's tree database with r11's
+adjustments, as commit 560e182 has them.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -102,5 +107,7 @@ The records:
 * r13_trunk_buffers.rst: registers on trunk nets buffered, repair after
   legalization, the shape of the core tree and the clock-gate enable paths,
   and the layer adjustments that overflowed.
+* r14_global_route_adjustments.rst: a second set of layer adjustments that
+  overflowed, and the global route of r13's tree with r11's.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r09.
