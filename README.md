@@ -84,8 +84,8 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit d7e8eb2
-with an empty HOME it printed `10 passed, 0 failed` after about 22 minutes, on a
+line of the form `N passed, N failed`. On a clean checkout of commit 05b683e
+with an empty HOME it printed `10 passed, 0 failed` after about 26 minutes, on a
 machine busy with routing runs.
 
 Other targets: `make synth`, `make place` (placed database and reports under
