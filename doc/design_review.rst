@@ -4,7 +4,7 @@ Epsomite-WSB design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Only faults that could be shown with a failing
 case were kept. A second review of the revised ordering and reset design found
-the cases N1 to N5. The rows N6 to N8 come from bench and layout runs. Each row gives the fix as the design now has it
+the cases N1 to N5. The rows N6 to N9 come from bench and layout runs. Each row gives the fix as the design now has it
 (*Epsomite-WSB plan* and *Epsomite-WSB interface*) and the run that covers it.
 Bench runs are named by their plusargs, r01 is the first synthesis and r02 the
 first placement. A status of "run and passed" means that every named run was
@@ -275,6 +275,22 @@ sign-off run that has not been made yet.
        the block's own (*Epsomite-WSB interface*, section Ordering).
      - endpoint families at sign-off (record r11) and after the tree (record
        r13)
+     - open
+   * - N9
+     - The upper and lower bitmap SRAMs stand back to back over the die's
+       centre (x 946 to 1,731 um, y 923 to 1,325 um). The tree builder puts
+       the core tree's root, its delay buffers and first levels there, and
+       long-wire repeaters of nets across the spine land on the macros too;
+       legalization then moves them 170 to 243 um (17 cells after the tree
+       and 22 after the first slew repair on r16's placement). The repairs at
+       the tree and global-route stages lose their gain in legalizations
+       that move cells as far (record r14: -1.0 ns after repair, -2.49 ns
+       after legalization), which points to the same cause.
+     - high
+     - Not fixed. Candidates: move the spine off the centre or open a row
+       band through it at the centre, or place the root buffers by script
+       before legalization.
+     - cell moves by legalization, in the r16 record
      - open
 
 The first review also checked, and found sound, the field widths against the

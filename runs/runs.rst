@@ -49,6 +49,8 @@ r14    eb5c4b7   global      (stopped)    (stopped)    n/a       (9)       n/a  
                  route
 r14    560e182   global      -2.49 ns     -41.5 ns     -0.15     0         n/a   not reported
                  route (10)
+r15    560e182+  global      -1.61 ns     -144.9 ns    -0.79     0         n/a   not reported
+                 route (11)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -74,6 +76,8 @@ overflow iterations after three hours; stopped by the end of the session.
 second round without clearing the overflow; stopped.
 (10) The global-route stage run by hand on r14's tree database with r11's
 adjustments, as commit 560e182 has them.
+(11) Hand-run tree and global-route stages on r13's placement: hold margin
+0.1 ns and no clock non-default rule at the tree stage.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -109,5 +113,7 @@ The records:
   and the layer adjustments that overflowed.
 * r14_global_route_adjustments.rst: a second set of layer adjustments that
   overflowed, and the global route of r13's tree with r11's.
+* r15_hold_margin_no_ndr.rst: a smaller tree-stage hold margin and no clock
+  non-default rule, through global route.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r09.
