@@ -247,9 +247,10 @@ sign-off run that has not been made yet.
    * - N7
      - Clock-gate enables are decoded from a zone number into each of the 256
        zones' gates (5 or 10 registers each), or from a slot number into the
-       32 slot-word gates, spread over the die, and each gate's clock pin arrives
-       about 0.9 ns before the registers it gates (the gated registers sit
-       below it in the tree). After the tree of run r13, without repair,
+       32 slot-word gates, spread over the die, and each gate's clock pin sees
+       the edge about 0.9 ns before the registers that launch its enable:
+       0.46 ns is the branch below the gate, the rest the derates on trees
+       that part at the port's first buffer. After the tree of run r13, without repair,
        ``u_drain.winner`` into the zones' head gates misses setup by 1.69 ns
        (254 endpoints) and ``u_verify.v4_out`` into the slots' no-entry gates
        by 2.01 ns; these are 1,100 of the 1,261 failing endpoints.

@@ -83,12 +83,15 @@ a second (``clk_core_regs``), and balances them by delay buffers:
      ...      (8 delay buffers and 9 tree levels)
      0.001   11.753 ^ u_slot_manager.g_zone[232].u_head_gate.u_cell/CLK (sg13g2_slgcp_1)
 
-The registers arrive at about 4.2 ns and the clock gates' clock pins at about
-3.3 ns, since the gated registers sit about 0.9 ns below their gate. Every
-path into a clock gate's enable therefore starts 0.9 ns late and has that much
-less of the period. The SRAM clock pins arrive at 4.02 to 4.24 ns. With 4.2 ns
-of insertion delay and 5% derates, about 0.2 ns of each setup or hold check
-between two branches is derate alone.
+A register launching an enable sees the edge at about 4.2 ns (late
+derate), and the clock gate that captures it at about 3.3 ns (early derate):
+0.46 ns of that is the branch below the gate (the gate's own delay and two
+buffer levels down to its registers; a second probe of zone 232's head gate),
+and most of the rest is the derates on two trees that part at the port's first
+buffer (0.06 ns of reconvergence credit). Every path into a clock gate's
+enable therefore has about 0.9 ns less of the period. The SRAM clock pins
+arrive at 4.02 to 4.24 ns. With 4.2 ns of insertion delay and 5% derates,
+about 0.2 ns of each setup or hold check between two branches is derate alone.
 
 The same tree built alone on r13's placed database, without any repair,
 spreads the register arrivals over 0.613 ns (3.867 to 4.480 ns) on
@@ -111,7 +114,7 @@ stage's database):
 
 Most of the loss is the clock-gate enables: a zone number decoded into the
 enables of 256 zones' gates (5 or 10 registers each), or a slot number into 32
-slot-word gates, spread over the die and captured 0.9 ns early. The same
+slot-word gates, spread over the die and captured about 0.9 ns early. The same
 tree run with ``-balance_levels`` gave the same arrivals to the picosecond.
 
 Tree experiments on the placed database
@@ -223,8 +226,8 @@ Outcome
   well; the flow is back at r11's 0.35/0.3/0.1/0.1 (record r14). The first
   global route now stops after 30 overflow iterations instead of 50 (r11
   needed 17).
-* The clock-gate enable paths and the 0.9 ns below each gate are a finding of
-  their own for the design review (clock-gate enable broadcasts).
+* The clock-gate enable paths and the 0.9 ns they lose at each gate are a
+  finding of their own for the design review (clock-gate enable broadcasts).
 * From the density figures, the flow now places at a target density of 0.55
   instead of 0.65, builds the tree of ``sg13g2_buf_8`` with a ``sg13g2_buf_16``
   root and without the non-default rule, and repairs hold at the tree stage

@@ -51,6 +51,8 @@ r14    560e182   global      -2.49 ns     -41.5 ns     -0.15     0         n/a  
                  route (10)
 r15    560e182+  global      -1.61 ns     -144.9 ns    -0.79     0         n/a   not reported
                  route (11)
+r16    ef5efb1   global      -0.82 ns     -87.2 ns     -0.59     0         n/a   not reported
+                 route (12)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -78,6 +80,8 @@ second round without clearing the overflow; stopped.
 adjustments, as commit 560e182 has them.
 (11) Hand-run tree and global-route stages on r13's placement: hold margin
 0.1 ns and no clock non-default rule at the tree stage.
+(12) Placement density 0.55, a tree of sg13g2_buf_8, hold margin 0.1 ns, no
+clock non-default rule. Placement -0.301 ns, tree stage -0.88 ns.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -115,5 +119,7 @@ The records:
   overflowed, and the global route of r13's tree with r11's.
 * r15_hold_margin_no_ndr.rst: a smaller tree-stage hold margin and no clock
   non-default rule, through global route.
+* r16_room_for_the_tree.rst: lower placement density, a smaller tree and
+  hold margin, and where the legalizer's far moves come from.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r09.
