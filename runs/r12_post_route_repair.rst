@@ -145,3 +145,18 @@ than the higher adjustments leave (Metal2 139,074 resources in the
 incremental grid, reduced by 67.97%). The flow is back at r09's figures
 (record r14), and ``ROUTE_ADJUSTMENTS`` gives a repair the figures that its
 database was routed with.
+
+Fourth try: r09's own layer adjustments
+---------------------------------------
+
+The same stage on the same database, with ``ROUTE_ADJUSTMENTS`` set to the
+0.35/0.3/0.1/0.1 that r09 was routed with (4 threads). Legalization within the
+reach failed again and the fallback moved 4,687 cells (largest move 148.9 um,
+47 cells beyond 76 um), so 7,713 nets lost their wires. Their global route
+went through its overflow iterations and ended; detailed routing then went
+56,820, 14,464, 13,144, 2,420, 1,282, 821, 481, 380, 335, 278, 161, 139
+and 139 violations in its first thirteen passes, about 8 to 15 minutes each, and was
+still routing when this record was written. It has no result yet. Nearly
+three times as many nets as in the second try lose their wires once the other
+cells may shift, which is the ECO room that review row R13 finds missing on
+r09's die.

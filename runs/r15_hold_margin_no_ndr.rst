@@ -64,7 +64,25 @@ Without the rule the routing demand falls by 6%, and with fewer hold buffers
 the worst setup path is 0.88 ns better, but far more endpoints fail setup, most
 of them clock-gate enables (the worst at both repairs is a zone's head gate),
 and hold falls from +0.05 ns at the tree stage to -0.79 ns, against r14's fall
-of 0.25 ns. The two changes are not separated by this run: the tree stage with
-the 0.1 ns margin and the rule, through global route, is the run that
-separates them (started on the hold-margin database of the r13 record). Run
-r16 carries both changes with the placement density.
+of 0.25 ns. The two changes are not separated by this run. The run that
+separates them, the global-route stage on the hold-margin database of the r13
+record (0.1 ns margin, rule kept; hand-run, 4 threads), ended early:
+
+.. code-block:: text
+
+   Total          4240709       1464181           34.53%             0 /  0 /  0
+       final |      71 |     597 |      188 |      0 |   178 |    +0.1% |   -0.944 |     -426.3 |      -20.7 |     71 | u_ingest.s3_response\[2
+   [INFO GRT-0015] Inserted 358 diodes.      (then 34, 4)
+       final |      71 |     313 |      114 |      0 |   115 |    +0.1% |   -0.721 |     -66.9 |      -36.7 |    128 | u_slot_manager.cand_slo
+   max displacement          219.3 u
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+With the rule the routing demand is 34.53% (r15 without it: 33.57%), and after
+the first repair 71 endpoints still fail against r15's 319; the final repair
+reached -0.721 ns. The incremental global route after that last repair then
+failed on congestion, so the stage wrote no database and no hold figure, and
+the question stays open. That incremental route is the flow's own final step
+(commit d7cf597), which passed in r14 and r16; it is a weakness of the stage
+that stands open.
+
+Run r16 carries both changes with the placement density.

@@ -132,7 +132,9 @@ Outcome
 * The placement density, the ``sg13g2_buf_8`` tree and the smaller hold
   margin stay in the flow: setup at global route went from -2.49 to -0.82 ns.
 * Whether dropping the clock non-default rule or the smaller hold margin
-  costs the hold seen at global route (-0.15 to -0.59 ns) is decided by the
-  global route of the hold-margin database of the r13 record, with the rule.
+  costs the hold seen at global route (-0.15 to -0.59 ns) is still open: the
+  run that would separate them stopped on congestion in the stage's last
+  incremental route (record r15). The run with the rule left fewer failing
+  endpoints after repair (71 against 319), so dropping it is in doubt.
 * Still open: the clock-gate enables (N7), the 256-way table reads (N8) and
   the spine under the die's centre (N9).

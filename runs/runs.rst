@@ -49,6 +49,9 @@ r14    eb5c4b7   global      (stopped)    (stopped)    n/a       (9)       n/a  
                  route
 r14    560e182   global      -2.49 ns     -41.5 ns     -0.15     0         n/a   not reported
                  route (10)
+r12    560e182   post-route  (running)    (running)    n/a       n/a       (13)  n/a
+                 repair on
+                 r09
 r15    560e182+  global      -1.61 ns     -144.9 ns    -0.79     0         n/a   not reported
                  route (11)
 r16    ef5efb1   global      -0.82 ns     -87.2 ns     -0.59     0         n/a   not reported
@@ -82,6 +85,8 @@ adjustments, as commit 560e182 has them.
 0.1 ns and no clock non-default rule at the tree stage.
 (12) Placement density 0.55, a tree of sg13g2_buf_8, hold margin 0.1 ns, no
 clock non-default rule. Placement -0.301 ns, tree stage -0.88 ns.
+(13) Fourth try, with r09's own layer adjustments; 139 router violations
+after thirteen passes when this table was written.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
