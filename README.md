@@ -26,20 +26,21 @@ antenna nets fail. Its figures are the table's below.
 No later run has reached sign-off. The post-route repair on r09's routed
 database (run r12) reached -1.242 ns by its own figures and routed clean, but
 its legalization moved a resized cell 297 um and sign-off read -10.165 ns; the
-stage now legalizes within a reach first. On the derived outline (2,770 x
-2,130.77 um), higher global-route layer adjustments overflowed (runs r13 and
-r14) and the flow keeps r11's. The tree stage packed the register-dense
-windows to 99% of their rows, a quarter of it clock buffers; run r16 places
-at a lower density, builds the tree of `sg13g2_buf_8` and repairs hold with a
-smaller margin, and ends global routing at setup -0.82 ns (r14: -2.49 ns) and
-hold -0.59 ns, not yet routed in detail. The largest remaining misses are
-structural (design review rows N7 to N9, open): clock-gate enables decoded
-from a zone number into 256 zones' gates (or a slot number into 32), whose
-clock pins see the edge about 0.9 ns before the registers that launch their
-enables; 256-way reads of the
-per-zone tables; and the bitmap SRAMs under the die's centre, where the tree's
-root and long-wire repeaters are placed and then legalized 170 to 243 um away.
-The open items are listed in `signoff/pending`.
+stage now tries a bounded reach first, which r09's crowded rows did not allow
+(design review row R13). On the derived outline (2,770 x 2,130.77 um), higher
+global-route layer adjustments overflowed (runs r13 and r14) and the flow
+keeps r11's. The tree stage packed the register-dense windows to 99% of their
+rows, a quarter of it clock buffers; run r16 places at a lower density, builds
+the tree of `sg13g2_buf_8` and repairs hold with a smaller margin, and ends
+global routing at setup -0.82 ns (r14: -2.49 ns) and hold -0.59 ns, not yet
+routed in detail. The global-route stage's last incremental route failed on
+congestion in one hand-run experiment (record r15). The largest remaining
+misses are structural (design review rows N7 to N9, open): clock-gate enables
+decoded from a zone number into 256 zones' gates (or a slot number into 32),
+whose clock pins see the edge about 0.9 ns before the registers that launch
+their enables; 256-way reads of the per-zone tables; and the bitmap SRAMs
+under the die's centre, where the tree's root and long-wire repeaters are
+placed and then legalized 170 to 243 um away. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
