@@ -25,6 +25,53 @@ set cts_hold_margin 0.1
 # tree put 3,946 um2 of clock buffers among the 15,463 um2 of cells in its densest 125 um
 # window.
 set cts_tree_buffers {sg13g2_buf_8}
+
+# CLOCK GATES AT THEIR REGISTERS
+# Global placement leaves a clock gate near the driver of its enable, a median 145 um and up
+# to 1,546 um from the registers that it clocks (r16), so its gated branch is a long net
+# below the gate. Each gate moves to the centroid of its registers before the tree is built.
+proc move_gates_to_registers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set followers 0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    if {![string match "sg13g2_*lgcp*" [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    if {$sinks == 0} continue
+    lassign [$inst getLocation] x y
+    set new_x [expr {$sum_x / $sinks}]
+    set new_y [expr {$sum_y / $sinks}]
+    set total [expr {$total + abs($new_x - $x) + abs($new_y - $y)}]
+    $inst setLocation $new_x $new_y
+    incr moved
+
+    # An enable made for this gate alone goes with it.
+    set enable [[$inst findITerm GATE] getNet]
+    if {$enable eq "NULL" || [llength [$enable getITerms]] != 2} continue
+    set driver [[$enable getFirstOutput] getInst]
+    if {[$driver getPlacementStatus] ne "PLACED"} continue
+    $driver setLocation $new_x $new_y
+    incr followers
+  }
+  puts "CTS: $followers enable drivers moved with their gates"
+  puts [format "CTS: %d clock gates moved to their registers, %.1f um on average" $moved \
+    [expr {$moved ? [microns $total] / $moved : 0}]]
+}
+move_gates_to_registers
+detailed_placement
+
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \

@@ -49,13 +49,17 @@ foreach {role pattern master} $macros {
   set height($role) [microns [[$macro($role) getMaster] getHeight]]
 }
 
-# North row: pins face south into channel A.
+# North row: pins face south into channel A and the centre.
+set keepout_x0 [microns [lindex [keepout_box] 0]]
 set x $core_x0
-foreach role $north_row gap [concat $north_row_gaps 0] {
+foreach role [lrange $north_row 0 end-1] gap [concat $north_row_gaps 0] {
   place_macro -macro_name [$macro($role) getName] -orientation R0 \
     -location [list $x [expr {$core_y1 - $height($role)}]]
   set x [expr {$x + $width($role) + $gap}]
 }
+set role [lindex $north_row end]
+place_macro -macro_name [$macro($role) getName] -orientation R0 \
+  -location [list [expr {$keepout_x0 - $halo_other_edge - $width($role)}] [expr {$core_y1 - $height($role)}]]
 
 # Spine: the upper half is mirrored so that its pins face north into channel A, the lower
 # half faces south into channel B, and the two halves sit back to back on the spine line.
@@ -65,15 +69,19 @@ foreach upper $spine_upper lower $spine_lower {
     -location [list $x [expr {$spine_line + $spine_back_gap / 2}]]
   place_macro -macro_name [$macro($lower) getName] -orientation R0 \
     -location [list $x [expr {$spine_line - $spine_back_gap / 2 - $height($lower)}]]
-  set x [expr {$x + max($width($upper), $width($lower)) + $spine_gap}]
 }
 
-# South row: mirrored so that its pins face north into channel B.
+# South row: mirrored so that its pins face north into channel B and the centre.
 set x $core_x0
-foreach role $south_row gap [concat $south_row_gaps 0] {
+foreach role [lrange $south_row 0 end-1] gap [concat $south_row_gaps 0] {
   place_macro -macro_name [$macro($role) getName] -orientation MX -location [list $x $core_y0]
   set x [expr {$x + $width($role) + $gap}]
 }
+# The placer shifts a macro by up to a site to line its pins up with the tracks, so the
+# last one starts a site short of flush to stay inside the core.
+set role [lindex $south_row end]
+set x [expr {$core_x0 + floor(($core_x1 - $width($role) - $core_x0) / $site_width - 1) * $site_width}]
+place_macro -macro_name [$macro($role) getName] -orientation MX -location [list $x $core_y0]
 
 foreach role [array names macro] {
   $macro($role) setPlacementStatus FIRM
@@ -142,16 +150,10 @@ foreach row [list $north_row $south_row] {
   foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
     set a [$macro($left) getBBox]
     set b [$macro($right) getBBox]
+    if {[$b xMin] - [$a xMax] > [dbu $mouth_width_max]} continue
     soft_blockage [$a xMax] [expr {min([$a yMin], [$b yMin])}] [$b xMin] [expr {max([$a yMax], [$b yMax])}]
   }
 }
-set west_edge [expr {max([[$macro([lindex $spine_upper 0]) getBBox] xMax], \
-                         [[$macro([lindex $spine_lower 0]) getBBox] xMax])}]
-set east_edge [expr {min([[$macro([lindex $spine_upper end]) getBBox] xMin], \
-                         [[$macro([lindex $spine_lower end]) getBBox] xMin])}]
-set spine_top [[$macro([lindex $spine_upper end]) getBBox] yMax]
-set spine_bottom [[$macro([lindex $spine_lower end]) getBBox] yMin]
-soft_blockage $west_edge $spine_bottom $east_edge $spine_top
 
 # PINS
 proc port_names {patterns} {
@@ -177,8 +179,8 @@ set_io_pin_constraint -pin_names [port_names $fmt_pins] \
   -region right:[expr {$south_top + $halo_pin_edge}]-[expr {$keepout_bottom - $halo_other_edge}]
 
 # Clocks, resets and scan come down through the gap in the north row.
-set gap_west [microns [[$macro([lindex $north_row 0]) getBBox] xMax]]
-set gap_east [microns [[$macro([lindex $north_row 1]) getBBox] xMin]]
+set gap_west [microns [[$macro([lindex $north_pin_gap 0]) getBBox] xMax]]
+set gap_east [microns [[$macro([lindex $north_pin_gap 1]) getBBox] xMin]]
 set_io_pin_constraint -pin_names [port_names $north_pins] \
   -region top:[expr {$gap_west + $halo_other_edge}]-[expr {$gap_east - $halo_other_edge}]
 

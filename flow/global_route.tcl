@@ -18,12 +18,26 @@ pin_access
 # still in them after three hours. Thirty bound a route that does not converge.
 global_route -congestion_iterations 30 -congestion_report_file $flow_dir/congestion.rpt -verbose
 
+# An incremental route reroutes only the nets that a repair touched, around every other
+# route. Where those have no room it stops with GRT-0116, as the last round of a run with
+# the clock non-default rule did (r15, second try). A round that leaves congestion is
+# therefore routed again in full, which may move any net; congestion after that fails the stage.
+proc end_incremental_route {report} {
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {![file exists $report] || [file size $report] == 0} return
+  puts "GRT: congestion after the incremental route ($report), routing again in full"
+  set full [file rootname $report]_full.rpt
+  file delete -force $full
+  global_route -congestion_iterations 30 -congestion_report_file $full -verbose
+}
+
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_design.rpt
+end_incremental_route $flow_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 # Setup only: hold repair on global-route parasitics ran at about ten moves a minute on 2,004
 # endpoints (run r08), so hold gets its margin at the tree stage instead.
@@ -33,7 +47,7 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair_timing.rpt
+end_incremental_route $flow_dir/congestion_repair_timing.rpt
 
 # ANTENNAS
 repair_antennas -ratio_margin $antenna_ratio_margin -iterations 5
@@ -48,7 +62,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_final_repair.rpt
+end_incremental_route $flow_dir/congestion_final_repair.rpt
 check_placement -verbose
 global_connect
 

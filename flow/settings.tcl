@@ -32,10 +32,10 @@ set keepout_layers {Metal1 Metal2 Metal3}
 set halo_pin_edge 40.0
 set halo_other_edge 10.0
 set spine_offset 60.0                ;# spine centre line above core centre
-set spine_gap 150.0                  ;# north-south routing gap between the spine halves
 set spine_back_gap 20.0              ;# between back-to-back macros
-set north_row_gaps {150.0}
-set south_row_gaps {60.0 40.0}
+set north_row_gaps {14.0}            ;# the last macro stands against the keep-out
+set south_row_gaps {60.0 40.0}       ;# the last macro stands flush with the core's east edge
+set mouth_width_max 100.0            ;# wider gaps between row macros are open floor
 
 # Macros by role: instance pattern and kit master.
 set macros {
@@ -49,10 +49,14 @@ set macros {
   free_ram_0 *u_free_ram*0*u_macro   RM_IHPSG13_1P_512x16_c2_bm_bist
   free_ram_1 *u_free_ram*1*u_macro   RM_IHPSG13_1P_512x16_c2_bm_bist
 }
-set north_row {desc_ram_1 link_ram_1}
-set spine_upper {zone_ram bitmap_ram_1}
-set spine_lower {free_ram_1 bitmap_ram_0}
-set south_row {desc_ram_0 link_ram_0 free_ram_0}
+# The die's centre is left free for the clock roots and the repeaters of nets that cross it.
+# The bitmap SRAMs stand at the east ends of the rows, next to the verify logic and the
+# formatter edge; the zone table and a free list form a short spine at the host edge.
+set north_row {desc_ram_1 link_ram_1 bitmap_ram_1}
+set north_pin_gap {link_ram_1 bitmap_ram_1}
+set spine_upper {zone_ram}
+set spine_lower {free_ram_1}
+set south_row {desc_ram_0 link_ram_0 free_ram_0 bitmap_ram_0}
 
 # PINS
 set host_pins {host_*}

@@ -224,7 +224,7 @@ proc macro_of {role} {
 }
 
 # Channel A lies between the north row and the spine line, channel B between the spine line
-# and the south row, and the east end beyond the spine, below the keep-out.
+# and the south row, and the centre east of the spine, between the rows.
 proc channel_regions {} {
   global north_row south_row spine_upper spine_lower halo_other_edge
   set core [[ord::get_db_block] getCoreArea]
@@ -239,11 +239,10 @@ proc channel_regions {} {
   foreach role [concat $spine_upper $spine_lower] {
     set east [expr {max($east, [[[macro_of $role] getBBox] xMax] + [dbu $halo_other_edge])}]
   }
-  set keepout_bottom [lindex [keepout_box] 1]
   return [list \
     channel_A [list [$core xMin] $spine_line $east $north] \
     channel_B [list [$core xMin] $south $east $spine_line] \
-    east_end [list $east [$core yMin] [$core xMax] $keepout_bottom]]
+    centre [list $east $south [$core xMax] $north]]
 }
 
 proc overlap {a0 a1 b0 b1} {

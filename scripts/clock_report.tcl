@@ -3,7 +3,9 @@
 # judges the trees against their limits; this report gives the figures per domain.
 # CLOCK_DB: the database (default build/flow/final.odb); CORNER: slow or fast.
 # Prints one line per clock and ends in PASS or FAIL: it fails when it can't measure a clock,
-# when a clock reaches no register, or when a clock has no tree (no insertion delay).
+# when a clock reaches no register, when a clock has no tree (no insertion delay), and at the
+# slow corner when a clock's skew (late-arrival spread) or insertion delay exceeds its target
+# (below).
 source flow/settings.tcl
 source flow/util.tcl
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "build/flow/final.odb"}]
@@ -21,6 +23,11 @@ extract_parasitics -ext_model_file $rules
 set spef [file rootname $database]_clock_report_$corner.spef
 write_spef $spef
 read_spef $spef
+
+# TARGETS
+# At the slow corner: skew is the spread of late arrivals over the register clock pins, and
+# insertion the latest arrival.
+set clock_targets {clk_core {skew 0.30 insertion 2.5} clk_fmt {skew 0.20}}
 
 set failed 0
 foreach clock [all_clocks] {
@@ -53,6 +60,16 @@ foreach clock [all_clocks] {
   }
   puts [format "clock %s corner %s: %d register clock pins, insertion %.3f to %.3f ns, mean %.3f ns, late-arrival spread %.3f ns" \
     $name $corner $count $min $max $mean $spread]
+  if {$corner ne "slow" || ![dict exists $clock_targets $name]} continue
+  set targets [dict get $clock_targets $name]
+  if {[dict exists $targets skew] && $spread > [dict get $targets skew]} {
+    puts [format "clock %s: skew %.3f ns over its target of %.2f ns, FAIL" $name $spread [dict get $targets skew]]
+    set failed 1
+  }
+  if {[dict exists $targets insertion] && $max > [dict get $targets insertion]} {
+    puts [format "clock %s: insertion delay %.3f ns over its target of %.2f ns, FAIL" $name $max [dict get $targets insertion]]
+    set failed 1
+  }
 }
 report_clock_latency
 puts [expr {$failed ? "clock-report: FAIL" : "clock-report: PASS"}]
