@@ -13,7 +13,7 @@ export KIT_RULES := $(KIT_PLATFORM)/IHP_rcx_patterns.rules \
   $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export KIT_SET_RC := $(KIT_PLATFORM)/setRC.tcl
 
-.PHONY: kit kit-negative check-banned check-banned-negative
+.PHONY: kit kit-negative check-banned check-banned-negative check-frozen-layout check-frozen-layout-negative
 kit: $(KIT_DIR)/manifest.txt
 
 $(KIT_DIR)/manifest.txt: FORCE
@@ -40,3 +40,12 @@ check-banned-negative: $(KIT_DIR)/manifest.txt
 	grep -E '^(FAIL|PASS|ERROR)' build/check_banned_negative.log; \
 	grep -qE '^FAIL +sg13g2_buf_8 ' build/check_banned_negative.log && \
 	  echo "check-banned-negative: rejected, PASS"
+
+# FROZEN MACROS AND GRID
+# Sign-off's frozen check cannot hold the macros or the supply wiring alone, so this
+# comparison of the two databases stands in for it.
+check-frozen-layout:
+	scripts/check_frozen_layout.sh $(FROZEN_DIR)/final.odb $(ECO_DIR)/final.odb build/frozen_layout
+
+check-frozen-layout-negative:
+	scripts/check_frozen_layout_negative.sh $(FROZEN_DIR)/final.odb build/frozen_layout_negative
