@@ -157,6 +157,165 @@ In ``scan_mode`` the reset inputs act on the flops directly. In functional use
 between the two domains pass only through synchronizers, so capture pulses one
 domain's clock at a time or masks the synchronizers' first stages.
 
+Kit update
+----------
+
+The kit update that follows sign-off is taken by an ECO on the routed database.
+We apply it at build time with ``make kit``, which runs
+``scripts/kit_update.py`` on the installed kit and writes run-time copies to
+``build/kit/`` (``KIT_DIR``). The installed kit is only read, and none of its
+files is committed.
+
+================================  ==============================================  ==========================================
+file                              content                                         taken from
+================================  ==============================================  ==========================================
+``sg13g2_tech.lef``               technology LEF, Metal1 to Metal5 capacitance    the platform's LEF, which the flow reads
+                                  raised by 12%
+``rcx/IHP_rcx_patterns.rules``    OpenRCX rules, Metal1 to Metal5 coupling and    the platform's rules (flow extraction) and
+                                  fringe capacitance raised by 12%                the kit's OpenRCX rules (sign-off)
+``setRC.tcl``                     ``set_layer_rc`` estimates, Metal1 to Metal5    the platform's ``setRC.tcl``
+                                  capacitance raised by 12%
+``dont_use.txt``                  banned masters, one per line                    the kit's standard-cell Liberty
+``manifest.txt``                  inputs with their checksums, every changed
+                                  value with its old and new figure
+================================  ==============================================  ==========================================
+
+The flow's rules and sign-off's rules are two copies of one file under one
+name. The script stops if they ever differ, because their outputs would share
+a name.
+
+Capacitance
+~~~~~~~~~~~
+
+Every changed figure is the old one times exactly 1.12, computed in decimal
+and written in the style of the input, so the rise carries no rounding. In the
+LEF these are the area (``CAPACITANCE CPERSQDIST``) and edge
+(``EDGECAPACITANCE``) capacitance of the five layers:
+
+=========  ==========================  ==========================  ===================================
+layer      CPERSQDIST (pF/um2)         EDGECAPACITANCE (pF/um)     ``set_layer_rc`` (pF/um)
+=========  ==========================  ==========================  ===================================
+Metal1     3.49E-05 to 3.9088E-05      3.16E-05 to 3.5392E-05      1e-10 to 1.12e-10
+Metal2     1.81E-05 to 2.0272E-05      4.47E-05 to 5.0064E-05      1.69121E-04 to 1.8941552E-04
+Metal3     1.20E-05 to 1.344E-05       4.48E-05 to 5.0176E-05      1.82832E-04 to 2.0477184E-04
+Metal4     8.94E-06 to 1.00128E-05     4.50E-05 to 5.04E-05        1.66454E-04 to 1.8642848E-04
+Metal5     7.13E-06 to 7.9856E-06      4.37E-05 to 4.8944E-05      8.57431E-05 to 9.6032272E-05
+=========  ==========================  ==========================  ===================================
+
+In the rules, a row of a capacitance table holds distance, coupling, fringe and
+resistance. The coupling and fringe columns of every table whose wire is on
+Metal1 to Metal5 are raised (84, 156, 195, 208 and 195 non-zero values). The
+resistance tables (``RESOVER``), whose second column is a spacing, and the
+tables of TopMetal1 and TopMetal2 stay as they are. A table of a lower wire
+under TopMetal1 is that wire's capacitance, so it is raised.
+
+Note that ``set_wire_rc -signal`` and ``-clock`` in ``setRC.tcl`` are averages
+over the layers and are left unchanged, since the update names layers only.
+They serve placement estimates, which an ECO on the routed database does not
+use. The flow reads the platform's ``setRC.tcl`` through
+``set_wire_parasitics``, so a stage that estimates with the update must read
+``build/kit/setRC.tcl`` instead.
+
+Banned cells
+~~~~~~~~~~~~
+
+The ban list is found by query in the kit's Liberty at the slow, typical and
+fast corners, which must agree:
+
+=====================================  =============================================  ==========================================
+family                                 rule                                           banned
+=====================================  =============================================  ==========================================
+four-input multiplexers                a one-output cell of six inputs, two of        ``sg13g2_mux4_1``
+                                       which select each of the other four
+drive-1 flip-flops with a drive-2      an ``ff`` cell ending in ``_1`` whose ``_2``   ``sg13g2_dfrbp_1``, ``sg13g2_dfrbpq_1``,
+twin                                   has the same pins, functions and ``ff``        ``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbpq_1``
+buffers                                the two largest drives of the cells whose      ``sg13g2_buf_16``, ``sg13g2_buf_8``
+                                       output follows their one input
+inverters                              as buffers, output inverted                    ``sg13g2_inv_16``, ``sg13g2_inv_8``
+=====================================  =============================================  ==========================================
+
+``sg13g2_sdfbbp_1`` has no drive-2 twin and stays usable. Tri-state buffers
+(``sg13g2_ebufn_*``) are not counted as buffers, and the delay cells count as
+buffers of drive 1, so both stay usable. The script fails if a family comes
+out empty.
+
+The flow's own list already bars ``sg13g2_dfrbp_2``, so after the update a
+flip-flop that needs ``Q_N`` has no usable ``sg13g2_dfrbp`` drive. The frozen
+database uses neither ``sg13g2_dfrbp`` drive.
+
+Checks
+~~~~~~
+
+* ``scripts/kit_update.py`` builds the kit in a scratch folder and compares it
+  with its inputs before it replaces ``build/kit/``. Every line must equal its
+  input byte for byte, except a capacitance of Metal1 to Metal5 that is exactly
+  1.12 times its input, and each of the five layers must be raised in the LEF,
+  the rules and ``setRC.tcl``. The ban list must equal a fresh query.
+* ``make kit-negative`` feeds the comparison eight bad cases and expects each
+  to be rejected: Metal3 raised by 13%, a TopMetal1 value raised, a space added
+  in the LEF, a resistance changed in the rules, the rules not raised at all,
+  Metal5 not raised in ``setRC.tcl``, ``sg13g2_mux4_1`` missing from the list,
+  and a Liberty whose four-input multiplexer computes another function.
+* ``make check-banned`` counts each banned master in ``build/eco/final.odb``
+  and ``build/eco/final.v`` (``ECO_DIR``) with ``scripts/check_banned.tcl`` and
+  fails on any count above 0, on a listed name that is no master of the
+  database, or on a netlist with no instance.
+* ``make check-banned-negative`` runs the same check on the frozen database,
+  which must fail. On the frozen routed database and its netlist it counted:
+
+==================  ========  =======
+master              database  netlist
+==================  ========  =======
+sg13g2_buf_16       6,801     6,801
+sg13g2_buf_8        2,081     2,081
+sg13g2_dfrbpq_1     40        40
+sg13g2_sdfrbpq_1    17,068    17,068
+sg13g2_inv_8        8         8
+sg13g2_inv_16       2         2
+==================  ========  =======
+
+``sg13g2_mux4_1``, ``sg13g2_dfrbp_1`` and ``sg13g2_sdfrbp_1`` are not used.
+
+ECO sign-off
+~~~~~~~~~~~~
+
+The ECO is judged by ``signoff/wsb_eco.toml`` against the same limits. It
+shares the macros, modes, port budgets, scan, allows and crossings with the
+frozen design's configuration, and differs in these points:
+
+* the views are ``build/eco/final.odb`` and ``final.gds``, and equivalence is
+  against the frozen synthesized netlist ``build/flow/synth.v``
+* the platform LEFs are the updated technology LEF and the platform's
+  standard-cell LEF
+* every corner extracts with ``build/kit/rcx/IHP_rcx_patterns.rules``
+* ``[frozen]`` compares with ``build/flow/final.odb`` and holds ports, pin
+  shapes and order, the outline, and every shape on TopVia1, TopMetal1, TopVia2
+  and TopMetal2
+
+Sign-off's extraction reads the rules named for a corner and still scales the
+result by 1.12 at the slow corner and 0.88 at the fast one (the ``C_UNIT`` of
+its SPEF). A run of its corners and parasitics checks with this configuration
+on r09's final database, stopped once the parasitics were written, extracted
+2,568.2 pF of wire capacitance at the slow corner. The whole sign-off run on
+the same database had 2,293.0 pF with the kit's rules, so the rise is 1.120
+times.
+
+Sign-off's frozen check has no item for macros or for the supply nets alone.
+Its placement item holds every start cell and its layer items every wire on a
+layer, so the SRAMs and the Metal5 straps, which share Metal5 with signal
+wires, cannot be held without freezing the cells and routes that the ECO must
+change. ``make check-frozen-layout`` stands in for it. It writes the macros
+(name, master, origin, orientation, status) and every supply wire, via and pin
+of ``build/flow/final.odb`` and ``build/eco/final.odb`` (``FROZEN_DIR``,
+``ECO_DIR``) and fails on any difference. ``make check-frozen-layout-negative``
+moves one SRAM by 0.48 um and removes one strap in a copy of the frozen
+database and expects the comparison to fail.
+
+The frozen database's technology layers hold the wire RC of the flow's last
+``set_layer_rc`` per square with no edge capacitance (Metal3 has 9.1416e-4
+pF per square, the estimate of 1.82832e-4 pF/um over its 0.2 um width), not
+the LEF's figures.
+
 Hand-off views
 --------------
 

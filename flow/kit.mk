@@ -1,5 +1,5 @@
 # KIT UPDATE
-# The update is applied to run-time copies under $(KIT_DIR); the installed kit is only read.
+# The update is written to run-time copies under $(KIT_DIR). The installed kit is only read.
 KIT_DIR ?= build/kit
 ECO_DIR ?= build/eco
 FROZEN_DIR ?= $(FLOW_DIR)
@@ -17,7 +17,7 @@ export KIT_SET_RC := $(KIT_PLATFORM)/setRC.tcl
 kit: $(KIT_DIR)/manifest.txt
 
 $(KIT_DIR)/manifest.txt: FORCE
-	$(call stage,kit,scripts/kit_update.py $(KIT_LIBERTY) $(KIT_LEF) $(KIT_RULES) $(KIT_SET_RC), \
+	$(call stage,kit,scripts/kit_update.py flow/kit.mk $(KIT_LIBERTY) $(KIT_LEF) $(KIT_RULES) $(KIT_SET_RC), \
 	  python3 scripts/kit_update.py --out $(KIT_DIR) --liberty $(KIT_LIBERTY) --lef $(KIT_LEF) \
 	    --rules $(KIT_RULES) --set-rc $(KIT_SET_RC))
 
