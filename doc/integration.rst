@@ -314,7 +314,10 @@ database and expects the comparison to fail.
 The frozen database's technology layers hold the wire RC of the flow's last
 ``set_layer_rc`` per square with no edge capacitance (Metal3 has 9.1416e-4
 pF per square, the estimate of 1.82832e-4 pF/um over its 0.2 um width), not
-the LEF's figures.
+the LEF's figures. Sign-off's routing check with this configuration passed on
+r09's final database (its ``platform`` item too, in 2,250 s), so that item
+does not show whether a database was made with the updated LEF. Its
+extraction takes capacitance from the rules alone.
 
 Hand-off views
 --------------
