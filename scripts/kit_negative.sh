@@ -45,7 +45,7 @@ expect lef_other_layer "(TopMetal1) changed" --verify-only
 
 copy lef_spacing
 sed -i 's/^END Metal2$/END  Metal2/' "$work/lef_spacing/sg13g2_tech.lef"
-expect lef_spacing "changed: 'END Metal2' -> 'END  Metal2'" --verify-only
+expect lef_spacing "(Metal2) changed: 'END Metal2' -> 'END  Metal2'" --verify-only
 
 # EXTRACTION RULES
 copy rules_resistance

@@ -363,13 +363,14 @@ def verify_lef(before, after):
         match = re.match(r"^\s*LAYER\s+(\S+)\s*$", old)
         if match:
             layer = match.group(1)
-        elif layer and re.match(rf"^\s*END\s+{re.escape(layer)}\s*$", old):
-            layer = None
         old_match, new_match = LEF_CAPACITANCE.match(old), LEF_CAPACITANCE.match(new)
         wanted = layer in SCALED_LAYERS and old_match is not None
         if not wanted:
             if old != new:
-                errors.append(f"LEF line {number} ({layer}) changed: {old.strip()!r} -> {new.strip()!r}")
+                errors.append(f"LEF line {number} ({layer or 'outside a layer'}) changed: "
+                              f"{old.strip()!r} -> {new.strip()!r}")
+            if layer and re.match(rf"^\s*END\s+{re.escape(layer)}\s*$", old):
+                layer = None
             continue
         keyword = old_match.group(1).split()[-1]
         if (new_match is None or new_match.group(1) != old_match.group(1)
