@@ -192,3 +192,6 @@ xprop-sim:
 
 xprop-sim-negative:
 	scripts/xprop_negative.sh
+
+# HAND-OFF VIEWS
+include flow/views.mk
