@@ -25,8 +25,9 @@ ports               edge    clock         input (ns)    output (ns)    driving c
 
 The budgets count from the mean arrival of the clock at the block's flops, so
 the chip's tree must be balanced to those flops and not to the block's clock
-pin. The block's insertion delay is given in its Liberty model. The reset
-inputs are asynchronous and are synchronized inside the block.
+pin. The block's insertion delay is given in its Liberty model (section Timing
+model). The reset inputs are asynchronous and are synchronized inside the
+block.
 
 Formatter
 ---------
@@ -91,47 +92,73 @@ The derivation of the lengths is in *Epsomite-WSB plan*, section Resets.
 Floorplan
 ---------
 
-The outline is 1.3 times wider than tall. The die is provisional at
-2,430 x 1,869 um until RTL freeze, when the outline is fixed at 53%
-utilization, and the LEF of the frozen design is the reference. Pins are
-placed by edge:
+The outline is 1.3 times wider than tall and was fixed at RTL freeze at
+2,770 x 2,130.77 um, derived in *Epsomite-WSB plan*, section Outline and width.
+The views listed below were made from run r09, the best routed database so
+far, which is on the earlier die of 2,650 x 2,038.46 um. Positions in this
+section are r09's. On the frozen outline the pins keep their edges and layers
+but move with the floorplan, and the LEF made from that database is the
+reference.
 
-=================================================  ==========================================
-pins                                               edge
-=================================================  ==========================================
-``host_*``                                         west
-``fmt_*``                                          east, below the keep-out
-``clk_core``, ``clk_fmt``, ``rst_*``, ``scan_*``   north, west of the keep-out
-=================================================  ==========================================
+=================================================  ==========  ========  =========  ===========================
+pins                                               edge        count     layer      span on r09 (um)
+=================================================  ==========  ========  =========  ===========================
+``host_*``                                         west        100       Metal3     y 1,249.1 to 1,457.0
+``fmt_*``                                          east        116       Metal3     y 272.6 to 1,110.5
+``clk_core``, ``clk_fmt``, ``rst_*``, ``scan_*``   north       22        Metal2     x 709.9 to 837.1
+``VDD``, ``VSS``                                   top face    36 each   TopMetal1  stripes over the core
+=================================================  ==========  ========  =========  ===========================
 
-Pin positions and layers are in the LEF. Signals inside the block use Metal1 to
-Metal5.
+The ``fmt_*`` pins lie below the keep-out and the north pins west of it, so the
+chip can reach the monitor from the keep-out's stretch of the north and east
+edges. Signals inside the block use Metal1 to Metal5.
+
+Keep-out
+--------
 
 The keep-out at the northeast corner is 18% of the die width by 22% of its
-height. On the provisional die it runs from (1992.6, 1458.0) um to the die
-corner, 437.4 x 411.2 um. It is kept for the chip's process and temperature
-monitor. The block places no cells there, cuts its rows and Metal1 rails, and
-routes nothing on Metal1 to Metal3. Its Metal4 and Metal5 signal routes and its
-TopMetal1 power stripes may cross the corner, so the monitor must be built and
-connected on Metal1 to Metal3. The block has no pins
-along the keep-out's stretch of the north and east edges, so the chip can reach
-the monitor from there.
+height. It is kept for the chip's process and temperature monitor.
+
+==================  ===========================  =================
+die                 keep-out corner (um)          size (um)
+==================  ===========================  =================
+r09, 2,650 um       (2,173.0, 1,590.0)            477.0 x 448.46
+frozen, 2,770 um    (2,271.4, 1,662.0)            498.6 x 468.77
+==================  ===========================  =================
+
+The block places no cells there, cuts its rows and Metal1 rails, and routes
+nothing on Metal1 to Metal3. Its Metal4 and Metal5 signal routes and its
+TopMetal1 supply stripes may cross the corner, so the monitor must be built
+and connected on Metal1 to Metal3. The abstract obstructs every layer from
+Metal1 to TopMetal1 over the whole block, except Metal1 to Metal3 inside the
+keep-out, which are left free for the monitor. The monitor's cell overlaps the
+block's outline, so the chip's placement must allow that overlap.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 stripes of ``VDD`` and
-``VSS``. The SRAM supplies are connected inside the block through Metal5
-stripes that run only over the macros, and the standard-cell rails connect
-straight to TopMetal1. TopMetal2 carries
-nothing of the block and is left to the chip.
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical
+TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um for each net, ``VDD``
+37.8 um east of ``VSS``, and running over the whole core height (on r09 the
+first ``VSS`` stripe is centred at x = 25.6 um and the first ``VDD`` stripe at
+x = 63.4 um). The standard-cell rails connect to them directly, and the SRAMs
+through Metal5 stripes that run only over the macros. Both SRAM supplies
+(``VDD!`` and ``VDDARRAY!``) are on ``VDD``.
 
-The block's static IR drop limit is 3% per rail, from its TopMetal1 pins to its
-cells and macros, with the activity of the sustained workload run. In a
-hierarchy the drops of the levels add, so the limit is shared between them. The
-chip's own drop from its supply to the block's pins must fit in the chip's
-total budget less the block's 3%. For example, a chip that allows 5% at the
-cells may drop at most 2% on the way to the block.
+The chip connects its grid on TopMetal2, across the block's stripes, with vias
+down onto the TopMetal1 pins. TopMetal2 carries nothing of the block and is
+left to the chip, which routes over the block on TopMetal2 only.
+
+Static IR drop is limited to 3% per rail by the specification (*Epsomite-WSB
+block implementation specification*, section Targets). In a hierarchy the
+drops of the levels add, so this limit is shared out, and the block's share is
+the whole 3%, counted from its TopMetal1 pins to its cells and macros with the
+activity of the sustained workload. The chip's own drop from its supply to the
+block's pins must fit in the chip's total budget less these 3%. For example, a
+chip that allows 5% at the cells may drop at most 2% on the way to the block.
+Sign-off on r09 measured 0.20% (2.4 mV) inside the block, with the TopMetal1
+pin shapes as ideal sources (est., because the SRAMs' internal grids are
+represented by their abstracts only).
 
 Scan
 ----
@@ -147,30 +174,142 @@ port            dir    width  use
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk_core`` and chain 7 on ``clk_fmt``. No chain crosses a domain, so there
-are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In the
-latest placement the core chains hold about 2,430 flops each and the formatter
-chain 458, and the synchronizer flops are on no chain. The counts change until
-RTL freeze.
+are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In r09
+the core chains hold 2,389 or 2,390 flops each and the formatter chain 458, and
+the synchronizer flops are on no chain.
 
 In ``scan_mode`` the reset inputs act on the flops directly. In functional use
 ``scan_en`` and ``scan_mode`` must be held low and ``scan_in`` tied low. Paths
 between the two domains pass only through synchronizers, so capture pulses one
 domain's clock at a time or masks the synchronizers' first stages.
 
+Timing model
+------------
+
+The Liberty model is written by OpenROAD's ``write_timing_model`` from the
+routed database, one corner in each session with only that corner's libraries
+loaded, because a session with several corners gives every corner the slow
+corner's clock-to-output. Each corner reads its own SPEF. The model describes
+the functional mode.
+
+==================  ===========================  ==============================  =====================
+corner              standard cells               SRAMs                           extracted capacitance
+==================  ===========================  ==============================  =====================
+slow_1p08V_125C     1.08 V, 125 C                1.08 V, 125 C                   1.12 x nominal
+typ_1p20V_25C       1.20 V, 25 C                 1.20 V, 25 C                    nominal
+fast_1p32V_m40C     1.32 V, -40 C                1.32 V, -55 C                   0.88 x nominal
+==================  ===========================  ==============================  =====================
+
+The kit characterises its fast SRAM views at -55 C only, so the fast model pairs
+them with the -40 C cells. All three SRAM views are characterised, so no
+figure here rests on a typical-only model. Parasitics are extracted with the
+platform's OpenRCX rules, which are nominal, and scaled per corner as
+sign-off does.
+
+Every arc counts from the block's pins with an ideal edge there. The SDC's
+driving cells are left out, because the chip times its own drivers into the
+pin capacitances that the model gives. Kept in, they added 0.17 to 0.20 ns to
+every clock insertion and clock-to-output and 0.02 to 0.25 ns to the input
+checks of r09 at the slow corner, which would make hold at the chip look that
+much better. The arcs carry no derate: the slow model of r09 came out the same
+with and without the SDC's 5% derates, so the chip applies its own derates to
+the block's arcs.
+
+The main figures of r09's model, in ns, are below. Setup and hold are the worst
+over the ports of each group, relative to the block's clock pin, and
+clock-to-output is at the smallest load.
+
+=======================================  ==============  ==============  ==============
+figure (ns)                              slow            typ             fast
+=======================================  ==============  ==============  ==============
+``clk_core`` insertion                   2.46 to 3.79    1.63 to 2.60    1.16 to 1.88
+``clk_fmt`` insertion                    1.21 to 1.57    0.80 to 1.00    0.58 to 0.69
+``host_*`` inputs, setup                 1.19            0.57            0.22
+``host_*`` inputs, hold                  2.16            1.41            1.00
+``host_*`` clock-to-output               3.86 to 4.70    2.43 to 2.96    1.65 to 2.02
+``fmt_*`` inputs, setup                  3.84            2.18            1.31
+``fmt_*`` inputs, hold                   0.87            0.56            0.39
+``fmt_*`` clock-to-output                1.66 to 4.64    1.09 to 2.81    0.77 to 1.80
+``scan_in`` hold, ``clk_core`` chains    2.24            1.44            1.03
+``scan_out`` clock-to-output             2.32 to 4.58    1.46 to 2.92    1.00 to 2.01
+=======================================  ==============  ==============  ==============
+
+The model leaves out:
+
+* paths inside the block, which its own sign-off judges
+* the scan shift mode: ``scan_en`` and ``scan_mode`` have no arcs, ``scan_in``
+  has only hold arcs and ``scan_out`` only clock-to-output. Shift timing at the
+  chip is done flat, with the netlist, the SPEF and the ``shift`` SDC.
+* a clocked check on ``rst_core_n`` and ``rst_fmt_n``. Their arcs stand for the
+  SDC's 8.0 ns bound on the asynchronous resets.
+* the slew at the input pins, since the checks are scalar, and power
+* the bounds on the clock-domain crossings, which lie inside the block
+
+The abstract carries no antenna figures. Nets that the chip routes into the
+block's inputs, or from its outputs to the chip's gates, are therefore not
+checked against the antenna rule by the chip's router. The chip should place an
+antenna diode beside each of the block's inputs and beside each gate that the
+block drives.
+
 Hand-off views
 --------------
 
-The views are delivered for the frozen design and again for the ECO database
-after the kit update, the latter with its banned-cell and equivalence results.
+``make views`` builds the views of the frozen database into
+``build/flow/views`` (``make views-flow``) and those of the kit-update ECO
+database into ``build/eco/views`` (``make views-eco``). The folders are set by
+``FLOW_DIR`` and ``ECO_DIR``. The ECO views are extracted with the kit
+update's rules, which ``ECO_RCX_RULES`` names. Every view is written in an
+OpenROAD session of its own with 2 threads, is made again only when its inputs
+change, and has its log and time in ``views/logs`` and ``views/times.log``.
 
-==========  ================================================================
-view        content
-==========  ================================================================
-GDS         layout, with the keep-out empty on Metal1 to Metal3
-LEF         abstract with outline, pins, obstructions and supply pins
-Liberty     timing model of the ports at the slow (1.08 V, 125 C), typical
-            (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-netlist     gate-level Verilog with the scan chains stitched
-SPEF        extracted parasitics at the max, nominal and min RC corners
-SDC         constraints of the ``func`` and ``shift`` modes
-==========  ================================================================
+=====================================  ===========================================================
+file                                   content
+=====================================  ===========================================================
+``wsb.gds``                            layout, the database's final GDS
+``wsb.lef``                            abstract with outline, pins, obstructions on Metal1 to
+                                       TopMetal1 (section Keep-out) and the supply pins
+``wsb_CORNER.lib``                     timing model at each corner (section Timing model)
+``wsb.v``                              gate-level netlist for timing, without supply pins and
+                                       fillers
+``wsb_pg.v``                           the same with ``VDD`` and ``VSS`` on every cell and macro
+``wsb_CORNER.spef``                    parasitics at each corner, from the routed wires
+``wsb_func.sdc``, ``wsb_shift.sdc``    constraints of each mode, as the block's SDC reads them
+                                       after the clock tree
+=====================================  ===========================================================
+
+``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+The SDC views name, for each port budget, the register nearest the mean clock
+arrival on the slow corner's wires as the reference pin.
+
+After the views are written, a check confirms that each one is present and not
+empty, that the LEF has every port, the supply pins on TopMetal1 and
+obstructions on Metal1 to Metal5, that each Liberty has exactly the design's
+ports, ``VDD`` and ``VSS`` as supply pins and the operating conditions of its
+corner and that OpenSTA reads it, that each SPEF names the design, and that each
+SDC has its mode's clocks and case analysis. ``make check-views-negative``
+shows it failing on a folder without the typical Liberty and on one with the
+fast Liberty in its place.
+
+On r09 (``FLOW_DIR`` linking r09's final database and GDS) the views took:
+
+=====================================  ============
+step                                   time (s)
+=====================================  ============
+GDS copy                               0
+LEF                                    11
+netlist, power netlist                 4 and 4
+SPEF slow, typ, fast                   55, 68, 54
+Liberty slow, typ, fast                92, 94, 94
+SDC func, shift                        59, 56
+=====================================  ============
+
+The ``views-eco`` target was tried on the database of run r12 (the
+post-route repair on r09), with the platform's rules standing in for the kit
+update's, and took about as long. Its views passed the check, but they are
+not the ECO's views. A flat timing run of r09's views (``wsb.v``, the slow
+SPEF and ``wsb_func.sdc``, in OpenSTA with the slow libraries) gave setup WNS
+-3.103 ns, TNS -480.4 ns on 922 endpoints and hold WNS -0.070 ns, equal to
+sign-off's r09 figures at the slow corner, and ``check_setup`` reported
+nothing.
+
+The ECO views are delivered with the ECO's banned-cell and equivalence results.

@@ -12,16 +12,18 @@ VIEW_FILES := wsb.gds wsb.lef wsb.v wsb_pg.v $(foreach corner,$(VIEW_CORNERS),ws
               $(foreach mode,$(VIEW_MODES),wsb_$(mode).sdc)
 
 # MODEL SDC
-# write_timing_model adds the delay of an input's driving cell to every arc that starts at
-# that input. On a clock port it lands in every clock-to-output and check, and the top, which
-# times its own clock driver, would count it twice. The model is therefore written from a
-# copy of the SDC whose driving cell leaves out the clock ports.
+# write_timing_model adds the delay of each input's driving cell to the arcs that start at that
+# input, while the top times its own drivers into the pin capacitances that the model gives. On
+# r09 at the slow corner the driving cell of the SDC put 0.17 to 0.20 ns on every clock
+# insertion and clock-to-output, and 0.02 to 0.25 ns on the data inputs' checks, which makes
+# hold at the top look better by as much. The model is therefore written from a copy of the
+# SDC without set_driving_cell.
 VIEW_MODEL_SDC := build/wsb_model.sdc
 
-$(VIEW_MODEL_SDC): flow/wsb.sdc
+$(VIEW_MODEL_SDC): flow/wsb.sdc FORCE
 	@mkdir -p $(dir $@)
-	sed 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' $< > $@
-	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@
+	grep -q '^set_driving_cell ' $<
+	grep -v '^set_driving_cell ' $< > $@
 
 # $(call view_stage,DIR,NAME,INPUTS,COMMAND): hashes and times as the flow's stage macro, with
 # the log and the hash under DIR/views/logs.

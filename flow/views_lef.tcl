@@ -3,8 +3,13 @@ source flow/util.tcl
 
 set_thread_count $thread_count
 read_db $::env(VIEW_DB)
+
+# ABSTRACT
+# Every layer that the block uses is obstructed whole, since the chip routes over the block
+# on TopMetal2 only and the default abstract leaves gaps on Metal4 and Metal5 between the
+# block's own wires.
 set lef $::env(VIEW_LEF)
-write_abstract_lef $lef
+write_abstract_lef -bloat_occupied_layers $lef
 
 # KEEP-OUT
 # The abstract writes the keep-out's routing blockage as obstruction on Metal1 to Metal3,
