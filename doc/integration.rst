@@ -25,9 +25,10 @@ ports               edge    clock         input (ns)    output (ns)    driving c
 
 The budgets count from the mean arrival of the clock at the block's flops, so
 the chip's tree must be balanced to those flops and not to the block's clock
-pin. The block's insertion delay is given in its Liberty model (section Timing
-model). The reset inputs are asynchronous and are synchronized inside the
-block.
+pin. In r09's models the clock pins load the chip's tree with 101 fF
+(``clk_core``) and 77 fF (``clk_fmt``) at the slow corner. The block's
+insertion delay is given in its Liberty model (section Timing model). The reset
+inputs are asynchronous and are synchronized inside the block.
 
 Formatter
 ---------
@@ -258,7 +259,8 @@ Hand-off views
 ``build/flow/views`` (``make views-flow``) and those of the kit-update ECO
 database into ``build/eco/views`` (``make views-eco``). The folders are set by
 ``FLOW_DIR`` and ``ECO_DIR``. The ECO views are extracted with the kit
-update's rules, which ``ECO_RCX_RULES`` names. Every view is written in an
+update's rules, which ``ECO_RCX_RULES`` names, and the target stops while it
+is unset. Every view is written in an
 OpenROAD session of its own with 2 threads, is made again only when its inputs
 change, and has its log and time in ``views/logs`` and ``views/times.log``.
 
@@ -278,8 +280,9 @@ file                                   content
 =====================================  ===========================================================
 
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
-The SDC views name, for each port budget, the register nearest the mean clock
-arrival on the slow corner's wires as the reference pin.
+The SDC views stand alone, with no script beside them. For each port budget
+they name as the reference pin the register nearest the mean clock arrival on
+the slow corner's wires.
 
 After the views are written, a check confirms that each one is present and not
 empty, that the LEF has every port, the supply pins on TopMetal1 and
@@ -290,17 +293,18 @@ SDC has its mode's clocks and case analysis. ``make check-views-negative``
 shows it failing on a folder without the typical Liberty and on one with the
 fast Liberty in its place.
 
-On r09 (``FLOW_DIR`` linking r09's final database and GDS) the views took:
+On r09 (``FLOW_DIR`` linking r09's final database and GDS), from an empty
+views folder, the views took 621 s in all:
 
 =====================================  ============
 step                                   time (s)
 =====================================  ============
 GDS copy                               0
-LEF                                    11
-netlist, power netlist                 4 and 4
-SPEF slow, typ, fast                   55, 68, 54
-Liberty slow, typ, fast                92, 94, 94
-SDC func, shift                        59, 56
+LEF                                    10
+netlist, power netlist                 3 and 4
+SPEF slow, typ, fast                   65, 66, 65
+Liberty slow, typ, fast                98, 102, 103
+SDC func, shift                        52, 53
 =====================================  ============
 
 The ``views-eco`` target was tried on the database of run r12 (the

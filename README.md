@@ -104,8 +104,11 @@ command on the final views, then the routed reports and picture, the floorplan
 check on the final database, the clock report per domain, the scan flush on the
 final netlist and the four-state reset check), `make model` (the two Murphi
 models of the ordering protocol, outside CI), `make bench` (all testbench
-runs). Each stage is redone only when the contents of its inputs change.
-The thread count is pinned at 8 so that runs repeat.
+runs), `make views` (the hand-off views of the frozen and the ECO database, with
+their check; `make views-flow` and `make views-eco` build one half, and
+`make check-views-negative` shows the check failing). Each stage is redone only
+when the contents of its inputs change. The thread count is pinned at 8 so
+that runs repeat, and at 2 for the views.
 
 ## Layout of the repository
 
