@@ -20,9 +20,10 @@ set liberty $::env(VIEW_LIB)
 write_timing_model -library_name wsb_$view_corner -cell_name wsb $liberty
 
 # LIBRARY HEADER AND SUPPLIES
-# write_timing_model gives no operating conditions, takes the area of the instances for the
-# cell's and makes VDD and VSS signal inputs. The conditions are taken from the corner's
-# standard-cell Liberty, the area from the die, and the supplies become pg_pins.
+# write_timing_model writes no operating conditions, gives the cell the summed area of its
+# instances (fillers included) and makes VDD and VSS signal inputs. The conditions are taken
+# from the corner's standard-cell Liberty, the area from the die, and the supplies become
+# pg_pins.
 set file [open [lindex $lib_files($corner) 0]]
 set kit [read $file]
 close $file
