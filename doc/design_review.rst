@@ -4,7 +4,10 @@ Epsomite-WSB design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Only faults that could be shown with a failing
 case were kept. A second review of the revised ordering and reset design found
-the cases N1 to N5. The rows N6 to N9 come from bench and layout runs. Each row gives the fix as the design now has it
+the cases N1 to N5. The rows N6 to N9 come from bench and layout runs. The
+rows R16 to R20 come from a review of the changes for N7 to N9 and of the
+clock-tree design, made before they were taken into the RTL and the floorplan.
+Each row gives the fix as the design now has it
 (*Epsomite-WSB plan* and *Epsomite-WSB interface*) and the run that covers it.
 Bench runs are named by their plusargs, r01 is the first synthesis and r02 the
 first placement. A status of "run and passed" means that every named run was
@@ -288,10 +291,78 @@ sign-off run that has not been made yet.
        that move cells as far (record r14: -1.0 ns after repair, -2.49 ns
        after legalization), which points to the same cause.
      - high
-     - Not fixed. Candidates: move the spine off the centre or open a row
-       band through it at the centre, or place the root buffers by script
-       before legalization.
-     - cell moves by legalization, in the r16 record
+     - The bitmap SRAMs stand at the east ends of the north and south rows,
+       next to the verify logic and the formatter edge, and only the zone
+       table and free b1 remain as a short spine at the host edge
+       (*Epsomite-WSB plan*, section Floorplan). No macro covers the die's
+       centre.
+     - cell moves by legalization and stage timing, in the r17 record: after
+       the tree 1 cell moved over 50 um (a latency buffer that the tree
+       builder put on the die's north edge), after the first slew repair 1;
+       global route ended at -0.30 ns against r16's -0.82 ns
+     - fixed, the latency buffer open
+   * - R16
+     - The pending-write stage registers each decoded gate enable, but its D
+       input is the old enable itself, so the verify decision, the zone or
+       word compare and the wire to 1,856 enable flops across the die stay in
+       one cycle. Only the gate's early clock is gained (about 0.7 ns):
+       ``u_verify.v4_out`` to the no-entry word enables would still miss by
+       about 1.3 ns (est.) on r13's tree.
+     - high
+     - The decision ends at central pending registers. Their zone and word
+       numbers are predecoded centrally into registered one-hot lines, and
+       each gate's enable is the AND of its lines with the pending valid bit,
+       which leaves a registered broadcast and an AND gate in the enable
+       path.
+     - endpoint families after the tree on the new netlist
+     - open
+   * - R17
+     - An insertion delay of 2.5 ns at the slow corner is out of reach with
+       ``sg13g2_buf_8`` every 200 um: the farthest registers lie 3.2 mm
+       (Manhattan) from the north pin, which costs 0.72 ns/mm repeated, and
+       the tree then needs 18 stages, about 2.65 ns (est.), before the port's
+       own 0.36 ns. The builder's tree is binary, with ten latency buffers on
+       the ungated branches (3.68 to 4.20 ns on r17's placement).
+     - high
+     - An own upper tree of ``sg13g2_buf_16``: a trunk from the north pin to
+       the centre and an H-tree to 16 taps, with the builder below the taps
+       (``flow/clock_trunk.tcl``). On r17's placement the register arrivals
+       came out at 2.14 to 3.34 ns, but without the builder's balancing the
+       spread grew to 1.2 ns (0.79 ns between the 1st and 99th
+       percentiles).
+     - clock arrivals after the tree, in the r17 record; clock report
+     - open
+   * - R18
+     - A gate that clocks 10 registers (the 512 head and retire gates) cannot
+       drive them directly: it breaks the fanout limit of 8, and its output
+       slew with 120 um of cluster wire is 0.192 ns at the typical corner
+       against 0.150. Gated branches are therefore a level deeper than an
+       ungated leaf, two for the PRT gates. The plan's tree counted 290 gates
+       where the RTL has 1,226.
+     - medium
+     - Every gate gets a buffer of its own below it, with the gate and that
+       buffer at the centroid of its registers. The tree stage moves each
+       gate (and an enable driver that serves it alone) to its registers
+       before the tree is built.
+     - gate-to-register distances and clock slew, in the r17 record
+     - open
+   * - R19
+     - The floorplan put bitmap b0 flush with the core's east edge at x
+       1,973.22 to 2,757.70 um, 0.10 um outside the core, since the placer
+       shifts a macro to line its pins up with the tracks.
+     - low
+     - The macro starts a site short of flush (x 1,972.74 to 2,757.22 um).
+     - floorplan stage and the CI floorplan check
+     - fixed
+   * - R20
+     - The pending-write stage adds 1,856 enable flops and about 700 read
+       and overlay registers, about 165,000 um2 (est.) with scan, which
+       would bring the routed utilization of the fixed outline from 53% to
+       about 57% (est.) and take the room kept for ECOs.
+     - medium
+     - The central predecode of R16 replaces the per-zone enable flops with
+       about 224 central flops, for about 54% after routing (est.).
+     - utilization in the CI floorplan check on the new netlist
      - open
 
 The first review also checked, and found sound, the field widths against the
