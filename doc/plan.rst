@@ -737,31 +737,35 @@ Floorplan
 
 ::
 
-    north: clk_core, clk_fmt, rst_core_n, rst_fmt_n, scan_*
-   +------------------------------------------------+------------+
-   | desc b1 (R0)         link b1 (R0)              |  keep-out  |
-   |   pins face south                              |  437 x 411 |
-   |                                                |  no cells, |
-   | channel A: ingest, hazard (PRT), response      |  no M1-M3  |
-   |            queue, config                       +------------+
-   | zone table (MX)     | gap |  bitmap b1 (MX)                 |
-   | free b1 (R0)        | 150 |  bitmap b0 (R0)     bridge,     |
-   |                                                 drain issue,|
-   | channel B: head, retire, counts, vectors,       check intake|
-   |            drain window, verify                             |
-   | desc b0 (MX)         link b0 (MX)    free b0 (MX)           |
-   |   pins face north                                           |
-   +-------------------------------------------------------------+
-    west: host_*                                        east: fmt_*
+    north: clk_core, clk_fmt, rst_core_n, rst_fmt_n, scan_* (pin gap)
+   +------------------------------------------------------+------------+
+   | desc b1 (R0)     link b1 (R0)   |gap|  bitmap b1 (R0) |  keep-out  |
+   |   pins face south                                    |  499 x 469 |
+   | channel A: ingest, hazard                            |  no cells, |
+   |   (PRT), response, config                            |  no M1-M3  |
+   | zone table (MX)             centre: clock roots,     +------------+
+   | free b1 (R0)                slot tables, drain window,  bridge,     |
+   | channel B: head, retire,    verify                      drain issue,|
+   |   counts, vectors                                       check intake|
+   | desc b0 (MX)     link b0 (MX)     free b0 (MX)     bitmap b0 (MX)  |
+   |   pins face north                                                  |
+   +--------------------------------------------------------------------+
+    west: host_*                                               east: fmt_*
 
-The sketch is not to scale. The macros sit in four rows, each with its pin edge
-(the bottom edge in R0) facing a logic channel. The desc and link RAMs of bank
-1 line the north edge and face channel A. Those of bank 0 line the south edge
-with free b0 and face channel B. Between the channels a spine holds the zone
-table and bitmap b1 facing north, back to back with free b1 and bitmap b0
-facing south. Ingest and hazard sit at the west end near the host pins and the
-zone table. The bridge, drain issue and check intake sit at the east end below
-the keep-out, next to the bitmaps.
+The sketch is not to scale. The macros stand in two rows along the north and
+south core edges and in a short spine at the west end, each with its pin edge
+(the bottom edge in R0) facing rows. The desc and link RAMs of bank 1 and
+bitmap b1 line the north edge, with the gap for the north pins between link b1
+and bitmap b1, and bitmap b1 ends against the keep-out. The desc and link RAMs
+of bank 0, free b0 and bitmap b0 line the south edge, with bitmap b0 flush
+with the east core edge. The zone table faces north and free b1 faces south,
+back to back 60 um north of the core centre near the host pins. The bitmaps
+sit nearest the verify logic and the formatter edge.
+
+No macro covers the die's centre. On the earlier floorplan (runs r01 to r16)
+both bitmaps stood back to back there, and the tree builder's root, its first
+levels and the repeaters of nets across them landed on the macros, which
+legalization then moved 170 to 243 um (review row N9).
 
 Macro area
 ~~~~~~~~~~
@@ -819,51 +823,53 @@ r09's routed cells at this die  52.6%
 Run r10 is the first on this outline; its own routed figure is in its record.
 The floorplan script takes the keep-out and every macro position from the die.
 
-The widest macro row is the north half of the spine. Two 784.48 um macros, the
-150 um routing gap between them and a 10 um halo at each end need a core width
-of at least 10 + 784.48 + 150 + 784.48 + 10 = 1,739 um. The north row needs two
-685.49 um macros and 40 um of halos, 1,411 um, west of a keep-out that takes
-18% of the width, so a width of 1,411 / 0.82 = 1,721 um. The south row needs
-1,668 um. The derived core is 2,746 um wide, well above these widths, so the fallback arrangement
-of the first plan (free lists in the spine, clock-crossing logic in the channel
-ends) is not needed.
+The macro boxes of run r17 (um, lower left and upper right corners):
+
+==============  ===========  ===========================  ===========================
+macro           orientation  lower left                   upper right
+==============  ===========  ===========================  ===========================
+desc b1         R0           12.08, 1,897.03              697.57, 2,116.80
+link b1         R0           711.92, 1,897.03             1,397.41, 2,116.80
+bitmap b1       R0           1,477.38, 1,925.46           2,261.86, 2,116.80
+zone table      MX           12.42, 1,134.07              796.90, 1,252.85
+free b1         R0           12.42, 922.73                249.22, 1,114.07
+desc b0         MX           12.08, 11.34                 697.57, 231.11
+link b0         MX           757.52, 11.34                1,443.01, 231.11
+free b0         MX           1,483.14, 11.34              1,719.94, 202.68
+bitmap b0       MX           1,972.74, 11.34              2,757.22, 202.68
+==============  ===========  ===========================  ===========================
+
+The north row is the tightest fit. Two 685.49 um macros 14 um apart, the pin
+gap, a 784.48 um macro and its 10 um halo must lie between the core's west edge
+(12.0 um) and the keep-out (2,271.4 um), which leaves 80 um for the pin gap.
+The 22 north pins take 44 um at their 2 um pitch in the 60 um between the
+halos. The south row takes 2,392 um of the 2,745.6 um core width and leaves an
+open gap of 253 um west of bitmap b0. The host pins use 564 um of the west
+edge (100 pins) between the zone table and the north row, and the formatter
+pins 1,381 um of the east edge below the keep-out (116 pins). bitmap b0 starts
+a site short of flush, because the placer shifts a macro by up to a site to
+line its pins up with the tracks (review row R19).
 
 Rows and channels
 ~~~~~~~~~~~~~~~~~
 
-Halos are 40 um on pin edges and 10 um on the others, with soft blockages at
-the channel mouths. A north or south row takes 10 + 219.77 + 40 = 269.8 um of
-height and the spine takes 40 + 191.34 + 20 + 191.34 + 40 = 482.7 um, so the
-macros and halos use 1,022 um of the 1,844.6 um core height. The spine sits
-60 um north of centre because channel B carries the slot tables and the window.
-On the provisional core this gives these channels (derived from the floorplan
-settings):
-
-==========  =============  ==========================================
-channel     height (um)    span from the south core edge (um)
-==========  =============  ==========================================
-B           471            270 to 741
-A           351            1,224 to 1,575
-==========  =============  ==========================================
-
-The keep-out reaches down to 1,447 um from the south core edge and so takes
-the top 128 um of the east end of channel A. The gap in the spine is at least
-150 um wide for north-south routing, because over a macro only Metal5 is free
-and it runs horizontally.
-
-The aim is about 65% in each channel, which leaves room to upsize or add cells
-in place for later ECOs. The first placement (r02) reached these densities:
+Halos are 40 um on pin edges and 10 um on the others, with soft blockages over
+gaps of 100 um or less between row macros (the channel mouths and the north
+pin gap). Channel A lies west of x 807 um between the spine and the north row,
+channel B below the spine down to the south row, and the centre east of the
+spine between the rows. The aim is about 65% in each channel, which leaves
+room to upsize or add cells in place for later ECOs. Run r17 placed them at:
 
 ==========  ===============  ===============  =========
 region      cells (um2)      rows (um2)       density
 ==========  ===============  ===============  =========
-channel A   479,644          722,717          66.4%
-channel B   563,037          1,001,279        56.2%
-east end    700,714          977,699          71.7%
+channel A   182,989          444,699          41.1%
+channel B   302,807          617,759          49.0%
+centre      1,327,586        3,055,811        43.4%
 ==========  ===============  ===============  =========
 
-The east end under the keep-out is above the aim, because the bridge and the
-drain window are placed there together with much of the slot manager.
+These are placed figures with r11's netlist; the tree, the repairs and the
+RTL change of review rows R16 and R20 add to them (record r17).
 
 Placement timing
 ~~~~~~~~~~~~~~~~
