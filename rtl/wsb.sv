@@ -119,7 +119,6 @@ module wsb
   logic                   issue_first;
   logic                   issue_drop;
   logic                   alloc_valid;
-  logic [7:0]             alloc_zone;
   logic                   cand_valid;
   logic [7:0]             cand_zone;
   logic [9:0]             cand_slot;
@@ -314,7 +313,6 @@ module wsb
       .issue_first          (issue_first),
       .issue_drop           (issue_drop),
       .alloc_valid          (alloc_valid),
-      .alloc_zone           (alloc_zone),
       .cand_valid           (cand_valid),
       .cand_zone            (cand_zone),
       .cand_slot            (cand_slot),
@@ -371,7 +369,6 @@ module wsb
       .cand_slot        (cand_slot),
       .cand_count       (cand_count),
       .alloc_valid      (alloc_valid),
-      .alloc_zone       (alloc_zone),
       .recovering       (recovering),
       .writeback_load   (writeback_load),
       .writeback_select (writeback_select),

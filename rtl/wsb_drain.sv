@@ -34,7 +34,6 @@ module wsb_drain
     input  logic [9:0]  cand_slot,
     input  logic [4:0]  cand_count,
     output logic        alloc_valid,
-    output logic [7:0]  alloc_zone,
 
     // RECOVERY
     input  logic        recovering,
@@ -223,7 +222,6 @@ module wsb_drain
   assign fetch_valid = advance_fetch | refill;
   assign fetch_slot = advance_fetch ? next_slot : cand_slot;
   assign alloc_valid = refill;
-  assign alloc_zone = cand_zone;
 
   assign new_last_zone = issue ? w_zone : last_zone;
   assign cand_next_count = {1'b0, cand_count} + 6'd1;

@@ -262,8 +262,8 @@ module wsb_ingest
   assign decide_zone = s2_desc.zone;
   assign decide_offset = s2_desc.offset;
   assign decide_end = s2_end;
-  // The chain-busy lookup is asked one stage ahead; the answer is for s2.
-  assign busy_zone = s1_desc.zone;
+  // The chain-busy lookup is asked in stage 0 and answers for s2.
+  assign busy_zone = s0_desc.zone;
 
   // DECISION
   assign entry = s2_bypass ? s2_bypass_entry : zone_q;

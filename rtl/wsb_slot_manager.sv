@@ -55,7 +55,6 @@ module wsb_slot_manager
     input  logic             issue_first,
     input  logic             issue_drop,
     input  logic             alloc_valid,
-    input  logic [7:0]       alloc_zone,
     output logic             cand_valid,
     output logic [7:0]       cand_zone,
     output logic [9:0]       cand_slot,
@@ -138,11 +137,10 @@ module wsb_slot_manager
   logic [10:0]      no_entry_count;
   logic [10:0]      no_entry_count_next;
 
-  // TABLE WRITE PORTS
-  logic             commit_write;
-  logic             head_we;
-  logic [7:0]       head_wzone;
-  logic [9:0]       head_wslot;
+  // TABLE WRITE REQUESTS
+  logic             head_request;               // rewind or recovery head, unconditional
+  logic [7:0]       head_request_zone;
+  logic [9:0]       head_request_slot;
   logic             drain_port;
   logic             out_we;
   logic [7:0]       out_wzone;
@@ -157,34 +155,97 @@ module wsb_slot_manager
   logic [9:0]       issued_wslot;
   logic             no_entry_we;
 
+  // PENDING WRITES
+  // Writes are registered here on the edge where they take effect and land in
+  // the tables one edge later. Every reader overlays them.
+  typedef struct packed {
+    logic       head_valid;
+    logic [7:0] head_zone;
+    logic       commit_valid;
+    logic [7:0] commit_zone;
+    logic [9:0] head_slot;
+    logic       drop_valid;
+    logic [7:0] drop_zone;
+    logic       out_valid;
+    logic [7:0] out_zone;
+    logic [4:0] out_value;
+    logic       discard_valid;
+    logic [7:0] discard_zone;
+    logic [4:0] discard_value;
+    logic [9:0] retire_value;
+    logic       issued_valid;
+    logic [9:0] issued_slot;
+    logic       issued_value;
+    logic       no_entry_valid;
+    logic [9:0] no_entry_slot;
+    logic       no_entry_value;
+    logic       window_clear;
+  } pending_t;
+
+  pending_t         pending;
+
   // ZONE SELECTS
+  logic [ZONES-1:0] commit_select;
   logic [ZONES-1:0] head_select;
   logic [ZONES-1:0] retire_select;
   logic [ZONES-1:0] out_select;
   logic [ZONES-1:0] discard_select;
   logic [ZONES-1:0] drop_select;
-  logic [ZONES-1:0] rewind_select;
   logic [ZONES-1:0] alloc_select;
   logic [ZONES-1:0] cand_select;
-  logic [ZONES-1:0] busy_vector;
+
+  // ZONE BUSY READ
+  logic [15:0]      busy_high_q;
+  logic [15:0]      busy_low;
+  logic [2:0]       busy_part [16];             // head valid, outstanding, discard
+  logic [2:0]       busy_part_q [16];
+  logic [7:0]       busy_zone_1q;
+  logic [7:0]       busy_zone_2q;
+  logic [2:0]       busy_early_q;               // fields written at the partial read
+  logic [2:0]       busy_early_write_q;
+  logic [2:0]       busy_select_1;
+  logic [2:0]       busy_field_q;
+  logic [2:0]       busy_field;
+
+  // VERIFY LOOKUP
+  logic [15:0]      lookup_high_q;
+  logic [15:0]      lookup_low;
+  logic [4:0]       lookup_part_out [16];
+  logic [4:0]       lookup_part_discard [16];
+  logic [4:0]       lookup_part_out_q [16];
+  logic [4:0]       lookup_part_discard_q [16];
+  logic             lookup_out_hit_q;
+  logic [4:0]       lookup_out_value_q;
+  logic             lookup_discard_hit_q;
+  logic [4:0]       lookup_discard_value_q;
+  logic [4:0]       lookup_out_select;
+  logic [4:0]       lookup_discard_select;
 
   // FINDER
   logic [ZONES-1:0] eligible;
-  logic [31:0]      group_any;
-  logic [31:0]      group_any_q;
-  logic [4:0]       rr_group;
-  logic [4:0]       finder_group;
+  logic [15:0]      group_found;
+  logic [3:0]       group_member [16];
+  logic [9:0]       group_head [16];
+  logic [4:0]       group_count [16];
+  logic [15:0]      group_found_q;
+  logic [3:0]       group_member_q [16];
+  logic [9:0]       group_head_q [16];
+  logic [4:0]       group_count_q [16];
+  logic [15:0]      group_ready;
+  logic [9:0]       group_head_now [16];
+  logic [4:0]       group_count_now [16];
+  logic [3:0]       rr_group;
+  logic [3:0]       finder_group;
   logic             finder_found;
-  logic [4:0]       finder_group_q;
-  logic             finder_valid_q;
-  logic [7:0]       group_bits;
-  logic [2:0]       finder_member;
-  logic             member_found;
-  logic [7:0]       next_zone;
-  logic [7:0]       next_zone_q;
   logic             next_found_q;
-  logic [4:0]       finder_out;
+  logic [7:0]       next_zone_q;
+  logic [9:0]       next_head_q;
+  logic [4:0]       next_count_q;
+  logic [9:0]       next_head_now;
+  logic [4:0]       next_count_now;
   logic             cand_load;
+  logic [15:0]      cand_high_q;
+  logic [15:0]      cand_low_q;
 
   // RECOVERY
   recovery_state_t  rec_state;
@@ -208,22 +269,44 @@ module wsb_slot_manager
   logic             rec_head_write;
   logic             rec_walk_write;
   logic [ZONES-1:0] out_pending;
+  logic [ZONES-1:0] discard_pending;
+  logic [15:0]      walk_high_q;
+  logic [15:0]      walk_low;
+  logic [9:0]       walk_part_retire_q [16];
+  logic [15:0]      walk_part_pending_q;
   logic             walk_pending;
-  logic [ZONES-1:0] lookup_select;
-  logic [15:0]      lookup_high_q;
-  logic [15:0]      lookup_low_q;
-  logic [15:0]      finder_high_q;
-  logic [15:0]      busy_high_q;
-  logic [15:0]      busy_low_q;
-  logic [15:0]      cand_high_q;
-  logic [15:0]      cand_low_q;
-  logic [ZONES-1:0] busy_select;
-  logic [15:0]      finder_low_q;
-  logic [ZONES-1:0] finder_select;
-  logic [ZONES-1:0] walk_select;
-  logic [9:0]       finder_head;
   logic [9:0]       walk_retire;
 
+  // OVERLAYS
+  function automatic logic [2:0] busy_after(input logic [2:0] fields, input logic [7:0] zone, input pending_t write);
+    logic [2:0] after;
+    after = fields;
+    if ((write.head_valid && write.head_zone == zone) || (write.commit_valid && write.commit_zone == zone)) begin
+      after[2] = 1'b1;
+    end else if (write.drop_valid && write.drop_zone == zone) begin
+      after[2] = 1'b0;
+    end
+    if (write.out_valid && write.out_zone == zone) begin
+      after[1] = write.out_value != 5'd0;
+    end
+    if (write.discard_valid && write.discard_zone == zone) begin
+      after[0] = write.discard_value != 5'd0;
+    end
+    return after;
+  endfunction
+
+  // A commit is left out: it never moves the head of a zone that has one.
+  function automatic logic [9:0] head_after(input logic [9:0] head, input logic [7:0] zone, input pending_t write);
+    return (write.head_valid && write.head_zone == zone) ? write.head_slot : head;
+  endfunction
+
+  function automatic logic [4:0] out_after(input logic [4:0] count, input logic [7:0] zone, input pending_t write);
+    return (write.out_valid && write.out_zone == zone) ? write.out_value : count;
+  endfunction
+
+  function automatic logic [4:0] discard_after(input logic [4:0] count, input logic [7:0] zone, input pending_t write);
+    return (write.discard_valid && write.discard_zone == zone) ? write.discard_value : count;
+  endfunction
   // PHASE AND INITIALISATION
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,40 +512,24 @@ module wsb_slot_manager
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_rewrite <= 1'b0;
+    end else if (pending.issued_valid && pending.issued_slot == fetch_slot_q) begin
+      fetch_rewrite <= pending.issued_value;
     end else begin
       fetch_rewrite <= issued[fetch_slot_q[9:5]][fetch_slot_q[4:0]];
     end
   end
 
-  // HEAD WRITE PORT
-  // An admit sets the head only when the zone has no unissued slot. A drain
-  // that drops the same zone on this edge issued the old tail without seeing
-  // the new link, so the new slot still becomes the head.
-  assign commit_write = commit_valid
-                      & (~head_valid[commit_zone]
-                         | (issue_valid & issue_drop & (issue_zone == commit_zone)));
+  // HEAD WRITE REQUESTS
+  // A commit is sent to its zone as it is and tested there against the zone's
+  // head valid bit. Rewind and recovery heads always write.
+  assign head_request = update_rewind | rec_head_write;
+  assign head_request_zone = update_rewind ? update_zone : rec_head_zone;
+  assign head_request_slot = update_rewind ? update_slot : rec_head_slot;
 
-  assign head_we = commit_write | update_rewind | rec_head_write;
-
-  // The data select uses the commit request rather than the late head check,
-  // so the wide write bus is off the drain path.
-  always_comb begin
-    if (commit_valid) begin
-      head_wzone = commit_zone;
-      head_wslot = commit_slot;
-    end else if (update_rewind) begin
-      head_wzone = update_zone;
-      head_wslot = update_slot;
-    end else begin
-      head_wzone = rec_head_zone;
-      head_wslot = rec_head_slot;
-    end
-  end
-
-  // COUNT AND POINTER WRITE PORTS
-  // The drain writes on phase 1 cycles and the verify on phase 0 cycles, and
+  // COUNT AND POINTER WRITE REQUESTS
+  // The drain requests on phase 1 cycles and the verify on phase 0 cycles, and
   // the recovery walk runs only while both are stopped. The data buses select
-  // by phase so that the late issue decision reaches only the gate enables.
+  // by phase so that the late issue decision reaches only the enables.
   assign out_we = issue_valid | update_out_write | rec_walk_write;
   assign drain_port = phase & ~recovering;
   assign out_wzone = drain_port ? issue_zone : (update_out_write ? update_zone : rec_b_zone);
@@ -480,18 +547,49 @@ module wsb_slot_manager
   assign issued_wslot = phase ? issue_slot : update_slot;
   assign no_entry_we = update_no_entry_set | update_no_entry_clear;
 
+  // PENDING WRITES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending.head_valid <= head_request;
+      pending.head_zone <= head_request_zone;
+      pending.commit_valid <= commit_valid;
+      pending.commit_zone <= commit_zone;
+      pending.head_slot <= commit_valid ? commit_slot : head_request_slot;
+      pending.drop_valid <= issue_valid & issue_drop;
+      pending.drop_zone <= issue_zone;
+      pending.out_valid <= out_we;
+      pending.out_zone <= out_wzone;
+      pending.out_value <= out_wvalue;
+      pending.discard_valid <= discard_we;
+      pending.discard_zone <= discard_wzone;
+      pending.discard_value <= discard_wvalue;
+      pending.retire_value <= retire_wvalue;
+      pending.issued_valid <= issued_we;
+      pending.issued_slot <= issued_wslot;
+      pending.issued_value <= phase;
+      pending.no_entry_valid <= no_entry_we;
+      pending.no_entry_slot <= update_slot;
+      pending.no_entry_value <= update_no_entry_set;
+      pending.window_clear <= window_clear;
+    end
+  end
+
   // ZONE SELECTS
-  assign head_select = zone_select(head_we, head_wzone);
+  // Decoded in the cycle of the request and registered beside each zone's
+  // gates. The candidate's select is kept decoded beside cand_zone (loaded on
+  // the same edge), so the refill and the eligibility vector need no decode.
+  assign commit_select = zone_select(commit_valid, commit_zone);
+  assign head_select = zone_select(head_request, head_request_zone);
   assign retire_select = zone_select(retire_we, retire_wzone);
   assign out_select = zone_select(out_we, out_wzone);
   assign discard_select = zone_select(discard_we, discard_wzone);
   assign drop_select = zone_select(issue_valid & issue_drop, issue_zone);
-  assign rewind_select = zone_select(update_rewind, update_zone);
-  assign alloc_select = zone_select(alloc_valid, alloc_zone);
-  // The candidate's select is kept decoded beside cand_zone (loaded on the
-  // same edge), so that the eligibility vector does not wait for a decode.
+
   for (genvar zone = 0; zone < ZONES; zone++) begin : g_cand_select
     assign cand_select[zone] = cand_valid & cand_high_q[zone/16] & cand_low_q[zone%16];
+    assign alloc_select[zone] = alloc_valid & cand_select[zone];
   end
 
   // PER-ZONE TABLES
@@ -502,14 +600,43 @@ module wsb_slot_manager
     logic retire_clk;
     logic out_clk;
     logic discard_clk;
-    logic head_set;
-    logic head_clear;
-    logic window_set;
-    logic window_clear_here;
+    logic commit_q;
+    logic head_write_q;
+    logic drop_q;
+    logic retire_enable_q;
+    logic out_enable_q;
+    logic discard_enable_q;
+    logic alloc_q;
+    logic head_enable;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        commit_q <= 1'b0;
+        head_write_q <= 1'b0;
+        drop_q <= 1'b0;
+        retire_enable_q <= 1'b0;
+        out_enable_q <= 1'b0;
+        discard_enable_q <= 1'b0;
+        alloc_q <= 1'b0;
+      end else begin
+        commit_q <= commit_select[zone];
+        head_write_q <= head_select[zone];
+        drop_q <= drop_select[zone];
+        retire_enable_q <= retire_select[zone];
+        out_enable_q <= out_select[zone];
+        discard_enable_q <= discard_select[zone];
+        alloc_q <= alloc_select[zone];
+      end
+    end
+
+    // An admit sets the head only when the zone has none. A drop on the same
+    // edge issued the old tail without seeing the new link, so the new slot
+    // still becomes the head.
+    assign head_enable = head_write_q | (commit_q & (~head_valid[zone] | drop_q));
 
     wsb_clock_gate u_head_gate (
         .clk        (clk),
-        .enable     (head_select[zone]),
+        .enable     (head_enable),
         .test_enable(scan_en),
         .gated_clk  (head_clk)
     );
@@ -520,27 +647,27 @@ module wsb_slot_manager
     logic [4:0] discard_q;
 
     always_ff @(posedge head_clk) begin
-      head_q <= head_wslot;
+      head_q <= pending.head_slot;
     end
 
     assign head_slot[zone] = head_q;
 
     wsb_clock_gate u_retire_gate (
         .clk        (clk),
-        .enable     (retire_select[zone]),
+        .enable     (retire_enable_q),
         .test_enable(scan_en),
         .gated_clk  (retire_clk)
     );
 
     always_ff @(posedge retire_clk) begin
-      retire_q <= retire_wvalue;
+      retire_q <= pending.retire_value;
     end
 
     assign retire[zone] = retire_q;
 
     wsb_clock_gate u_out_gate (
         .clk        (clk),
-        .enable     (out_select[zone]),
+        .enable     (out_enable_q),
         .test_enable(scan_en),
         .gated_clk  (out_clk)
     );
@@ -549,7 +676,7 @@ module wsb_slot_manager
       if (!rst_n) begin
         out_q <= 5'd0;
       end else begin
-        out_q <= out_wvalue;
+        out_q <= pending.out_value;
       end
     end
 
@@ -557,7 +684,7 @@ module wsb_slot_manager
 
     wsb_clock_gate u_discard_gate (
         .clk        (clk),
-        .enable     (discard_select[zone]),
+        .enable     (discard_enable_q),
         .test_enable(scan_en),
         .gated_clk  (discard_clk)
     );
@@ -566,44 +693,53 @@ module wsb_slot_manager
       if (!rst_n) begin
         discard_q <= 5'd0;
       end else begin
-        discard_q <= discard_wvalue;
+        discard_q <= pending.discard_value;
       end
     end
 
     assign discard[zone] = discard_q;
 
-    assign head_set = head_select[zone];
-    assign head_clear = drop_select[zone];
-    assign window_set = alloc_select[zone];
-    assign window_clear_here = window_clear | drop_select[zone] | rewind_select[zone];
-
+    // A recovery head write also clears the in-window bit. No candidate is
+    // loaded during recovery, so the early clear is never seen.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_valid[zone] <= 1'b0;
         in_window[zone] <= 1'b0;
       end else begin
-        head_valid[zone] <= head_set | (head_valid[zone] & ~head_clear);
-        in_window[zone] <= window_set | (in_window[zone] & ~window_clear_here);
+        head_valid[zone] <= head_enable | (head_valid[zone] & ~drop_q);
+        in_window[zone] <= alloc_q | (in_window[zone] & ~(pending.window_clear | drop_q | head_write_q));
       end
     end
 
     assign eligible[zone] = head_valid[zone] & ~in_window[zone]
                           & (outstanding[zone] != 5'(ZONE_CAP))
-                          & ~cand_select[zone];
+                          & ~cand_select[zone] & ~alloc_q;
     assign out_pending[zone] = out_q != 5'd0;
-    assign busy_vector[zone] = head_valid[zone] | out_pending[zone] | (discard_q != 5'd0);
+    assign discard_pending[zone] = discard_q != 5'd0;
   end
 
   // PER-SLOT VECTORS
   for (genvar word = 0; word < 32; word++) begin : g_word
     logic issued_clk;
     logic no_entry_clk;
+    logic issued_enable_q;
+    logic no_entry_enable_q;
     logic [31:0] issued_q;
     logic [31:0] no_entry_q;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issued_enable_q <= 1'b0;
+        no_entry_enable_q <= 1'b0;
+      end else begin
+        issued_enable_q <= issued_we && issued_wslot[9:5] == 5'(word);
+        no_entry_enable_q <= no_entry_we && update_slot[9:5] == 5'(word);
+      end
+    end
+
     wsb_clock_gate u_issued_gate (
         .clk        (clk),
-        .enable     (issued_we && issued_wslot[9:5] == 5'(word)),
+        .enable     (issued_enable_q),
         .test_enable(scan_en),
         .gated_clk  (issued_clk)
     );
@@ -612,7 +748,7 @@ module wsb_slot_manager
       if (!rst_n) begin
         issued_q <= 32'd0;
       end else begin
-        issued_q[issued_wslot[4:0]] <= phase;
+        issued_q[pending.issued_slot[4:0]] <= pending.issued_value;
       end
     end
 
@@ -620,7 +756,7 @@ module wsb_slot_manager
 
     wsb_clock_gate u_no_entry_gate (
         .clk        (clk),
-        .enable     (no_entry_we && update_slot[9:5] == 5'(word)),
+        .enable     (no_entry_enable_q),
         .test_enable(scan_en),
         .gated_clk  (no_entry_clk)
     );
@@ -629,7 +765,7 @@ module wsb_slot_manager
       if (!rst_n) begin
         no_entry_q <= 32'd0;
       end else begin
-        no_entry_q[update_slot[4:0]] <= update_no_entry_set;
+        no_entry_q[pending.no_entry_slot[4:0]] <= pending.no_entry_value;
       end
     end
 
@@ -650,138 +786,192 @@ module wsb_slot_manager
 
   assign no_entry_clear = no_entry_count_next == 11'd0;
 
-  // LOOKUPS
-  // busy_zone is the zone of the descriptor one stage ahead of the decision;
-  // its select is registered decoded, so busy belongs to the zone decided in
-  // this cycle and is read through an AND-OR tree off flops.
-  always_ff @(posedge clk) begin
+  // ZONE BUSY READ
+  // busy_zone is the stage 0 zone. Each group of 16 zones reads its member in
+  // stage 0, the group is selected in stage 1 and busy answers in stage 2.
+  // The writes that land while the read is in flight are overlaid, so busy
+  // equals a read of the current tables in stage 2.
+  always_comb begin
     for (int index = 0; index < 16; index++) begin
-      busy_high_q[index] <= busy_zone[7:4] == 4'(index);
-      busy_low_q[index] <= busy_zone[3:0] == 4'(index);
+      busy_low[index] = busy_zone[3:0] == 4'(index);
     end
   end
 
-  for (genvar zone = 0; zone < ZONES; zone++) begin : g_busy_select
-    assign busy_select[zone] = busy_high_q[zone/16] & busy_low_q[zone%16];
+  for (genvar group = 0; group < 16; group++) begin : g_busy_group
+    always_comb begin
+      busy_part[group] = 3'd0;
+      for (int member = 0; member < 16; member++) begin
+        busy_part[group] = busy_part[group]
+                         | ({3{busy_low[member]}}
+                            & {head_valid[group*16+member], out_pending[group*16+member], discard_pending[group*16+member]});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      busy_part_q[group] <= busy_part[group];
+    end
   end
 
-  assign busy = |(busy_vector & busy_select);
-  // The verify, the finder and the recovery walk each have their own read.
-  // The verify registers its lookup zone from the slot word every cycle, so the
-  // same word is registered here decoded and look_zone itself is not used.
+  // The overlay of the stage 0 writes is registered as a mask and values:
+  // a field comes out the same from both starting values only when written.
+  always_ff @(posedge clk) begin
+    busy_zone_1q <= busy_zone;
+    busy_zone_2q <= busy_zone_1q;
+    for (int index = 0; index < 16; index++) begin
+      busy_high_q[index] <= busy_zone[7:4] == 4'(index);
+    end
+    busy_early_q <= busy_after(3'b000, busy_zone, pending);
+    busy_early_write_q <= ~(busy_after(3'b000, busy_zone, pending) ^ busy_after(3'b111, busy_zone, pending));
+    busy_field_q <= busy_after((busy_early_write_q & busy_early_q) | (~busy_early_write_q & busy_select_1),
+                               busy_zone_1q, pending);
+  end
+
+  always_comb begin
+    busy_select_1 = 3'd0;
+    for (int group = 0; group < 16; group++) begin
+      busy_select_1 = busy_select_1 | ({3{busy_high_q[group]}} & busy_part_q[group]);
+    end
+  end
+
+  assign busy_field = busy_after(busy_field_q, busy_zone_2q, pending);
+  assign busy = |busy_field;
+
+  // VERIFY LOOKUP
+  // The verify's slot word is captured at p+2. The groups read the zone's
+  // counts in that cycle, and look_out and look_discard are selected at p+3
+  // from the groups, with the writes of both cycles overlaid.
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      lookup_low[index] = port_desc.zone[3:0] == 4'(index);
+    end
+  end
+
+  for (genvar group = 0; group < 16; group++) begin : g_lookup_group
+    always_comb begin
+      lookup_part_out[group] = 5'd0;
+      lookup_part_discard[group] = 5'd0;
+      for (int member = 0; member < 16; member++) begin
+        lookup_part_out[group] = lookup_part_out[group] | ({5{lookup_low[member]}} & outstanding[group*16+member]);
+        lookup_part_discard[group] = lookup_part_discard[group] | ({5{lookup_low[member]}} & discard[group*16+member]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lookup_part_out_q[group] <= lookup_part_out[group];
+      lookup_part_discard_q[group] <= lookup_part_discard[group];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 16; index++) begin
       lookup_high_q[index] <= port_desc.zone[7:4] == 4'(index);
-      lookup_low_q[index] <= port_desc.zone[3:0] == 4'(index);
     end
+    lookup_out_hit_q <= pending.out_valid && pending.out_zone == port_desc.zone;
+    lookup_out_value_q <= pending.out_value;
+    lookup_discard_hit_q <= pending.discard_valid && pending.discard_zone == port_desc.zone;
+    lookup_discard_value_q <= pending.discard_value;
   end
 
-  assign walk_select = zone_select(1'b1, rec_index[7:0]);
-
-  for (genvar zone = 0; zone < ZONES; zone++) begin : g_finder_select
-    assign lookup_select[zone] = lookup_high_q[zone/16] & lookup_low_q[zone%16];
-    assign finder_select[zone] = finder_high_q[zone/16] & finder_low_q[zone%16];
-  end
-
-  // Table reads are decoded AND-OR trees, which map smaller than a mux tree.
   always_comb begin
-    look_out = 5'd0;
-    look_discard = 5'd0;
-    finder_head = 10'd0;
-    finder_out = 5'd0;
-    walk_retire = 10'd0;
-    walk_pending = 1'b0;
-    for (int zone = 0; zone < ZONES; zone++) begin
-      look_out = look_out | ({5{lookup_select[zone]}} & outstanding[zone]);
-      look_discard = look_discard | ({5{lookup_select[zone]}} & discard[zone]);
-      finder_head = finder_head | ({10{finder_select[zone]}} & head_slot[zone]);
-      finder_out = finder_out | ({5{finder_select[zone]}} & outstanding[zone]);
-      walk_retire = walk_retire | ({10{walk_select[zone]}} & retire[zone]);
-      walk_pending = walk_pending | (walk_select[zone] & out_pending[zone]);
+    lookup_out_select = 5'd0;
+    lookup_discard_select = 5'd0;
+    for (int group = 0; group < 16; group++) begin
+      lookup_out_select = lookup_out_select | ({5{lookup_high_q[group]}} & lookup_part_out_q[group]);
+      lookup_discard_select = lookup_discard_select | ({5{lookup_high_q[group]}} & lookup_part_discard_q[group]);
     end
   end
 
-  assign look_no_entry = no_entry[look_slot[9:5]][look_slot[4:0]];
+  assign look_out = out_after(lookup_out_hit_q ? lookup_out_value_q : lookup_out_select, look_zone, pending);
+  assign look_discard = discard_after(lookup_discard_hit_q ? lookup_discard_value_q : lookup_discard_select,
+                                      look_zone, pending);
+  assign look_no_entry = (pending.no_entry_valid && pending.no_entry_slot == look_slot)
+                       ? pending.no_entry_value
+                       : no_entry[look_slot[9:5]][look_slot[4:0]];
 
   // REFILL FINDER
-  // Stage 1 picks a group of eight zones round-robin from last cycle's group
-  // summary, stage 2 picks a zone in it, stage 3 reads the zone's head and
-  // count. A candidate loads in phase 0 and is taken by a refill in phase 1.
-  // A zone outside the window only becomes ineligible by being loaded, so
-  // stage 3 needs no second check: the zone of a load on the edge before is
-  // held back by cand_valid.
-  for (genvar group = 0; group < 32; group++) begin : g_group
-    assign group_any[group] = |eligible[group*8+:8];
+  // Each group of 16 zones picks its lowest eligible zone and reads its head
+  // and count. The next stage drops a group that holds the candidate and picks
+  // a group round-robin. A candidate loads in phase 0 and is taken by a
+  // refill in phase 1. Head and count writes that land while a read is in
+  // flight are overlaid at each stage.
+  for (genvar group = 0; group < 16; group++) begin : g_finder_group
+    always_comb begin
+      group_found[group] = |eligible[group*16+:16];
+      group_member[group] = 4'd0;
+      for (int member = 15; member >= 0; member--) begin
+        if (eligible[group*16+member]) begin
+          group_member[group] = 4'(member);
+        end
+      end
+      group_head[group] = head_after(head_slot[group*16+32'(group_member[group])],
+                                     {4'(group), group_member[group]}, pending);
+      group_count[group] = out_after(outstanding[group*16+32'(group_member[group])],
+                                     {4'(group), group_member[group]}, pending);
+    end
+
+    always_ff @(posedge clk) begin
+      group_member_q[group] <= group_member[group];
+      group_head_q[group] <= group_head[group];
+      group_count_q[group] <= group_count[group];
+    end
+
+    // A zone loaded on the edge before is the candidate now and is dropped
+    // here, because its in-window bit is not set until the refill.
+    assign group_ready[group] = group_found_q[group]
+                              & ~(cand_valid & cand_high_q[group] & cand_low_q[group_member_q[group]]);
+    assign group_head_now[group] = head_after(group_head_q[group], {4'(group), group_member_q[group]}, pending);
+    assign group_count_now[group] = out_after(group_count_q[group], {4'(group), group_member_q[group]}, pending);
   end
 
   always_comb begin
-    finder_group = 5'd0;
+    finder_group = 4'd0;
     finder_found = 1'b0;
-    for (int group = 31; group >= 0; group--) begin
-      if (group_any_q[group]) begin
-        finder_group = 5'(group);
+    for (int group = 15; group >= 0; group--) begin
+      if (group_ready[group]) begin
+        finder_group = 4'(group);
         finder_found = 1'b1;
       end
     end
-    for (int group = 31; group >= 0; group--) begin
-      if (group_any_q[group] && 5'(group) >= rr_group) begin
-        finder_group = 5'(group);
+    for (int group = 15; group >= 0; group--) begin
+      if (group_ready[group] && 4'(group) >= rr_group) begin
+        finder_group = 4'(group);
       end
     end
   end
 
-  assign group_bits = eligible[finder_group_q*8+:8];
-
-  always_comb begin
-    finder_member = 3'd0;
-    for (int member = 7; member >= 0; member--) begin
-      if (group_bits[member]) begin
-        finder_member = 3'(member);
-      end
-    end
-  end
-
-  assign member_found = finder_valid_q & (|group_bits);
-  assign next_zone = {finder_group_q, finder_member};
+  assign next_head_now = head_after(next_head_q, next_zone_q, pending);
+  assign next_count_now = out_after(next_count_q, next_zone_q, pending);
   assign cand_load = next_found_q & ~phase & ~cand_valid & ~recovering & init_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_any_q <= 32'd0;
-      finder_group_q <= 5'd0;
-      finder_valid_q <= 1'b0;
+      group_found_q <= 16'd0;
       next_found_q <= 1'b0;
-      rr_group <= 5'd0;
+      rr_group <= 4'd0;
       cand_valid <= 1'b0;
     end else begin
-      group_any_q <= group_any;
-      finder_group_q <= finder_group;
-      finder_valid_q <= finder_found;
-      next_found_q <= member_found;
+      group_found_q <= group_found;
+      next_found_q <= finder_found;
       if (recovering) begin
         cand_valid <= 1'b0;
       end else if (cand_load) begin
         cand_valid <= 1'b1;
-        rr_group <= next_zone_q[7:3] + 5'd1;
+        rr_group <= next_zone_q[7:4] + 4'd1;
       end else if (alloc_valid) begin
         cand_valid <= 1'b0;
       end
     end
   end
 
-  // The read select of the next zone is registered decoded, to keep the
-  // compares off the 256-way reads.
   always_ff @(posedge clk) begin
-    next_zone_q <= next_zone;
-    for (int index = 0; index < 16; index++) begin
-      finder_high_q[index] <= finder_group_q[4:1] == 4'(index);
-      finder_low_q[index] <= {finder_group_q[0], finder_member} == 4'(index);
-    end
+    next_zone_q <= {finder_group, group_member_q[finder_group]};
+    next_head_q <= group_head_now[finder_group];
+    next_count_q <= group_count_now[finder_group];
   end
 
-  // A head or count written on the load edge is taken from the write port,
-  // and later writes to the candidate zone keep the candidate current. The
-  // load is in phase 0, where only the verify writes heads and counts, so its
+  // A head or count written on the load edge is taken from the request, and
+  // later requests to the candidate zone keep the candidate current. The load
+  // is in phase 0, where only the verify writes heads and counts, so its
   // bypass compares the verify update alone and stays off the drain paths.
   always_ff @(posedge clk) begin
     if (cand_load) begin
@@ -790,17 +980,57 @@ module wsb_slot_manager
         cand_high_q[index] <= next_zone_q[7:4] == 4'(index);
         cand_low_q[index] <= next_zone_q[3:0] == 4'(index);
       end
-      cand_slot <= (update_rewind && update_zone == next_zone_q) ? update_slot : finder_head;
-      cand_count <= (update_out_write && update_zone == next_zone_q) ? update_out : finder_out;
+      cand_slot <= (update_rewind && update_zone == next_zone_q) ? update_slot : next_head_now;
+      cand_count <= (update_out_write && update_zone == next_zone_q) ? update_out : next_count_now;
     end else begin
-      if (head_we && head_wzone == cand_zone) begin
-        cand_slot <= head_wslot;
+      if (head_request && head_request_zone == cand_zone) begin
+        cand_slot <= head_request_slot;
       end
       if (out_we && out_wzone == cand_zone) begin
         cand_count <= out_wvalue;
       end
     end
   end
+
+  // WALK READ
+  // The groups read the zone of the next step, so the walk's read cycle only
+  // selects a group.
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      walk_low[index] = rec_index_next[3:0] == 4'(index);
+    end
+  end
+
+  for (genvar group = 0; group < 16; group++) begin : g_walk_group
+    logic [9:0] part_retire;
+
+    always_comb begin
+      part_retire = 10'd0;
+      for (int member = 0; member < 16; member++) begin
+        part_retire = part_retire | ({10{walk_low[member]}} & retire[group*16+member]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      walk_part_retire_q[group] <= part_retire;
+      walk_part_pending_q[group] <= |(walk_low & out_pending[group*16+:16]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 16; index++) begin
+      walk_high_q[index] <= rec_index_next[7:4] == 4'(index);
+    end
+  end
+
+  always_comb begin
+    walk_retire = 10'd0;
+    for (int group = 0; group < 16; group++) begin
+      walk_retire = walk_retire | ({10{walk_high_q[group]}} & walk_part_retire_q[group]);
+    end
+  end
+
+  assign walk_pending = |(walk_high_q & walk_part_pending_q);
 
   // RECOVERY WALK
   // After a formatter reset the window heads are written back first, then
