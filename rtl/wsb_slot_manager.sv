@@ -173,11 +173,9 @@ module wsb_slot_manager
     logic [7:0] discard_zone;
     logic [4:0] discard_value;
     logic [9:0] retire_value;
-    logic       issued_valid;
-    logic [9:0] issued_slot;
+    logic [4:0] issued_bit;
     logic       issued_value;
-    logic       no_entry_valid;
-    logic [9:0] no_entry_slot;
+    logic [4:0] no_entry_bit;
     logic       no_entry_value;
     logic       window_clear;
   } pending_t;
@@ -509,11 +507,11 @@ module wsb_slot_manager
 
   // The rewrite flag of a fetched slot is looked up while its words are read,
   // so it arrives together with them.
+  // The issue pending in this cycle is that of the winner's head, never the
+  // fetched slot, so the read needs no overlay.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_rewrite <= 1'b0;
-    end else if (pending.issued_valid && pending.issued_slot == fetch_slot_q) begin
-      fetch_rewrite <= pending.issued_value;
     end else begin
       fetch_rewrite <= issued[fetch_slot_q[9:5]][fetch_slot_q[4:0]];
     end
@@ -566,11 +564,9 @@ module wsb_slot_manager
       pending.discard_zone <= discard_wzone;
       pending.discard_value <= discard_wvalue;
       pending.retire_value <= retire_wvalue;
-      pending.issued_valid <= issued_we;
-      pending.issued_slot <= issued_wslot;
+      pending.issued_bit <= issued_wslot[4:0];
       pending.issued_value <= phase;
-      pending.no_entry_valid <= no_entry_we;
-      pending.no_entry_slot <= update_slot;
+      pending.no_entry_bit <= update_slot[4:0];
       pending.no_entry_value <= update_no_entry_set;
       pending.window_clear <= window_clear;
     end
@@ -748,7 +744,7 @@ module wsb_slot_manager
       if (!rst_n) begin
         issued_q <= 32'd0;
       end else begin
-        issued_q[pending.issued_slot[4:0]] <= pending.issued_value;
+        issued_q[pending.issued_bit] <= pending.issued_value;
       end
     end
 
@@ -765,7 +761,7 @@ module wsb_slot_manager
       if (!rst_n) begin
         no_entry_q <= 32'd0;
       end else begin
-        no_entry_q[pending.no_entry_slot[4:0]] <= pending.no_entry_value;
+        no_entry_q[pending.no_entry_bit] <= pending.no_entry_value;
       end
     end
 
@@ -884,9 +880,9 @@ module wsb_slot_manager
   assign look_out = out_after(lookup_out_hit_q ? lookup_out_value_q : lookup_out_select, look_zone, pending);
   assign look_discard = discard_after(lookup_discard_hit_q ? lookup_discard_value_q : lookup_discard_select,
                                       look_zone, pending);
-  assign look_no_entry = (pending.no_entry_valid && pending.no_entry_slot == look_slot)
-                       ? pending.no_entry_value
-                       : no_entry[look_slot[9:5]][look_slot[4:0]];
+  // The no-entry write pending at p+3 is that of the previous last result,
+  // which belongs to another slot, so this read needs no overlay.
+  assign look_no_entry = no_entry[look_slot[9:5]][look_slot[4:0]];
 
   // REFILL FINDER
   // Each group of 16 zones picks its lowest eligible zone and reads its head
