@@ -56,7 +56,8 @@ selftest: | $(BUILD)/mutants
 	$(call expect_error,pipeline,no-zone-bypass,s/if pipe\[2\].valid & pipe\[2\].zone = z then/if false then/)
 	$(call expect_error,pipeline,no-young-stall,s/if window\[z\].head = NONE | window\[z\].headYoung then/if window[z].head = NONE then/)
 	$(call expect_error,pipeline,no-half-write,s/      bitmap\[s\] := take.mask;/      bitmap[s] := false;/)
-	$(call expect_error,pipeline,reset-checks-count-only,s/if window\[z\].head = NONE & outstanding\[z\] = 0 & discard\[z\] = 0 & e.early = NONE then/if outstanding[z] = 0 \& e.early = NONE then/)
+	$(call expect_error,pipeline,reset-checks-count-only,s/if !d.seenHead & !d.seenOut & !d.seenDiscard & e.early = NONE then/if !d.seenOut \& e.early = NONE then/)
+	$(call expect_error,pipeline,no-busy-overlay,s/  if pipe\[0\].valid & pipe\[0\].zone = z then/  if false then/)
 
 clean:
 	rm -rf $(BUILD)

@@ -2,6 +2,10 @@
 -- and five minutes. Left out are the bypass zone compare, two zones sharing
 -- the drain read ports, and a full PRT (no-entry hold), which the message
 -- model covers. Resets, recovery and the rewrite flag are not modelled here.
+-- The chain-busy read is taken at edge 1, as the RTL's split read starts in
+-- stage 0, and the head and count writes up to the decision are overlaid. The
+-- tables are written at the edges where writes take effect: the pending-write
+-- stage in front of them is not modelled.
 
 -- SIZES
 const
@@ -43,6 +47,9 @@ type
     wide: boolean;       -- more than 32 sectors, two result halves
     hit: boolean;        -- PRT match
     entry: ZoneWord;     -- zone word sampled at edge 1
+    seenHead: boolean;   -- busy read from edge 1, with later writes overlaid
+    seenOut: boolean;
+    seenDiscard: boolean;
     status: Status;
     slot: SlotRef;
     behind: SlotRef;     -- old tail, NONE when the chain was empty
@@ -150,6 +157,22 @@ begin
   r.valid := false;
 end;
 
+-- The busy read starts at edge 1 and answers at edge 3. Every write of the
+-- zone's head, outstanding or discard count in between is overlaid.
+procedure ReadBusy(var d: Descriptor);
+begin
+  d.seenHead := window[d.zone].head != NONE;
+  d.seenOut := outstanding[d.zone] > 0;
+  d.seenDiscard := discard[d.zone] > 0;
+end;
+
+procedure Overlay(z: Zone);
+begin
+  if pipe[0].valid & pipe[0].zone = z then
+    ReadBusy(pipe[0]);
+  end;
+end;
+
 -- SEQUENTIAL REFERENCE
 function Expected(d: Descriptor): Status;
 begin
@@ -184,7 +207,7 @@ begin
   d.behind := NONE;
 
   if d.kind = RESET then
-    if window[z].head = NONE & outstanding[z] = 0 & discard[z] = 0 & e.early = NONE then
+    if !d.seenHead & !d.seenOut & !d.seenDiscard & e.early = NONE then
       d.status := CFG_DONE;
       d.update.wp := 0;
     else
@@ -202,7 +225,7 @@ begin
     prefetch := NONE;
     if d.offset = e.wp then
       d.status := ADMITTED;
-      if window[z].head != NONE | outstanding[z] > 0 then d.behind := e.tail; end;
+      if d.seenHead | d.seenOut then d.behind := e.tail; end;
       d.update.wp := d.offset + 1;
       d.update.tail := d.slot;
       if e.early != NONE & d.offset + 1 = e.earlyOffset then
@@ -217,6 +240,10 @@ begin
       d.update.earlyOffset := d.offset;
     end;
   end;
+
+  undefine d.seenHead;
+  undefine d.seenOut;
+  undefine d.seenDiscard;
 
   -- A release between match and decision may still refuse the write.
   expected := Expected(d);
@@ -318,6 +345,7 @@ begin
     end;
   end;
   if !placed then noEntry[s] := true; end;
+  Overlay(z);
 end;
 
 procedure Release(z: Zone; s: Slot);
@@ -337,6 +365,7 @@ begin
   undefine slotUse[s];
   slotUse[s].use := FREE;
   ref[z].held := ref[z].held - 1;
+  Overlay(z);
 end;
 
 procedure Act(var bitmapPort: 0..3);
@@ -348,6 +377,7 @@ begin
   if discard[z] > 0 then
     assert !act.live "result to be acted on was discarded";
     discard[z] := discard[z] - 1;
+    Overlay(z);
     return;
   end;
   assert act.live & slotUse[s].use = ISSUED "result of a rewound command acted on";
@@ -389,7 +419,10 @@ begin
       zoneWrite := Port(zoneWrite);
       zoneRam[d.zone] := d.update;
     end;
-    if d.status = ADMITTED then LinkAtEdgeFour(d, linkA); end;
+    if d.status = ADMITTED then
+      LinkAtEdgeFour(d, linkA);
+      Overlay(d.zone);
+    end;
   end;
 
   if pipe[0].valid then event := true; end;
@@ -425,6 +458,7 @@ begin
   if pipe[0].valid then
     zoneRead := Port(zoneRead);
     pipe[0].entry := zoneRam[pipe[0].zone];
+    ReadBusy(pipe[0]);
   end;
 
   -- drain issue or next-pointer fetch, reading the words before edge 5 writes
@@ -468,6 +502,7 @@ begin
         window[drainZone].fetch := FETCHING;
       end;
       if n = NONE then window[drainZone].headYoung := false; end;
+      Overlay(drainZone);
     end;
   end;
 
