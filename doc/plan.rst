@@ -176,7 +176,9 @@ the sustained rate is one admit, one issue and one retire every two cycles.
 Edges below are counted from the first edge of each pipeline. Even edges start
 a phase 0 cycle and odd edges a phase 1 cycle. The drain and the admit commit
 act on even edges and the verify on odd edges, so no table needs more than one
-write port.
+write port. A write to the tables in flops of section Tables in flops takes
+effect on that edge in a pending-write stage and reaches the table one edge
+later (section Pending writes).
 
 Admit
 ~~~~~
@@ -189,14 +191,15 @@ after it.
 ====  ============================================================================
 edge  step
 ====  ============================================================================
-0     Stage 0: the zone number drives the zone-table address, ``end = offset + L``
-      is computed and the packet is decoded.
+0     Stage 0: the zone number drives the zone-table address and the groups of
+      the busy read, ``end = offset + L`` is computed and the packet is
+      decoded.
 1     The zone table samples the address. Stage 1: the range is matched against
-      every PRT entry, and the previous descriptor's write-back is compared for
-      the zone-table bypass.
-2     Zone word captured, match bits registered. Stage 2: bypass select,
-      write-pointer, capacity and early-write checks, PRT hit, chain-busy lookup
-      and bank choice.
+      every PRT entry, the previous descriptor's write-back is compared for the
+      zone-table bypass, and the busy read selects its group.
+2     Zone word captured, match bits and busy registered. Stage 2: bypass
+      select, write-pointer, capacity and early-write checks, PRT hit, chain
+      busy and bank choice.
 3     Decision registered and the prefetched slot taken. In the phase 1 cycle
       that follows, the zone word is written back and the new slot's descriptor
       and link words are written on port A.
@@ -205,9 +208,10 @@ edge  step
       next field is written (link port A, bit mask).
 5     Old-tail write sampled. In the phase 1 cycle that follows, the commit is
       presented to the head table and the drain window.
-6     Commit registered. The new slot becomes the zone's head if the zone has
-      no unissued slot, and a window entry whose head is the old tail takes the
-      new slot as its next.
+6     Commit registered, in the zone's commit flop. A window entry whose head is
+      the old tail takes the new slot as its next.
+7     The new slot is written as the zone's head if the zone has no unissued
+      slot.
 ====  ============================================================================
 
 The response is valid at edge 4. With the wait after an odd acceptance this is
@@ -244,12 +248,13 @@ e+1          Winner registered. In the phase 1 cycle the command is pushed to
              has no next slot or there is no winner.
 e+2          Command written into the bridge FIFO. The entry advances to its
              next slot or is dropped. The outstanding count, the issued bit and,
-             for the first outstanding command, the retire pointer are written.
-             A refill allocates a free entry. The fetch is sampled by descriptor
-             and link port B, and the fetched slot's issued bit is looked up in
-             the following cycle.
+             for the first outstanding command, the retire pointer take effect
+             in the pending-write stage. A refill allocates a free entry. The
+             fetch is sampled by descriptor and link port B, and the fetched
+             slot's issued bit is looked up in the following cycle.
 e+3          Fetch words captured with the rewrite flag. The next winner may be
              the same entry, which then takes its command from this capture.
+             The zone's tables and the issued bit are written.
 e+4          An entry that was not issued again is filled from the capture.
 ===========  ================================================================
 
@@ -272,9 +277,14 @@ entry's own issue and overwritten by every verify update of that zone, so the
 cap needs no table lookup.
 
 The finder refills free entries from parked zones (head valid, not in the
-window, outstanding below 31) in round-robin order. Stage 1 picks a group of
-eight zones from a registered summary and stage 2 picks the zone. The candidate
-with its head slot and count is loaded in phase 0 and taken in phase 1.
+window or being allocated to it, outstanding below 31) in round-robin order
+over 16 groups of 16 zones. In its first stage every group picks its lowest
+eligible zone and reads that zone's head slot and count. The second stage
+drops a group whose zone is the current candidate and picks a group
+round-robin. The candidate is loaded in phase 0 and taken in phase 1. A zone
+loaded on one edge is the candidate in the next cycle, where its group is
+dropped, and after the refill its allocation flop and then its in-window bit
+keep it out, so a zone never holds two entries.
 
 Verify
 ~~~~~~
@@ -289,13 +299,15 @@ p+1         After a last result the bitmap word is written to zero (phase 1),
             whatever the outcome.
 p+2         Bitmap word, descriptor and link words captured. Pass check from the
             length, the bitmap and the last mask. Guard end computed with
-            ``sectors_per_track``.
-p+3         Outstanding, discard and no-entry lookups. Owner match in the PRT.
-            A drain issue of the same zone on edge p+4 is flagged.
+            ``sectors_per_track``. The groups read the zone's outstanding and
+            discard counts.
+p+3         Counts selected from the groups, no-entry lookup. Owner match in
+            the PRT. A drain issue of the same zone on edge p+4 is flagged.
 p+4         Decision: discard, release or rewind (phase 0).
-p+5         Every update lands on this edge: counts, retire pointer, head,
-            window entry, issued and no-entry bits, PRT insert or removal. A
-            release pushes the slot in the following phase 1 cycle.
+p+5         Every update takes effect on this edge: counts, retire pointer,
+            head, window entry, issued and no-entry bits, PRT insert or
+            removal. A release pushes the slot in the following phase 1 cycle.
+p+6         The zone's tables and the slot's bits are written.
 ==========  =================================================================
 
 A last result of a zone with a non-zero discard count only decrements it.
@@ -326,18 +338,79 @@ zone walk         256         a zone with commands outstanding gets
                               every zone gets outstanding 0 and discard 0
 ================  ==========  ===============================================
 
-Each step reads in one cycle and writes in the next. A head write waits one
-cycle when an admit commit holds the head port, so recovery takes about 290
-cycles (est.). A new ``fmt_down`` restarts it from the writeback. The writeback
-is needed because the head table does not follow the window. While a zone is
-in the window its head valid bit stays set and the entry holds the head. The
-writeback also makes the recovery start after the drain's last head write,
-which would otherwise overwrite the rewound head.
+Each step reads in one cycle and writes in the next. The walk's groups read
+the zone of the next step a cycle ahead, so the read cycle only selects a
+group. A head write waits one cycle when an admit commit holds the head port,
+so recovery takes about 290 cycles (est.). A new ``fmt_down`` restarts it from
+the writeback. The writeback is needed because the head table does not follow
+the window. While a zone is in the window its head valid bit stays set and the
+entry holds the head. The writeback also makes the recovery start after the
+drain's last head write, which would otherwise overwrite the rewound head.
 
 Issued bits are kept, so every reissue carries the rewrite flag. Admits
 continue during recovery, and an admit head write made before the walk reaches
 its zone is overwritten by the retire pointer, which is earlier in the same
 chain.
+
+Pending writes
+~~~~~~~~~~~~~~
+
+The per-zone tables (head, head valid, in window, retire pointer, outstanding
+and discard counts) and the per-slot issued and no-entry vectors are written
+through a pending-write stage. A write takes effect on the edge given in the
+tables above. In the cycle before that edge, where the write is decided, its
+zone or slot word is decoded into a flop beside each gate, and on the edge
+these flops are loaded together with one register per write port for the zone
+or bit and the data. The gate opens in the cycle that follows, and the table
+is written one edge later. Each gate enable of these tables therefore comes
+from a flop next to the gate, through at most an AND-OR with other flops of
+its zone.
+
+=====================  ====  =============================  ==================================================
+flop                   per   loaded for                     acts on
+=====================  ====  =============================  ==================================================
+``commit_q``           zone  admit commit                   head gate and head valid, when head valid is 0 or
+                                                            ``drop_q`` is set
+``head_write_q``       zone  rewind, recovery head          head gate and head valid, clears in window
+``drop_q``             zone  issue without a next slot      clears head valid and in window
+``retire_enable_q``    zone  first issue, release           retire gate
+``out_enable_q``       zone  issue, release, rewind, walk   outstanding gate
+``discard_enable_q``   zone  rewind, discard, walk          discard gate
+``alloc_q``            zone  refill                         sets in window, zone not eligible
+``issued_enable_q``    word  issue, release                 issued gate
+``no_entry_enable_q``  word  no-entry set or clear          no-entry gate
+=====================  ====  =============================  ==================================================
+
+The admit's head test is made at the zone. In the cycle after the commit
+request the zone's own head valid flop holds the value that the request would
+have read, and a drop requested with the commit is in ``drop_q``. A recovery
+head write also clears the zone's in-window bit before the writeback ends.
+Nothing reads it then, because no candidate is loaded during recovery.
+
+Split reads
+~~~~~~~~~~~
+
+Every read of these tables by a zone number reads the 256 zones as 16 groups
+of 16. Each group reads its member and registers the result beside its zones,
+and a 16-way select of the groups follows in the next cycle. Writes that take
+effect while a read is in flight are overlaid from the pending-write
+registers, so each read returns what a read of the current tables would.
+
+==================  ======================  ===========================  ============================
+read                group read              group select                 used
+==================  ======================  ===========================  ============================
+chain busy          admit edge 0            edge 1, registered           decision, edge 2
+verify counts       p+2, from the slot      p+3                          ``v4_out``, ``v4_discard``
+                    word                                                 at p+4
+finder              every cycle, lowest     next cycle, round robin,     candidate load in the cycle
+                    eligible zone           registered                   after
+walk                cycle before the step   step cycle                   write stage
+==================  ======================  ===========================  ============================
+
+Chain busy is head valid, outstanding not zero or discard not zero, read
+field by field so that each overlay replaces the fields that a write changes.
+The walk needs no overlay. Its own writes go to zones that it has read
+already, and no other unit writes retire pointers or counts while it runs.
 
 Bypasses and stalls
 ~~~~~~~~~~~~~~~~~~~
@@ -358,7 +431,14 @@ Bypasses and stalls
   the previous result's update edge, so this is the only bypass that
   back-to-back results of one zone need.
 * Refill candidate: head or count writes to the candidate's zone update the
-  candidate register.
+  candidate register. Only rewind and recovery heads are compared, because a
+  commit never moves the head of a zone that has one.
+* Pending writes: each read of the tables in flops overlays the writes of
+  every cycle it spans (chain busy three, verify counts two, finder three and
+  the verify request at the load). The single-cycle no-entry and rewrite-flag
+  reads need none. The no-entry write pending at p+3 belongs to the previous
+  last result, which is for another slot, and the issue pending when a rewrite
+  flag is read is that of the winner's head, never the fetched slot.
 
 The admit never stalls inside its pipeline, and acceptance stops (ready low)
 for the reasons listed in section Admit. The drain does not push while
@@ -380,7 +460,8 @@ Drain finding no successor while an admit links behind the same tail
 Admit for a zone whose only slot is being drained
   The admit writes the old tail's next field only while the chain is live, so
   a retired and reused tail slot is never written. The head is set from the
-  head valid bit at the commit, not from the liveness seen at the decision.
+  zone's head valid bit when the commit reaches the zone, not from the
+  liveness seen at the decision.
 
 Back-to-back results of one slot in the bitmap
   Half 0 is written in the phase 0 cycle of its frame and half 1 reads the word
@@ -474,7 +555,11 @@ drain window             32 x 80             2,560    three gates per entry     
 zone order matrix        496                 496      none                          one flop per pair of window entries
 refill candidate         24                  24       none                          finder's zone, head slot and count
 free prefetch            2 x 9               18       one gate per bank             next free slot of each bank
-total                                        14,597
+zone gate enables        256 x 7             1,792    none                          pending writes, decoded (section Pending writes)
+word gate enables        32 x 2              64       none                          pending writes, decoded
+pending writes           88                  88       none                          zone, bit position and data of each write port
+split reads              16 groups           817      none                          busy, verify counts, finder and walk
+total                                        17,358
 =======================  ==================  =======  ============================  =================================================
 
 The 256-entry tables are gated per zone rather than per group of eight zones,
@@ -501,6 +586,17 @@ is far above the planned cell count, ``PRT_ENTRIES`` is set to 24, the lowest
 accepted value, which takes 416 flops and 8 clock gates off the r01 figures.
 The planned size is corrected to the synthesized one, and nothing else is cut
 or padded.
+
+The pending-write stage and the split reads (section Pipelines) add about
+2,600 flops. ``make synth`` on commit 2824154, which added them, gave:
+
+=======================================  ==============  ==============
+figure                                   before (r10)    pending writes
+=======================================  ==============  ==============
+logic cells, without buffers and ties    65,036          75,236
+flip-flops                               17,222          19,831
+clock gates                              1,226           1,226
+=======================================  ==============  ==============
 
 Resets
 ------
@@ -594,7 +690,7 @@ Model checks
 
 The write ordering and replay protocol is modelled twice in Murphi, and both
 models are checked with rumur (``make model``, 4 threads). The run fails when a model
-reports an error or runs past 300 s. A self-test applies nine one-line edits,
+reports an error or runs past 300 s. A self-test applies ten one-line edits,
 each removing one rule of the design, and every edited model must report an
 error.
 
@@ -615,10 +711,12 @@ failures with a ghost switch and building the verifier with
 The pipeline model is clocked, one rule per ``clk_core`` edge. It follows the
 admit and verify pipelines and the memory-port phases, and it checks that the
 registered decision equals that of a sequential model taking one descriptor at
-a time, that each memory port has at most one access per phase, that the drain
-never reads a slot's words before the edge after they were written, that the
-pass or fail computed from the bitmap equals the formatter's outcome, and that
-the drain and verify never idle while a slot is held.
+a time (with the chain-busy read taken at edge 1 and the head and count
+writes up to the decision overlaid), that each memory port has at most one
+access per phase, that the drain never reads a slot's words before the edge
+after they were written, that the pass or fail computed from the bitmap equals
+the formatter's outcome, and that the drain and verify never idle while a slot
+is held.
 
 .. list-table::
    :header-rows: 1
@@ -630,15 +728,16 @@ the drain and verify never idle while a slot is held.
    * - message
      - 2 zones, 4 slots, cap 2, 1 PRT entry, capacity 3 sectors, writes of 1
        or 2 sectors, track 1 sector, 4 messages in flight
-     - No error found. 8,926,916 states, 41,268,636 rules fired in 157 s
-       (230-bit state)
+     - No error found. 8,926,916 states, 41,268,636 rules fired in 216 s
+       (230-bit state, 3 threads)
    * - pipeline
      - 1 zone, 3 slots, cap 2, 1 PRT entry, capacity 3 sectors, writes of 1
        sector (narrow or wide), 3 commands at the formatter
-     - No error found. 34,662,317 states, 91,998,936 rules fired in 113 s
-       (333-bit state)
+     - No error found. 34,662,317 states, 91,998,936 rules fired in 163 s
+       (351-bit state, 3 threads)
 
-All nine self-test edits were caught. The choices the models had to make are
+All ten self-test edits were caught, among them the removal of the chain-busy
+overlay. The choices the models had to make are
 stated in section Ordering rules and in the interface (sections Meeting points
 and Resets). The model links an early write in a separate step after the
 admit, which changes no outcome at the ports, because a descriptor in between
@@ -660,6 +759,9 @@ The models leave out the following:
   pop. The RTL moved the drain fetch to phase 1, commits one edge after the
   old-tail write and snoops the window instead (section Pipelines). These
   changes are covered by the bench runs, not by the model.
+* The pending-write stage in front of the tables in flops and the split reads
+  other than chain busy are not modelled. The model writes each table on the
+  edge where the write takes effect, and the bench runs cover the rest.
 * The bitmap zero write at release and requeue looks redundant, because each
   half is rewritten before it is read. With it removed the pipeline model found
   no error in 280 s but did not finish, so this is unchecked, and the RTL keeps
@@ -707,8 +809,10 @@ limit), a 60 um cluster diameter and a buffer every 200 um, from
 port budgets count from the mean arrival at the registers. Because a gate is
 clocked ahead of its registers by its own delay and the branch below it, every
 gate enable has that much less than a period, about 1.2 ns on the word gates of
-r08. Hold is repaired at the tree stage with a margin of 0.2 ns, which covers
-what the clock wires lose between the placement estimate and global routing.
+r08. The enables of the per-zone and per-word gates therefore come from flops
+beside the gates (section Pending writes). Hold is repaired at the tree stage
+with a margin of 0.2 ns, which covers what the clock wires lose between the
+placement estimate and global routing.
 In r09 the register arrivals of ``clk_core`` still spread over about 0.9 ns,
 which is the main obstacle to closing both setup and hold.
 
