@@ -588,13 +588,13 @@ The planned size is corrected to the synthesized one, and nothing else is cut
 or padded.
 
 The pending-write stage and the split reads (section Pipelines) add about
-2,600 flops. ``make synth`` on commit 2824154, which added them, gave:
+2,600 flops. ``make synth`` on commit c72e36f gave:
 
 =======================================  ==============  ==============
 figure                                   before (r10)    pending writes
 =======================================  ==============  ==============
-logic cells, without buffers and ties    65,036          75,236
-flip-flops                               17,222          19,831
+logic cells, without buffers and ties    65,036          75,282
+flip-flops                               17,222          19,819
 clock gates                              1,226           1,226
 =======================================  ==============  ==============
 
