@@ -80,7 +80,7 @@ sign-off run that has not been made yet.
        stops that side at a clock edge before its reader flushes. Each side
        stays held for four cycles after a reset. Pointers are cleared only
        when both resets are asserted, four cycles into each side's own reset.
-     - ``test=core_reset``, ``test=fmt_reset``, ``test=both_reset`` (reset
+     - ``test=core_reset,both_reset``, ``test=fmt_reset`` (reset
        start swept over a write and its transfers), clock-domain crossing
        check at sign-off
      - bench run and passed; the sign-off crossings check passes on r09's
@@ -216,7 +216,7 @@ sign-off run that has not been made yet.
      - high
      - Assertion is synchronized in each domain, so pushes stop at a clock
        edge.
-     - ``test=core_reset``, ``test=fmt_reset``, ``test=both_reset`` (reset
+     - ``test=core_reset,both_reset``, ``test=fmt_reset`` (reset
        start swept over a write and its transfers)
      - run and passed
    * - N5

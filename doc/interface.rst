@@ -266,6 +266,13 @@ descriptor and a pending-rewrite insert of its zone       The entry is seen if t
 descriptor and the removal of a pending-rewrite entry     The entry is not seen if the passing last result came 24
                                                           or more core cycles before the descriptor and is seen if
                                                           it came after it. In between the order is free.
+an entry removal, then an insert on the next edge         The passing and the failing last result, of one zone, are
+                                                          accepted on consecutive ``clk_fmt`` edges. A descriptor of
+                                                          that zone accepted after the passing result, and before
+                                                          the failing slot passes, that meets both entries is
+                                                          answered ``REJ_HAZARD``. The block acts on results one at
+                                                          a time in arrival order and never decides a descriptor
+                                                          on the table as it stands between the two.
 ``ZONE_RESET`` and the release that leaves the zone idle  ``CFG_DONE`` if the passing last result came 24 or more
                                                           core cycles before the packet. Closer than that,
                                                           ``CFG_DONE`` and ``CFG_BUSY`` are both allowed.

@@ -586,7 +586,7 @@ margin in each domain. The bridge's unit testbench, with a synchronizer model
 that resolves at random, late on the pointers or late on every bit, fails at 5
 periods of either clock and showed no failure at 6 periods (6 seeds of 824
 trials in each of the three modes). The block's resets at 8 periods are covered
-by ``test=core_reset``, ``test=fmt_reset`` and ``test=both_reset``, which sweep
+by the runs ``test=core_reset,both_reset`` and ``test=fmt_reset``, which sweep
 the reset start over a write and its transfers.
 
 Model checks

@@ -11,11 +11,11 @@ RUNS=(
   "+test=backpressure"
   "+test=random +seed=1"
   "+test=random +seed=2"
-  "+test=core_reset"
+  "+test=core_reset,both_reset"
   "+test=fmt_reset"
-  "+test=both_reset"
   "+test=zones"
   "+test=order"
+  "+test=late_insert"
 )
 
 out=build/tb

@@ -143,6 +143,7 @@ package wsb_ref_pkg;
     bit decided;
     int status;
     bit responded;
+    longint responded_cycle;
     int slot;
     bit linked;
     bit held_early;
@@ -177,6 +178,7 @@ package wsb_ref_pkg;
       decided = 1'b0;
       status = -1;
       responded = 1'b0;
+      responded_cycle = 0;
       slot = -1;
       linked = 1'b0;
       held_early = 1'b0;
@@ -406,6 +408,27 @@ package wsb_ref_pkg;
       return 1;
     endfunction
 
+    // A removal followed by an insert on the next formatter edge: a descriptor accepted after the
+    // removal's result and before the inserted entry's own removal that meets both entries cannot miss
+    // both. The insert may be learnt only after the acceptance, so this is asked again at the response.
+    function bit pair_hazard(wsb_desc desc);
+      int finish = desc.offset + desc.length;
+      foreach (entries[first]) begin
+        wsb_entry removed = entries[first];
+        if (removed.zone != desc.zone || removed.removed_ns < 0.0 || !removed.certain) continue;
+        if (removed.removed_ns > desc.accepted_ns) continue;
+        if (!(desc.offset < removed.guard_min && finish > removed.start)) continue;
+        foreach (entries[second]) begin
+          wsb_entry inserted = entries[second];
+          if (inserted.zone != desc.zone || !inserted.certain) continue;
+          if (inserted.removed_ns >= 0.0 && inserted.removed_ns <= desc.accepted_ns) continue;
+          if (inserted.inserted_ns <= removed.removed_ns || inserted.inserted_ns > removed.removed_ns + 1.5 * fmt_period_ns) continue;
+          if (desc.offset < inserted.guard_min && finish > inserted.start) return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function int write_status(wsb_desc desc, bit hazard);
       int finish = desc.offset + desc.length;
       int pointer = write_pointer[desc.zone];
@@ -474,6 +497,7 @@ package wsb_ref_pkg;
             else maybe = 1'b1;
           end
         end
+        if (!sure && maybe && pair_hazard(desc)) sure = 1'b1;
         with_hazard = write_status(desc, 1'b1);
         without_hazard = write_status(desc, 1'b0);
         if (sure) begin
@@ -646,6 +670,9 @@ package wsb_ref_pkg;
       if (tag != desc.tag) begin
         error("response order", $sformatf("response carries tag %0d, the oldest waiting descriptor is %s", tag, desc.name()));
       end
+      if (!desc.decided && desc.is_write && pair_hazard(desc)) begin
+        desc.allowed = 16'(1) << write_status(desc, 1'b1);
+      end
       if (word[9:0] != 10'd0) begin
         error("response reserved bits", $sformatf("%s: reserved bits 0x%0h", desc.name(), word[9:0]));
       end
@@ -664,6 +691,7 @@ package wsb_ref_pkg;
       end
       desc.status = status;
       desc.responded = 1'b1;
+      desc.responded_cycle = cycle;
       status_count[status]++;
       if (status == ADMITTED || status == EARLY) begin
         if (desc.allowed[status]) bind_slot(desc, slot, "response");

@@ -391,6 +391,8 @@ module wsb_tb;
   int fmt_page[$];
   real first_command_ns[int];
   real last_result_ns[int];
+  longint last_result_core[int];   // core edges before the last result, by page
+  int last_results_taken = 0;
   int taken_commands = 0;
   int stall_run = 0;
 
@@ -449,7 +451,11 @@ module wsb_tb;
     if (fmt_chk_valid && fmt_chk_ready) begin
       sb.result(fmt_chk_data, $realtime);
       if (measuring && fmt_chk_data[37]) retire_ns.push_back($realtime);
-      if (fmt_chk_data[37]) last_result_ns[fmt_page[0]] = $realtime;
+      if (fmt_chk_data[37]) begin
+        last_result_ns[fmt_page[0]] = $realtime;
+        last_result_core[fmt_page[0]] = core_cycle;
+        last_results_taken++;
+      end
       if (block_after_fail && fmt_chk_data[37] && fmt_fails[0]) cmd_ready_off = 1'b1;
       void'(fmt_words.pop_front());
       void'(fmt_due.pop_front());
@@ -1407,6 +1413,169 @@ module wsb_tb;
     wait_settled(20000);
   endtask
 
+  // LATE PENDING-REWRITE INSERT
+  // A trial fails X at 0 and S at 8 of one zone, so that the rewrite of X passes and removes its entry
+  // on one formatter edge and S fails and inserts its own on the next. Probes follow the pass by 1 to 30
+  // core cycles. The track sizes of a trial's kind make a probe meet both entries or neither, the
+  // removed entry only, or the inserted entry only.
+  localparam int PROBE_BOTH = 0;
+  localparam int PROBE_NEITHER = 1;
+  localparam int PROBE_REMOVED = 2;
+  localparam int PROBE_INSERTED = 3;
+
+  int probe_seqs[$];
+  int probe_kinds[$];
+  longint probe_references[$];   // first core edge after the passing result of the probe's trial
+
+  task automatic queue_write_at(longint cycle, int zone, int offset, int length, output int seq);
+    while (core_cycle < cycle - 2) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    seq = write(zone, offset, length);
+  endtask
+
+  task automatic queue_probe(longint reference, longint cycle, int zone, int kind);
+    int offsets[4] = '{16, 32, 24, 16};
+    int seq;
+    queue_write_at(cycle, zone, offsets[kind], 4, seq);
+    probe_seqs.push_back(seq);
+    probe_kinds.push_back(kind);
+    probe_references.push_back(reference);
+  endtask
+
+  // Kind PROBE_BOTH sends a train of probes, gap cycles apart, one of which meets neither entry.
+  task automatic late_insert_trial(int zone, int kind, int offset, int gap, int count, int neither_at);
+    int track_removed = (kind == PROBE_REMOVED) ? 32 : (kind == PROBE_INSERTED) ? 0 : 16;
+    int track_inserted = (kind == PROBE_REMOVED) ? 8 : 16;
+    int removed;
+    int failed;
+    int taken;
+    real apart_ns;
+    longint reference;
+
+    // X fails once, S twice, and the first result of S is discarded by the rewind of X
+    expect_status(packet(0, SET_TRACK, track_removed), CFG_DONE);
+    hold_results = 1'b1;
+    fail_plan[next_seq] = 32'b01;
+    removed = write(zone, 0, 8);
+    fail_plan[next_seq] = 32'b010;
+    failed = write(zone, 8, 8);
+    wait_issues(failed, 1);
+    result_budget = 1;
+    hold_results = 1'b0;
+    wait_failures(removed, 1);
+    expect_status(packet(0, SET_TRACK, track_inserted), CFG_DONE);
+    wait_issues(failed, 2);
+    result_budget = 1;
+    `WAIT_FOR(fmt_words.size() == 2 && !chk_valid_q, 2000, "the discarded result of S")
+    wait_cycles(10);
+
+    // pass of X and failure of S on consecutive formatter edges
+    taken = last_results_taken;
+    result_budget = -1;
+    wait (last_results_taken > taken);
+    reference = last_result_core[removed] + 1;
+    fork
+      begin
+        wait (last_results_taken > taken + 1);
+        apart_ns = last_result_ns[failed] - last_result_ns[removed];
+        hold_results = 1'b1;
+      end
+      begin
+        if (kind == PROBE_BOTH) begin
+          for (int index = 0; index < count; index++) begin
+            queue_probe(reference, reference + offset + index * gap, zone, (index == neither_at) ? PROBE_NEITHER : PROBE_BOTH);
+          end
+        end else begin
+          queue_probe(reference, reference + offset, zone, kind);
+        end
+      end
+    join
+    if (apart_ns > 1.5 * fmt_period_ns) begin
+      fail("late insert", $sformatf("results of zone %0d %0.3f ns apart, not on consecutive formatter edges", zone, apart_ns));
+    end
+
+    // rewrite of S passes, then an early probe is linked
+    wait_answered();
+    hold_results = 1'b0;
+    wait_retired(failed);
+    if (sb.early[zone] != null) begin
+      wait_cycles(SEEN_AFTER_CYCLES + 6);
+      expect_status(write(zone, sb.write_pointer[zone], sb.early[zone].offset - sb.write_pointer[zone]), ADMITTED);
+    end
+    wait_settled(4000);
+  endtask
+
+  task automatic test_late_insert();
+    int lowest = 1000;
+    int parity = -1;
+    bit parity_known = 1'b1;
+    int frames[$];
+    int removed_seen = -1000;
+    int removed_missed = 1000;
+    int inserted_seen = 1000;
+    int late = 0;
+    int trial = 0;
+    int kinds[3] = '{PROBE_BOTH, PROBE_REMOVED, PROBE_INSERTED};
+
+    latency_min = 2;
+    for (int offset = 1; offset <= 12; offset++) begin
+      foreach (kinds[index]) begin
+        late_insert_trial(20 + trial, kinds[index], offset, 2 + offset % 4, 6, trial % 6);
+        trial++;
+      end
+    end
+    for (int offset = 1; offset <= 2; offset++) begin
+      late_insert_trial(20 + trial, PROBE_BOTH, offset, 2, 8, 7);
+      trial++;
+    end
+
+    // FRAMES FROM THE PORTS
+    // A probe answered one cycle later than the shortest latency waited for phase 0. The passing result is
+    // popped at the end of the first phase 1 cycle after its pointer has crossed the two-flop synchronizer.
+    foreach (probe_seqs[index]) begin
+      wsb_desc desc = desc_of(probe_seqs[index]);
+      int latency = int'(desc.responded_cycle - desc.accepted_cycle - 1);
+      if (latency < lowest) lowest = latency;
+    end
+    foreach (probe_seqs[index]) begin
+      wsb_desc desc = desc_of(probe_seqs[index]);
+      longint start = desc.accepted_cycle + (desc.responded_cycle - desc.accepted_cycle - 1 - lowest);
+      if (parity < 0) parity = int'(start % 2);
+      else if (int'(start % 2) != parity) parity_known = 1'b0;
+    end
+    foreach (probe_seqs[index]) begin
+      wsb_desc desc = desc_of(probe_seqs[index]);
+      longint start = desc.accepted_cycle + (parity_known ? desc.responded_cycle - desc.accepted_cycle - 1 - lowest : 0);
+      longint pop = probe_references[index] + 1;
+      pop += (int'(pop % 2) == parity) ? 2 : 1;
+      frames.push_back(int'((start - pop) >>> 1));
+    end
+    if (!parity_known) $display("note: response latencies do not follow the frame, probe frames taken from acceptance");
+
+    // The first frame that misses the removed entry matched after the removal, one frame before the insert,
+    // so its probes find the inserted entry only by the compare on the decision edge.
+    foreach (probe_seqs[index]) begin
+      wsb_desc desc = desc_of(probe_seqs[index]);
+      bit refused = desc.status == REJ_HAZARD;
+      if (probe_kinds[index] == PROBE_REMOVED && refused && frames[index] > removed_seen) removed_seen = frames[index];
+      if (probe_kinds[index] == PROBE_REMOVED && !refused && frames[index] < removed_missed) removed_missed = frames[index];
+      if (probe_kinds[index] == PROBE_INSERTED && refused && frames[index] < inserted_seen) inserted_seen = frames[index];
+    end
+    if (removed_missed != removed_seen + 1) begin
+      fail("late insert", $sformatf("removed entry seen up to frame %0d and missed from frame %0d, the sweep must bracket one edge",
+           removed_seen, removed_missed));
+    end
+    foreach (probe_seqs[index]) begin
+      if ((probe_kinds[index] == PROBE_BOTH || probe_kinds[index] == PROBE_INSERTED) && frames[index] == removed_missed) late++;
+    end
+    $display("note: %0d trials, %0d probes, admit latency %0d or %0d, removed entry missed from frame %0d, inserted entry seen from frame %0d",
+             trial, probe_seqs.size(), lowest, lowest + 1, removed_missed, inserted_seen);
+    $display("note: late insert between match and decision hit %0d times", late);
+    if (late == 0) fail("late insert", "no probe met an insert between its match and its decision");
+  endtask
+
   function automatic real mean_interval_cycles(real first_ns, real last_ns, int count);
     if (count < 2) return 99.0;
     return (last_ns - first_ns) / core_period_ns / (count - 1);
@@ -1466,7 +1635,19 @@ module wsb_tb;
 
   // MAIN SEQUENCE
 
+  // A run may name several tests, separated by commas, which then follow each other.
+  function automatic void split_tests(string names, ref string tests[$]);
+    int start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        tests.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string tests[$];
     real core_reset_ns = 20 * 8.474;
     real fmt_reset_ns = 20 * 11.111;
     if ($value$plusargs("test=%s", test_name)) begin
@@ -1481,7 +1662,7 @@ module wsb_tb;
     $display("note: test %s, seed %0d, clk_core %0.3f ns, clk_fmt %0.3f ns from %0.3f ns", test_name, seed, core_period_ns, fmt_period_ns, fmt_phase_ns);
 
     // power-on reset, at the minimum length for the reset runs
-    if (test_name == "core_reset" || test_name == "fmt_reset" || test_name == "both_reset") begin
+    if (test_name.len() > 6 && test_name.substr(test_name.len() - 6, test_name.len() - 1) == "_reset") begin
       core_reset_ns = 8 * core_period_ns;
       fmt_reset_ns = 8 * fmt_period_ns;
     end
@@ -1497,7 +1678,8 @@ module wsb_tb;
     join
     wait_core_ready();
 
-    case (test_name)
+    split_tests(test_name, tests);
+    foreach (tests[index]) case (tests[index])
       "workload": test_workload();
       "decisions": test_decisions();
       "hazard": test_hazard();
@@ -1509,7 +1691,8 @@ module wsb_tb;
       "both_reset": test_both_reset();
       "zones": test_zones();
       "order": test_order();
-      default: fail("bench", $sformatf("unknown test %s", test_name));
+      "late_insert": test_late_insert();
+      default: fail("bench", $sformatf("unknown test %s", tests[index]));
     endcase
 
     wait_settled(20000);
