@@ -120,3 +120,11 @@ scheme = "qualified"
 from = ["u_bridge.u_chk_fifo.g_word[*].value"]
 to = ["u_verify.r0", "u_verify.read_slot"]
 reason = "check FIFO words, read only at entries that the synchronized write pointer shows written"
+
+# FAULTS
+# Without the direct compare of the insert on the decision edge, a descriptor between a removal
+# and the next insert of its zone is admitted (interface, section Meeting points).
+[[fault]]
+name = "late_insert_compare"
+patch = "tests/cases/late_insert_compare.patch"
+fails = "bench:run/test=late_insert"
