@@ -123,6 +123,11 @@ module wsb_tb;
   bit order_exempt[int];         // zones left out of the C-SCAN check, by zone
   int order_last_key = -1;
   int order_checked = 0;
+  bit refill_check = 1'b0;
+  bit refill_waiting[int];       // parked zones of the refill check, by zone
+  int refill_first = -1;
+  int refill_last = -1;
+  int refill_checked = 0;
 
   // HOST SIDE
 
@@ -439,6 +444,7 @@ module wsb_tb;
     if (fmt_cmd_valid && !cmd_waiting) cmd_presented_ns = $realtime;
     if (fmt_cmd_valid && fmt_cmd_ready) begin
       if (order_check) check_issue_order(fmt_cmd_data);
+      if (refill_check) check_refill_order(fmt_cmd_data);
       void'(sb.command(fmt_cmd_data, $realtime, cmd_presented_ns));
       if (!first_command_ns.exists(int'(fmt_cmd_data[33:14]))) first_command_ns[int'(fmt_cmd_data[33:14])] = $realtime;
       take_command(fmt_cmd_data);
@@ -503,6 +509,33 @@ module wsb_tb;
            zone, command[55:40], order_last_key / 65536, order_last_key % 65536, expected / 65536, expected % 65536, step));
     end
     order_last_key = key;
+  endfunction
+
+  // REFILL ORDER
+  // Every window entry but one holds a zone at its issue limit, so the parked zones pass through the free
+  // entry one at a time, in the order of the finder. Each parked zone is alone in its group of eight zones,
+  // so round-robin over the groups gives the next zone: the lowest group above the last zone's, else the
+  // lowest group.
+  function automatic void check_refill_order(logic [63:0] command);
+    int zone = int'(command[63:56]);
+    int expected = -1;
+    if (!refill_waiting.exists(zone)) return;
+    if (refill_last < 0) begin
+      expected = refill_first;
+    end else begin
+      foreach (refill_waiting[candidate]) begin
+        if (candidate / 8 > refill_last / 8 && (expected < 0 || candidate < expected)) expected = candidate;
+      end
+      if (expected < 0) begin
+        foreach (refill_waiting[candidate]) if (expected < 0 || candidate < expected) expected = candidate;
+      end
+    end
+    refill_checked++;
+    if (zone != expected) begin
+      fail("refill order", $sformatf("zone %0d issued after zone %0d, round-robin over the parked zones gives zone %0d", zone, refill_last, expected));
+    end
+    refill_waiting.delete(zone);
+    refill_last = zone;
   endfunction
 
   // The result word stays on the port until taken, so only a free port loads the next word.
@@ -1409,6 +1442,60 @@ module wsb_tb;
     end
     foreach (zones[index]) if (sb.peak_outstanding[zones[index]] >= ZONE_ISSUE_LIMIT) limited++;
     $display("note: %0d commands held at the formatter, %0d of 32 zones at %0d outstanding", sb.at_formatter.size(), limited, ZONE_ISSUE_LIMIT);
+    hold_results = 1'b0;
+    wait_settled(20000);
+
+    refill_round_robin();
+  endtask
+
+  // Parked zones come in pairs two groups apart with the same member, so that the second of a pair shares
+  // the low four bits of the first zone's number, while the first is the candidate that waits for the entry.
+  task automatic refill_round_robin();
+    int groups[20] = '{0, 2, 3, 5, 6, 8, 9, 11, 12, 14, 15, 17, 18, 20, 21, 23, 24, 26, 27, 29};
+    int members[10] = '{3, 5, 1, 7, 2, 0, 6, 4, 3, 5};
+    int parked[$];
+    int fillers[$];
+    int plug = 250;
+    int previous;
+
+    // 31 zones at their issue limit, each with one more slot in its window entry
+    foreach (groups[index]) parked.push_back(groups[index] * 8 + members[index / 2]);
+    for (int zone = 128; fillers.size() < 31; zone++) begin
+      bit taken = zone == plug;
+      foreach (parked[index]) if (parked[index] == zone) taken = 1'b1;
+      if (!taken) fillers.push_back(zone);
+    end
+    hold_results = 1'b1;
+    previous = taken_commands;
+    foreach (fillers[index]) begin
+      int offset = sb.write_pointer[fillers[index]];
+      for (int slot = 0; slot < ZONE_ISSUE_LIMIT + 1; slot++) void'(write(fillers[index], offset + slot, 1));
+    end
+    wait_answered();
+    `WAIT_FOR(taken_commands >= previous + 31 * ZONE_ISSUE_LIMIT, 6000, "the filler zones to reach their issue limit")
+
+    // a plug zone fills the command path with the formatter stopped, then the parked zones are admitted
+    cmd_ready_off = 1'b1;
+    for (int slot = 0; slot < 12; slot++) void'(write(plug, sb.write_pointer[plug] + slot, 1));
+    wait_answered();
+    wait_cycles(60);
+    void'(write(parked[0], sb.write_pointer[parked[0]], 1));
+    wait_answered();
+    wait_cycles(20);
+    for (int index = 1; index < parked.size(); index++) void'(write(parked[index], sb.write_pointer[parked[index]], 1));
+    wait_answered();
+    wait_cycles(60);
+
+    refill_waiting.delete();
+    foreach (parked[index]) refill_waiting[parked[index]] = 1'b1;
+    refill_first = parked[0];
+    refill_last = -1;
+    refill_checked = 0;
+    refill_check = 1'b1;
+    cmd_ready_off = 1'b0;
+    `WAIT_FOR(refill_waiting.size() == 0, 4000, "every parked zone to be issued")
+    refill_check = 1'b0;
+    $display("note: refill order checked on %0d parked zones", refill_checked);
     hold_results = 1'b0;
     wait_settled(20000);
   endtask
