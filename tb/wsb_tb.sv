@@ -395,8 +395,10 @@ module wsb_tb;
   bit fmt_fails[$];
   int fmt_page[$];
   real first_command_ns[int];
+  real rewrite_command_ns[int];
   real last_result_ns[int];
   longint last_result_core[int];   // core edges before the last result, by page
+  longint first_result_core[int];
   int last_results_taken = 0;
   int taken_commands = 0;
   int stall_run = 0;
@@ -447,6 +449,7 @@ module wsb_tb;
       if (refill_check) check_refill_order(fmt_cmd_data);
       void'(sb.command(fmt_cmd_data, $realtime, cmd_presented_ns));
       if (!first_command_ns.exists(int'(fmt_cmd_data[33:14]))) first_command_ns[int'(fmt_cmd_data[33:14])] = $realtime;
+      if (fmt_cmd_data[3] && !rewrite_command_ns.exists(int'(fmt_cmd_data[33:14]))) rewrite_command_ns[int'(fmt_cmd_data[33:14])] = $realtime;
       take_command(fmt_cmd_data);
       if (measuring) drain_ns.push_back($realtime);
     end
@@ -460,6 +463,7 @@ module wsb_tb;
       if (fmt_chk_data[37]) begin
         last_result_ns[fmt_page[0]] = $realtime;
         last_result_core[fmt_page[0]] = core_cycle;
+        if (!first_result_core.exists(fmt_page[0])) first_result_core[fmt_page[0]] = core_cycle;
         last_results_taken++;
       end
       if (block_after_fail && fmt_chk_data[37] && fmt_fails[0]) cmd_ready_off = 1'b1;
@@ -1365,7 +1369,102 @@ module wsb_tb;
     for (int zone = 240; zone < 248; zone++) expect_status(write(zone, offsets[zone], 32), ADMITTED);
     latency_min = 4;
     latency_spread = 0;
+    refill_alike();
     fill_all_slots();
+  endtask
+
+  // REFILL OF ZONES IN ONE ROUND-ROBIN PLACE
+  // The finder is idle with its round-robin pointer at group 3 when a zone of group 20 is rewound and a
+  // new zone of group 0 or group 1 is admitted, some frames apart in either order. Round-robin puts both
+  // new zones behind the rewound zone alike, so the order of the two commands must change at the same
+  // frame for either group. The rewound zone changes every trial, so that its entry is always gone.
+  task automatic refill_alike();
+    int pointer_zone = 20;
+    int groups[$];
+    longint accepted[$];
+    int latencies[$];
+    longint results[$];
+    bit new_first[$];
+    int lowest = 1000;
+    int parity = -1;
+    int crossing[2] = '{1000, 1000};
+    int last_new[2] = '{-1000, -1000};
+    int outcome[2][int];           // by frame: 1 new zone first, 0 rewrite first
+
+    wait_settled(20000);
+    for (int step = -9; step <= 7; step++) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        int group = trial % 2;
+        int failing_zone = 160 + groups.size() % 8;
+        int new_zone = group * 8 + 4;
+        int failed;
+        int pointer;
+        int admitted;
+        longint accept_cycle;
+
+        // the failing zone and then the pointer zone are refilled and issued, so the finder is idle
+        hold_results = 1'b1;
+        fail_plan[next_seq] = 32'b01;
+        failed = write(failing_zone, sb.write_pointer[failing_zone], 8);
+        wait_issues(failed, 1);
+        pointer = write(pointer_zone, sb.write_pointer[pointer_zone], 8);
+        wait_issues(pointer, 1);
+        wait_cycles(20);
+
+        // the new zone accepted on a chosen edge, the failing result released step cycles after it
+        accept_cycle = core_cycle + 12;
+        if (int'(accept_cycle % 2) != trial / 2) accept_cycle++;
+        fork
+          queue_write_at(accept_cycle, new_zone, sb.write_pointer[new_zone], 8, admitted);
+          begin
+            while (core_cycle < accept_cycle + step) begin
+              @(posedge clk_core);
+              #0.1;
+            end
+            result_budget = 1;
+            hold_results = 1'b0;
+          end
+        join
+        wait_answered();
+        `WAIT_FOR(rewrite_command_ns.exists(failed) && first_command_ns.exists(admitted), 2000, "the rewrite and the new zone's command")
+        result_budget = -1;
+        wait_settled(4000);
+
+        groups.push_back(group);
+        accepted.push_back(desc_of(admitted).accepted_cycle);
+        latencies.push_back(int'(desc_of(admitted).responded_cycle - desc_of(admitted).accepted_cycle - 1));
+        results.push_back(first_result_core[failed] + 1);
+        new_first.push_back(first_command_ns[admitted] < rewrite_command_ns[failed]);
+        if (latencies[$] < lowest) lowest = latencies[$];
+      end
+    end
+
+    // frame of the new zone's acceptance against the pop of the failing result, as in the late insert run
+    foreach (groups[index]) begin
+      longint start = accepted[index] + latencies[index] - lowest;
+      longint pop = results[index] + 1;
+      int frame;
+      if (parity < 0) parity = int'(start % 2);
+      pop += (int'(pop % 2) == parity) ? 2 : 1;
+      frame = int'((start - pop) >>> 1);
+      if (new_first[index] && frame > last_new[groups[index]]) last_new[groups[index]] = frame;
+      if (!new_first[index] && frame < crossing[groups[index]]) crossing[groups[index]] = frame;
+      outcome[groups[index]][frame] = new_first[index];
+    end
+    for (int group = 0; group < 2; group++) begin
+      if (last_new[group] >= crossing[group] || last_new[group] < -100 || crossing[group] > 100) begin
+        fail("refill order", $sformatf("group %0d zone issued first up to frame %0d and after the rewrite from frame %0d",
+             group, last_new[group], crossing[group]));
+      end
+    end
+    foreach (outcome[0][frame]) begin
+      if (outcome[1].exists(frame) && outcome[0][frame] != outcome[1][frame]) begin
+        string early_group = outcome[0][frame] ? "0" : "1";
+        fail("refill order", $sformatf("at frame %0d only the group %s zone is issued before the rewrite", frame, early_group));
+      end
+    end
+    $display("note: refill of a new zone against a rewind over %0d trials, rewrite first from frame %0d for group 0 and from frame %0d for group 1",
+             groups.size(), crossing[0], crossing[1]);
   endtask
 
   task automatic test_both_reset();
