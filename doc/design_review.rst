@@ -321,21 +321,43 @@ check       result
 ==========  ==========================================================================
 bench       12 of 12 runs passed, ``admit_interval``, ``drain_interval`` and
             ``retire_interval`` 2.00, ``admit_latency`` 5
-coverage    lines 99.4%, branches 98.3%, limit 90%
-mutants     96.7% of all mutants caught (29 of 30, limit 85%), 95% of control mutants
-            (19 of 20, limit 70%)
+coverage    lines 99.4% (718 of 722), branches 98.3% (293 of 298), limit 90%, on
+            commit 826e9d7
+mutants     100% of all mutants caught (30 of 30, limit 85%), 100% of control mutants
+            (20 of 20, limit 70%), on commit 826e9d7
+faults      ``late_insert_compare`` caught by ``test=late_insert``
 ==========  ==========================================================================
 
-The two survivors change only when a zone is loaded into the drain window
-(the candidate's decoded select stuck so that zones sharing its low nibble are
-passed over while it is held, and the finder seeing zones 0 to 7 one cycle
-early). The interface leaves window membership and refill latency to the
-block, so no bench run can tell them apart, and the workload rates stay at
-2.00 under both.
+An earlier draw of the mutants check, before the issue-order run was added,
+left five survivors in the drain's zone order and upper flags, its candidate
+count and the finder (83.3%, below the bar). ``test=order`` catches four of
+them.
 
-Before the issue-order run was added, an earlier draw of the same check left
-five survivors in the drain's zone order and upper flags, its candidate count
-and the finder (83.3%, below the bar); ``test=order`` catches four of them.
+The current draw left two survivors before the refill checks were added (29
+of 30 and 19 of 20). Both change only
+when a zone is loaded into the drain window, which the interface leaves to the
+block, so the runs that catch them check rules of the finder instead:
+
+* The candidate's decoded select stuck on its high nibble passes over every
+  zone that shares the candidate's low nibble while the candidate waits for a
+  free entry. ``test=order`` now holds 31 window entries with zones at their
+  issue limit and lets 20 parked zones, one per group of eight, through the
+  last entry. Their order must be round-robin over the groups, and pairs of
+  zones two groups apart with the same member make the stuck select visible.
+* The finder seeing zones 0 to 7 one cycle early loads a zone of group 0
+  ahead of its turn when the finder was idle. ``test=zones`` now rewinds a zone
+  of group 20 while a new zone of group 0 or group 1 is admitted, over a sweep
+  of 68 relative timings. Both new zones stand in the same round-robin place,
+  so the frame at which the rewrite goes first must be the same for either.
+
+The late pending-rewrite insert was a weakness of the bench. Removing the
+direct compare of an insert on the decision edge failed no run, because that
+compare only moves the seen point within the window that the interface leaves
+free. The interface now states the rule that the plan fixes for a removal and
+the next insert of one zone (section Meeting points), and ``test=late_insert``
+sweeps probes over both and over neither entry. It hit the late case 6 times,
+and the fault ``late_insert_compare`` in the sign-off configuration removes the
+compare and is caught by that run.
 
 Model checks
 ------------

@@ -228,7 +228,10 @@ The match at edge 1 sees every PRT insert up to edge 1. Inserts land on odd
 edges, and an insert on edge 3 is compared with the descriptor's range
 directly, so the decision sees every insert made before its own edge. A removal
 between match and decision may be missed, which gives a conservative
-``REJ_HAZARD``.
+``REJ_HAZARD``. The view of a descriptor therefore spans a whole verify frame,
+and it never falls between the removal made by one result and the insert made by
+the next (*Epsomite-WSB interface*, section Meeting points). ``test=late_insert``
+checks this.
 
 Drain
 ~~~~~

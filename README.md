@@ -64,7 +64,7 @@ extracted capacitance, fast corner at 0.88 times, 5% OCV.
 | sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
 | sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
 | admit latency | at most 7 core cycles | 5 | bench `test=workload` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.4%, branches 98.3%; mutants 96.7% and 95.0% | sign-off in CI |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.4%, branches 98.3%; mutants 100% and 100% | sign-off coverage and mutants checks on commit 826e9d7 |
 | utilization at RTL freeze | 53% routed | outline derived from r09's 2.351 mm2 of routed cells: 2,770 x 2,130.77 um die (5.902 mm2); 52.0% there after global route | runs r09 and r10, commit f0ef2c6 |
 | keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, runs r09 and r10 |
 | scan | 7 core chains and 1 formatter chain, none ending on a synchronizer's first stage | 8 chains (2,389 to 2,390 and 458 flip-flops), flush and shifted pattern pass on the final netlist | `make scan-sim-final` on r09 |
