@@ -1386,7 +1386,6 @@ module wsb_tb;
     longint results[$];
     bit new_first[$];
     int lowest = 1000;
-    int parity = -1;
     int crossing[2] = '{1000, 1000};
     int last_new[2] = '{-1000, -1000};
     int outcome[2][int];           // by frame: 1 new zone first, 0 rewrite first
@@ -1439,14 +1438,9 @@ module wsb_tb;
       end
     end
 
-    // frame of the new zone's acceptance against the pop of the failing result, as in the late insert run
+    // frame of the new zone's acceptance against the pop of the failing result
     foreach (groups[index]) begin
-      longint start = accepted[index] + latencies[index] - lowest;
-      longint pop = results[index] + 1;
-      int frame;
-      if (parity < 0) parity = int'(start % 2);
-      pop += (int'(pop % 2) == parity) ? 2 : 1;
-      frame = int'((start - pop) >>> 1);
+      int frame = frame_of(accepted[index], latencies[index], lowest, results[index]);
       if (new_first[index] && frame > last_new[groups[index]]) last_new[groups[index]] = frame;
       if (!new_first[index] && frame < crossing[groups[index]]) crossing[groups[index]] = frame;
       outcome[groups[index]][frame] = new_first[index];
@@ -1613,6 +1607,16 @@ module wsb_tb;
   int probe_kinds[$];
   longint probe_references[$];   // first core edge after the passing result of the probe's trial
 
+  // Frame of an acceptance against the pop of a check result, given the first core edge after the result.
+  // A descriptor answered one cycle later than the shortest latency waited for phase 0, and the result is
+  // popped at the end of the first phase 1 cycle after its pointer has crossed the two-flop synchronizer.
+  function automatic int frame_of(longint accepted, int latency, int lowest, longint result_edge);
+    longint start = accepted + latency - lowest;
+    longint pop = result_edge + 1;
+    pop += (pop % 2 == start % 2) ? 2 : 1;
+    return int'((start - pop) >>> 1);
+  endfunction
+
   task automatic queue_write_at(longint cycle, int zone, int offset, int length, output int seq);
     while (core_cycle < cycle - 2) begin
       @(posedge clk_core);
@@ -1695,8 +1699,6 @@ module wsb_tb;
 
   task automatic test_late_insert();
     int lowest = 1000;
-    int parity = -1;
-    bit parity_known = 1'b1;
     int frames[$];
     int removed_seen = -1000;
     int removed_missed = 1000;
@@ -1717,9 +1719,7 @@ module wsb_tb;
       trial++;
     end
 
-    // FRAMES FROM THE PORTS
-    // A probe answered one cycle later than the shortest latency waited for phase 0. The passing result is
-    // popped at the end of the first phase 1 cycle after its pointer has crossed the two-flop synchronizer.
+    // frames from the ports
     foreach (probe_seqs[index]) begin
       wsb_desc desc = desc_of(probe_seqs[index]);
       int latency = int'(desc.responded_cycle - desc.accepted_cycle - 1);
@@ -1727,18 +1727,8 @@ module wsb_tb;
     end
     foreach (probe_seqs[index]) begin
       wsb_desc desc = desc_of(probe_seqs[index]);
-      longint start = desc.accepted_cycle + (desc.responded_cycle - desc.accepted_cycle - 1 - lowest);
-      if (parity < 0) parity = int'(start % 2);
-      else if (int'(start % 2) != parity) parity_known = 1'b0;
+      frames.push_back(frame_of(desc.accepted_cycle, int'(desc.responded_cycle - desc.accepted_cycle - 1), lowest, probe_references[index]));
     end
-    foreach (probe_seqs[index]) begin
-      wsb_desc desc = desc_of(probe_seqs[index]);
-      longint start = desc.accepted_cycle + (parity_known ? desc.responded_cycle - desc.accepted_cycle - 1 - lowest : 0);
-      longint pop = probe_references[index] + 1;
-      pop += (int'(pop % 2) == parity) ? 2 : 1;
-      frames.push_back(int'((start - pop) >>> 1));
-    end
-    if (!parity_known) $display("note: response latencies do not follow the frame, probe frames taken from acceptance");
 
     // The first frame that misses the removed entry matched after the removal, one frame before the insert,
     // so its probes find the inserted entry only by the compare on the decision edge.
