@@ -324,8 +324,8 @@ bench       12 of 12 runs passed, ``admit_interval``, ``drain_interval`` and
 coverage    lines 99.4% (718 of 722), branches 98.3% (293 of 298), limit 90%, on
             commit 826e9d7
 mutants     100% of all mutants caught (30 of 30, limit 85%), 100% of control mutants
-            (20 of 20, limit 70%), on commit 826e9d7
-faults      ``late_insert_compare`` caught by ``test=late_insert``
+            (20 of 20, limit 70%), on commits 826e9d7 and b9cc67e
+faults      ``late_insert_compare`` caught by ``test=late_insert``, on commit b9cc67e
 ==========  ==========================================================================
 
 An earlier draw of the mutants check, before the issue-order run was added,
