@@ -232,7 +232,10 @@ The match at edge 1 sees every PRT insert up to edge 1. Inserts land on odd
 edges, and an insert on edge 3 is compared with the descriptor's range
 directly, so the decision sees every insert made before its own edge. A removal
 between match and decision may be missed, which gives a conservative
-``REJ_HAZARD``.
+``REJ_HAZARD``. The view of a descriptor therefore spans a whole verify frame,
+and it never falls between the removal made by one result and the insert made by
+the next (*Epsomite-WSB interface*, section Meeting points). ``test=late_insert``
+checks this.
 
 Drain
 ~~~~~
@@ -682,7 +685,7 @@ margin in each domain. The bridge's unit testbench, with a synchronizer model
 that resolves at random, late on the pointers or late on every bit, fails at 5
 periods of either clock and showed no failure at 6 periods (6 seeds of 824
 trials in each of the three modes). The block's resets at 8 periods are covered
-by ``test=core_reset``, ``test=fmt_reset`` and ``test=both_reset``, which sweep
+by the runs ``test=core_reset,both_reset`` and ``test=fmt_reset``, which sweep
 the reset start over a write and its transfers.
 
 Model checks

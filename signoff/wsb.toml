@@ -8,3 +8,11 @@ flow = "build/flow"
 synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
+
+# FAULTS
+# Without the direct compare of the insert on the decision edge, a descriptor between a removal
+# and the next insert of its zone is admitted (interface, section Meeting points).
+[[fault]]
+name = "late_insert_compare"
+patch = "tests/cases/late_insert_compare.patch"
+fails = "bench:run/test=late_insert"

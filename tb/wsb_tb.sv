@@ -123,6 +123,11 @@ module wsb_tb;
   bit order_exempt[int];         // zones left out of the C-SCAN check, by zone
   int order_last_key = -1;
   int order_checked = 0;
+  bit refill_check = 1'b0;
+  bit refill_waiting[int];       // parked zones of the refill check, by zone
+  int refill_first = -1;
+  int refill_last = -1;
+  int refill_checked = 0;
 
   // HOST SIDE
 
@@ -390,7 +395,11 @@ module wsb_tb;
   bit fmt_fails[$];
   int fmt_page[$];
   real first_command_ns[int];
+  real rewrite_command_ns[int];
   real last_result_ns[int];
+  longint last_result_core[int];   // core edges before the last result, by page
+  longint first_result_core[int];
+  int last_results_taken = 0;
   int taken_commands = 0;
   int stall_run = 0;
 
@@ -437,8 +446,10 @@ module wsb_tb;
     if (fmt_cmd_valid && !cmd_waiting) cmd_presented_ns = $realtime;
     if (fmt_cmd_valid && fmt_cmd_ready) begin
       if (order_check) check_issue_order(fmt_cmd_data);
+      if (refill_check) check_refill_order(fmt_cmd_data);
       void'(sb.command(fmt_cmd_data, $realtime, cmd_presented_ns));
       if (!first_command_ns.exists(int'(fmt_cmd_data[33:14]))) first_command_ns[int'(fmt_cmd_data[33:14])] = $realtime;
+      if (fmt_cmd_data[3] && !rewrite_command_ns.exists(int'(fmt_cmd_data[33:14]))) rewrite_command_ns[int'(fmt_cmd_data[33:14])] = $realtime;
       take_command(fmt_cmd_data);
       if (measuring) drain_ns.push_back($realtime);
     end
@@ -449,7 +460,12 @@ module wsb_tb;
     if (fmt_chk_valid && fmt_chk_ready) begin
       sb.result(fmt_chk_data, $realtime);
       if (measuring && fmt_chk_data[37]) retire_ns.push_back($realtime);
-      if (fmt_chk_data[37]) last_result_ns[fmt_page[0]] = $realtime;
+      if (fmt_chk_data[37]) begin
+        last_result_ns[fmt_page[0]] = $realtime;
+        last_result_core[fmt_page[0]] = core_cycle;
+        if (!first_result_core.exists(fmt_page[0])) first_result_core[fmt_page[0]] = core_cycle;
+        last_results_taken++;
+      end
       if (block_after_fail && fmt_chk_data[37] && fmt_fails[0]) cmd_ready_off = 1'b1;
       void'(fmt_words.pop_front());
       void'(fmt_due.pop_front());
@@ -497,6 +513,33 @@ module wsb_tb;
            zone, command[55:40], order_last_key / 65536, order_last_key % 65536, expected / 65536, expected % 65536, step));
     end
     order_last_key = key;
+  endfunction
+
+  // REFILL ORDER
+  // Every window entry but one holds a zone at its issue limit, so the parked zones pass through the free
+  // entry one at a time, in the order of the finder. Each parked zone is alone in its group of eight zones,
+  // so round-robin over the groups gives the next zone: the lowest group above the last zone's, else the
+  // lowest group.
+  function automatic void check_refill_order(logic [63:0] command);
+    int zone = int'(command[63:56]);
+    int expected = -1;
+    if (!refill_waiting.exists(zone)) return;
+    if (refill_last < 0) begin
+      expected = refill_first;
+    end else begin
+      foreach (refill_waiting[candidate]) begin
+        if (candidate / 8 > refill_last / 8 && (expected < 0 || candidate < expected)) expected = candidate;
+      end
+      if (expected < 0) begin
+        foreach (refill_waiting[candidate]) if (expected < 0 || candidate < expected) expected = candidate;
+      end
+    end
+    refill_checked++;
+    if (zone != expected) begin
+      fail("refill order", $sformatf("zone %0d issued after zone %0d, round-robin over the parked zones gives zone %0d", zone, refill_last, expected));
+    end
+    refill_waiting.delete(zone);
+    refill_last = zone;
   endfunction
 
   // The result word stays on the port until taken, so only a free port loads the next word.
@@ -1326,7 +1369,96 @@ module wsb_tb;
     for (int zone = 240; zone < 248; zone++) expect_status(write(zone, offsets[zone], 32), ADMITTED);
     latency_min = 4;
     latency_spread = 0;
+    refill_alike();
     fill_all_slots();
+  endtask
+
+  // REFILL OF ZONES IN ONE ROUND-ROBIN PLACE
+  // The finder is idle with its round-robin pointer at group 3 when a zone of group 20 is rewound and a
+  // new zone of group 0 or group 1 is admitted, some frames apart in either order. Round-robin puts both
+  // new zones behind the rewound zone alike, so the order of the two commands must change at the same
+  // frame for either group. The rewound zone changes every trial, so that its entry is always gone.
+  task automatic refill_alike();
+    int pointer_zone = 20;
+    int groups[$];
+    longint accepted[$];
+    int latencies[$];
+    longint results[$];
+    bit new_first[$];
+    int lowest = 1000;
+    int crossing[2] = '{1000, 1000};
+    int last_new[2] = '{-1000, -1000};
+    int outcome[2][int];           // by frame: 1 new zone first, 0 rewrite first
+
+    wait_settled(20000);
+    for (int step = -9; step <= 7; step++) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        int group = trial % 2;
+        int failing_zone = 160 + groups.size() % 8;
+        int new_zone = group * 8 + 4;
+        int failed;
+        int pointer;
+        int admitted;
+        longint accept_cycle;
+
+        // the failing zone and then the pointer zone are refilled and issued, so the finder is idle
+        hold_results = 1'b1;
+        fail_plan[next_seq] = 32'b01;
+        failed = write(failing_zone, sb.write_pointer[failing_zone], 8);
+        wait_issues(failed, 1);
+        pointer = write(pointer_zone, sb.write_pointer[pointer_zone], 8);
+        wait_issues(pointer, 1);
+        wait_cycles(20);
+
+        // the new zone accepted on a chosen edge, the failing result released step cycles after it
+        accept_cycle = core_cycle + 12;
+        if (int'(accept_cycle % 2) != trial / 2) accept_cycle++;
+        fork
+          queue_write_at(accept_cycle, new_zone, sb.write_pointer[new_zone], 8, admitted);
+          begin
+            while (core_cycle < accept_cycle + step) begin
+              @(posedge clk_core);
+              #0.1;
+            end
+            result_budget = 1;
+            hold_results = 1'b0;
+          end
+        join
+        wait_answered();
+        `WAIT_FOR(rewrite_command_ns.exists(failed) && first_command_ns.exists(admitted), 2000, "the rewrite and the new zone's command")
+        result_budget = -1;
+        wait_settled(4000);
+
+        groups.push_back(group);
+        accepted.push_back(desc_of(admitted).accepted_cycle);
+        latencies.push_back(int'(desc_of(admitted).responded_cycle - desc_of(admitted).accepted_cycle - 1));
+        results.push_back(first_result_core[failed] + 1);
+        new_first.push_back(first_command_ns[admitted] < rewrite_command_ns[failed]);
+        if (latencies[$] < lowest) lowest = latencies[$];
+      end
+    end
+
+    // frame of the new zone's acceptance against the pop of the failing result
+    foreach (groups[index]) begin
+      int frame = frame_of(accepted[index], latencies[index], lowest, results[index]);
+      if (new_first[index] && frame > last_new[groups[index]]) last_new[groups[index]] = frame;
+      if (!new_first[index] && frame < crossing[groups[index]]) crossing[groups[index]] = frame;
+      outcome[groups[index]][frame] = new_first[index];
+    end
+    for (int group = 0; group < 2; group++) begin
+      if (last_new[group] >= crossing[group] || last_new[group] < -100 || crossing[group] > 100) begin
+        fail("refill order", $sformatf("group %0d zone issued first up to frame %0d and after the rewrite from frame %0d",
+             group, last_new[group], crossing[group]));
+      end
+    end
+    foreach (outcome[0][frame]) begin
+      if (outcome[1].exists(frame) && outcome[0][frame] != outcome[1][frame]) begin
+        string early_group = outcome[0][frame] ? "0" : "1";
+        fail("refill order", $sformatf("at frame %0d only the group %s zone is issued before the rewrite", frame, early_group));
+      end
+    end
+    $display("note: refill of a new zone against a rewind over %0d trials, rewrite first from frame %0d for group 0 and from frame %0d for group 1",
+             groups.size(), crossing[0], crossing[1]);
   endtask
 
   task automatic test_both_reset();
@@ -1405,6 +1537,219 @@ module wsb_tb;
     $display("note: %0d commands held at the formatter, %0d of 32 zones at %0d outstanding", sb.at_formatter.size(), limited, ZONE_ISSUE_LIMIT);
     hold_results = 1'b0;
     wait_settled(20000);
+
+    refill_round_robin();
+  endtask
+
+  // Parked zones come in pairs two groups apart with the same member, so that the second of a pair shares
+  // the low four bits of the first zone's number, while the first is the candidate that waits for the entry.
+  task automatic refill_round_robin();
+    int groups[20] = '{0, 2, 3, 5, 6, 8, 9, 11, 12, 14, 15, 17, 18, 20, 21, 23, 24, 26, 27, 29};
+    int members[10] = '{3, 5, 1, 7, 2, 0, 6, 4, 3, 5};
+    int parked[$];
+    int fillers[$];
+    int plug = 250;
+    int previous;
+
+    // 31 zones at their issue limit, each with one more slot in its window entry
+    foreach (groups[index]) parked.push_back(groups[index] * 8 + members[index / 2]);
+    for (int zone = 128; fillers.size() < 31; zone++) begin
+      bit taken = zone == plug;
+      foreach (parked[index]) if (parked[index] == zone) taken = 1'b1;
+      if (!taken) fillers.push_back(zone);
+    end
+    hold_results = 1'b1;
+    previous = taken_commands;
+    foreach (fillers[index]) begin
+      int offset = sb.write_pointer[fillers[index]];
+      for (int slot = 0; slot < ZONE_ISSUE_LIMIT + 1; slot++) void'(write(fillers[index], offset + slot, 1));
+    end
+    wait_answered();
+    `WAIT_FOR(taken_commands >= previous + 31 * ZONE_ISSUE_LIMIT, 6000, "the filler zones to reach their issue limit")
+
+    // a plug zone fills the command path with the formatter stopped, then the parked zones are admitted
+    cmd_ready_off = 1'b1;
+    for (int slot = 0; slot < 12; slot++) void'(write(plug, sb.write_pointer[plug] + slot, 1));
+    wait_answered();
+    wait_cycles(60);
+    void'(write(parked[0], sb.write_pointer[parked[0]], 1));
+    wait_answered();
+    wait_cycles(20);
+    for (int index = 1; index < parked.size(); index++) void'(write(parked[index], sb.write_pointer[parked[index]], 1));
+    wait_answered();
+    wait_cycles(60);
+
+    refill_waiting.delete();
+    foreach (parked[index]) refill_waiting[parked[index]] = 1'b1;
+    refill_first = parked[0];
+    refill_last = -1;
+    refill_checked = 0;
+    refill_check = 1'b1;
+    cmd_ready_off = 1'b0;
+    `WAIT_FOR(refill_waiting.size() == 0, 4000, "every parked zone to be issued")
+    refill_check = 1'b0;
+    $display("note: refill order checked on %0d parked zones", refill_checked);
+    hold_results = 1'b0;
+    wait_settled(20000);
+  endtask
+
+  // LATE PENDING-REWRITE INSERT
+  // A trial fails X at 0 and S at 8 of one zone, so that the rewrite of X passes and removes its entry
+  // on one formatter edge and S fails and inserts its own on the next. Probes follow the pass by 1 to 30
+  // core cycles. The track sizes of a trial's kind make a probe meet both entries or neither, the
+  // removed entry only, or the inserted entry only.
+  localparam int PROBE_BOTH = 0;
+  localparam int PROBE_NEITHER = 1;
+  localparam int PROBE_REMOVED = 2;
+  localparam int PROBE_INSERTED = 3;
+
+  int probe_seqs[$];
+  int probe_kinds[$];
+  longint probe_references[$];   // first core edge after the passing result of the probe's trial
+
+  // Frame of an acceptance against the pop of a check result, given the first core edge after the result.
+  // A descriptor answered one cycle later than the shortest latency waited for phase 0, and the result is
+  // popped at the end of the first phase 1 cycle after its pointer has crossed the two-flop synchronizer.
+  function automatic int frame_of(longint accepted, int latency, int lowest, longint result_edge);
+    longint start = accepted + latency - lowest;
+    longint pop = result_edge + 1;
+    pop += (pop % 2 == start % 2) ? 2 : 1;
+    return int'((start - pop) >>> 1);
+  endfunction
+
+  task automatic queue_write_at(longint cycle, int zone, int offset, int length, output int seq);
+    while (core_cycle < cycle - 2) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    seq = write(zone, offset, length);
+  endtask
+
+  task automatic queue_probe(longint reference, longint cycle, int zone, int kind);
+    int offsets[4] = '{16, 32, 24, 16};
+    int seq;
+    queue_write_at(cycle, zone, offsets[kind], 4, seq);
+    probe_seqs.push_back(seq);
+    probe_kinds.push_back(kind);
+    probe_references.push_back(reference);
+  endtask
+
+  // Kind PROBE_BOTH sends a train of probes, gap cycles apart, one of which meets neither entry.
+  task automatic late_insert_trial(int zone, int kind, int offset, int gap, int count, int neither_at);
+    int track_removed = (kind == PROBE_REMOVED) ? 32 : (kind == PROBE_INSERTED) ? 0 : 16;
+    int track_inserted = (kind == PROBE_REMOVED) ? 8 : 16;
+    int removed;
+    int failed;
+    int taken;
+    real apart_ns;
+    longint reference;
+
+    // X fails once, S twice, and the first result of S is discarded by the rewind of X
+    expect_status(packet(0, SET_TRACK, track_removed), CFG_DONE);
+    hold_results = 1'b1;
+    fail_plan[next_seq] = 32'b01;
+    removed = write(zone, 0, 8);
+    fail_plan[next_seq] = 32'b010;
+    failed = write(zone, 8, 8);
+    wait_issues(failed, 1);
+    result_budget = 1;
+    hold_results = 1'b0;
+    wait_failures(removed, 1);
+    expect_status(packet(0, SET_TRACK, track_inserted), CFG_DONE);
+    wait_issues(failed, 2);
+    result_budget = 1;
+    `WAIT_FOR(fmt_words.size() == 2 && !chk_valid_q, 2000, "the discarded result of S")
+    wait_cycles(10);
+
+    // pass of X and failure of S on consecutive formatter edges
+    taken = last_results_taken;
+    result_budget = -1;
+    wait (last_results_taken > taken);
+    reference = last_result_core[removed] + 1;
+    fork
+      begin
+        wait (last_results_taken > taken + 1);
+        apart_ns = last_result_ns[failed] - last_result_ns[removed];
+        hold_results = 1'b1;
+      end
+      begin
+        if (kind == PROBE_BOTH) begin
+          for (int index = 0; index < count; index++) begin
+            queue_probe(reference, reference + offset + index * gap, zone, (index == neither_at) ? PROBE_NEITHER : PROBE_BOTH);
+          end
+        end else begin
+          queue_probe(reference, reference + offset, zone, kind);
+        end
+      end
+    join
+    if (apart_ns > 1.5 * fmt_period_ns) begin
+      fail("late insert", $sformatf("results of zone %0d %0.3f ns apart, not on consecutive formatter edges", zone, apart_ns));
+    end
+
+    // rewrite of S passes, then an early probe is linked
+    wait_answered();
+    hold_results = 1'b0;
+    wait_retired(failed);
+    if (sb.early[zone] != null) begin
+      wait_cycles(SEEN_AFTER_CYCLES + 6);
+      expect_status(write(zone, sb.write_pointer[zone], sb.early[zone].offset - sb.write_pointer[zone]), ADMITTED);
+    end
+    wait_settled(4000);
+  endtask
+
+  task automatic test_late_insert();
+    int lowest = 1000;
+    int frames[$];
+    int removed_seen = -1000;
+    int removed_missed = 1000;
+    int inserted_seen = 1000;
+    int late = 0;
+    int trial = 0;
+    int kinds[3] = '{PROBE_BOTH, PROBE_REMOVED, PROBE_INSERTED};
+
+    latency_min = 2;
+    for (int offset = 1; offset <= 12; offset++) begin
+      foreach (kinds[index]) begin
+        late_insert_trial(20 + trial, kinds[index], offset, 2 + offset % 4, 6, trial % 6);
+        trial++;
+      end
+    end
+    for (int offset = 1; offset <= 2; offset++) begin
+      late_insert_trial(20 + trial, PROBE_BOTH, offset, 2, 8, 7);
+      trial++;
+    end
+
+    // frames from the ports
+    foreach (probe_seqs[index]) begin
+      wsb_desc desc = desc_of(probe_seqs[index]);
+      int latency = int'(desc.responded_cycle - desc.accepted_cycle - 1);
+      if (latency < lowest) lowest = latency;
+    end
+    foreach (probe_seqs[index]) begin
+      wsb_desc desc = desc_of(probe_seqs[index]);
+      frames.push_back(frame_of(desc.accepted_cycle, int'(desc.responded_cycle - desc.accepted_cycle - 1), lowest, probe_references[index]));
+    end
+
+    // The first frame that misses the removed entry matched after the removal, one frame before the insert,
+    // so its probes find the inserted entry only by the compare on the decision edge.
+    foreach (probe_seqs[index]) begin
+      wsb_desc desc = desc_of(probe_seqs[index]);
+      bit refused = desc.status == REJ_HAZARD;
+      if (probe_kinds[index] == PROBE_REMOVED && refused && frames[index] > removed_seen) removed_seen = frames[index];
+      if (probe_kinds[index] == PROBE_REMOVED && !refused && frames[index] < removed_missed) removed_missed = frames[index];
+      if (probe_kinds[index] == PROBE_INSERTED && refused && frames[index] < inserted_seen) inserted_seen = frames[index];
+    end
+    if (removed_missed != removed_seen + 1) begin
+      fail("late insert", $sformatf("removed entry seen up to frame %0d and missed from frame %0d, the sweep must bracket one edge",
+           removed_seen, removed_missed));
+    end
+    foreach (probe_seqs[index]) begin
+      if ((probe_kinds[index] == PROBE_BOTH || probe_kinds[index] == PROBE_INSERTED) && frames[index] == removed_missed) late++;
+    end
+    $display("note: %0d trials, %0d probes, admit latency %0d or %0d, removed entry missed from frame %0d, inserted entry seen from frame %0d",
+             trial, probe_seqs.size(), lowest, lowest + 1, removed_missed, inserted_seen);
+    $display("note: late insert between match and decision hit %0d times", late);
+    if (late == 0) fail("late insert", "no probe met an insert between its match and its decision");
   endtask
 
   function automatic real mean_interval_cycles(real first_ns, real last_ns, int count);
@@ -1466,7 +1811,19 @@ module wsb_tb;
 
   // MAIN SEQUENCE
 
+  // A run may name several tests, separated by commas, which then follow each other.
+  function automatic void split_tests(string names, ref string tests[$]);
+    int start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        tests.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string tests[$];
     real core_reset_ns = 20 * 8.474;
     real fmt_reset_ns = 20 * 11.111;
     if ($value$plusargs("test=%s", test_name)) begin
@@ -1481,7 +1838,7 @@ module wsb_tb;
     $display("note: test %s, seed %0d, clk_core %0.3f ns, clk_fmt %0.3f ns from %0.3f ns", test_name, seed, core_period_ns, fmt_period_ns, fmt_phase_ns);
 
     // power-on reset, at the minimum length for the reset runs
-    if (test_name == "core_reset" || test_name == "fmt_reset" || test_name == "both_reset") begin
+    if (test_name.len() > 6 && test_name.substr(test_name.len() - 6, test_name.len() - 1) == "_reset") begin
       core_reset_ns = 8 * core_period_ns;
       fmt_reset_ns = 8 * fmt_period_ns;
     end
@@ -1497,7 +1854,8 @@ module wsb_tb;
     join
     wait_core_ready();
 
-    case (test_name)
+    split_tests(test_name, tests);
+    foreach (tests[index]) case (tests[index])
       "workload": test_workload();
       "decisions": test_decisions();
       "hazard": test_hazard();
@@ -1509,7 +1867,8 @@ module wsb_tb;
       "both_reset": test_both_reset();
       "zones": test_zones();
       "order": test_order();
-      default: fail("bench", $sformatf("unknown test %s", test_name));
+      "late_insert": test_late_insert();
+      default: fail("bench", $sformatf("unknown test %s", tests[index]));
     endcase
 
     wait_settled(20000);
