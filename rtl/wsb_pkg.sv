@@ -110,21 +110,6 @@ package wsb_pkg;
     logic        next_valid;
   } link_word_t;
 
-  // One-hot zone select built from two 16-way predecodes.
-  function automatic logic [ZONES-1:0] zone_select(input logic enable, input logic [7:0] zone);
-    logic [15:0] high;
-    logic [15:0] low;
-    // Compares rather than shifts, so that synthesis cannot share one shifter
-    // between decoders whose uses are exclusive and couple their paths.
-    for (int index = 0; index < 16; index++) begin
-      high[index] = zone[7:4] == 4'(index);
-      low[index] = zone[3:0] == 4'(index);
-    end
-    for (int index = 0; index < ZONES; index++) begin
-      zone_select[index] = enable & high[index/16] & low[index%16];
-    end
-  endfunction
-
   // Write mask of the next-slot field, used when an admit links behind the old tail.
   localparam logic [31:0] LINK_NEXT_MASK = 32'h0000_07ff;
 

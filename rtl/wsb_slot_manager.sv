@@ -182,14 +182,23 @@ module wsb_slot_manager
 
   pending_t         pending;
 
-  // ZONE SELECTS
-  logic [ZONES-1:0] commit_select;
-  logic [ZONES-1:0] head_select;
-  logic [ZONES-1:0] retire_select;
-  logic [ZONES-1:0] out_select;
-  logic [ZONES-1:0] discard_select;
-  logic [ZONES-1:0] drop_select;
-  logic [ZONES-1:0] alloc_select;
+  // GATE ENABLE LINES
+  logic [15:0]      commit_high_q;
+  logic [15:0]      commit_low_q;
+  logic [15:0]      head_write_high_q;
+  logic [15:0]      head_write_low_q;
+  logic [15:0]      drop_high_q;
+  logic [15:0]      drop_low_q;
+  logic [15:0]      retire_high_q;
+  logic [15:0]      retire_low_q;
+  logic [15:0]      out_high_q;
+  logic [15:0]      out_low_q;
+  logic [15:0]      discard_high_q;
+  logic [15:0]      discard_low_q;
+  logic [15:0]      alloc_high_q;
+  logic [15:0]      alloc_low_q;
+  logic [31:0]      issued_word_q;
+  logic [31:0]      no_entry_word_q;
   logic [ZONES-1:0] cand_select;
 
   // ZONE BUSY READ
@@ -572,20 +581,59 @@ module wsb_slot_manager
     end
   end
 
-  // ZONE SELECTS
-  // Decoded in the cycle of the request and registered beside each zone's
-  // gates. The candidate's select is kept decoded beside cand_zone (loaded on
-  // the same edge), so the refill and the eligibility vector need no decode.
-  assign commit_select = zone_select(commit_valid, commit_zone);
-  assign head_select = zone_select(head_request, head_request_zone);
-  assign retire_select = zone_select(retire_we, retire_wzone);
-  assign out_select = zone_select(out_we, out_wzone);
-  assign discard_select = zone_select(discard_we, discard_wzone);
-  assign drop_select = zone_select(issue_valid & issue_drop, issue_zone);
+  // GATE ENABLE LINES
+  // Each write's zone is predecoded into 16 high lines, which carry the valid
+  // bit, and 16 low lines, loaded with the pending registers. A zone's gate
+  // enable is the AND of one line of each, so the deciding logic ends at these
+  // flops and the gates see only a registered broadcast. The lines are built
+  // from compares rather than shifts so that synthesis cannot share one shifter
+  // between decoders whose uses are exclusive.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_high_q <= '0;
+      commit_low_q <= '0;
+      head_write_high_q <= '0;
+      head_write_low_q <= '0;
+      drop_high_q <= '0;
+      drop_low_q <= '0;
+      retire_high_q <= '0;
+      retire_low_q <= '0;
+      out_high_q <= '0;
+      out_low_q <= '0;
+      discard_high_q <= '0;
+      discard_low_q <= '0;
+      alloc_high_q <= '0;
+      alloc_low_q <= '0;
+      issued_word_q <= '0;
+      no_entry_word_q <= '0;
+    end else begin
+      for (int index = 0; index < 16; index++) begin
+        commit_high_q[index] <= commit_valid && commit_zone[7:4] == 4'(index);
+        commit_low_q[index] <= commit_zone[3:0] == 4'(index);
+        head_write_high_q[index] <= head_request && head_request_zone[7:4] == 4'(index);
+        head_write_low_q[index] <= head_request_zone[3:0] == 4'(index);
+        drop_high_q[index] <= issue_valid && issue_drop && issue_zone[7:4] == 4'(index);
+        drop_low_q[index] <= issue_zone[3:0] == 4'(index);
+        retire_high_q[index] <= retire_we && retire_wzone[7:4] == 4'(index);
+        retire_low_q[index] <= retire_wzone[3:0] == 4'(index);
+        out_high_q[index] <= out_we && out_wzone[7:4] == 4'(index);
+        out_low_q[index] <= out_wzone[3:0] == 4'(index);
+        discard_high_q[index] <= discard_we && discard_wzone[7:4] == 4'(index);
+        discard_low_q[index] <= discard_wzone[3:0] == 4'(index);
+        alloc_high_q[index] <= alloc_valid && cand_valid && cand_high_q[index];
+        alloc_low_q[index] <= cand_low_q[index];
+      end
+      for (int index = 0; index < 32; index++) begin
+        issued_word_q[index] <= issued_we && issued_wslot[9:5] == 5'(index);
+        no_entry_word_q[index] <= no_entry_we && update_slot[9:5] == 5'(index);
+      end
+    end
+  end
 
+  // The candidate's select is kept decoded beside cand_zone (loaded on the
+  // same edge), so the eligibility vector needs no decode.
   for (genvar zone = 0; zone < ZONES; zone++) begin : g_cand_select
     assign cand_select[zone] = cand_valid & cand_high_q[zone/16] & cand_low_q[zone%16];
-    assign alloc_select[zone] = alloc_valid & cand_select[zone];
   end
 
   // PER-ZONE TABLES
@@ -596,39 +644,27 @@ module wsb_slot_manager
     logic retire_clk;
     logic out_clk;
     logic discard_clk;
-    logic commit_q;
-    logic head_write_q;
-    logic drop_q;
-    logic retire_enable_q;
-    logic out_enable_q;
-    logic discard_enable_q;
-    logic alloc_q;
+    logic commit;
+    logic head_write;
+    logic drop;
+    logic retire_enable;
+    logic out_enable;
+    logic discard_enable;
+    logic alloc;
     logic head_enable;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        commit_q <= 1'b0;
-        head_write_q <= 1'b0;
-        drop_q <= 1'b0;
-        retire_enable_q <= 1'b0;
-        out_enable_q <= 1'b0;
-        discard_enable_q <= 1'b0;
-        alloc_q <= 1'b0;
-      end else begin
-        commit_q <= commit_select[zone];
-        head_write_q <= head_select[zone];
-        drop_q <= drop_select[zone];
-        retire_enable_q <= retire_select[zone];
-        out_enable_q <= out_select[zone];
-        discard_enable_q <= discard_select[zone];
-        alloc_q <= alloc_select[zone];
-      end
-    end
+    assign commit = commit_high_q[zone/16] & commit_low_q[zone%16];
+    assign head_write = head_write_high_q[zone/16] & head_write_low_q[zone%16];
+    assign drop = drop_high_q[zone/16] & drop_low_q[zone%16];
+    assign retire_enable = retire_high_q[zone/16] & retire_low_q[zone%16];
+    assign out_enable = out_high_q[zone/16] & out_low_q[zone%16];
+    assign discard_enable = discard_high_q[zone/16] & discard_low_q[zone%16];
+    assign alloc = alloc_high_q[zone/16] & alloc_low_q[zone%16];
 
     // An admit sets the head only when the zone has none. A drop on the same
     // edge issued the old tail without seeing the new link, so the new slot
     // still becomes the head.
-    assign head_enable = head_write_q | (commit_q & (~head_valid[zone] | drop_q));
+    assign head_enable = head_write | (commit & (~head_valid[zone] | drop));
 
     wsb_clock_gate u_head_gate (
         .clk        (clk),
@@ -650,7 +686,7 @@ module wsb_slot_manager
 
     wsb_clock_gate u_retire_gate (
         .clk        (clk),
-        .enable     (retire_enable_q),
+        .enable     (retire_enable),
         .test_enable(scan_en),
         .gated_clk  (retire_clk)
     );
@@ -663,7 +699,7 @@ module wsb_slot_manager
 
     wsb_clock_gate u_out_gate (
         .clk        (clk),
-        .enable     (out_enable_q),
+        .enable     (out_enable),
         .test_enable(scan_en),
         .gated_clk  (out_clk)
     );
@@ -680,7 +716,7 @@ module wsb_slot_manager
 
     wsb_clock_gate u_discard_gate (
         .clk        (clk),
-        .enable     (discard_enable_q),
+        .enable     (discard_enable),
         .test_enable(scan_en),
         .gated_clk  (discard_clk)
     );
@@ -702,14 +738,14 @@ module wsb_slot_manager
         head_valid[zone] <= 1'b0;
         in_window[zone] <= 1'b0;
       end else begin
-        head_valid[zone] <= head_enable | (head_valid[zone] & ~drop_q);
-        in_window[zone] <= alloc_q | (in_window[zone] & ~(pending.window_clear | drop_q | head_write_q));
+        head_valid[zone] <= head_enable | (head_valid[zone] & ~drop);
+        in_window[zone] <= alloc | (in_window[zone] & ~(pending.window_clear | drop | head_write));
       end
     end
 
     assign eligible[zone] = head_valid[zone] & ~in_window[zone]
                           & (outstanding[zone] != 5'(ZONE_CAP))
-                          & ~cand_select[zone] & ~alloc_q;
+                          & ~cand_select[zone] & ~alloc;
     assign out_pending[zone] = out_q != 5'd0;
     assign discard_pending[zone] = discard_q != 5'd0;
   end
@@ -718,24 +754,12 @@ module wsb_slot_manager
   for (genvar word = 0; word < 32; word++) begin : g_word
     logic issued_clk;
     logic no_entry_clk;
-    logic issued_enable_q;
-    logic no_entry_enable_q;
     logic [31:0] issued_q;
     logic [31:0] no_entry_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        issued_enable_q <= 1'b0;
-        no_entry_enable_q <= 1'b0;
-      end else begin
-        issued_enable_q <= issued_we && issued_wslot[9:5] == 5'(word);
-        no_entry_enable_q <= no_entry_we && update_slot[9:5] == 5'(word);
-      end
-    end
-
     wsb_clock_gate u_issued_gate (
         .clk        (clk),
-        .enable     (issued_enable_q),
+        .enable     (issued_word_q[word]),
         .test_enable(scan_en),
         .gated_clk  (issued_clk)
     );
@@ -752,7 +776,7 @@ module wsb_slot_manager
 
     wsb_clock_gate u_no_entry_gate (
         .clk        (clk),
-        .enable     (no_entry_enable_q),
+        .enable     (no_entry_word_q[word]),
         .test_enable(scan_en),
         .gated_clk  (no_entry_clk)
     );
