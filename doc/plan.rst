@@ -208,8 +208,8 @@ edge  step
       next field is written (link port A, bit mask).
 5     Old-tail write sampled. In the phase 1 cycle that follows, the commit is
       presented to the head table and the drain window.
-6     Commit registered, in the zone's commit flop. A window entry whose head is
-      the old tail takes the new slot as its next.
+6     Commit registered, on the commit lines. A window entry whose head is the
+      old tail takes the new slot as its next.
 7     The new slot is written as the zone's head if the zone has no unissued
       slot.
 ====  ============================================================================
@@ -358,34 +358,50 @@ Pending writes
 The per-zone tables (head, head valid, in window, retire pointer, outstanding
 and discard counts) and the per-slot issued and no-entry vectors are written
 through a pending-write stage. A write takes effect on the edge given in the
-tables above. In the cycle before that edge, where the write is decided, its
-zone or slot word is decoded into a flop beside each gate, and on the edge
-these flops are loaded together with one register per write port for the zone
-or bit and the data. The gate opens in the cycle that follows, and the table
-is written one edge later. Each gate enable of these tables therefore comes
-from a flop next to the gate, through at most an AND-OR with other flops of
-its zone.
+tables above. On that edge a central register per write port is loaded with
+the zone or bit and the data, and the zone or slot word is loaded, predecoded,
+into central enable lines. The gate opens in the cycle that follows, and the
+table is written one edge later.
 
-=====================  ====  =============================  ==================================================
-flop                   per   loaded for                     acts on
-=====================  ====  =============================  ==================================================
-``commit_q``           zone  admit commit                   head gate and head valid, when head valid is 0 or
-                                                            ``drop_q`` is set
-``head_write_q``       zone  rewind, recovery head          head gate and head valid, clears in window
-``drop_q``             zone  issue without a next slot      clears head valid and in window
-``retire_enable_q``    zone  first issue, release           retire gate
-``out_enable_q``       zone  issue, release, rewind, walk   outstanding gate
-``discard_enable_q``   zone  rewind, discard, walk          discard gate
-``alloc_q``            zone  refill                         sets in window, zone not eligible
-``issued_enable_q``    word  issue, release                 issued gate
-``no_entry_enable_q``  word  no-entry set or clear          no-entry gate
-=====================  ====  =============================  ==================================================
+The deciding logic therefore ends at central flops, and the deciding cycle
+keeps only a 4-to-16 decode for a zone and a 5-to-32 decode for a slot word.
+Each gate enable is formed at the gate from registered lines, so the wire
+across the die has the whole cycle less the gate's early clock.
+
+Each kind of zone write has 16 high lines, which also carry the valid bit,
+and 16 low lines. The gates of zone ``z`` open on the AND of high line
+``z / 16`` and low line ``z mod 16``. Each slot-word vector has 32 lines, and
+each line is the enable of one word gate.
+
+=============================================  =======  ===========================  ==============================================
+lines                                          flops    loaded for                   acts on
+=============================================  =======  ===========================  ==============================================
+``commit_high_q``, ``commit_low_q``            32       admit commit                 head gate and head valid, when head valid is 0
+                                                                                     or the zone's drop is set
+``head_write_high_q``, ``head_write_low_q``    32       rewind, recovery head        head gate and head valid, clears in window
+``drop_high_q``, ``drop_low_q``                32       issue without a next slot    clears head valid and in window
+``retire_high_q``, ``retire_low_q``            32       first issue, release         retire gate
+``out_high_q``, ``out_low_q``                  32       issue, release, rewind,      outstanding gate
+                                                        walk
+``discard_high_q``, ``discard_low_q``          32       rewind, discard, walk        discard gate
+``alloc_high_q``, ``alloc_low_q``              32       refill                       sets in window, zone not eligible
+``issued_word_q``                              32       issue, release               issued gate
+``no_entry_word_q``                            32       no-entry set or clear        no-entry gate
+=============================================  =======  ===========================  ==============================================
+
+The allocation lines are copied from the candidate's registered select
+(``cand_high_q``, ``cand_low_q``), so the refill adds no decode.
 
 The admit's head test is made at the zone. In the cycle after the commit
 request the zone's own head valid flop holds the value that the request would
-have read, and a drop requested with the commit is in ``drop_q``. A recovery
-head write also clears the zone's in-window bit before the writeback ends.
-Nothing reads it then, because no candidate is loaded during recovery.
+have read, and a drop requested with the commit shows on the zone's drop
+lines. A recovery head write also clears the zone's in-window bit before the
+writeback ends. Nothing reads it then, because no candidate is loaded during
+recovery.
+
+Note that a word line drives a single gate, so the placer can pull its flop
+toward that gate and leave the long wire in the deciding cycle. The endpoint
+families after the tree must show which way the 64 word lines are placed.
 
 Split reads
 ~~~~~~~~~~~
@@ -555,11 +571,11 @@ drain window             32 x 80             2,560    three gates per entry     
 zone order matrix        496                 496      none                          one flop per pair of window entries
 refill candidate         24                  24       none                          finder's zone, head slot and count
 free prefetch            2 x 9               18       one gate per bank             next free slot of each bank
-zone gate enables        256 x 7             1,792    none                          pending writes, decoded (section Pending writes)
-word gate enables        32 x 2              64       none                          pending writes, decoded
+zone enable lines        7 x 32              224      none                          pending writes, predecoded (section Pending writes)
+word enable lines        2 x 32              64       none                          pending writes, decoded
 pending writes           88                  88       none                          zone, bit position and data of each write port
 split reads              16 groups           817      none                          busy, verify counts, finder and walk
-total                                        17,358
+total                                        15,790
 =======================  ==================  =======  ============================  =================================================
 
 The 256-entry tables are gated per zone rather than per group of eight zones,
@@ -587,16 +603,18 @@ accepted value, which takes 416 flops and 8 clock gates off the r01 figures.
 The planned size is corrected to the synthesized one, and nothing else is cut
 or padded.
 
-The pending-write stage and the split reads (section Pipelines) add about
-2,600 flops. ``make synth`` on commit c72e36f gave:
+The pending-write stage and the split reads (section Pipelines) first added
+about 2,600 flops, 1,856 of them gate enable flops beside the zone and word
+gates. The central enable lines replace these with 288 flops. ``make synth``
+gave:
 
-=======================================  ==============  ==============
-figure                                   before (r10)    pending writes
-=======================================  ==============  ==============
-logic cells, without buffers and ties    65,036          75,282
-flip-flops                               17,222          19,819
-clock gates                              1,226           1,226
-=======================================  ==============  ==============
+=======================================  ==============  ==============  ===============
+figure                                   before (r10)    commit c72e36f  commit 660ca82
+=======================================  ==============  ==============  ===============
+logic cells, without buffers and ties    65,036          75,282          73,289
+flip-flops                               17,222          19,819          18,251
+clock gates                              1,226           1,226           1,226
+=======================================  ==============  ==============  ===============
 
 Resets
 ------
@@ -809,10 +827,10 @@ limit), a 60 um cluster diameter and a buffer every 200 um, from
 port budgets count from the mean arrival at the registers. Because a gate is
 clocked ahead of its registers by its own delay and the branch below it, every
 gate enable has that much less than a period, about 1.2 ns on the word gates of
-r08. The enables of the per-zone and per-word gates therefore come from flops
-beside the gates (section Pending writes). Hold is repaired at the tree stage
-with a margin of 0.2 ns, which covers what the clock wires lose between the
-placement estimate and global routing.
+r08. The enables of the per-zone and per-word gates are therefore formed from
+registered enable lines (section Pending writes). Hold is repaired at the tree
+stage with a margin of 0.2 ns, which covers what the clock wires lose between
+the placement estimate and global routing.
 In r09 the register arrivals of ``clk_core`` still spread over about 0.9 ns,
 which is the main obstacle to closing both setup and hold.
 
