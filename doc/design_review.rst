@@ -309,11 +309,13 @@ sign-off run that has not been made yet.
        ``u_verify.v4_out`` to the no-entry word enables would still miss by
        about 1.3 ns (est.) on r13's tree.
      - high
-     - The decision ends at central pending registers. Their zone and word
-       numbers are predecoded centrally into registered one-hot lines, and
-       each gate's enable is the AND of its lines with the pending valid bit,
-       which leaves a registered broadcast and an AND gate in the enable
-       path.
+     - The decision ends at central flops. On the edge of the pending
+       registers each write's zone is loaded into 16 high lines, which carry
+       the valid bit, and 16 low lines, and a zone's gates open on the AND of
+       its two lines (the head gate adds the zone's head valid bit and drop
+       lines). Each slot-word gate takes one of 32 registered lines. The
+       enable path is then a registered broadcast and an AND at the gate
+       (*Epsomite-WSB plan*, section Pending writes).
      - endpoint families after the tree on the new netlist
      - open
    * - R17
@@ -360,8 +362,10 @@ sign-off run that has not been made yet.
        would bring the routed utilization of the fixed outline from 53% to
        about 57% (est.) and take the room kept for ECOs.
      - medium
-     - The central predecode of R16 replaces the per-zone enable flops with
-       about 224 central flops, for about 54% after routing (est.).
+     - The central enable lines of R16 replace the 1,856 per-zone and
+       per-word enable flops with 288 central flops. ``make synth`` gives
+       18,251 flip-flops on commit 660ca82 against 19,819 on c72e36f, for
+       about 54% after routing (est.).
      - utilization in the CI floorplan check on the new netlist
      - open
 
