@@ -57,11 +57,12 @@ proc move_gates_to_registers {} {
     $inst setLocation $new_x $new_y
     incr moved
 
-    # An enable made for this gate alone goes with it.
+    # An enable driver that serves this gate alone goes with it. A register stays, since
+    # the word lines are registered centrally so that the decision ends there.
     set enable [[$inst findITerm GATE] getNet]
     if {$enable eq "NULL" || [llength [$enable getITerms]] != 2} continue
     set driver [[$enable getFirstOutput] getInst]
-    if {[$driver getPlacementStatus] ne "PLACED"} continue
+    if {[$driver getPlacementStatus] ne "PLACED" || [is_register $driver]} continue
     $driver setLocation $new_x $new_y
     incr followers
   }
