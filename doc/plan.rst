@@ -279,15 +279,22 @@ keeps a copy of its zone's outstanding count. The copy is incremented at the
 entry's own issue and overwritten by every verify update of that zone, so the
 cap needs no table lookup.
 
-The finder refills free entries from parked zones (head valid, not in the
-window or being allocated to it, outstanding below 31) in round-robin order
-over 16 groups of 16 zones. In its first stage every group picks its lowest
+The finder refills free entries from parked zones in round-robin order over
+16 groups of 16 zones. Group ``g`` holds zones ``16g`` to ``16g + 15`` (zone
+bits 7 to 4). A zone is eligible while its head is valid, its outstanding
+count is below 31 and it is not in the window, not the candidate and not being
+allocated to an entry. In the first stage every group picks its lowest
 eligible zone and reads that zone's head slot and count. The second stage
-drops a group whose zone is the current candidate and picks a group
-round-robin. The candidate is loaded in phase 0 and taken in phase 1. A zone
-loaded on one edge is the candidate in the next cycle, where its group is
-dropped, and after the refill its allocation flop and then its in-window bit
-keep it out, so a zone never holds two entries.
+drops a group whose pick is the current candidate and takes the first group
+with a pick at or above the round-robin pointer, else the lowest group with a
+pick. The pointer holds the group after that of the last candidate loaded
+(15 is followed by 0, and a core reset sets 0) and moves only at a load. The
+candidate is therefore the lowest eligible zone of the next group in turn,
+with eligibility as sampled two edges before the load and the pointer as it
+stood one edge before. The candidate is loaded in phase 0 and taken in
+phase 1. A zone loaded on one edge is the candidate in the next cycle, where
+its group is dropped, and after the refill its allocation flop and then its
+in-window bit keep it out, so a zone never holds two entries.
 
 Verify
 ~~~~~~
