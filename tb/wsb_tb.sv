@@ -517,9 +517,8 @@ module wsb_tb;
 
   // REFILL ORDER
   // Every window entry but one holds a zone at its issue limit, so the parked zones pass through the free
-  // entry one at a time, in the order of the finder. Each parked zone is alone in its group of eight zones,
-  // so round-robin over the groups gives the next zone: the lowest group above the last zone's, else the
-  // lowest group.
+  // entry one at a time, in the order of the finder. The next zone is the lowest parked zone of the first
+  // group of 16 above the last zone's group, else the lowest parked zone of all.
   function automatic void check_refill_order(logic [63:0] command);
     int zone = int'(command[63:56]);
     int expected = -1;
@@ -528,7 +527,7 @@ module wsb_tb;
       expected = refill_first;
     end else begin
       foreach (refill_waiting[candidate]) begin
-        if (candidate / 8 > refill_last / 8 && (expected < 0 || candidate < expected)) expected = candidate;
+        if (candidate / 16 > refill_last / 16 && (expected < 0 || candidate < expected)) expected = candidate;
       end
       if (expected < 0) begin
         foreach (refill_waiting[candidate]) if (expected < 0 || candidate < expected) expected = candidate;
@@ -1374,12 +1373,12 @@ module wsb_tb;
   endtask
 
   // REFILL OF ZONES IN ONE ROUND-ROBIN PLACE
-  // The finder is idle with its round-robin pointer at group 3 when a zone of group 20 is rewound and a
+  // The finder is idle with its round-robin pointer at group 3 when a zone of group 10 is rewound and a
   // new zone of group 0 or group 1 is admitted, some frames apart in either order. Round-robin puts both
   // new zones behind the rewound zone alike, so the order of the two commands must change at the same
   // frame for either group. The rewound zone changes every trial, so that its entry is always gone.
   task automatic refill_alike();
-    int pointer_zone = 20;
+    int pointer_zone = 36;
     int groups[$];
     longint accepted[$];
     int latencies[$];
@@ -1395,7 +1394,7 @@ module wsb_tb;
       for (int trial = 0; trial < 4; trial++) begin
         int group = trial % 2;
         int failing_zone = 160 + groups.size() % 8;
-        int new_zone = group * 8 + 4;
+        int new_zone = group * 16 + 4;
         int failed;
         int pointer;
         int admitted;
@@ -1541,18 +1540,16 @@ module wsb_tb;
     refill_round_robin();
   endtask
 
-  // Parked zones come in pairs two groups apart with the same member, so that the second of a pair shares
-  // the low four bits of the first zone's number, while the first is the candidate that waits for the entry.
+  // Parked zones come in pairs from neighbouring groups with the same member, so that the second of a pair
+  // shares the low four bits of the first zone's number while the first is the candidate that waits for the
+  // entry. Five groups hold two parked zones.
   task automatic refill_round_robin();
-    int groups[20] = '{0, 2, 3, 5, 6, 8, 9, 11, 12, 14, 15, 17, 18, 20, 21, 23, 24, 26, 27, 29};
-    int members[10] = '{3, 5, 1, 7, 2, 0, 6, 4, 3, 5};
-    int parked[$];
+    int parked[$] = '{3, 19, 29, 45, 49, 65, 79, 95, 98, 114, 120, 136, 150, 166, 172, 188, 195, 211, 221, 237};
     int fillers[$];
     int plug = 250;
     int previous;
 
     // 31 zones at their issue limit, each with one more slot in its window entry
-    foreach (groups[index]) parked.push_back(groups[index] * 8 + members[index / 2]);
     for (int zone = 128; fillers.size() < 31; zone++) begin
       bit taken = zone == plug;
       foreach (parked[index]) if (parked[index] == zone) taken = 1'b1;
