@@ -126,6 +126,70 @@ repair, which has not yet run on this layout. Detailed routing was not
 started: setup is not nearly met, and the run would not have ended within the
 session.
 
+Detailed route, post-route repair and sign-off
+----------------------------------------------
+
+The run went on from its global-route database with the scripts of commit
+c2c7e3b (those of ef5efb1 for every stage), 8 threads, through ``make``.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 65491.      (first pass, 13.5 minutes)
+   [INFO DRT-0199]   Number of violations = 0.          (pass 5)
+   [INFO GRT-0012] Found 102 antenna violations.
+   [INFO DRT-0199]   Number of violations = 0.          (after the diodes)
+   [INFO ANT-0002] Found 1 net violations.
+   detail_route took 3698 s
+   ECO before: setup WNS -1.060 TNS -4.782 hold WNS -0.457
+   [INFO RSZ-0032] Inserted 385 hold buffers.
+   ECO: largest move 18.2 um; 0 cells moved more than 76 um
+   ECO: 996 instances added, resized or moved; 1526 routed nets lose their wires
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   eco took 2284 s
+
+Detailed routing took 62 minutes against r09's 189 and r11's stall at 102
+violations, so the density and tree changes cured the Metal2 stall. On
+extracted wires setup read -1.060 ns on 15 endpoints before the post-route
+repair, which left -0.469 ns. Hold was repaired from -0.457 ns to +0.020 ns
+with 385 buffers, legalized within 18 um. The touched nets routed again to 0
+violations and 0 antenna nets.
+
+The whole sign-off run (``--record``) on the final database:
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row wsb:antenna: remove the row
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 5 pins over; worst ANTENNA_125/A 3.229 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 8 pins over; worst wire72361/X 376.8 fF (at most 300)
+           fail capacitance/func/typ_1p20V_25C: 3 pins over; worst wire72361/X 337.3 fF (at most 300)
+   OPEN  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.74785 ns (at least 0), u_slot_manager.finder_high_q[8]$_DFF_P_/Q
+           to u_slot_manager.cand_count[4]$_DFFE_PP_/D; 238 of 36268 endpoints miss, by 32.86 ns in all
+   OPEN  clocks       15 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.54412 ns (at most 0.5), u_ingest.credits[1]$_DFF_PN1_/CLK
+           at 4.592, mean 4.048; 49 of 136 port registers over
+
+==============================  ======================  ======================
+sign-off figure                 r09                     r16
+==============================  ======================  ======================
+setup, func slow                -3.103 ns, 922 eps      -0.748 ns, 238 eps
+setup TNS, func slow            -480.4 ns               -32.86 ns
+hold, every mode and corner     -0.228 ns (fast)        met
+slew / capacitance pins, slow   106 / 68                5 / 8
+clock slew, typical             13 pins over            met
+port skew, clk_core             met                     0.544 ns (limit 0.5)
+antenna nets                    6                       0
+DRC                             0                       see below
+==============================  ======================  ======================
+
+Every other check that had finished passed, LVS among them. The worst setup
+path is the finder's count read (review row N8), which the new RTL splits.
+The port skew miss is new: the port registers of the host interface sit
+0.54 ns after the mean register arrival.
+
 Outcome
 -------
 

@@ -49,13 +49,24 @@ r14    eb5c4b7   global      (stopped)    (stopped)    n/a       (9)       n/a  
                  route
 r14    560e182   global      -2.49 ns     -41.5 ns     -0.15     0         n/a   not reported
                  route (10)
-r12    560e182   post-route  (running)    (running)    n/a       n/a       (13)  n/a
+r12    560e182   post-route  (stopped)    (stopped)    n/a       n/a       (13)  n/a
                  repair on
                  r09
 r15    560e182+  global      -1.61 ns     -144.9 ns    -0.79     0         n/a   not reported
                  route (11)
 r16    ef5efb1   global      -0.82 ns     -87.2 ns     -0.59     0         n/a   not reported
                  route (12)
+r16    c2c7e3b   post-route  -0.469 ns    -3.6 ns      +0.020    0         0     not reported
+                 repair (14) (repair's)   (endpoints)  (repair)
+r16    c2c7e3b   sign-off    -0.748 ns    -32.86 ns    met       0         (15)  not reported
+                 (whole)     (slow)       (slow)
+r17    1036ccf+  tree (16)   -0.25 ns     -0.65 ns     +0.08     n/a       n/a   not reported
+r17    1036ccf+  global      -0.30 ns     -14.08 ns    -0.35     0         n/a   not reported
+                 route
+r17    1036ccf+  post-route  (17)         (17)         (17)      0         (17)  not reported
+                 repair
+r18    0fc079e   tree (18)   -0.23 ns     -1.42 ns     +0.09     n/a       n/a   not reported
+r19    e8ed619   (19)        (19)         (19)         (19)      (19)      n/a   not reported
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -86,7 +97,19 @@ adjustments, as commit 560e182 has them.
 (12) Placement density 0.55, a tree of sg13g2_buf_8, hold margin 0.1 ns, no
 clock non-default rule. Placement -0.301 ns, tree stage -0.88 ns.
 (13) Fourth try, with r09's own layer adjustments; 139 router violations
-after thirteen passes when this table was written.
+after thirteen passes, stopped with the session.
+(14) r16 routed in detail in 62 minutes to 0 violations; the post-route
+repair started from -1.060 ns and hold -0.457 ns on extracted wires.
+(15) Whole sign-off run with ``--record``. Hold met in both modes at every
+corner, antenna 0, clock slew met; 5 slew and 8 capacitance pins and the port
+skew of clk_core (0.544 ns) over. DRC in the record.
+(16) The die centre free of macros, clock gates moved to their registers; 4
+threads through global route, later stages by hand with 8.
+(17) In the record.
+(18) The RTL with split reads and the pending-write stage of commit 0fc079e,
+placement met (0.000 ns), 4 threads; its global route was stopped when the
+central predecode of the gate enables (review row R16) replaced it.
+(19) The RTL of commit 269840d (central predecode), 4 threads; in the record.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -125,6 +148,11 @@ The records:
 * r15_hold_margin_no_ndr.rst: a smaller tree-stage hold margin and no clock
   non-default rule, through global route.
 * r16_room_for_the_tree.rst: lower placement density, a smaller tree and
-  hold margin, and where the legalizer's far moves come from.
+  hold margin, where the legalizer's far moves come from, and the first
+  routed database on the derived outline with its whole sign-off run.
+* r17_centre_free.rst: the floorplan with the die's centre free of macros,
+  clock gates at their registers, and a probe of an own upper tree.
+* r18_r19_new_rtl.rst: the split reads and registered gate enables through
+  the tree stage and global route.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r09.
