@@ -258,14 +258,15 @@ sign-off run that has not been made yet.
        (254 endpoints) and ``u_verify.v4_out`` into the slots' no-entry gates
        by 2.01 ns; these are 1,100 of the 1,261 failing endpoints.
      - high
-     - Not fixed. Candidates: register the decoded enables a cycle earlier
-       (the zone and slot numbers are known a cycle ahead in the drain and
-       verify pipelines), or place each zone's gates at the root of its
-       subtree. Either changes the frozen RTL or the tree and needs the
-       bench, coverage and mutants again.
-     - endpoint families after the tree (record r13); sign-off setup at the
-       slow corner
-     - open
+     - Every table write goes through a pending-write stage: the decision
+       ends at central registers, whose zone and word numbers are
+       predecoded into registered one-hot lines, and each gate's enable is
+       an AND of its lines (review row R16). The tree stage moves each gate
+       and its enable AND to the gate's registers (*Epsomite-WSB plan*,
+       section Pending writes).
+     - endpoint families after the tree (records r13 and r18_r19); sign-off
+       setup at the slow corner, not yet run on the new RTL
+     - fixed in the RTL, timing open
    * - N8
      - Reads of per-zone flop tables by a zone number (256 ways) and the
        finder's scan over all zones end in single registers, so the read
@@ -273,13 +274,14 @@ sign-off run that has not been made yet.
        r09's sign-off (14 endpoints) and the zones' ``out_q`` into the ingest
        stage 3 decision by 1.17 ns after r13's tree.
      - high
-     - Not fixed. Each 256-way AND-OR read can be split into 16 registered
-       partial reads of 16 zones, a cycle more of latency: the admit latency
-       is 5 cycles against a limit of 7, and the finder's refill latency is
-       the block's own (*Epsomite-WSB interface*, section Ordering).
-     - endpoint families at sign-off (record r11) and after the tree (record
-       r13)
-     - open
+     - The busy read, the verify lookup, the finder and the recovery walk
+       are split into 16 registered partial reads of 16 zones and a 16-way
+       final select, with overlays of the writes in flight, so every read
+       returns what the single-cycle read returned. The admit latency stays
+       at 5 cycles (*Epsomite-WSB plan*, section Split reads).
+     - bench (all runs, intervals 2.00, latency 5); endpoint families after
+       the tree (record r18_r19); sign-off setup, not yet run on the new RTL
+     - fixed in the RTL, timing open
    * - N9
      - The upper and lower bitmap SRAMs stand back to back over the die's
        centre (x 946 to 1,731 um, y 923 to 1,325 um). The tree builder puts

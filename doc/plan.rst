@@ -926,7 +926,15 @@ placement stopped at 178% utilization, and runs r02 to r07 used a die of
 from placement to routing. The outline is now derived from the routed
 standard-cell area of the frozen RTL.
 
-The RTL is frozen at commit 9083f48. Run r09 took that RTL through the clock
+The outline was derived from the RTL of commit 9083f48. The RTL was changed
+once after that freeze, for the timing causes of design review rows N7 and N8
+(the pending-write stage with centrally predecoded gate enables, and the
+256-way reads split into registered partial reads), and is frozen again at
+commit 269840d. That change adds about 1,000 flip-flops (18,251 against
+17,222) on the same outline, so the routed utilization will come out above
+53% (review row R20).
+
+Run r09 took the RTL of 9083f48 through the clock
 tree, hold and setup repair and global routing on the 2,650 x 2,038.46 um die
 (commit ed7fa33). Its standard-cell area after global routing, fill aside, is
 2,350,943 um2 in 117,694 cells, of which 13,268 are hold buffers and 6,535 clock

@@ -137,3 +137,61 @@ largest legalization move       215 um       52 um
 The 104 endpoints still failing are zones' head-gate enables (review row N7),
 which the RTL change addresses. None of the three incremental routes left
 congestion, so the new full reroute did not run.
+
+Detailed route, post-route repair and sign-off (8 threads, by hand)
+-------------------------------------------------------------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 59433.      (first pass)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 2 net violations.
+   extracted 8_route.odb: setup WNS -0.460 TNS -0.924 hold WNS -0.227
+   [INFO RSZ-0032] Inserted 228 hold buffers.
+   ECO: legalization within 60 16 um failed (DPL-0036); legalizing without the bound
+   ECO: largest move 14.2 um; 0 cells moved more than 76 um
+   ECO: 498 instances added, resized or moved; 744 routed nets lose their wires
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   eco took 1951 s
+
+Detailed routing took 81 minutes on a machine loaded to about 20 threads, and
+the post-route repair 33 minutes. The repair's own figures ended at setup
++0.028 ns and hold +0.020 ns.
+
+The sign-off command ran on the final database without its decks (DRC and
+LVS) and the function checks, which need the RTL of this netlist, to save the
+two hours of DRC:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.69102 ns (at least 0), u_slot_manager.finder_high_q[5]$_DFF_P_/Q
+           to u_slot_manager.cand_slot[8]$_DFFE_PP_/D; 105 of 36268 endpoints miss, by 12.97 ns in all
+   OPEN  electrical   14 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 4 pins over; worst place51396/X 339.4 fF (at most 300)
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[5], scan_out[6]
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row wsb:clocks: remove the row
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row wsb:antenna: remove the row
+
+==============================  ======================  ======================
+sign-off figure                 r16 (whole run)         r17 (without decks)
+==============================  ======================  ======================
+setup, func slow                -0.748 ns, 238 eps      -0.691 ns, 105 eps
+setup TNS, func slow            -32.86 ns               -12.97 ns
+hold, every corner              +0.004 ns               +0.004 ns
+slew / capacitance pins, slow   5 / 8                   0 / 4
+port buffers                    met                     scan_out[5], [6]
+clock slew, port skew           met, 0.544 ns           met, met
+antenna nets                    0                       0
+power                           104.9 mW                106.6 mW
+==============================  ======================  ======================
+
+The repair's own setup figure (+0.028 ns) is 0.72 ns better than
+sign-off's, which reads the same wires at 1.12 times their extracted
+capacitance and with its own derates. The remaining misses are the finder's
+reads, which the RTL of r19 splits. The post-route repair removed the output
+buffers of two scan ports, which the port-buffer check then reports; the
+repair must keep port buffers. DRC and LVS were not run on r17.

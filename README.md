@@ -9,68 +9,73 @@ rewritten together with the later slots of its zone. The block is one flat
 level on IHP SG13G2 with nine SRAM macros, a 118 MHz core clock and a 90 MHz
 formatter clock.
 
-![placed design on the derived outline, run r10](runs/placed.png)
+![routed GDS of run r17 on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
 
-![routed GDS of run r09, on the 2,650 um die](runs/routed.png)
+The design is **not signed off**. The RTL is frozen at commit 269840d, changed
+after the first freeze (9083f48) for the two largest timing causes: the
+256-way reads of the per-zone tables are split into registered partial reads,
+and every clock-gate enable comes from centrally predecoded, registered lines
+through a pending-write stage (design review rows N7, N8 and R16). The
+floorplan keeps the die's centre free of macros (row N9). The flow runs from
+synthesis through the clock tree, global and detailed routing, a post-route
+repair on extracted wires, fill and GDS, and `make signoff` runs the sign-off
+command with the project's own checks beside it.
 
-The design is **not signed off**. The RTL is frozen at commit 9083f48. The
-flow runs from synthesis through the clock tree, global and detailed routing,
-a post-route repair on extracted wires, fill and GDS (`make finish`), and
-`make signoff` runs the sign-off command with the project's own checks beside
-it. The one whole sign-off run, on run r09's final database (a 2,650 um die,
-before the post-route repair stage existed), reached its verdict: DRC, LVS,
-equivalence, gate-level simulation, IR drop and the function checks pass, and
-setup, hold, slew and capacitance, clock slew at 13 register pins and 6
-antenna nets fail. Its figures are the table's below.
+The newest RTL has not been routed yet. Its run r19 meets setup at the tree
+stage (WNS -0.00 ns, hold +0.09 ns). The best routed databases are on the RTL
+of 9083f48:
 
-No later run has reached sign-off. The post-route repair on r09's routed
-database (run r12) reached -1.242 ns by its own figures and routed clean, but
-its legalization moved a resized cell 297 um and sign-off read -10.165 ns; the
-stage now tries a bounded reach first, which r09's crowded rows did not allow
-(design review row R13). On the derived outline (2,770 x 2,130.77 um), higher
-global-route layer adjustments overflowed (runs r13 and r14) and the flow
-keeps r11's. The tree stage packed the register-dense windows to 99% of their
-rows, a quarter of it clock buffers; run r16 places at a lower density, builds
-the tree of `sg13g2_buf_8` and repairs hold with a smaller margin, and ends
-global routing at setup -0.82 ns (r14: -2.49 ns) and hold -0.59 ns, not yet
-routed in detail. The global-route stage's last incremental route failed on
-congestion in one hand-run experiment (record r15). The largest remaining
-misses are structural (design review rows N7 to N9, open): clock-gate enables
-decoded from a zone number into 256 zones' gates (or a slot number into 32),
-whose clock pins see the edge about 0.9 ns before the registers that launch
-their enables; 256-way reads of the per-zone tables; and the bitmap SRAMs
-under the die's centre, where the tree's root and long-wire repeaters are
-placed and then legalized 170 to 243 um away. The open items are listed in `signoff/pending`.
+* r16 (the old floorplan) went through a whole sign-off run. DRC, LVS,
+  equivalence, gate-level simulation, IR drop, antennas, hold in both modes
+  at every corner and clock slew pass. Setup misses by 0.748 ns at the slow
+  corner (238 endpoints), 5 slew and 8 capacitance pins are over, and the
+  host ports' registers sit 0.544 ns from the mean clock arrival against 0.5.
+  Its figures are recorded in `runs/signoff.csv`.
+* r17 (the die's centre free) went through sign-off without the decks. Setup
+  misses by 0.691 ns (105 endpoints, all the finder's reads that the new RTL
+  splits), hold, clocks and antennas pass, and 4 capacitance pins and two
+  scan output ports without a buffer fail.
+
+The clock trees miss the project's tree targets: clk_core reaches its
+registers at 3.4 to 3.9 ns against an insertion target of 2.5 ns, with a
+spread of 0.44 ns against 0.30 (row R17). The open items are listed in
+`signoff/pending`. The kit-update ECO and the hand-off views have been tried
+on r09's database only.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/wsb.toml` on r09's final
-database (commit 507e581 configuration), slow corner at 1.12 times the
-extracted capacitance, fast corner at 0.88 times, 5% OCV.
+Sign-off figures are from `signoff run signoff/wsb.toml`, slow corner at 1.12
+times the extracted capacitance, fast corner at 0.88 times, 5% OCV. Run r16
+is the database of commit ef5efb1's flow (RTL 9083f48) after the post-route
+repair of commit c2c7e3b, r17 that of commit 1036ccf's floorplan and tree stage
+(hand-run, record r17), r19 the RTL of commit 269840d with commit e8ed619's
+flow.
 
-| target | specification | measured | source |
+| target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock at placement | within about 5% of 8.474 ns (-0.42 ns), slow corner with OCV, ideal clocks | setup WNS -0.081 ns, TNS -0.084 ns, 2 endpoints, on the derived outline | run r10, commit f0ef2c6 |
-| setup, functional mode | not negative at slow, typical and fast | slow -3.103 ns (922 of 36,268 endpoints, TNS -480.4 ns), typical +1.708 ns, fast +3.095 ns; not met | sign-off on r09 |
-| setup, shift mode | not negative | slow +2.805 ns, typical +4.879 ns, fast +6.069 ns | sign-off on r09 |
-| hold, both modes | not negative at any corner | slow -0.070 ns (21 endpoints), typical -0.122 ns (5), fast -0.228 ns (42), all at scan inputs; not met | sign-off on r09 |
-| slew, capacitance | Liberty and SDC limits | 106 pins over slew and 68 over capacitance at the slow corner; not met | sign-off on r09 |
-| clocks | clock slew at most 150 ps, arrivals at ports near the mean | 13 of 17,222 register clock pins over (655 ps at typical), on trunk nets of the core tree; not met | sign-off on r09 |
-| routing | no violation, no antenna fault | 0 router violations, DRC 0; 6 antenna nets after one repair round | sign-off on r09 |
-| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off on r09 |
-| static IR drop | at most 3% per rail | 0.20% (2.4 mV), TopMetal1 pin shapes as ideal sources | sign-off on r09 |
-| power | reported | 115.7 mW on the bench workload (clock 43.3 mW, SRAMs 22.2 mW) | sign-off on r09 |
-| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
-| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
-| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload` |
-| admit latency | at most 7 core cycles | 5 | bench `test=workload` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.4%, branches 98.3%; mutants 100% and 100% | sign-off coverage and mutants checks on commit 826e9d7 |
-| utilization at RTL freeze | 53% routed | outline derived from r09's 2.351 mm2 of routed cells: 2,770 x 2,130.77 um die (5.902 mm2); 52.0% there after global route | runs r09 and r10, commit f0ef2c6 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan`, runs r09 and r10 |
-| scan | 7 core chains and 1 formatter chain, none ending on a synchronizer's first stage | 8 chains (2,389 to 2,390 and 458 flip-flops), flush and shifted pattern pass on the final netlist | `make scan-sim-final` on r09 |
+| setup, functional mode | not negative at slow, typical and fast | slow -0.748 ns (238 of 36,268 endpoints, TNS -32.86 ns); not met | sign-off of r16 |
+| | | slow -0.691 ns (105 endpoints, TNS -12.97 ns); not met | sign-off of r17 without decks |
+| | | tree stage -0.00 ns, not yet routed | r19, commit e8ed619 |
+| setup, shift mode | not negative | met | sign-off of r16 and r17 |
+| hold, both modes | not negative at any corner | +0.004 ns; met | sign-off of r16 and r17 |
+| slew, capacitance | Liberty and SDC limits | r16: 5 pins over slew, 8 over capacitance; r17: 4 over capacitance, 2 scan outputs without a port buffer; not met | sign-off of r16 and r17 |
+| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | r16: slew met, port skew 0.544 ns; r17: both met | sign-off of r16 and r17 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 3.415 to 3.852 ns, clk_fmt 2.128 to 2.681 ns at the tree stage; not met | r19, `scripts/clock_arrivals.tcl` |
+| routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC 0 | sign-off of r16 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r16 |
+| static IR drop | at most 3% per rail | passes (TopMetal1 pin shapes as ideal sources) | sign-off of r16 |
+| power | reported | 104.9 mW on the bench workload | sign-off of r16 |
+| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
+| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
+| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
+| admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 269840d |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | see the design review's Sign-off checks section | sign-off function checks on the merged RTL and bench |
+| utilization at RTL freeze | 53% routed | outline 2,770 x 2,130.77 um (5.902 mm2) derived from r09's routed cells; the new RTL adds 1,029 flip-flops on it | plan, section Outline and width |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan` on r17 |
+| scan | 7 core chains and 1 formatter chain | 8 chains (2,389 to 2,390 and 458 flip-flops on r17) | `make check-floorplan` on r17 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
-| standard cells | about 31,000 (estimate) | 65,036 logic cells and 17,222 flip-flops after synthesis; 116,705 cells after the tree and repair, of which 13,337 hold and 6,484 clock buffers | synthesis and global route of run r10 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on r09: setup, hold, electrical, clocks and antenna open | `make signoff` |
+| standard cells | about 31,000 (estimate) | 73,289 logic cells and 18,251 flip-flops after synthesis | r19, commit 269840d |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on r16 (setup, electrical, port skew, and rows of `signoff/pending`) | `signoff run` on r16 |
 
 ## Tools
 
