@@ -177,6 +177,8 @@ scan-sim-final: $(FLOW_DIR)/final.odb
 
 FORCE:
 
+include flow/kit_eco.mk
+
 # DFT AND RESET SIMULATION
 # These read build/flow/5_place.odb and the RTL only, and write under build/scan_sim and build/xprop.
 .PHONY: scan-sim scan-sim-negative xprop-sim xprop-sim-negative

@@ -1,7 +1,8 @@
 # Clock trees per domain at one corner: insertion delay (source to register clock pin) and
 # the spread of arrivals over the registers, from extracted parasitics. The sign-off command
 # judges the trees against their limits; this report gives the figures per domain.
-# CLOCK_DB: the database (default build/flow/final.odb); CORNER: slow or fast.
+# CLOCK_DB: the database (default build/flow/final.odb); CORNER: slow or fast; CLOCK_RULES:
+# extraction rules in place of the platform's.
 # Prints one line per clock and ends in PASS or FAIL: it fails when it can't measure a clock,
 # when a clock reaches no register, or when a clock has no tree (no insertion delay).
 source flow/settings.tcl
@@ -14,9 +15,9 @@ set ::MODE func
 set ::clock_tree_built 1
 load_stage $database $corner
 set_propagated_clock [all_clocks]
-set rules $platform_dir/IHP_rcx_patterns.rules
+set rules [expr {[info exists ::env(CLOCK_RULES)] ? $::env(CLOCK_RULES) : "$platform_dir/IHP_rcx_patterns.rules"}]
 if {![file exists $rules]} { error "extraction rules $rules missing" }
-# The platform's extraction rules at their first corner, for both library corners.
+# The extraction rules at their first corner, for both library corners.
 extract_parasitics -ext_model_file $rules
 set spef [file rootname $database]_clock_report_$corner.spef
 write_spef $spef

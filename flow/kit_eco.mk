@@ -1,0 +1,67 @@
+# KIT-UPDATE ECO
+# Runs on the frozen routed database and writes only under ECO_DIR. Stages are kept by the
+# contents of their inputs, as in the Makefile, with logs and times in ECO_DIR.
+export ECO_DIR ?= build/eco
+export KIT_DIR ?= build/kit
+KIT_FILES = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/dont_use.txt $(KIT_DIR)/rcx/IHP_rcx_patterns.rules \
+            $(wildcard $(KIT_DIR)/setRC.tcl)
+KIT_COMMON = $(COMMON) flow/kit.tcl $(KIT_FILES)
+KIT_OPENROAD = THREADS=$(NUM_CORES) $(OPENROAD)
+# The frozen database is hashed as an input but is no prerequisite, so that make never
+# rebuilds the frozen design on its way to the ECO.
+FROZEN_DB = $(FLOW_DIR)/final.odb
+
+# $(call kit_stage,NAME,INPUTS,COMMAND)
+define kit_stage
+	@mkdir -p $(ECO_DIR)
+	@key=$$(sha256sum $(2) | sha256sum | cut -c1-16); \
+	if [ -f $@ ] && [ "$$(cat $@.sha 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged, $@ kept"; \
+	else \
+	  rm -f $@.sha; start=$$(date +%s); \
+	  { $(3); } 2>&1 | tee $(ECO_DIR)/$(1).log && \
+	  echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/$(1).log $(ECO_DIR)/times.log && \
+	  echo $$key > $@.sha; \
+	fi
+endef
+
+.PHONY: kit-eco kit-eco-report
+kit-eco: $(ECO_DIR)/final.gds
+
+# Extraction of the frozen wires, with the platform's rules and with the updated ones.
+$(ECO_DIR)/frozen_slow.spef: FORCE
+	@test -f $(FROZEN_DB) || { echo "kit-eco: frozen database $(FROZEN_DB) missing" >&2; exit 1; }
+	$(call kit_stage,kit_eco_extract,$(FROZEN_DB) flow/kit_eco_extract.tcl $(KIT_COMMON), \
+	  ECO_DB=$(FROZEN_DB) ECO_SPEF=$(ECO_DIR)/frozen_platform \
+	    ECO_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+	    $(KIT_OPENROAD) flow/kit_eco_extract.tcl && \
+	  ECO_DB=$(FROZEN_DB) ECO_SPEF=$(ECO_DIR)/frozen $(KIT_OPENROAD) flow/kit_eco_extract.tcl)
+
+$(ECO_DIR)/kit_eco_placed.odb: $(ECO_DIR)/frozen_slow.spef FORCE
+	$(call kit_stage,kit_eco_place,$(FROZEN_DB) $< flow/kit_eco.tcl $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco.tcl)
+
+$(ECO_DIR)/kit_eco_routed.odb: $(ECO_DIR)/kit_eco_placed.odb FORCE
+	$(call kit_stage,kit_eco_route,$< flow/kit_eco_route.tcl $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco_route.tcl)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/kit_eco_routed.odb FORCE
+	$(call kit_stage,kit_eco_finish,$< flow/kit_eco_finish.tcl $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco_finish.tcl)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb FORCE
+	$(call kit_stage,kit_eco_gds,$< flow/gds.sh,FLOW_DIR=$(ECO_DIR) flow/gds.sh)
+
+# Extracted timing of the result in both modes, and the clock trees per domain.
+kit-eco-report: $(ECO_DIR)/final.gds
+	ECO_DB=$(ECO_DIR)/final.odb ECO_SPEF=$(ECO_DIR)/final $(KIT_OPENROAD) flow/kit_eco_extract.tcl \
+	  2>&1 | tee $(ECO_DIR)/kit_eco_extract_final.log
+	status=0; \
+	for mode in func shift; do \
+	  MODE=$$mode ECO_DB=$(ECO_DIR)/final.odb ECO_SPEF=$(ECO_DIR)/final $(KIT_OPENROAD) flow/kit_eco_report.tcl \
+	    2>&1 | tee $(ECO_DIR)/kit_eco_report_$$mode.log || status=1; \
+	done; \
+	CORNERS=typ ECO_DB=$(ECO_DIR)/final.odb ECO_SPEF=$(ECO_DIR)/final $(KIT_OPENROAD) flow/kit_eco_report.tcl \
+	  2>&1 | tee $(ECO_DIR)/kit_eco_report_typ.log || status=1; \
+	for corner in slow fast; do \
+	  CLOCK_DB=$(ECO_DIR)/final.odb CLOCK_RULES=$(KIT_DIR)/rcx/IHP_rcx_patterns.rules CORNER=$$corner \
+	    $(KIT_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(ECO_DIR)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,26 @@
+source flow/settings.tcl
+source flow/util.tcl
+source flow/kit.tcl
+
+# EXTRACTION WITH THE UPDATED KIT
+# A session of its own, as in flow/eco_extract.tcl: extract_parasitics rewrites the order of
+# the routed wires, which the detailed router then misreads, so the database is not written.
+# The updated rules are nominal. The slow corner takes 1.12 times their capacitance and the
+# fast corner 0.88 times, as sign-off does; the typical corner takes them as they are.
+set database $::env(ECO_DB)
+set spef $::env(ECO_SPEF)
+set corners {slow typ fast}
+set ::MODE flow
+set ::clock_tree_built 1
+kit_load $database $corners
+
+# ECO_RULES gives other rules, such as the platform's for the figures before the update.
+set rules [expr {[info exists ::env(ECO_RULES)] ? $::env(ECO_RULES) : $kit_rules}]
+extract_parasitics -ext_model_file $rules
+write_spef ${spef}_typ.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef ${spef}_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef ${spef}_fast.spef
+foreach corner $corners { read_spef -corner $corner ${spef}_$corner.spef }
+kit_timing_summary "extracted [file tail $database] with [file tail [file dirname [file dirname $rules]]]/[file tail $rules]" $corners
