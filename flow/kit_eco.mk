@@ -25,7 +25,7 @@ define kit_stage
 	fi
 endef
 
-.PHONY: kit-eco kit-eco-report
+.PHONY: kit-eco kit-eco-report kit-eco-report-negative
 kit-eco: $(ECO_DIR)/final.gds
 
 # Extraction of the frozen wires, with the platform's rules and with the updated ones.
@@ -65,3 +65,11 @@ kit-eco-report: $(ECO_DIR)/final.gds
 	    $(KIT_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(ECO_DIR)/clock_report_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# The report must reject the frozen database, which holds the banned cells.
+kit-eco-report-negative: $(ECO_DIR)/frozen_slow.spef
+	@if CORNERS=typ ECO_DB=$(FROZEN_DB) ECO_SPEF=$(ECO_DIR)/frozen $(KIT_OPENROAD) flow/kit_eco_report.tcl \
+	  > $(ECO_DIR)/kit_eco_report_negative.log 2>&1; then \
+	  echo "kit-eco-report-negative: the frozen database passed, FAIL"; exit 1; \
+	fi; grep -E '^banned final total|^kit ECO report' $(ECO_DIR)/kit_eco_report_negative.log && \
+	  echo "kit-eco-report-negative: rejected, PASS"

@@ -107,6 +107,31 @@ models of the ordering protocol, outside CI), `make bench` (all testbench
 runs). Each stage is redone only when the contents of its inputs change.
 The thread count is pinned at 8 so that runs repeat.
 
+## Kit-update ECO
+
+`make kit-eco` takes the kit update on the frozen routed database
+(`build/flow/final.odb`) and writes only under `build/eco` (`ECO_DIR`). It
+reads the updated kit from `build/kit` (`KIT_DIR`): technology LEF, extraction
+rules, `setRC.tcl` and the ban list. The frozen database is an input of the
+stage but no make prerequisite, so the frozen design is never rebuilt on the
+way. The steps, each a session of its own:
+
+| step | script | what it does |
+|---|---|---|
+| extraction | `flow/kit_eco_extract.tcl` | frozen wires extracted with the platform's and the updated rules, timing per corner |
+| swaps and repair | `flow/kit_eco.tcl` | banned cells swapped for their allowed twins, legalization within a reach, repeaters on the clock trunks, repair of slew, setup and hold on the updated RC, wires stripped from every net whose pins changed |
+| routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
+| finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
+
+The layer capacitance of the updated LEF is written into the database's
+technology, after a check that the LEF differs from the platform's in
+capacitance lines only. `make kit-eco-report` extracts the result with the
+updated rules and reports both modes at the three corners, the clock slew at
+the typical corner and the clock trees (`scripts/clock_report.tcl`);
+`make kit-eco-report-negative` shows it failing on the frozen database. The
+stage runs at `NUM_CORES` threads. Run r18 is its first trial, on r09's
+database, and its record in `runs/` gives the figures.
+
 ## Layout of the repository
 
 | folder | contents |
