@@ -10,7 +10,7 @@ kit_load $eco_dir/kit_eco_routed.odb {slow fast}
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
-banned_counts after
+if {[banned_counts after]} { error "kit ECO: banned cells left in the database" }
 kit_update_tech
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def

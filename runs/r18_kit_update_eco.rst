@@ -8,7 +8,9 @@ platform's files (the ban list of the requirements, section Kit update, and
 Metal1 to Metal5 capacitance times 1.12 in the technology LEF, the extraction
 rules and ``setRC.tcl``). 4 threads, on a machine shared with other routing
 runs. The stages were run by hand, one session at a time, with
-``ECO_REPAIR_TNS=0`` and ``ECO_ROUTE_ITERATIONS=20``.
+``ECO_REPAIR_TNS=0``. The trial did not reach a routed database: detailed
+routing was stopped in its third pass, so finish, GDS and the extracted
+report were not run.
 
 The capacitance rise
 --------------------
@@ -110,3 +112,72 @@ Routing
 Global routing of the 65,493 nets without wires (the 62,949 stripped ones and
 the new ones) took 6 min 44 s and ended with no overflow (34.2% of the
 resources used).
+
+Detailed routing was first started with 20 passes and stopped 10 minutes into
+its first pass, once its pace showed that it could not end in the time left.
+It was then run with ``ECO_ROUTE_ITERATIONS=2``, which the router reads as
+its last pass index, so three passes:
+
+=====  ===========  ==========
+pass   violations   time
+=====  ===========  ==========
+0      144,491      56 min 48 s
+1      36,944       46 min 2 s
+2      (stopped)    (stopped)
+=====  ===========  ==========
+
+Pin access and track assignment took 23 minutes before the first pass. For
+comparison, r09's full route had 88,431 violations after its first pass and
+36,782 after its second, at 8 threads. The session was stopped 4 minutes into
+the third pass, and no routed database was written.
+
+Clock trees on estimated wires
+------------------------------
+
+With no routed result, ``scripts/clock_report.tcl`` could not be run on the
+ECO. The figures below come from a session run by hand with the same method
+(arrivals at the register clock pins, functional mode) on placement estimates
+with the updated RC, on the stage's placed database and, for comparison, on
+the frozen one:
+
+===================================  ==================  ==================
+figure                               frozen (r09)        ECO, placed
+===================================  ==================  ==================
+clk_core insertion, slow             3.241 to 4.373 ns   5.006 to 7.658 ns
+clk_core late-arrival spread, slow   0.791 ns            2.125 ns
+clk_fmt insertion, slow              1.918 to 2.319 ns   2.720 to 4.089 ns
+clk_fmt late-arrival spread, slow    0.199 ns            1.083 ns
+worst register clock pin slew, typ   0.504 ns            0.115 ns
+clock nets over 150 ps, typ          3                   0
+===================================  ==================  ==================
+
+The repeaters bring the clock slew within the limit at every register, but
+they add one to four levels on some branches only, so the insertion nearly
+doubles and the spread grows from 0.79 to 2.13 ns. The limits (clk_core
+spread 0.30 ns and insertion 2.5 ns at the slow corner, clk_fmt spread
+0.20 ns) are missed by the frozen trees already, and more so after the ECO.
+A tree rebuilt from buf_4 on the placed ECO database, or repeaters placed at
+the same depth on every branch of a level, is the next step. Setup and hold
+then have to be repaired again for the new arrivals.
+
+Failed or not run
+-----------------
+
+* Detailed routing did not converge in the time: 36,944 violations after two
+  of the capped passes. Stripping 62,949 of the 116,691 routed nets costs
+  nearly a full route. About 17,000 of them are flip-flop outputs whose
+  drive-2 pin overlaps the old one, which a check of each old via against the
+  new pin shape could keep.
+* The antenna round, fill, ``final.odb``, ``final.v``, the GDS and the
+  extracted report (``make kit-eco-report``) were not reached, and sign-off
+  was not run on the ECO.
+* Setup repair worked on the worst endpoint only, so its figures are no guide
+  to what the default (20% of the endpoints) gives.
+* The stand-in kit was used. The kit-update script's output differs from it
+  in number format only, apart from ``set_wire_rc``, which it leaves as it
+  is. The stage then raises the averages by the mean rise of the Metal2 to
+  Metal5 figures, so that the estimates see the update. This path was only
+  checked to load.
+* ``make kit-eco-report-negative`` was not run through make. The report script
+  was run by hand on the frozen database and its typical corner, and failed as
+  it must (26,000 banned cells, 11 clock nets over 150 ps, worst 0.721 ns).

@@ -56,6 +56,9 @@ r15    560e182+  global      -1.61 ns     -144.9 ns    -0.79     0         n/a  
                  route (11)
 r16    ef5efb1   global      -0.82 ns     -87.2 ns     -0.59     0         n/a   not reported
                  route (12)
+r18    5255c25   kit-update  -3.736 ns    -5,928 ns    +0.020    0         (14)  not reported
+                 ECO on r09  (estimate)   (estimate)   (fast,
+                                                       estimate)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -87,6 +90,10 @@ adjustments, as commit 560e182 has them.
 clock non-default rule. Placement -0.301 ns, tree stage -0.88 ns.
 (13) Fourth try, with r09's own layer adjustments; 139 router violations
 after thirteen passes when this table was written.
+(14) Banned cells swapped, clock repeaters and repair on estimated wires with
+the updated RC; 62,949 nets stripped, globally routed without overflow, and
+36,944 router violations after two passes, when the session was stopped. No
+routed database, GDS or extracted figure.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -126,5 +133,7 @@ The records:
   non-default rule, through global route.
 * r16_room_for_the_tree.rst: lower placement density, a smaller tree and
   hold margin, and where the legalizer's far moves come from.
+* r18_kit_update_eco.rst: the kit-update ECO on r09's routed database, what
+  the capacitance rise costs, the clock repeaters and how far routing got.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r09.

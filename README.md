@@ -130,7 +130,10 @@ updated rules and reports both modes at the three corners, the clock slew at
 the typical corner and the clock trees (`scripts/clock_report.tcl`);
 `make kit-eco-report-negative` shows it failing on the frozen database. The
 stage runs at `NUM_CORES` threads. Run r18 is its first trial, on r09's
-database, and its record in `runs/` gives the figures.
+database. It was stopped in detailed routing (36,944 violations after two
+passes), so the ECO has no routed database, GDS or sign-off yet, and its clock
+repeaters leave the trees slower and more skewed than the frozen ones (record
+r18 in `runs/`).
 
 ## Layout of the repository
 
