@@ -178,6 +178,7 @@ scan-sim-final: $(FLOW_DIR)/final.odb
 FORCE:
 
 include flow/kit.mk
+include flow/kit_eco.mk
 
 # DFT AND RESET SIMULATION
 # These read build/flow/5_place.odb and the RTL only, and write under build/scan_sim and build/xprop.

@@ -67,6 +67,9 @@ r17    1036ccf+  post-route  (17)         (17)         (17)      0         (17) 
                  repair
 r18    0fc079e   tree (18)   -0.23 ns     -1.42 ns     +0.09     n/a       n/a   not reported
 r19    e8ed619   (19)        (19)         (19)         (19)      (19)      n/a   not reported
+r20    5255c25   kit-update  -3.736 ns    -5,928 ns    +0.020    0         (20)  not reported
+                 ECO on r09  (estimate)   (estimate)   (fast,
+                                                       estimate)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -110,6 +113,10 @@ threads through global route, later stages by hand with 8.
 placement met (0.000 ns), 4 threads; its global route was stopped when the
 central predecode of the gate enables (review row R16) replaced it.
 (19) The RTL of commit 269840d (central predecode), 4 threads; in the record.
+(20) Banned cells swapped, clock repeaters and repair on estimated wires with
+the updated RC; 62,949 nets stripped, globally routed without overflow, and
+36,944 router violations after two passes, when the session was stopped. No
+routed database, GDS or extracted figure.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -154,5 +161,8 @@ The records:
   clock gates at their registers, and a probe of an own upper tree.
 * r18_r19_new_rtl.rst: the split reads and registered gate enables through
   the tree stage and global route.
+  hold margin, and where the legalizer's far moves come from.
+* r20_kit_update_eco.rst: the kit-update ECO on r09's routed database, what
+  the capacitance rise costs, the clock repeaters and how far routing got.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r09.
+The picture placed.png is the placed design of r10, and routed.png the GDS of r17.
