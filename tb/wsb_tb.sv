@@ -1369,7 +1369,52 @@ module wsb_tb;
     latency_min = 4;
     latency_spread = 0;
     refill_alike();
+    discard_held();
     fill_all_slots();
+  endtask
+
+  // DISCARDED RESULTS READ FROM THE TABLES
+  // Zone 53 fails its first of three slots, and the stale results of the other two are held until the
+  // rewrite has been issued, so the verify reads the discard count from the table and not from a pending
+  // write. Four zones with the same low nibble have results queued behind them. After the first stale
+  // result a write past the zone's last slot must still meet the rewrite entry, and new slots must not
+  // be those still held.
+  task automatic discard_held();
+    int zone = 53;
+    int neighbours[4] = '{5, 21, 37, 85};
+    int first;
+    int failed;
+    int last;
+
+    wait_settled(20000);
+    result_budget = 0;
+    first = sb.write_pointer[zone];
+    fail_plan[next_seq] = 32'b1;
+    failed = write(zone, first, 8);
+    void'(write(zone, first + 8, 8));
+    last = write(zone, first + 16, 8);
+    wait_issues(last, 1);
+    foreach (neighbours[index]) begin
+      int offset = sb.write_pointer[neighbours[index]];
+      void'(write(neighbours[index], offset, 8));
+      last = write(neighbours[index], offset + 8, 8);
+    end
+    wait_issues(last, 1);
+
+    // failing result alone, then one stale result once the rewrite is out
+    result_budget = 1;
+    wait_failures(failed, 1);
+    `WAIT_FOR(rewrite_command_ns.exists(failed), 4000, "the rewrite of the failed slot")
+    wait_cycles(20);
+    result_budget = 1;
+    `WAIT_FOR(result_budget == 0 && !chk_valid_q, 2000, "the first stale result")
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+
+    expect_status(write(zone, first + 24, 1), REJ_HAZARD);
+    for (int index = 0; index < 6; index++) void'(write(200 + index, sb.write_pointer[200 + index], 4));
+    wait_answered();
+    result_budget = -1;
+    wait_settled(20000);
   endtask
 
   // REFILL OF ZONES IN ONE ROUND-ROBIN PLACE
