@@ -121,6 +121,7 @@ module wsb_tb;
   // issue order knobs
   bit order_check = 1'b0;
   bit order_exempt[int];         // zones left out of the C-SCAN check, by zone
+  bit order_outside[int];        // zones that enter the window at no known time, out of the expected order too
   int order_last_key = -1;
   int order_checked = 0;
   bit refill_check = 1'b0;
@@ -492,13 +493,14 @@ module wsb_tb;
     int upper = -1;
     int lowest = -1;
     int expected;
-    if (order_exempt.exists(zone) || order_last_key < 0) begin
+    if (order_exempt.exists(zone) || order_outside.exists(zone) || order_last_key < 0) begin
       order_last_key = key;
       return;
     end
     for (int candidate = 0; candidate < ZONES; candidate++) begin
       int head;
       if (sb.rewinding[candidate]) return;
+      if (order_outside.exists(candidate)) continue;
       if (sb.next_issue[candidate] >= sb.chain[candidate].size()) continue;
       if (sb.outstanding[candidate] >= ZONE_ISSUE_LIMIT) continue;
       head = candidate * 65536 + sb.chain[candidate][sb.next_issue[candidate]].offset;
@@ -1510,19 +1512,25 @@ module wsb_tb;
     reset_sweep("both", 16);
   endtask
 
-  // Position p of the round takes the zone of rank (multiplier * p + start) mod 31, so over the multipliers
-  // every two positions meet as neighbours in key order, in both orders. Position 0 is admitted first with
-  // more slots than the command path holds while the formatter is stopped; it is left out of the check
-  // because it was issued while the other zones were still being admitted.
-  task automatic scan_round(int multiplier, int start, int spread);
-    int zones[31];
-    int offsets[31];
-    for (int position = 0; position < 31; position++) begin
-      zones[position] = ((multiplier * position + start) % 31) * 8 + spread;
+  // Position p of the round takes the zone of rank (multiplier * p + start) mod count, and count - 1
+  // positions follow the first. With a count of 31 every two positions meet as neighbours in key order
+  // over the multipliers, in both orders. Position 0 is admitted first with more slots than the command
+  // path holds while the formatter is stopped; it is left out of the check because it was issued while
+  // the other zones were still being admitted.
+  // With a count of 32 the window is full, and a parked zone admitted last becomes the candidate and
+  // waits. Its zone then differs from that of every entry, which the order flops must not follow. The
+  // parked zone enters at no known time, so it is left out of the expected order.
+  task automatic scan_round(int count, int multiplier, int start, int spread, int parked = -1);
+    int zones[32];
+    int offsets[32];
+    for (int position = 0; position < count; position++) begin
+      zones[position] = ((multiplier * position + start) % count) * 8 + spread;
       offsets[position] = sb.write_pointer[zones[position]];
     end
     order_exempt.delete();
+    order_outside.delete();
     order_exempt[zones[0]] = 1'b1;
+    if (parked >= 0) order_outside[parked] = 1'b1;
     cmd_ready_off = 1'b1;
 
     // first zone fills the command path
@@ -1534,16 +1542,21 @@ module wsb_tb;
     wait_cycles(20);
 
     // the other zones wait in the window, spaced so that they enter it in position order
-    for (int position = 1; position < 31; position++) begin
+    for (int position = 1; position < count; position++) begin
       void'(write(zones[position], offsets[position], 1 + position % 8));
       offsets[position] += 1 + position % 8;
       wait_cycles(4);
     end
-    for (int position = 1; position < 31; position++) begin
+    for (int position = 1; position < count; position++) begin
       if ((position + multiplier) % 2 == 1) void'(write(zones[position], offsets[position], 8));
     end
     wait_answered();
     wait_cycles(40);
+    if (parked >= 0) begin
+      void'(write(parked, sb.write_pointer[parked], 4));
+      wait_answered();
+      wait_cycles(40);
+    end
 
     order_last_key = -1;
     order_check = 1'b1;
@@ -1559,7 +1572,15 @@ module wsb_tb;
     // C-SCAN over a full window
     latency_min = 4;
     latency_spread = 0;
-    for (int multiplier = 1; multiplier < 31; multiplier++) scan_round(multiplier, (multiplier * 11 + 7) % 31, multiplier % 8);
+    for (int multiplier = 1; multiplier < 31; multiplier++) scan_round(31, multiplier, (multiplier * 11 + 7) % 31, multiplier % 8);
+
+    // full window with a waiting candidate below or above every zone
+    for (int round = 0; round < 32; round++) begin
+      int multiplier = 2 * (round % 16) + 1;
+      int spread = 1 + round % 6;
+      scan_round(32, multiplier, (round * 13 + 3) % 32, spread, (round < 16) ? spread - 1 : 249 + spread);
+    end
+    order_outside.delete();
     $display("note: C-SCAN order checked on %0d commands", order_checked);
 
     // 32 zones of 32 slots each, every check result withheld
