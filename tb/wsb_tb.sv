@@ -1376,44 +1376,56 @@ module wsb_tb;
   endtask
 
   // DISCARDED RESULTS READ FROM THE TABLES
-  // Zone 53 fails its first of three slots, and the stale results of the other two are held until the
-  // rewrite has been issued, so the verify reads the discard count from the table and not from a pending
-  // write. Four zones with the same low nibble have results queued behind them. After the first stale
-  // result a write past the zone's last slot must still meet the rewrite entry, and new slots must not
-  // be those still held.
+  // One zone of every group fails the first of three slots, low nibble 5 in even groups and 10 in odd
+  // ones, and every group also has a zone of the other nibble with two slots. Results are let through
+  // in steps: the 16 failures, then the other zones' results once every rewrite has been issued, then
+  // the stale results. So each discard count is read from the zone table and not from a pending write,
+  // and a discard write that reaches another zone of its low nibble meets results that must be acted
+  // on. While the rewrites are outstanding each failed zone must still meet its rewrite entry, and new
+  // writes must not be given a slot that is still held.
   task automatic discard_held();
-    int zone = 53;
-    int neighbours[4] = '{5, 21, 37, 85};
-    int first;
-    int failed;
-    int last;
+    int failing[16];
+    int firsts[16];
+    int failed[16];
+    int others[$];
 
     wait_settled(20000);
     result_budget = 0;
-    first = sb.write_pointer[zone];
-    fail_plan[next_seq] = 32'b1;
-    failed = write(zone, first, 8);
-    void'(write(zone, first + 8, 8));
-    last = write(zone, first + 16, 8);
-    wait_issues(last, 1);
-    foreach (neighbours[index]) begin
-      int offset = sb.write_pointer[neighbours[index]];
-      void'(write(neighbours[index], offset, 8));
-      last = write(neighbours[index], offset + 8, 8);
+    for (int group = 0; group < 16; group++) begin
+      failing[group] = group * 16 + ((group % 2 == 0) ? 5 : 10);
+      firsts[group] = sb.write_pointer[failing[group]];
+      fail_plan[next_seq] = 32'b1;
+      failed[group] = write(failing[group], firsts[group], 8);
     end
-    wait_issues(last, 1);
+    foreach (failed[group]) wait_issues(failed[group], 1);
+    for (int group = 0; group < 16; group++) begin
+      int zone = group * 16 + ((group % 2 == 0) ? 10 : 5);
+      int offset = sb.write_pointer[zone];
+      others.push_back(write(zone, offset, 8));
+      others.push_back(write(zone, offset + 8, 8));
+    end
+    foreach (others[index]) wait_issues(others[index], 1);
+    others.delete();
+    for (int group = 0; group < 16; group++) begin
+      others.push_back(write(failing[group], firsts[group] + 8, 8));
+      others.push_back(write(failing[group], firsts[group] + 16, 8));
+    end
+    foreach (others[index]) wait_issues(others[index], 1);
 
-    // failing result alone, then one stale result once the rewrite is out
-    result_budget = 1;
-    wait_failures(failed, 1);
-    `WAIT_FOR(rewrite_command_ns.exists(failed), 4000, "the rewrite of the failed slot")
+    // failures, then the other zones once the rewrites are out
+    result_budget = 16;
+    foreach (failed[group]) wait_failures(failed[group], 1);
+    foreach (failed[group]) `WAIT_FOR(rewrite_command_ns.exists(failed[group]), 4000, "the rewrite of a failed slot")
     wait_cycles(20);
-    result_budget = 1;
-    `WAIT_FOR(result_budget == 0 && !chk_valid_q, 2000, "the first stale result")
-    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    result_budget = 32;
+    `WAIT_FOR(result_budget == 0 && !chk_valid_q, 4000, "the other zones' results")
 
-    expect_status(write(zone, first + 24, 1), REJ_HAZARD);
-    for (int index = 0; index < 6; index++) void'(write(200 + index, sb.write_pointer[200 + index], 4));
+    // stale results, then probes while the rewrites are held
+    result_budget = 32;
+    `WAIT_FOR(result_budget == 0 && !chk_valid_q, 4000, "the stale results")
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    for (int group = 0; group < 16; group++) expect_status(write(failing[group], firsts[group] + 24, 1), REJ_HAZARD);
+    for (int index = 0; index < 8; index++) void'(write(index * 16 + 1, sb.write_pointer[index * 16 + 1], 4));
     wait_answered();
     result_budget = -1;
     wait_settled(20000);
