@@ -391,35 +391,66 @@ antenna nets, which stand in signoff/pending.
 check       result
 ==========  ==========================================================================
 bench       12 of 12 runs passed, ``admit_interval``, ``drain_interval`` and
-            ``retire_interval`` 2.00, ``admit_latency`` 5
-coverage    lines 99.4% (718 of 722), branches 98.3% (293 of 298), limit 90%, on
-            commit 826e9d7
-mutants     100% of all mutants caught (30 of 30, limit 85%), 100% of control mutants
-            (20 of 20, limit 70%), on commits 826e9d7 and b9cc67e
-faults      ``late_insert_compare`` caught by ``test=late_insert``, on commit b9cc67e
+            ``retire_interval`` 2.00, ``admit_latency`` 5, on commit 7a21956
+coverage    lines 99.5% (826 of 830), branches 98.4% (315 of 320), limit 90%, on
+            commit 7a21956
+mutants     93.3% of all mutants caught (28 of 30, limit 85%), 90% of control
+            mutants (18 of 20, limit 70%), on commits 1c16d3a and 7a21956
+faults      ``late_insert_compare`` caught by ``test=late_insert``, on commit 7a21956
 ==========  ==========================================================================
 
-An earlier draw of the mutants check, before the issue-order run was added,
-left five survivors in the drain's zone order and upper flags, its candidate
-count and the finder (83.3%, below the bar). ``test=order`` catches four of
+The refill order is the block's own choice, so the bench checks it against
+the finder's rule in the plan (*Epsomite-WSB plan*, section Drain): round
+robin over 16 groups of 16 zones with the lowest eligible zone of a group.
+The checks were written for the earlier finder over groups of eight and were
+moved to the new groups with the split finder (N8). ``test=order`` lets 20
+parked zones through the last free window entry, in pairs from neighbouring
+groups that share the low nibble, and five groups hold two of them.
+``test=zones`` rewinds a zone of group 10 while a new zone of group 0 or
+group 1 is admitted. On scratch copies of the RTL, a candidate select stuck
+on its low nibble and a second stage that drops every group sharing the
+candidate's low nibble fail ``test=order``, and group 1 seen one cycle early
+fails ``test=zones``.
+
+On commit b42c208 the draw of this RTL left five survivors (28 of 30 and 17
+of 20). We added runs for three of them:
+
+* The order flop of window entries 26 and 31 loaded on every cycle where
+  entry 26 is not refilled follows the candidate's zone. Rounds of 31 zones
+  never fill entry 31, and the last candidate is then the zone of the last
+  entry. ``test=order`` now also fills all 32 entries and admits one more
+  zone, which waits as the candidate below or above every window zone. It
+  catches this mutant on commit 1c16d3a.
+* ``discard_select`` with its enable inverted loses the discard writes of
+  the zones behind the mutated gate. The discarded results of the bench came
+  in the next frame, where the verify reads the count from the pending-write
+  register, so the loss was never seen.
+* The high-nibble compare of ``discard_select`` stuck at 1 sends a discard
+  write to a second zone with the same low nibble.
+
+The first is caught on commit 1c16d3a. The other two still survive on
+commit 7a21956, and they are misses of the bench. ``test=zones`` now fails
+one zone of every group (low nibble 5 in even groups, 10 in odd ones), holds
+every later result until the rewrites are issued and gives each group a zone
+of the other nibble whose results must be acted on. On scratch copies it
+catches ``discard_select`` with the enable inverted for all of group 9 and
+with the high-nibble compare stuck for all of group 6. The mutants of the
+draw therefore seem to reach fewer zones than a group, possibly one, which
+was not confirmed. A select that reaches one zone needs a failure in that
+zone, or traffic there behind a failure of its low nibble, so the run would
+need failing zones of every low nibble and results in all 256 zones. That
+run was not written.
+
+``commit_q`` of zone 132 and ``retire_enable_q`` of zone 226 without their
+reset survive, and no test at the ports can see them. The reset is
+synchronized for assertion and must be held for at least 8 ``clk_core``
+periods (*Epsomite-WSB interface*, section Resets), so within the reset each
+flop loads its decoded select, which is 0 because the requests come from
+flops that are in reset. From the RTL, a 1 taken on the edge where the
+reset acts opens the head or retire gate once and writes the pending
+register's reset value. Head valid and the outstanding count are cleared, so
+neither register is read before it is written again. No run was made for
 them.
-
-The current draw left two survivors before the refill checks were added (29
-of 30 and 19 of 20). Both change only
-when a zone is loaded into the drain window, which the interface leaves to the
-block, so the runs that catch them check rules of the finder instead:
-
-* The candidate's decoded select stuck on its high nibble passes over every
-  zone that shares the candidate's low nibble while the candidate waits for a
-  free entry. ``test=order`` now holds 31 window entries with zones at their
-  issue limit and lets 20 parked zones, one per group of eight, through the
-  last entry. Their order must be round-robin over the groups, and pairs of
-  zones two groups apart with the same member make the stuck select visible.
-* The finder seeing zones 0 to 7 one cycle early loads a zone of group 0
-  ahead of its turn when the finder was idle. ``test=zones`` now rewinds a zone
-  of group 20 while a new zone of group 0 or group 1 is admitted, over a sweep
-  of 68 relative timings. Both new zones stand in the same round-robin place,
-  so the frame at which the rewrite goes first must be the same for either.
 
 The late pending-rewrite insert was a weakness of the bench. Removing the
 direct compare of an insert on the decision edge failed no run, because that
