@@ -387,38 +387,44 @@ Sign-off checks
 ---------------
 
 The sign-off command runs its lock, design, bench, coverage and mutants
-checks in every CI run. A whole run on r09's final database (record r09)
-passed these and DRC, LVS, equivalence, the RTL comparison, gate-level
-simulation, IR drop, power, routing, grid, macros and placement; it failed
-on setup, hold, slew and capacitance, clock slew at 13 register pins and 6
-antenna nets, which stand in signoff/pending.
+checks in every CI run. The whole run on r16's final database (record r16,
+RTL of 9083f48) passed these and DRC, LVS, equivalence, the RTL comparison,
+gate-level simulation, IR drop, power, routing, antennas, hold in both modes
+at every corner and clock slew. It failed on setup at the slow corner
+(-0.748 ns), 5 slew and 8 capacitance pins and the port skew of clk_core,
+which stand in signoff/pending.
 
 ==========  ==========================================================================
 check       result
 ==========  ==========================================================================
 bench       12 of 12 runs passed, ``admit_interval``, ``drain_interval`` and
-            ``retire_interval`` 2.00, ``admit_latency`` 5, on commit 7a21956
-coverage    lines 99.5% (826 of 830), branches 98.4% (315 of 320), limit 90%, on
-            commit 7a21956
-mutants     93.3% of all mutants caught (28 of 30, limit 85%), 90% of control
-            mutants (18 of 20, limit 70%), on commits 1c16d3a and 7a21956
-faults      ``late_insert_compare`` caught by ``test=late_insert``, on commit 7a21956
+            ``retire_interval`` 2.00, ``admit_latency`` 5, on commit 1a0515f
+coverage    lines 99.5% (839 of 843), branches 98.4% (313 of 318), limit 90%, on
+            commit 1a0515f
+mutants     96.7% of all mutants caught (29 of 30, limit 85%), 95% of control
+            mutants (19 of 20, limit 70%), on commit 1a0515f
+faults      ``late_insert_compare`` caught by ``test=late_insert``, on commit 1a0515f
 ==========  ==========================================================================
 
-The refill order is the block's own choice, so the bench checks it against
-the finder's rule in the plan (*Epsomite-WSB plan*, section Drain): round
-robin over 16 groups of 16 zones with the lowest eligible zone of a group.
-The checks were written for the earlier finder over groups of eight and were
-moved to the new groups with the split finder (N8). ``test=order`` lets 20
-parked zones through the last free window entry, in pairs from neighbouring
-groups that share the low nibble, and five groups hold two of them.
-``test=zones`` rewinds a zone of group 10 while a new zone of group 0 or
-group 1 is admitted. On scratch copies of the RTL, a candidate select stuck
-on its low nibble and a second stage that drops every group sharing the
-candidate's low nibble fail ``test=order``, and group 1 seen one cycle early
-fails ``test=zones``.
+Commit 1a0515f holds the frozen RTL of 269840d and the current bench. Its
+draw left two survivors:
 
-On commit b42c208 the draw of this RTL left five survivors (28 of 30 and 17
+* ``cand_low_q[7]`` stuck at 1 in the eligibility test of the finder: while a
+  candidate of group g is held, zone 16g+7 is not eligible and is refilled
+  later. No zone is lost, and the refill order that the bench checks is only
+  delayed. A run that bounds the refill time of a parked zone in the
+  candidate's group would catch it. That run was not written.
+* The write select of bit 5 of ``g_word[13].no_entry_q`` stuck at 1: every
+  no-entry set or clear of slots 416 to 447 also writes slot 421's bit. A
+  ``test=prt_full`` case that fails two slots of that word would catch it.
+  That run was not written.
+
+Both are listed misses of the bench.
+
+The bench's runs were developed on the intermediate RTL of 0fc079e, whose
+draws are described below.
+
+On commit b42c208 the draw of the intermediate RTL left five survivors (28 of 30 and 17
 of 20). We added runs for three of them:
 
 * The order flop of window entries 26 and 31 loaded on every cycle where

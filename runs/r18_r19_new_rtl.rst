@@ -85,10 +85,42 @@ clk_fmt spreads 0.55 ns against 0.20 ns, its latest pins being the FIFO word
 registers behind their gates. The builder's binary tree and its latency
 buffers set the insertion (records r17, review row R17).
 
+Global route of r19 (23 minutes, 4 threads)
+-------------------------------------------
+
+.. code-block:: text
+
+   Total          4238921       1153607           27.21%             0 /  0 /  0
+       final |       1 |     169 |       23 |      0 |    40 |    +0.0% |   -0.006 |      -21.2 |       -0.0 |      1 | u_slot_manager.group_head_q\[1\]\[13\]$_DFF_P_/D
+   [INFO GRT-0015] Inserted 211 diodes.
+       final |       1 |      18 |        5 |      0 |     6 |    +0.0% |    0.001 |      -21.2 |        0.0 |      0 | u_slot_manager.fetch_rewrite$_DFF_PN0_/D
+   max displacement           11.3 u
+   worst slack max -0.07
+   worst slack min -0.72
+   tns max -0.14
+
+==============================  ===========  ===========  ===========
+figure at the end of the        r16          r17          r19
+global-route stage
+==============================  ===========  ===========  ===========
+setup WNS                       -0.82 ns     -0.30 ns     -0.07 ns
+setup TNS                       -87.15 ns    -14.08 ns    -0.14 ns
+hold WNS                        -0.59 ns     -0.35 ns     -0.72 ns
+routing demand                  34.13%       31.95%       27.21%
+overflow                        0            0            0
+largest legalization move       215 um       52 um        42 um
+stage time                      68 min       43 min       23 min
+==============================  ===========  ===========  ===========
+
+Setup is nearly met, with less wire than any run before. Hold at -0.72 ns on
+global-route parasitics is left to the post-route repair, which took r16 from
+-0.457 ns and r17 from -0.227 ns on extracted wires to +0.020 ns. Detailed
+routing of r19 was started from this database with 8 threads; its result is
+not part of this record.
+
 Not run
 -------
 
-r18's global route was stopped when r19 replaced its RTL. r19's global route
-and later stages are in the runs table when they ran. Neither run has been
+r18's global route was stopped when r19 replaced its RTL. r19 has not been
 routed in detail or signed off, so the sign-off figures of the new RTL are
 still open.

@@ -66,7 +66,9 @@ r17    1036ccf+  global      -0.30 ns     -14.08 ns    -0.35     0         n/a  
 r17    1036ccf+  post-route  (17)         (17)         (17)      0         (17)  not reported
                  repair
 r18    0fc079e   tree (18)   -0.23 ns     -1.42 ns     +0.09     n/a       n/a   not reported
-r19    e8ed619   (19)        (19)         (19)         (19)      (19)      n/a   not reported
+r19    e8ed619   tree (19)   -0.00 ns     -0.00 ns     +0.09     n/a       n/a   not reported
+r19    e8ed619   global      -0.07 ns     -0.14 ns     -0.72     0         n/a   not reported
+                 route
 r20    5255c25   kit-update  -3.736 ns    -5,928 ns    +0.020    0         (20)  not reported
                  ECO on r09  (estimate)   (estimate)   (fast,
                                                        estimate)
@@ -108,11 +110,13 @@ corner, antenna 0, clock slew met; 5 slew and 8 capacitance pins and the port
 skew of clk_core (0.544 ns) over. DRC in the record.
 (16) The die centre free of macros, clock gates moved to their registers; 4
 threads through global route, later stages by hand with 8.
-(17) In the record.
+(17) Routed to 0 violations; the repair's own figures +0.028 ns setup and
++0.020 ns hold. Sign-off without the decks: setup -0.691 ns on 105 endpoints,
+hold, clocks and antennas met (record r17).
 (18) The RTL with split reads and the pending-write stage of commit 0fc079e,
 placement met (0.000 ns), 4 threads; its global route was stopped when the
 central predecode of the gate enables (review row R16) replaced it.
-(19) The RTL of commit 269840d (central predecode), 4 threads; in the record.
+(19) The RTL of commit 269840d (central predecode), 4 threads.
 (20) Banned cells swapped, clock repeaters and repair on estimated wires with
 the updated RC; 62,949 nets stripped, globally routed without overflow, and
 36,944 router violations after two passes, when the session was stopped. No

@@ -22,7 +22,9 @@ repair on extracted wires, fill and GDS, and `make signoff` runs the sign-off
 command with the project's own checks beside it.
 
 The newest RTL has not been routed yet. Its run r19 meets setup at the tree
-stage (WNS -0.00 ns, hold +0.09 ns). The best routed databases are on the RTL
+stage (WNS -0.00 ns, hold +0.09 ns) and ends global routing at -0.07 ns
+(TNS -0.14 ns) with no overflow, hold at -0.72 ns being left to the
+post-route repair. The best routed databases are on the RTL
 of 9083f48:
 
 * r16 (the old floorplan) went through a whole sign-off run. DRC, LVS,
@@ -32,7 +34,7 @@ of 9083f48:
   host ports' registers sit 0.544 ns from the mean clock arrival against 0.5.
   Its figures are recorded in `runs/signoff.csv`.
 * r17 (the die's centre free) went through sign-off without the decks. Setup
-  misses by 0.691 ns (105 endpoints, all the finder's reads that the new RTL
+  misses by 0.691 ns (105 endpoints, led by the finder's reads that the new RTL
   splits), hold, clocks and antennas pass, and 4 capacitance pins and two
   scan output ports without a buffer fail.
 
@@ -55,7 +57,7 @@ flow.
 |---|---|---|---|
 | setup, functional mode | not negative at slow, typical and fast | slow -0.748 ns (238 of 36,268 endpoints, TNS -32.86 ns); not met | sign-off of r16 |
 | | | slow -0.691 ns (105 endpoints, TNS -12.97 ns); not met | sign-off of r17 without decks |
-| | | tree stage -0.00 ns, not yet routed | r19, commit e8ed619 |
+| | | tree stage -0.00 ns, global route -0.07 ns (TNS -0.14 ns), not yet routed | r19, commit e8ed619 |
 | setup, shift mode | not negative | met | sign-off of r16 and r17 |
 | hold, both modes | not negative at any corner | +0.004 ns; met | sign-off of r16 and r17 |
 | slew, capacitance | Liberty and SDC limits | r16: 5 pins over slew, 8 over capacitance; r17: 4 over capacitance, 2 scan outputs without a port buffer; not met | sign-off of r16 and r17 |
@@ -69,7 +71,7 @@ flow.
 | sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 269840d |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | see the design review's Sign-off checks section | sign-off function checks on the merged RTL and bench |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 96.7% and 95% (two survivors listed in the design review) | sign-off function checks, commit 1a0515f |
 | utilization at RTL freeze | 53% routed | outline 2,770 x 2,130.77 um (5.902 mm2) derived from r09's routed cells; the new RTL adds 1,029 flip-flops on it | plan, section Outline and width |
 | keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan` on r17 |
 | scan | 7 core chains and 1 formatter chain | 8 chains (2,389 to 2,390 and 458 flip-flops on r17) | `make check-floorplan` on r17 |
@@ -96,9 +98,9 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit 05b683e
-with an empty HOME it printed `10 passed, 0 failed` after about 26 minutes, on a
-machine busy with routing runs.
+line of the form `N passed, N failed`. On a clean checkout of commit 91da53f
+with an empty HOME it printed `10 passed, 0 failed` after about 32 minutes, on
+a machine busy with routing runs.
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
@@ -111,7 +113,11 @@ final netlist and the four-state reset check), `make model` (the two Murphi
 models of the ordering protocol, outside CI), `make bench` (all testbench
 runs), `make views` (the hand-off views of the frozen and the ECO database, with
 their check; `make views-flow` and `make views-eco` build one half, and
-`make check-views-negative` shows the check failing). Each stage is redone only
+`make check-views-negative` shows the check failing), `make kit` (the kit
+update under `build/kit`, with `make kit-negative`), `make check-banned` and
+`make check-frozen-layout` (the ECO database against the ban list and the
+frozen macros and grid, each with a `-negative` target), `make kit-eco` (the
+kit-update ECO, below). Each stage is redone only
 when the contents of its inputs change. The thread count is pinned at 8 so
 that runs repeat, and at 2 for the views.
 
