@@ -142,7 +142,10 @@ technology, after a check that the LEF differs from the platform's in
 capacitance lines only. `make kit-eco-report` extracts the result with the
 updated rules and reports both modes at the three corners, the clock slew at
 the typical corner and the clock trees (`scripts/clock_report.tcl`);
-`make kit-eco-report-negative` shows it failing on the frozen database. The
+`make kit-eco-report-negative` shows it failing on the frozen database.
+Sign-off's `[frozen]` table cannot hold the macros or the power grid on their
+own, so `make check-frozen-layout` compares them between the two databases;
+the limitation is a `tool:` row in `signoff/pending`. The
 stage runs at `NUM_CORES` threads. Run r20 is its first trial, on r09's
 database. It was stopped in detailed routing (36,944 violations after two
 passes), so the ECO has no routed database, GDS or sign-off yet, and its clock
