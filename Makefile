@@ -128,11 +128,10 @@ $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
 	$(call stage,detail_route,$< flow/detail_route.tcl $(COMMON),$(OPENROAD) flow/detail_route.tcl)
 
-# Post-route repair on extracted parasitics, with only the touched nets rerouted.
+# Post-route repair on extracted parasitics, with only the touched nets rerouted, in rounds
+# that each start from a fresh extraction (flow/eco.sh).
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb FORCE
-	$(call stage,eco,$< flow/eco_extract.tcl flow/eco.tcl $(COMMON), \
-	  ECO_DB=$< ECO_SPEF=$(FLOW_DIR)/eco_before $(OPENROAD) flow/eco_extract.tcl && \
-	  $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$< flow/eco.sh flow/eco_extract.tcl flow/eco.tcl $(COMMON),flow/eco.sh)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call stage,finish,$< flow/finish.tcl $(COMMON),$(OPENROAD) flow/finish.tcl)

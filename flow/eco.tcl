@@ -16,15 +16,22 @@ set eco_cap_margin 10
 set eco_hold_margin 0.02
 set eco_max_displacement {60 16}  ;# um, east-west and north-south (four rows)
 
+# One round: ECO_IN (a routed database) to ECO_OUT, on the parasitics that flow/eco_extract.tcl
+# wrote from ECO_IN under the prefix ECO_SPEF. flow/eco.sh runs the rounds.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$flow_dir/8_route.odb"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$flow_dir/9_eco.odb"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$flow_dir/eco_before"}]
+set eco_tag [file rootname [file tail $eco_out]]
+
 set ::MODE flow
-load_built_stage $flow_dir/8_route.odb
+load_built_stage $eco_in
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Nets keep their extracted parasitics through the repair: with the placement or global-route
 # source, the repair commands estimate every net again and the extraction is lost. The
 # parasitics come from flow/eco_extract.tcl, run on the same database in a session of its own.
-foreach corner {slow fast} { read_spef -corner $corner $flow_dir/eco_before_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
 puts "ECO before: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
 
 # What each instance is and where it stands, and which pins each net joins.
@@ -46,6 +53,47 @@ foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
+
+# PORT BUFFERS
+# Every output port that switches is driven by a buffer of its own. The scan stitch of the
+# placement stage joins a chain's last flip-flop to its scan_out port without one where the
+# port had no buffer (scan_out[6] on run r19), and a repair may remove one (scan_out[5] and
+# [6] on run r17). Such a port gets a new sg13g2_buf_4 at the core edge next to it; the
+# legalization below places it and the routing below wires its two nets.
+proc buffer_bare_outputs {block} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[string match "sg13g2_tie*" $driver_master]} continue
+    if {[string match "sg13g2_buf_*" $driver_master] && [llength [$net getITerms]] == 1} continue
+    set name "eco_port_[string map {[ _ ] {}} [$bterm getName]]"
+    set inst [odb::dbInst_create $block $master $name]
+    set port_net [odb::dbNet_create $block "${name}_net"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $port_net
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added [$bterm getName]
+  }
+  puts "ECO: [llength $added] output ports get a buffer: $added"
+}
+buffer_bare_outputs $block
 
 # Legalize what the repair added or resized, within a short reach. On run r12 the other
 # cells were locked here, and the detailed placer then moved resized cells (one by 297 um) to
@@ -112,29 +160,29 @@ set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $flow_dir/congestion_eco.rpt -verbose
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $flow_dir/congestion_$eco_tag.rpt -verbose
 global_connect
 
 # DETAILED ROUTING OF THE TOUCHED NETS
-detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 42 -droute_end_iter 64 \
+detailed_route -output_drc $flow_dir/${eco_tag}_drc.rpt -or_seed 42 -droute_end_iter 64 \
   -drc_report_iter_step 8 -verbose 1
-write_db $flow_dir/9_eco.odb
+write_db $eco_out
 
 # ANTENNAS
 # On run r12 the round after the diodes stopped before routing with DRT-0352 (the
 # incremental global routes of the diode nets were congested), and the routed result was
 # lost with it. The routed database is therefore written first. The round then runs with
-# congestion allowed; if it fails, 9_eco.odb keeps the routed result without the diodes,
+# congestion allowed; if it fails, the round's output keeps the routed result without the diodes,
 # and the failure is printed.
-if {[check_antennas -report_file $flow_dir/eco_antenna_route.rpt]} {
+if {[check_antennas -report_file $flow_dir/${eco_tag}_antenna_route.rpt]} {
   grt::set_allow_congestion 1
   if {[catch {
     if {[repair_antennas -ratio_margin 0]} {
-      detailed_route -output_drc $flow_dir/eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+      detailed_route -output_drc $flow_dir/${eco_tag}_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
     }
-    check_antennas -report_file $flow_dir/eco_antenna.rpt
-    write_db $flow_dir/9_eco.odb
+    check_antennas -report_file $flow_dir/${eco_tag}_antenna.rpt
+    write_db $eco_out
   } message]} {
-    puts "ECO: antenna round FAILED ($message); 9_eco.odb holds the routed result without it"
+    puts "ECO: antenna round FAILED ($message); $eco_out holds the routed result without it"
   }
 }

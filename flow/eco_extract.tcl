@@ -19,4 +19,8 @@ adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef ${spef}_fast.spef
 foreach corner {slow fast} { read_spef -corner $corner ${spef}_$corner.spef }
 puts "extracted [file tail $database]: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
+# One line that flow/eco.sh reads to decide whether another round is needed.
+puts "ECO_STATE setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]\
+  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]\
+  fanout [sta::max_fanout_violation_count]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${spef}_electrical.rpt
