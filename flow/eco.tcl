@@ -31,6 +31,11 @@ set block [ord::get_db_block]
 # Nets keep their extracted parasitics through the repair: with the placement or global-route
 # source, the repair commands estimate every net again and the extraction is lost. The
 # parasitics come from flow/eco_extract.tcl, run on the same database in a session of its own.
+# Without a parasitics source the repair gives the nets it changes no wire at all: on run r17
+# it closed at +0.028 ns by its own figures and sign-off read -0.691 ns. Estimating every net
+# from its placement first sets that source; the extracted files then replace the estimates of
+# the unchanged nets (on r17 final: -1.169 ns estimated, -0.691 ns after reading them).
+estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
 puts "ECO before: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
 

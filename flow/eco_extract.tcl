@@ -19,8 +19,14 @@ adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef ${spef}_fast.spef
 foreach corner {slow fast} { read_spef -corner $corner ${spef}_$corner.spef }
 puts "extracted [file tail $database]: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
-# One line that flow/eco.sh reads to decide whether another round is needed.
-puts "ECO_STATE setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]\
-  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]\
-  fanout [sta::max_fanout_violation_count]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${spef}_electrical.rpt
+
+# One line that flow/eco.sh reads to decide whether another round is needed. The counts come
+# from the reports, since sta::max_fanout_violation_count crashes this build (signal 11).
+proc violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  return [llength [regexp -all -inline {VIOLATED} [sta::redirect_string_end]]]
+}
+puts "ECO_STATE setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]\
+  slew [violators max_slew] capacitance [violators max_capacitance] fanout [violators max_fanout]"
