@@ -144,8 +144,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 # measure what it does not: the floorplan targets, the clock trees per domain and the scan
 # chains on the final netlist.
 .PHONY: signoff report-final check-final clock-report clock-report-negative scan-sim-final
+# The run records its figures in runs/signoff.csv; SIGNOFF_ARGS= leaves them as they are.
+SIGNOFF_ARGS ?= --record
 signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/wsb.toml -D flow=$(FLOW_DIR) 2>&1 | tee build/signoff_wsb.log; status=$$?; \
+	signoff run signoff/wsb.toml -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_wsb.log; status=$$?; \
 	$(MAKE) report-final check-final clock-report scan-sim-final xprop-sim || status=1; \
 	exit $$status
 

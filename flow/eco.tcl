@@ -56,6 +56,48 @@ set before_net [dict create]
 foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net] }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# SLEW AT MACRO PINS
+# repair_design judges a net that it has touched by its placement estimate, so a detoured
+# wire into an SRAM keeps its extracted slew: the zone table's A_MEN stayed at 0.85 ns against
+# 0.60 ns through the first round of run r19 (0.193 pF on a buf_2). Each macro input still
+# over its limit gets a buf_4 of its own, placed just outside the macro's halo.
+proc macro_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  set found {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} { lappend found $iterm }
+  }
+  return $found
+}
+set macro_buffers 0
+foreach iterm [macro_slew_violators] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set reach [dbu [expr {$halo_pin_edge + 2.0}]]
+  switch [pin_edge $inst] {
+    N { set y [expr {[$box yMax] + $reach}] }
+    S { set y [expr {[$box yMin] - $reach}] }
+    E { set x [expr {[$box xMax] + $reach}] }
+    W { set x [expr {[$box xMin] - $reach}] }
+  }
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+    -location [list [microns $x] [microns $y]] -buffer_name eco_slew_$macro_buffers
+  puts "ECO: buffer eco_slew_$macro_buffers for $name"
+  incr macro_buffers
+}
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
 
