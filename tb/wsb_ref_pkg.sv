@@ -936,13 +936,8 @@ package wsb_ref_pkg;
       end
       if (has_entry) return;
       if (desc.waits_without_entry) begin
-        // A second failure of a slot without an entry is not settled by the text, so neither outcome is held against the block.
-        foreach (without_entry[index]) begin
-          if (without_entry[index] == desc) begin
-            without_entry.delete(index);
-            break;
-          end
-        end
+        // A second failure with room in the table may or may not insert, so such an entry is uncertain.
+        // The host hold lasts until the release either way.
         if (entries_held < PRT_ENTRIES) begin
           wsb_entry entry = new(desc, sectors_per_track, now_ns);
           entry.certain = 1'b0;
