@@ -117,6 +117,9 @@ module wsb_tb;
   bit watch_chk_stall = 1'b0;
   logic [31:0] fail_plan[int];   // by page, bit n fails the n-th command
   int attempts[int];             // commands taken, by page
+  int pair_slots[2] = '{-1, -1}; // slots whose first commands fail, so that both wait without an entry
+  int pair_pages[2] = '{-1, -1};
+  bit pair_release = 1'b0;       // lets the first slot of the pair pass
 
   // issue order knobs
   bit order_check = 1'b0;
@@ -593,7 +596,9 @@ module wsb_tb;
     longint due = fmt_cycle + latency_min + ((latency_spread > 0) ? fmt_rng.below(latency_spread + 1) : 0);
     attempts[page] = attempt + 1;
     taken_commands++;
+    foreach (pair_slots[index]) if (slot == pair_slots[index] && attempt == 0 && !fail_plan.exists(page)) pair_pages[index] = page;
     if (fail_plan.exists(page)) fail = attempt < 32 && fail_plan[page][attempt];
+    else if (page == pair_pages[0] || page == pair_pages[1]) fail = pair_fails(page, attempt);
     else fail = fail_percent > 0 && fmt_rng.chance(fail_percent);
     mask_pass = !fail && mask_pass_percent > 0 && fmt_rng.chance(mask_pass_percent);
     if (!fail && !mask_pass) begin
@@ -615,6 +620,21 @@ module wsb_tb;
         push_word(result_word(slot, 1'b1, 1'b0, 1'b1, mask1, rewrite), due, 1'b0, rewrite, fail, page);
       end
     end
+  endfunction
+
+  // The first slot of the pair fails until the case lets it pass, and the second until the first is released.
+  function automatic bit pair_fails(int page, int attempt);
+    if (attempt == 0) return 1'b1;
+    if (page == pair_pages[0]) return !pair_release;
+    return desc_of(pair_pages[0]) == null || !desc_of(pair_pages[0]).retired;
+  endfunction
+
+  function automatic bit slot_held(int slot);
+    return sb.slot_owner[slot] != null && !sb.slot_owner[slot].retired;
+  endfunction
+
+  function automatic bit pair_failed(int index);
+    return desc_of(pair_pages[index]) != null && desc_of(pair_pages[index]).failures > 0;
   endfunction
 
   // CLOCK GENERATION
@@ -1048,6 +1068,66 @@ module wsb_tb;
     wait_settled(10000);
     watch_chk_stall = 1'b0;
     result_gap_percent = 0;
+
+    pair_without_entry();
+  endtask
+
+  // TWO SLOTS OF ONE NO-ENTRY WORD
+  // Writes are admitted with every result held until slots 420 and 421, neighbours in one 32-slot word of
+  // the no-entry vector, both belong to writes of the case. Their first commands fail while the table is
+  // full, so both wait without an entry at once. A probe write is presented once the hold is due, and the
+  // first slot is released ahead of the second. The probe must wait until the second is released too.
+  task automatic pair_without_entry();
+    int previous = taken_commands;
+    int without_before = sb.failures_without_entry;
+    int base[int];
+    int probe;
+
+    // the table filled by first commands, whose results are held with every other one
+    hold_results = 1'b1;
+    for (int zone = 40; zone < 40 + PRT_ENTRIES; zone++) begin
+      fail_plan[next_seq] = 32'b1;
+      void'(write(zone, sb.write_pointer[zone], 8));
+    end
+    wait_answered();
+    `WAIT_FOR(taken_commands >= previous + PRT_ENTRIES, 2000, "the commands that fill the rewrite table")
+
+    // single-sector writes to 100 zones, a write to each in turn, until both slots are held
+    pair_slots = '{420, 421};
+    for (int zone = 128; zone < 228; zone++) base[zone] = sb.write_pointer[zone];
+    for (int round = 0; round < (SLOTS - PRT_ENTRIES) / 100 && !(slot_held(420) && slot_held(421)); round++) begin
+      for (int zone = 128; zone < 228; zone++) void'(write(zone, base[zone] + round, 1));
+      wait_answered();
+    end
+    `WAIT_FOR(taken_commands >= previous + sb.live_slots(), 4000, "every held slot to be issued")
+    if (pair_pages[0] < 0 || pair_pages[1] < 0) fail("directed case", "slot 420 or 421 was not given to a single-sector write");
+
+    // both fail without an entry, then the first is released
+    hold_results = 1'b0;
+    watch_chk_stall = 1'b1;
+    `WAIT_FOR(pair_failed(0) && pair_failed(1), 6000, "both slots of the pair to fail")
+    foreach (pair_pages[index]) begin
+      if (!desc_of(pair_pages[index]).waits_without_entry) fail("directed case", $sformatf("%s got a rewrite entry", desc_of(pair_pages[index]).name()));
+    end
+    wait_cycles(SEEN_AFTER_CYCLES + 6);
+    probe = write(124, sb.write_pointer[124], 8);
+    wait_cycles(20);
+    pair_release = 1'b1;
+    wait_retired(pair_pages[0]);
+    if (desc_of(pair_pages[1]).retired) fail("directed case", "the second slot of the pair was released with the first");
+    wait_retired(pair_pages[1]);
+    expect_status(probe, ADMITTED);
+    if (sb.failures_without_entry != without_before + 2) begin
+      fail("directed case", $sformatf("%0d failures without an entry, the case makes 2", sb.failures_without_entry - without_before));
+    end
+    $display("note: slots %0d and %0d waited without an entry at once, in zones %0d and %0d, after %0d and %0d failures",
+             pair_slots[0], pair_slots[1], desc_of(pair_pages[0]).zone, desc_of(pair_pages[1]).zone,
+             desc_of(pair_pages[0]).failures, desc_of(pair_pages[1]).failures);
+    pair_slots = '{-1, -1};
+    pair_pages = '{-1, -1};
+    pair_release = 1'b0;
+    wait_settled(10000);
+    watch_chk_stall = 1'b0;
   endtask
 
   task automatic test_backpressure();
