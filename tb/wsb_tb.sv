@@ -521,9 +521,9 @@ module wsb_tb;
   endfunction
 
   // REFILL ORDER
-  // Every window entry but one holds a zone at its issue limit, so the parked zones pass through the free
-  // entry one at a time, in the order of the finder. The next zone is the lowest parked zone of the first
-  // group of 16 above the last zone's group, else the lowest parked zone of all.
+  // Every window entry but one holds a zone that stays at its issue limit, so the parked zones pass through
+  // the free entry one at a time, in the order of the finder. The next zone is the lowest parked zone of the
+  // first group of 16 above the last zone's group, else the lowest parked zone of all.
   function automatic void check_refill_order(logic [63:0] command);
     int zone = int'(command[63:56]);
     int expected = -1;
@@ -1700,9 +1700,11 @@ module wsb_tb;
 
   // Parked zones come in pairs from neighbouring groups with the same member, so that the second of a pair
   // shares the low four bits of the first zone's number while the first is the candidate that waits for the
-  // entry. Five groups hold two parked zones.
+  // entry. Five groups hold two parked zones. Group 12 holds twelve, so it is the last group left, and each
+  // of its last ten zones is picked while the zone before it, of the same group, is still the candidate.
   task automatic refill_round_robin();
-    int parked[$] = '{3, 19, 29, 45, 49, 65, 79, 95, 98, 114, 120, 136, 150, 166, 172, 188, 195, 211, 221, 237};
+    int parked[$] = '{3, 19, 29, 45, 49, 65, 79, 95, 98, 114, 120, 136, 150, 166, 172, 188,
+                      195, 196, 197, 198, 199, 200, 201, 202, 203, 204, 205, 206, 211, 221, 237};
     int fillers[$];
     int plug = 250;
     int previous;
@@ -1720,13 +1722,16 @@ module wsb_tb;
       for (int slot = 0; slot < ZONE_ISSUE_LIMIT + 1; slot++) void'(write(fillers[index], offset + slot, 1));
     end
     wait_answered();
-    `WAIT_FOR(taken_commands >= previous + 31 * ZONE_ISSUE_LIMIT, 6000, "the filler zones to reach their issue limit")
+    `WAIT_FOR(taken_commands >= previous + 31 * ZONE_ISSUE_LIMIT - 20, 6000, "the filler zones to near their issue limit")
 
-    // a plug zone fills the command path with the formatter stopped, then the parked zones are admitted
+    // The formatter stops 20 commands short of the fillers' limit, more than the command path holds, so the
+    // fillers fill the path. A plug zone of one slot then keeps the free entry while the parked zones are
+    // admitted. Plug and parked zones take the 32 slots that the fillers leave.
     cmd_ready_off = 1'b1;
-    for (int slot = 0; slot < 12; slot++) void'(write(plug, sb.write_pointer[plug] + slot, 1));
-    wait_answered();
     wait_cycles(60);
+    void'(write(plug, sb.write_pointer[plug], 1));
+    wait_answered();
+    wait_cycles(20);
     void'(write(parked[0], sb.write_pointer[parked[0]], 1));
     wait_answered();
     wait_cycles(20);
