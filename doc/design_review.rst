@@ -398,28 +398,69 @@ which stand in signoff/pending.
 check       result
 ==========  ==========================================================================
 bench       12 of 12 runs passed, ``admit_interval``, ``drain_interval`` and
-            ``retire_interval`` 2.00, ``admit_latency`` 5, on commit 1a0515f
+            ``retire_interval`` 2.00, ``admit_latency`` 5, 19.9 s of simulation
+            over all runs (``rtl_simulation_s``), on commit ddfed6b
 coverage    lines 99.5% (839 of 843), branches 98.4% (313 of 318), limit 90%, on
-            commit 1a0515f
-mutants     96.7% of all mutants caught (29 of 30, limit 85%), 95% of control
-            mutants (19 of 20, limit 70%), on commit 1a0515f
-faults      ``late_insert_compare`` caught by ``test=late_insert``, on commit 1a0515f
+            commit ddfed6b
+mutants     100% of all mutants caught (30 of 30, limit 85%), 100% of control
+            mutants (20 of 20, limit 70%), on commit ddfed6b
+faults      ``late_insert_compare`` caught by ``test=late_insert``, on commit ddfed6b
 ==========  ==========================================================================
 
-Commit 1a0515f holds the frozen RTL of 269840d and the current bench. Its
-draw left two survivors:
+These figures come from ``signoff run signoff/wsb.toml --only
+bench,coverage,mutants,faults -j 3`` on commit ddfed6b, which holds the frozen
+RTL of 269840d. The lock and design checks were not part of that run.
 
-* ``cand_low_q[7]`` stuck at 1 in the eligibility test of the finder: while a
-  candidate of group g is held, zone 16g+7 is not eligible and is refilled
-  later. No zone is lost, and the refill order that the bench checks is only
-  delayed. A run that bounds the refill time of a parked zone in the
-  candidate's group would catch it. That run was not written.
-* The write select of bit 5 of ``g_word[13].no_entry_q`` stuck at 1: every
-  no-entry set or clear of slots 416 to 447 also writes slot 421's bit. A
-  ``test=prt_full`` case that fails two slots of that word would catch it.
-  That run was not written.
+On commit 1a0515f the same draw left two survivors. Before each new case went
+into the bench, we reproduced its mutant by hand in a scratch copy of the RTL.
+Each case fails on that copy and passes on the clean RTL.
 
-Both are listed misses of the bench.
+* ``cand_low_q[7]`` stuck at 1 in the candidate select of zone 199. While a
+  candidate of group 12 is held, zone 199 is not eligible. No earlier run
+  parked zone 199 while group 12 was the only group left, so the mutant at
+  most delayed a refill.
+  ``test=order`` now parks twelve zones of group 12 (195 to 206) among the
+  other parked zones. Group 12 is then the last group left, and each of its
+  last ten zones is picked while the zone before it is still the candidate.
+  On the mutant, zone 199 is passed over until the group is empty, and the
+  refill order check fails seven times. The sign-off draw catches it in
+  ``test=order``.
+* The write select of bit 5 of ``g_word[13].no_entry_q`` stuck at 1. Every
+  no-entry set or clear of slots 416 to 447 also writes slot 421's bit.
+  ``test=prt_full`` now fills the pending-rewrite table and holds every result
+  until slots 420 and 421 have both been given out. Both then fail without an
+  entry. A probe write is presented once the host hold is due, slot 420 is
+  released and then slot 421. The probe must not be accepted before slot 421
+  is released, and it must be accepted afterwards. On this run slot 421 fails
+  first, so on the mutant the release of slot 420 also clears slot 421's bit.
+  The no-entry count then stays at 1, and the probe times out. The sign-off
+  draw catches it in ``test=prt_full``.
+
+For the first refill round, the formatter is now stopped 20 commands before
+the fillers reach their issue limit. The fillers then fill the command path
+(the bridge FIFO of 8 and the output register), so a plug zone of one slot
+keeps the free entry, where twelve slots were used before. This frees the
+slots for the zones of group 12. If the path held 20 or more commands, the
+plug would be issued and leave the entry, and the first parked zones would
+then be refilled in admission order. The refill check would fail on the clean
+RTL in that case, so the assumption cannot pass unnoticed.
+
+The bench model dropped the host hold of a slot without an entry when that
+slot failed a second time. The interface says the hold lasts until the slot
+is released (*Epsomite-WSB interface*, section Pending-rewrite entries), and
+the model now keeps it. A scratch RTL that clears the no-entry bit on a
+rewind fails ``test=prt_full`` with the new model and passed with the old one.
+
+These cases have the following limits:
+
+* The refill case catches a stuck candidate select only for zones 198 to
+  205 (members 6 to 13 of group 12). For every other zone the bench would see
+  at most a delayed refill, and no run bounds that delay.
+* The no-entry case works on one pair of slots in one word, in the one
+  failure order that this run produces. If slot 420 failed first, the hold
+  check at its release should catch the mutant instead, but no run has shown
+  that. The other words and bits of the no-entry vector are reached only by
+  the earlier cases of ``test=prt_full``, which fail one slot at a time.
 
 The bench's runs were developed on the intermediate RTL of 0fc079e, whose
 draws are described below.
