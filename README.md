@@ -71,7 +71,7 @@ flow.
 | sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 269840d |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 96.7% and 95% (two survivors listed in the design review) | sign-off function checks, commit 1a0515f |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off function checks, commit ddfed6b |
 | utilization at RTL freeze | 53% routed | outline 2,770 x 2,130.77 um (5.902 mm2) derived from r09's routed cells; the new RTL adds 1,029 flip-flops on it | plan, section Outline and width |
 | keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan` on r17 |
 | scan | 7 core chains and 1 formatter chain | 8 chains (2,389 to 2,390 and 458 flip-flops on r17) | `make check-floorplan` on r17 |
