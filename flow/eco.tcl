@@ -98,6 +98,86 @@ foreach iterm [macro_slew_violators] {
   puts "ECO: buffer eco_slew_$macro_buffers for $name"
   incr macro_buffers
 }
+# PORT REGISTER CLOCKS
+# Sign-off holds each register on a port path within 0.5 ns of its clock's mean arrival. On
+# run r19 two host registers (u_ingest.packet[21] and [23]) sat 0.534 ns after the mean, behind
+# a buf_8 that drives 0.30 pF of clock wire and slows the stage after it. For each port register
+# over 0.45 ns, the clock buffer with the slowest output edge on its path becomes a buf_16,
+# up to three times. Hold is repaired after this step.
+proc clock_path_buffers {pin} {
+  set buffers {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match "sg13g2_buf_*" [get_property $cell ref_name]]} break
+    lappend buffers [get_name $cell]
+    set pin "[get_name $cell]/A"
+  }
+  return $buffers
+}
+proc port_registers {clock} {
+  set data_inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name ni {clk_core clk_fmt rst_core_n rst_fmt_n} && ![string match scan_* $name]} { lappend data_inputs $port }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} { lappend registers [get_name [get_cells -of_objects $pin]] }
+  }
+  set data_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} { lappend data_outputs $port }
+  }
+  foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} { lappend registers [get_name [get_cells -of_objects $pin]] }
+  }
+  set clocked {}
+  foreach inst [get_cells -of_objects [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"]] {
+    dict set clocked [get_name $inst] 1
+  }
+  set found {}
+  foreach name [lsort -unique $registers] {
+    if {[dict exists $clocked $name]} { lappend found $name }
+  }
+  return $found
+}
+set port_clock_swaps 0
+foreach clock {clk_core clk_fmt} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} { lappend arrivals $arrival }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set registers [port_registers $clock]
+  puts "ECO: $clock mean clock arrival [format %.3f $mean] ns over [llength $arrivals] registers, [llength $registers] on port paths"
+  foreach name $registers {
+    set clock_pin "$name/CLK"
+    if {[get_pins -quiet $clock_pin] eq ""} continue
+    for {set swap 0} {$swap < 3} {incr swap} {
+      set late [expr {[get_property [get_pins $clock_pin] arrival_max_rise] - $mean}]
+      if {$late <= 0.45} break
+      set slowest ""
+      set worst 0.0
+      foreach cell [clock_path_buffers $clock_pin] {
+        if {[get_property [get_cells $cell] ref_name] eq "sg13g2_buf_16"} continue
+        set slew [get_property [get_pins $cell/X] slew_max]
+        if {$slew > $worst} { set worst $slew; set slowest $cell }
+      }
+      if {$slowest eq ""} break
+      puts "ECO: $clock_pin [format %.3f $late] ns after the mean; $slowest ([format %.3f $worst] ns edge) becomes sg13g2_buf_16"
+      replace_cell $slowest sg13g2_buf_16
+      incr port_clock_swaps
+    }
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
 
