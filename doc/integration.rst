@@ -9,6 +9,11 @@ two asynchronous clocks, ``clk_core`` (118 MHz) and ``clk_fmt`` (90 MHz), and
 the ports are specified in *Epsomite-WSB interface*. These notes give what the
 chip needs beyond that.
 
+The figures are those of run r19, the RTL of commit 269840d placed, routed and
+repaired by the flow of commit 6bf8453. Its hand-off views were written by
+``make views-flow`` with the view scripts of the same commit, and sign-off
+figures come from the sign-off run of r19.
+
 Port timing
 -----------
 
@@ -95,20 +100,18 @@ Floorplan
 
 The outline is 1.3 times wider than tall and was fixed at RTL freeze at
 2,770 x 2,130.77 um, derived in *Epsomite-WSB plan*, section Outline and width.
-The views listed below were made from run r09, the best routed database so
-far, which is on the earlier die of 2,650 x 2,038.46 um. Positions in this
-section are r09's. On the frozen outline the pins keep their edges and layers
-but move with the floorplan, and the LEF made from that database is the
-reference.
+r19 is built on this outline. The spans below are those of the pin centres in
+r19's abstract. Every signal pin is 0.2 um wide and reaches 0.72 um into the
+block from its edge.
 
-=================================================  ==========  ========  =========  ===========================
-pins                                               edge        count     layer      span on r09 (um)
-=================================================  ==========  ========  =========  ===========================
-``host_*``                                         west        100       Metal3     y 1,249.1 to 1,457.0
-``fmt_*``                                          east        116       Metal3     y 272.6 to 1,110.5
-``clk_core``, ``clk_fmt``, ``rst_*``, ``scan_*``   north       22        Metal2     x 709.9 to 837.1
-``VDD``, ``VSS``                                   top face    36 each   TopMetal1  stripes over the core
-=================================================  ==========  ========  =========  ===========================
+=================================================  ==========  ==========  =========  ===========================
+pins                                               edge        count       layer      span on r19 (um)
+=================================================  ==========  ==========  =========  ===========================
+``host_*``                                         west        100         Metal3     y 1,293.2 to 1,501.1
+``fmt_*``                                          east        116         Metal3     y 272.6 to 1,110.5
+``clk_core``, ``clk_fmt``, ``rst_*``, ``scan_*``   north       22          Metal2     x 1,408.3 to 1,465.9
+``VDD``, ``VSS``                                   top face    37 and 38   TopMetal1  stripes over the core
+=================================================  ==========  ==========  =========  ===========================
 
 The ``fmt_*`` pins lie below the keep-out and the north pins west of it, so the
 chip can reach the monitor from the keep-out's stretch of the north and east
@@ -118,33 +121,42 @@ Keep-out
 --------
 
 The keep-out at the northeast corner is 18% of the die width by 22% of its
-height. It is kept for the chip's process and temperature monitor.
-
-==================  ===========================  =================
-die                 keep-out corner (um)          size (um)
-==================  ===========================  =================
-r09, 2,650 um       (2,173.0, 1,590.0)            477.0 x 448.46
-frozen, 2,770 um    (2,271.4, 1,662.0)            498.6 x 468.77
-==================  ===========================  =================
+height. It is kept for the chip's process and temperature monitor. On r19 its
+lower left corner is at (2,271.4, 1,662.0) um and it measures 498.6 x 468.77
+um, up to the die's northeast corner.
 
 The block places no cells there, cuts its rows and Metal1 rails, and routes
 nothing on Metal1 to Metal3. Its Metal4 and Metal5 signal routes and its
-TopMetal1 supply stripes may cross the corner, so the monitor must be built
-and connected on Metal1 to Metal3. The abstract obstructs every layer from
-Metal1 to TopMetal1 over the whole block, except Metal1 to Metal3 inside the
-keep-out, which are left free for the monitor. The monitor's cell overlaps the
-block's outline, so the chip's placement must allow that overlap.
+TopMetal1 supply stripes may cross the corner (on r19, 13 TopMetal1 stripes
+and a few Metal4 and Metal5 wires do), so the monitor must be built and
+connected on Metal1 to Metal3. The abstract obstructs every layer from Metal1
+to TopMetal1 over the block, except Metal1 to Metal3 inside the keep-out,
+which are left free for the monitor. Note that the obstructions start at
+y = 10.71 um, where the block's lowest shapes begin, so a strip of that height
+along the south edge is free on every layer in r19's abstract. The monitor's
+cell overlaps the block's outline, so the chip's placement must allow that
+overlap.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical
 TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um for each net, ``VDD``
-37.8 um east of ``VSS``, and running over the whole core height (on r09 the
-first ``VSS`` stripe is centred at x = 25.6 um and the first ``VDD`` stripe at
-x = 63.4 um). The standard-cell rails connect to them directly, and the SRAMs
-through Metal5 stripes that run only over the macros. Both SRAM supplies
-(``VDD!`` and ``VDDARRAY!``) are on ``VDD``.
+37.8 um east of ``VSS``, and running over the whole core height (y 11.12 to
+2,117.02 um). The standard-cell rails connect to them directly, and the SRAMs
+through Metal5 stripes, 2.0 um wide at a pitch of 30 um for each net, that run
+only over the macros. Both SRAM supplies (``VDD!`` and ``VDDARRAY!``) are on
+``VDD``.
+
+=========  =====================  ==========================  =============================
+net        full-height stripes    centres on r19 (x, um)      short stripe on r19 (um)
+=========  =====================  ==========================  =============================
+``VSS``    37                     25.6 to 2,747.2             x 728.78, y 10.71 to 276.57
+``VDD``    36                     63.4 to 2,709.4             x 1,456.1, y 11.12 to 250.11
+=========  =====================  ==========================  =============================
+
+The short stripes lie in the channels between the south SRAMs. They are pins
+like the others, so the abstract has 38 ``VSS`` and 37 ``VDD`` pin shapes.
 
 The chip connects its grid on TopMetal2, across the block's stripes, with vias
 down onto the TopMetal1 pins. TopMetal2 carries nothing of the block and is
@@ -157,9 +169,10 @@ the whole 3%, counted from its TopMetal1 pins to its cells and macros with the
 activity of the sustained workload. The chip's own drop from its supply to the
 block's pins must fit in the chip's total budget less these 3%. For example, a
 chip that allows 5% at the cells may drop at most 2% on the way to the block.
-Sign-off on r09 measured 0.20% (2.4 mV) inside the block, with the TopMetal1
-pin shapes as ideal sources (est., because the SRAMs' internal grids are
-represented by their abstracts only).
+Sign-off on r19 measured 0.19% (2.26 mV) on ``VSS`` and 0.18% (2.21 mV) on
+``VDD`` inside the block, at 0.114 W from the typical corner, with the
+TopMetal1 pin shapes as ideal sources (est., because the SRAMs' internal grids
+are represented by their abstracts only).
 
 Scan
 ----
