@@ -18,7 +18,8 @@ Port timing
 -----------
 
 All streams are timed on the rising edge of their clock. The budgets below are
-what the chip may use outside the block, with a minimum of 0 ns for hold.
+what the chip may use outside the block, with a minimum of 0 ns for hold. They
+are the same in r19's SDC views.
 
 ==================  ======  ============  ============  =============  ================  ========
 ports               edge    clock         input (ns)    output (ns)    driving cell      load
@@ -30,10 +31,18 @@ ports               edge    clock         input (ns)    output (ns)    driving c
 
 The budgets count from the mean arrival of the clock at the block's flops, so
 the chip's tree must be balanced to those flops and not to the block's clock
-pin. In r09's models the clock pins load the chip's tree with 101 fF
-(``clk_core``) and 77 fF (``clk_fmt``) at the slow corner. The block's
-insertion delay is given in its Liberty model (section Timing model). The reset
-inputs are asynchronous and are synchronized inside the block.
+pin. The block's insertion delay is given in its Liberty model (section Timing
+model). The reset inputs are asynchronous and are synchronized inside the
+block.
+
+The clock pins load the chip's tree as follows in r19's models:
+
+=============  ==========  ==========  ==========
+pin (fF)       slow        typ         fast
+=============  ==========  ==========  ==========
+``clk_core``   92.8        85.7        78.8
+``clk_fmt``    151.2       137.8       124.6
+=============  ==========  ==========  ==========
 
 Formatter
 ---------
@@ -188,8 +197,8 @@ port            dir    width  use
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk_core`` and chain 7 on ``clk_fmt``. No chain crosses a domain, so there
-are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In r09
-the core chains hold 2,389 or 2,390 flops each and the formatter chain 458, and
+are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In r19
+the core chains hold 2,536 or 2,537 flops each and the formatter chain 458, and
 the synchronizer flops are on no chain.
 
 In ``scan_mode`` the reset inputs act on the flops directly. In functional use
@@ -222,31 +231,38 @@ sign-off does.
 
 Every arc counts from the block's pins with an ideal edge there. The SDC's
 driving cells are left out, because the chip times its own drivers into the
-pin capacitances that the model gives. Kept in, they added 0.17 to 0.20 ns to
-every clock insertion and clock-to-output and 0.02 to 0.25 ns to the input
-checks of r09 at the slow corner, which would make hold at the chip look that
-much better. The arcs carry no derate: the slow model of r09 came out the same
-with and without the SDC's 5% derates, so the chip applies its own derates to
-the block's arcs.
+pin capacitances that the model gives. Kept in, they added 0.16 to 0.26 ns to
+every clock insertion and 0.19 to 0.26 ns to every clock-to-output of r19's
+slow model, and moved its input checks by 0.12 to 0.24 ns (hold up, setup
+down). The later clock-to-output would make hold at the chip look that much
+better. The arcs carry no derate. r19's slow model came out byte for byte the
+same without the SDC's 5% derates, so the chip applies its own derates to the
+block's arcs.
 
-The main figures of r09's model, in ns, are below. Setup and hold are the worst
-over the ports of each group, relative to the block's clock pin, and
-clock-to-output is at the smallest load.
+The main figures of r19's models, in ns, are below. Setup and hold are the
+worst over the ports of each group, relative to the block's clock pin,
+insertion runs from the smallest early to the largest late figure, and
+clock-to-output is at the smallest load (1 fF).
 
 =======================================  ==============  ==============  ==============
 figure (ns)                              slow            typ             fast
 =======================================  ==============  ==============  ==============
-``clk_core`` insertion                   2.46 to 3.79    1.63 to 2.60    1.16 to 1.88
-``clk_fmt`` insertion                    1.21 to 1.57    0.80 to 1.00    0.58 to 0.69
-``host_*`` inputs, setup                 1.19            0.57            0.22
-``host_*`` inputs, hold                  2.16            1.41            1.00
-``host_*`` clock-to-output               3.86 to 4.70    2.43 to 2.96    1.65 to 2.02
-``fmt_*`` inputs, setup                  3.84            2.18            1.31
-``fmt_*`` inputs, hold                   0.87            0.56            0.39
-``fmt_*`` clock-to-output                1.66 to 4.64    1.09 to 2.81    0.77 to 1.80
-``scan_in`` hold, ``clk_core`` chains    2.24            1.44            1.03
-``scan_out`` clock-to-output             2.32 to 4.58    1.46 to 2.92    1.00 to 2.01
+``clk_core`` insertion                   2.51 to 3.33    1.59 to 2.20    1.07 to 1.52
+``clk_fmt`` insertion                    1.08 to 1.52    0.73 to 1.01    0.51 to 0.71
+``host_*`` inputs, setup                 0.39            0.12            -0.03
+``host_*`` inputs, hold                  2.22            1.44            1.00
+``host_*`` clock-to-output               3.46 to 4.16    2.19 to 2.59    1.49 to 1.74
+``fmt_*`` inputs, setup                  3.07            1.86            1.17
+``fmt_*`` inputs, hold                   0.57            0.40            0.30
+``fmt_*`` clock-to-output                1.66 to 2.88    1.08 to 1.78    0.75 to 1.16
+``scan_in`` hold, ``clk_core`` chains    2.23            1.41            0.96
+``scan_out`` clock-to-output             2.31 to 4.30    1.47 to 2.68    1.00 to 1.78
 =======================================  ==============  ==============  ==============
+
+The worst setup is on ``host_desc_valid`` and ``fmt_chk_data[37]``, the worst
+hold on ``host_desc_data[52]`` and ``fmt_cmd_ready``, and the latest output is
+``host_desc_ready`` (``host_resp_data[17]`` at the fast corner) and
+``fmt_chk_ready``.
 
 The model leaves out:
 
@@ -257,6 +273,9 @@ The model leaves out:
 * a clocked check on ``rst_core_n`` and ``rst_fmt_n``. Their arcs stand for the
   SDC's 8.0 ns bound on the asynchronous resets.
 * the slew at the input pins, since the checks are scalar, and power
+* the 13 constant outputs (``host_resp_data[9:0]`` and ``fmt_cmd_data[2:0]``,
+  tied low) and the 3 inputs that the block does not read
+  (``fmt_chk_data[2:0]``), which have no arcs
 * the bounds on the clock-domain crossings, which lie inside the block
 
 The abstract carries no antenna figures. Nets that the chip routes into the
