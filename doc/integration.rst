@@ -9,10 +9,10 @@ two asynchronous clocks, ``clk_core`` (118 MHz) and ``clk_fmt`` (90 MHz), and
 the ports are specified in *Epsomite-WSB interface*. These notes give what the
 chip needs beyond that.
 
-The figures are those of run r19, the RTL of commit 269840d placed, routed and
-repaired by the flow of commit 6bf8453. Its hand-off views were written by
-``make views-flow`` with the view scripts of the same commit, and sign-off
-figures come from the sign-off run of r19.
+The figures are those of run r19, the RTL of commit 269840d, whose routed and
+repaired database was finished by the flow of commit 6bf8453. Its hand-off
+views were written by ``make views-flow`` with the view scripts of the same
+commit, and sign-off figures come from the sign-off run of r19.
 
 Port timing
 -----------
@@ -179,7 +179,7 @@ activity of the sustained workload. The chip's own drop from its supply to the
 block's pins must fit in the chip's total budget less these 3%. For example, a
 chip that allows 5% at the cells may drop at most 2% on the way to the block.
 Sign-off on r19 measured 0.19% (2.26 mV) on ``VSS`` and 0.18% (2.21 mV) on
-``VDD`` inside the block, at 0.114 W from the typical corner, with the
+``VDD`` inside the block, with 0.114 W drawn at the typical corner and the
 TopMetal1 pin shapes as ideal sources (est., because the SRAMs' internal grids
 are represented by their abstracts only).
 
@@ -314,7 +314,9 @@ file                                   content
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 The SDC views stand alone, with no script beside them. For each port budget
 they name as the reference pin the register nearest the mean clock arrival on
-the slow corner's wires.
+the slow corner's wires. On r19 these are
+``u_slot_manager.g_zone[205].retire_q[3]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_bridge.u_chk_fifo.g_word[1].value[10]$_DFF_P_/CLK`` for ``clk_fmt``.
 
 After the views are written, a check confirms that each one is present and not
 empty, that the LEF has every port, the supply pins on TopMetal1 and
@@ -325,28 +327,29 @@ SDC has its mode's clocks and case analysis. ``make check-views-negative``
 shows it failing on a folder without the typical Liberty and on one with the
 fast Liberty in its place.
 
-On r09 (``FLOW_DIR`` linking r09's final database and GDS), from an empty
-views folder, the views took 621 s in all:
+On r19 (``FLOW_DIR`` linking r19's final database and GDS), from an empty
+views folder, the views took 514 s in all and passed the check:
 
 =====================================  ============
 step                                   time (s)
 =====================================  ============
 GDS copy                               0
-LEF                                    10
-netlist, power netlist                 3 and 4
-SPEF slow, typ, fast                   65, 66, 65
-Liberty slow, typ, fast                98, 102, 103
-SDC func, shift                        52, 53
+LEF                                    11
+netlist, power netlist                 4 and 4
+SPEF slow, typ, fast                   45, 42, 50
+Liberty slow, typ, fast                73, 82, 92
+SDC func, shift                        55, 56
 =====================================  ============
 
-The ``views-eco`` target was tried on the database of run r12 (the
+A flat timing run of r19's views (``wsb.v``, the slow SPEF and
+``wsb_func.sdc``, in OpenSTA with the slow libraries) gave setup WNS
++0.092 ns with no failing endpoint and hold WNS +0.167 ns, equal to sign-off's
+r19 figures at the slow corner, and ``check_setup`` reported nothing.
+
+The kit-update ECO has not been run on r19, so r19 has no ECO views. The
+``views-eco`` target has only been tried on the database of run r12 (the
 post-route repair on r09), with the platform's rules standing in for the kit
-update's, and took about as long. Its views passed the check, but they are
-not the ECO's views. A flat timing run of r09's views (``wsb.v``, the slow
-SPEF and ``wsb_func.sdc``, in OpenSTA with the slow libraries) gave setup WNS
--3.103 ns, TNS -480.4 ns on 922 endpoints and hold WNS -0.070 ns, equal to
-sign-off's r09 figures at the slow corner, and ``check_setup`` reported
-nothing.
+update's. Those views passed the check, but they are not the ECO's views.
 
 The ECO views are delivered with the ECO's banned-cell and equivalence results.
 
@@ -433,8 +436,8 @@ buffers of drive 1, so both stay usable. The script fails if a family comes
 out empty.
 
 The flow's own list already bars ``sg13g2_dfrbp_2``, so after the update a
-flip-flop that needs ``Q_N`` has no usable ``sg13g2_dfrbp`` drive. The frozen
-database uses neither ``sg13g2_dfrbp`` drive.
+flip-flop that needs ``Q_N`` has no usable ``sg13g2_dfrbp`` drive. r19 uses
+neither ``sg13g2_dfrbp`` drive.
 
 Checks
 ~~~~~~
@@ -454,17 +457,18 @@ Checks
   fails on any count above 0, on a listed name that is no master of the
   database, or on a netlist with no instance.
 * ``make check-banned-negative`` runs the same check on the frozen database,
-  which must fail. On the frozen routed database and its netlist it counted:
+  which must fail. On r19's final database and netlist (``FROZEN_DIR``
+  linking r19) it failed on six masters:
 
 ==================  ========  =======
 master              database  netlist
 ==================  ========  =======
-sg13g2_buf_16       6,801     6,801
-sg13g2_buf_8        2,081     2,081
+sg13g2_buf_16       5,127     5,127
+sg13g2_buf_8        3,906     3,906
 sg13g2_dfrbpq_1     40        40
-sg13g2_sdfrbpq_1    17,068    17,068
-sg13g2_inv_8        8         8
-sg13g2_inv_16       2         2
+sg13g2_sdfrbpq_1    18,133    18,133
+sg13g2_inv_8        6         6
+sg13g2_inv_16       3         3
 ==================  ========  =======
 
 ``sg13g2_mux4_1``, ``sg13g2_dfrbp_1`` and ``sg13g2_sdfrbp_1`` are not used.
@@ -491,7 +495,7 @@ its SPEF). A run of its corners and parasitics checks with this configuration
 on r09's final database, stopped once the parasitics were written, extracted
 2,568.2 pF of wire capacitance at the slow corner. The whole sign-off run on
 the same database had 2,293.0 pF with the kit's rules, so the rise is 1.120
-times.
+times. This run has not been repeated on r19.
 
 Sign-off's frozen check has no item for macros or for the supply nets alone.
 Its placement item holds every start cell and its layer items every wire on a
@@ -504,10 +508,11 @@ of ``build/flow/final.odb`` and ``build/eco/final.odb`` (``FROZEN_DIR``,
 moves one SRAM by 0.48 um and removes one strap in a copy of the frozen
 database and expects the comparison to fail.
 
-The frozen database's technology layers hold the wire RC of the flow's last
-``set_layer_rc`` per square with no edge capacitance (Metal3 has 9.1416e-4
-pF per square, the estimate of 1.82832e-4 pF/um over its 0.2 um width), not
-the LEF's figures. Sign-off's routing check with this configuration passed on
-r09's final database (its ``platform`` item too, in 2,250 s), so that item
-does not show whether a database was made with the updated LEF. Its
-extraction takes capacitance from the rules alone.
+Sign-off's routing check with this configuration passed on r09's final
+database (its ``platform`` item too, in 2,250 s). r09's technology layers held
+the wire RC of the flow's last ``set_layer_rc`` per square with no edge
+capacitance, not the LEF's figures, so that item does not show whether a
+database was made with the updated LEF. r19's layers hold the platform LEF's
+figures (Metal3 has 1.20E-05 pF/um2 and an edge capacitance of 4.48E-05
+pF/um). The routing check has not been run with this configuration on r19.
+Sign-off's extraction takes capacitance from the rules alone.
