@@ -17,26 +17,56 @@ banned_counts before
 remove_fillers
 
 # STATE BEFORE THE ECO
-# A net keeps its wires when every pin it joins keeps its shape and place. A flip-flop that
-# grows to drive 2 in place keeps its input pins, so only its output net is routed again.
+# Every instance's master and placement, and the pin names of every routed net. A net keeps
+# its wires through the ECO when it joins the same pins and each changed pin still holds the
+# net's Via1 landings (flow/kit_eco_keep.tcl).
+source flow/kit_eco_keep.tcl
 proc inst_state {inst} {
   lassign [$inst getLocation] x y
-  return [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  return [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getOrigin]]
 }
 proc net_pins {net} {
   set pins {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
 }
 set before_inst [dict create]
 foreach inst [$block getInsts] { dict set before_inst [$inst getName] [inst_state $inst] }
 set before_net [dict create]
-foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net] }
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { dict set before_net [$net getName] [net_pins $net] }
+}
+
+# The Via1 landings of an instance's routed nets, by pin, and how many of those nets would
+# lose their wires with another master, origin and orientation.
+proc inst_landings {inst} {
+  set landings [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    dict set landings $pin [pin_landings [net_metal1_boxes [$net getWire]] [inst_pin_boxes $inst $pin]]
+  }
+  return $landings
+}
+proc nets_lost {landings master origin orient} {
+  set lost 0
+  dict for {pin boxes} $landings {
+    if {![landings_kept $boxes [placed_pin_boxes $master $pin $origin $orient]]} { incr lost }
+  }
+  return $lost
+}
+proc flipped {orient} { return [dict get {R0 MY MY R0 MX R180 R180 MX} $orient] }
+proc origin_at {master x y orient} {
+  set ox [expr {$orient in {MY R180} ? $x + [$master getWidth] : $x}]
+  set oy [expr {$orient in {MX R180} ? $y + [$master getHeight] : $y}]
+  return [list $ox $oy]
+}
+proc place_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+}
 
 # REPLACEMENT CELLS
 # Each banned cell takes the same function at the next drive up, or at the largest allowed
@@ -62,42 +92,213 @@ proc replacement {name} {
   return $chosen
 }
 
-# SWAPS
-# Rows hold only R0 and MX cells, so a wider twin at the same origin keeps every pin but the
-# output where it was and grows by whole sites to the east. In R180 or MY it would grow west,
-# and the origin moves by the growth to keep the pins.
+# SMALLER TWINS
+# A buf_4 or inv_4 fits inside the footprint of the buf_16 or buf_8 that it replaces. Of the
+# sites inside it, in the row's orientation or mirrored about the y axis (the site allows
+# it), the place that keeps the most routed nets is taken, the leftmost among equals.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set swaps [dict create]
 set grown {}
+set shrink_kept [dict create]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {$name ni $banned_cells} continue
   set master [replacement $name]
   set growth [expr {[$master getWidth] - [[$inst getMaster] getWidth]}]
-  lassign [$inst getLocation] x y
-  if {![$inst swapMaster $master]} { error "kit ECO: swapMaster failed on [$inst getName]" }
-  if {[$inst getOrient] in {R180 MY}} { $inst setLocation [expr {$x - $growth}] $y }
-  if {$growth > 0} { lappend grown $inst }
   dict incr swaps "$name -> [$master getName]"
+  if {$growth > 0} {
+    lappend grown [list $inst $master]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set best {}
+  set best_lost 1000
+  set landings [inst_landings $inst]
+  foreach candidate [list $orient [flipped $orient]] {
+    for {set offset 0} {$offset <= -$growth} {incr offset $site_width} {
+      set lost [nets_lost $landings $master [origin_at $master [expr {$x + $offset}] $y $candidate] $candidate]
+      if {$lost < $best_lost} {
+        set best_lost $lost
+        set best [list [expr {$x + $offset}] $y $candidate]
+      }
+    }
+  }
+  if {![$inst swapMaster $master]} { error "kit ECO: swapMaster failed on [$inst getName]" }
+  place_at $inst {*}$best
+  dict incr shrink_kept "[$master getName] losing $best_lost nets"
 }
 dict for {pair count} $swaps { puts [format "kit ECO: swapped %6d %s" $count $pair] }
+dict for {key count} [lsort -stride 2 $shrink_kept] { puts [format "kit ECO: %6d %s" $count $key] }
+
+# ROW OCCUPANCY
+# Placed cells by row, as sorted spans of sites, after the smaller twins freed their sites.
+proc row_spans {} {
+  global block
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "UNPLACED"} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  # Hard blockages (the keep-out) stand in the rows as spans without a cell.
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    dict for {y list} $spans {
+      if {$y >= [$box yMin] && $y < [$box yMax]} { dict lappend spans $y [list [$box xMin] [$box xMax] {}] }
+    }
+  }
+  dict for {y list} $spans { dict set spans $y [lsort -integer -index 0 $list] }
+  return $spans
+}
+set row_limits [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_limits [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set spans [row_spans]
+
+# Free width to the east and west of the span at an index, within its row segment (rows are
+# cut at the macros).
+proc row_segment {y x} {
+  global row_limits
+  foreach segment [dict get $row_limits $y] {
+    lassign $segment x0 x1
+    if {$x >= $x0 && $x < $x1} { return $segment }
+  }
+  error "kit ECO: no row at $x $y"
+}
+proc free_east {list index y} {
+  lassign [row_segment $y [lindex $list $index 0]] x0 x1
+  set end [lindex $list $index 1]
+  if {$index + 1 < [llength $list]} { set x1 [expr {min($x1, [lindex $list $index+1 0])}] }
+  return [expr {$x1 - $end}]
+}
+proc free_west {list index y} {
+  lassign [row_segment $y [lindex $list $index 0]] x0 x1
+  set start [lindex $list $index 0]
+  if {$index > 0} { set x0 [expr {max($x0, [lindex $list $index-1 1])}] }
+  return [expr {$start - $x0}]
+}
+
+# WIDER FLIP-FLOPS
+# The drive-2 flip-flops are one site wider, with every input pin in the same place, so a
+# flip-flop that keeps its origin keeps its input nets. In order of preference it grows into
+# a free site to the east, shifts the few cells east of it up to the next free site, or moves
+# west by its growth, whichever loses the fewest routed nets. The rest are left to the
+# detailed placer below. A macro edge or a row end stops a shift.
+set chain_limit 4
+set flop_place [dict create]
+foreach item $grown {
+  lassign $item inst master
+  set growth [expr {[$master getWidth] - [[$inst getMaster] getWidth]}]
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set list [dict get $spans $y]
+  set index [lsearch -exact -index 2 $list $inst]
+  set orient [$inst getOrient]
+  lassign [$inst getLocation] x y
+
+  if {$orient in {MY R180}} {
+    set choice {}
+  } elseif {[free_east $list $index $y] >= $growth} {
+    set choice [list east 0 {}]
+  } else {
+    set choice {}
+    set best_lost 1000
+    set chain {}
+    for {set next [expr {$index + 1}]} {$next < [llength $list] && [llength $chain] < $chain_limit} {incr next} {
+      set neighbour [lindex $list $next 2]
+      if {$neighbour eq "" || [$neighbour getPlacementStatus] ne "PLACED"} break
+      lappend chain $neighbour
+      if {[free_east $list $next $y] >= $growth} {
+        set lost 0
+        foreach cell $chain {
+          lassign [$cell getLocation] cx cy
+          set lost [expr {$lost + [nets_lost [inst_landings $cell] [$cell getMaster] \
+            [origin_at [$cell getMaster] [expr {$cx + $growth}] $cy [$cell getOrient]] [$cell getOrient]]}]
+        }
+        set choice [list shift $lost $chain]
+        set best_lost $lost
+        break
+      }
+    }
+    if {[free_west $list $index $y] >= $growth} {
+      set lost [nets_lost [inst_landings $inst] $master [origin_at $master [expr {$x - $growth}] $y $orient] $orient]
+      if {$lost < $best_lost} { set choice [list west $lost {}] }
+    }
+  }
+  if {![$inst swapMaster $master]} { error "kit ECO: swapMaster failed on [$inst getName]" }
+  lassign $choice kind lost chain
+  if {$kind eq ""} {
+    dict incr flop_place "left to the placer"
+    continue
+  }
+  switch $kind {
+    east  { }
+    west  { $inst setLocation [expr {$x - $growth}] $y }
+    shift {
+      foreach cell $chain {
+        lassign [$cell getLocation] cx cy
+        $cell setLocation [expr {$cx + $growth}] $cy
+      }
+    }
+  }
+  dict incr flop_place $kind
+  set spans [dict replace $spans $y [lsort -integer -index 0 [lmap span $list {
+    set cell [lindex $span 2]
+    if {$cell eq ""} {
+      set span
+    } else {
+      set cell_box [$cell getBBox]
+      list [$cell_box xMin] [$cell_box xMax] $cell
+    }
+  }]]]
+}
+dict for {kind count} $flop_place { puts [format "kit ECO: %6d wider flip-flops placed %s" $count $kind] }
 global_connect
 
 # LEGALIZATION
-# Unchanged cells are locked, so only the grown flip-flops move, within a short reach. Where
-# that fails (a row full on both sides), the lock is lifted and the neighbours shift instead,
-# still within the reach; only then is the reach dropped. Every cell that moves has its nets
-# routed again below.
+# Cells that are unchanged, or that the stage has already placed legally, are locked, so
+# that only what is left (flip-flops without room, repeaters, repair buffers) moves, within
+# a short reach. Where that fails (a row full on both sides), the lock is lifted and the
+# neighbours shift instead, still within the reach; only then is the reach dropped.
+proc in_row {inst} {
+  global row_limits site_width
+  set box [$inst getBBox]
+  if {![dict exists $row_limits [$box yMin]]} { return 0 }
+  foreach segment [dict get $row_limits [$box yMin]] {
+    lassign $segment x0 x1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && ([$box xMin] - $x0) % $site_width == 0} { return 1 }
+  }
+  return 0
+}
 proc legalize {step} {
   global block eco_max_displacement before_inst
   set locked {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq [inst_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  set overlapping [dict create]
+  foreach span [dict values [row_spans]] {
+    set end -1
+    set last ""
+    foreach item $span {
+      lassign $item x0 x1 inst
+      if {$x0 < $end} { dict set overlapping $inst 1; dict set overlapping $last 1 }
+      if {$x1 > $end} { set end $x1; set last $inst }
     }
   }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $overlapping $inst] || ![dict exists $before_inst [$inst getName]]} continue
+    if {[dict get $before_inst [$inst getName]] ne [inst_state $inst] && ![in_row $inst]} {
+      puts "kit ECO $step: [$inst getName] off the rows at [$inst getLocation] [$inst getOrient]"
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "kit ECO $step: [llength $locked] cells locked, [dict size $overlapping] overlapping"
   set failed [catch {detailed_placement -max_displacement $eco_max_displacement} message]
   foreach inst $locked { $inst setPlacementStatus PLACED }
   if {$failed} {
@@ -263,18 +464,40 @@ clock_pin_slews "kit ECO clock pins after repair, estimated" $clock_slew_limit
 banned_counts placed
 
 # NETS TO ROUTE AGAIN
+# A net loses its wires when its pins changed, or when a pin of a changed or moved cell no
+# longer holds its landings. Power nets are the grid's and stay.
 set wired 0
-set destroyed 0
+set reasons [dict create pins 0 landing 0]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr wired
   set name [$net getName]
-  if {[dict exists $before_net $name] && [dict get $before_net $name] eq [net_pins $net]} continue
+  set reason ""
+  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+    set reason pins
+  } else {
+    set net_boxes ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set before [dict get $before_inst [$inst getName]]
+      if {$before eq [inst_state $inst]} continue
+      lassign $before master_name x y orient origin
+      if {$net_boxes eq ""} { set net_boxes [net_metal1_boxes $wire] }
+      set pin [[$iterm getMTerm] getName]
+      set old_boxes [placed_pin_boxes [$db findMaster $master_name] $pin $origin $orient]
+      if {![landings_kept [pin_landings $net_boxes $old_boxes] [inst_pin_boxes $inst $pin]]} {
+        set reason landing
+        break
+      }
+    }
+  }
+  if {$reason eq ""} continue
+  dict incr reasons $reason
   odb::dbWire_destroy $wire
-  incr destroyed
 }
-puts "kit ECO: $destroyed of $wired routed nets lose their wires"
+set destroyed [expr {[dict get $reasons pins] + [dict get $reasons landing]}]
+puts "kit ECO: $destroyed of $wired routed nets lose their wires ([dict get $reasons pins] with other pins, [dict get $reasons landing] with a landing lost)"
 kit_update_tech
 write_db $eco_dir/kit_eco_placed.odb
