@@ -73,3 +73,24 @@ kit-eco-report-negative: $(ECO_DIR)/frozen_slow.spef
 	  echo "kit-eco-report-negative: the frozen database passed, FAIL"; exit 1; \
 	fi; grep -E '^banned final total|^kit ECO report' $(ECO_DIR)/kit_eco_report_negative.log && \
 	  echo "kit-eco-report-negative: rejected, PASS"
+
+# NET KEEPING
+# The landing procedures on boxes of known outcome, and on three broken copies that the test
+# must reject: a partial cover taken as whole, a mirrored pin not flipped, a pin without landings kept.
+.PHONY: kit-eco-keep-test kit-eco-keep-test-negative
+kit-eco-keep-test:
+	tclsh tests/unit/kit_eco_keep_test.tcl
+
+KEEP_MUTANTS = 's/if {!$$inside} { return 0 }/if {0} { return 0 }/' \
+  's/MX   { lappend boxes \[list \[expr {$$ox + $$x0}\] \[expr {$$oy - $$y1}\]/MX   { lappend boxes [list [expr {$$ox + $$x0}] [expr {$$oy + $$y0 - 0}]/' \
+  's/if {!\[llength $$landings\]} { return 0 }/if {0} { return 0 }/'
+kit-eco-keep-test-negative:
+	@mkdir -p build/kit_eco_keep_negative
+	@status=0; index=0; for mutant in $(KEEP_MUTANTS); do \
+	  index=$$((index + 1)); copy=build/kit_eco_keep_negative/mutant_$$index.tcl; \
+	  sed "$$mutant" flow/kit_eco_keep.tcl > $$copy; \
+	  if cmp -s $$copy flow/kit_eco_keep.tcl; then echo "mutant $$index: no change made, FAIL"; status=1; continue; fi; \
+	  if KEEP_SCRIPT=$$copy tclsh tests/unit/kit_eco_keep_test.tcl > $$copy.log 2>&1; then \
+	    echo "mutant $$index: passed the test, FAIL"; status=1; \
+	  else echo "mutant $$index: rejected ($$(grep -c '^FAIL' $$copy.log) failures), PASS"; fi; \
+	done; exit $$status

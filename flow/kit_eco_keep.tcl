@@ -35,6 +35,11 @@ proc inst_pin_boxes {inst pin_name} {
 # Metal1 boxes of a routed net: the lower enclosures of its Via1 cuts and any Metal1 segment.
 proc net_metal1_boxes {wire} {
   global keep_path_itr keep_path keep_path_shape
+  if {![info exists keep_path_itr]} {
+    set keep_path_itr [odb::new_dbWirePathItr]
+    set keep_path [odb::new_dbWirePath]
+    set keep_path_shape [odb::new_dbWirePathShape]
+  }
   set boxes {}
   $keep_path_itr begin $wire
   while {[$keep_path_itr getNextPath $keep_path]} {
@@ -57,9 +62,6 @@ proc net_metal1_boxes {wire} {
   }
   return $boxes
 }
-set keep_path_itr [odb::new_dbWirePathItr]
-set keep_path [odb::new_dbWirePath]
-set keep_path_shape [odb::new_dbWirePathShape]
 
 proc boxes_touch {a b} {
   lassign $a ax0 ay0 ax1 ay1
