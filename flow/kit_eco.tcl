@@ -329,128 +329,33 @@ proc legalize {step} {
 legalize swaps
 
 # PARASITICS OF THE UPDATED KIT
-# Extracted from the frozen routed wires with the updated rules, in a session of its own
-# (flow/kit_eco_extract.tcl). Nets keep them through the repair; a net that the repair
-# creates has none until the final extraction.
-foreach corner {slow fast} { read_spef -corner $corner $eco_dir/frozen_$corner.spef }
-kit_timing_summary "kit ECO after swaps" {slow fast}
+# Placement estimates with the updated RC throughout. The frozen extraction is not read here:
+# estimate_parasitics leaves a net that a SPEF annotated as it was, so a clock net split
+# below kept the wires to loads that it no longer drives, and the clock rounds never
+# converged. The frozen timing with either rules is in the extraction stage's log.
+estimate_parasitics -placement
+kit_timing_summary "kit ECO after swaps, estimated" {slow fast}
 
 # CLOCK TREES
-# The frozen trees are of buf_16 and buf_8, now all buf_4. A buf_4 meets the clock slew at
-# the leaves but not on the trunk nets, which run 400 to 1,200 um to a few buffers. Their
-# loads are grouped by quadrant around the driver, and each group farther than the reach
-# and at least half as far as the farthest load gets a repeater halfway to its centre, in
-# rounds until the slew holds. Branches that need
-# no repeater keep the frozen depth, so the arrivals that hold repair balanced stay close.
-# A net whose driver already sees too much slew at its input waits for the round after the
-# net above it is mended.
+# The frozen trees are of buf_16 and buf_8, now all buf_4, which leaves a few thousand clock
+# nets over the slew. Such a net driven by a buffer or inverter is split between its driver
+# and clones of it on the same input net, placed beside it, each taking a cluster of the
+# loads. Four buf_4 side by side drive about as much as the buf_16 they stand for and load
+# the net above about as much, so the tree keeps its depth and its arrivals stay close to the
+# frozen ones. A net driven by a port or a clock gate instead gets a repeater for each far
+# quadrant of loads. A net whose driver already sees too much slew at its input waits for the
+# round after the net above it is mended.
 # The slew limit here is at the slow corner on estimated wires, for the typical corner's.
-set clock_slew_limit 0.20
-set clock_repeater_reach 100.0       ;# um from the driver to the farthest load of a group
-set clock_repeater_rounds 4
-set clock_repeater [$db findMaster sg13g2_buf_4]
-proc pin_of {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-proc iterm_xy {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-# Halfway, or the nearest point on the line to it that no macro covers.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-proc repeater_site {x0 y0 x1 y1} {
-  global macro_boxes halo_pin_edge
-  set margin [dbu $halo_pin_edge]
-  foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
-    set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
-    set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
-    set free 1
-    foreach box $macro_boxes {
-      lassign $box bx0 by0 bx1 by1
-      if {$x > $bx0 - $margin && $x < $bx1 + $margin && $y > $by0 - $margin && $y < $by1 + $margin} { set free 0; break }
-    }
-    if {$free} break
-  }
-  return [list [microns $x] [microns $y]]
-}
-set repeaters 0
-estimate_parasitics -placement
-for {set round 1} {$round <= $clock_repeater_rounds} {incr round} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver_of $net]
-    if {$driver eq ""} continue
-    set input [[$driver getInst] findITerm A]
-    if {$input ne "NULL" && [get_property [pin_of $input] slew_max] > $clock_slew_limit} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [get_property [pin_of $iterm] slew_max] > $clock_slew_limit} {
-        lappend nets [list $net $driver]
-        break
-      }
-    }
-  }
-  puts "kit ECO clock round $round: [llength $nets] clock nets over $clock_slew_limit ns at a load"
-  if {![llength $nets]} break
-  set inserted 0
-  foreach item $nets {
-    lassign $item net driver
-    lassign [iterm_xy $driver] dx dy
-    set groups [dict create]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [iterm_xy $iterm] x y
-      dict lappend groups [expr {$x >= $dx}][expr {$y >= $dy}] [list $iterm $x $y]
-    }
-    set groups [dict values $groups]
-    set extent 0.0
-    foreach loads $groups {
-      foreach load $loads {
-        lassign $load iterm x y
-        set extent [expr {max($extent, [microns [expr {abs($x - $dx) + abs($y - $dy)}]])}]
-      }
-    }
-    foreach loads $groups {
-      set far 0.0
-      set sx 0.0
-      set sy 0.0
-      foreach load $loads {
-        lassign $load iterm x y
-        set far [expr {max($far, [microns [expr {abs($x - $dx) + abs($y - $dy)}]])}]
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      if {$far <= $clock_repeater_reach || $far < 0.5 * $extent} continue
-      set n [llength $loads]
-      set location [repeater_site $dx $dy [expr {$sx / $n}] [expr {$sy / $n}]]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $loads {pin_of [lindex $load 0]}] \
-        -location $location -buffer_name clkbuf_kit_$repeaters -net_name clknet_kit_$repeaters
-      [[lindex $loads 0 0] getNet] setSigType CLOCK
-      incr repeaters
-      incr inserted
-    }
-  }
-  puts "kit ECO clock round $round: $inserted repeaters"
-  if {!$inserted} break
-  estimate_parasitics -placement
-}
-clock_pin_slews "kit ECO clock pins, estimated" $clock_slew_limit
+source flow/kit_eco_clock.tcl
+clock_split_rounds 0.20 8
+clock_pin_slews "kit ECO clock pins, estimated" 0.20
 report_clock_skew
 legalize clock
 
 # TIMING REPAIR
-# On estimated wires with the updated RC, scaled per corner as in every stage. Most nets
-# lose their extracted parasitics here anyway (every grown flip-flop's output and every
-# swapped buffer's nets), and estimates give the repair's new nets a load as well.
-# ECO_REPAIR_TNS is the share of violating endpoints that setup repair works on. On the frozen
-# database about 11,000 endpoints fail on these estimates, and repair at 30% got through
-# about 70 of them a minute, so the default is 20%.
+# On estimated wires with the updated RC, scaled per corner as in every stage.
+# ECO_REPAIR_TNS is the share of violating endpoints that setup repair works on. Repair at
+# 30% got through about 70 endpoints a minute on an earlier database, so the default is 20%.
 set eco_repair_tns [expr {[info exists ::env(ECO_REPAIR_TNS)] ? $::env(ECO_REPAIR_TNS) : 20}]
 estimate_parasitics -placement
 kit_timing_summary "kit ECO before repair, estimated" {slow fast}
