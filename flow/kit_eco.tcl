@@ -347,7 +347,7 @@ kit_timing_summary "kit ECO after swaps, estimated" {slow fast}
 # round after the net above it is mended.
 # The slew limit here is at the slow corner on estimated wires, for the typical corner's.
 source flow/kit_eco_clock.tcl
-clock_split_rounds 0.20 8
+clock_split_rounds 0.20 4
 clock_pin_slews "kit ECO clock pins, estimated" 0.20
 report_clock_skew
 legalize clock
@@ -365,7 +365,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
 legalize repair
 estimate_parasitics -placement
 kit_timing_summary "kit ECO after repair, estimated" {slow fast}
-clock_pin_slews "kit ECO clock pins after repair, estimated" $clock_slew_limit
+clock_pin_slews "kit ECO clock pins after repair, estimated" 0.20
 banned_counts placed
 
 # NETS TO ROUTE AGAIN

@@ -130,8 +130,9 @@ proc clock_split_rounds {limit rounds} {
     foreach split $splits { incr clones [split_clock_net {*}$split] }
     puts "kit ECO clock round $round: $clones clones, $repeaters repeaters"
     if {!$clones && !$repeaters} break
-    # The constraints are read again so that the timer traces the clocks through the clones,
-    # which it otherwise leaves out of the clock network (their drivers read no slew).
+    # The constraints are read again, or the timer leaves the clones out of the clock network
+    # (their outputs read no slew) and the rounds diverge, 733 nets over in the first round and
+    # 3,536 in the fourth on r17.
     kit_read_constraints
     estimate_parasitics -placement
   }
@@ -158,8 +159,6 @@ proc split_clock_net {net cell loads count} {
   for {set i 0} {$i < [llength $clusters]} {incr i} {
     if {$i == $nearest} continue
     set cluster [lindex $clusters $i]
-    # Edits go through the timer's network commands, so that the estimates follow them.
-    # Through odb alone, the split nets kept their old parasitics and the rounds diverged.
     set index [clock_free_index]
     make_instance clkbuf_kit_$index [lindex [get_lib_cells */[[$cell getMaster] getName]] 0]
     set clone [$block findInst clkbuf_kit_$index]
