@@ -329,10 +329,9 @@ proc legalize {step} {
 legalize swaps
 
 # PARASITICS OF THE UPDATED KIT
-# Placement estimates with the updated RC throughout. The frozen extraction is not read here:
-# estimate_parasitics leaves a net that a SPEF annotated as it was, so a clock net split
-# below kept the wires to loads that it no longer drives, and the clock rounds never
-# converged. The frozen timing with either rules is in the extraction stage's log.
+# Placement estimates with the updated RC throughout, so that a split or stripped net is never
+# timed on frozen wires to loads it no longer drives. The frozen timing with either rules is in
+# the extraction stage's log.
 estimate_parasitics -placement
 kit_timing_summary "kit ECO after swaps, estimated" {slow fast}
 

@@ -133,7 +133,7 @@ way. The steps, each a session of its own:
 | step | script | what it does |
 |---|---|---|
 | extraction | `flow/kit_eco_extract.tcl` | frozen wires extracted with the platform's and the updated rules, timing per corner |
-| swaps and repair | `flow/kit_eco.tcl` | banned cells swapped for their allowed twins, legalization within a reach, repeaters on the clock trunks, repair of slew, setup and hold on the updated RC, wires stripped from every net whose pins changed |
+| swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers, repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
@@ -146,11 +146,13 @@ the typical corner and the clock trees (`scripts/clock_report.tcl`);
 Sign-off's `[frozen]` table cannot hold the macros or the power grid on their
 own, so `make check-frozen-layout` compares them between the two databases;
 the limitation is a `tool:` row in `signoff/pending`. The
-stage runs at `NUM_CORES` threads. Run r20 is its first trial, on r09's
-database. It was stopped in detailed routing (36,944 violations after two
-passes), so the ECO has no routed database, GDS or sign-off yet, and its clock
-repeaters leave the trees slower and more skewed than the frozen ones (record
-r20 in `runs/`).
+stage runs at `NUM_CORES` threads. A net keeps its wires when it joins the
+same pins and every Via1 landing on a changed pin still lies on Metal1 of the
+new pin. `make kit-eco-keep-test` checks those procedures on boxes of known
+outcome, and `make kit-eco-keep-test-negative` shows the test rejecting three
+broken copies. Run r20 was the first trial, on r09's database, and stopped in
+detailed routing after stripping 62,949 nets. Run r21, on r17's database,
+stripped 35,739 of 108,694 routed nets (record r21 in `runs/`).
 
 ## Layout of the repository
 
