@@ -72,6 +72,9 @@ r19    e8ed619   global      -0.07 ns     -0.14 ns     -0.72     0         n/a  
 r20    5255c25   kit-update  -3.736 ns    -5,928 ns    +0.020    0         (20)  not reported
                  ECO on r09  (estimate)   (estimate)   (fast,
                                                        estimate)
+r21    307a32d   kit-update  -2.506 ns    -1,732 ns    +0.016    0         0     not reported
+                 ECO on r17  (estimate)   (estimate)   (slow,    (21)
+                                                       estimate)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -122,6 +125,12 @@ the updated RC; 62,949 nets stripped, globally routed without overflow, and
 36,944 router violations after two passes, when the session was stopped. No
 routed database, GDS or extracted figure.
 
+(21) Banned cells swapped in places that keep the routed pins, clock nets split
+between clones of their drivers, repair on estimated wires with the updated
+RC; 35,739 of 108,694 routed nets stripped and routed to 0 router violations in
+six passes, 9 antenna nets left after one antenna round, GDS written. The
+timing figures are the stage's estimates after repair, before routing.
+
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
 r08 row is the setup and hold after setup repair on global-route parasitics,
@@ -168,5 +177,7 @@ The records:
   hold margin, and where the legalizer's far moves come from.
 * r20_kit_update_eco.rst: the kit-update ECO on r09's routed database, what
   the capacitance rise costs, the clock repeaters and how far routing got.
+* r21_kit_eco_small_ripup.rst: the kit-update ECO on r17 with kept wires and
+  clock clones, routed clean to a GDS.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r17.
