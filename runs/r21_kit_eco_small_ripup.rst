@@ -5,7 +5,7 @@ Inputs: r17's final database (``final.odb``, ``final.v`` and ``synth.v`` of
 the main build, copied read-only into ``build/flow``), the updated kit from
 ``make kit`` (ban list, Metal1 to Metal5 capacitance times 1.12 in the
 technology LEF, the extraction rules and ``setRC.tcl``) and the ECO stage of
-branch w_kit2. 4 threads (``NUM_CORES=4``), stages run through make
+commit 0de34aa. 4 threads (``NUM_CORES=4``), stages run through make
 (``make build/eco/kit_eco_placed.odb`` and so on), setup repair on the worst
 endpoint only (``ECO_REPAIR_TNS=0``).
 
@@ -162,6 +162,37 @@ banned-cell count in the finish session and ``make check-banned`` on
 ``make check-banned-negative`` rejected the frozen database (6 of 9 masters
 used).
 
+Extracted result
+----------------
+
+``flow/kit_eco_extract.tcl`` and ``flow/kit_eco_report.tcl`` (typical corner)
+were run by hand on ``final.odb`` with the updated rules, functional mode
+only in the report:
+
+.. code-block:: text
+
+   extracted final.odb with kit/IHP_rcx_patterns.rules: slow setup WNS -2.215 TNS -264.018 hold WNS -0.725 TNS -39.189
+   extracted final.odb with kit/IHP_rcx_patterns.rules: typ setup WNS 1.933 TNS 0.000 hold WNS -0.457 TNS -23.342
+   extracted final.odb with kit/IHP_rcx_patterns.rules: fast setup WNS 3.301 TNS 0.000 hold WNS -0.254 TNS -11.957
+   electrical violations: 2 pins, build/eco/final_func_electrical.rpt
+   clock pins at typ: 17248 register clock pins, worst slew 0.183 ns, 2 nets over 0.150 ns
+   kit ECO report: FAIL
+
+=======================  ===================  ===================
+figure                   frozen, updated RC   ECO, extracted
+=======================  ===================  ===================
+setup WNS, slow          -1.337 ns            -2.215 ns
+setup TNS, slow          -130.4 ns            -264.0 ns
+hold WNS, slow           +0.073 ns            -0.725 ns
+hold WNS, typical        +0.049 ns            -0.457 ns
+hold WNS, fast           +0.016 ns            -0.254 ns
+banned cells             26,657               0
+=======================  ===================  ===================
+
+Hold, met on the stage's estimates, fails on the extracted wires at every
+corner, so the clock arrivals of the split trees differ from what the
+estimates gave. Two clock nets break 150 ps at the typical corner.
+
 Before and after
 ----------------
 
@@ -204,11 +235,16 @@ Failed or not run
   (``ECO_REPAIR_TNS=0``), and the estimated slow setup WNS after repair is
   -2.506 ns (TNS -1,732 ns), against -1.337 ns on the frozen wires with the
   updated rules. Hold is met on estimates (+0.016 ns slow, +0.020 ns fast).
-* The clock slew is judged on estimates only. After repair, 99 clock nets
-  read over 0.2 ns at a register at the slow corner (worst 0.520 ns), against
-  2 after the clock rounds. The cause was not traced. The typical-corner check
-  on extracted wires (``make kit-eco-report``) and ``scripts/clock_report.tcl``
-  were not run, so insertion delay and skew of the new trees are not known.
+* Hold fails on the extracted result (-0.725 ns slow, -0.254 ns fast), and two
+  clock nets break the 150 ps clock slew at the typical corner (worst
+  0.183 ns). The stage needs a repair round on extracted parasitics after
+  routing, and the two nets (left over by the clock rounds, most likely behind
+  a port or a gate, where only repeaters serve) were not identified.
+* After repair, 99 clock nets read over 0.2 ns at a register on estimates
+  (worst 0.520 ns), against 2 after the clock rounds. The cause was not traced.
+* ``scripts/clock_report.tcl`` and the shift-mode and three-corner reports of
+  ``make kit-eco-report`` were not run, so insertion delay and skew of the new
+  trees are not known.
 * 33,824 of the 35,739 stripped nets lost a landing. Which cells cost them
   (the one net of each of the 9,020 buffers, the flip-flops' Q pins, the
   shifted neighbours or the clock splits) was not counted. Letting a buf_4

@@ -72,7 +72,7 @@ r19    e8ed619   global      -0.07 ns     -0.14 ns     -0.72     0         n/a  
 r20    5255c25   kit-update  -3.736 ns    -5,928 ns    +0.020    0         (20)  not reported
                  ECO on r09  (estimate)   (estimate)   (fast,
                                                        estimate)
-r21    307a32d   kit-update  -2.506 ns    -1,732 ns    +0.016    0         0     not reported
+r21    0de34aa   kit-update  -2.506 ns    -1,732 ns    +0.016    0         0     not reported
                  ECO on r17  (estimate)   (estimate)   (slow,    (21)
                                                        estimate)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
@@ -129,7 +129,9 @@ routed database, GDS or extracted figure.
 between clones of their drivers, repair on estimated wires with the updated
 RC; 35,739 of 108,694 routed nets stripped and routed to 0 router violations in
 six passes, 9 antenna nets left after one antenna round, GDS written. The
-timing figures are the stage's estimates after repair, before routing.
+timing figures are the stage's estimates after repair, before routing. On the
+extracted result setup is -2.215 ns and hold -0.725 ns (slow), and two clock
+nets break 150 ps at the typical corner.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the

@@ -152,7 +152,10 @@ new pin. `make kit-eco-keep-test` checks those procedures on boxes of known
 outcome, and `make kit-eco-keep-test-negative` shows the test rejecting three
 broken copies. Run r20 was the first trial, on r09's database, and stopped in
 detailed routing after stripping 62,949 nets. Run r21, on r17's database,
-stripped 35,739 of 108,694 routed nets (record r21 in `runs/`).
+stripped 35,739 of 108,694 routed nets, routed them to 0 router violations and
+wrote a GDS with no banned cell. Setup and hold are not met on its extracted
+wires, two clock nets break the clock slew, 9 antenna nets remain and
+sign-off was not run (record r21 in `runs/`).
 
 ## Layout of the repository
 
