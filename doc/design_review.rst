@@ -264,9 +264,10 @@ sign-off run that has not been made yet.
        an AND of its lines (review row R16). The tree stage moves each gate
        and its enable AND to the gate's registers (*Epsomite-WSB plan*,
        section Pending writes).
-     - endpoint families after the tree (records r13 and r18_r19); sign-off
-       setup at the slow corner, not yet run on the new RTL
-     - fixed in the RTL, timing open
+     - endpoint families after the tree (records r13 and r18_r19); whole
+       sign-off run on r19's final database, setup met at every corner
+       (record r19_routed_signoff)
+     - run and passed
    * - N8
      - Reads of per-zone flop tables by a zone number (256 ways) and the
        finder's scan over all zones end in single registers, so the read
@@ -280,8 +281,9 @@ sign-off run that has not been made yet.
        returns what the single-cycle read returned. The admit latency stays
        at 5 cycles (*Epsomite-WSB plan*, section Split reads).
      - bench (all runs, intervals 2.00, latency 5); endpoint families after
-       the tree (record r18_r19); sign-off setup, not yet run on the new RTL
-     - fixed in the RTL, timing open
+       the tree (record r18_r19); whole sign-off run on r19's final database,
+       setup met (record r19_routed_signoff)
+     - run and passed
    * - N9
      - The upper and lower bitmap SRAMs stand back to back over the die's
        centre (x 946 to 1,731 um, y 923 to 1,325 um). The tree builder puts
@@ -301,8 +303,11 @@ sign-off run that has not been made yet.
      - cell moves by legalization and stage timing, in the r17 record: after
        the tree 1 cell moved over 50 um (a latency buffer that the tree
        builder put on the die's north edge), after the first slew repair 1;
-       global route ended at -0.30 ns against r16's -0.82 ns
-     - fixed, the latency buffer open
+       global route ended at -0.30 ns against r16's -0.82 ns; on r19 the
+       largest move after the tree was 157 um (the same latency buffer) and
+       42 um at global route, and the whole sign-off run passed (records
+       r18_r19 and r19_routed_signoff)
+     - run and passed
    * - R16
      - The pending-write stage registers each decoded gate enable, but its D
        input is the old enable itself, so the verify decision, the zone or
@@ -318,8 +323,9 @@ sign-off run that has not been made yet.
        lines). Each slot-word gate takes one of 32 registered lines. The
        enable path is then a registered broadcast and an AND at the gate
        (*Epsomite-WSB plan*, section Pending writes).
-     - endpoint families after the tree on the new netlist
-     - open
+     - endpoint families after the tree on the new netlist (record
+       r18_r19); sign-off setup met on r19 (record r19_routed_signoff)
+     - run and passed
    * - R17
      - An insertion delay of 2.5 ns at the slow corner is out of reach with
        ``sg13g2_buf_8`` every 200 um: the farthest registers lie 3.2 mm
@@ -334,7 +340,9 @@ sign-off run that has not been made yet.
        came out at 2.14 to 3.34 ns, but without the builder's balancing the
        spread grew to 1.2 ns (0.79 ns between the 1st and 99th
        percentiles).
-     - clock arrivals after the tree, in the r17 record; clock report
+     - clock arrivals after the tree, in the r17 record; clock report on
+       r19's final database: clk_core 2.490 to 3.464 ns, spread 0.712 ns
+       (record r19_routed_signoff)
      - open
    * - R18
      - A gate that clocks 10 registers (the 512 head and retire gates) cannot
@@ -348,8 +356,10 @@ sign-off run that has not been made yet.
        buffer at the centroid of its registers. The tree stage moves each
        gate (and an enable driver that serves it alone) to its registers
        before the tree is built.
-     - gate-to-register distances and clock slew, in the r17 record
-     - open
+     - gate-to-register distances and clock slew, in the r17 record; clock
+       slew at every register clock pin met in r19's whole sign-off run
+       (record r19_routed_signoff)
+     - run and passed
    * - R19
      - The floorplan put bitmap b0 flush with the core's east edge at x
        1,973.22 to 2,757.70 um, 0.10 um outside the core, since the placer
@@ -368,8 +378,10 @@ sign-off run that has not been made yet.
        per-word enable flops with 288 central flops. ``make synth`` gives
        18,251 flip-flops on commit 660ca82 against 19,819 on c72e36f, for
        about 54% after routing (est.).
-     - utilization in the CI floorplan check on the new netlist
-     - open
+     - utilization in the floorplan check on r19's final database: 51.1%,
+       under the 53% of the outline's derivation, since the hold buffers fell
+       from 13,268 (r09) to 2,147 (record r19_routed_signoff)
+     - closed, utilization below target
 
 The first review also checked, and found sound, the field widths against the
 ports and RAM words, the admit latency with its one-deep zone-table bypass

@@ -931,8 +931,11 @@ once after that freeze, for the timing causes of design review rows N7 and N8
 (the pending-write stage with centrally predecoded gate enables, and the
 256-way reads split into registered partial reads), and is frozen again at
 commit 269840d. That change adds about 1,000 flip-flops (18,251 against
-17,222) on the same outline, so the routed utilization will come out above
-53% (review row R20).
+17,222) on the same outline. The routed utilization of run r19 came out at
+51.1% all the same, because the hold repair shrank with the timing fixes:
+2,147 hold buffers against r09's 13,268. The outline is kept, as it is fixed
+at RTL freeze, and the floorplan check's miss of its 51.5% lower bound is an
+open item.
 
 Run r09 took the RTL of 9083f48 through the clock
 tree, hold and setup repair and global routing on the 2,650 x 2,038.46 um die

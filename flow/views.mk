@@ -14,9 +14,9 @@ VIEW_FILES := wsb.gds wsb.lef wsb.v wsb_pg.v $(foreach corner,$(VIEW_CORNERS),ws
 # MODEL SDC
 # write_timing_model adds the delay of each input's driving cell to the arcs that start at that
 # input, while the top times its own drivers into the pin capacitances that the model gives. On
-# r09 at the slow corner the driving cell of the SDC put 0.17 to 0.20 ns on every clock
-# insertion and clock-to-output, and 0.02 to 0.25 ns on the data inputs' checks, which makes
-# hold at the top look better by as much. The model is therefore written from a copy of the
+# r19 at the slow corner the driving cell of the SDC put 0.16 to 0.26 ns on every clock
+# insertion, 0.19 to 0.26 ns on every clock-to-output and 0.12 to 0.24 ns on the data inputs'
+# checks, which makes hold at the top look better by as much. The model is therefore written from a copy of the
 # SDC without set_driving_cell.
 VIEW_MODEL_SDC := build/wsb_model.sdc
 

@@ -176,7 +176,6 @@ The records:
   clock gates at their registers, and a probe of an own upper tree.
 * r18_r19_new_rtl.rst: the split reads and registered gate enables through
   the tree stage and global route.
-  hold margin, and where the legalizer's far moves come from.
 * r20_kit_update_eco.rst: the kit-update ECO on r09's routed database, what
   the capacitance rise costs, the clock repeaters and how far routing got.
 * r21_kit_eco_small_ripup.rst: the kit-update ECO on r17 with kept wires and
