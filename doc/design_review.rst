@@ -399,12 +399,11 @@ Sign-off checks
 ---------------
 
 The sign-off command runs its lock, design, bench, coverage and mutants
-checks in every CI run. The whole run on r16's final database (record r16,
-RTL of 9083f48) passed these and DRC, LVS, equivalence, the RTL comparison,
-gate-level simulation, IR drop, power, routing, antennas, hold in both modes
-at every corner and clock slew. It failed on setup at the slow corner
-(-0.748 ns), 5 slew and 8 capacitance pins and the port skew of clk_core,
-which stand in signoff/pending.
+checks in every CI run. The whole run on r19's final database (record
+r19_routed_signoff, RTL of 269840d with the bench of commit ddfed6b) passed
+every check: function, equivalence, the RTL comparison, gate-level simulation
+of all 12 runs on both netlists, timing in both modes at every corner, clock
+slew and port skew, IR drop, power, routing, antennas, DRC and LVS.
 
 ==========  ==========================================================================
 check       result

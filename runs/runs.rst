@@ -69,6 +69,12 @@ r18    0fc079e   tree (18)   -0.23 ns     -1.42 ns     +0.09     n/a       n/a  
 r19    e8ed619   tree (19)   -0.00 ns     -0.00 ns     +0.09     n/a       n/a   not reported
 r19    e8ed619   global      -0.07 ns     -0.14 ns     -0.72     0         n/a   not reported
                  route
+r19    e8ed619   detailed    +0.283 ns    0.000 ns     -0.403    0         0     not reported
+                 route (22)  (extracted)               (extracted)
+r19    6bf8453+  post-route  +0.092 ns    0.000 ns     +0.016    0         0     not reported
+                 repair (23) (extracted)               (extracted)
+r19    6bf8453+  sign-off    +0.092 ns    0.000 ns     +0.006    0         0     2.29 mm2
+                 (whole)     (slow)       (slow)       (fast)              (24)  routed
 r20    5255c25   kit-update  -3.736 ns    -5,928 ns    +0.020    0         (20)  not reported
                  ECO on r09  (estimate)   (estimate)   (fast,
                                                        estimate)
@@ -132,6 +138,15 @@ six passes, 9 antenna nets left after one antenna round, GDS written. The
 timing figures are the stage's estimates after repair, before routing. On the
 extracted result setup is -2.215 ns and hold -0.725 ns (slow), and two clock
 nets break 150 ps at the typical corner.
+(22) ``make route`` at 8 threads, 0 violations after 30 minutes and one
+antenna round (45 minutes in all); figures from the first repair round's
+extraction.
+(23) Three rounds, each from a fresh extraction; rounds 1 and 2 by ``make eco``
+with the script of commit a3c6232, round 3 by hand with that of 6bf8453
+(record r19_routed_signoff).
+(24) Whole sign-off run with ``--record``: SIGNOFF PASS. DRC clean, LVS
+match, antenna 0, power 113.8 mW; the own clock-tree targets and the routed
+utilization (51.1%) are missed.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -180,5 +195,7 @@ The records:
   the capacitance rise costs, the clock repeaters and how far routing got.
 * r21_kit_eco_small_ripup.rst: the kit-update ECO on r17 with kept wires and
   clock clones, routed clean to a GDS.
+* r19_routed_signoff.rst: r19 routed in detail, the post-route repair in
+  rounds and the whole sign-off run that passed.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r17.
+The picture placed.png is the placed design of r10, and routed.png the GDS of r19.

@@ -9,75 +9,77 @@ rewritten together with the later slots of its zone. The block is one flat
 level on IHP SG13G2 with nine SRAM macros, a 118 MHz core clock and a 90 MHz
 formatter clock.
 
-![routed GDS of run r17 on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
+![routed GDS of run r19 on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 269840d, changed
-after the first freeze (9083f48) for the two largest timing causes: the
-256-way reads of the per-zone tables are split into registered partial reads,
-and every clock-gate enable comes from centrally predecoded, registered lines
-through a pending-write stage (design review rows N7, N8 and R16). The
-floorplan keeps the die's centre free of macros (row N9). The flow runs from
-synthesis through the clock tree, global and detailed routing, a post-route
-repair on extracted wires, fill and GDS, and `make signoff` runs the sign-off
-command with the project's own checks beside it.
+The design is **signed off** on run r19: `signoff run signoff/wsb.toml` gave
+`SIGNOFF PASS wsb` on its final database with `--record`, and the
+figures are in `runs/signoff.csv`. The RTL is frozen at commit 269840d,
+changed after the first freeze (9083f48) for the two largest timing causes:
+the 256-way reads of the per-zone tables are split into registered partial
+reads, and every clock-gate enable comes from centrally predecoded,
+registered lines through a pending-write stage (design review rows N7, N8
+and R16). The floorplan keeps the die's centre free of macros (row N9). The
+flow runs from synthesis through the clock tree, global and detailed routing,
+a post-route repair in rounds on extracted wires, fill and GDS, and
+`make signoff` runs the sign-off command with the project's own checks
+beside it.
 
-The newest RTL has not been routed yet. Its run r19 meets setup at the tree
-stage (WNS -0.00 ns, hold +0.09 ns) and ends global routing at -0.07 ns
-(TNS -0.14 ns) with no overflow, hold at -0.72 ns being left to the
-post-route repair. The best routed databases are on the RTL
-of 9083f48:
+r19 ran the flow of commit e8ed619 through global routing, `make route` and
+two rounds of `make eco`, then a third repair round by the commands of
+`flow/eco.sh` with the repair script of commit 6bf8453, and fill and GDS
+(record `runs/r19_routed_signoff.rst`). A rebuild from a clean checkout runs
+every repair round with that script; it has not been run end to end on this
+commit.
 
-* r16 (the old floorplan) went through a whole sign-off run. DRC, LVS,
-  equivalence, gate-level simulation, IR drop, antennas, hold in both modes
-  at every corner and clock slew pass. Setup misses by 0.748 ns at the slow
-  corner (238 endpoints), 5 slew and 8 capacitance pins are over, and the
-  host ports' registers sit 0.544 ns from the mean clock arrival against 0.5.
-  Its figures are recorded in `runs/signoff.csv`.
-* r17 (the die's centre free) went through sign-off without the decks. Setup
-  misses by 0.691 ns (105 endpoints, led by the finder's reads that the new RTL
-  splits), hold, clocks and antennas pass, and 4 capacitance pins and two
-  scan output ports without a buffer fail.
+Open, with the best figure and cause (rows of `signoff/pending`):
 
-The clock trees miss the project's tree targets: clk_core reaches its
-registers at 3.4 to 3.9 ns against an insertion target of 2.5 ns, with a
-spread of 0.44 ns against 0.30 (row R17). The open items are listed in
-`signoff/pending`. The kit-update ECO and the hand-off views have been tried
-on r09's database only.
+* The project's own clock-tree targets are missed. On r19's routed wires
+  clk_core reaches its registers at 2.490 to 3.464 ns against an insertion
+  target of 2.5 ns, with a spread of 0.712 ns against 0.30 ns, and clk_fmt
+  spreads 0.384 ns against 0.20 ns (row R17). Sign-off's clock slew and port
+  skew pass.
+* The routed utilization is 51.1%, under the 53% from which the locked
+  outline was derived, because the hold repair fell from 13,268 buffers (r09)
+  to 2,147.
+* The kit-update ECO has not been routed to a signed-off database, so
+  `wsb_eco` is not signed off and release 1.0 is not made.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/wsb.toml`, slow corner at 1.12
-times the extracted capacitance, fast corner at 0.88 times, 5% OCV. Run r16
-is the database of commit ef5efb1's flow (RTL 9083f48) after the post-route
-repair of commit c2c7e3b, r17 that of commit 1036ccf's floorplan and tree stage
-(hand-run, record r17), r19 the RTL of commit 269840d with commit e8ed619's
-flow.
+Sign-off figures are from the whole run of `signoff run signoff/wsb.toml`
+on r19's final database (RTL 269840d, repair script of commit 6bf8453), slow
+corner at 1.12 times the extracted capacitance, fast corner at 0.88 times, 5%
+OCV.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| setup, functional mode | not negative at slow, typical and fast | slow -0.748 ns (238 of 36,268 endpoints, TNS -32.86 ns); not met | sign-off of r16 |
-| | | slow -0.691 ns (105 endpoints, TNS -12.97 ns); not met | sign-off of r17 without decks |
-| | | tree stage -0.00 ns, global route -0.07 ns (TNS -0.14 ns), not yet routed | r19, commit e8ed619 |
-| setup, shift mode | not negative | met | sign-off of r16 and r17 |
-| hold, both modes | not negative at any corner | +0.004 ns; met | sign-off of r16 and r17 |
-| slew, capacitance | Liberty and SDC limits | r16: 5 pins over slew, 8 over capacitance; r17: 4 over capacitance, 2 scan outputs without a port buffer; not met | sign-off of r16 and r17 |
-| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | r16: slew met, port skew 0.544 ns; r17: both met | sign-off of r16 and r17 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 3.415 to 3.852 ns, clk_fmt 2.128 to 2.681 ns at the tree stage; not met | r19, `scripts/clock_arrivals.tcl` |
-| routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC 0 | sign-off of r16 |
-| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r16 |
-| static IR drop | at most 3% per rail | passes (TopMetal1 pin shapes as ideal sources) | sign-off of r16 |
-| power | reported | 104.9 mW on the bench workload | sign-off of r16 |
+| setup, functional mode | not negative at slow, typical and fast | slow +0.092 ns (no failing endpoint; worst u_drain.winner into a window entry), typical +2.616 ns, fast +3.457 ns; met | sign-off of r19 |
+| setup, shift mode | not negative | met | sign-off of r19 |
+| hold, both modes | not negative at any corner | +0.006 ns (fast corner, a discard count into the lookup's partial read), +0.070 ns typical, +0.167 ns slow; met | sign-off of r19 |
+| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner; a port buffer at every switching port | sign-off of r19 |
+| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 79.6 ps at worst; port skew 0.396 ns (clk_core) and 0.235 ns (clk_fmt) at slow; met | sign-off of r19 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.490 to 3.464 ns (spread 0.712 ns), clk_fmt 1.248 to 1.764 ns (spread 0.384 ns); not met | r19, `make clock-report` |
+| routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC clean (862 KLayout rules, density not checked) | sign-off of r19 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r19 |
+| static IR drop | at most 3% per rail | VSS 0.19%, VDD 0.18% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r19 |
+| power | reported | 113.8 mW on the bench workload, typical corner | sign-off of r19 |
 | sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 269840d |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off function checks, commit ddfed6b |
-| utilization at RTL freeze | 53% routed | outline 2,770 x 2,130.77 um (5.902 mm2) derived from r09's routed cells; the new RTL adds 1,029 flip-flops on it | plan, section Outline and width |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-floorplan` on r17 |
-| scan | 7 core chains and 1 formatter chain | 8 chains (2,389 to 2,390 and 458 flip-flops on r17) | `make check-floorplan` on r17 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off function checks, commit ddfed6b, and sign-off of r19 |
+| utilization | 53% routed | 51.1%; not met (outline locked, fewer hold buffers than at its derivation) | `make check-final` on r19 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-final` on r19 |
+| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r19 |
+| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r19 |
+| reset | no control output unknown after reset | met | `make xprop-sim` |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
-| standard cells | about 31,000 (estimate) | 73,289 logic cells and 18,251 flip-flops after synthesis | r19, commit 269840d |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on r16 (setup, electrical, port skew, and rows of `signoff/pending`) | `signoff run` on r16 |
+| standard cells | about 31,000 (estimate) | 73,289 logic cells and 18,251 flip-flops after synthesis; 117,717 instances routed, fill aside | r19, commit 269840d |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and record not applicable) | `signoff run` on r19 |
+
+Earlier databases (r16 on the old floorplan, r17 with the centre free, both
+on the RTL of 9083f48) are described in `runs/`. r16's whole sign-off run
+failed on setup (-0.748 ns), 13 slew and capacitance pins and the port skew.
 
 ## Tools
 
@@ -104,10 +106,11 @@ a machine busy with routing runs.
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
-post-route repair: slew, capacitance, setup and hold on extracted wires, then
-only the touched nets routed again), `make finish` (fill, `final.odb`, DEF,
-netlist and `final.gds`), `make signoff` (the sign-off
-command on the final views, then the routed reports and picture, the floorplan
+post-route repair in rounds, each on a fresh extraction: slew, capacitance,
+setup, hold, SRAM input slew, port buffers and the clocks of late port
+registers, then only the touched nets routed again), `make finish` (fill,
+`final.odb`, DEF, netlist and `final.gds`), `make signoff` (the sign-off
+command on the final views with `--record`, then the routed reports and picture, the floorplan
 check on the final database, the clock report per domain, the scan flush on the
 final netlist and the four-state reset check), `make model` (the two Murphi
 models of the ordering protocol, outside CI), `make bench` (all testbench
@@ -145,7 +148,8 @@ the typical corner and the clock trees (`scripts/clock_report.tcl`);
 `make kit-eco-report-negative` shows it failing on the frozen database.
 Sign-off's `[frozen]` table cannot hold the macros or the power grid on their
 own, so `make check-frozen-layout` compares them between the two databases;
-the limitation is a `tool:` row in `signoff/pending`. The
+the limitation is a `tool:` row in `signoff/pending`, tried again with
+signoff 1.6d, whose `[frozen]` keys are the same. The
 stage runs at `NUM_CORES` threads. A net keeps its wires when it joins the
 same pins and every Via1 landing on a changed pin still lies on Metal1 of the
 new pin. `make kit-eco-keep-test` checks those procedures on boxes of known
