@@ -11,9 +11,11 @@ formatter clock.
 
 ![routed GDS of run r19 on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
 
-The design is **signed off** on run r19: `signoff run signoff/wsb.toml` gave
-`SIGNOFF PASS wsb` on its final database with `--record`, and the
-figures are in `runs/signoff.csv`. The RTL is frozen at commit 269840d,
+The sign-off command passes on run r19: `signoff run signoff/wsb.toml` gave
+`SIGNOFF PASS wsb` on its final database with `--record`, and the figures are
+in `runs/signoff.csv`. The design as a whole is **not signed off**, because
+the project's own clock-tree and utilization targets are missed and the
+kit-update ECO (`wsb_eco`) has no signed-off database (below). The RTL is frozen at commit 269840d,
 changed after the first freeze (9083f48) for the two largest timing causes:
 the 256-way reads of the per-zone tables are split into registered partial
 reads, and every clock-gate enable comes from centrally predecoded,
