@@ -81,6 +81,9 @@ r20    5255c25   kit-update  -3.736 ns    -5,928 ns    +0.020    0         (20) 
 r21    0de34aa   kit-update  -2.506 ns    -1,732 ns    +0.016    0         0     not reported
                  ECO on r17  (estimate)   (estimate)   (slow,    (21)
                                                        estimate)
+r22    2bdf061   kit-update  -2.266 ns    -1,137 ns    -0.322    n/a       n/a   not reported
+                 ECO on r19  (estimate)   (estimate)   (slow,
+                 (25)                                  estimate)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -147,6 +150,9 @@ with the script of commit a3c6232, round 3 by hand with that of 6bf8453
 (24) Whole sign-off run with ``--record``: SIGNOFF PASS. DRC clean, LVS
 match, antenna 0, power 113.8 mW; the own clock-tree targets and the routed
 utilization (51.1%) are missed.
+(25) Swaps and clock clones on r19's signed-off database; 36,067 of 116,587
+routed nets stripped. The capacitance rise alone takes r19 from +0.092 to
+-0.411 ns at the slow corner. Routing was running when the table was written.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -197,5 +203,7 @@ The records:
   clock clones, routed clean to a GDS.
 * r19_routed_signoff.rst: r19 routed in detail, the post-route repair in
   rounds and the whole sign-off run that passed.
+* r22_kit_eco_r19.rst: the kit-update ECO started on r19's signed-off
+  database, what the capacitance rise costs there, and the swaps.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r19.

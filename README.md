@@ -161,7 +161,10 @@ detailed routing after stripping 62,949 nets. Run r21, on r17's database,
 stripped 35,739 of 108,694 routed nets, routed them to 0 router violations and
 wrote a GDS with no banned cell. Setup and hold are not met on its extracted
 wires, two clock nets break the clock slew, 9 antenna nets remain and
-sign-off was not run (record r21 in `runs/`).
+sign-off was not run (record r21 in `runs/`). Run r22 started the ECO on
+r19's signed-off database: the capacitance rise alone takes setup at the slow
+corner from +0.092 to -0.411 ns, and the swaps strip 36,067 of 116,587 routed
+nets. Its routing had not ended when the record was written (record r22).
 
 ## Layout of the repository
 
