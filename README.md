@@ -43,8 +43,13 @@ Open, with the best figure and cause (rows of `signoff/pending`):
 * The routed utilization is 51.1%, under the 53% from which the locked
   outline was derived, because the hold repair fell from 13,268 buffers (r09)
   to 2,147.
+* Setup keeps 0.092 ns at the slow corner, short of the 0.3 ns meant for the
+  capacitance rise of the kit update, which alone costs 0.50 ns on r19's
+  wires (record r22).
 * The kit-update ECO has not been routed to a signed-off database, so
   `wsb_eco` is not signed off and release 1.0 is not made.
+* The LEF abstract of the views leaves a 10.71 um strip along the south edge
+  without obstructions (*Epsomite-WSB integration notes*).
 
 ## Targets and results
 
