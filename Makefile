@@ -140,15 +140,28 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 	$(call stage,gds,$< flow/gds.sh,flow/gds.sh)
 
 # SIGN-OFF
-# The sign-off command judges the final database, GDS and netlists; the own checks below
-# measure what it does not: the floorplan targets, the clock trees per domain and the scan
-# chains on the final netlist.
-.PHONY: signoff report-final check-final clock-report clock-report-negative scan-sim-final
-# The run records its figures in runs/signoff.csv; SIGNOFF_ARGS= leaves them as they are.
+# The sign-off command judges the final database, GDS and netlists of the frozen design
+# (wsb) and of the kit-update ECO (wsb_eco); the own checks beside each measure what it does
+# not: the floorplan targets, the clock trees per domain and the scan chains of the frozen
+# design, and the banned cells, the frozen layout and the clock trees of the ECO.
+# make signoff builds what is missing of both, from synthesis on; make -j2 signoff runs the
+# frozen design's sign-off while the ECO is built.
+.PHONY: signoff signoff-wsb signoff-eco report-final check-final clock-report clock-report-negative scan-sim-final
+# The runs record their figures in runs/signoff.csv; SIGNOFF_ARGS= leaves them as they are.
 SIGNOFF_ARGS ?= --record
-signoff: $(FLOW_DIR)/final.gds
+signoff: signoff-wsb signoff-eco
+
+signoff-wsb: $(FLOW_DIR)/final.gds
+	@mkdir -p build
 	signoff run signoff/wsb.toml -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_wsb.log; status=$$?; \
 	$(MAKE) report-final check-final clock-report scan-sim-final xprop-sim || status=1; \
+	exit $$status
+
+signoff-eco: $(ECO_DIR)/final.gds
+	@mkdir -p build
+	signoff run signoff/wsb_eco.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D kit=$(KIT_DIR) $(SIGNOFF_ARGS) 2>&1 \
+	  | tee build/signoff_wsb_eco.log; status=$$?; \
+	$(MAKE) check-banned check-frozen-layout kit-eco-report || status=1; \
 	exit $$status
 
 report-final: $(FLOW_DIR)/routed.png

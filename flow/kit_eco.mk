@@ -7,8 +7,10 @@ KIT_FILES = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/dont_use.txt $(KIT_DIR)/rcx/IH
             $(wildcard $(KIT_DIR)/setRC.tcl)
 KIT_COMMON = $(COMMON) flow/kit.tcl $(KIT_FILES)
 KIT_OPENROAD = THREADS=$(NUM_CORES) $(OPENROAD)
-# The frozen database is hashed as an input but is no prerequisite, so that make never
-# rebuilds the frozen design on its way to the ECO.
+# The frozen design is built first: its GDS is a prerequisite, and its stages are kept by
+# the contents of their inputs, so that a built frozen design is only checked. A database of
+# an earlier run whose stage hashes no longer match the scripts is kept as it stands with
+# make -o $(FLOW_DIR)/final.gds. The updated kit (make kit) comes first too.
 FROZEN_DB = $(FLOW_DIR)/final.odb
 
 # $(call kit_stage,NAME,INPUTS,COMMAND)
@@ -29,7 +31,7 @@ endef
 kit-eco: $(ECO_DIR)/final.gds
 
 # Extraction of the frozen wires, with the platform's rules and with the updated ones.
-$(ECO_DIR)/frozen_slow.spef: FORCE
+$(ECO_DIR)/frozen_slow.spef: $(FLOW_DIR)/final.gds $(KIT_DIR)/manifest.txt FORCE
 	@test -f $(FROZEN_DB) || { echo "kit-eco: frozen database $(FROZEN_DB) missing" >&2; exit 1; }
 	$(call kit_stage,kit_eco_extract,$(FROZEN_DB) flow/kit_eco_extract.tcl $(KIT_COMMON), \
 	  ECO_DB=$(FROZEN_DB) ECO_SPEF=$(ECO_DIR)/frozen_platform \
@@ -44,7 +46,13 @@ $(ECO_DIR)/kit_eco_placed.odb: $(ECO_DIR)/frozen_slow.spef FORCE
 $(ECO_DIR)/kit_eco_routed.odb: $(ECO_DIR)/kit_eco_placed.odb FORCE
 	$(call kit_stage,kit_eco_route,$< flow/kit_eco_route.tcl $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco_route.tcl)
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/kit_eco_routed.odb FORCE
+# Repair rounds on the wires extracted with the updated rules, each from a fresh extraction,
+# with only the touched nets rerouted (flow/kit_eco_repair.sh).
+$(ECO_DIR)/kit_eco_repaired.odb: $(ECO_DIR)/kit_eco_routed.odb FORCE
+	$(call kit_stage,kit_eco_repair,$< flow/kit_eco_repair.sh flow/kit_eco_repair.tcl flow/kit_eco_extract.tcl \
+	  flow/kit_eco_clock_check.tcl flow/kit_eco_clock.tcl $(KIT_COMMON),NUM_CORES=$(NUM_CORES) flow/kit_eco_repair.sh)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/kit_eco_repaired.odb FORCE
 	$(call kit_stage,kit_eco_finish,$< flow/kit_eco_finish.tcl $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco_finish.tcl)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb FORCE

@@ -24,3 +24,19 @@ adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef ${spef}_fast.spef
 foreach corner $corners { read_spef -corner $corner ${spef}_$corner.spef }
 kit_timing_summary "extracted [file tail $database] with [file tail [file dirname [file dirname $rules]]]/[file tail $rules]" $corners
+
+# ROUND STATE
+# One line that flow/kit_eco_repair.sh reads to decide whether another repair round is
+# needed, as flow/eco_extract.tcl gives it for the frozen flow's rounds: setup and hold over
+# the loaded corners, the electrical violators counted from the reports (the fanout count
+# of the timer crashes this build), and the nets that check_antennas finds. The clock slew at
+# the typical corner is judged in a session of its own (flow/kit_eco_clock_check.tcl).
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${spef}_electrical.rpt
+proc violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  return [llength [regexp -all -inline {VIOLATED} [sta::redirect_string_end]]]
+}
+puts "ECO_STATE setup [format %.3f [sta::worst_slack -max]] hold [format %.3f [sta::worst_slack -min]]\
+  slew [violators max_slew] capacitance [violators max_capacitance] fanout [violators max_fanout]\
+  antenna [check_antennas -report_file ${spef}_antenna.rpt]"

@@ -1,0 +1,377 @@
+source flow/settings.tcl
+source flow/util.tcl
+source flow/kit.tcl
+source flow/kit_eco_clock.tcl
+
+# REPAIR OF THE KIT ECO ON EXTRACTED WIRES
+# The ECO's placement stage repairs on placement estimates with the updated RC, and its
+# route stage rebuilds the stripped nets. On run r21 the extracted wires then read setup
+# -2.215 ns and hold -0.725 ns, with two clock nets over the slew target and nine antenna
+# nets. One round here repairs on the wires extracted with the updated rules
+# (flow/kit_eco_extract.tcl, a session of its own), splits the clock nets that the typical
+# corner's check listed (flow/kit_eco_clock_check.tcl), reroutes only the nets it touched,
+# and repairs antennas. flow/kit_eco_repair.sh runs the rounds.
+# This follows the frozen flow's post-route repair (flow/eco.tcl), which belongs to the frozen
+# design and stays as it was; here the cells are the updated kit's allowed ones, the wires
+# are timed with its rules, and the port registers' clocks are not mended with a buf_16,
+# which the update bans.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_hold_margin 0.02
+set eco_max_displacement {60 16}  ;# um, east-west and north-south (four rows)
+
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+set eco_spef $::env(ECO_SPEF)
+set eco_tag [file rootname [file tail $eco_out]]
+
+set ::MODE flow
+set ::clock_tree_built 1
+kit_load $eco_in {slow fast}
+set_dont_use [concat $dont_use_cells $banned_cells]
+set block [ord::get_db_block]
+if {[banned_counts input] > 0} { error "kit ECO repair: banned cells in $eco_in" }
+
+# INCREMENTAL GLOBAL ROUTING
+# In a session that loads a routed database, the first sizing or pin swap of repair_timing
+# stopped this build with signal 11 in the global router's net callback
+# (grt::GlobalRouter::addDirtyNet), on r22's routed ECO database and, in a probe, on the
+# frozen r19 databases too. The frozen flow's rounds, where repair_design had inserted
+# buffers first, did not stop; the cause was not found. Starting the incremental global
+# route before any edit loads the routed nets into the router (4 s here); the repair then
+# runs, and the nets that it changes are routed again at the end of the increment.
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+proc inst_state {inst} {
+  lassign [$inst getLocation] x y
+  return [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set before_inst [dict create]
+foreach inst [$block getInsts] { dict set before_inst [$inst getName] [inst_state $inst] }
+set before_net [dict create]
+foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net] }
+
+# CLOCK NETS OVER THE TARGET
+# Each listed net is split between its driver and clones of it, one for each cluster of
+# loads, sized so that each aims at three quarters of the 150 ps target at the typical
+# corner; a net driven by a port or a clock gate gets repeaters instead (flow/kit_eco_clock.tcl).
+# The splits come before the parasitics are read: every net is then estimated, and the
+# extracted files replace the estimates of the nets that they name. A split net keeps its
+# extracted wire to the loads it gave away until the next round's extraction, which reads
+# its slew pessimistically for one round.
+set clock_limit 0.150
+set clock_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend clock_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set clock_added 0
+set clock_index 0
+set file [open ${eco_spef}_clock_over.txt]
+set clock_over [lsearch -all -inline -not [split [read $file] "\n"] {}]
+close $file
+foreach line $clock_over {
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} { error "kit ECO repair: unparsed clock line: $line" }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "kit ECO repair: clock net $name not in $eco_in" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [iterm_xy $iterm] x y
+    lappend loads [list $iterm $x $y]
+  }
+  set driver [driver_of $net]
+  set cell [expr {$driver eq "" ? "" : [$driver getInst]}]
+  # A net of one or two loads is slow for its wire, not its load: it gets a repeater halfway
+  # to its far loads. On r22 the clk_fmt root's net of two loads stayed at 0.17 to 0.18 ns
+  # through two rounds of splits.
+  if {$cell ne "" && [llength $loads] > 2 && [regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+    set count [expr {int(ceil($slew / ($clock_cluster_slew * $clock_limit)))}]
+    set added [split_clock_net $net $cell $loads $count]
+    puts "kit ECO repair: clock net $name ([format %.3f $slew] ns at typ, [llength $loads] loads) split, $added clones"
+  } else {
+    set added [repeat_clock_net $net $driver $loads]
+    puts "kit ECO repair: clock net $name ([format %.3f $slew] ns at typ) gets $added repeaters"
+  }
+}
+if {[llength $clock_over]} {
+  # As in the placement stage: the constraints are read again so that the clones join the
+  # clock network.
+  kit_read_constraints
+}
+
+# PARASITICS
+# As in the frozen flow's repair: every net is estimated first, which sets the source for
+# the nets that the repair changes, and the extracted files then replace the estimates of
+# the unchanged ones.
+estimate_parasitics -placement
+foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+kit_timing_summary "kit ECO repair $eco_tag before" {slow fast}
+
+# PORT REGISTER CLOCKS
+# Sign-off holds each register on a port path within 0.5 ns of its clock's mean arrival. The
+# frozen design met that with a buf_16 on the slowest stage of two late registers' clock
+# paths (flow/eco.tcl), which the update bans, and the buf_4 trees of the ECO move the
+# branches by different amounts: on r22's first round 16 port registers of clk_core were more
+# than 0.40 ns after the mean, the latest by 1.024 ns, behind a buf_4 that drives 0.24 pF of
+# clock wire. For each port register more than 0.40 ns late, the buffer that drives its leaf
+# net is fed from a net higher up its own clock path, skipping the fewest stages that bring
+# the leaf to within 0.20 ns of the mean; the whole leaf net, with its other registers, moves
+# earlier with it. A buffer above that is left without a load is removed. Hold is repaired
+# after this step, and the next round's extraction judges the result.
+proc port_registers {clock} {
+  set data_inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name ni {clk_core clk_fmt rst_core_n rst_fmt_n} && ![string match scan_* $name]} { lappend data_inputs $port }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} { lappend registers [get_name [get_cells -of_objects $pin]] }
+  }
+  set data_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} { lappend data_outputs $port }
+  }
+  foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} { lappend registers [get_name [get_cells -of_objects $pin]] }
+  }
+  set clocked {}
+  foreach inst [get_cells -of_objects [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"]] {
+    dict set clocked [get_name $inst] 1
+  }
+  set found {}
+  foreach name [lsort -unique $registers] {
+    if {[dict exists $clocked $name]} { lappend found $name }
+  }
+  return $found
+}
+# The buffers on a clock path, from the driver of the pin's net upwards, up to the first cell
+# that is no buffer (a clock gate or the port).
+proc clock_path_buffers {pin} {
+  set buffers {}
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match "sg13g2_buf_*" [get_property $cell ref_name]]} break
+    lappend buffers [get_name $cell]
+    set pin "[get_name $cell]/A"
+  }
+  return $buffers
+}
+proc input_arrival {buffer} { return [get_property [get_pins $buffer/A] arrival_max_rise] }
+set port_clock_moves 0
+set port_clock_removed 0
+foreach clock {clk_core clk_fmt} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} { lappend arrivals $arrival }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set late_registers {}
+  foreach name [port_registers $clock] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} continue
+    set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {$late > 0.40} { lappend late_registers [list $name $late] }
+  }
+  puts "kit ECO repair: $clock mean clock arrival [format %.3f $mean] ns, [llength $late_registers] port registers more than 0.40 ns after it"
+  set moved_leaves [dict create]
+  foreach item [lsort -real -decreasing -index 1 $late_registers] {
+    lassign $item name late
+    set chain [clock_path_buffers $name/CLK]
+    if {[llength $chain] < 2} { puts "kit ECO repair: $name/CLK has no buffer above its leaf"; continue }
+    set leaf [lindex $chain 0]
+    if {[dict exists $moved_leaves $leaf]} continue
+    dict set moved_leaves $leaf 1
+    set need [expr {$late - 0.20}]
+    set start [input_arrival $leaf]
+    set chosen [llength $chain]
+    for {set k 1} {$k < [llength $chain]} {incr k} {
+      if {$start - [input_arrival [lindex $chain $k]] >= $need} { set chosen $k; break }
+    }
+    if {$chosen == [llength $chain]} { set chosen [expr {[llength $chain] - 1}] }
+    set feeder [lindex $chain $chosen]
+    set old_net [get_name [get_nets -of_objects [get_pins $leaf/A]]]
+    set new_net [get_name [get_nets -of_objects [get_pins $feeder/A]]]
+    disconnect_pin $old_net $leaf/A
+    connect_pin $new_net $leaf/A
+    incr port_clock_moves
+    puts [format "kit ECO repair: %s/CLK %.3f ns late; leaf buffer %s fed from %s, %d stages and %.3f ns skipped" \
+      $name $late $leaf $new_net $chosen [expr {$start - [input_arrival $feeder]}]]
+    # Buffers left without a load, upwards from the leaf's old net.
+    set net [$block findNet $old_net]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [lindex [$net getITerms] 0]
+      if {![$driver isOutputSignal]} break
+      set inst [$driver getInst]
+      if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} break
+      set above [[$inst findITerm A] getNet]
+      set inst_name [$inst getName]
+      set net_name [$net getName]
+      disconnect_pin [$above getName] $inst_name/A
+      delete_instance $inst_name
+      delete_net $net_name
+      incr port_clock_removed
+      set net $above
+    }
+  }
+}
+if {$port_clock_moves} {
+  puts "kit ECO repair: $port_clock_moves leaf buffers fed from higher up, $port_clock_removed buffers left without a load removed"
+  kit_read_constraints
+}
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# SLEW AT MACRO PINS
+# A detoured wire into an SRAM keeps its extracted slew through repair_design, which judges a
+# net it has touched by its estimate. Each macro input still over its limit gets a buf_4 of
+# its own just outside the macro's halo, as in the frozen flow's repair.
+proc macro_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  set found {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} { lappend found $iterm }
+  }
+  return $found
+}
+set macro_buffers 0
+foreach iterm [macro_slew_violators] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set reach [dbu [expr {$halo_pin_edge + 2.0}]]
+  switch [pin_edge $inst] {
+    N { set y [expr {[$box yMax] + $reach}] }
+    S { set y [expr {[$box yMin] - $reach}] }
+    E { set x [expr {[$box xMax] + $reach}] }
+    W { set x [expr {[$box xMin] - $reach}] }
+  }
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+    -location [list [microns $x] [microns $y]] -buffer_name kit_slew_${eco_tag}_$macro_buffers
+  puts "kit ECO repair: buffer kit_slew_${eco_tag}_$macro_buffers for $name"
+  incr macro_buffers
+}
+
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
+kit_timing_summary "kit ECO repair $eco_tag after, new nets estimated" {slow fast}
+# The hold endpoints left, with the setup slack at each, for the record of the round. The
+# paths are read out before the pins are queried: a later search frees them.
+foreach corner {slow fast} {
+  set left {}
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    lappend left [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach item [lrange $left 0 14] {
+    lassign $item name slack
+    set object [get_pins -quiet $name]
+    if {$object eq ""} { set object [get_ports $name] }
+    puts [format "kit ECO repair: hold left at %s %-70s hold %7.3f setup %7.3f" $corner $name $slack \
+      [get_property $object slack_max]]
+  }
+  puts "kit ECO repair: [llength $left] hold endpoints left at $corner"
+}
+
+# Legalize what the round added or resized within a short reach; the other cells may shift,
+# and every cell that moves has its nets rerouted below.
+if {[catch {detailed_placement -max_displacement $eco_max_displacement} message]} {
+  puts "kit ECO repair: legalization within $eco_max_displacement um failed ($message); legalizing without the bound"
+  detailed_placement
+}
+check_placement -verbose
+if {[banned_counts output] > 0} { error "kit ECO repair: the round placed banned cells" }
+
+# Nets whose pins changed or whose cells moved or changed lose their wires.
+set moved [dict create]
+set far 0
+set reach 0.0
+set limit [expr {[lindex $eco_max_displacement 0] + [lindex $eco_max_displacement 1]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name]} { dict set moved $name 1; continue }
+  set before [dict get $before_inst $name]
+  if {$before eq [inst_state $inst]} continue
+  dict set moved $name 1
+  lassign $before master x y
+  lassign [$inst getLocation] nx ny
+  set distance [microns [expr {abs($nx - $x) + abs($ny - $y)}]]
+  if {$distance > $reach} { set reach $distance }
+  if {$distance > $limit} { incr far }
+}
+puts "kit ECO repair: largest move [format %.1f $reach] um; $far cells moved more than $limit um"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1; break }
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "kit ECO repair: [dict size $moved] instances added, resized or moved; $destroyed routed nets lose their wires"
+
+# ROUTING OF THE TOUCHED NETS
+# The end of the increment routes the nets that the round changed; the routed nets stand as
+# blockages.
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/${eco_tag}_congestion.rpt
+global_connect
+detailed_route -output_drc $eco_dir/${eco_tag}_drc.rpt -or_seed 42 -droute_end_iter 64 \
+  -drc_report_iter_step 8 -verbose 1
+kit_update_tech
+write_db $eco_out
+
+# ANTENNAS
+# The routed result is written first, so that a failed antenna round leaves it (see the
+# route stage, flow/kit_eco_route.tcl).
+if {[check_antennas -report_file $eco_dir/${eco_tag}_antenna_route.rpt]} {
+  grt::set_allow_congestion 1
+  if {[catch {
+    if {[repair_antennas -ratio_margin 0]} {
+      detailed_route -output_drc $eco_dir/${eco_tag}_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+    }
+    check_antennas -report_file $eco_dir/${eco_tag}_antenna.rpt
+    kit_update_tech
+    write_db $eco_out
+  } message]} {
+    puts "kit ECO repair: antenna round FAILED ($message); $eco_out holds the routed result without it"
+  }
+}
