@@ -237,7 +237,13 @@ foreach clock {clk_core clk_fmt} {
 }
 if {$port_clock_moves} {
   puts "kit ECO repair: $port_clock_moves leaf buffers fed from higher up, $port_clock_removed buffers left without a load removed"
+  # The edits leave the estimator's state inconsistent (EST-0104 in the next repair), so
+  # every net is estimated again and the extraction read again; the nets that changed keep
+  # their old extracted wire until the next round's extraction.
   kit_read_constraints
+  estimate_parasitics -placement
+  foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+  kit_timing_summary "kit ECO repair $eco_tag after the clock moves" {slow fast}
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
