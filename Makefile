@@ -3,6 +3,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 export FLOW_DIR ?= build/flow
+# The kit-update ECO's folder and the updated kit's (flow/kit.mk, flow/kit_eco.mk).
+export ECO_DIR ?= build/eco
+export KIT_DIR ?= build/kit
 export NUM_CORES := 8
 ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
 ORFS_NETLIST := $(ORFS_WORK)/results/ihp-sg13g2/wsb/base/1_2_yosys.v

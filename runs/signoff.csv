@@ -16,3 +16,8 @@ wsb,setup_slack_ns,0.091929
 wsb,synth_cells,152632
 wsb,timed_endpoints,89002
 wsb,wire_length_um,8.5938e+06
+wsb_eco,bench_admit_interval,2
+wsb_eco,bench_admit_latency,5
+wsb_eco,bench_drain_interval,2
+wsb_eco,bench_retire_interval,2
+wsb_eco,synth_cells,135319
