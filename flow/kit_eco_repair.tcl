@@ -18,6 +18,9 @@ source flow/kit_eco_clock.tcl
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_hold_margin 0.02
+# Setup keeps 50 ps in hand: a round repairs the nets it changes on their estimates, and on
+# r22 its last rounds closed at 0.000 ns by their own figures.
+set eco_setup_margin 0.05
 set eco_max_displacement {60 16}  ;# um, east-west and north-south (four rows)
 
 set eco_in $::env(ECO_IN)
@@ -289,7 +292,7 @@ foreach iterm [macro_slew_violators] {
   incr macro_buffers
 }
 
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
 kit_timing_summary "kit ECO repair $eco_tag after, new nets estimated" {slow fast}
 # The hold endpoints left, with the setup slack at each, for the record of the round. The
