@@ -148,7 +148,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 # not: the floorplan targets, the clock trees per domain and the scan chains of the frozen
 # design, and the banned cells, the frozen layout and the clock trees of the ECO.
 # make signoff builds what is missing of both, from synthesis on; make -j2 signoff runs the
-# frozen design's sign-off while the ECO is built.
+# frozen design's sign-off while the ECO is built. The own checks run on with -k, so that one
+# that fails (utilization, the clock trees) does not keep the others from running.
 .PHONY: signoff signoff-wsb signoff-eco report-final check-final clock-report clock-report-negative scan-sim-final
 # The runs record their figures in runs/signoff.csv; SIGNOFF_ARGS= leaves them as they are.
 SIGNOFF_ARGS ?= --record
@@ -157,14 +158,14 @@ signoff: signoff-wsb signoff-eco
 signoff-wsb: $(FLOW_DIR)/final.gds
 	@mkdir -p build
 	signoff run signoff/wsb.toml -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_wsb.log; status=$$?; \
-	$(MAKE) report-final check-final clock-report scan-sim-final xprop-sim || status=1; \
+	$(MAKE) -k report-final check-final clock-report scan-sim-final xprop-sim || status=1; \
 	exit $$status
 
 signoff-eco: $(ECO_DIR)/final.gds
 	@mkdir -p build
 	signoff run signoff/wsb_eco.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D kit=$(KIT_DIR) $(SIGNOFF_ARGS) 2>&1 \
 	  | tee build/signoff_wsb_eco.log; status=$$?; \
-	$(MAKE) check-banned check-frozen-layout kit-eco-report || status=1; \
+	$(MAKE) -k check-banned check-frozen-layout kit-eco-report || status=1; \
 	exit $$status
 
 report-final: $(FLOW_DIR)/routed.png
