@@ -251,6 +251,41 @@ if {$port_clock_moves} {
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# CAPACITANCE ON EXTRACTED WIRES
+# repair_design finds a driver over its capacitance limit on the extracted wire, but mends
+# the net by its own estimate of the wire, which can read under the limit, and then leaves
+# it: on r22 a buf_1 (place59484) drove 307 fF of extracted wire against 300 fF through
+# three rounds, and sign-off failed on it. Each output still over its limit takes the next
+# allowed drive of its cell.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+set cap_resized 0
+foreach name [capacitance_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive]} continue
+  set chosen ""
+  foreach candidate {2 4 8 16} {
+    if {$candidate <= $drive || "${base}_$candidate" in $banned_cells} continue
+    if {[[ord::get_db] findMaster ${base}_$candidate] eq "NULL"} continue
+    set chosen ${base}_$candidate
+    break
+  }
+  if {$chosen eq ""} { puts "kit ECO repair: $name over its capacitance limit, no larger allowed drive of $master"; continue }
+  replace_cell [get_name $cell] $chosen
+  puts "kit ECO repair: $name over its capacitance limit; $master becomes $chosen"
+  incr cap_resized
+}
+
 # SLEW AT MACRO PINS
 # A detoured wire into an SRAM keeps its extracted slew through repair_design, which judges a
 # net it has touched by its estimate. Each macro input still over its limit gets a buf_4 of
