@@ -342,7 +342,10 @@ sign-off run that has not been made yet.
        percentiles).
      - clock arrivals after the tree, in the r17 record; clock report on
        r19's final database: clk_core 2.490 to 3.464 ns, spread 0.712 ns
-       (record r19_routed_signoff)
+       (record r19_routed_signoff), and on r24's (the clean-checkout
+       rebuild): 2.490 to 3.431 ns, spread 0.679 ns (record
+       r24_clean_checkout); the kit-update ECO's trees of buf_4 arrive 1.28
+       to 2.51 ns later still (records r22 and r23)
      - open
    * - R18
      - A gate that clocks 10 registers (the 512 head and retire gates) cannot

@@ -12,7 +12,13 @@ chip needs beyond that.
 The figures are those of run r19, the RTL of commit 269840d, whose routed and
 repaired database was finished by the flow of commit 6bf8453. Its hand-off
 views were written by ``make views-flow`` with the view scripts of the same
-commit, and sign-off figures come from the sign-off run of r19.
+commit, and sign-off figures come from the sign-off run of r19. Run r24
+rebuilt the frozen design from a clean checkout of commit 0800f7e: it equals
+r19 through detailed routing, and after the repair rounds its sign-off gave
+setup +0.0995 ns and hold +0.0136 ns (r19: +0.092 and +0.006 ns), clock slew
+79.3 ps and port skew 0.365 ns (r19: 79.6 ps and 0.396 ns). r24's views were
+built by ``make views-flow`` and passed the check; the model figures below
+were not measured again on them.
 
 Port timing
 -----------

@@ -84,6 +84,18 @@ r21    0de34aa   kit-update  -2.506 ns    -1,732 ns    +0.016    0         0    
 r22    2bdf061   kit-update  -2.266 ns    -1,137 ns    -0.322    n/a       n/a   not reported
                  ECO on r19  (estimate)   (estimate)   (slow,
                  (25)                                  estimate)
+r22    2bdf061   ECO         -0.001 ns    -0.001 ns    -0.406    0         0     not reported
+                 routed                                (slow)              (26)
+r22    09fb77a+  ECO repair  -0.006 ns    -0.010 ns    +0.008    0         0     not reported
+                 rounds (27)                           (fast)
+r23    5717308+  ECO with    +0.009 ns    0.000 ns     -0.615    0         0     not reported
+                 drive                                 (slow)
+                 clones (28)
+r24    0800f7e   sign-off    +0.0995 ns   0.000 ns     +0.0136   0         0     2.29 mm2
+                 (whole,                               (fast)                    routed
+                 clean
+                 checkout)
+                 (29)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -152,7 +164,21 @@ match, antenna 0, power 113.8 mW; the own clock-tree targets and the routed
 utilization (51.1%) are missed.
 (25) Swaps and clock clones on r19's signed-off database; 36,067 of 116,587
 routed nets stripped. The capacitance rise alone takes r19 from +0.092 to
--0.411 ns at the slow corner. Routing was running when the table was written.
+-0.411 ns at the slow corner.
+(26) Extracted with the updated rules after the route stage; 132 antenna nets
+were left for the repair rounds, and no clock net was over 150 ps at the
+typical corner.
+(27) Three repair rounds of ``flow/kit_eco_repair.sh`` and two more with the
+port-register clock moves (build/eco_r22b), each row figure from the next
+round's extraction; port skew 0.44 ns at worst (clk_fmt), one capacitance pin
+(307 fF of 300) left. A sign-off run of the timing checks on it failed on
+that pin and on setup (-0.005 ns); both are mended in the repair rounds since.
+(28) The trees' buf_16 and buf_8 split into as many parallel buf_4 as their
+drive; 14,727 clones; stopped after the route stage (record r23).
+(29) Clean checkout of 0800f7e rebuilt to GDS; whole sign-off run with
+``--record``: SIGNOFF PASS, 30 checks. DRC clean, LVS match, antenna 0, power
+113.8 mW; the own clock-tree targets and the routed utilization (51.1%) are
+missed (record r24_clean_checkout).
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -203,7 +229,12 @@ The records:
   clock clones, routed clean to a GDS.
 * r19_routed_signoff.rst: r19 routed in detail, the post-route repair in
   rounds and the whole sign-off run that passed.
-* r22_kit_eco_r19.rst: the kit-update ECO started on r19's signed-off
-  database, what the capacitance rise costs there, and the swaps.
+* r22_kit_eco_r19.rst: the kit-update ECO on r19's signed-off database,
+  what the capacitance rise costs there, the swaps, the route stage, the
+  repair rounds on extracted wires and the port-register clock moves.
+* r23_kit_eco_drive_clones.rst: the trees' drive kept by parallel clones in
+  the ECO, and why it was dropped.
+* r24_clean_checkout.rst: both databases rebuilt from a clean checkout, with
+  the frozen design's whole sign-off run.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r19.
+The picture placed.png is the placed design of r10, and routed.png the GDS of r24.

@@ -9,83 +9,85 @@ rewritten together with the later slots of its zone. The block is one flat
 level on IHP SG13G2 with nine SRAM macros, a 118 MHz core clock and a 90 MHz
 formatter clock.
 
-![routed GDS of run r19 on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
+![routed GDS of run r24, the clean-checkout rebuild of the frozen design, on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
 
-The sign-off command passes on run r19: `signoff run signoff/wsb.toml` gave
-`SIGNOFF PASS wsb` on its final database with `--record`, and the figures are
-in `runs/signoff.csv`. The design as a whole is **not signed off**, because
-the project's own clock-tree and utilization targets are missed and the
-kit-update ECO (`wsb_eco`) has no signed-off database (below). The RTL is frozen at commit 269840d,
-changed after the first freeze (9083f48) for the two largest timing causes:
-the 256-way reads of the per-zone tables are split into registered partial
-reads, and every clock-gate enable comes from centrally predecoded,
-registered lines through a pending-write stage (design review rows N7, N8
-and R16). The floorplan keeps the die's centre free of macros (row N9). The
-flow runs from synthesis through the clock tree, global and detailed routing,
-a post-route repair in rounds on extracted wires, fill and GDS, and
-`make signoff` runs the sign-off command with the project's own checks
-beside it.
+**State.** The frozen design, rebuilt from a clean checkout as run r24
+(RTL 269840d, the flow of commit 0800f7e), is signed off: `signoff run
+signoff/wsb.toml` gave `SIGNOFF PASS wsb` (30 checks) on its final database
+with `--record`, and its figures are in `runs/signoff.csv`. Two of the
+project's own targets are missed on it (the clock trees and the routed
+utilization, below). The kit-update ECO (`wsb_eco`) has no signed-off
+database yet, so **release 1.0 is not made** and the design as a whole is not
+signed off for the updated kit. The RTL is frozen at commit 269840d, changed
+after the first freeze (9083f48) for the two largest timing causes: the
+256-way reads of the per-zone tables are split into registered partial reads,
+and every clock-gate enable comes from centrally predecoded, registered lines
+through a pending-write stage (design review rows N7, N8 and R16). The
+floorplan keeps the die's centre free of macros (row N9). The flow runs from
+synthesis through the clock tree, global and detailed routing, a post-route
+repair in rounds on extracted wires, fill and GDS; `make signoff` builds what
+is missing of both databases and runs the sign-off command on each, with the
+project's own checks beside it.
 
-r19 ran the flow of commit e8ed619 through global routing, `make route` and
-two rounds of `make eco`, then a third repair round by the commands of
-`flow/eco.sh` with the repair script of commit 6bf8453, and fill and GDS
-(record `runs/r19_routed_signoff.rst`). A rebuild from a clean checkout runs
-every repair round with that script; it has not been run end to end on this
-commit.
+r24 repeats r19, the first database that passed sign-off (record
+`runs/r19_routed_signoff.rst`), through detailed routing to the last figure;
+its repair rounds all ran the final repair script, where r19's first two ran
+an earlier one (record `runs/r24_clean_checkout.rst`).
 
 Open, with the best figure and cause (rows of `signoff/pending`):
 
-* The project's own clock-tree targets are missed. On r19's routed wires
-  clk_core reaches its registers at 2.490 to 3.464 ns against an insertion
-  target of 2.5 ns, with a spread of 0.712 ns against 0.30 ns, and clk_fmt
-  spreads 0.384 ns against 0.20 ns (row R17). Sign-off's clock slew and port
-  skew pass.
+* The project's own clock-tree targets are missed. On r24's routed wires
+  clk_core reaches its registers at 2.490 to 3.431 ns against an insertion
+  target of 2.5 ns, with a spread of 0.679 ns against 0.30 ns, and clk_fmt
+  spreads 0.384 ns against 0.20 ns (design review R17). Sign-off's clock slew
+  and port skew pass. On the ECO's trees of buf_4 the insertion rises further
+  (record r22).
 * The routed utilization is 51.1%, under the 53% from which the locked
   outline was derived, because the hold repair fell from 13,268 buffers (r09)
   to 2,147.
-* Setup keeps 0.092 ns at the slow corner, short of the 0.3 ns meant for the
-  capacitance rise of the kit update, which alone costs 0.50 ns on r19's
-  wires (record r22).
-* The kit-update ECO has not been routed to a signed-off database, so
-  `wsb_eco` is not signed off and release 1.0 is not made.
+* Setup keeps 0.0995 ns at the slow corner, short of the 0.3 ns meant for the
+  capacitance rise of the kit update; the ECO's repair rounds make up the
+  difference on its extracted wires instead (record r22).
+* The kit-update ECO has not reached a signed-off database; its sign-off and
+  its views are open, and so is release 1.0 (section Kit-update ECO).
 * The LEF abstract of the views leaves a 10.71 um strip along the south edge
   without obstructions (*Epsomite-WSB integration notes*).
 
 ## Targets and results
 
 Sign-off figures are from the whole run of `signoff run signoff/wsb.toml`
-on r19's final database (RTL 269840d, repair script of commit 6bf8453), slow
-corner at 1.12 times the extracted capacitance, fast corner at 0.88 times, 5%
-OCV.
+on r24's final database (RTL 269840d, flow of commit 0800f7e), slow corner at
+1.12 times the extracted capacitance, fast corner at 0.88 times, 5% OCV.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| setup, functional mode | not negative at slow, typical and fast | slow +0.092 ns (no failing endpoint; worst u_drain.winner into a window entry), typical +2.616 ns, fast +3.457 ns; met | sign-off of r19 |
-| setup, shift mode | not negative | met | sign-off of r19 |
-| hold, both modes | not negative at any corner | +0.006 ns (fast corner, a discard count into the lookup's partial read), +0.070 ns typical, +0.167 ns slow; met | sign-off of r19 |
-| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner; a port buffer at every switching port | sign-off of r19 |
-| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 79.6 ps at worst; port skew 0.396 ns (clk_core) and 0.235 ns (clk_fmt) at slow; met | sign-off of r19 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.490 to 3.464 ns (spread 0.712 ns), clk_fmt 1.248 to 1.764 ns (spread 0.384 ns); not met | r19, `make clock-report` |
-| routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC clean (862 KLayout rules, density not checked) | sign-off of r19 |
-| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r19 |
-| static IR drop | at most 3% per rail | VSS 0.19%, VDD 0.18% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r19 |
-| power | reported | 113.8 mW on the bench workload, typical corner | sign-off of r19 |
+| setup, functional mode | not negative at slow, typical and fast | slow +0.0995 ns (no failing endpoint; worst u_drain.winner into a window entry), typical +2.631 ns, fast +3.471 ns; met | sign-off of r24, 0800f7e |
+| setup, shift mode | not negative | slow +3.349 ns; met | sign-off of r24 |
+| hold, both modes | not negative at any corner | +0.0136 ns (fast corner, a discard count into the lookup's partial read), +0.086 ns typical, +0.167 ns slow; met | sign-off of r24 |
+| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner; a port buffer at every switching port | sign-off of r24 |
+| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 79.3 ps at worst; port skew 0.365 ns (clk_core) and 0.235 ns (clk_fmt) at slow; met | sign-off of r24 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.490 to 3.431 ns (spread 0.679 ns), clk_fmt 1.248 to 1.764 ns (spread 0.384 ns); not met | r24, `make clock-report` |
+| routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC clean (862 KLayout rules, density not checked) | sign-off of r24 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r24 |
+| static IR drop | at most 3% per rail | VSS 0.188%, VDD 0.184% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r24 |
+| power | reported | 113.8 mW on the bench workload, typical corner | sign-off of r24 |
 | sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 269840d |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off function checks, commit ddfed6b, and sign-off of r19 |
-| utilization | 53% routed | 51.1%; not met (outline locked, fewer hold buffers than at its derivation) | `make check-final` on r19 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-final` on r19 |
-| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r19 |
-| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r19 |
-| reset | no control output unknown after reset | met | `make xprop-sim` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off of r24 |
+| utilization | 53% routed | 51.1%; not met (outline locked, fewer hold buffers than at its derivation) | `make check-final` on r24 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-final` on r24 |
+| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r24 |
+| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r24 |
+| reset | no control output unknown after reset | met | `make xprop-sim` on r24 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
-| standard cells | about 31,000 (estimate) | 73,289 logic cells and 18,251 flip-flops after synthesis; 117,717 instances routed, fill aside | r19, commit 269840d |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and record not applicable) | `signoff run` on r19 |
+| standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; 117,746 instances placed, fill aside | sign-off of r24 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and record not applicable) | `signoff run` on r24 |
 
-Earlier databases (r16 on the old floorplan, r17 with the centre free, both
-on the RTL of 9083f48) are described in `runs/`. r16's whole sign-off run
+Earlier databases are described in `runs/`: r19 (the first that passed
+sign-off, setup +0.092 ns, hold +0.006 ns), r16 on the old floorplan and r17
+with the centre free, both on the RTL of 9083f48. r16's whole sign-off run
 failed on setup (-0.748 ns), 13 slew and capacitance pins and the port skew.
 
 ## Tools
@@ -116,10 +118,14 @@ Other targets: `make synth`, `make place` (placed database and reports under
 post-route repair in rounds, each on a fresh extraction: slew, capacitance,
 setup, hold, SRAM input slew, port buffers and the clocks of late port
 registers, then only the touched nets routed again), `make finish` (fill,
-`final.odb`, DEF, netlist and `final.gds`), `make signoff` (the sign-off
-command on the final views with `--record`, then the routed reports and picture, the floorplan
-check on the final database, the clock report per domain, the scan flush on the
-final netlist and the four-state reset check), `make model` (the two Murphi
+`final.odb`, DEF, netlist and `final.gds`), `make signoff` (both halves:
+`make signoff-wsb` runs the sign-off command on the frozen design's final
+views with `--record`, then with `make -k` the routed reports and picture,
+the floorplan check on the final database, the clock report per domain, the
+scan flush on the final netlist and the four-state reset check;
+`make signoff-eco` does the same for the ECO, below; `make -j2 signoff` runs
+the frozen half while the ECO is built, and `SIGNOFF_ARGS` replaces
+`--record`), `make model` (the two Murphi
 models of the ordering protocol, outside CI), `make bench` (all testbench
 runs), `make views` (the hand-off views of the frozen and the ECO database, with
 their check; `make views-flow` and `make views-eco` build one half, and
@@ -136,40 +142,62 @@ that runs repeat, and at 2 for the views.
 `make kit-eco` takes the kit update on the frozen routed database
 (`build/flow/final.odb`) and writes only under `build/eco` (`ECO_DIR`). It
 reads the updated kit from `build/kit` (`KIT_DIR`): technology LEF, extraction
-rules, `setRC.tcl` and the ban list. The frozen database is an input of the
-stage but no make prerequisite, so the frozen design is never rebuilt on the
-way. The steps, each a session of its own:
+rules, `setRC.tcl` and the ban list. Both are built first: the frozen
+design's GDS and `make kit` are prerequisites, and their stages are kept by
+the contents of their inputs, so a built frozen design is only checked. A
+database of an earlier run whose stage hashes no longer match the scripts is
+kept as it stands with `make -o build/FLOW/final.gds`. The frozen design's
+RTL and scripts are not changed by the ECO, and no RTL or test patch is
+needed (there is no `eco/` folder). The steps, each a session of its own:
 
 | step | script | what it does |
 |---|---|---|
 | extraction | `flow/kit_eco_extract.tcl` | frozen wires extracted with the platform's and the updated rules, timing per corner |
 | swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers, repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl` | up to three rounds, each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path, slew, capacitance (an output still over its limit on the extracted wire takes the next allowed drive), setup with 50 ps in hand and hold, then the touched nets routed again through an incremental global route and an antenna round |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
 The layer capacitance of the updated LEF is written into the database's
 technology, after a check that the LEF differs from the platform's in
-capacitance lines only. `make kit-eco-report` extracts the result with the
-updated rules and reports both modes at the three corners, the clock slew at
-the typical corner and the clock trees (`scripts/clock_report.tcl`);
-`make kit-eco-report-negative` shows it failing on the frozen database.
-Sign-off's `[frozen]` table cannot hold the macros or the power grid on their
-own, so `make check-frozen-layout` compares them between the two databases;
-the limitation is a `tool:` row in `signoff/pending`, tried again with
-signoff 1.6d, whose `[frozen]` keys are the same. The
-stage runs at `NUM_CORES` threads. A net keeps its wires when it joins the
-same pins and every Via1 landing on a changed pin still lies on Metal1 of the
-new pin. `make kit-eco-keep-test` checks those procedures on boxes of known
-outcome, and `make kit-eco-keep-test-negative` shows the test rejecting three
-broken copies. Run r20 was the first trial, on r09's database, and stopped in
-detailed routing after stripping 62,949 nets. Run r21, on r17's database,
-stripped 35,739 of 108,694 routed nets, routed them to 0 router violations and
-wrote a GDS with no banned cell. Setup and hold are not met on its extracted
-wires, two clock nets break the clock slew, 9 antenna nets remain and
-sign-off was not run (record r21 in `runs/`). Run r22 started the ECO on
-r19's signed-off database: the capacitance rise alone takes setup at the slow
-corner from +0.092 to -0.411 ns, and the swaps strip 36,067 of 116,587 routed
-nets. Its routing had not ended when the record was written (record r22).
+capacitance lines only. `make signoff-eco` runs `signoff run
+signoff/wsb_eco.toml` on the result with `--record`, then `make check-banned`,
+`make check-frozen-layout` and `make kit-eco-report` (both modes at the three
+corners on the updated rules, the clock slew at the typical corner and the
+clock trees per domain); `make kit-eco-report-negative` shows the report
+failing on the frozen database. Sign-off's `[frozen]` table cannot hold the
+macros or the power grid on their own, so `make check-frozen-layout` compares
+them between the two databases; the limitation is a `tool:` row in
+`signoff/pending`, tried again with signoff 1.6d, whose `[frozen]` keys are
+the same. The stage runs at `NUM_CORES` threads. A net keeps its wires when
+it joins the same pins and every Via1 landing on a changed pin still lies on
+Metal1 of the new pin. `make kit-eco-keep-test` checks those procedures on
+boxes of known outcome, and `make kit-eco-keep-test-negative` shows the test
+rejecting three broken copies.
+
+What the runs showed (records r20 to r24 in `runs/`):
+
+* r21 (on r17) and r22 (on r19) strip about a third of the routed nets, nearly
+  all for a Via1 landing that a wider flip-flop or a smaller buffer no longer
+  covers, and route them to 0 violations.
+* The capacitance rise alone takes r19's setup at the slow corner from +0.092
+  to -0.411 ns. On r22's routed wires setup was met (-0.001 ns) but hold was
+  not (-0.406 ns): the buf_4 that replace the trees' buf_16 and buf_8 slow
+  each stage, by different amounts, and clk_core arrives 1.28 to 2.51 ns later
+  than in the frozen design. Keeping the trees' drive with parallel clones
+  (r23) took only 0.24 ns off that, for 14,727 more cells, and was dropped.
+* Without a buf_16 the frozen flow's mend for late port registers is banned,
+  and r22's port skew read 1.024 ns against 0.5 ns. Feeding the leaf buffers
+  from higher up brought it to 0.415 ns and then under 0.40 ns in the next
+  round.
+* A sign-off run of the timing checks on r22's last repaired database (no
+  fill) failed on setup (-0.005 ns, 3 endpoints) and on one capacitance pin
+  (a buf_1 on 307 fF of 300), and passed the clocks check. Both are mended in
+  the repair rounds now (setup margin, drive for capacitance); the clean
+  rebuild r24 runs them.
+* A probe of repair_timing on routed databases stopped this OpenROAD build
+  with signal 11 in the global router's callback unless the incremental
+  global route had been started first; the repair rounds start it.
 
 ## Layout of the repository
 
