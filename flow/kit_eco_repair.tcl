@@ -256,7 +256,8 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # the net by its own estimate of the wire, which can read under the limit, and then leaves
 # it: on r22 a buf_1 (place59484) drove 307 fF of extracted wire against 300 fF through
 # three rounds, and sign-off failed on it. Each output still over its limit takes the next
-# allowed drive of its cell.
+# allowed drive of its cell; a cell without one (r24: a delay cell of the hold repair,
+# hold65267) gets a buffer for its loads.
 proc capacitance_violators {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
@@ -280,7 +281,20 @@ foreach name [capacitance_violators] {
     set chosen ${base}_$candidate
     break
   }
-  if {$chosen eq ""} { puts "kit ECO repair: $name over its capacitance limit, no larger allowed drive of $master"; continue }
+  if {$chosen eq ""} {
+    # No larger allowed drive (a delay cell of the hold repair, or a buf_4): a buf_4 beside
+    # the driver takes all its loads, and the driver keeps a short wire to it.
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    lassign [[[ord::get_db_block] findInst [get_name $cell]] getLocation] x y
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [microns $x] [microns $y]] -buffer_name kit_cap_${eco_tag}_$cap_resized} message]} {
+      puts "kit ECO repair: $name over its capacitance limit, no larger allowed drive of $master, and no buffer ($message)"
+    } else {
+      puts "kit ECO repair: $name over its capacitance limit, no larger allowed drive of $master; buffer kit_cap_${eco_tag}_$cap_resized takes its [llength $loads] loads"
+      incr cap_resized
+    }
+    continue
+  }
   replace_cell [get_name $cell] $chosen
   puts "kit ECO repair: $name over its capacitance limit; $master becomes $chosen"
   incr cap_resized
