@@ -129,11 +129,11 @@ kit_timing_summary "kit ECO repair $eco_tag before" {slow fast}
 # paths (flow/eco.tcl), which the update bans, and the buf_4 trees of the ECO move the
 # branches by different amounts: on r22's first round 16 port registers of clk_core were more
 # than 0.40 ns after the mean, the latest by 1.024 ns, behind a buf_4 that drives 0.24 pF of
-# clock wire. For each port register more than 0.40 ns late, the buffer that drives its leaf
-# net is fed from a net higher up its own clock path, skipping the fewest stages that bring
-# the leaf to within 0.20 ns of the mean; the whole leaf net, with its other registers, moves
-# earlier with it. A buffer above that is left without a load is removed. Hold is repaired
-# after this step, and the next round's extraction judges the result.
+# clock wire. For each port register more than 0.40 ns late (0.48 ns in the last round), the
+# buffer that drives its leaf net is fed from a net higher up its own clock path, skipping the
+# fewest stages that bring the leaf to within 0.20 ns of the mean; the whole leaf net, with
+# its other registers, moves earlier with it. A buffer above that is left without a load is
+# removed. Hold is repaired after this step, and the next round's extraction judges it.
 proc port_registers {clock} {
   set data_inputs {}
   foreach port [all_inputs] {
@@ -180,6 +180,13 @@ proc clock_path_buffers {pin} {
   return $buffers
 }
 proc input_arrival {buffer} { return [get_property [get_pins $buffer/A] arrival_max_rise] }
+# A round repairs on the old extraction of the nets that its moves change, and each move
+# loads the net it joins (r24's second round found setup at -0.187 ns after the first
+# round's 15 moves). The last round is followed by no extraction and repair, so it moves
+# only a register that would fail sign-off's 0.5 ns, with 20 ps in hand.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set last_round [expr {[regexp {(\d+)\.odb$} $eco_out -> round_number] && $round_number >= $rounds}]
+set late_limit [expr {$last_round ? 0.48 : 0.40}]
 set port_clock_moves 0
 set port_clock_removed 0
 foreach clock {clk_core clk_fmt} {
@@ -194,9 +201,9 @@ foreach clock {clk_core clk_fmt} {
     set pin [get_pins -quiet $name/CLK]
     if {$pin eq ""} continue
     set late [expr {[get_property $pin arrival_max_rise] - $mean}]
-    if {$late > 0.40} { lappend late_registers [list $name $late] }
+    if {$late > $late_limit} { lappend late_registers [list $name $late] }
   }
-  puts "kit ECO repair: $clock mean clock arrival [format %.3f $mean] ns, [llength $late_registers] port registers more than 0.40 ns after it"
+  puts "kit ECO repair: $clock mean clock arrival [format %.3f $mean] ns, [llength $late_registers] port registers more than $late_limit ns after it"
   set moved_leaves [dict create]
   foreach item [lsort -real -decreasing -index 1 $late_registers] {
     lassign $item name late
