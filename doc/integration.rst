@@ -352,12 +352,13 @@ A flat timing run of r19's views (``wsb.v``, the slow SPEF and
 +0.092 ns with no failing endpoint and hold WNS +0.167 ns, equal to sign-off's
 r19 figures at the slow corner, and ``check_setup`` reported nothing.
 
-The kit-update ECO has not been run on r19, so r19 has no ECO views. The
-``views-eco`` target has only been tried on the database of run r12 (the
+The kit-update ECO has not reached a signed-off database (record
+r24_clean_checkout), so no ECO views are delivered. ``make views-eco`` was
+running on r24's three-round ECO database at landing; those views would be of
+a database that misses setup by 0.075 ns and hold by 0.025 ns on the updated
+rules. Earlier, the target had only been tried on the database of run r12 (the
 post-route repair on r09), with the platform's rules standing in for the kit
-update's. Those views passed the check, but they are not the ECO's views.
-
-The ECO views are delivered with the ECO's banned-cell and equivalence results.
+update's.
 
 Kit update
 ----------

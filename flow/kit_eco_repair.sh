@@ -5,11 +5,13 @@
 # clock slew at the typical corner (flow/kit_eco_clock_check.tcl), both in sessions of their
 # own, and repairs on them (flow/kit_eco_repair.tcl), rerouting only the nets it touched.
 # The rounds stop when an extraction meets setup, hold, slew, capacitance, fanout, antennas
-# and the clock slew target, or after ECO_ROUNDS rounds (default 3).
+# and the clock slew target, or after ECO_ROUNDS rounds (default 5: on r24 three rounds went
+# from setup +0.067 and hold -0.573 ns to -0.075 and -0.025 ns, since each round's moves and
+# hold buffers cost what only the next round's extraction shows).
 # The result is ECO_DIR/kit_eco_repaired.odb; with nothing to repair it is the input.
 set -euo pipefail
 dir=${ECO_DIR:-build/eco}
-rounds=${ECO_ROUNDS:-3}
+rounds=${ECO_ROUNDS:-5}
 openroad_cmd=(openroad -no_init -no_splash -exit -threads "${NUM_CORES:-8}")
 input=${ECO_REPAIR_INPUT:-$dir/kit_eco_routed.odb}
 round=1

@@ -184,7 +184,7 @@ proc input_arrival {buffer} { return [get_property [get_pins $buffer/A] arrival_
 # loads the net it joins (r24's second round found setup at -0.187 ns after the first
 # round's 15 moves). The last round is followed by no extraction and repair, so it moves
 # only a register that would fail sign-off's 0.5 ns, with 20 ps in hand.
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 5}]
 set last_round [expr {[regexp {(\d+)\.odb$} $eco_out -> round_number] && $round_number >= $rounds}]
 set late_limit [expr {$last_round ? 0.48 : 0.40}]
 set port_clock_moves 0

@@ -74,3 +74,89 @@ Own checks on the final database:
    make scan-sim-final  18,211 of 18,211 flip-flops stitched, all 8 chains shift back in order, PASS
    make xprop-sim     PASS
    make views-flow    all views written, check PASS (Liberty 105 to 112 s a corner)
+
+Kit-update ECO of r24
+---------------------
+
+``make signoff-eco SIGNOFF_ARGS="--record -j 6"`` in the same clone, at the
+Makefile's 8 threads. The frozen stages and ``make kit`` were kept ("inputs
+unchanged"). Stage times: extraction 393 s, swaps 770 s, route 2,474 s.
+
+The capacitance rise on r24's frozen wires, and the swaps:
+
+.. code-block:: text
+
+   extracted final.odb with platforms/IHP_rcx_patterns.rules: slow setup WNS  0.099 hold WNS 0.167
+   extracted final.odb with platforms/IHP_rcx_patterns.rules: fast setup WNS  3.528 hold WNS 0.018
+   extracted final.odb with kit/IHP_rcx_patterns.rules:       slow setup WNS -0.402 TNS -9.935 hold WNS 0.153
+   extracted final.odb with kit/IHP_rcx_patterns.rules:       fast setup WNS  3.484 hold WNS 0.010
+   banned before total 27215
+   kit ECO: swapped   5127 sg13g2_buf_16 -> sg13g2_buf_4
+   kit ECO: swapped   3906 sg13g2_buf_8 -> sg13g2_buf_4
+   kit ECO: swapped      9 sg13g2_inv_16, sg13g2_inv_8 -> sg13g2_inv_4
+   kit ECO: swapped  18133 sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2
+   kit ECO: swapped     40 sg13g2_dfrbpq_1 -> sg13g2_dfrbpq_2
+   kit ECO: 36108 of 116613 routed nets lose their wires (742 with other pins, 35366 with a landing lost)
+
+The route stage routed them to 0 violations; its antenna round left 4 of 130
+nets. The repair rounds, each row from the extraction at the start of the
+round:
+
+.. code-block:: text
+
+   round  input                setup   hold    slew cap fanout antenna  moves  hold buffers  nets rerouted
+   1      kit_eco_routed.odb   +0.067  -0.573  0    3   22     4        15     281           2,271
+   2      kit_eco_repair1.odb  -0.187  -0.148  0    1   0      1        6      33            432
+   3      kit_eco_repair2.odb  -0.087  -0.104  0    0   3      0        0      9             413
+
+No clock net was over 150 ps at the typical corner in any round (worst
+0.147 ns). Each round's moves of port-register leaf buffers cost setup and
+hold that the next round found and repaired, which is why the last round now
+moves only registers over 0.48 ns.
+
+Round 1 ran the repair script of commit 87f54a7. Two changes were committed
+while the stage ran and were read by the later rounds: a buf_4 for an output
+over its capacitance limit that has no larger allowed drive (commit 53ccf02,
+rounds 2 and 3; round 1 had left ``hold65267``, a delay cell, over its limit)
+and moves only over 0.48 ns in the last round (commit a1cf5c0, round 3). The
+stage's hash therefore belongs to 87f54a7, and make runs the stage again from
+the routed database in this checkout.
+
+The extraction after the third round (the stage's last word):
+
+.. code-block:: text
+
+   kit_eco_repair.sh: round 4 input kit_eco_repair3.odb: setup -0.075 hold -0.025 slew 0
+     capacitance 0 fanout 1 antenna 0 clock nets over 150 ps at typ 0
+   kit_eco_repair.sh: 3 rounds done; kit_eco_repair3.odb is the result
+
+The third round closed at setup +0.029 ns and hold +0.033 ns by its own
+figures, with its 9 hold buffers and 242 changed cells estimated; the wires
+read 0.1 ns worse. Three rounds are not enough, and the rounds now run up to
+five (``ECO_ROUNDS``). The repair stage took 5,028 s, finish 35 s, GDS 14 s.
+
+Own checks of the ECO database, run beside its sign-off:
+
+.. code-block:: text
+
+   make check-banned            PASS banned cells: none of 9 masters is used (database and netlist)
+   make check-banned-negative   the frozen database fails on 6 masters (5,127 buf_16, 3,906 buf_8,
+                                40 dfrbpq_1, 18,133 sdfrbpq_1, 3 inv_16, 6 inv_8): rejected, PASS
+   make check-frozen-layout     PASS macros and supply wiring equal the frozen database's
+
+At landing, the sign-off run of ``make signoff-eco`` on the three-round
+database had passed lock, design, size, structure, placement, antenna, bench,
+equivalence with the frozen synthesized netlist (``equiv``), grid and
+crossings, and was still running; its timing checks will fail on the figures
+above. Two more repair rounds on the same database (``build/eco_r24b``,
+``ECO_ROUNDS=2``) and ``make views-eco`` were running too. No ECO figure in
+this record comes from a finished sign-off run.
+
+Release
+-------
+
+``signoff run signoff/wsb.toml -D flow=build/flow --release`` on r24 gave
+``SIGNOFF PASS wsb: 31 passed; not applicable: frozen, rebuilt, levels``
+(the record check compared the 19 figures with ``runs/signoff.csv``). The same
+for ``wsb_eco`` has not been run, since its database is not signed off, so
+release 1.0 is not made.

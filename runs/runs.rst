@@ -96,6 +96,9 @@ r24    0800f7e   sign-off    +0.0995 ns   0.000 ns     +0.0136   0         0    
                  clean
                  checkout)
                  (29)
+r24    a1cf5c0+  kit-update  -0.075 ns    n/a          -0.025    0         0     not reported
+                 ECO, three                            (slow)
+                 rounds (30)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -179,6 +182,10 @@ drive; 14,727 clones; stopped after the route stage (record r23).
 ``--record``: SIGNOFF PASS, 30 checks. DRC clean, LVS match, antenna 0, power
 113.8 mW; the own clock-tree targets and the routed utilization (51.1%) are
 missed (record r24_clean_checkout).
+(30) The ECO of r24 after three repair rounds (round 1 with the script of
+87f54a7, rounds 2 and 3 with later fixes), from the flow's extraction with the
+updated rules; 0 banned cells, macros and grid unchanged, equivalence passed in
+its sign-off run, which had not ended when the table was written.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the

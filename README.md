@@ -16,9 +16,12 @@ formatter clock.
 signoff/wsb.toml` gave `SIGNOFF PASS wsb` (30 checks) on its final database
 with `--record`, and its figures are in `runs/signoff.csv`. Two of the
 project's own targets are missed on it (the clock trees and the routed
-utilization, below). The kit-update ECO (`wsb_eco`) has no signed-off
-database yet, so **release 1.0 is not made** and the design as a whole is not
-signed off for the updated kit. The RTL is frozen at commit 269840d, changed
+utilization, below), and its release run (`--release`) passed too. The
+kit-update ECO (`wsb_eco`) of r24 has no banned cell, keeps the frozen macros
+and grid and is equivalent to the frozen netlist, but after three repair
+rounds its extracted wires miss setup by 0.075 ns and hold by 0.025 ns, and
+its sign-off run had not ended at landing. So **release 1.0 is not made** and
+the design is not signed off for the updated kit. The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
 256-way reads of the per-zone tables are split into registered partial reads,
 and every clock-gate enable comes from centrally predecoded, registered lines
@@ -48,8 +51,13 @@ Open, with the best figure and cause (rows of `signoff/pending`):
 * Setup keeps 0.0995 ns at the slow corner, short of the 0.3 ns meant for the
   capacitance rise of the kit update; the ECO's repair rounds make up the
   difference on its extracted wires instead (record r22).
-* The kit-update ECO has not reached a signed-off database; its sign-off and
-  its views are open, and so is release 1.0 (section Kit-update ECO).
+* The kit-update ECO has not reached a signed-off database: after three
+  repair rounds r24's ECO reads setup -0.075 ns and hold -0.025 ns on the
+  flow's extraction with the updated rules, because each round's clock moves
+  and hold buffers cost what only the next extraction shows. The rounds now
+  run up to five. Its sign-off run, two more rounds and its views were
+  running at landing; release 1.0 waits for them (record r24, section
+  Kit-update ECO).
 * The LEF abstract of the views leaves a 10.71 um strip along the south edge
   without obstructions (*Epsomite-WSB integration notes*).
 
@@ -155,7 +163,7 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 | extraction | `flow/kit_eco_extract.tcl` | frozen wires extracted with the platform's and the updated rules, timing per corner |
 | swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers, repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
-| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl` | up to three rounds, each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path, slew, capacitance (an output still over its limit on the extracted wire takes the next allowed drive), setup with 50 ps in hand and hold, then the touched nets routed again through an incremental global route and an antenna round |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path, slew, capacitance (an output still over its limit on the extracted wire takes the next allowed drive), setup with 50 ps in hand and hold, then the touched nets routed again through an incremental global route and an antenna round |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
 The layer capacitance of the updated LEF is written into the database's
@@ -193,8 +201,11 @@ What the runs showed (records r20 to r24 in `runs/`):
 * A sign-off run of the timing checks on r22's last repaired database (no
   fill) failed on setup (-0.005 ns, 3 endpoints) and on one capacitance pin
   (a buf_1 on 307 fF of 300), and passed the clocks check. Both are mended in
-  the repair rounds now (setup margin, drive for capacitance); the clean
-  rebuild r24 runs them.
+  the repair rounds now (setup margin, drive for capacitance).
+* On r24, the clean rebuild, the ECO has 0 banned cells in its database and
+  netlist, keeps macros and supply wiring (`make check-frozen-layout`), and
+  sign-off proved it equivalent to the frozen synthesized netlist; three
+  rounds left setup at -0.075 ns and hold at -0.025 ns (record r24).
 * A probe of repair_timing on routed databases stopped this OpenROAD build
   with signal 11 in the global router's callback unless the incremental
   global route had been started first; the repair rounds start it.
