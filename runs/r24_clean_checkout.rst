@@ -146,9 +146,19 @@ Own checks of the ECO database, run beside its sign-off:
 
 At landing, the sign-off run of ``make signoff-eco`` on the three-round
 database had passed lock, design, size, structure, placement, antenna, bench,
-equivalence with the frozen synthesized netlist (``equiv``), grid and
-crossings, and was still running; its timing checks will fail on the figures
-above. Two more repair rounds on the same database (``build/eco_r24b``,
+equivalence with the frozen synthesized netlist (``equiv``), grid, crossings,
+parasitics, electrical (0 slew, capacitance and fanout pins), corners and
+frozen, had failed slack, and was still running (clocks, routing, DRC, LVS
+and the rest):
+
+.. code-block:: text
+
+   FAIL  slack  34 of 39 items passed
+     setup/func/slow: -0.0753 ns, u_slot_manager.busy_zone_1q[7] to u_hazard.range_match_q[20]; 3 of 38325 endpoints
+     hold/func/slow:  -0.0253 ns, u_ingest.s3_response[18] to u_ingest.s2_bypass_entry[7]/SCD; 1 endpoint
+     hold/func/fast:  -0.0069 ns, u_ingest.decide_offset[12] to u_ingest.s3_entry[18]; 4 endpoints
+     (the shift mode fails on the same hold paths)
+   PASS  frozen 8 of 8 items (with the note that nothing fails under the tool row wsb_eco:frozen) Two more repair rounds on the same database (``build/eco_r24b``,
 ``ECO_ROUNDS=2``) and ``make views-eco`` were running too. No ECO figure in
 this record comes from a finished sign-off run.
 
