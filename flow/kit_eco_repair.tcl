@@ -256,6 +256,18 @@ if {$port_clock_moves} {
   kit_timing_summary "kit ECO repair $eco_tag after the clock moves" {slow fast}
 }
 
+# DELAY CELLS ONLY FOR HOLD
+# With buf_8 and buf_16 banned, repair_design mended fanout violations with delay cells: on
+# r24 its round 1 put 18 sg13g2_dlygate4sd3_1 in data nets as fanout buffers, two of them in
+# series on the setup path that failed sign-off (busy_zone_1q[7] to range_match_q[20],
+# 1.14 ns and 0.93 ns). A delay cell's weak drive also makes its estimated delay stray far
+# from the extracted one. The delay cells are kept out of repair_design and the setup
+# repair, which may then swap those left in data nets for buffers, and are allowed again
+# for the hold repair.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+if {[llength $delay_cells] == 0} { error "kit ECO repair: no delay cells in the libraries" }
+set_dont_use $delay_cells
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # CAPACITANCE ON EXTRACTED WIRES
@@ -349,6 +361,7 @@ foreach iterm [macro_slew_violators] {
 }
 
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
 kit_timing_summary "kit ECO repair $eco_tag after, new nets estimated" {slow fast}
 # The hold endpoints left, with the setup slack at each, for the record of the round. The
