@@ -381,11 +381,30 @@ foreach corner {slow fast} {
   puts "kit ECO repair: [llength $left] hold endpoints left at $corner"
 }
 
-# Legalize what the round added or resized within a short reach; the other cells may shift,
-# and every cell that moves has its nets rerouted below.
-if {[catch {detailed_placement -max_displacement $eco_max_displacement} message]} {
-  puts "kit ECO repair: legalization within $eco_max_displacement um failed ($message); legalizing without the bound"
-  detailed_placement
+# Legalize what the round added or resized within a short reach. The cells that the round
+# left as they were are LOCKED meanwhile, and PLACED again after: on r24 rounds 2 and 3
+# legalization shifted some 200 unchanged neighbours of a few dozen edits, whose nets were
+# then rerouted away from the extracted wires that the round had timed them on. Should the
+# new cells find no room that way, the unchanged cells are freed and may shift, and every
+# cell that moves has its nets rerouted below.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq [inst_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "kit ECO repair: [llength $locked] unchanged cells locked for legalization"
+set legalized [expr {![catch {detailed_placement -max_displacement $eco_max_displacement} message]}]
+foreach inst $locked { $inst setPlacementStatus PLACED }
+if {!$legalized} {
+  puts "kit ECO repair: legalization around the locked cells failed ($message); the unchanged cells may shift"
+  if {[catch {detailed_placement -max_displacement $eco_max_displacement} message]} {
+    puts "kit ECO repair: legalization within $eco_max_displacement um failed ($message); legalizing without the bound"
+    detailed_placement
+  }
 }
 check_placement -verbose
 if {[banned_counts output] > 0} { error "kit ECO repair: the round placed banned cells" }
