@@ -360,10 +360,54 @@ foreach iterm [macro_slew_violators] {
   incr macro_buffers
 }
 
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
+# TIMING REPAIR IN PASSES ON THE EXTRACTION
+# A move that repair_timing tries and takes back leaves its nets on placement estimates in
+# place of their extracted wires. On r24's three-round database the hold repair read
+# u_ingest.s2_bypass_entry[7]/SCD at +0.039 ns at slow without changing its net or clock;
+# with the extraction read again it was at -0.025 ns, as before, and the next extraction
+# found it there too. The rounds had closed at +0.03 ns by their own figures and found setup
+# down to -0.19 ns and hold to -0.15 ns at the next extraction. So after each pass every net
+# is estimated and the extraction read again: the unchanged nets are back on their extracted
+# wires, the new ones keep their estimates, and a changed net keeps its old extracted wire
+# to the pins that it still has. The passes stop when that reading keeps half of each margin,
+# or after four; delay cells serve only the hold repair, as above.
+proc kit_reread_extraction {} {
+  global eco_spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+}
+proc kit_worst {kind} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set slack [sta::worst_slack -corner $corner [expr {$kind eq "setup" ? "-max" : "-min"}]]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
-kit_timing_summary "kit ECO repair $eco_tag after, new nets estimated" {slow fast}
+kit_reread_extraction
+kit_timing_summary "kit ECO repair $eco_tag after repair_design, unchanged nets extracted" {slow fast}
+set eco_passes 4
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  if {[kit_worst setup] < $eco_setup_margin} {
+    set_dont_use $delay_cells
+    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    unset_dont_use $delay_cells
+  }
+  if {[kit_worst hold] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
+  }
+  kit_timing_summary "kit ECO repair $eco_tag pass $pass, as repair_timing left it" {slow fast}
+  kit_reread_extraction
+  kit_timing_summary "kit ECO repair $eco_tag pass $pass, unchanged nets extracted" {slow fast}
+  set setup [kit_worst setup]
+  set hold [kit_worst hold]
+  if {$setup >= $eco_setup_margin / 2 && $hold >= $eco_hold_margin / 2} {
+    puts [format "kit ECO repair: pass %d meets the setup (%.3f ns) and hold (%.3f ns) margins on the extraction" $pass $setup $hold]
+    break
+  }
+  puts [format "kit ECO repair: pass %d leaves setup %.3f ns and hold %.3f ns on the extraction" $pass $setup $hold]
+}
 # The hold endpoints left, with the setup slack at each, for the record of the round. The
 # paths are read out before the pins are queried: a later search frees them.
 foreach corner {slow fast} {
