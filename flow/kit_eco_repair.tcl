@@ -410,19 +410,44 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 }
 # The hold endpoints left, with the setup slack at each, for the record of the round. The
 # paths are read out before the pins are queried: a later search frees them.
+# A register input left under hold with more than a nanosecond of setup gets a delay cell of
+# its own in front of it, as sign-off's notes on ECOs advise for what repair_timing leaves:
+# on r24's three-round database repair_timing read u_ingest.s2_bypass_entry[7]/SCD as mended
+# in each of four passes while its net stayed as it was, and the extraction kept it at
+# -0.025 ns.
+set hold_cell sg13g2_dlygate4sd1_1
+set hold_pins [dict create]
 foreach corner {slow fast} {
   set left {}
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     lappend left [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
-  foreach item [lrange $left 0 14] {
+  foreach item $left {
     lassign $item name slack
     set object [get_pins -quiet $name]
     if {$object eq ""} { set object [get_ports $name] }
-    puts [format "kit ECO repair: hold left at %s %-70s hold %7.3f setup %7.3f" $corner $name $slack \
-      [get_property $object slack_max]]
+    set setup [get_property $object slack_max]
+    if {[incr printed($corner)] <= 15} {
+      puts [format "kit ECO repair: hold left at %s %-70s hold %7.3f setup %7.3f" $corner $name $slack $setup]
+    }
+    if {[get_pins -quiet $name] ne "" && $setup > 1.0} { dict set hold_pins $name $slack }
   }
   puts "kit ECO repair: [llength $left] hold endpoints left at $corner"
+}
+set hold_added 0
+dict for {name slack} $hold_pins {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation] x y
+  if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+      -location [list [microns $x] [microns $y]] -buffer_name kit_hold_${eco_tag}_$hold_added} message]} {
+    puts "kit ECO repair: no $hold_cell for $name ($message)"
+    continue
+  }
+  puts [format "kit ECO repair: %s (hold %.3f ns) gets %s kit_hold_%s_%d" $name $slack $hold_cell $eco_tag $hold_added]
+  incr hold_added
+}
+if {$hold_added} {
+  kit_reread_extraction
+  kit_timing_summary "kit ECO repair $eco_tag after $hold_added delay cells, unchanged nets extracted" {slow fast}
 }
 
 # Legalize what the round added or resized within a short reach. The cells that the round
