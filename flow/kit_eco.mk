@@ -50,7 +50,7 @@ $(ECO_DIR)/kit_eco_routed.odb: $(ECO_DIR)/kit_eco_placed.odb FORCE
 # with only the touched nets rerouted (flow/kit_eco_repair.sh).
 $(ECO_DIR)/kit_eco_repaired.odb: $(ECO_DIR)/kit_eco_routed.odb FORCE
 	$(call kit_stage,kit_eco_repair,$< flow/kit_eco_repair.sh flow/kit_eco_repair.tcl flow/kit_eco_extract.tcl \
-	  flow/kit_eco_clock_check.tcl flow/kit_eco_clock.tcl $(KIT_COMMON),NUM_CORES=$(NUM_CORES) flow/kit_eco_repair.sh)
+	  flow/kit_eco_clock_check.tcl flow/kit_eco_clock.tcl flow/spef_drop_nets.py $(KIT_COMMON),NUM_CORES=$(NUM_CORES) flow/kit_eco_repair.sh)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/kit_eco_repaired.odb FORCE
 	$(call kit_stage,kit_eco_finish,$< flow/kit_eco_finish.tcl $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco_finish.tcl)

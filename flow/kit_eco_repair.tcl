@@ -64,14 +64,48 @@ foreach inst [$block getInsts] { dict set before_inst [$inst getName] [inst_stat
 set before_net [dict create]
 foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net] }
 
+# READING THE EXTRACTION
+# Every net is estimated first, which sets the source for the nets that the repair changes,
+# and the extraction of the round's input then replaces the estimates of the nets that the
+# round has left as they were. A net whose pins changed (a split or moved clock net, a net
+# with a new buffer) is dropped from the copy that is read (flow/spef_drop_nets.py) and keeps
+# its estimate: its old extracted wire lacks the branches to its new pins. On r24's repair
+# rounds, where such nets kept their old wires, each round closed at +0.03 to +0.08 ns by its
+# own figures and the next extraction read setup down to -0.45 ns.
+proc kit_changed_nets {} {
+  global before_net block
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+proc kit_reread_extraction {} {
+  global eco_spef eco_dir eco_tag
+  set changed [kit_changed_nets]
+  set list $eco_dir/${eco_tag}_changed_nets.txt
+  set file [open $list w]
+  foreach name $changed { puts $file $name }
+  close $file
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set copy $eco_dir/${eco_tag}_reread_$corner.spef
+    puts [exec python3 flow/spef_drop_nets.py ${eco_spef}_$corner.spef $list $copy]
+    read_spef -corner $corner $copy
+  }
+  puts "kit ECO repair: extraction read again; [llength $changed] changed nets on their estimates"
+}
+
 # CLOCK NETS OVER THE TARGET
 # Each listed net is split between its driver and clones of it, one for each cluster of
 # loads, sized so that each aims at three quarters of the 150 ps target at the typical
 # corner; a net driven by a port or a clock gate gets repeaters instead (flow/kit_eco_clock.tcl).
-# The splits come before the parasitics are read: every net is then estimated, and the
-# extracted files replace the estimates of the nets that they name. A split net keeps its
-# extracted wire to the loads it gave away until the next round's extraction, which reads
-# its slew pessimistically for one round.
+# The splits come before the parasitics are read: the split nets and their clones then keep
+# their estimates until the next round's extraction.
 set clock_limit 0.150
 set clock_macro_boxes {}
 foreach inst [$block getInsts] {
@@ -116,11 +150,8 @@ if {[llength $clock_over]} {
 }
 
 # PARASITICS
-# As in the frozen flow's repair: every net is estimated first, which sets the source for
-# the nets that the repair changes, and the extracted files then replace the estimates of
-# the unchanged ones.
-estimate_parasitics -placement
-foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+# As in the frozen flow's repair, with the nets that the splits changed on their estimates.
+kit_reread_extraction
 kit_timing_summary "kit ECO repair $eco_tag before" {slow fast}
 
 # PORT REGISTER CLOCKS
@@ -249,10 +280,9 @@ if {$port_clock_moves} {
   puts "kit ECO repair: $port_clock_moves leaf buffers fed from higher up, $port_clock_removed buffers left without a load removed"
   # The edits leave the estimator's state inconsistent (EST-0104 in the next repair), so
   # every net is estimated again and the extraction read again; the nets that changed keep
-  # their old extracted wire until the next round's extraction.
+  # their estimates until the next round's extraction.
   kit_read_constraints
-  estimate_parasitics -placement
-  foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+  kit_reread_extraction
   kit_timing_summary "kit ECO repair $eco_tag after the clock moves" {slow fast}
 }
 
@@ -367,15 +397,10 @@ foreach iterm [macro_slew_violators] {
 # with the extraction read again it was at -0.025 ns, as before, and the next extraction
 # found it there too. The rounds had closed at +0.03 ns by their own figures and found setup
 # down to -0.19 ns and hold to -0.15 ns at the next extraction. So after each pass every net
-# is estimated and the extraction read again: the unchanged nets are back on their extracted
-# wires, the new ones keep their estimates, and a changed net keeps its old extracted wire
-# to the pins that it still has. The passes stop when that reading keeps half of each margin,
+# is estimated and the extraction read again (kit_reread_extraction, above): the unchanged
+# nets are back on their extracted wires, and the new and changed ones keep their
+# estimates. The passes stop when that reading keeps half of each margin,
 # or after four; delay cells serve only the hold repair, as above.
-proc kit_reread_extraction {} {
-  global eco_spef
-  estimate_parasitics -placement
-  foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
-}
 proc kit_worst {kind} {
   set worst 1e9
   foreach corner {slow fast} {
