@@ -352,13 +352,28 @@ A flat timing run of r19's views (``wsb.v``, the slow SPEF and
 +0.092 ns with no failing endpoint and hold WNS +0.167 ns, equal to sign-off's
 r19 figures at the slow corner, and ``check_setup`` reported nothing.
 
-The kit-update ECO has not reached a signed-off database (record
-r24_clean_checkout), so no ECO views are delivered. ``make views-eco`` was
-running on r24's three-round ECO database at landing; those views would be of
-a database that misses setup by 0.075 ns and hold by 0.025 ns on the updated
-rules. Earlier, the target had only been tried on the database of run r12 (the
-post-route repair on r09), with the platform's rules standing in for the kit
-update's.
+The views of the kit-update ECO database (run r25, record
+r25_kit_eco_repair_accuracy) were built by ``make views-eco`` from an empty
+views folder in 590 s, with the SPEF extracted by the kit update's rules, and
+passed the same check:
+
+=====================================  ============
+step                                   time (s)
+=====================================  ============
+GDS copy                               0
+LEF                                    9
+netlist, power netlist                 3 and 3
+SPEF slow, typ, fast                   50, 48, 50
+Liberty slow, typ, fast                80, 81, 81
+SDC func, shift                        52, 59
+=====================================  ============
+
+A flat timing run of the ECO's views (``wsb.v``, the slow SPEF and
+``wsb_func.sdc``, in OpenSTA with the slow libraries) gave setup WNS
++0.082 ns and hold WNS +0.030 ns, and ``check_setup`` reported nothing. The
+ECO's Liberty models are written as in section Timing model, from wires
+extracted with the updated rules; the figures of that section are r19's
+models, not the ECO's.
 
 Kit update
 ----------

@@ -99,6 +99,11 @@ r24    0800f7e   sign-off    +0.0995 ns   0.000 ns     +0.0136   0         0    
 r24    a1cf5c0+  kit-update  -0.075 ns    n/a          -0.025    0         0     not reported
                  ECO, three                            (slow)
                  rounds (30)
+r25    f4d7068   kit-update  +0.082 ns    0.000 ns     +0.020    0         0     not reported
+                 ECO, five                             (fast)
+                 rounds,
+                 sign-off
+                 (31)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -186,6 +191,13 @@ missed (record r24_clean_checkout).
 87f54a7, rounds 2 and 3 with later fixes), from the flow's extraction with the
 updated rules; 0 banned cells, macros and grid unchanged, equivalence passed in
 its sign-off run, which had not ended when the table was written.
+(31) r24's routed ECO database repaired again in five rounds by the script
+of f4d7068 (delay cells only for hold, locked legalization, passes judged on
+the extraction read again with changed nets on their estimates, delay cells
+for hold endpoints that repair_timing leaves); figures from the flow's
+extraction with the updated rules after the fifth round. Sign-off of the
+result: every check passed but DRC, which was still running when the table
+was written (record r25_kit_eco_repair_accuracy).
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -243,5 +255,8 @@ The records:
   the ECO, and why it was dropped.
 * r24_clean_checkout.rst: both databases rebuilt from a clean checkout, with
   the frozen design's whole sign-off run.
+* r25_kit_eco_repair_accuracy.rst: why the kit-update ECO's repair rounds
+  missed the next extraction, the fixes, the five rounds that met it and the
+  ECO's sign-off run.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r24.

@@ -14,14 +14,17 @@ formatter clock.
 **State.** The frozen design, rebuilt from a clean checkout as run r24
 (RTL 269840d, the flow of commit 0800f7e), is signed off: `signoff run
 signoff/wsb.toml` gave `SIGNOFF PASS wsb` (30 checks) on its final database
-with `--record`, and its figures are in `runs/signoff.csv`. Two of the
+with `--record`, and its release run (`--release`) passed too. Two of the
 project's own targets are missed on it (the clock trees and the routed
-utilization, below), and its release run (`--release`) passed too. The
-kit-update ECO (`wsb_eco`) of r24 has no banned cell, keeps the frozen macros
-and grid and is equivalent to the frozen netlist, but after three repair
-rounds its sign-off run fails on slack: setup -0.075 ns at 3 endpoints and
-hold -0.025 ns at 1 (the run had not ended at landing). So **release 1.0 is not made** and
-the design is not signed off for the updated kit. The RTL is frozen at commit 269840d, changed
+utilization, below). The kit-update ECO of that database (`wsb_eco`, run r25,
+the repair rounds of commit f4d7068) has no banned cell, keeps the frozen
+macros and grid, is equivalent to the frozen netlist and meets timing on the
+updated rules: in its sign-off run (`signoff run signoff/wsb_eco.toml
+--record`) every check passed (setup +0.0821 ns, hold +0.0095 ns) but DRC,
+which was still running at landing, so `wsb_eco` is not yet signed off. Its
+release run was started beside it and was running too. **Release 1.0 is not
+made**: the flow and RTL of commit 7d139bf are its candidate.
+The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
 256-way reads of the per-zone tables are split into registered partial reads,
 and every clock-gate enable comes from centrally predecoded, registered lines
@@ -51,13 +54,17 @@ Open, with the best figure and cause (rows of `signoff/pending`):
 * Setup keeps 0.0995 ns at the slow corner, short of the 0.3 ns meant for the
   capacitance rise of the kit update; the ECO's repair rounds make up the
   difference on its extracted wires instead (record r22).
-* The kit-update ECO has not reached a signed-off database: after three
-  repair rounds r24's ECO reads setup -0.075 ns and hold -0.025 ns on the
-  flow's extraction with the updated rules, because each round's clock moves
-  and hold buffers cost what only the next extraction shows. The rounds now
-  run up to five. Its sign-off run, two more rounds and its views were
-  running at landing; release 1.0 waits for them (record r24, section
-  Kit-update ECO).
+* The kit-update ECO (r25) is not yet signed off: its sign-off run had
+  passed every check but DRC, which was still running at landing, and its
+  release run (`--release`) was running beside it; release 1.0 waits for
+  both (record r25).
+* In the kit-update ECO, a port register's leaf buffer fed from higher up its
+  clock path gains a branch that the router takes a long way round: the
+  receiving clock nets extract at about twice their placement estimate, so a
+  round that moves leaves is followed by an extraction far from its own
+  figures (hold down to -0.49 ns after r25's rounds 1 and 2). The rounds
+  repair it, and the stage took five of them; the estimate itself is not
+  mended (record r25).
 * The LEF abstract of the views leaves a 10.71 um strip along the south edge
   without obstructions (*Epsomite-WSB integration notes*).
 
@@ -92,6 +99,10 @@ on r24's final database (RTL 269840d, flow of commit 0800f7e), slow corner at
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
 | standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; 117,746 instances placed, fill aside | sign-off of r24 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and record not applicable) | `signoff run` on r24 |
+| kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist (27,215 in the frozen one) | `make check-banned`, r25, f4d7068 |
+| kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r25 |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0821 ns (slow), hold +0.0095 ns (fast); slew, capacitance, fanout, clock slew and port skew met | sign-off of r25, f4d7068 |
+| kit-update ECO: sign-off | SIGNOFF PASS | every check passed but DRC, running at landing; not signed off | `signoff run` on r25 |
 
 Earlier databases are described in `runs/`: r19 (the first that passed
 sign-off, setup +0.092 ns, hold +0.006 ns), r16 on the old floorplan and r17
@@ -163,7 +174,7 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 | extraction | `flow/kit_eco_extract.tcl` | frozen wires extracted with the platform's and the updated rules, timing per corner |
 | swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers, repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
-| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path, slew, capacitance (an output still over its limit on the extracted wire takes the next allowed drive), setup with 50 ps in hand and hold, then the touched nets routed again through an incremental global route and an antenna round |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path, slew and capacitance without delay cells (an output still over its limit on the extracted wire takes the next allowed drive), then setup with 50 ps in hand and hold in up to four passes, each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again through an incremental global route and an antenna round |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
 The layer capacitance of the updated LEF is written into the database's
@@ -176,14 +187,16 @@ clock trees per domain); `make kit-eco-report-negative` shows the report
 failing on the frozen database. Sign-off's `[frozen]` table cannot hold the
 macros or the power grid on their own, so `make check-frozen-layout` compares
 them between the two databases; the limitation is a `tool:` row in
-`signoff/pending`, tried again with signoff 1.6d, whose `[frozen]` keys are
-the same. The stage runs at `NUM_CORES` threads. A net keeps its wires when
+`signoff/pending` (`eco_frozen_macros_grid`), tried again with signoff 1.6d,
+whose `[frozen]` keys are the same. The row stands under a key of the
+project's own, since sign-off's frozen check passes and notes that nothing
+fails under a row keyed to it. The stage runs at `NUM_CORES` threads. A net keeps its wires when
 it joins the same pins and every Via1 landing on a changed pin still lies on
 Metal1 of the new pin. `make kit-eco-keep-test` checks those procedures on
 boxes of known outcome, and `make kit-eco-keep-test-negative` shows the test
 rejecting three broken copies.
 
-What the runs showed (records r20 to r24 in `runs/`):
+What the runs showed (records r20 to r25 in `runs/`):
 
 * r21 (on r17) and r22 (on r19) strip about a third of the routed nets, nearly
   all for a Via1 landing that a wider flip-flop or a smaller buffer no longer
@@ -206,6 +219,15 @@ What the runs showed (records r20 to r24 in `runs/`):
   netlist, keeps macros and supply wiring (`make check-frozen-layout`), and
   sign-off proved it equivalent to the frozen synthesized netlist; three
   rounds left setup at -0.075 ns and hold at -0.025 ns (record r24).
+* r25 found why the rounds had not converged (record r25): repair_design
+  used delay cells as fanout buffers once buf_8 and buf_16 were banned;
+  legalization shifted unchanged neighbours and rerouted their nets;
+  repair_timing judged nets it had tried and taken back on placement
+  estimates (an unchanged hold path read +0.039 ns against -0.025 ns on the
+  extraction); and changed nets kept their old extracted wires. With those
+  mended, the rounds without clock moves end within 0.02 ns of the next
+  extraction, and the stage met setup (+0.082 ns), hold (+0.020 ns), slew,
+  capacitance, fanout, antennas and the clock slew after five rounds.
 * A probe of repair_timing on routed databases stopped this OpenROAD build
   with signal 11 in the global router's callback unless the incremental
   global route had been started first; the repair rounds start it.
