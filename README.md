@@ -128,9 +128,9 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit 437057d
-with an empty HOME it printed `10 passed, 0 failed` after about 29 minutes, on
-a machine busy with a sign-off run and an ECO.
+line of the form `N passed, N failed`. On a clean checkout of commit 7d139bf
+with an empty HOME it printed `10 passed, 0 failed` after about 19 minutes, on
+a machine busy with a sign-off run.
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
