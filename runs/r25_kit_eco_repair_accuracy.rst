@@ -119,10 +119,20 @@ row ("nothing fails under the pending row"); the row was removed (commit
    PASS  lock, design, placement, size, structure, bench, antenna, grid, equiv,
          crossings, parasitics, electrical, corners, slack (39 of 39), frozen,
          exceptions, clocks, constrained, sdc, macros, gatesim, coverage,
-         routing, power, ir, mutants, rtl, lvs
-   N/A   rebuilt
-   (drc still running when this record was written; its release run, started
-   beside it with --out build/signoff_release_wsb_eco, too)
+         routing, power, ir, mutants, rtl, lvs, drc (5,346 s), goals
+   N/A   rebuilt, levels, faults, record (17 figures written to runs/signoff.csv)
+   SIGNOFF PASS wsb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   clocks      clock slew 147.04 ps at typ (at most 150); port skew func slow
+               clk_core 0.304 ns, clk_fmt 0.371 ns (at most 0.5); shift 0.618 ns (at most 1.2)
+   ir          0.142 % (est.: SRAM grids as abstracts); power 101.3 mW
+   size        119,220 placed instances, cell area 2.146 mm2, wire 8.64 m, DRC 0, router 0
+
+A release run (``--release -j 7``) was started beside it, before the record
+was written, and failed only on its record check, having read the old rows
+(12 figures missing, synth_cells recorded as 135,319 by an earlier run). A
+second release run, started after the record, was running when this record
+was written.
 
 Worst slack per mode and corner, from the run's path reports (ns):
 

@@ -19,11 +19,14 @@ project's own targets are missed on it (the clock trees and the routed
 utilization, below). The kit-update ECO of that database (`wsb_eco`, run r25,
 the repair rounds of commit f4d7068) has no banned cell, keeps the frozen
 macros and grid, is equivalent to the frozen netlist and meets timing on the
-updated rules: in its sign-off run (`signoff run signoff/wsb_eco.toml
---record`) every check passed (setup +0.0821 ns, hold +0.0095 ns) but DRC,
-which was still running at landing, so `wsb_eco` is not yet signed off. Its
-release run was started beside it and was running too. **Release 1.0 is not
-made**: the flow and RTL of commit 7d139bf are its candidate.
+updated rules: `signoff run signoff/wsb_eco.toml --record` gave `SIGNOFF
+PASS wsb_eco` (30 checks; setup +0.0821 ns, hold +0.0095 ns, clock slew 147.0
+ps, port skew 0.304 and 0.371 ns, DRC clean, LVS match), and its figures are
+in `runs/signoff.csv`. The ECO's first release run, started before that
+record was written, failed only on the record check (it read the old rows);
+a second was running at landing. **Release 1.0 is not made** until that run
+passes; the flow and RTL of commit 7d139bf, which built and signed off both
+databases, are its candidate.
 The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
 256-way reads of the per-zone tables are split into registered partial reads,
@@ -54,10 +57,9 @@ Open, with the best figure and cause (rows of `signoff/pending`):
 * Setup keeps 0.0995 ns at the slow corner, short of the 0.3 ns meant for the
   capacitance rise of the kit update; the ECO's repair rounds make up the
   difference on its extracted wires instead (record r22).
-* The kit-update ECO (r25) is not yet signed off: its sign-off run had
-  passed every check but DRC, which was still running at landing, and its
-  release run (`--release`) was running beside it; release 1.0 waits for
-  both (record r25).
+* The kit-update ECO (r25) is signed off, but its release run
+  (`--release`) had not ended at landing; release 1.0 waits for it (record
+  r25).
 * In the kit-update ECO, a port register's leaf buffer fed from higher up its
   clock path gains a branch that the router takes a long way round: the
   receiving clock nets extract at about twice their placement estimate, so a
@@ -101,8 +103,8 @@ on r24's final database (RTL 269840d, flow of commit 0800f7e), slow corner at
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and record not applicable) | `signoff run` on r24 |
 | kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist (27,215 in the frozen one) | `make check-banned`, r25, f4d7068 |
 | kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r25 |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0821 ns (slow), hold +0.0095 ns (fast); slew, capacitance, fanout, clock slew and port skew met | sign-off of r25, f4d7068 |
-| kit-update ECO: sign-off | SIGNOFF PASS | every check passed but DRC, running at landing; not signed off | `signoff run` on r25 |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0821 ns (slow), hold +0.0095 ns (fast); slew, capacitance and fanout met; clock slew 147.0 ps; port skew 0.304 ns (clk_core) and 0.371 ns (clk_fmt) at slow | sign-off of r25, f4d7068 |
+| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco (30 checks passed; DRC clean, LVS match, IR 0.142% est., power 101.3 mW); release run not ended at landing | `signoff run` on r25, 7d139bf |
 
 Earlier databases are described in `runs/`: r19 (the first that passed
 sign-off, setup +0.092 ns, hold +0.006 ns), r16 on the old floorplan and r17
