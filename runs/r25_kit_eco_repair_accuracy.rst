@@ -131,8 +131,9 @@ row ("nothing fails under the pending row"); the row was removed (commit
 A release run (``--release -j 7``) was started beside it, before the record
 was written, and failed only on its record check, having read the old rows
 (12 figures missing, synth_cells recorded as 135,319 by an earlier run). A
-second release run, started after the record, was running when this record
-was written.
+second release run (``--release -j 8 --out build/signoff_release_wsb_eco2``),
+started after the record, gave ``SIGNOFF PASS wsb_eco: 31 passed; not
+applicable: rebuilt, levels, faults``, its record check matching 19 figures.
 
 Worst slack per mode and corner, from the run's path reports (ns):
 

@@ -196,7 +196,8 @@ of f4d7068 (delay cells only for hold, locked legalization, passes judged on
 the extraction read again with changed nets on their estimates, delay cells
 for hold endpoints that repair_timing leaves); figures from the flow's
 extraction with the updated rules after the fifth round. Sign-off of the
-result: SIGNOFF PASS wsb_eco, 30 checks, with --record (record
+result: SIGNOFF PASS wsb_eco, 30 checks, with --record; its release run
+passed, 31 checks (record
 r25_kit_eco_repair_accuracy).
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after

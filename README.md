@@ -22,11 +22,12 @@ macros and grid, is equivalent to the frozen netlist and meets timing on the
 updated rules: `signoff run signoff/wsb_eco.toml --record` gave `SIGNOFF
 PASS wsb_eco` (30 checks; setup +0.0821 ns, hold +0.0095 ns, clock slew 147.0
 ps, port skew 0.304 and 0.371 ns, DRC clean, LVS match), and its figures are
-in `runs/signoff.csv`. The ECO's first release run, started before that
-record was written, failed only on the record check (it read the old rows);
-a second was running at landing. **Release 1.0 is not made** until that run
-passes; the flow and RTL of commit 7d139bf, which built and signed off both
-databases, are its candidate.
+in `runs/signoff.csv`. Its release run (`--release`, after the record) passed as well: SIGNOFF
+PASS wsb_eco. **This is release 1.0**: the RTL, flow and sign-off
+configuration of commit 7d139bf, which built and signed off both databases in
+one clean clone (the frozen stages were kept by the contents of their inputs
+as the ECO's scripts changed); the commits after it change records and docs
+only.
 The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
 256-way reads of the per-zone tables are split into registered partial reads,
@@ -57,9 +58,6 @@ Open, with the best figure and cause (rows of `signoff/pending`):
 * Setup keeps 0.0995 ns at the slow corner, short of the 0.3 ns meant for the
   capacitance rise of the kit update; the ECO's repair rounds make up the
   difference on its extracted wires instead (record r22).
-* The kit-update ECO (r25) is signed off, but its release run
-  (`--release`) had not ended at landing; release 1.0 waits for it (record
-  r25).
 * In the kit-update ECO, a port register's leaf buffer fed from higher up its
   clock path gains a branch that the router takes a long way round: the
   receiving clock nets extract at about twice their placement estimate, so a
@@ -104,7 +102,7 @@ on r24's final database (RTL 269840d, flow of commit 0800f7e), slow corner at
 | kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist (27,215 in the frozen one) | `make check-banned`, r25, f4d7068 |
 | kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r25 |
 | kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0821 ns (slow), hold +0.0095 ns (fast); slew, capacitance and fanout met; clock slew 147.0 ps; port skew 0.304 ns (clk_core) and 0.371 ns (clk_fmt) at slow | sign-off of r25, f4d7068 |
-| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco (30 checks passed; DRC clean, LVS match, IR 0.142% est., power 101.3 mW); release run not ended at landing | `signoff run` on r25, 7d139bf |
+| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco (30 checks passed; DRC clean, LVS match, IR 0.142% est., power 101.3 mW); release run passed | `signoff run` on r25, 7d139bf |
 
 Earlier databases are described in `runs/`: r19 (the first that passed
 sign-off, setup +0.092 ns, hold +0.006 ns), r16 on the old floorplan and r17
