@@ -328,10 +328,15 @@ After the views are written, a check confirms that each one is present and not
 empty, that the LEF has every port, the supply pins on TopMetal1 and
 obstructions on Metal1 to Metal5, that each Liberty has exactly the design's
 ports, ``VDD`` and ``VSS`` as supply pins and the operating conditions of its
-corner and that OpenSTA reads it, that each SPEF names the design, and that each
-SDC has its mode's clocks and case analysis. ``make check-views-negative``
-shows it failing on a folder without the typical Liberty and on one with the
-fast Liberty in its place.
+corner and that OpenSTA reads it, that every output's clock-to-output rises
+from the fast to the typical to the slow model, that each SPEF names the
+design, and that each SDC has its mode's clocks and case analysis. ``make
+check-views-negative`` shows it failing on a folder without the typical
+Liberty, on one with the fast Liberty in its place, and on one whose fast
+Liberty carries the fast conditions with the slow corner's delays, as a
+session with both corners loaded writes it. On r24's views and on r25's the
+order holds on all 95 outputs (``fmt_chk_ready`` 1.158, 1.777 and 2.882 ns on
+r24).
 
 On r19 (``FLOW_DIR`` linking r19's final database and GDS), from an empty
 views folder, the views took 514 s in all and passed the check:

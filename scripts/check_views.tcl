@@ -144,6 +144,58 @@ foreach {corner conditions} $corners {
   result $ok $view/read "sta: [string trim $output]"
 }
 
+# CORNER ORDER
+# Each Liberty must be written in a session with its corner alone: with several corners
+# loaded, the fast view gets the slow corner's clock-to-output and hides hold misses at the
+# top. The first entry of each output's rising-edge arc must therefore rise from fast to
+# typical to slow.
+proc clock_to_output {text} {
+  set delays {}
+  set pin ""
+  set direction ""
+  set edge 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set direction ""
+      set edge 0
+    } elseif {[regexp {direction : (\w+);} $line -> direction]} {
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set edge 1
+    } elseif {$edge && $direction eq "output" && ![dict exists $delays $pin]
+              && [regexp {^\s*values\("([-0-9.eE]+)} $line -> delay]} {
+      dict set delays $pin $delay
+    }
+  }
+  return $delays
+}
+
+set ordered {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set delays {}
+foreach corner $ordered {
+  if {"wsb_$corner.lib" in $present} { dict set delays $corner [clock_to_output [slurp $folder/wsb_$corner.lib]] }
+}
+if {[dict size $delays] == 3} {
+  set slow [dict get $delays slow_1p08V_125C]
+  set typ [dict get $delays typ_1p20V_25C]
+  set fast [dict get $delays fast_1p32V_m40C]
+  set compared 0
+  set wrong {}
+  dict for {pin delay} $slow {
+    if {![dict exists $typ $pin] || ![dict exists $fast $pin]} {
+      lappend wrong $pin
+      continue
+    }
+    incr compared
+    if {!([dict get $fast $pin] < [dict get $typ $pin] && [dict get $typ $pin] < $delay)} { lappend wrong $pin }
+  }
+  set sample [lindex [dict keys $slow] 0]
+  set figures [expr {$sample eq "" ? "" : "($sample: [dict get $fast $sample] / [dict get $typ $sample] / [dict get $slow $sample] ns)"}]
+  result [expr {$compared > 0 && ![llength $wrong]}] corner_order \
+    "clock-to-output fast < typical < slow on $compared outputs, [llength $wrong] not [lrange $wrong 0 4] $figures"
+} else {
+  result 0 corner_order "needs all three Liberty views"
+}
+
 # SPEF
 foreach {corner -} $corners {
   set view wsb_$corner.spef
