@@ -12,11 +12,11 @@ formatter clock.
 ![routed GDS of run r24, the clean-checkout rebuild of the frozen design, on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
 
 **State.** The frozen design, rebuilt from a clean checkout as run r24
-(RTL 269840d, the flow of commit 0800f7e), is signed off: `signoff run
+(RTL 269840d, the flow of commit 0800f7e), passes sign-off: `signoff run
 signoff/wsb.toml` gave `SIGNOFF PASS wsb` (30 checks) on its final database
 with `--record`, and its release run (`--release`) passed too. Two of the
 project's own targets are missed on it (the clock trees and the routed
-utilization, below). The kit-update ECO of that database (`wsb_eco`, run r25,
+utilization, below), so the design is not signed off at all of its targets. The kit-update ECO of that database (`wsb_eco`, run r25,
 the repair rounds of commit f4d7068) has no banned cell, keeps the frozen
 macros and grid, is equivalent to the frozen netlist and meets timing on the
 updated rules: `signoff run signoff/wsb_eco.toml --record` gave `SIGNOFF
@@ -188,7 +188,9 @@ failing on the frozen database. Sign-off's `[frozen]` table cannot hold the
 macros or the power grid on their own, so `make check-frozen-layout` compares
 them between the two databases; the limitation is a `tool:` row in
 `signoff/pending` (`eco_frozen_macros_grid`), tried again with signoff 1.6d,
-whose `[frozen]` keys are the same. The row stands under a key of the
+whose `[frozen]` keys are the same: with `placement` kept as well, its check
+on r25 counts 15,127 changes, the standard cells that the ECO's legalization
+moved or removed, so it cannot single out the macros. The row stands under a key of the
 project's own, since sign-off's frozen check passes and notes that nothing
 fails under a row keyed to it. The stage runs at `NUM_CORES` threads. A net keeps its wires when
 it joins the same pins and every Via1 landing on a changed pin still lies on
