@@ -170,3 +170,44 @@ Release
 (the record check compared the 19 figures with ``runs/signoff.csv``). The same
 for ``wsb_eco`` has not been run, since its database is not signed off, so
 release 1.0 is not made.
+
+Density, hold buffers and clock arrivals
+----------------------------------------
+
+Measured afterwards on the same databases. The densest 125 um windows
+(``scripts/window_density.tcl``, cell area over row area, fill left out) and
+the hold buffers (cells named ``hold*``, all of them ``sg13g2_dlygate*``):
+
+.. code-block:: text
+
+   database                    densest window                 windows over 80%   hold buffers
+   6_cts.odb (after the tree)  75.7% (x 750-875, y 1125-1250)  0 of 276           1,986
+   9_eco.odb (after repair)    76.4% (same window)             0 of 276           2,174
+   final.odb                   76.4%                           0 of 276           2,174
+
+The clock report now also groups the late arrivals by the driver of each
+register's clock pin (``make clock-report``, slow corner, extracted wires):
+
+.. code-block:: text
+
+   clock clk_core tree: 17426 register clock pins, late arrival 2.752 to 3.429 ns, median 3.078 ns, spread 0.677 ns
+   clock clk_core trunk_register: 347 register clock pins, late arrival 3.026 to 3.431 ns, median 3.228 ns, spread 0.404 ns
+   clock clk_core other: 13 register clock pins, late arrival 2.780 to 3.157 ns, median 3.078 ns, spread 0.376 ns
+   clock clk_fmt tree: 470 register clock pins, late arrival 1.380 to 1.487 ns, median 1.410 ns, spread 0.107 ns
+   clock clk_fmt trunk_register: 6 register clock pins, late arrival 1.640 to 1.658 ns, median 1.654 ns, spread 0.017 ns
+   clock clk_fmt other: 2 register clock pins, late arrival 1.709 to 1.764 ns, median 1.764 ns, spread 0.054 ns
+
+The clk_fmt tree meets its 0.20 ns target on the registers that its leaf
+buffers clock (0.107 ns), and the miss comes from eight registers with one
+cause. The placer puts the clk_fmt reset synchronizer (``u_fmt_rst.u_sync``,
+two flops) near ``rst_fmt_n`` on the north edge, about 900 um west of the
+rest of the domain. The tree builder clustered each of its flops into a leaf
+of three registers beside the bridge (``clknet_5_18__leaf_clk_fmt_regs`` and
+``clknet_5_2__leaf_clk_fmt_regs``), and ``-repair_clock_nets`` gave each of
+those leaves a long-wire buffer (``wire61260`` and ``wire61261``, 1.709 and
+1.764 ns). The tree stage's step for registers on trunk nets then took these
+leaves for trunk nets, since a buffer hangs on them, and gave the six other
+registers a buffer of their own, one level deeper than every other leaf
+(1.640 to 1.658 ns). clk_core is spread through its whole tree (1st to 99th
+percentile 2.849 to 3.305 ns), so its skew needs a tree of another
+structure, and its insertion is the limit of design review row R17.

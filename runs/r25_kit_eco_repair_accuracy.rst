@@ -185,6 +185,27 @@ macro placements and every supply wire, via and pin unchanged. ``make
 kit-eco-report`` passed: both modes at the three corners on the updated rules
 (func slow +0.082 / +0.030 ns), 0 electrical pins, 0 banned cells.
 
+Density and hold buffers
+------------------------
+
+The densest 125 um windows (``scripts/window_density.tcl``, cell area over
+row area, fill left out) and the hold buffers (cells named ``hold*``) of the
+ECO, against the frozen final database:
+
+.. code-block:: text
+
+   database                          densest window                  windows over 80%   hold buffers
+   frozen final.odb (r24)            76.4% (x 750-875, y 1125-1250)  0 of 276           2,174
+   kit_eco_placed.odb (after swaps)  66.2% (same window)             0 of 276           2,233
+   final.odb (after five rounds)     67.6% (same window)             0 of 276           2,951
+
+The windows fall by about 9 points, because the buf_4 that replace the trees'
+buf_16 and buf_8 take less area than the drive-2 flip-flops add. The rounds
+added 718 hold buffers to the database: 456, 16, 243, 3 and 0 by round,
+counted in the round databases. The "hold buf." column of the rounds table
+gives repair_timing's own ``RSZ-0032`` lines (54, 12, 116, 3, 0), which count
+far fewer cells than the database gains.
+
 Views
 -----
 

@@ -72,6 +72,40 @@ foreach clock [all_clocks] {
     set failed 1
   }
 }
+# ARRIVALS BY CLOCK DRIVER
+# Late arrivals grouped by what drives each register's clock pin: a buffer of the tree
+# builder or a clock gate, a buffer that the tree stage gave a register on a trunk net
+# (clkbuf_trunk_*), or any other cell. The spread of the first group alone shows how much of
+# the skew the other two add.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  array unset family
+  foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
+    set max [get_property $pin arrival_max_rise]
+    if {![string is double -strict $max] || abs($max) > 1e3} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    set group other
+    if {$driver ne "NULL"} {
+      set cell [$driver getInst]
+      if {[string match clkbuf_trunk_* [$cell getName]]} {
+        set group trunk_register
+      } elseif {[string match clkbuf_* [$cell getName]] || [string match *gcp* [[$cell getMaster] getName]]} {
+        set group tree
+      }
+    }
+    lappend family($group) $max
+  }
+  foreach group {tree trunk_register other} {
+    if {![info exists family($group)]} continue
+    set values [lsort -real $family($group)]
+    set count [llength $values]
+    puts [format "clock %s %s: %d register clock pins, late arrival %.3f to %.3f ns, median %.3f ns, spread %.3f ns" \
+      $name $group $count [lindex $values 0] [lindex $values end] [lindex $values [expr {$count / 2}]] \
+      [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+}
+
 report_clock_latency
 puts [expr {$failed ? "clock-report: FAIL" : "clock-report: PASS"}]
 exit $failed
