@@ -839,10 +839,17 @@ clocked ahead of its registers by its own delay and the branch below it, every
 gate enable has that much less than a period, about 1.2 ns on the word gates of
 r08. The enables of the per-zone and per-word gates are therefore formed from
 registered enable lines (section Pending writes). Hold is repaired at the tree
-stage with a margin of 0.2 ns, which covers what the clock wires lose between
-the placement estimate and global routing.
+stage with a margin of 0.1 ns, and again on extracted wires after routing.
 In r09 the register arrivals of ``clk_core`` still spread over about 0.9 ns,
 which is the main obstacle to closing both setup and hold.
+
+The placer puts ``u_fmt_rst`` next to ``rst_fmt_n`` on the north edge, about
+900 um west of every other ``clk_fmt`` register. The tree builder then clusters
+its two flops into leaves beside the bridge and buffers those leaves as long
+wires, which on r24 put eight registers 0.15 to 0.38 ns behind the rest of the
+domain. Before the tree is built, the synchronizer is therefore moved to the
+centroid of the domain's other registers. Its input is the asynchronous reset,
+which is timed only by its 8.0 ns maximum delay.
 
 Scan
 ----

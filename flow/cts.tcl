@@ -71,6 +71,40 @@ proc move_gates_to_registers {} {
     [expr {$moved ? [microns $total] / $moved : 0}]]
 }
 move_gates_to_registers
+
+# RESET SYNCHRONIZER OF CLK_FMT
+# The placer leaves u_fmt_rst.u_sync beside rst_fmt_n on the north edge, about 900 um west of
+# every other clk_fmt register. On r24 the tree builder clustered each of its two flops into a
+# leaf beside the bridge and buffered both leaves as long wires, and the six other registers
+# on them got buffers of their own below: clk_fmt spread 0.384 ns, and 0.107 ns without those
+# eight. The synchronizer and its tie cells move to the centroid of the domain's other
+# registers. Its input is the asynchronous reset, timed only by its max delay.
+proc move_to_domain {prefix clock} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock]] -filter "is_clock==1"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match $prefix* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} { error "move_to_domain: no $clock register outside $prefix" }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $prefix* [$inst getName]]} continue
+    $inst setLocation $x $y
+    incr moved
+  }
+  if {$moved == 0} { error "move_to_domain: no instance $prefix*" }
+  puts [format "CTS: %d cells of %s moved to %.1f %.1f um, the centroid of %d %s registers" \
+    $moved $prefix [microns $x] [microns $y] $count $clock]
+}
+move_to_domain u_fmt_rst.u_sync. clk_fmt
 detailed_placement
 
 repair_clock_inverters
