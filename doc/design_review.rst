@@ -344,8 +344,10 @@ sign-off run that has not been made yet.
        r19's final database: clk_core 2.490 to 3.464 ns, spread 0.712 ns
        (record r19_routed_signoff), and on r24's (the clean-checkout
        rebuild): 2.490 to 3.431 ns, spread 0.679 ns (record
-       r24_clean_checkout); the kit-update ECO's trees of buf_4 arrive 1.28
-       to 2.51 ns later still (records r22 and r23)
+       r24_clean_checkout), and on r26's: 2.495 to 3.494 ns, spread 0.737
+       ns, with clk_fmt at 0.085 ns once its reset synchronizer stands in
+       its domain (record r26_fmt_synchronizer); the kit-update ECO's trees
+       of buf_4 arrive 1.28 to 2.51 ns later still (records r22 and r23)
      - open
    * - R18
      - A gate that clocks 10 registers (the 512 head and retire gates) cannot

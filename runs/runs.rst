@@ -104,6 +104,9 @@ r25    f4d7068   kit-update  +0.082 ns    0.000 ns     +0.020    0         0    
                  rounds,
                  sign-off
                  (31)
+r26    be0c6dd   sign-off    +0.2839 ns   0.000 ns     +0.0109   0         0     2.29 mm2
+                 (whole)                               (fast)                    routed
+                 (32)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -199,6 +202,12 @@ extraction with the updated rules after the fifth round. Sign-off of the
 result: SIGNOFF PASS wsb_eco, 30 checks, with --record; its release run
 passed, 31 checks (record
 r25_kit_eco_repair_accuracy).
+(32) The clk_fmt reset synchronizer moved to its domain before the tree, from
+r24's placed database; clk_fmt spread 0.085 ns (target 0.20), clk_core
+2.495 to 3.494 ns; the flow's setup after repair +0.284 ns (record
+r26_fmt_synchronizer). Whole sign-off run with ``--record``: SIGNOFF PASS,
+29 checks (the lock not applicable in that clone); the kit-update ECO of r26
+was still in its repair rounds when the table was written.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -259,5 +268,8 @@ The records:
 * r25_kit_eco_repair_accuracy.rst: why the kit-update ECO's repair rounds
   missed the next extraction, the fixes, the five rounds that met it and the
   ECO's sign-off run.
+* r26_fmt_synchronizer.rst: the clk_fmt reset synchronizer moved to its
+  domain, the tree-stage probes for both clocks, and the rebuilt frozen
+  design with its sign-off run.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r24.
+The picture placed.png is the placed design of r10, and routed.png the GDS of r26.

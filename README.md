@@ -9,25 +9,30 @@ rewritten together with the later slots of its zone. The block is one flat
 level on IHP SG13G2 with nine SRAM macros, a 118 MHz core clock and a 90 MHz
 formatter clock.
 
-![routed GDS of run r24, the clean-checkout rebuild of the frozen design, on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
+![routed GDS of run r26, the current frozen design, on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
 
-**State.** The frozen design, rebuilt from a clean checkout as run r24
-(RTL 269840d, the flow of commit 0800f7e), passes sign-off: `signoff run
-signoff/wsb.toml` gave `SIGNOFF PASS wsb` (30 checks) on its final database
-with `--record`, and its release run (`--release`) passed too. Two of the
-project's own targets are missed on it (the clock trees and the routed
-utilization, below), so the design is not signed off at all of its targets. The kit-update ECO of that database (`wsb_eco`, run r25,
-the repair rounds of commit f4d7068) has no banned cell, keeps the frozen
-macros and grid, is equivalent to the frozen netlist and meets timing on the
-updated rules: `signoff run signoff/wsb_eco.toml --record` gave `SIGNOFF
-PASS wsb_eco` (30 checks; setup +0.0821 ns, hold +0.0095 ns, clock slew 147.0
-ps, port skew 0.304 and 0.371 ns, DRC clean, LVS match), and its figures are
-in `runs/signoff.csv`. Its release run (`--release`, after the record) passed as well: SIGNOFF
-PASS wsb_eco. **This is release 1.0**: the RTL, flow and sign-off
-configuration of commit 7d139bf, which built and signed off both databases in
-one clean clone (the frozen stages were kept by the contents of their inputs
-as the ECO's scripts changed); the commits after it change records and docs
-only.
+**State.** The frozen design is run r26: RTL 269840d and the flow of commit
+be0c6dd, which moves the clk_fmt reset synchronizer to its domain before the
+clock tree is built (record `runs/r26_fmt_synchronizer.rst`). `signoff run
+signoff/wsb.toml --record` gave `SIGNOFF PASS wsb` (29 checks; setup +0.2839
+ns, hold +0.0109 ns, DRC clean, LVS match) on its final database, and its
+figures are in `runs/signoff.csv`. Its lock check read N/A, since the clone
+that ran it had no lock folder beside it; CI runs the lock check on every
+commit. clk_fmt now meets its own skew target
+(0.085 ns), but two of the project's own targets are still missed (the
+clk_core tree and the routed utilization, below), so the design is not signed
+off at all of its targets. Its release run (`--release`) has not been made.
+
+The kit-update ECO of r26 is not signed off yet: at this commit its repair
+rounds were running. The last ECO that passed is that of r24 (`wsb_eco`, run
+r25, the repair rounds of commit f4d7068): no banned cell, the frozen macros
+and grid kept, equivalent to the frozen netlist, `SIGNOFF PASS wsb_eco` with
+`--record` (30 checks; setup +0.0821 ns, hold +0.0095 ns, clock slew 147.0
+ps, port skew 0.304 and 0.371 ns, DRC clean, LVS match) and its release run
+passed. **Release 1.0** remains the RTL, flow and sign-off configuration of
+commit 7d139bf, which built and signed off r24 and that ECO in one clean
+clone; `runs/signoff.csv` keeps its `wsb_eco` rows, while its `wsb` rows now
+hold r26's figures (r24's are in the file's history at commit 6815753).
 The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
 256-way reads of the per-zone tables are split into registered partial reads,
@@ -39,25 +44,25 @@ repair in rounds on extracted wires, fill and GDS; `make signoff` builds what
 is missing of both databases and runs the sign-off command on each, with the
 project's own checks beside it.
 
-r24 repeats r19, the first database that passed sign-off (record
-`runs/r19_routed_signoff.rst`), through detailed routing to the last figure;
-its repair rounds all ran the final repair script, where r19's first two ran
-an earlier one (record `runs/r24_clean_checkout.rst`).
+r24 repeated r19, the first database that passed sign-off (record
+`runs/r19_routed_signoff.rst`), through detailed routing to the last figure
+(record `runs/r24_clean_checkout.rst`). r26 took r24's placed database, since
+no input of those stages changed, and ran the new tree stage and everything
+after it.
 
 Open, with the best figure and cause (rows of `signoff/pending`):
 
-* The project's own clock-tree targets are missed. On r24's routed wires
-  clk_core reaches its registers at 2.490 to 3.431 ns against an insertion
-  target of 2.5 ns, with a spread of 0.679 ns against 0.30 ns, and clk_fmt
-  spreads 0.384 ns against 0.20 ns (design review R17). Sign-off's clock slew
+* The project's own clk_core tree targets are missed. On r26's routed wires
+  clk_core reaches its registers at 2.495 to 3.494 ns against an insertion
+  target of 2.5 ns, with a spread of 0.737 ns against 0.30 ns (r24: 3.431 and
+  0.679 ns; design review R17). The builder makes one tree to the clock gates
+  and one to the ungated registers, which it delays by six buffers to match,
+  so the latest registers pass 22 stages from the pin. Sign-off's clock slew
   and port skew pass. On the ECO's trees of buf_4 the insertion rises further
   (record r22).
 * The routed utilization is 51.1%, under the 53% from which the locked
   outline was derived, because the hold repair fell from 13,268 buffers (r09)
-  to 2,147.
-* Setup keeps 0.0995 ns at the slow corner, short of the 0.3 ns meant for the
-  capacitance rise of the kit update; the ECO's repair rounds make up the
-  difference on its extracted wires instead (record r22).
+  to 2,200.
 * In the kit-update ECO, a port register's leaf buffer fed from higher up its
   clock path gains a branch that the router takes a long way round: the
   receiving clock nets extract at about twice their placement estimate, so a
@@ -68,38 +73,43 @@ Open, with the best figure and cause (rows of `signoff/pending`):
 * The LEF abstract of the views leaves a 10.71 um strip along the south edge
   without obstructions (*Epsomite-WSB integration notes*).
 
+The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
++0.284 ns on r26, against +0.0995 ns on r24.
+
 ## Targets and results
 
-Sign-off figures are from the whole run of `signoff run signoff/wsb.toml`
-on r24's final database (RTL 269840d, flow of commit 0800f7e), slow corner at
-1.12 times the extracted capacitance, fast corner at 0.88 times, 5% OCV.
+Sign-off figures of the frozen design are from the whole run of `signoff run
+signoff/wsb.toml` on r26's final database (RTL 269840d, flow of commit
+be0c6dd), slow corner at 1.12 times the extracted capacitance, fast corner at
+0.88 times, 5% OCV. The kit-update ECO rows are those of release 1.0 (r25,
+the ECO of r24).
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| setup, functional mode | not negative at slow, typical and fast | slow +0.0995 ns (no failing endpoint; worst u_drain.winner into a window entry), typical +2.631 ns, fast +3.471 ns; met | sign-off of r24, 0800f7e |
-| setup, shift mode | not negative | slow +3.349 ns; met | sign-off of r24 |
-| hold, both modes | not negative at any corner | +0.0136 ns (fast corner, a discard count into the lookup's partial read), +0.086 ns typical, +0.167 ns slow; met | sign-off of r24 |
-| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner; a port buffer at every switching port | sign-off of r24 |
-| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 79.3 ps at worst; port skew 0.365 ns (clk_core) and 0.235 ns (clk_fmt) at slow; met | sign-off of r24 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.490 to 3.431 ns (spread 0.679 ns), clk_fmt 1.248 to 1.764 ns (spread 0.384 ns); not met | r24, `make clock-report` |
-| routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC clean (862 KLayout rules, density not checked) | sign-off of r24 |
-| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r24 |
-| static IR drop | at most 3% per rail | VSS 0.188%, VDD 0.184% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r24 |
-| power | reported | 113.8 mW on the bench workload, typical corner | sign-off of r24 |
+| setup, functional mode | not negative at slow, typical and fast | slow +0.2839 ns (no failing endpoint; worst u_link_ram_0 B_DOUT[24] into link_b_q), typical +2.632 ns, fast +3.474 ns; met | sign-off of r26, be0c6dd |
+| setup, shift mode | not negative | slow +3.369 ns; met | sign-off of r26 |
+| hold, both modes | not negative at any corner | +0.0109 ns (fast corner, a discard count into the lookup's partial read), +0.088 ns typical, +0.145 ns slow; met | sign-off of r26 |
+| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner; a port buffer at every switching port | sign-off of r26 |
+| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 79.4 ps at worst; port skew 0.418 ns (clk_core) and 0.048 ns (clk_fmt) at slow; met | sign-off of r26 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.495 to 3.494 ns (spread 0.737 ns), not met; clk_fmt 1.237 to 1.452 ns (spread 0.085 ns), met | r26, `make clock-report` |
+| routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC clean (862 KLayout rules, density not checked) | sign-off of r26 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r26 |
+| static IR drop | at most 3% per rail | VSS 0.188%, VDD 0.184% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r26 |
+| power | reported | 113.3 mW on the bench workload, typical corner | sign-off of r26 |
 | sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
 | admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 269840d |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off of r24 |
-| utilization | 53% routed | 51.1%; not met (outline locked, fewer hold buffers than at its derivation) | `make check-final` on r24 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-final` on r24 |
-| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r24 |
-| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r24 |
-| reset | no control output unknown after reset | met | `make xprop-sim` on r24 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off of r26 |
+| utilization | 53% routed | 51.1%; not met (outline locked, fewer hold buffers than at its derivation) | `make check-final` on r26 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-final` on r26 |
+| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r26 |
+| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r26 |
+| reset | no control output unknown after reset | met | `make xprop-sim` on r26 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
-| standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; 117,746 instances placed, fill aside | sign-off of r24 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and record not applicable) | `signoff run` on r24 |
-| kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist (27,215 in the frozen one) | `make check-banned`, r25, f4d7068 |
+| standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; 117,714 instances placed, fill aside | sign-off of r26 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed; lock, frozen, rebuilt, levels and record not applicable, the lock for want of a lock folder beside the clone); release run not made | `signoff run` on r26 |
+| kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist (27,215 in r24) | `make check-banned`, r25 (ECO of r24), f4d7068 |
 | kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r25 |
 | kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0821 ns (slow), hold +0.0095 ns (fast); slew, capacitance and fanout met; clock slew 147.0 ps; port skew 0.304 ns (clk_core) and 0.371 ns (clk_fmt) at slow | sign-off of r25, f4d7068 |
 | kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco (30 checks passed; DRC clean, LVS match, IR 0.142% est., power 101.3 mW); release run passed | `signoff run` on r25, 7d139bf |
@@ -128,9 +138,9 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit 7d139bf
-with an empty HOME it printed `10 passed, 0 failed` after about 19 minutes, on
-a machine busy with a sign-off run.
+line of the form `N passed, N failed`. On a clean checkout of commit be0c6dd
+with an empty HOME it printed `10 passed, 0 failed` after about 18 minutes, on
+a machine busy with a sign-off run and an ECO.
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
