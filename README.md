@@ -33,6 +33,7 @@ passed. **Release 1.0** remains the RTL, flow and sign-off configuration of
 commit 7d139bf, which built and signed off r24 and that ECO in one clean
 clone; `runs/signoff.csv` keeps its `wsb_eco` rows, while its `wsb` rows now
 hold r26's figures (r24's are in the file's history at commit 6815753).
+
 The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
 256-way reads of the per-zone tables are split into registered partial reads,
