@@ -135,7 +135,23 @@ The figures are in ``runs/signoff.csv``. Own checks on the final database:
    make scan-sim-final  18,211 of 18,211 flip-flops stitched, all 8 chains shift back in order, PASS
    make xprop-sim       PASS
 
-The release run (``--release``) was not made. The kit-update ECO of r26 had
+``make views-flow`` built every hand-off view of r26 in about 420 s, and the
+views check passed, with the clock-to-output order on all 95 outputs
+(``fmt_chk_ready`` 1.080, 1.632 and 2.604 ns at fast, typical and slow).
+
+The release run (``--release``) was started after the record. The kit-update ECO of r26 had
 routed its swaps (extraction 282 s, swaps 473 s, route 1,532 s) and was in
-its repair rounds when this record was written, with round 3 starting from
-setup +0.055 ns and hold -0.338 ns; none of its figures is final.
+its repair rounds when this record was written. Each round's start, from the
+flow's extraction with the updated rules:
+
+.. code-block:: text
+
+   round 1 input kit_eco_routed.odb:   setup  0.058 hold -0.280 slew 2 capacitance 2 fanout 19 antenna 2
+   round 2 input kit_eco_repair1.odb:  setup -0.658 hold -0.249 slew 0 capacitance 0 fanout 3  antenna 0
+   round 3 input kit_eco_repair2.odb:  setup  0.055 hold -0.338 slew 0 capacitance 0 fanout 3  antenna 0
+   round 4 input kit_eco_repair3.odb:  setup  0.055 hold  0.013 slew 0 capacitance 0 fanout 2  antenna 0
+   round 5 input kit_eco_repair4.odb:  setup  0.054 hold  0.020 slew 0 capacitance 0 fanout 2  antenna 0
+
+Round 5 is the stage's last (``ECO_ROUNDS``), and two fanout pins were still
+over at its start, so the stage may end with them; none of these figures is
+final, and the ECO's sign-off has not run.
