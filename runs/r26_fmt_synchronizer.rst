@@ -139,7 +139,9 @@ The figures are in ``runs/signoff.csv``. Own checks on the final database:
 views check passed, with the clock-to-output order on all 95 outputs
 (``fmt_chk_ready`` 1.080, 1.632 and 2.604 ns at fast, typical and slow).
 
-The release run (``--release``) was started after the record. The kit-update ECO of r26 had
+``signoff run signoff/wsb.toml -D flow=build/flow --release -j 4``, after the
+record, printed ``SIGNOFF PASS wsb: 30 passed; not applicable: lock, frozen,
+rebuilt, levels``; its record check matched the 19 figures. The kit-update ECO of r26 had
 routed its swaps (extraction 282 s, swaps 473 s, route 1,532 s) and was in
 its repair rounds when this record was written. Each round's start, from the
 flow's extraction with the updated rules:
@@ -152,6 +154,18 @@ flow's extraction with the updated rules:
    round 4 input kit_eco_repair3.odb:  setup  0.055 hold  0.013 slew 0 capacitance 0 fanout 2  antenna 0
    round 5 input kit_eco_repair4.odb:  setup  0.054 hold  0.020 slew 0 capacitance 0 fanout 2  antenna 0
 
-Round 5 is the stage's last (``ECO_ROUNDS``), and two fanout pins were still
-over at its start, so the stage may end with them; none of these figures is
-final, and the ECO's sign-off has not run.
+The stage ended after its fifth round (``ECO_ROUNDS``) with setup +0.054 ns
+and hold +0.020 ns, and with two fanout pins still over the limit of 8 at
+the slow corner:
+
+.. code-block:: text
+
+   rebuffer67466/X                           8     10     -2 (VIOLATED)
+   clkbuf_2_2_0_clk_fmt_regs/X               8      9        (VIOLATED)
+
+The second is a clk_fmt tree buffer that took one more load when a round fed
+a port register's leaf buffer from higher up its clock path: that move does
+not check the fanout of the net that it joins. The first is a repair buffer
+that repair_design found in round 5 and did not mend. Sign-off's electrical
+check counts fanout, so the ECO of r26 is expected to fail there until both
+are mended; its sign-off run had not ended when this record was written.

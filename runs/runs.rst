@@ -206,7 +206,8 @@ r25_kit_eco_repair_accuracy).
 r24's placed database; clk_fmt spread 0.085 ns (target 0.20), clk_core
 2.495 to 3.494 ns; the flow's setup after repair +0.284 ns (record
 r26_fmt_synchronizer). Whole sign-off run with ``--record``: SIGNOFF PASS,
-29 checks (the lock not applicable in that clone); the kit-update ECO of r26
+29 checks (the lock not applicable in that clone), and its release run
+passed, 30 checks; the kit-update ECO of r26
 was still in its repair rounds when the table was written.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after

@@ -21,10 +21,14 @@ that ran it had no lock folder beside it; CI runs the lock check on every
 commit. clk_fmt now meets its own skew target
 (0.085 ns), but two of the project's own targets are still missed (the
 clk_core tree and the routed utilization, below), so the design is not signed
-off at all of its targets. Its release run (`--release`) has not been made.
+off at all of its targets. Its release run (`--release`, after the record) passed as well: `SIGNOFF PASS wsb`, 30 checks, with the record check matching the 19 figures of `runs/signoff.csv`.
 
-The kit-update ECO of r26 is not signed off yet: at this commit its repair
-rounds were running. The last ECO that passed is that of r24 (`wsb_eco`, run
+The kit-update ECO of r26 is not signed off yet. Its five repair rounds ended
+at setup +0.054 ns and hold +0.020 ns on the updated rules, with two fanout
+pins over the limit: a clk_fmt tree buffer that a port-register clock move
+gave a ninth load (the move does not check the fanout of the net that it
+joins) and a repair buffer with ten (record r26); its sign-off run had not
+ended at this commit. The last ECO that passed is that of r24 (`wsb_eco`, run
 r25, the repair rounds of commit f4d7068): no banned cell, the frozen macros
 and grid kept, equivalent to the frozen netlist, `SIGNOFF PASS wsb_eco` with
 `--record` (30 checks; setup +0.0821 ns, hold +0.0095 ns, clock slew 147.0
@@ -109,7 +113,7 @@ the ECO of r24).
 | reset | no control output unknown after reset | met | `make xprop-sim` on r26 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
 | standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; 117,714 instances placed, fill aside | sign-off of r26 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed; lock, frozen, rebuilt, levels and record not applicable, the lock for want of a lock folder beside the clone); release run not made | `signoff run` on r26 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed; lock, frozen, rebuilt, levels and record not applicable, the lock for want of a lock folder beside the clone); release run passed (30 checks) | `signoff run` on r26 |
 | kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist (27,215 in r24) | `make check-banned`, r25 (ECO of r24), f4d7068 |
 | kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r25 |
 | kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0821 ns (slow), hold +0.0095 ns (fast); slew, capacitance and fanout met; clock slew 147.0 ps; port skew 0.304 ns (clk_core) and 0.371 ns (clk_fmt) at slow | sign-off of r25, f4d7068 |
