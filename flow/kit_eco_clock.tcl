@@ -1,6 +1,7 @@
 # CLOCK NET SPLITTING
 set clock_repeater_reach 100.0       ;# um from a port or gate to the farthest load of a quadrant
 set clock_cluster_slew 0.75          ;# share of the limit that each clone aims at
+set clock_fanout_limit 8             ;# the kit's fanout limit, which binds clock nets too
 
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -139,11 +140,66 @@ proc clock_split_rounds {limit rounds} {
   puts "kit ECO clock: $clock_added cells added"
 }
 
+# Loads of a net: its input pins and its output ports.
+proc net_fanout {net} {
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { incr fanout }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr fanout }
+  }
+  return $fanout
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [iterm_xy $iterm] x y
+    lappend loads [list $iterm $x $y]
+  }
+  return $loads
+}
+
 # The driver keeps the cluster nearest to it; each other cluster gets a clone of the driver.
-proc split_clock_net {net cell loads count} {
-  global block clock_added clock_index
+# The clones load the driver's input net, which stays within the fanout limit: on r26's ECO
+# a clone of clkbuf_5_16__f_clk_fmt_regs made its input net's ninth load, and sign-off's
+# fanout check fails on that. A net without room for the clones has its own driver split
+# first, when that is a buffer or inverter, so that the half with this driver has room;
+# otherwise the clones are as many as the room allows. The loads are read again from the
+# net, since an earlier split in the same round may have taken some of them.
+proc split_clock_net {net cell loads count {depth 0}} {
+  global block clock_added clock_index clock_fanout_limit
+  set current {}
+  foreach load $loads {
+    set load_net [[lindex $load 0] getNet]
+    if {$load_net ne "NULL" && [$load_net getId] == [$net getId]} { lappend current $load }
+  }
+  set loads $current
   set count [expr {min(max($count, 2), 8, [llength $loads])}]
   if {$count < 2} { return 0 }
+  set added 0
+  set input_net [[$cell findITerm A] getNet]
+  set room [expr {$clock_fanout_limit - [net_fanout $input_net]}]
+  if {$room < $count - 1 && $depth < 4} {
+    set parent [driver_of $input_net]
+    if {$parent ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$parent getInst] getMaster] getName]]} {
+      set parent_loads [net_loads $input_net]
+      set parent_count [expr {int(ceil(([llength $parent_loads] + $count - 1) / double($clock_fanout_limit)))}]
+      incr added [split_clock_net $input_net [$parent getInst] $parent_loads $parent_count [expr {$depth + 1}]]
+      set input_net [[$cell findITerm A] getNet]
+      set room [expr {$clock_fanout_limit - [net_fanout $input_net]}]
+    }
+  }
+  if {$count - 1 > $room} {
+    set wanted $count
+    set count [expr {1 + max($room, 0)}]
+    if {$count < 2} {
+      puts "kit ECO clock: [$net getName] not split; its input net [$input_net getName] has no room within the fanout limit"
+      return $added
+    }
+    puts "kit ECO clock: [$net getName] split in $count, not $wanted, as the room on [$input_net getName] allows"
+  }
   set clusters [clock_clusters $loads $count]
   lassign [iterm_xy [$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]]] dx dy
   set nearest 0
@@ -153,9 +209,7 @@ proc split_clock_net {net cell loads count} {
     set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
     if {$best eq "" || $distance < $best} { set best $distance; set nearest $i }
   }
-  set input_net [[$cell findITerm A] getNet]
   set output [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]
-  set added 0
   for {set i 0} {$i < [llength $clusters]} {incr i} {
     if {$i == $nearest} continue
     set cluster [lindex $clusters $i]

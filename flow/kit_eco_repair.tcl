@@ -143,7 +143,24 @@ foreach line $clock_over {
     puts "kit ECO repair: clock net $name ([format %.3f $slew] ns at typ) gets $added repeaters"
   }
 }
-if {[llength $clock_over]} {
+# Clock nets over the fanout limit, which repair_design leaves alone, are split in the same
+# way, into as many nets as the limit needs.
+set clock_fanout_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set fanout [net_fanout $net]
+  if {$fanout <= $clock_fanout_limit} continue
+  set driver [driver_of $net]
+  set cell [expr {$driver eq "" ? "" : [$driver getInst]}]
+  if {$cell eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+    puts "kit ECO repair: clock net [$net getName] has fanout $fanout and no buffer or inverter to split"
+    continue
+  }
+  set added [split_clock_net $net $cell [net_loads $net] [expr {int(ceil($fanout / double($clock_fanout_limit)))}]]
+  puts "kit ECO repair: clock net [$net getName] with fanout $fanout split, $added clones"
+  incr clock_fanout_split
+}
+if {[llength $clock_over] || $clock_fanout_split} {
   # As in the placement stage: the constraints are read again so that the clones join the
   # clock network.
   kit_read_constraints
@@ -211,6 +228,11 @@ proc clock_path_buffers {pin} {
   return $buffers
 }
 proc input_arrival {buffer} { return [get_property [get_pins $buffer/A] arrival_max_rise] }
+proc index_range {from to} {
+  set values {}
+  for {set i $from} {$i < $to} {incr i} { lappend values $i }
+  return $values
+}
 # A round repairs on the old extraction of the nets that its moves change, and each move
 # loads the net it joins (r24's second round found setup at -0.187 ns after the first
 # round's 15 moves). The last round is followed by no extraction and repair, so it moves
@@ -250,7 +272,22 @@ foreach clock {clk_core clk_fmt} {
       if {$start - [input_arrival [lindex $chain $k]] >= $need} { set chosen $k; break }
     }
     if {$chosen == [llength $chain]} { set chosen [expr {[llength $chain] - 1}] }
-    set feeder [lindex $chain $chosen]
+    # The leaf joins the feeder's input net as one more load, within the fanout limit: the
+    # nearest stage up from the chosen one with room, or else the nearest one below it.
+    set order [concat [index_range $chosen [llength $chain]] [lreverse [index_range 1 $chosen]]]
+    set feeder ""
+    foreach k $order {
+      set candidate [lindex $chain $k]
+      if {[net_fanout [[[$block findInst $candidate] findITerm A] getNet]] < $clock_fanout_limit} {
+        set feeder $candidate
+        set chosen $k
+        break
+      }
+    }
+    if {$feeder eq ""} {
+      puts "kit ECO repair: $name/CLK [format %.3f $late] ns late; no stage above its leaf has room within the fanout limit"
+      continue
+    }
     set old_net [get_name [get_nets -of_objects [get_pins $leaf/A]]]
     set new_net [get_name [get_nets -of_objects [get_pins $feeder/A]]]
     disconnect_pin $old_net $leaf/A
@@ -284,6 +321,69 @@ if {$port_clock_moves} {
   kit_read_constraints
   kit_reread_extraction
   kit_timing_summary "kit ECO repair $eco_tag after the clock moves" {slow fast}
+}
+
+# FANOUT FROM ANTENNA DIODES
+# The route stage's antenna repair protects each gate of a long net with diodes beside it, and
+# sign-off counts them as loads: on r26's ECO rebuffer67466, a buf_4, drove two buf_1 750 and
+# 1,490 um away with four diodes beside each (Metal3 and Metal4 at 740 times the gate area
+# against 200), fanout 10 against 8, and repair_design left it so through five rounds. Such
+# a net loses its diodes, and its sinks other than the one nearest the driver get a buf_4
+# beside that sink, where the wire leaves it for them; each of the two nets then carries a
+# part of the wire, and the round's antenna repair protects them anew.
+proc fanout_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^\s*(\S+)\s+\d+\s+\d+\s+(-?\d+\s+)?\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+set diode_nets 0
+set diode_buffers {}
+foreach name [fanout_violators] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK"} continue
+  set diodes {}
+  set sinks {}
+  lassign [iterm_xy $iterm] dx dy
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    if {[string match "*antenna*" [[[$load getInst] getMaster] getName]]} {
+      lappend diodes [[$load getInst] getName]
+    } else {
+      lassign [iterm_xy $load] x y
+      lappend sinks [list "[[$load getInst] getName]/[[$load getMTerm] getName]" [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    }
+  }
+  if {![llength $diodes]} continue
+  foreach diode $diodes {
+    disconnect_pin [$net getName] $diode/A
+    delete_instance $diode
+  }
+  set sinks [lsort -real -index 1 $sinks]
+  puts "kit ECO repair: $name drove [llength $sinks] sinks and [llength $diodes] antenna diodes; diodes removed"
+  if {[llength $sinks] > 1} {
+    lassign [lindex $sinks 0] near - x y
+    lappend diode_buffers [list $near $x $y [lmap sink [lrange $sinks 1 end] {lindex $sink 0}]]
+  }
+  incr diode_nets
+}
+# The removals leave the estimator's state inconsistent for insert_buffer (EST-0104), as the
+# clock moves do, so the extraction is read again first.
+if {$diode_nets} {
+  kit_reread_extraction
+  set index 0
+  foreach item $diode_buffers {
+    lassign $item near x y far
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $far] \
+      -location [list [microns $x] [microns $y]] -buffer_name kit_fanout_${eco_tag}_$index
+    puts "kit ECO repair: kit_fanout_${eco_tag}_$index beside $near takes [llength $far] sinks"
+    incr index
+  }
 }
 
 # DELAY CELLS ONLY FOR HOLD
