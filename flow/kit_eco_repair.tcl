@@ -323,69 +323,6 @@ if {$port_clock_moves} {
   kit_timing_summary "kit ECO repair $eco_tag after the clock moves" {slow fast}
 }
 
-# FANOUT FROM ANTENNA DIODES
-# The route stage's antenna repair protects each gate of a long net with diodes beside it, and
-# sign-off counts them as loads: on r26's ECO rebuffer67466, a buf_4, drove two buf_1 750 and
-# 1,490 um away with four diodes beside each (Metal3 and Metal4 at 740 times the gate area
-# against 200), fanout 10 against 8, and repair_design left it so through five rounds. Such
-# a net loses its diodes, and its sinks other than the one nearest the driver get a buf_4
-# beside that sink, where the wire leaves it for them; each of the two nets then carries a
-# part of the wire, and the round's antenna repair protects them anew.
-proc fanout_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_fanout -violators
-  set pins {}
-  foreach line [split [sta::redirect_string_end] "\n"] {
-    if {[regexp {^\s*(\S+)\s+\d+\s+\d+\s+(-?\d+\s+)?\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-  }
-  return [lsort -unique $pins]
-}
-set diode_nets 0
-set diode_buffers {}
-foreach name [fanout_violators] {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-  set net [$iterm getNet]
-  if {[$net getSigType] eq "CLOCK"} continue
-  set diodes {}
-  set sinks {}
-  lassign [iterm_xy $iterm] dx dy
-  foreach load [$net getITerms] {
-    if {[$load getIoType] ne "INPUT"} continue
-    if {[string match "*antenna*" [[[$load getInst] getMaster] getName]]} {
-      lappend diodes [[$load getInst] getName]
-    } else {
-      lassign [iterm_xy $load] x y
-      lappend sinks [list "[[$load getInst] getName]/[[$load getMTerm] getName]" [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
-    }
-  }
-  if {![llength $diodes]} continue
-  foreach diode $diodes {
-    disconnect_pin [$net getName] $diode/A
-    delete_instance $diode
-  }
-  set sinks [lsort -real -index 1 $sinks]
-  puts "kit ECO repair: $name drove [llength $sinks] sinks and [llength $diodes] antenna diodes; diodes removed"
-  if {[llength $sinks] > 1} {
-    lassign [lindex $sinks 0] near - x y
-    lappend diode_buffers [list $near $x $y [lmap sink [lrange $sinks 1 end] {lindex $sink 0}]]
-  }
-  incr diode_nets
-}
-# The removals leave the estimator's state inconsistent for insert_buffer (EST-0104), as the
-# clock moves do, so the extraction is read again first.
-if {$diode_nets} {
-  kit_reread_extraction
-  set index 0
-  foreach item $diode_buffers {
-    lassign $item near x y far
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $far] \
-      -location [list [microns $x] [microns $y]] -buffer_name kit_fanout_${eco_tag}_$index
-    puts "kit ECO repair: kit_fanout_${eco_tag}_$index beside $near takes [llength $far] sinks"
-    incr index
-  }
-}
-
 # DELAY CELLS ONLY FOR HOLD
 # With buf_8 and buf_16 banned, repair_design mended fanout violations with delay cells: on
 # r24 its round 1 put 18 sg13g2_dlygate4sd3_1 in data nets as fanout buffers, two of them in
@@ -399,6 +336,76 @@ if {[llength $delay_cells] == 0} { error "kit ECO repair: no delay cells in the 
 set_dont_use $delay_cells
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# FANOUT FROM ANTENNA DIODES
+# The route stage's antenna repair protects each gate of a long net with diodes beside it, and
+# sign-off counts them as loads. repair_design mends most such nets, but on r26's ECO it left
+# rebuffer67466, a buf_4 that drove two buf_1 750 and 1,490 um away with four diodes beside
+# each (Metal3 and Metal4 at 740 times the gate area against 200), fanout 10 against 8,
+# through five rounds. A net still over the limit after repair_design, with diodes among its
+# loads, keeps its sink nearest the driver; the other sinks get a buf_4 beside that sink,
+# where the wire leaves it for them, and each diode follows the sink nearest to it. The
+# diodes are moved, not removed: deleting them in the session stopped the round's antenna
+# repair with signal 11 (grt::RepairAntennas::setDiodeLoc).
+proc fanout_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^\s*(\S+)\s+\d+\s+\d+\s+(-?\d+\s+)?\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+set diode_nets 0
+foreach name [fanout_violators] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK"} continue
+  set diodes {}
+  set sinks {}
+  lassign [iterm_xy $iterm] dx dy
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    lassign [iterm_xy $load] x y
+    set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {[string match "*antenna*" [[[$load getInst] getMaster] getName]]} {
+      lappend diodes [list $pin $x $y]
+    } else {
+      lappend sinks [list $pin [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    }
+  }
+  if {![llength $diodes] || [llength $sinks] < 2} {
+    puts "kit ECO repair: $name over its fanout limit after repair_design, [llength $sinks] sinks and [llength $diodes] diodes; left"
+    continue
+  }
+  set sinks [lsort -real -index 1 $sinks]
+  lassign [lindex $sinks 0] near - nx ny
+  set far [lmap sink [lrange $sinks 1 end] {lindex $sink 0}]
+  # insert_buffer adds a number to the name that it is given.
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $far] \
+    -location [list [microns $nx] [microns $ny]] -buffer_name kit_fanout_${eco_tag}_$diode_nets
+  set far_net [get_name [get_nets -of_objects [get_pins [lindex $far 0]]]]
+  set buffer [get_name [get_cells -of_objects [get_pins -of_objects [get_nets $far_net] -filter "direction==output"]]]
+  set moved 0
+  foreach diode $diodes {
+    lassign $diode pin x y
+    set nearest ""
+    set best ""
+    foreach sink $sinks {
+      lassign $sink sink_pin - sx sy
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$best eq "" || $distance < $best} { set best $distance; set nearest $sink_pin }
+    }
+    if {$nearest eq $near} continue
+    disconnect_pin [$net getName] $pin
+    connect_pin $far_net $pin
+    incr moved
+  }
+  puts "kit ECO repair: $name drove [llength $sinks] sinks and [llength $diodes] antenna diodes; $buffer beside $near takes [llength $far] sinks and $moved diodes"
+  incr diode_nets
+}
+
 
 # CAPACITANCE ON EXTRACTED WIRES
 # repair_design finds a driver over its capacitance limit on the extracted wire, but mends
