@@ -52,7 +52,14 @@ $(ECO_DIR)/kit_eco_repaired.odb: $(ECO_DIR)/kit_eco_routed.odb FORCE
 	$(call kit_stage,kit_eco_repair,$< flow/kit_eco_repair.sh flow/kit_eco_repair.tcl flow/kit_eco_extract.tcl \
 	  flow/kit_eco_clock_check.tcl flow/kit_eco_clock.tcl flow/spef_drop_nets.py $(KIT_COMMON),NUM_CORES=$(NUM_CORES) flow/kit_eco_repair.sh)
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/kit_eco_repaired.odb FORCE
+# Delay cells for the register inputs that the rounds leave under their hold margin, on a
+# fresh extraction of the repaired database (flow/kit_eco_hold.tcl).
+$(ECO_DIR)/kit_eco_hold.odb: $(ECO_DIR)/kit_eco_repaired.odb FORCE
+	$(call kit_stage,kit_eco_hold,$< flow/kit_eco_hold.tcl flow/kit_eco_extract.tcl flow/spef_drop_nets.py $(KIT_COMMON), \
+	  ECO_DB=$< ECO_SPEF=$(ECO_DIR)/hold_before $(KIT_OPENROAD) flow/kit_eco_extract.tcl && \
+	  ECO_SPEF=$(ECO_DIR)/hold_before $(KIT_OPENROAD) flow/kit_eco_hold.tcl)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/kit_eco_hold.odb FORCE
 	$(call kit_stage,kit_eco_finish,$< flow/kit_eco_finish.tcl $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco_finish.tcl)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb FORCE

@@ -4,7 +4,7 @@ source flow/kit.tcl
 
 set ::MODE flow
 set ::clock_tree_built 1
-kit_load $eco_dir/kit_eco_repaired.odb {slow fast}
+kit_load $eco_dir/kit_eco_hold.odb {slow fast}
 
 # FILL AND VIEWS
 filler_placement $filler_cells

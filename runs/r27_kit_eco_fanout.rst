@@ -1,0 +1,108 @@
+r27: the kit-update ECO of r26 within the fanout limit
+=====================================================
+
+The kit-update ECO of r26 (record r26_fmt_synchronizer) ended its five repair
+rounds at setup +0.054 ns and hold +0.020 ns on the updated rules, with two
+output pins over the fanout limit of 8 at every round's start:
+
+.. code-block:: text
+
+   rebuffer67466/X                           8     10     -2 (VIOLATED)
+   clkbuf_2_2_0_clk_fmt_regs/X               8      9        (VIOLATED)
+
+Causes
+------
+
+Both were already in the routed ECO database (``kit_eco_routed.odb``), before
+the first repair round. Record r26 had put the second one down to a
+port-register clock move; the databases show otherwise.
+
+* ``clkbuf_2_2_0_clk_fmt_regs`` drove eight ``clkbuf_5_*__f`` leaves in the
+  frozen database. The ECO's placement stage splits each clock net over the
+  slew between its driver and clones of the driver on the same input net
+  (``flow/kit_eco_clock.tcl``). The split of ``clkbuf_5_16__f_clk_fmt_regs``
+  put its clone, ``clkbuf_kit_67``, on that full net as a ninth load. The
+  split never looked at the fanout of the net that its clones join, and
+  repair_design leaves clock nets alone.
+* ``rebuffer67466``, a ``sg13g2_buf_4`` of the placement stage's setup
+  repair, drove two ``sg13g2_buf_1`` at 750 and 1,490 um. The route stage's
+  antenna repair found Metal3 and Metal4 at 740 times the gate area against
+  200 at both gates, and put four ``sg13g2_antennanp`` diodes beside each
+  (218 diodes on 115 nets in all). The diodes count as loads. repair_design
+  mended 17 such nets in the first round but reported this one in every round
+  and left it.
+
+Fixes
+-----
+
+* ``flow/kit_eco_clock.tcl``: a split's clones stay within the fanout limit
+  of the net that they join. A net without room has its own driver split
+  first, when that is a buffer or an inverter, so that the half holding the
+  driver has room. Otherwise the clones are as many as the room allows, and
+  the stage prints that. On r26 the split of ``clkbuf_5_16__f`` now splits
+  ``clknet_2_2_0_clk_fmt_regs`` first: 252 clones and repeaters instead of
+  251, with the same rounds otherwise (213, 31, 9 and 4 nets over).
+* ``flow/kit_eco_repair.tcl``, in each repair round:
+
+  * the port-register clock move feeds the leaf buffer from the chosen stage
+    only if its input net has room. Otherwise it uses the nearest stage above
+    with room, then the nearest below.
+  * a clock net still over the limit is split in the same way.
+  * a net still over the limit after repair_design, with antenna diodes
+    among its loads, keeps the sink nearest its driver. The other sinks get a
+    ``sg13g2_buf_4`` beside that sink, and each diode goes with the sink
+    nearest to it.
+
+A probe on the round-5 database of r26's ECO (placement estimates only)
+split ``clknet_2_2_0_clk_fmt_regs`` into nets of five and five loads. It left
+``rebuffer67466`` driving its near sink, four diodes and the new buffer
+(fanout 6), and found no fanout violator after that.
+
+The first form of the diode step deleted the diodes and applied to every
+fanout violator before repair_design. On this run's first round it took the
+diodes off 18 nets, and the round's antenna repair then stopped with signal
+11 in ``grt::RepairAntennas::setDiodeLoc`` (``dbInst::getBBox``). A probe
+reproduced that on the routed ECO database. It started the incremental
+global route, deleted the eight diodes of ``rebuffer67466``'s net, routed the
+net again and ran ``repair_antennas``. The step now moves the diodes instead
+of deleting them, and runs only on what repair_design leaves.
+
+Run
+---
+
+``make signoff-eco SIGNOFF_ARGS="--record -j 8"`` at commit 1797f77, in the
+clone that built r26. The frozen database and the extraction of its wires
+were kept by their hashes. The ECO's stages then took: swaps and placement
+repair 586 s, route 1,806 s (118 antenna nets, 228 diodes), repair rounds
+3,500 s, finish 28 s, GDS 13 s. Each round's start, from the flow's
+extraction with the updated rules:
+
+.. code-block:: text
+
+   round 1 input kit_eco_routed.odb:   setup  0.068 hold -0.290 slew 2 capacitance 2 fanout 20 antenna 4
+   round 2 input kit_eco_repair1.odb:  setup -0.761 hold -0.207 slew 0 capacitance 0 fanout 1  antenna 0
+   round 3 input kit_eco_repair2.odb:  setup -0.032 hold -0.357 slew 0 capacitance 0 fanout 1  antenna 0
+   round 4 input kit_eco_repair3.odb:  setup  0.049 hold  0.018 slew 0 capacitance 0 fanout 0  antenna 0
+   kit_eco_repair.sh: kit_eco_repair3.odb meets its extraction; no further round
+
+The clock nets stayed under 150 ps at the typical corner in every round.
+
+* **Round 1.** It fed eight port registers' leaf buffers from higher up.
+  Three of them joined ``clknet_4_4_1_clk_core_regs``, which had room.
+  repair_design mended 19 of the 20 fanout pins, and the diode step took
+  ``rebuffer67466``:
+
+  .. code-block:: text
+
+     kit ECO repair: rebuffer67466/X drove 2 sinks and 8 antenna diodes; kit_fanout_kit_eco_repair1_067725 beside rebuffer67482/A takes 1 sinks and 4 diodes
+
+  The round's antenna repair put 18 diodes on 9 nets.
+* **Rounds 2 and 3.** Each started with one repair_design fanout buffer at 9
+  loads, which that round mended (``fanout67722``, then ``fanout68171``).
+  These come from the diode that the previous round's antenna repair put on
+  a net of 8. Round 2 moved one more leaf.
+* **Round 3.** Its result met the extraction, so the stage ended there.
+
+The rounds' own figures still miss the next extraction by up to 0.8 ns of
+setup (round 2's start). That is the open estimate of moved clock leaves
+(record r25), which the later rounds repaired.
