@@ -187,9 +187,10 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 | step | script | what it does |
 |---|---|---|
 | extraction | `flow/kit_eco_extract.tcl` | frozen wires extracted with the platform's and the updated rules, timing per corner |
-| swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers, repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
+| swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers (a net without room for the clones within the fanout limit of 8 has its own driver split first), repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
-| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path, slew and capacitance without delay cells (an output still over its limit on the extracted wire takes the next allowed drive), then setup with 50 ps in hand and hold in up to four passes, each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again through an incremental global route and an antenna round |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner or over the fanout limit split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path (from a stage whose net has room for it), slew and capacitance without delay cells (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, then setup with 50 ps in hand and hold in up to four passes, each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again through an incremental global route and an antenna round |
+| hold stage | `flow/kit_eco_hold.tcl`, `flow/kit_eco_extract.tcl` | a fresh extraction of the repaired database; each register input under the rounds' 0.02 ns hold margin at either corner, with more than 0.5 ns of setup, gets a delay cell beside its register; the touched nets routed again |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
 The layer capacitance of the updated LEF is written into the database's
@@ -213,7 +214,7 @@ Metal1 of the new pin. `make kit-eco-keep-test` checks those procedures on
 boxes of known outcome, and `make kit-eco-keep-test-negative` shows the test
 rejecting three broken copies.
 
-What the runs showed (records r20 to r25 in `runs/`):
+What the runs showed (records r20 to r27 in `runs/`):
 
 * r21 (on r17) and r22 (on r19) strip about a third of the routed nets, nearly
   all for a Via1 landing that a wider flip-flop or a smaller buffer no longer
@@ -248,6 +249,15 @@ What the runs showed (records r20 to r25 in `runs/`):
 * A probe of repair_timing on routed databases stopped this OpenROAD build
   with signal 11 in the global router's callback unless the incremental
   global route had been started first; the repair rounds start it.
+* r26's ECO ended with two pins over the fanout limit: a clock split had
+  put a clone on a full net, and a route-stage repair buffer drove 8 antenna
+  diodes that repair_design would not mend. r27 keeps clock splits and
+  port-register moves within the limit and gives such a diode net a buffer
+  for its far sinks. Its rounds met the extraction after three, but
+  sign-off read one hold path 18 ps lower than the flow, at -0.0002 ns, so
+  the hold stage now follows the rounds (record r27). Deleting diodes in a
+  round's session stopped the antenna repair with signal 11, so the rounds
+  move diodes and never delete them.
 
 ## Layout of the repository
 
