@@ -380,6 +380,15 @@ ECO's Liberty models are written as in section Timing model, from wires
 extracted with the updated rules; the figures of that section are r19's
 models, not the ECO's.
 
+The views of r27, the kit-update ECO of r26 (record r27_kit_eco_fanout), were
+built the same way in 398 s and passed the same check, the clock-to-output
+order included on all 95 outputs (``fmt_chk_ready`` 1.440, 2.287 and
+3.787 ns at fast, typical and slow, against 1.080, 1.632 and 2.604 ns on
+r26's frozen views, since the ECO's trees are of ``sg13g2_buf_4``). A flat timing
+run of them (``wsb.v``, the slow SPEF and ``wsb_func.sdc``, in OpenSTA with the
+slow libraries) gave setup WNS +0.049 ns and hold WNS +0.035 ns, and
+``check_setup`` reported nothing.
+
 Kit update
 ----------
 

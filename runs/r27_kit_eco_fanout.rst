@@ -106,3 +106,56 @@ The clock nets stayed under 150 ps at the typical corner in every round.
 The rounds' own figures still miss the next extraction by up to 0.8 ns of
 setup (round 2's start). That is the open estimate of moved clock leaves
 (record r25), which the later rounds repaired.
+
+First sign-off and the hold stage
+---------------------------------
+
+The stage's result went through finish and GDS, and sign-off started with
+``--record -j 8``. Its slack check failed on one endpoint, in both modes, at
+the fast corner:
+
+.. code-block:: text
+
+   FAIL  slack        37 of 39 items passed, 302 s
+         fail hold/func/fast_1p32V_m40C: -0.00025 ns (at least 0), u_ingest.decide_offset[14]$_DFF_P_/Q to u_ingest.s3_entry[20]$_SDFF_PP0_/D; 1 of 38310 endpoints miss, by 0.00025 ns in all
+         fail hold/shift/fast_1p32V_m40C: -0.000231 ns (at least 0), (the same path)
+
+Its other 27 checks had passed, LVS included. DRC was still running when the
+run was stopped, together with a release run that had been started beside it.
+
+On the flow's extraction of the same database, that path read +0.0176 ns,
+the worst hold at either corner. Every other endpoint read +0.0202 ns or
+more. The two readings of the path, stage by stage, differ in the clocks:
+
+.. code-block:: text
+
+                                   flow extraction   sign-off
+   launch clock at decide_offset   1.7377 ns         1.8059 ns
+   capture clock at s3_entry       2.2455 ns         2.3509 ns
+   reconvergence pessimism         -0.1128 ns        -0.1167 ns
+   slack                           +0.0176 ns        -0.0002 ns
+
+Sign-off's delays run 4 to 5% over the flow's on both clock paths. The capture
+clock arrives 0.5 ns after the launch clock, through ``clkbuf_4_4_1`` (229 fF,
+7 loads), whose net took three leaves in round 1. So the later capture gains
+18 ps more than the launch. The cause of the 4 to 5% was not found: the flow
+and sign-off use the same rules, with 0.88 times their capacitance at the
+fast corner.
+
+The repair rounds stop as soon as the extraction reads hold at 0 or more,
+though they repair hold to 0.02 ns. The new hold stage
+(``flow/kit_eco_hold.tcl``, commit 7e0f16c) runs after them, on a fresh
+extraction of the repaired database. Each register input under 0.02 ns at
+either corner, with more than 0.5 ns of setup, gets a
+``sg13g2_dlygate4sd1_1`` of its own, as the rounds' last step does for inputs
+under 0. Only the touched nets are routed again. On r27 it took 683 s,
+extraction included:
+
+.. code-block:: text
+
+   kit ECO hold: 1 register inputs under 0.02 ns of hold
+   kit ECO hold: u_ingest.s3_entry[20]$_SDFF_PP0_/D hold 0.0176 ns, setup 1.341 ns; gets a sg13g2_dlygate4sd1_1
+   kit ECO hold: u_ingest.s3_entry[20]$_SDFF_PP0_/D now hold 0.0882 ns, setup 1.109 ns (worst corners)
+   kit ECO hold stage after 1 delay cells, 2 changed nets estimated: fast setup WNS 3.302 TNS 0.000 hold WNS 0.020 TNS 0.000
+
+The detailed router ended at 0 violations, with 0 antenna nets.
