@@ -163,9 +163,10 @@ the slow corner:
    rebuffer67466/X                           8     10     -2 (VIOLATED)
    clkbuf_2_2_0_clk_fmt_regs/X               8      9        (VIOLATED)
 
-The second is a clk_fmt tree buffer that took one more load when a round fed
-a port register's leaf buffer from higher up its clock path: that move does
-not check the fanout of the net that it joins. The first is a repair buffer
+The second is a clk_fmt tree buffer with one load too many. This record
+first put it down to a round's port-register clock move. Record
+r27_kit_eco_fanout found it already in the routed ECO database: the
+placement stage's clock split had put a clone on that full net. The first is a repair buffer
 that repair_design found in round 5 and did not mend. Sign-off's electrical
 check counts fanout, so the ECO of r26 is expected to fail there until both
 are mended; its sign-off run had not ended when this record was written.

@@ -120,8 +120,10 @@ the fast corner:
          fail hold/func/fast_1p32V_m40C: -0.00025 ns (at least 0), u_ingest.decide_offset[14]$_DFF_P_/Q to u_ingest.s3_entry[20]$_SDFF_PP0_/D; 1 of 38310 endpoints miss, by 0.00025 ns in all
          fail hold/shift/fast_1p32V_m40C: -0.000231 ns (at least 0), (the same path)
 
-Its other 27 checks had passed, LVS included. DRC was still running when the
-run was stopped, together with a release run that had been started beside it.
+Its other 26 checks that printed had passed, LVS included. A release run
+was started beside it while its DRC ran. The kernel's out-of-memory killer
+then ended the record run's Python process (12 GB resident). Its orphaned
+DRC processes were stopped later, together with the release run.
 
 On the flow's extraction of the same database, that path read +0.0176 ns,
 the worst hold at either corner. Every other endpoint read +0.0202 ns or
@@ -159,3 +161,68 @@ extraction included:
    kit ECO hold stage after 1 delay cells, 2 changed nets estimated: fast setup WNS 3.302 TNS 0.000 hold WNS 0.020 TNS 0.000
 
 The detailed router ended at 0 violations, with 0 antenna nets.
+
+Sign-off of the result
+----------------------
+
+``make signoff-eco SIGNOFF_ARGS="--record -j 8"`` at commit 7e0f16c kept
+every earlier stage by its hash and ran the hold stage (683 s), finish (29 s)
+and GDS (13 s). Then it started sign-off with ``--record``. A release run
+(``--release -j 6 --out build/signoff_release_wsb_eco``) was started beside
+it 17 minutes later and ended in 1,404 s:
+
+.. code-block:: text
+
+   PASS  design, size, placement, structure, bench, antenna, crossings, equiv, grid,
+         parasitics, electrical, corners, slack (39 of 39), frozen, exceptions,
+         constrained, clocks, sdc, coverage, routing, drc, macros, lvs, gatesim, power,
+         mutants, rtl, ir, goals, record (19 of 19)
+   N/A   lock (no lock folder beside the clone), rebuilt, levels, faults
+   SIGNOFF PASS wsb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+   slack     setup func slow +0.0494 ns (u_slot_manager.cand_low_q[8] to group_head_q[0][35])
+             hold func fast +0.0106 ns, shift fast +0.0106 ns (g_zone[190].head_q[7] to group_head_q[1][37])
+             hold func typ +0.0194 ns, slow +0.0349 ns; setup shift slow +5.250 ns
+   clocks    clock slew 112.16 ps at typ (at most 150); port skew at slow 0.356 ns (clk_core)
+             and 0.173 ns (clk_fmt), at most 0.5
+   drc       590 KLayout rules, clean; the kit's extra rules are not run in a release
+             of over 10,000 cells; density not checked
+   lvs       341,538 instances, 119,112 nets and 240 ports compared; SRAMs as black boxes
+   ir        VDD 0.143 %, VSS 0.141 % (est.: SRAM grids as abstracts); power 101.0 mW
+   size      cell area 2.144 mm2, wire 8.63 m, 0 router violations
+
+Its record check compared the run with the ``wsb_eco`` rows then in
+``runs/signoff.csv``, r25's, and all 19 figures lay within 2%.
+
+The ``--record`` run had passed 27 checks, LVS included, when the kernel's
+out-of-memory killer ended it as the release run grew (two runs of about
+12 GB each and their tools, on 47 GB). So r27's figures are not in
+``runs/signoff.csv``. A new ``--record`` run was started alone and had not
+ended when this record was written.
+
+The same make went on with the project's own checks:
+
+.. code-block:: text
+
+   PASS banned cells: none of 9 masters is used          (database 341,538 and netlist 119,099 instances)
+   PASS frozen layout: macros and supply wiring of build/eco/final.odb equal build/flow/final.odb
+   kit ECO report: PASS                                   (func, shift, typ on the updated rules)
+   clock clk_core corner slow: 17786 register clock pins, insertion 3.813 to 5.679 ns, mean 4.474 ns, late-arrival spread 1.464 ns
+   clock clk_fmt corner slow: 478 register clock pins, insertion 1.941 to 2.364 ns, mean 2.096 ns, late-arrival spread 0.219 ns
+   clock-report: FAIL (slow), PASS (fast)
+
+The clock report fails at the slow corner as the frozen design's does, and by
+more, since the ECO's trees are of ``sg13g2_buf_4`` (signoff/pending,
+``clock_report``). The hand-off views of r27 were built and checked
+(*Epsomite-WSB integration notes*, section Hand-off views).
+
+Open
+----
+
+* r27's ``--record`` run, and with it the DRC of the kit's extra rules,
+  which a release run leaves out.
+* The cause of sign-off's 4 to 5% higher delays on the ECO's clock paths,
+  against the flow's extraction with the same rules.
+* The moved clock leaves' estimate (record r25), which still costs the
+  rounds up to 0.8 ns of setup between their own figures and the next
+  extraction.

@@ -107,6 +107,11 @@ r25    f4d7068   kit-update  +0.082 ns    0.000 ns     +0.020    0         0    
 r26    be0c6dd   sign-off    +0.2839 ns   0.000 ns     +0.0109   0         0     2.29 mm2
                  (whole)                               (fast)                    routed
                  (32)
+r27    7e0f16c   kit-update  +0.0494 ns   0.000 ns     +0.0106   0         0     2.14 mm2
+                 ECO of                                (fast)                    routed
+                 r26,
+                 release
+                 run (33)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -209,6 +214,12 @@ r26_fmt_synchronizer). Whole sign-off run with ``--record``: SIGNOFF PASS,
 29 checks (the lock not applicable in that clone), and its release run
 passed, 30 checks; the kit-update ECO of r26
 was still in its repair rounds when the table was written.
+(33) r26's kit-update ECO again, with clock splits, port-register clock
+moves and antenna-diode nets kept within the fanout limit, three repair
+rounds and the new hold stage (one delay cell) (record r27_kit_eco_fanout).
+Sign-off with ``--release``: SIGNOFF PASS wsb_eco, 30 checks; the
+``--record`` run beside it was ended by the out-of-memory killer after 27
+passed checks.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -272,5 +283,7 @@ The records:
 * r26_fmt_synchronizer.rst: the clk_fmt reset synchronizer moved to its
   domain, the tree-stage probes for both clocks, and the rebuilt frozen
   design with its sign-off run.
+* r27_kit_eco_fanout.rst: the kit-update ECO of r26 within the fanout
+  limit, the flow-to-sign-off hold gap, the hold stage and the sign-off run.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r26.

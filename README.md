@@ -23,20 +23,40 @@ commit. clk_fmt now meets its own skew target
 clk_core tree and the routed utilization, below), so the design is not signed
 off at all of its targets. Its release run (`--release`, after the record) passed as well: `SIGNOFF PASS wsb`, 30 checks, with the record check matching the 19 figures of `runs/signoff.csv`.
 
-The kit-update ECO of r26 is not signed off yet. Its five repair rounds ended
-at setup +0.054 ns and hold +0.020 ns on the updated rules, with two fanout
-pins over the limit: a clk_fmt tree buffer that a port-register clock move
-gave a ninth load (the move does not check the fanout of the net that it
-joins) and a repair buffer with ten (record r26); its sign-off run had not
-ended at this commit. The last ECO that passed is that of r24 (`wsb_eco`, run
-r25, the repair rounds of commit f4d7068): no banned cell, the frozen macros
-and grid kept, equivalent to the frozen netlist, `SIGNOFF PASS wsb_eco` with
-`--record` (30 checks; setup +0.0821 ns, hold +0.0095 ns, clock slew 147.0
-ps, port skew 0.304 and 0.371 ns, DRC clean, LVS match) and its release run
-passed. **Release 1.0** remains the RTL, flow and sign-off configuration of
-commit 7d139bf, which built and signed off r24 and that ECO in one clean
-clone; `runs/signoff.csv` keeps its `wsb_eco` rows, while its `wsb` rows now
-hold r26's figures (r24's are in the file's history at commit 6815753).
+The kit-update ECO of r26 is run r27 (record `runs/r27_kit_eco_fanout.rst`,
+ECO flow of commit 7e0f16c). r26's first ECO had ended with two pins over
+the fanout limit: a clock split had put a clone on a full net, and a repair
+buffer drove eight antenna diodes. The flow now keeps both within the limit.
+r27's repair rounds met the extraction after three rounds. Sign-off then
+read one hold path at -0.0002 ns, 18 ps under the flow's own reading, and a
+new hold stage after the rounds gave that register input a delay cell.
+
+On the result, `signoff run signoff/wsb_eco.toml --release` gave `SIGNOFF
+PASS wsb_eco`: 30 checks; setup +0.0494 ns, hold +0.0106 ns, clock slew
+112.2 ps, port skew 0.356 ns (clk_core) and 0.173 ns (clk_fmt), DRC clean
+(590 rules, the kit's extra rules not run in a release), LVS match, IR 0.143%
+est., power 101.0 mW. Its record check matched the 19 `wsb_eco` figures of
+`runs/signoff.csv`, which are still r25's.
+
+The `--record` run on the same database passed its first 27 checks, LVS
+included. The kernel's out-of-memory killer ended it when the release run
+started beside it (each held about 12 GB). So r27's figures are not yet in
+`runs/signoff.csv`. A new `--record` run was started alone at this commit and
+had not ended.
+
+The project's own ECO checks pass: no banned cell, macros and supply wiring
+equal to the frozen design's, and timing on the updated rules in both modes.
+The ECO's clock trees miss the clock report's targets by more than the frozen
+ones (below).
+
+**Release 1.0** stays the RTL, flow and sign-off configuration of commit
+7d139bf, which built and signed off r24 and its ECO r25 in one clean clone.
+r26 and r27 both passed sign-off in one clone: the frozen flow of be0c6dd,
+with the stages up to placement kept by their hashes from r24's clean build,
+and the ECO flow of 7e0f16c. They are not yet a release, since r27's record
+run has not ended. `runs/signoff.csv` keeps r25's `wsb_eco` rows, and its
+`wsb` rows hold r26's figures (r24's are in the file's history at commit
+6815753).
 
 The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
@@ -75,6 +95,15 @@ Open, with the best figure and cause (rows of `signoff/pending`):
   figures (hold down to -0.49 ns after r25's rounds 1 and 2). The rounds
   repair it, and the stage took five of them; the estimate itself is not
   mended (record r25).
+* Sign-off reads the kit-update ECO's delays 4 to 5% over the flow's
+  extraction with the same rules, on the clock paths too, so a hold path
+  whose capture clock arrives well after its launch clock loses about 18 ps
+  from the flow's figure (r27). The cause was not found. The hold stage
+  gives every register input under 0.02 ns a delay cell (record r27).
+* On the ECO's trees of buf_4 (r27, slow corner) clk_core reaches its
+  registers at 3.813 to 5.679 ns (spread 1.464 ns) and clk_fmt spreads
+  0.219 ns, against the targets of 2.5, 0.30 and 0.20 ns; sign-off's clock
+  slew and port skew pass.
 * The LEF abstract of the views leaves a 10.71 um strip along the south edge
   without obstructions (*Epsomite-WSB integration notes*).
 
@@ -86,8 +115,8 @@ The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
 Sign-off figures of the frozen design are from the whole run of `signoff run
 signoff/wsb.toml` on r26's final database (RTL 269840d, flow of commit
 be0c6dd), slow corner at 1.12 times the extracted capacitance, fast corner at
-0.88 times, 5% OCV. The kit-update ECO rows are those of release 1.0 (r25,
-the ECO of r24).
+0.88 times, 5% OCV. The kit-update ECO rows are from r27, the ECO of r26
+(flow of commit 7e0f16c), and its release run.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -114,10 +143,11 @@ the ECO of r24).
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
 | standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; 117,714 instances placed, fill aside | sign-off of r26 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed; lock, frozen, rebuilt, levels and record not applicable, the lock for want of a lock folder beside the clone); release run passed (30 checks) | `signoff run` on r26 |
-| kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist (27,215 in r24) | `make check-banned`, r25 (ECO of r24), f4d7068 |
-| kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r25 |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0821 ns (slow), hold +0.0095 ns (fast); slew, capacitance and fanout met; clock slew 147.0 ps; port skew 0.304 ns (clk_core) and 0.371 ns (clk_fmt) at slow | sign-off of r25, f4d7068 |
-| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco (30 checks passed; DRC clean, LVS match, IR 0.142% est., power 101.3 mW); release run passed | `signoff run` on r25, 7d139bf |
+| kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist | `make check-banned`, r27 (ECO of r26), 7e0f16c |
+| kit-update ECO: macros and grid | as frozen | macros and supply wiring equal to r26's | `make check-frozen-layout`, r27 |
+| kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r27 |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0494 ns (slow), hold +0.0106 ns (fast); slew, capacitance and fanout met; clock slew 112.2 ps; port skew 0.356 ns (clk_core) and 0.173 ns (clk_fmt) at slow | sign-off of r27, 7e0f16c |
+| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco with `--release` (30 checks passed; DRC clean, LVS match, IR 0.143% est., power 101.0 mW); the `--record` run was ended by the out-of-memory killer after 27 checks had passed | `signoff run` on r27, 7e0f16c |
 
 Earlier databases are described in `runs/`: r19 (the first that passed
 sign-off, setup +0.092 ns, hold +0.006 ns), r16 on the old floorplan and r17
