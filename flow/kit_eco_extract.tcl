@@ -7,6 +7,7 @@ source flow/kit.tcl
 # the routed wires, which the detailed router then misreads, so the database is not written.
 # The updated rules are nominal. The slow corner takes 1.12 times their capacitance and the
 # fast corner 0.88 times, as sign-off does; the typical corner takes them as they are.
+# Until run r27 the fast corner took 0.786 times (below).
 set database $::env(ECO_DB)
 set spef $::env(ECO_SPEF)
 set corners {slow typ fast}
@@ -16,12 +17,17 @@ kit_load $database $corners
 
 # ECO_RULES gives other rules, such as the platform's for the figures before the update.
 set rules [expr {[info exists ::env(ECO_RULES)] ? $::env(ECO_RULES) : $kit_rules}]
+# adjust_rc scales the extracted values, whatever an earlier call set, so each corner names
+# its own factor (flow/spef_scale.tcl, which checks the written files).
 extract_parasitics -ext_model_file $rules
 write_spef ${spef}_typ.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef ${spef}_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef ${spef}_fast.spef
+source flow/spef_scale.tcl
+check_spef_scale ${spef}_typ.spef ${spef}_slow.spef 1.12
+check_spef_scale ${spef}_typ.spef ${spef}_fast.spef 0.88
 foreach corner $corners { read_spef -corner $corner ${spef}_$corner.spef }
 kit_timing_summary "extracted [file tail $database] with [file tail [file dirname [file dirname $rules]]]/[file tail $rules]" $corners
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off function checks, bridge unit test, flow through placement, early sign-off, floorplan.
+# Landing checks: sign-off function checks, bridge and SPEF-scale unit tests, flow through placement, early sign-off, floorplan.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -27,6 +27,10 @@ function_pid=$!
 # BRIDGE UNIT TEST
 tests/unit/run_bridge.sh > build/ci/unit_bridge.log 2>&1
 record unit_bridge $?
+
+# SPEF CORNER SCALE UNIT TEST
+tclsh tests/unit/spef_scale_test.tcl > build/ci/unit_spef_scale.log 2>&1
+record unit_spef_scale $?
 
 # FLOW THROUGH GLOBAL PLACEMENT
 make ci-flow > build/ci/flow_global_place.log 2>&1
