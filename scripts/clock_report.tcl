@@ -19,8 +19,12 @@ load_stage $database $corner
 set_propagated_clock [all_clocks]
 set rules [expr {[info exists ::env(CLOCK_RULES)] ? $::env(CLOCK_RULES) : "$platform_dir/IHP_rcx_patterns.rules"}]
 if {![file exists $rules]} { error "extraction rules $rules missing" }
-# The extraction rules at their first corner, for both library corners.
+# The extraction rules are nominal. As sign-off does, the slow corner takes 1.12 times the
+# extracted capacitance and the fast corner 0.88 times (until run r28 both took the
+# extraction as it was, which put the slow corner's arrivals a little early).
 extract_parasitics -ext_model_file $rules
+set cap_factor [dict get {slow 1.12 fast 0.88} $corner]
+adjust_rc -cc_factor $cap_factor -gndc_factor $cap_factor
 set spef [file rootname $database]_clock_report_$corner.spef
 write_spef $spef
 read_spef $spef
