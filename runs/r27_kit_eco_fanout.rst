@@ -140,9 +140,11 @@ more. The two readings of the path, stage by stage, differ in the clocks:
 Sign-off's delays run 4 to 5% over the flow's on both clock paths. The capture
 clock arrives 0.5 ns after the launch clock, through ``clkbuf_4_4_1`` (229 fF,
 7 loads), whose net took three leaves in round 1. So the later capture gains
-18 ps more than the launch. The cause of the 4 to 5% was not found: the flow
-and sign-off use the same rules, with 0.88 times their capacitance at the
-fast corner.
+18 ps more than the launch. The flow and sign-off use the same rules, and
+both meant to take 0.88 times their capacitance at the fast corner. The cause
+was found later (record r29_kit_eco_fast_scale): the flow's fast corner took
+0.786 times, since adjust_rc scales the extraction and not the last
+adjustment.
 
 The repair rounds stop as soon as the extraction reads hold at 0 or more,
 though they repair hold to 0.02 ns. The new hold stage
@@ -197,8 +199,26 @@ Its record check compared the run with the ``wsb_eco`` rows then in
 The ``--record`` run had passed 27 checks, LVS included, when the kernel's
 out-of-memory killer ended it as the release run grew (two runs of about
 12 GB each and their tools, on 47 GB). So r27's figures are not in
-``runs/signoff.csv``. A new ``--record`` run was started alone and had not
-ended when this record was written.
+``runs/signoff.csv``.
+
+A third ``--record`` run (``make signoff-eco SIGNOFF_ARGS="--record -j 8"``,
+the same clone and databases, nothing else of its size beside it) was ended
+with the session that started it. A fourth, alone again, ended in 5,509 s of
+DRC:
+
+.. code-block:: text
+
+   PASS  design, size, placement, bench, structure, antenna, grid, equiv, crossings,
+         parasitics, electrical, corners, slack (39 of 39), macros, frozen, exceptions,
+         constrained, clocks, sdc, coverage, power, routing, gatesim, mutants, ir, rtl,
+         lvs, drc (3 of 3, 5,509 s, the kit's extra rules included), goals
+   N/A   lock (no lock folder beside the clone), rebuilt, levels, faults,
+         record (17 figures were written to runs/signoff.csv, not compared)
+   SIGNOFF PASS wsb_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+It wrote r27's figures over r25's ``wsb_eco`` rows of ``runs/signoff.csv``:
+setup +0.049357 ns, hold +0.010595 ns, cell area 2.1441e+06 um2, power
+101.015 mW, wire 8.63038e+06 um.
 
 The same make went on with the project's own checks:
 
@@ -219,10 +239,9 @@ more, since the ECO's trees are of ``sg13g2_buf_4`` (signoff/pending,
 Open
 ----
 
-* r27's ``--record`` run, and with it the DRC of the kit's extra rules,
-  which a release run leaves out.
-* The cause of sign-off's 4 to 5% higher delays on the ECO's clock paths,
-  against the flow's extraction with the same rules.
+* The cause of sign-off's 4 to 5% higher delays on the ECO's clock paths was
+  found and mended after this run (record r29_kit_eco_fast_scale); r27 was
+  built by the flow of 7e0f16c, before the fix.
 * The moved clock leaves' estimate (record r25), which still costs the
   rounds up to 0.8 ns of setup between their own figures and the next
   extraction.

@@ -219,7 +219,8 @@ moves and antenna-diode nets kept within the fanout limit, three repair
 rounds and the new hold stage (one delay cell) (record r27_kit_eco_fanout).
 Sign-off with ``--release``: SIGNOFF PASS wsb_eco, 30 checks; the
 ``--record`` run beside it was ended by the out-of-memory killer after 27
-passed checks.
+passed checks. A later ``--record`` run alone: SIGNOFF PASS wsb_eco, 29
+checks, the kit's extra DRC rules included; figures in signoff.csv.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -285,5 +286,8 @@ The records:
   design with its sign-off run.
 * r27_kit_eco_fanout.rst: the kit-update ECO of r26 within the fanout
   limit, the flow-to-sign-off hold gap, the hold stage and the sign-off run.
+* r29_kit_eco_fast_scale.rst: the cause of that gap (the fast corner's
+  capacitance at 0.786 in place of 0.88 times the extraction), its fix and
+  check, and the kit-update ECO of r26 on the mended flow.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r26.

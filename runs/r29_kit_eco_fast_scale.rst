@@ -1,0 +1,94 @@
+r29: the kit-update ECO of r26 with the fast corner at 0.88
+==========================================================
+
+Record r27 left one cause open: on the kit-update ECO, sign-off's delays ran
+4 to 5% over the flow's on the clock paths at the fast corner, so one hold
+path read 18 ps lower at sign-off than in the flow. This record finds the
+cause, mends it in the kit-update ECO's extraction and runs the ECO of r26
+again on the mended flow.
+
+Cause
+-----
+
+On r27's final ECO database, sign-off's worst hold path at the fast corner
+(``u_slot_manager.g_zone[190].head_q[7]`` to ``group_head_q[1][37]``, +0.0106
+ns) read +0.0263 ns on the flow's extraction. Stage by stage the loads
+differ, not the cells:
+
+.. code-block:: text
+
+                                            flow extraction   sign-off (release run of r27)
+   clk_core input net, load                 31.8 fF           35.1 fF
+   clkbuf_kit_229/X, load                   82.1 fF           91.5 fF
+   launch clock at head_q[7]/CLK            1.6658 ns         1.7335 ns
+   capture clock at group_head_q/CLK        2.1148 ns         2.2075 ns
+   slack                                    +0.0263 ns        +0.0106 ns
+
+Both extract with the updated rules, and the typical corner's SPEF gives the
+clk_core input net 0.0352544 pF in both. Sign-off's fast SPEF holds the same
+values with ``*C_UNIT 0.88 PF``, so 0.0310 pF. The flow's
+(``flow/kit_eco_extract.tcl``) gives 0.0276999 pF, 0.786 times the typical
+value, while its slow SPEF gives 0.039485 pF, 1.12 times. The script wrote the
+slow SPEF after ``adjust_rc -cc_factor 1.12 -gndc_factor 1.12`` and the fast
+one after a second call with 0.88 / 1.12, taking the factors as cumulative.
+adjust_rc scales the extraction itself, whatever an earlier call set, so the
+fast corner got 0.786 times the extracted capacitance, 10.7% under sign-off's.
+The same chain is in the frozen flow's post-route repair
+(``flow/eco_extract.tcl``): r26's rounds read the fast corner at 0.786 times
+too (its ``eco3_before`` SPEFs: 0.081975 and 0.057508 pF on that net).
+
+A first guess was the vias. The platform's ``setRC.tcl`` sets each via's
+resistance with ``set_layer_rc -via`` and no corner, which OpenROAD also
+writes into the database's technology, so the flow's databases carry 2.0 ohm
+a cut on Via1 to Via4 where the LEF gives 20 (sign-off sets the LEF's values
+before it extracts). A probe extracted r27's ECO database with each value in
+turn: the two SPEFs were equal but for their date line, so the extraction
+does not read that value, and the guess was dropped.
+
+Fix
+---
+
+Commit 6bd5243:
+
+* ``flow/kit_eco_extract.tcl`` writes the fast SPEF after ``adjust_rc
+  -cc_factor 0.88 -gndc_factor 0.88``.
+* ``flow/spef_scale.tcl`` (``check_spef_scale``) compares the total
+  capacitance of the first 1,000 nets of each scaled SPEF with the typical
+  one and stops the stage unless the ratio is the corner's factor within
+  0.2%. The extraction runs it on every slow and fast SPEF it writes. On
+  r27's ``final`` SPEFs it passes the slow one (1.1200) and rejects the fast
+  one (0.7857 against 0.8800).
+* ``tests/unit/spef_scale_test.tcl``, in CI, passes copies at 1.12 and 0.88
+  and rejects a copy at 0.786, a slow copy taken for a fast one, another net
+  order and a file without nets. With the ratio test taken out of the check,
+  the test fails on the first two of those.
+
+The frozen flow keeps its chain, since it built the frozen database r26,
+which sign-off passed (hold +0.0109 ns at fast, on 0.88). Changing
+``flow/eco_extract.tcl`` would change r26's post-route repair and so the
+frozen design.
+
+The project's clock report (``scripts/clock_report.tcl``, commit 766a14e) took
+the nominal extraction at both corners. It now takes 1.12 times the
+capacitance at slow and 0.88 at fast, as sign-off's corners do. On r26 at slow
+that moves clk_core from 2.495 to 3.494 ns (spread 0.737) to 2.581 to 3.629
+ns (spread 0.776), and clk_fmt's spread from 0.085 to 0.083 ns.
+
+Run
+---
+
+``make build/eco/final.gds`` at commit 6bd5243, in a clone whose ``build/flow``
+and ``build/kit`` are r26's frozen database and kit update (hard links): every
+frozen stage and the kit were kept by their hashes, and every ECO stage ran
+again, since ``flow/kit_eco_extract.tcl`` and ``flow/spef_scale.tcl`` are
+inputs of all of them. The extraction of the frozen wires now reads, with the
+platform's rules, the same figures as r26's sign-off:
+
+.. code-block:: text
+
+   spef scale: frozen_platform_fast.spef is 0.8800 times frozen_platform_typ.spef over 1000 nets (expected 0.8800), PASS
+   extracted final.odb with platforms/IHP_rcx_patterns.rules: fast setup WNS 3.486 TNS 0.000 hold WNS 0.011 TNS 0.000
+   ECO_STATE setup 0.284 hold 0.011 slew 0 capacitance 0 fanout 0 antenna 0
+
+against +0.2839 and +0.0109 ns at r26's sign-off, where the old chain read
+hold +0.019 ns.

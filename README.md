@@ -35,14 +35,22 @@ On the result, `signoff run signoff/wsb_eco.toml --release` gave `SIGNOFF
 PASS wsb_eco`: 30 checks; setup +0.0494 ns, hold +0.0106 ns, clock slew
 112.2 ps, port skew 0.356 ns (clk_core) and 0.173 ns (clk_fmt), DRC clean
 (590 rules, the kit's extra rules not run in a release), LVS match, IR 0.143%
-est., power 101.0 mW. Its record check matched the 19 `wsb_eco` figures of
-`runs/signoff.csv`, which are still r25's.
+est., power 101.0 mW. A `--record` run on the same database, alone on the
+machine, gave `SIGNOFF PASS wsb_eco` (29 checks, the kit's extra DRC rules
+included, 5,509 s) and wrote r27's figures into `runs/signoff.csv`. Two
+earlier `--record` runs had been ended by the out-of-memory killer beside the
+release run, and a third by the end of its session.
 
-The `--record` run on the same database passed its first 27 checks, LVS
-included. The kernel's out-of-memory killer ended it when the release run
-started beside it (each held about 12 GB). So r27's figures are not yet in
-`runs/signoff.csv`. A new `--record` run was started alone at this commit and
-had not ended.
+The 18 ps between the flow's hold figure and sign-off's on r27 had a cause in
+the flow: its extraction wrote the fast corner's SPEF at 0.786 times the
+extracted capacitance, not 0.88, since `adjust_rc` scales the extraction and
+not the last adjustment (record `runs/r29_kit_eco_fast_scale.rst`). The
+kit-update ECO's extraction takes 0.88 since commit 6bd5243 and checks each
+corner's scale. r29, the ECO of r26 again on that flow, was being built at
+this commit; r27 was built by the flow of 7e0f16c. The frozen flow's
+post-route repair has the same chain: r26's rounds judged the fast corner on
+0.786 times, and sign-off passed r26 on 0.88. It is left as it built the
+frozen design.
 
 The project's own ECO checks pass: no banned cell, macros and supply wiring
 equal to the frozen design's, and timing on the updated rules in both modes.
@@ -51,12 +59,12 @@ ones (below).
 
 **Release 1.0** stays the RTL, flow and sign-off configuration of commit
 7d139bf, which built and signed off r24 and its ECO r25 in one clean clone.
-r26 and r27 both passed sign-off in one clone: the frozen flow of be0c6dd,
-with the stages up to placement kept by their hashes from r24's clean build,
-and the ECO flow of 7e0f16c. They are not yet a release, since r27's record
-run has not ended. `runs/signoff.csv` keeps r25's `wsb_eco` rows, and its
-`wsb` rows hold r26's figures (r24's are in the file's history at commit
-6815753).
+r26 and r27 both passed sign-off with `--record` and `--release` in one
+clone: the frozen flow of be0c6dd, with the stages up to placement kept by
+their hashes from r24's clean build, and the ECO flow of 7e0f16c. They are
+not named a release, since the ECO flow has changed since (r29).
+`runs/signoff.csv` holds r26's `wsb` rows and r27's `wsb_eco` rows (r24's and
+r25's are in the file's history at commit 6815753).
 
 The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
@@ -78,9 +86,11 @@ after it.
 Open, with the best figure and cause (rows of `signoff/pending`):
 
 * The project's own clk_core tree targets are missed. On r26's routed wires
-  clk_core reaches its registers at 2.495 to 3.494 ns against an insertion
-  target of 2.5 ns, with a spread of 0.737 ns against 0.30 ns (r24: 3.431 and
-  0.679 ns; design review R17). The builder makes one tree to the clock gates
+  at the slow corner (1.12 times the extracted capacitance, as sign-off's
+  slow corner) clk_core reaches its registers at 2.581 to 3.629 ns against an
+  insertion target of 2.5 ns, with a spread of 0.776 ns against 0.30 ns; the
+  clock report's former nominal extraction read 2.495 to 3.494 and 0.737 ns
+  (r24: 3.431 and 0.679 ns; design review R17). The builder makes one tree to the clock gates
   and one to the ungated registers, which it delays by six buffers to match,
   so the latest registers pass 22 stages from the pin. Sign-off's clock slew
   and port skew pass. On the ECO's trees of buf_4 the insertion rises further
@@ -95,15 +105,15 @@ Open, with the best figure and cause (rows of `signoff/pending`):
   figures (hold down to -0.49 ns after r25's rounds 1 and 2). The rounds
   repair it, and the stage took five of them; the estimate itself is not
   mended (record r25).
-* Sign-off reads the kit-update ECO's delays 4 to 5% over the flow's
-  extraction with the same rules, on the clock paths too, so a hold path
-  whose capture clock arrives well after its launch clock loses about 18 ps
-  from the flow's figure (r27). The cause was not found. The hold stage
-  gives every register input under 0.02 ns a delay cell (record r27).
-* On the ECO's trees of buf_4 (r27, slow corner) clk_core reaches its
-  registers at 3.813 to 5.679 ns (spread 1.464 ns) and clk_fmt spreads
-  0.219 ns, against the targets of 2.5, 0.30 and 0.20 ns; sign-off's clock
-  slew and port skew pass.
+* The frozen flow's post-route repair (`flow/eco_extract.tcl`) writes the
+  fast corner's SPEF at 0.786 times the extracted capacitance, where sign-off
+  takes 0.88 (record r29). r26 was repaired so and passed sign-off; the
+  frozen flow is kept as it built r26, and the next frozen run needs the
+  kit-update ECO's fix. The ECO's hold stage, added for r27's 18 ps, stays.
+* On the ECO's trees of buf_4 (r27, slow corner, the clock report's former
+  nominal extraction) clk_core reaches its registers at 3.813 to 5.679 ns
+  (spread 1.464 ns) and clk_fmt spreads 0.219 ns, against the targets of
+  2.5, 0.30 and 0.20 ns; sign-off's clock slew and port skew pass.
 * The LEF abstract of the views leaves a 10.71 um strip along the south edge
   without obstructions (*Epsomite-WSB integration notes*).
 
@@ -125,7 +135,7 @@ be0c6dd), slow corner at 1.12 times the extracted capacitance, fast corner at
 | hold, both modes | not negative at any corner | +0.0109 ns (fast corner, a discard count into the lookup's partial read), +0.088 ns typical, +0.145 ns slow; met | sign-off of r26 |
 | slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner; a port buffer at every switching port | sign-off of r26 |
 | clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 79.4 ps at worst; port skew 0.418 ns (clk_core) and 0.048 ns (clk_fmt) at slow; met | sign-off of r26 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.495 to 3.494 ns (spread 0.737 ns), not met; clk_fmt 1.237 to 1.452 ns (spread 0.085 ns), met | r26, `make clock-report` |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.581 to 3.629 ns (spread 0.776 ns), not met; clk_fmt 1.294 to 1.514 ns (spread 0.083 ns), met; slow corner at 1.12 times the extracted capacitance | r26, `make clock-report` at 766a14e |
 | routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC clean (862 KLayout rules, density not checked) | sign-off of r26 |
 | LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r26 |
 | static IR drop | at most 3% per rail | VSS 0.188%, VDD 0.184% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r26 |
@@ -147,7 +157,7 @@ be0c6dd), slow corner at 1.12 times the extracted capacitance, fast corner at
 | kit-update ECO: macros and grid | as frozen | macros and supply wiring equal to r26's | `make check-frozen-layout`, r27 |
 | kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r27 |
 | kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0494 ns (slow), hold +0.0106 ns (fast); slew, capacitance and fanout met; clock slew 112.2 ps; port skew 0.356 ns (clk_core) and 0.173 ns (clk_fmt) at slow | sign-off of r27, 7e0f16c |
-| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco with `--release` (30 checks passed; DRC clean, LVS match, IR 0.143% est., power 101.0 mW); the `--record` run was ended by the out-of-memory killer after 27 checks had passed | `signoff run` on r27, 7e0f16c |
+| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco with `--record` (29 checks passed, the kit's extra DRC rules included; figures in `runs/signoff.csv`) and with `--release` (30 checks passed; DRC clean, LVS match, IR 0.143% est., power 101.0 mW) | `signoff run` on r27, 7e0f16c |
 
 Earlier databases are described in `runs/`: r19 (the first that passed
 sign-off, setup +0.092 ns, hold +0.006 ns), r16 on the old floorplan and r17
