@@ -92,3 +92,43 @@ platform's rules, the same figures as r26's sign-off:
 
 against +0.2839 and +0.0109 ns at r26's sign-off, where the old chain read
 hold +0.019 ns.
+
+Stage times (s): extraction 357, swaps and placement repair 632, route 1,969
+(0 router violations), repair rounds 4,341, hold stage 673, finish 28, GDS
+12, on a machine that also ran a frozen rebuild and a sign-off run. Each
+round's start, from the flow's extraction with the updated rules:
+
+.. code-block:: text
+
+   round 1 input kit_eco_routed.odb:   setup  0.068 hold -0.290 slew 2 capacitance 2 fanout 20 antenna 4
+   round 2 input kit_eco_repair1.odb:  setup -0.784 hold -0.188 slew 0 capacitance 0 fanout 1  antenna 0
+   round 3 input kit_eco_repair2.odb:  setup -0.068 hold -0.302 slew 0 capacitance 0 fanout 1  antenna 0
+   round 4 input kit_eco_repair3.odb:  setup  0.038 hold  0.019 slew 0 capacitance 0 fanout 0  antenna 0
+   kit_eco_repair.sh: kit_eco_repair3.odb meets its extraction; no further round
+
+Round 1's input is r27's, since the placement and route stages do not read
+the fast corner's SPEF. The rounds took as many steps as r27's and ended
+0.011 ns lower in setup. The hold stage then found two register inputs under
+its 0.02 ns margin:
+
+.. code-block:: text
+
+   kit ECO hold: u_ingest.tail_next[2]$_DFF_P_/D hold 0.0188 ns, setup 7.627 ns; gets a sg13g2_dlygate4sd1_1
+   kit ECO hold: u_slot_manager.lookup_part_discard_q[0][7]$_DFF_P_/D hold 0.0191 ns, setup 1.334 ns; gets a sg13g2_dlygate4sd1_1
+   kit ECO hold: u_ingest.tail_next[2]$_DFF_P_/D now hold 0.0314 ns, setup 7.646 ns (worst corners)
+   kit ECO hold: u_slot_manager.lookup_part_discard_q[0][7]$_DFF_P_/D now hold 0.0614 ns, setup 1.255 ns (worst corners)
+
+Sign-off's timing group alone (``signoff run signoff/wsb_eco.toml --only
+timing -j 2 --out build/signoff_r29_timing``, a partial run) read the result
+as the flow did:
+
+.. code-block:: text
+
+   PASS  electrical 19 of 19, parasitics 3 of 3, corners 15 of 15, slack 39 of 39
+   setup func slow +0.0380 ns (flow +0.038); typ +2.294, fast +3.245 ns
+   hold  func fast +0.0164 ns (flow +0.020, estimated for the hold stage's 4 nets),
+         typ +0.0200, slow +0.0357 ns
+
+On r27 the flow's figure had stood 18 ps over sign-off's on one hold path.
+Here sign-off's worst hold reads 3.6 ps under the flow's worst, and its worst
+setup equals the flow's.

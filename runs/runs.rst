@@ -112,6 +112,17 @@ r27    7e0f16c   kit-update  +0.0494 ns   0.000 ns     +0.0106   0         0    
                  r26,
                  release
                  run (33)
+r28    462d5af   sign-off    +0.2839 ns   0.000 ns     +0.0109   0         0     2.29 mm2
+                 (whole,                               (fast)                    routed
+                 clean
+                 checkout)
+                 (34)
+r29    6bd5243   kit-update  +0.0380 ns   0.000 ns     +0.0164   0         0     not reported
+                 ECO of                                (fast)
+                 r26,
+                 sign-off
+                 timing
+                 (35)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -221,6 +232,13 @@ Sign-off with ``--release``: SIGNOFF PASS wsb_eco, 30 checks; the
 ``--record`` run beside it was ended by the out-of-memory killer after 27
 passed checks. A later ``--record`` run alone: SIGNOFF PASS wsb_eco, 29
 checks, the kit's extra DRC rules included; figures in signoff.csv.
+(34) The frozen design rebuilt from a clean checkout of 462d5af with an empty
+HOME and the lock beside it: final DEF and netlist equal to r26's byte for
+byte; sign-off with ``--record``: SIGNOFF PASS, 30 checks, lock included, the
+same 17 figures as r26 (record r28_clean_rebuild).
+(35) r26's kit-update ECO on the mended fast-corner extraction (record
+r29_kit_eco_fast_scale); figures from sign-off's timing group alone; the
+whole run was started afterwards.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -286,8 +304,11 @@ The records:
   design with its sign-off run.
 * r27_kit_eco_fanout.rst: the kit-update ECO of r26 within the fanout
   limit, the flow-to-sign-off hold gap, the hold stage and the sign-off run.
+* r28_clean_rebuild.rst: the frozen design rebuilt from a clean checkout,
+  with its whole sign-off run and own checks.
 * r29_kit_eco_fast_scale.rst: the cause of that gap (the fast corner's
   capacitance at 0.786 in place of 0.88 times the extraction), its fix and
   check, and the kit-update ECO of r26 on the mended flow.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r26.
+The picture placed.png is the placed design of r10, and routed.png the GDS of r26 (r28's
+rebuild has the same layout).

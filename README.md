@@ -18,8 +18,13 @@ signoff/wsb.toml --record` gave `SIGNOFF PASS wsb` (29 checks; setup +0.2839
 ns, hold +0.0109 ns, DRC clean, LVS match) on its final database, and its
 figures are in `runs/signoff.csv`. Its lock check read N/A, since the clone
 that ran it had no lock folder beside it; CI runs the lock check on every
-commit. clk_fmt now meets its own skew target
-(0.085 ns), but two of the project's own targets are still missed (the
+commit. r28 rebuilt the frozen design from a clean checkout of commit
+462d5af (empty HOME, no build folder, the lock folder beside the clone):
+synthesis to GDS took about 1.8 hours at 8 threads, its final DEF and netlist
+equal r26's byte for byte, and `make signoff-wsb` gave `SIGNOFF PASS wsb`
+(30 checks, the lock check included) with the same 17 figures (record
+`runs/r28_clean_rebuild.rst`). clk_fmt meets its own skew target
+(0.083 ns), but two of the project's own targets are still missed (the
 clk_core tree and the routed utilization, below), so the design is not signed
 off at all of its targets. Its release run (`--release`, after the record) passed as well: `SIGNOFF PASS wsb`, 30 checks, with the record check matching the 19 figures of `runs/signoff.csv`.
 
@@ -124,7 +129,7 @@ The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
 
 Sign-off figures of the frozen design are from the whole run of `signoff run
 signoff/wsb.toml` on r26's final database (RTL 269840d, flow of commit
-be0c6dd), slow corner at 1.12 times the extracted capacitance, fast corner at
+be0c6dd), which r28's run on its clean rebuild repeated to the last digit, slow corner at 1.12 times the extracted capacitance, fast corner at
 0.88 times, 5% OCV. The kit-update ECO rows are from r27, the ECO of r26
 (flow of commit 7e0f16c), and its release run.
 
@@ -175,7 +180,9 @@ Verilator 5, the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for `make model`
 
     make ci
 
-This is what `.ci/run` calls. It runs the bridge unit test, the sign-off
+This is what `.ci/run` calls. It runs the bridge unit test, a unit test of
+the check on each extracted corner's capacitance scale
+(`tests/unit/spef_scale_test.tcl`), the sign-off
 function checks (lock, design, bench, coverage, mutants), the flow through
 global placement with its constraint and grid checks in both modes, detailed
 placement with the floorplan check, a scan flush through all eight chains of
@@ -183,8 +190,8 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit be0c6dd
-with an empty HOME it printed `10 passed, 0 failed` after about 18 minutes, on
+line of the form `N passed, N failed`. On a clean checkout of commit f49cb03
+with an empty HOME it printed `11 passed, 0 failed` after about 20 minutes, on
 a machine busy with a sign-off run and an ECO.
 
 Other targets: `make synth`, `make place` (placed database and reports under
@@ -226,7 +233,7 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 
 | step | script | what it does |
 |---|---|---|
-| extraction | `flow/kit_eco_extract.tcl` | frozen wires extracted with the platform's and the updated rules, timing per corner |
+| extraction | `flow/kit_eco_extract.tcl`, `flow/spef_scale.tcl` | frozen wires extracted with the platform's and the updated rules, the slow corner at 1.12 and the fast at 0.88 times the extracted capacitance (each file's scale checked), timing per corner |
 | swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers (a net without room for the clones within the fanout limit of 8 has its own driver split first), repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
 | repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner or over the fanout limit split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path (from a stage whose net has room for it), slew and capacitance without delay cells (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, then setup with 50 ps in hand and hold in up to four passes, each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again through an incremental global route and an antenna round |
