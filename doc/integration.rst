@@ -389,6 +389,15 @@ run of them (``wsb.v``, the slow SPEF and ``wsb_func.sdc``, in OpenSTA with the
 slow libraries) gave setup WNS +0.049 ns and hold WNS +0.035 ns, and
 ``check_setup`` reported nothing.
 
+The views of r29, the kit-update ECO of r26 on the mended fast-corner
+extraction (record r29_kit_eco_fast_scale), were built by ``make views-eco``
+in 488 s and passed the same check (``fmt_chk_ready`` 1.440, 2.287 and
+3.787 ns at fast, typical and slow). Each view's SPEF is extracted in a
+session of its own with its corner's single factor, so the views were not
+touched by the flow's fast-corner fault. A flat timing run of them, as above,
+gave setup WNS +0.038 ns and hold WNS +0.036 ns at the slow corner, equal to
+sign-off's r29 figures at that corner, and ``check_setup`` reported nothing.
+
 Kit update
 ----------
 

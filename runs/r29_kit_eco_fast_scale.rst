@@ -132,3 +132,21 @@ as the flow did:
 On r27 the flow's figure had stood 18 ps over sign-off's on one hold path.
 Here sign-off's worst hold reads 3.6 ps under the flow's worst, and its worst
 setup equals the flow's.
+
+The project's own ECO checks on the result (``make -k check-banned
+check-frozen-layout kit-eco-report``, the clock report at 766a14e):
+
+.. code-block:: text
+
+   PASS banned cells: none of 9 masters is used
+   PASS frozen layout: macros and supply wiring of build/eco/final.odb equal build/flow/final.odb
+   kit ECO report: PASS (func, shift, typ on the updated rules)
+   clock pins at typ: 18277 register clock pins, worst slew 0.112 ns, 0 nets over 0.150 ns
+   clock clk_core corner slow: 17786 register clock pins, insertion 3.999 to 5.938 ns, mean 4.681 ns, late-arrival spread 1.518 ns
+   clock clk_fmt corner slow: 478 register clock pins, insertion 2.035 to 2.494 ns, mean 2.202 ns, late-arrival spread 0.245 ns
+   clock-report: FAIL (slow), PASS (fast)
+
+The clock report now takes 1.12 times the capacitance at slow, so these
+figures stand above r27's (3.813 to 5.679 ns, spread 1.464 ns, at the
+nominal extraction). The hand-off views were built and checked in 488 s
+(*Epsomite-WSB integration notes*, section Hand-off views).

@@ -18,7 +18,9 @@ signoff/wsb.toml --record` gave `SIGNOFF PASS wsb` (29 checks; setup +0.2839
 ns, hold +0.0109 ns, DRC clean, LVS match) on its final database, and its
 figures are in `runs/signoff.csv`. Its lock check read N/A, since the clone
 that ran it had no lock folder beside it; CI runs the lock check on every
-commit. r28 rebuilt the frozen design from a clean checkout of commit
+commit. r26's release run (`--release`, after the record) passed as well:
+`SIGNOFF PASS wsb`, 30 checks, with the record check matching the 19 figures
+of `runs/signoff.csv`. r28 rebuilt the frozen design from a clean checkout of commit
 462d5af (empty HOME, no build folder, the lock folder beside the clone):
 synthesis to GDS took about 1.8 hours at 8 threads, its final DEF and netlist
 equal r26's byte for byte, and `make signoff-wsb` gave `SIGNOFF PASS wsb`
@@ -26,7 +28,7 @@ equal r26's byte for byte, and `make signoff-wsb` gave `SIGNOFF PASS wsb`
 `runs/r28_clean_rebuild.rst`). clk_fmt meets its own skew target
 (0.083 ns), but two of the project's own targets are still missed (the
 clk_core tree and the routed utilization, below), so the design is not signed
-off at all of its targets. Its release run (`--release`, after the record) passed as well: `SIGNOFF PASS wsb`, 30 checks, with the record check matching the 19 figures of `runs/signoff.csv`.
+off at all of its targets.
 
 The kit-update ECO of r26 is run r27 (record `runs/r27_kit_eco_fanout.rst`,
 ECO flow of commit 7e0f16c). r26's first ECO had ended with two pins over
