@@ -40,7 +40,10 @@ Against r26's files:
   netlist differs only in its ``src`` attributes, which name the clone's
   folder. The floorplan's key differs too, but its database does not.
 
-So a clean checkout of the frozen flow gives r26's layout.
+So a clean checkout of the frozen flow gives r26's layout, with r26's
+figures: densest 125 um window 75.7% after the tree and 76.4% final, hold
+buffers 1,981 after the tree and 2,200 final (2,200 ``hold*`` instances in
+r28's ``final.def``).
 
 Sign-off and own checks
 -----------------------
