@@ -150,3 +150,44 @@ The clock report now takes 1.12 times the capacitance at slow, so these
 figures stand above r27's (3.813 to 5.679 ns, spread 1.464 ns, at the
 nominal extraction). The hand-off views were built and checked in 488 s
 (*Epsomite-WSB integration notes*, section Hand-off views).
+
+Sign-off
+--------
+
+``signoff run signoff/wsb_eco.toml -D flow=build/flow -D eco=build/eco -D
+kit=build/kit --record -j 8`` in the same clone, with the lock folder beside
+it, with the frozen design's own checks and then a CI run beside it for part
+of the time; about 5,500 s, DRC the last check to end (at 5,297 s):
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, bench, structure, antenna, grid, equiv, crossings,
+         parasitics, electrical, corners, slack (39 of 39), frozen, macros, exceptions,
+         constrained, clocks, sdc, coverage, power, routing, gatesim, ir, mutants, rtl,
+         lvs, drc (3 of 3, the kit's extra rules included), goals
+   N/A   rebuilt, levels, faults, record (17 figures written to runs/signoff.csv)
+   SIGNOFF PASS wsb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   slack     setup func slow +0.0380 ns; hold func fast +0.0164 ns
+   clocks    clock slew 112.16 ps at typ (at most 150); port skew func slow 0.365 ns (clk_core)
+             and 0.173 ns (clk_fmt), at most 0.5; shift slow 0.553 ns (clk_core), at most 1.2
+   ir        0.143 % (est.: SRAM grids as abstracts); power 101.0 mW
+   size      cell area 2.1445 mm2, wire 8.63 m; against the frozen design 1,184 cells added,
+             28 removed, 27,418 resized, 15,064 moved
+
+Its figures replace r27's ``wsb_eco`` rows of ``runs/signoff.csv`` (setup
++0.03801 ns, hold +0.016405 ns, cell area 2.14454e+06 um2, power 101.013 mW,
+wire 8.63058e+06 um).
+
+Open
+----
+
+* The frozen flow's post-route repair (``flow/eco_extract.tcl``) keeps the
+  0.786 chain, since it built the frozen design; the next frozen run needs
+  the fix.
+* r29 was built in a clone whose frozen database is r26's. r28, the clean
+  rebuild of r26, has the same layout, but no ECO was built from r28's own
+  database, and no ``--release`` run was made on r29.
+* The moved clock leaves' estimate (record r25) still costs the rounds up to
+  0.8 ns of setup between their own figures and the next extraction (round 2's
+  start: -0.784 ns).

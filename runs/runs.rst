@@ -117,11 +117,10 @@ r28    462d5af   sign-off    +0.2839 ns   0.000 ns     +0.0109   0         0    
                  clean
                  checkout)
                  (34)
-r29    6bd5243   kit-update  +0.0380 ns   0.000 ns     +0.0164   0         0     not reported
-                 ECO of                                (fast)
+r29    6bd5243   kit-update  +0.0380 ns   0.000 ns     +0.0164   0         0     2.14 mm2
+                 ECO of                                (fast)                    routed
                  r26,
                  sign-off
-                 timing
                  (35)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
@@ -237,8 +236,9 @@ HOME and the lock beside it: final DEF and netlist equal to r26's byte for
 byte; sign-off with ``--record``: SIGNOFF PASS, 30 checks, lock included, the
 same 17 figures as r26 (record r28_clean_rebuild).
 (35) r26's kit-update ECO on the mended fast-corner extraction (record
-r29_kit_eco_fast_scale); figures from sign-off's timing group alone; the
-whole run was started afterwards.
+r29_kit_eco_fast_scale). Whole sign-off run with ``--record``: SIGNOFF PASS
+wsb_eco, 30 checks, the lock and the kit's extra DRC rules included; figures
+in signoff.csv.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the

@@ -30,8 +30,19 @@ equal r26's byte for byte, and `make signoff-wsb` gave `SIGNOFF PASS wsb`
 clk_core tree and the routed utilization, below), so the design is not signed
 off at all of its targets.
 
-The kit-update ECO of r26 is run r27 (record `runs/r27_kit_eco_fanout.rst`,
-ECO flow of commit 7e0f16c). r26's first ECO had ended with two pins over
+The kit-update ECO of r26 is run r29 (record
+`runs/r29_kit_eco_fast_scale.rst`, ECO flow of commit 6bd5243). `signoff run
+signoff/wsb_eco.toml --record` on it gave `SIGNOFF PASS wsb_eco`: 30 checks,
+the lock check and the kit's extra DRC rules included; setup +0.0380 ns, hold
++0.0164 ns, clock slew 112.2 ps, port skew 0.365 ns (clk_core) and 0.173 ns
+(clk_fmt), LVS match, IR 0.143% est., power 101.0 mW. Its figures are in
+`runs/signoff.csv`. The project's own ECO checks pass on it (no banned cell,
+macros and supply wiring as frozen, timing on the updated rules in both
+modes), and its hand-off views were built and checked. r29 is r27's ECO
+flow with the fast corner's extraction mended (below).
+
+r27 (record `runs/r27_kit_eco_fanout.rst`, ECO flow of commit 7e0f16c) came
+first. r26's first ECO had ended with two pins over
 the fanout limit: a clock split had put a clone on a full net, and a repair
 buffer drove eight antenna diodes. The flow now keeps both within the limit.
 r27's repair rounds met the extraction after three rounds. Sign-off then
@@ -53,14 +64,12 @@ the flow: its extraction wrote the fast corner's SPEF at 0.786 times the
 extracted capacitance, not 0.88, since `adjust_rc` scales the extraction and
 not the last adjustment (record `runs/r29_kit_eco_fast_scale.rst`). The
 kit-update ECO's extraction takes 0.88 since commit 6bd5243 and checks each
-corner's scale. r29, the ECO of r26 again on that flow, was being built at
-this commit; r27 was built by the flow of 7e0f16c. The frozen flow's
-post-route repair has the same chain: r26's rounds judged the fast corner on
+corner's scale. On r29, built on that flow, sign-off's worst setup equals the
+flow's (+0.038 ns) and its worst hold reads 3.6 ps under the flow's. The
+frozen flow's post-route repair has the same chain: r26's rounds judged the fast corner on
 0.786 times, and sign-off passed r26 on 0.88. It is left as it built the
 frozen design.
 
-The project's own ECO checks pass: no banned cell, macros and supply wiring
-equal to the frozen design's, and timing on the updated rules in both modes.
 The ECO's clock trees miss the clock report's targets by more than the frozen
 ones (below).
 
@@ -69,9 +78,13 @@ ones (below).
 r26 and r27 both passed sign-off with `--record` and `--release` in one
 clone: the frozen flow of be0c6dd, with the stages up to placement kept by
 their hashes from r24's clean build, and the ECO flow of 7e0f16c. They are
-not named a release, since the ECO flow has changed since (r29).
-`runs/signoff.csv` holds r26's `wsb` rows and r27's `wsb_eco` rows (r24's and
-r25's are in the file's history at commit 6815753).
+not named a release, since the ECO flow has changed since. r28 (the frozen
+design from a clean checkout) and r29 (its ECO, on the current ECO flow) both
+passed with `--record`, but r29 was built from r26's database in another
+clone and neither had a `--release` run, so they are not named a release
+either. `runs/signoff.csv` holds r26's (and r28's, equal) `wsb` rows and r29's
+`wsb_eco` rows (r24's and r25's are in the file's history at commit 6815753,
+r27's at f49cb03).
 
 The RTL is frozen at commit 269840d, changed
 after the first freeze (9083f48) for the two largest timing causes: the
@@ -117,10 +130,10 @@ Open, with the best figure and cause (rows of `signoff/pending`):
   takes 0.88 (record r29). r26 was repaired so and passed sign-off; the
   frozen flow is kept as it built r26, and the next frozen run needs the
   kit-update ECO's fix. The ECO's hold stage, added for r27's 18 ps, stays.
-* On the ECO's trees of buf_4 (r27, slow corner, the clock report's former
-  nominal extraction) clk_core reaches its registers at 3.813 to 5.679 ns
-  (spread 1.464 ns) and clk_fmt spreads 0.219 ns, against the targets of
-  2.5, 0.30 and 0.20 ns; sign-off's clock slew and port skew pass.
+* On the ECO's trees of buf_4 (r29, slow corner at 1.12 times the extracted
+  capacitance) clk_core reaches its registers at 3.999 to 5.938 ns (spread
+  1.518 ns) and clk_fmt spreads 0.245 ns, against the targets of 2.5, 0.30
+  and 0.20 ns; sign-off's clock slew and port skew pass.
 * The LEF abstract of the views leaves a 10.71 um strip along the south edge
   without obstructions (*Epsomite-WSB integration notes*).
 
@@ -132,8 +145,8 @@ The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
 Sign-off figures of the frozen design are from the whole run of `signoff run
 signoff/wsb.toml` on r26's final database (RTL 269840d, flow of commit
 be0c6dd), which r28's run on its clean rebuild repeated to the last digit, slow corner at 1.12 times the extracted capacitance, fast corner at
-0.88 times, 5% OCV. The kit-update ECO rows are from r27, the ECO of r26
-(flow of commit 7e0f16c), and its release run.
+0.88 times, 5% OCV. The kit-update ECO rows are from r29, the ECO of r26
+(flow of commit 6bd5243), and its whole sign-off run.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -160,11 +173,11 @@ be0c6dd), which r28's run on its clean rebuild repeated to the last digit, slow 
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
 | standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; 117,714 instances placed, fill aside | sign-off of r26 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed; lock, frozen, rebuilt, levels and record not applicable, the lock for want of a lock folder beside the clone); release run passed (30 checks) | `signoff run` on r26 |
-| kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist | `make check-banned`, r27 (ECO of r26), 7e0f16c |
-| kit-update ECO: macros and grid | as frozen | macros and supply wiring equal to r26's | `make check-frozen-layout`, r27 |
-| kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r27 |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0494 ns (slow), hold +0.0106 ns (fast); slew, capacitance and fanout met; clock slew 112.2 ps; port skew 0.356 ns (clk_core) and 0.173 ns (clk_fmt) at slow | sign-off of r27, 7e0f16c |
-| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco with `--record` (29 checks passed, the kit's extra DRC rules included; figures in `runs/signoff.csv`) and with `--release` (30 checks passed; DRC clean, LVS match, IR 0.143% est., power 101.0 mW) | `signoff run` on r27, 7e0f16c |
+| kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist | `make check-banned`, r29 (ECO of r26), 6bd5243 |
+| kit-update ECO: macros and grid | as frozen | macros and supply wiring equal to r26's | `make check-frozen-layout`, r29 |
+| kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r29 |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0380 ns (slow), hold +0.0164 ns (fast); slew, capacitance and fanout met; clock slew 112.2 ps; port skew 0.365 ns (clk_core) and 0.173 ns (clk_fmt) at slow | sign-off of r29, 6bd5243 |
+| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco with `--record` (30 checks passed, lock and the kit's extra DRC rules included; DRC clean, LVS match, IR 0.143% est., power 101.0 mW; figures in `runs/signoff.csv`); r27 (7e0f16c) passed with `--record` and `--release` | `signoff run` on r29, 6bd5243 |
 
 Earlier databases are described in `runs/`: r19 (the first that passed
 sign-off, setup +0.092 ns, hold +0.006 ns), r16 on the old floorplan and r17
@@ -263,7 +276,7 @@ Metal1 of the new pin. `make kit-eco-keep-test` checks those procedures on
 boxes of known outcome, and `make kit-eco-keep-test-negative` shows the test
 rejecting three broken copies.
 
-What the runs showed (records r20 to r27 in `runs/`):
+What the runs showed (records r20 to r29 in `runs/`):
 
 * r21 (on r17) and r22 (on r19) strip about a third of the routed nets, nearly
   all for a Via1 landing that a wider flip-flop or a smaller buffer no longer
@@ -307,6 +320,11 @@ What the runs showed (records r20 to r27 in `runs/`):
   the hold stage now follows the rounds (record r27). Deleting diodes in a
   round's session stopped the antenna repair with signal 11, so the rounds
   move diodes and never delete them.
+* The 18 ps came from the flow's fast-corner SPEF, written at 0.786 times
+  the extracted capacitance where sign-off takes 0.88 (record r29). With
+  that mended, r29's rounds met the extraction after three, the hold stage
+  gave two register inputs a delay cell, and sign-off read setup as the flow
+  did (+0.038 ns) and hold 3.6 ps under it (+0.0164 ns).
 
 ## Layout of the repository
 
