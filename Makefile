@@ -134,7 +134,7 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
 # Post-route repair on extracted parasitics, with only the touched nets rerouted, in rounds
 # that each start from a fresh extraction (flow/eco.sh).
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb FORCE
-	$(call stage,eco,$< flow/eco.sh flow/eco_extract.tcl flow/eco.tcl $(COMMON),flow/eco.sh)
+	$(call stage,eco,$< flow/eco.sh flow/eco_extract.tcl flow/spef_scale.tcl flow/eco.tcl $(COMMON),flow/eco.sh)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call stage,finish,$< flow/finish.tcl $(COMMON),$(OPENROAD) flow/finish.tcl)
@@ -148,25 +148,43 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 # not: the floorplan targets, the clock trees per domain and the scan chains of the frozen
 # design, and the banned cells, the frozen layout and the clock trees of the ECO.
 # make signoff builds what is missing of both, from synthesis on; make -j2 signoff runs the
-# frozen design's sign-off while the ECO is built. The own checks run on with -k, so that one
-# that fails (utilization, the clock trees) does not keep the others from running.
+# frozen design's sign-off while the ECO is built. Each half runs its sign-off and every own
+# check whatever the others give, and writes one line for each to build/signoff_NAME.status.
+# make signoff runs both halves whatever one half gives, and ends with a summary of both
+# (scripts/signoff_summary.sh), whose status is that of the whole.
 .PHONY: signoff signoff-wsb signoff-eco report-final check-final clock-report clock-report-negative scan-sim-final
 # The runs record their figures in runs/signoff.csv; SIGNOFF_ARGS= leaves them as they are.
 SIGNOFF_ARGS ?= --record
-signoff: signoff-wsb signoff-eco
+SIGNOFF_WSB_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_ECO_ARGS ?= $(SIGNOFF_ARGS)
+WSB_OWN_CHECKS := report-final check-final clock-report scan-sim-final xprop-sim
+ECO_OWN_CHECKS := check-banned check-frozen-layout kit-eco-report
+
+signoff:
+	@rm -f build/signoff_wsb.status build/signoff_wsb_eco.status
+	-@$(MAKE) -k signoff-wsb signoff-eco
+	@scripts/signoff_summary.sh build/signoff_wsb.status build/signoff_wsb_eco.status
+
+# $(call signoff_half,NAME,SIGNOFF OPTIONS,OWN CHECKS)
+define signoff_half
+	@mkdir -p build
+	@status_file=build/signoff_$(1).status; : > $$status_file; status=0; \
+	signoff run signoff/$(1).toml $(2) 2>&1 | tee build/signoff_$(1).log || status=1; \
+	verdict=$$(grep -E '^SIGNOFF ' build/signoff_$(1).log | tail -1); \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
+	echo "$(1) sign-off: $$([ $$status = 0 ] && echo PASS || echo FAIL): $${verdict:-no verdict line}" >> $$status_file; \
+	for check in $(3); do \
+	  if $(MAKE) $$check; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$(1) own check $$check: $$result" >> $$status_file; \
+	done; \
+	cat $$status_file; exit $$status
+endef
 
 signoff-wsb: $(FLOW_DIR)/final.gds
-	@mkdir -p build
-	signoff run signoff/wsb.toml -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff_wsb.log; status=$$?; \
-	$(MAKE) -k report-final check-final clock-report scan-sim-final xprop-sim || status=1; \
-	exit $$status
+	$(call signoff_half,wsb,-D flow=$(FLOW_DIR) $(SIGNOFF_WSB_ARGS),$(WSB_OWN_CHECKS))
 
 signoff-eco: $(ECO_DIR)/final.gds
-	@mkdir -p build
-	signoff run signoff/wsb_eco.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D kit=$(KIT_DIR) $(SIGNOFF_ARGS) 2>&1 \
-	  | tee build/signoff_wsb_eco.log; status=$$?; \
-	$(MAKE) -k check-banned check-frozen-layout kit-eco-report || status=1; \
-	exit $$status
+	$(call signoff_half,wsb_eco,-D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D kit=$(KIT_DIR) $(SIGNOFF_ECO_ARGS),$(ECO_OWN_CHECKS))
 
 report-final: $(FLOW_DIR)/routed.png
 

@@ -878,12 +878,12 @@ Floorplan
 
     north: clk_core, clk_fmt, rst_core_n, rst_fmt_n, scan_* (pin gap)
    +------------------------------------------------------+------------+
-   | desc b1 (R0)     link b1 (R0)   |gap|  bitmap b1 (R0) |  keep-out  |
-   |   pins face south                                    |  499 x 469 |
+   | desc b1 (R0)        open north floor   bitmap b1 (R0)|  keep-out  |
+   |   pins face south                                    |  491 x 462 |
    | channel A: ingest, hazard                            |  no cells, |
    |   (PRT), response, config                            |  no M1-M3  |
    | zone table (MX)             centre: clock roots,     +------------+
-   | free b1 (R0)                slot tables, drain window,  bridge,     |
+   | free b1 (R0)  link b1 (R0)  slot tables, drain window,  bridge,     |
    | channel B: head, retire,    verify                      drain issue,|
    |   counts, vectors                                       check intake|
    | desc b0 (MX)     link b0 (MX)     free b0 (MX)     bitmap b0 (MX)  |
@@ -892,14 +892,14 @@ Floorplan
     west: host_*                                               east: fmt_*
 
 The sketch is not to scale. The macros stand in two rows along the north and
-south core edges and in a short spine at the west end, each with its pin edge
-(the bottom edge in R0) facing rows. The desc and link RAMs of bank 1 and
-bitmap b1 line the north edge, with the gap for the north pins between link b1
-and bitmap b1, and bitmap b1 ends against the keep-out. The desc and link RAMs
-of bank 0, free b0 and bitmap b0 line the south edge, with bitmap b0 flush
-with the east core edge. The zone table faces north and free b1 faces south,
-back to back 60 um north of the core centre near the host pins. The bitmaps
-sit nearest the verify logic and the formatter edge.
+south core edges and in a spine at the west end, each with its pin edge (the
+bottom edge in R0) facing rows. Desc b1 stands in the north-west corner and
+bitmap b1 ends against the keep-out, with the north pins in the open floor
+between them. The desc and link RAMs of bank 0, free b0 and bitmap b0 line the
+south edge, with bitmap b0 flush with the east core edge. In the spine the zone
+table faces north into channel A, and free b1 and link b1 face south into
+channel B, back to back with it 60 um north of the core centre near the host
+pins. The bitmaps sit nearest the verify logic and the formatter edge.
 
 No macro covers the die's centre. On the earlier floorplan (runs r01 to r16)
 both bitmaps stood back to back there, and the tree builder's root, its first
@@ -923,92 +923,131 @@ Outline and width
 ~~~~~~~~~~~~~~~~~
 
 Utilization is standard-cell area over core area less macro area and keep-out.
-The outline is 1.3 times wider than tall and is fixed at RTL freeze so that the
-first full pass gives 53%. With the keep-out at 18% x 22% = 3.96% of the area,
-a cell area ``A`` gives a core area of ``(A / 0.53 + 1.087 mm2) / 0.9604``.
+The outline is 1.3 times wider than tall and is derived so that the routed
+design gives 53%. The keep-out takes 18% of the die's width and 22% of its
+height at the north-east corner.
 
 The provisional core of 1,900 x 1,460 um overflowed in r01, where global
 placement stopped at 178% utilization, and runs r02 to r07 used a die of
 2,430 x 1,869 um. Run r08 widened it to 2,650 um for an estimated 18% growth
-from placement to routing. The outline is now derived from the routed
-standard-cell area of the frozen RTL.
+from placement to routing.
 
-The outline was derived from the RTL of commit 9083f48. The RTL was changed
-once after that freeze, for the timing causes of design review rows N7 and N8
-(the pending-write stage with centrally predecoded gate enables, and the
-256-way reads split into registered partial reads), and is frozen again at
-commit 269840d. That change adds about 1,000 flip-flops (18,251 against
-17,222) on the same outline. The routed utilization of run r19 came out at
-51.1% all the same, because the hold repair shrank with the timing fixes:
-2,147 hold buffers against r09's 13,268. The outline is kept, as it is fixed
-at RTL freeze, and the floorplan check's miss of its 51.5% lower bound is an
-open item.
+The first derived outline, 2,770 x 2,130.77 um (runs r10 to r29), came from
+run r09, which took the RTL of commit 9083f48 through the clock tree, hold and
+setup repair and global routing on the 2,650 um die. Its standard-cell area
+after global routing was 2,350,943 um2 in 117,694 cells, 13,268 of them hold
+buffers. The RTL was then changed once, for the timing causes of design review
+rows N7 and N8 (the pending-write stage with centrally predecoded gate
+enables, and the 256-way reads split into registered partial reads), and is
+frozen at commit 269840d. With the timing fixes the hold repair shrank to
+about 2,200 buffers, and the routed design of that RTL filled only 51.1% of the
+first outline (runs r19, r26, r28).
 
-Run r09 took the RTL of 9083f48 through the clock
-tree, hold and setup repair and global routing on the 2,650 x 2,038.46 um die
-(commit ed7fa33). Its standard-cell area after global routing, fill aside, is
-2,350,943 um2 in 117,694 cells, of which 13,268 are hold buffers and 6,535 clock
-buffers; that is 58.9% of the core less macros and keep-out, against 44.9% at
-placement (1,797,401 um2), a growth of 31%. Detailed routing adds only the
-antenna diodes.
+The outline is therefore derived again from the routed design of the frozen
+RTL. Run r26 (the frozen database of release 1.0's RTL, rebuilt byte for byte
+by r28) has 2.285 mm2 of routed standard cells by sign-off's count, fill
+aside, with 2,200 hold buffers.
 
-With a die width ``W`` at 1.3:1, core margins of 12.0 um (x) and 11.34 um (y),
-a keep-out of 0.18 W x 0.22 W/1.3 and the macros' 1,086,605 um2, the free area
-is ``(W - 24)(W/1.3 - 22.68) - 0.030462 W^2 - 1,086,605`` um2. Setting it to
-2,350,943 / 0.53 = 4,435,742 um2 gives ``W`` = 2,761.9 um, rounded up to the
-next 10 um, for the repair buffers that the longer wires of a wider die will
-add:
+With a die width ``W`` at 1.3:1, core margins of 12.0 um (x, 25 Metal2
+tracks) and 11.34 um (y, 3 rows), the core is ``W - 24`` by ``W / 1.3 -
+22.68`` um, each rounded down to whole sites (0.48 um) and rows (3.78 um). The
+keep-out lies ``0.18 W`` by ``0.22 W / 1.3`` at the die's north-east corner.
+Its part inside the core ends at the core's rounded east and north edges,
+which lie 12.24 um and 13.44 um inside the die at ``W`` = 2,730 um. The
+macros take 1,086,605 um2. At ``W`` = 2,730 um:
 
-==============================  ==============================
-figure                          value
-==============================  ==============================
-die                             2,770 x 2,130.77 um (5.902 mm2)
-core                            2,746 x 2,108.09 um (5.789 mm2)
-keep-out                        498.6 x 468.77 um (0.234 mm2)
-free area (core less macros     4,468,480 um2
+================================  ==============================================
+figure                            value
+================================  ==============================================
+die                               2,730 x 2,100 um (5.733 mm2)
+core                              2,705.76 x 2,075.22 um (5,615,047 um2)
+keep-out                          491.4 x 462 um, (2,238.6, 1,638) to
+                                  (2,730, 2,100); 214,932 um2 inside the core
+macros                            1,086,605 um2
+free area (core less macros       4,313,510 um2
 and keep-out)
-r09's routed cells at this die  52.6%
-==============================  ==============================
+r26's routed cells on it          2,285,000 / 4,313,510 = 53.0%
+================================  ==============================================
 
-Run r10 is the first on this outline; its own routed figure is in its record.
-The floorplan script takes the keep-out and every macro position from the die.
+A die 10 um narrower (2,720 um) gives 53.4% and one 10 um wider (2,740 um)
+52.4%; 2,730 um is the width nearest 53% on a 10 um step, and the die area of
+5.733 mm2 is the one the sign-off limits hold (5.732 to 5.734 mm2). The floorplan
+check holds the routed design to 51.5% to 54.5%, that is 2,221,500 to
+2,350,900 um2 of cells, about 64,000 um2 either way of r26's figure (about
+3,900 ``sg13g2_dlygate4sd3_1`` hold cells).
 
-The macro boxes of run r17 (um, lower left and upper right corners):
+Fit of the rows
+~~~~~~~~~~~~~~~
+
+Between the core's west edge (x 12.0 um) and the keep-out (x 2,238.6 um) the
+north row has 2,226.6 um. The first outline's north row, desc b1, link b1 and
+bitmap b1 (685.49 + 685.49 + 784.48 = 2,155.5 um), would leave 71.1 um for the
+14 um gap between the two 2P macros, the pin gap and the 10 um halo at the
+keep-out: 47 um for the pin gap, or 27 um between the macros' 10 um halos,
+where the 22 north pins need 44 um at their 2 um pitch. One macro of that row
+has to move. The south row has 313.5 um to spare (2,705.76 um of core width
+against 2,392.3 um of macros), less than the narrowest north-row macro
+(685.49 um), so no north-row macro fits there. The west spine has room: the
+zone table (784.48 um) is wider than free b1 (236.8 um), and a 2P macro fits
+beside free b1 with a 14 um gap, under the zone table and 151 um beyond its
+east end.
+
+Of the three north-row macros, the choice follows the data flow (section
+Memories). Bitmap b1 is read and written by the verify logic only, which lies
+in the centre and east, next to the formatter edge, so it stays against the
+keep-out. Desc b1 and link b1 are written by the admit on port A and read on
+port B by the verify and the drain fetch, but only the link word closes a loop
+within a frame: its next-slot field is the drain's next port B address, and it
+feeds the retire pointers in channel B. The worst setup path of r26 was a link
+port B read (u_link_ram_0 B_DOUT[24] into ``link_b_q``). Link b1 therefore
+goes into the spine, at its east end, with its pin edge at y 879 um, about
+170 um below the core's centre line and 416 um west of the die's centre.
+Desc b1 stays in the north-west corner, 30 um lower than before, and only one
+macro moves. The shared port B address of the bank-1 pair now runs round the
+spine's east end, as do the admit's link port A writes from channel A; both
+have several nanoseconds to spare (section SRAM read margin).
+
+The north pins stand in the 747 um of open floor between desc b1 and bitmap
+b1, outside both halos. The pin placer puts ``scan_out`` at the west end,
+against desc b1's halo, and the clocks, resets, ``scan_in``, ``scan_en`` and
+``scan_mode`` in the east 75 um, nearest the clock roots.
+
+Macro boxes (um, lower left and upper right), from the floorplan stage:
 
 ==============  ===========  ===========================  ===========================
 macro           orientation  lower left                   upper right
 ==============  ===========  ===========================  ===========================
-desc b1         R0           12.08, 1,897.03              697.57, 2,116.80
-link b1         R0           711.92, 1,897.03             1,397.41, 2,116.80
-bitmap b1       R0           1,477.38, 1,925.46           2,261.86, 2,116.80
-zone table      MX           12.42, 1,134.07              796.90, 1,252.85
-free b1         R0           12.42, 922.73                249.22, 1,114.07
+desc b1         R0           12.08, 1,866.79              697.57, 2,086.56
+bitmap b1       R0           1,444.26, 1,895.22           2,228.74, 2,086.56
+zone table      MX           12.42, 1,118.95              796.90, 1,237.73
+free b1         R0           12.42, 907.61                249.22, 1,098.95
+link b1         R0           263.12, 879.18               948.61, 1,098.95
 desc b0         MX           12.08, 11.34                 697.57, 231.11
 link b0         MX           757.52, 11.34                1,443.01, 231.11
 free b0         MX           1,483.14, 11.34              1,719.94, 202.68
-bitmap b0       MX           1,972.74, 11.34              2,757.22, 202.68
+bitmap b0       MX           1,932.90, 11.34              2,717.38, 202.68
 ==============  ===========  ===========================  ===========================
 
-The north row is the tightest fit. Two 685.49 um macros 14 um apart, the pin
-gap, a 784.48 um macro and its 10 um halo must lie between the core's west edge
-(12.0 um) and the keep-out (2,271.4 um), which leaves 80 um for the pin gap.
-The 22 north pins take 44 um at their 2 um pitch in the 60 um between the
-halos. The south row takes 2,392 um of the 2,745.6 um core width and leaves an
-open gap of 253 um west of bitmap b0. The host pins use 564 um of the west
-edge (100 pins) between the zone table and the north row, and the formatter
-pins 1,381 um of the east edge below the keep-out (116 pins). bitmap b0 starts
-a site short of flush, because the placer shifts a macro by up to a site to
-line its pins up with the tracks (review row R19).
+The die's centre (1,365, 1,050) is 416 um east of link b1, the nearest macro.
+The host pins may use 549 um of the west edge (100 pins) between the zone
+table's and desc b1's pin-edge halos, and the formatter pins 1,357 um of the east edge
+below the keep-out (116 pins). Bitmap b0 starts a site short of flush, because
+the placer shifts a macro by up to a site to line its pins up with the tracks
+(review row R19).
 
 Rows and channels
 ~~~~~~~~~~~~~~~~~
 
 Halos are 40 um on pin edges and 10 um on the others, with soft blockages over
-gaps of 100 um or less between row macros (the channel mouths and the north
-pin gap). Channel A lies west of x 807 um between the spine and the north row,
-channel B below the spine down to the south row, and the centre east of the
-spine between the rows. The aim is about 65% in each channel, which leaves
-room to upsize or add cells in place for later ECOs. Run r17 placed them at:
+gaps of 100 um or less between row macros and between free b1 and link b1
+(the channel mouths). Channel A lies west of x 958.6 um (the spine's east end
+and its halo) and north of the spine line, channel B west of it and south of
+the line, and the centre east of it. The three reach the core's edges, so
+that the open floor between row macros is counted too. Their rows cover
+606,350, 553,370 and 2,870,737 um2 on the 2,730 um die. The aim is about 65%
+in each channel, which leaves room to upsize or add cells in place for later
+ECOs. Run r17 placed them at these figures, on the former outline and
+arrangement:
 
 ==========  ===============  ===============  =========
 region      cells (um2)      rows (um2)       density

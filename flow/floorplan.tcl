@@ -63,12 +63,18 @@ place_macro -macro_name [$macro($role) getName] -orientation R0 \
 
 # Spine: the upper half is mirrored so that its pins face north into channel A, the lower
 # half faces south into channel B, and the two halves sit back to back on the spine line.
+# Each half runs east from the core's west edge.
 set x $core_x0
-foreach upper $spine_upper lower $spine_lower {
+foreach upper $spine_upper {
   place_macro -macro_name [$macro($upper) getName] -orientation MX \
     -location [list $x [expr {$spine_line + $spine_back_gap / 2}]]
+  set x [expr {$x + $width($upper)}]
+}
+set x $core_x0
+foreach lower $spine_lower gap [concat $spine_lower_gaps 0] {
   place_macro -macro_name [$macro($lower) getName] -orientation R0 \
     -location [list $x [expr {$spine_line - $spine_back_gap / 2 - $height($lower)}]]
+  set x [expr {$x + $width($lower) + $gap}]
 }
 
 # South row: mirrored so that its pins face north into channel B and the centre.
@@ -146,7 +152,7 @@ proc soft_blockage {x0 y0 x1 y1} {
   $blockage setSoft
 }
 
-foreach row [list $north_row $south_row] {
+foreach row [list $north_row $south_row $spine_lower] {
   foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
     set a [$macro($left) getBBox]
     set b [$macro($right) getBBox]

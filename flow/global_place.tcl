@@ -17,8 +17,20 @@ foreach port {scan_en scan_mode} {
     -buffer_name input_$port -net_name ${port}_buffered
 }
 
+# SRAM CAPTURE FLOPS
+# Every SRAM read is captured in a flop with no logic in front of it (plan, section
+# Memories). Left to the placer, such flops drifted toward their loads: on r26 the worst
+# setup path, u_link_ram_0 B_DOUT[24] into link_b_q, ran through two wire buffers (0.46 ns)
+# to a flop far from the pin. Each capture flop is put in the first rows beyond its macro's
+# pin-edge halo, in pin order, and held there through global placement so that the rest of
+# the logic is placed around it; detailed placement then legalizes it.
+set capture_flops [place_capture_flops]
+foreach inst $capture_flops { $inst setPlacementStatus FIRM }
+puts "capture flops: [llength $capture_flops] held beside their macros' pins"
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+foreach inst $capture_flops { $inst setPlacementStatus PLACED }
 
 # SCAN STITCHING
 # Chains follow a serpentine over horizontal bands of the placed design, and each clock's

@@ -19,9 +19,10 @@ set sdc_files {flow/wsb.sdc}
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # FLOORPLAN
-# The outline is derived in the plan's floorplan section: the routed standard-cell area at
-# 53% of the core less macros and keep-out, at 1.3:1. The RTL is frozen for it.
-set die_width 2770.0
+# The outline is derived in the plan's floorplan section (Outline and width): the routed
+# standard-cell area of the RTL frozen at 269840d (run r26) at 53% of the core less macros
+# and keep-out, at 1.3:1.
+set die_width 2730.0
 set aspect_ratio 1.3
 set core_margin_x 12.0               ;# 25 Metal2 tracks
 set core_margin_y 11.34              ;# 3 rows
@@ -33,7 +34,8 @@ set halo_pin_edge 40.0
 set halo_other_edge 10.0
 set spine_offset 60.0                ;# spine centre line above core centre
 set spine_back_gap 20.0              ;# between back-to-back macros
-set north_row_gaps {14.0}            ;# the last macro stands against the keep-out
+set north_row_gaps {}                ;# the last macro stands against the keep-out
+set spine_lower_gaps {14.0}          ;# between the spine's lower macros, west to east
 set south_row_gaps {60.0 40.0}       ;# the last macro stands flush with the core's east edge
 set mouth_width_max 100.0            ;# wider gaps between row macros are open floor
 
@@ -51,11 +53,14 @@ set macros {
 }
 # The die's centre is left free for the clock roots and the repeaters of nets that cross it.
 # The bitmap SRAMs stand at the east ends of the rows, next to the verify logic and the
-# formatter edge; the zone table and a free list form a short spine at the host edge.
-set north_row {desc_ram_1 link_ram_1 bitmap_ram_1}
-set north_pin_gap {link_ram_1 bitmap_ram_1}
+# formatter edge. The zone table, free b1 and link b1 form a spine at the host edge: the
+# zone table faces north into channel A, free b1 and link b1 face south into channel B, with
+# link b1 at the spine's east end, nearest the drain loop and the retire logic. On the
+# 2,730 um die the north row has room for two macros and the north pins only.
+set north_row {desc_ram_1 bitmap_ram_1}
+set north_pin_gap {desc_ram_1 bitmap_ram_1}
 set spine_upper {zone_ram}
-set spine_lower {free_ram_1}
+set spine_lower {free_ram_1 link_ram_1}
 set south_row {desc_ram_0 link_ram_0 free_ram_0 bitmap_ram_0}
 
 # PINS

@@ -223,15 +223,12 @@ proc macro_of {role} {
   error "no macro role $role"
 }
 
-# Channel A lies between the north row and the spine line, channel B between the spine line
-# and the south row, and the centre east of the spine, between the rows.
+# Channel A lies west of the spine's east end and north of the spine line, channel B west of
+# it and south of the line, and the centre east of it. The three reach the core's edges, so
+# that the open floor between row macros counts too.
 proc channel_regions {} {
-  global north_row south_row spine_upper spine_lower halo_other_edge
+  global spine_upper spine_lower halo_other_edge
   set core [[ord::get_db_block] getCoreArea]
-  set north [[[macro_of [lindex $north_row 0]] getBBox] yMin]
-  foreach role $north_row { set north [expr {min($north, [[[macro_of $role] getBBox] yMin])}] }
-  set south [[[macro_of [lindex $south_row 0]] getBBox] yMax]
-  foreach role $south_row { set south [expr {max($south, [[[macro_of $role] getBBox] yMax])}] }
   set upper [[macro_of [lindex $spine_upper 0]] getBBox]
   set lower [[macro_of [lindex $spine_lower 0]] getBBox]
   set spine_line [expr {([$upper yMin] + [$lower yMax]) / 2}]
@@ -240,9 +237,9 @@ proc channel_regions {} {
     set east [expr {max($east, [[[macro_of $role] getBBox] xMax] + [dbu $halo_other_edge])}]
   }
   return [list \
-    channel_A [list [$core xMin] $spine_line $east $north] \
-    channel_B [list [$core xMin] $south $east $spine_line] \
-    centre [list $east $south [$core xMax] $north]]
+    channel_A [list [$core xMin] $spine_line $east [$core yMax]] \
+    channel_B [list [$core xMin] [$core yMin] $east $spine_line] \
+    centre [list $east [$core yMin] [$core xMax] [$core yMax]]]
 }
 
 proc overlap {a0 a1 b0 b1} {
@@ -291,4 +288,75 @@ proc utilization {} {
   lassign [keepout_box] x0 y0 x1 y1
   set free [expr {$free - double([overlap [$core xMin] [$core xMax] $x0 $x1]) * [overlap [$core yMin] [$core yMax] $y0 $y1]}]
   return [expr {100.0 * $cells / $free}]
+}
+
+# Registers whose D input a macro output drives directly, each placed in the rows just beyond
+# its macro's pin-edge halo, packed west to east in the order of their pins. Returns them.
+proc place_capture_flops {} {
+  global halo_pin_edge
+  set block [ord::get_db_block]
+  set row_height [dbu 3.78]
+  set site [dbu 0.48]
+  set placed {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set edge [pin_edge $macro]
+    if {$edge ni {N S}} { error "[$macro getName]: pins on edge $edge, expected N or S" }
+    set box [$macro getBBox]
+    set flops {}
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [$iterm getBBox]
+      set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+        set flop [$load getInst]
+        if {![is_register $flop] || $flop in $placed} continue
+        lappend flops [list $px $flop]
+        lappend placed $flop
+      }
+    }
+    if {![llength $flops]} continue
+    # Rows beyond the halo, nearest first.
+    set core [$block getCoreArea]
+    set core_y0 [$core yMin]
+    if {$edge eq "S"} {
+      set limit [expr {[$box yMin] - [dbu $halo_pin_edge]}]
+      set y [expr {$core_y0 + (($limit - $core_y0) / $row_height - 1) * $row_height}]
+      set step [expr {-$row_height}]
+    } else {
+      set limit [expr {[$box yMax] + [dbu $halo_pin_edge]}]
+      set y [expr {$core_y0 + (($limit - $core_y0 + $row_height - 1) / $row_height) * $row_height}]
+      set step $row_height
+    }
+    # As many rows as the flops fill to 60% along the macro's width, every row taking every
+    # n-th pin so that each row spans the whole edge; a row that runs past the macro's east
+    # end is shifted back west.
+    set x_min [$box xMin]
+    set x_max [$box xMax]
+    set total 0
+    foreach entry $flops { incr total [[[lindex $entry 1] getMaster] getWidth] }
+    set rows [expr {int(ceil($total / (0.6 * ($x_max - $x_min))))}]
+    set sorted [lsort -integer -index 0 $flops]
+    for {set r 0} {$r < $rows} {incr r} {
+      set next $x_min
+      set row_flops {}
+      for {set i $r} {$i < [llength $sorted]} {incr i $rows} {
+        lassign [lindex $sorted $i] px flop
+        set width [[$flop getMaster] getWidth]
+        set x [expr {max($next, ($px - $width / 2) / $site * $site)}]
+        lappend row_flops [list $flop $x]
+        set next [expr {$x + $width}]
+      }
+      set shift [expr {max(0, ($next - $x_max + $site - 1) / $site * $site)}]
+      foreach entry $row_flops {
+        lassign $entry flop x
+        $flop setLocation [expr {$x - $shift}] [expr {$y + $r * $step}]
+      }
+    }
+    puts "capture flops: [llength $flops] beside [$macro getName] (pins $edge)"
+  }
+  return $placed
 }

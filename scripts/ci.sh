@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off function checks, bridge and SPEF-scale unit tests, flow through placement, early sign-off, floorplan.
+# Landing checks: sign-off function checks, bridge, SPEF-scale and sign-off summary unit tests, flow through placement, early sign-off, floorplan.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -31,6 +31,10 @@ record unit_bridge $?
 # SPEF CORNER SCALE UNIT TEST
 tclsh tests/unit/spef_scale_test.tcl > build/ci/unit_spef_scale.log 2>&1
 record unit_spef_scale $?
+
+# MAKE SIGNOFF SUMMARY UNIT TEST
+tests/unit/signoff_summary_test.sh > build/ci/unit_signoff_summary.log 2>&1
+record unit_signoff_summary $?
 
 # FLOW THROUGH GLOBAL PLACEMENT
 make ci-flow > build/ci/flow_global_place.log 2>&1

@@ -89,6 +89,6 @@ max = 2.0
 figure = "bench_admit_latency"     # longest acceptance-to-response, core cycles, no contention
 max = 7
 [[goal]]
-figure = "die_area_um2"            # outline fixed at RTL freeze, 2,770 x 2,130.77 um (1.3:1, 53% utilization)
-min = 5902000
-max = 5902500
+figure = "die_area_um2"            # outline of the RTL frozen at 269840d: 2,730 x 2,100 um (1.3:1, 53% utilization)
+min = 5732000
+max = 5734000
