@@ -7,6 +7,9 @@ case were kept. A second review of the revised ordering and reset design found
 the cases N1 to N5. The rows N6 to N9 come from bench and layout runs. The
 rows R16 to R20 come from a review of the changes for N7 to N9 and of the
 clock-tree design, made before they were taken into the RTL and the floorplan.
+The rows O1 to O7 come from a review of the outline derived again from the
+frozen RTL's routed design and of the new macro arrangement, made before the
+first placement on it.
 Each row gives the fix as the design now has it
 (*Epsomite-WSB plan* and *Epsomite-WSB interface*) and the run that covers it.
 Bench runs are named by their plusargs, r01 is the first synthesis and r02 the
@@ -387,6 +390,78 @@ sign-off run that has not been made yet.
        under the 53% of the outline's derivation, since the hold buffers fell
        from 13,268 (r09) to 2,147 (record r19_routed_signoff)
      - closed, utilization below target
+
+   * - O1
+     - The first arrangement on the 2,730 um die moved desc b1 into the
+       spine and link b1 to the north-west corner, taking the two 2P macros
+       as equal. Only the link word closes a loop within a frame (its
+       next-slot field is the drain's next port B address, and it feeds the
+       retire pointers in channel B), and r26's worst setup path was a link
+       port B read. Link b1's capture row would have stood 1,791 um
+       (Manhattan) from the die's centre, 673 um further than before, and
+       two macros would have moved instead of one.
+     - medium
+     - Link b1 goes into the spine at its east end, pins facing channel B;
+       desc b1 stays in the north-west corner (*Epsomite-WSB plan*, section
+       Fit of the rows).
+     - floorplan stage of r30; SRAM read paths of the frozen flow's final
+       report and sign-off setup on r30
+     - planned
+   * - O2
+     - The channel regions ended at the lowest north-row macro edge and the
+       highest south-row one, so the new open floor between desc b1 and
+       bitmap b1 (159,606 um2 of rows) and the south-row gaps (55,276 um2)
+       counted in no region: 5.3% of all rows were left out of the
+       channel-density report.
+     - medium
+     - Channel A, channel B and the centre reach the core's edges, and their
+       rows add up to the core's (606,350 + 553,370 + 2,870,737 =
+       4,030,457 um2).
+     - channel densities after placement, the tree and routing on r30
+     - planned
+   * - O3
+     - The plan showed r17's channel densities, from the former outline and
+       arrangement. Link b1 and its halos now stand in channel B; with r17's
+       cells on the new rows channel B would be at about 56% placed and 73%
+       routed (est.), against the aim of about 65%.
+     - medium
+     - The table is replaced by the first placement on the new floorplan,
+       with densities after the tree and after repair in the run's record.
+     - channel densities and densest 125 um windows on r30
+     - planned
+   * - O4
+     - The plan's formula for the keep-out inside the core ignored the
+       core's rounded-down east and north edges (216,046 um2 against the
+       214,932 um2 of its table), and the routed cell area it used appeared
+       in no record.
+     - low
+     - The text gives the rounded edges, and the derivation uses record
+       r26's 2.285 mm2 (53.0% on the new free area).
+     - the plan's figures against the floorplan check's utilization on r30
+     - fixed
+   * - O5
+     - The plan put the 22 north pins in the east 62 um of the pin gap; the
+       pin placer puts ``scan_out`` at the west end of the gap, against
+       desc b1's halo.
+     - low
+     - The text gives the pin positions as placed.
+     - pin positions in the integration notes from r30
+     - fixed
+   * - O6
+     - The plan gave the 51.5% to 54.5% band as about 1,500 buffers; it is
+       about 64,000 um2 either way, about 3,900 hold cells.
+     - low
+     - The text gives the band in um2 and in ``sg13g2_dlygate4sd3_1`` cells.
+     - none needed
+     - fixed
+   * - O7
+     - The integration notes and the README still describe the 2,770 um
+       outline, and the signed-off databases r26 and r29 stand on it.
+     - low
+     - Both databases are built again on the new outline and signed off,
+       and the notes and the README are brought up to date from those runs.
+     - ``make signoff`` from a clean checkout (r30), ``make views``
+     - planned
 
 The first review also checked, and found sound, the field widths against the
 ports and RAM words, the admit latency with its one-deep zone-table bypass

@@ -312,3 +312,151 @@ The records:
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r26 (r28's
 rebuild has the same layout).
+
+Sign-off history up to the 2,730 um outline
+-------------------------------------------
+
+Each database below stands on the first derived outline, 2,770 x 2,130.77 um,
+and the text is as the README gave it before the outline was derived again.
+
+The frozen design was run r26: RTL 269840d and the flow of commit
+be0c6dd, which moves the clk_fmt reset synchronizer to its domain before the
+clock tree is built (record ``runs/r26_fmt_synchronizer.rst``). ``signoff run
+signoff/wsb.toml --record`` gave ``SIGNOFF PASS wsb`` (29 checks; setup +0.2839
+ns, hold +0.0109 ns, DRC clean, LVS match) on its final database, and its
+figures are in ``runs/signoff.csv``. Its lock check read N/A, since the clone
+that ran it had no lock folder beside it; CI runs the lock check on every
+commit. r26's release run (``--release``, after the record) passed as well:
+``SIGNOFF PASS wsb``, 30 checks, with the record check matching the 19 figures
+of ``runs/signoff.csv``. r28 rebuilt the frozen design from a clean checkout of commit
+462d5af (empty HOME, no build folder, the lock folder beside the clone):
+synthesis to GDS took about 1.8 hours at 8 threads, its final DEF and netlist
+equal r26's byte for byte, and ``make signoff-wsb`` gave ``SIGNOFF PASS wsb``
+(30 checks, the lock check included) with the same 17 figures (record
+``runs/r28_clean_rebuild.rst``). clk_fmt meets its own skew target
+(0.083 ns), but two of the project's own targets are still missed (the
+clk_core tree and the routed utilization, below), so the design is not signed
+off at all of its targets.
+
+The kit-update ECO of r26 is run r29 (record
+``runs/r29_kit_eco_fast_scale.rst``, ECO flow of commit 6bd5243). ``signoff run
+signoff/wsb_eco.toml --record`` on it gave ``SIGNOFF PASS wsb_eco``: 30 checks,
+the lock check and the kit's extra DRC rules included; setup +0.0380 ns, hold
++0.0164 ns, clock slew 112.2 ps, port skew 0.365 ns (clk_core) and 0.173 ns
+(clk_fmt), LVS match, IR 0.143% est., power 101.0 mW. Its figures are in
+``runs/signoff.csv``. The project's own ECO checks pass on it (no banned cell,
+macros and supply wiring as frozen, timing on the updated rules in both
+modes), and its hand-off views were built and checked. r29 is r27's ECO
+flow with the fast corner's extraction mended (below).
+
+r27 (record ``runs/r27_kit_eco_fanout.rst``, ECO flow of commit 7e0f16c) came
+first. r26's first ECO had ended with two pins over
+the fanout limit: a clock split had put a clone on a full net, and a repair
+buffer drove eight antenna diodes. The flow now keeps both within the limit.
+r27's repair rounds met the extraction after three rounds. Sign-off then
+read one hold path at -0.0002 ns, 18 ps under the flow's own reading, and a
+new hold stage after the rounds gave that register input a delay cell.
+
+On the result, ``signoff run signoff/wsb_eco.toml --release`` gave ``SIGNOFF
+PASS wsb_eco``: 30 checks; setup +0.0494 ns, hold +0.0106 ns, clock slew
+112.2 ps, port skew 0.356 ns (clk_core) and 0.173 ns (clk_fmt), DRC clean
+(590 rules, the kit's extra rules not run in a release), LVS match, IR 0.143%
+est., power 101.0 mW. A ``--record`` run on the same database, alone on the
+machine, gave ``SIGNOFF PASS wsb_eco`` (29 checks, the kit's extra DRC rules
+included, 5,509 s) and wrote r27's figures into ``runs/signoff.csv``. Two
+earlier ``--record`` runs had been ended by the out-of-memory killer beside the
+release run, and a third by the end of its session.
+
+The 18 ps between the flow's hold figure and sign-off's on r27 had a cause in
+the flow: its extraction wrote the fast corner's SPEF at 0.786 times the
+extracted capacitance, not 0.88, since ``adjust_rc`` scales the extraction and
+not the last adjustment (record ``runs/r29_kit_eco_fast_scale.rst``). The
+kit-update ECO's extraction takes 0.88 since commit 6bd5243 and checks each
+corner's scale. On r29, built on that flow, sign-off's worst setup equals the
+flow's (+0.038 ns) and its worst hold reads 3.6 ps under the flow's. The
+frozen flow's post-route repair has the same chain: r26's rounds judged the fast corner on
+0.786 times, and sign-off passed r26 on 0.88. It is left as it built the
+frozen design.
+
+The ECO's clock trees miss the clock report's targets by more than the frozen
+ones (below).
+
+Release 1.0 stays the RTL, flow and sign-off configuration of commit
+7d139bf, which built and signed off r24 and its ECO r25 in one clean clone.
+r26 and r27 both passed sign-off with ``--record`` and ``--release`` in one
+clone: the frozen flow of be0c6dd, with the stages up to placement kept by
+their hashes from r24's clean build, and the ECO flow of 7e0f16c. They are
+not named a release, since the ECO flow has changed since. r28 (the frozen
+design from a clean checkout) and r29 (its ECO, on the current ECO flow) both
+passed with ``--record``, but r29 was built from r26's database in another
+clone and neither had a ``--release`` run, so they are not named a release
+either. ``runs/signoff.csv`` holds r26's (and r28's, equal) ``wsb`` rows and r29's
+``wsb_eco`` rows (r24's and r25's are in the file's history at commit 6815753,
+r27's at f49cb03).
+
+The RTL is frozen at commit 269840d, changed
+after the first freeze (9083f48) for the two largest timing causes: the
+256-way reads of the per-zone tables are split into registered partial reads,
+and every clock-gate enable comes from centrally predecoded, registered lines
+through a pending-write stage (design review rows N7, N8 and R16). The
+floorplan keeps the die's centre free of macros (row N9). The flow runs from
+synthesis through the clock tree, global and detailed routing, a post-route
+repair in rounds on extracted wires, fill and GDS; ``make signoff`` builds what
+is missing of both databases and runs the sign-off command on each, with the
+project's own checks beside it.
+
+r24 repeated r19, the first database that passed sign-off (record
+``runs/r19_routed_signoff.rst``), through detailed routing to the last figure
+(record ``runs/r24_clean_checkout.rst``). r26 took r24's placed database, since
+no input of those stages changed, and ran the new tree stage and everything
+after it.
+
+The kit-update ECO, runs r20 to r29:
+
+* r21 (on r17) and r22 (on r19) strip about a third of the routed nets, nearly
+  all for a Via1 landing that a wider flip-flop or a smaller buffer no longer
+  covers, and route them to 0 violations.
+* The capacitance rise alone takes r19's setup at the slow corner from +0.092
+  to -0.411 ns. On r22's routed wires setup was met (-0.001 ns) but hold was
+  not (-0.406 ns): the buf_4 that replace the trees' buf_16 and buf_8 slow
+  each stage, by different amounts, and clk_core arrives 1.28 to 2.51 ns later
+  than in the frozen design. Keeping the trees' drive with parallel clones
+  (r23) took only 0.24 ns off that, for 14,727 more cells, and was dropped.
+* Without a buf_16 the frozen flow's mend for late port registers is banned,
+  and r22's port skew read 1.024 ns against 0.5 ns. Feeding the leaf buffers
+  from higher up brought it to 0.415 ns and then under 0.40 ns in the next
+  round.
+* A sign-off run of the timing checks on r22's last repaired database (no
+  fill) failed on setup (-0.005 ns, 3 endpoints) and on one capacitance pin
+  (a buf_1 on 307 fF of 300), and passed the clocks check. Both are mended in
+  the repair rounds now (setup margin, drive for capacitance).
+* On r24, the clean rebuild, the ECO has 0 banned cells in its database and
+  netlist, keeps macros and supply wiring (``make check-frozen-layout``), and
+  sign-off proved it equivalent to the frozen synthesized netlist; three
+  rounds left setup at -0.075 ns and hold at -0.025 ns (record r24).
+* r25 found why the rounds had not converged (record r25): repair_design
+  used delay cells as fanout buffers once buf_8 and buf_16 were banned;
+  legalization shifted unchanged neighbours and rerouted their nets;
+  repair_timing judged nets it had tried and taken back on placement
+  estimates (an unchanged hold path read +0.039 ns against -0.025 ns on the
+  extraction); and changed nets kept their old extracted wires. With those
+  mended, the rounds without clock moves end within 0.02 ns of the next
+  extraction, and the stage met setup (+0.082 ns), hold (+0.020 ns), slew,
+  capacitance, fanout, antennas and the clock slew after five rounds.
+* A probe of repair_timing on routed databases stopped this OpenROAD build
+  with signal 11 in the global router's callback unless the incremental
+  global route had been started first; the repair rounds start it.
+* r26's ECO ended with two pins over the fanout limit: a clock split had
+  put a clone on a full net, and a route-stage repair buffer drove 8 antenna
+  diodes that repair_design would not mend. r27 keeps clock splits and
+  port-register moves within the limit and gives such a diode net a buffer
+  for its far sinks. Its rounds met the extraction after three, but
+  sign-off read one hold path 18 ps lower than the flow, at -0.0002 ns, so
+  the hold stage now follows the rounds (record r27). Deleting diodes in a
+  round's session stopped the antenna repair with signal 11, so the rounds
+  move diodes and never delete them.
+* The 18 ps came from the flow's fast-corner SPEF, written at 0.786 times
+  the extracted capacitance where sign-off takes 0.88 (record r29). With
+  that mended, r29's rounds met the extraction after three, the hold stage
+  gave two register inputs a delay cell, and sign-off read setup as the flow
+  did (+0.038 ns) and hold 3.6 ps under it (+0.0164 ns).

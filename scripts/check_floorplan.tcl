@@ -47,10 +47,11 @@ proc fanout_through_buffers {net} {
 }
 
 # UTILIZATION
-# The outline is sized for 53% once routed. Run r09 grew by 31% from placement to global
-# route (the tree, hold and repair buffers), so a placed database stands near 40%.
+# The outline is sized for 53% once routed. The frozen RTL grew by 18% from placement to
+# the final database on r26 (43.3% placed, 51.1% routed on the former outline), so the
+# placed range is the routed one divided by 1.18.
 set utilization_range_routed {51.5 54.5}
-set utilization_range_placed {35.0 45.0}
+set utilization_range_placed {43.6 46.2}
 
 check utilization {
   # A database with a clock tree is held to the routed range, one without to the placed one.
