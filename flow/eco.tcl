@@ -57,6 +57,65 @@ foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# CLOCK NET FANOUT
+# repair_design leaves clock nets alone, and the router's antenna diodes count as loads: on
+# run r30 four diodes took a leaf net of the drain's fill clock to 10 loads, over the kit's
+# limit of 8. The buffer that drives such a net gets a clone on its own input net, and the
+# clone takes the half of the loads farthest from it. The clock is read again afterwards, so
+# that the timer takes the clones into the clock network.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+  }
+  return $loads
+}
+set clock_clones 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [input_loads $net]
+  if {[llength $loads] <= $cts_cluster_size} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+    puts "ECO: clock net [$net getName] has [llength $loads] loads and no buffer to clone"
+    continue
+  }
+  set cell [$driver getInst]
+  set input_net [[$cell findITerm A] getNet]
+  if {[llength [input_loads $input_net]] >= $cts_cluster_size} {
+    puts "ECO: clock net [$net getName] has [llength $loads] loads; its input net has no room for a clone"
+    continue
+  }
+  lassign [$cell getLocation] cx cy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $cx) + abs($y - $cy)}] $x $y $iterm]
+  }
+  set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+  set sx 0
+  set sy 0
+  foreach entry $far { incr sx [lindex $entry 1]; incr sy [lindex $entry 2] }
+  set name "clkbuf_eco_$clock_clones"
+  set clone [odb::dbInst_create $block [$cell getMaster] $name]
+  set clone_net [odb::dbNet_create $block "clknet_eco_$clock_clones"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect $input_net
+  [$clone findITerm X] connect $clone_net
+  $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  foreach entry $far {
+    set iterm [lindex $entry 3]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  puts "ECO: clock net [$net getName] had [llength $loads] loads; $name takes [llength $far] of them"
+  incr clock_clones
+}
+if {$clock_clones} {
+  foreach sdc $sdc_files { read_sdc $sdc }
+}
+
 # SLEW AT MACRO PINS
 # repair_design judges a net that it has touched by its placement estimate, so a detoured
 # wire into an SRAM keeps its extracted slew: the zone table's A_MEN stayed at 0.85 ns against
