@@ -57,6 +57,49 @@ foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# CAPACITANCE ON THE EXTRACTED WIRES
+# repair_design passes some nets on its own estimate that the extraction reads over the
+# limit: on run r30 four drive-1 cells (two inv_1, two mux2_1) stayed at 0.32 to 0.35 pF
+# against 0.30 pF through three rounds. Each output still over its limit here, where the
+# nets that repair_design left alone keep their extracted parasitics, takes the next drive
+# of its cell's function.
+proc next_drive {master} {
+  global dont_use_cells
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {$name in $dont_use_cells || ![regexp {_(\d+)$} $name -> candidate]} continue
+    if {$candidate > $drive && ($best eq "" || $candidate < $best_drive)} {
+      set best $name
+      set best_drive $candidate
+    }
+  }
+  return $best
+}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set drive_swaps 0
+foreach line [split $cap_report "\n"] {
+  if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} continue
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    puts "ECO: $name/$pin over its capacitance limit; no such instance"
+    continue
+  }
+  set master [get_property $cell ref_name]
+  set bigger [next_drive $master]
+  if {$bigger eq ""} {
+    puts "ECO: $name/$pin over its capacitance limit; $master has no larger drive"
+    continue
+  }
+  replace_cell $cell $bigger
+  puts "ECO: $name/$pin over its capacitance limit; $master becomes $bigger"
+  incr drive_swaps
+}
+
 # CLOCK NET FANOUT
 # repair_design leaves clock nets alone, and the router's antenna diodes count as loads: on
 # run r30 four diodes took a leaf net of the drain's fill clock to 10 loads, over the kit's
