@@ -9,23 +9,21 @@ two asynchronous clocks, ``clk_core`` (118 MHz) and ``clk_fmt`` (90 MHz), and
 the ports are specified in *Epsomite-WSB interface*. These notes give what the
 chip needs beyond that.
 
-The figures are those of run r19, the RTL of commit 269840d, whose routed and
-repaired database was finished by the flow of commit 6bf8453. Its hand-off
-views were written by ``make views-flow`` with the view scripts of the same
-commit, and sign-off figures come from the sign-off run of r19. Run r24
-rebuilt the frozen design from a clean checkout of commit 0800f7e: it equals
-r19 through detailed routing, and after the repair rounds its sign-off gave
-setup +0.0995 ns and hold +0.0136 ns (r19: +0.092 and +0.006 ns), clock slew
-79.3 ps and port skew 0.365 ns (r19: 79.6 ps and 0.396 ns). r24's views were
-built by ``make views-flow`` and passed the check; the model figures below
-were not measured again on them.
+The figures are those of run r30, the frozen design on the outline of
+2,730 x 2,100 um. It takes the RTL of commit 269840d and was built from a clean
+checkout by the flow of commit 21a6991. Its hand-off views were written by
+``make views-flow`` with the view scripts of the same commit and passed the
+views check. The figures below are measured on r30's final database and views
+unless another run is named. The sign-off figures of r30 are kept in
+``runs/signoff.csv`` and in the README (section Targets and results) and are
+not repeated here.
 
 Port timing
 -----------
 
 All streams are timed on the rising edge of their clock. The budgets below are
 what the chip may use outside the block, with a minimum of 0 ns for hold. They
-are the same in r19's SDC views.
+are the same in r30's SDC views.
 
 ==================  ======  ============  ============  =============  ================  ========
 ports               edge    clock         input (ns)    output (ns)    driving cell      load
@@ -41,13 +39,13 @@ pin. The block's insertion delay is given in its Liberty model (section Timing
 model). The reset inputs are asynchronous and are synchronized inside the
 block.
 
-The clock pins load the chip's tree as follows in r19's models:
+The clock pins load the chip's tree as follows in r30's models:
 
 =============  ==========  ==========  ==========
 pin (fF)       slow        typ         fast
 =============  ==========  ==========  ==========
-``clk_core``   92.8        85.7        78.8
-``clk_fmt``    151.2       137.8       124.6
+``clk_core``   193.2       178.1       163.5
+``clk_fmt``    143.6       131.0       118.7
 =============  ==========  ==========  ==========
 
 Formatter
@@ -113,20 +111,27 @@ The derivation of the lengths is in *Epsomite-WSB plan*, section Resets.
 Floorplan
 ---------
 
-The outline is 1.3 times wider than tall and was fixed at RTL freeze at
-2,770 x 2,130.77 um, derived in *Epsomite-WSB plan*, section Outline and width.
-r19 is built on this outline. The spans below are those of the pin centres in
-r19's abstract. Every signal pin is 0.2 um wide and reaches 0.72 um into the
-block from its edge.
+The outline is 1.3 times wider than tall, 2,730 x 2,100 um. It was derived
+again from the routed design of the frozen RTL (*Epsomite-WSB plan*, section
+Outline and width), and r30 is built on it. The spans below are those of the
+pin centres in r30's abstract. Every signal pin is 0.2 um wide and reaches
+0.72 um into the block from its edge.
 
 =================================================  ==========  ==========  =========  ===========================
-pins                                               edge        count       layer      span on r19 (um)
+pins                                               edge        count       layer      span on r30 (um)
 =================================================  ==========  ==========  =========  ===========================
-``host_*``                                         west        100         Metal3     y 1,293.2 to 1,501.1
+``host_*``                                         west        100         Metal3     y 1,278.5 to 1,486.4
 ``fmt_*``                                          east        116         Metal3     y 272.6 to 1,110.5
-``clk_core``, ``clk_fmt``, ``rst_*``, ``scan_*``   north       22          Metal2     x 1,408.3 to 1,465.9
-``VDD``, ``VSS``                                   top face    37 and 38   TopMetal1  stripes over the core
+``clk_core``, ``clk_fmt``, ``rst_*``, ``scan_*``   north       22          Metal2     x 709.9 to 1,432.3
+``VDD``, ``VSS``                                   top face    37 and 37   TopMetal1  stripes over the core
 =================================================  ==========  ==========  =========  ===========================
+
+The north pins stand in the open floor between desc b1 and bitmap b1
+(*Epsomite-WSB plan*, section Fit of the rows), 2.4 um apart, in two groups.
+The eight ``scan_out`` pins lie at x 709.9 to 726.7 um, against desc b1's
+halo. The other 14 lie at x 1,360.3 to 1,432.3 um, with the resets,
+``scan_en``, ``scan_mode`` and ``clk_fmt`` at the west end and ``scan_in`` and
+``clk_core`` at the east end.
 
 The ``fmt_*`` pins lie below the keep-out and the north pins west of it, so the
 chip can reach the monitor from the keep-out's stretch of the north and east
@@ -136,42 +141,46 @@ Keep-out
 --------
 
 The keep-out at the northeast corner is 18% of the die width by 22% of its
-height. It is kept for the chip's process and temperature monitor. On r19 its
-lower left corner is at (2,271.4, 1,662.0) um and it measures 498.6 x 468.77
+height. It is kept for the chip's process and temperature monitor. On r30 its
+lower left corner is at (2,238.6, 1,638.0) um and it measures 491.4 x 462.0
 um, up to the die's northeast corner.
 
 The block places no cells there, cuts its rows and Metal1 rails, and routes
 nothing on Metal1 to Metal3. Its Metal4 and Metal5 signal routes and its
-TopMetal1 supply stripes may cross the corner (on r19, 13 TopMetal1 stripes
-and a few Metal4 and Metal5 wires do), so the monitor must be built and
-connected on Metal1 to Metal3. The abstract obstructs every layer from Metal1
-to TopMetal1 over the block, except Metal1 to Metal3 inside the keep-out,
-which are left free for the monitor. Note that the obstructions start at
-y = 10.71 um, where the block's lowest shapes begin, so a strip of that height
-along the south edge is free on every layer in r19's abstract. The monitor's
-cell overlaps the block's outline, so the chip's placement must allow that
-overlap.
+TopMetal1 supply stripes may cross the corner, so the monitor must be built and
+connected on Metal1 to Metal3. On r30, 13 TopMetal1 stripes run over it (7 of
+``VDD`` and 6 of ``VSS``), and a single signal net (``net57102``) enters it
+with one Metal4 and one Metal5 wire, which reach x 2,249.86 um, 11.3 um inside
+its west edge. The abstract obstructs every layer from Metal1 to TopMetal1
+over the block, except Metal1 to Metal3 inside the keep-out, which are left
+free for the monitor. Note that the obstructions start at y = 10.71 um, where
+the block's lowest shapes begin, so a strip of that height along the south
+edge is free on every layer in r30's abstract. The monitor's cell overlaps the
+block's outline, so the chip's placement must allow that overlap.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical
 TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um for each net, ``VDD``
-37.8 um east of ``VSS``, and running over the whole core height (y 11.12 to
-2,117.02 um). The standard-cell rails connect to them directly, and the SRAMs
-through Metal5 stripes, 2.0 um wide at a pitch of 30 um for each net, that run
-only over the macros. Both SRAM supplies (``VDD!`` and ``VDDARRAY!``) are on
-``VDD``.
+37.8 um east of ``VSS``, and running over the whole core height. On r30 they
+run from y 11.12 um to y 2,086.78 um, except that four ``VSS`` stripes start at
+10.71 um and ten ``VDD`` stripes end at 2,087.19 um. The standard-cell rails
+connect to them directly, and the SRAMs through Metal5 stripes, 2.0 um wide at
+a pitch of 30 um for each net, that run only over the macros. Both SRAM
+supplies (``VDD!`` and ``VDDARRAY!``) are on ``VDD``.
 
 =========  =====================  ==========================  =============================
-net        full-height stripes    centres on r19 (x, um)      short stripe on r19 (um)
+net        full-height stripes    centres on r30 (x, um)      short stripe on r30 (um)
 =========  =====================  ==========================  =============================
-``VSS``    37                     25.6 to 2,747.2             x 728.78, y 10.71 to 276.57
+``VSS``    36                     25.6 to 2,671.6             x 728.78, y 10.71 to 276.57
 ``VDD``    36                     63.4 to 2,709.4             x 1,456.1, y 11.12 to 250.11
 =========  =====================  ==========================  =============================
 
-The short stripes lie in the channels between the south SRAMs. They are pins
-like the others, so the abstract has 38 ``VSS`` and 37 ``VDD`` pin shapes.
+The short stripes lie in the channels between the south SRAMs, the ``VSS``
+one between desc b0 and link b0 and the ``VDD`` one between link b0 and
+free b0. They are pins like the others, so the abstract has 37 ``VSS`` and 37
+``VDD`` pin shapes.
 
 The chip connects its grid on TopMetal2, across the block's stripes, with vias
 down onto the TopMetal1 pins. TopMetal2 carries nothing of the block and is
@@ -184,10 +193,8 @@ the whole 3%, counted from its TopMetal1 pins to its cells and macros with the
 activity of the sustained workload. The chip's own drop from its supply to the
 block's pins must fit in the chip's total budget less these 3%. For example, a
 chip that allows 5% at the cells may drop at most 2% on the way to the block.
-Sign-off on r19 measured 0.19% (2.26 mV) on ``VSS`` and 0.18% (2.21 mV) on
-``VDD`` inside the block, with 0.114 W drawn at the typical corner and the
-TopMetal1 pin shapes as ideal sources (est., because the SRAMs' internal grids
-are represented by their abstracts only).
+The drops measured by sign-off on the current run are given in the README
+(section Targets and results).
 
 Scan
 ----
@@ -203,7 +210,7 @@ port            dir    width  use
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk_core`` and chain 7 on ``clk_fmt``. No chain crosses a domain, so there
-are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In r19
+are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In r30
 the core chains hold 2,536 or 2,537 flops each and the formatter chain 458, and
 the synchronizer flops are on no chain.
 
@@ -237,38 +244,40 @@ sign-off does.
 
 Every arc counts from the block's pins with an ideal edge there. The SDC's
 driving cells are left out, because the chip times its own drivers into the
-pin capacitances that the model gives. Kept in, they added 0.16 to 0.26 ns to
-every clock insertion and 0.19 to 0.26 ns to every clock-to-output of r19's
-slow model, and moved its input checks by 0.12 to 0.24 ns (hold up, setup
-down). The later clock-to-output would make hold at the chip look that much
-better. The arcs carry no derate. r19's slow model came out byte for byte the
-same without the SDC's 5% derates, so the chip applies its own derates to the
-block's arcs.
+pin capacitances that the model gives. In a trial on r19's slow model, on the
+former outline, the driving cells kept in added 0.16 to 0.26 ns to every clock
+insertion and 0.19 to 0.26 ns to every clock-to-output, and moved the input
+checks by 0.12 to 0.24 ns (hold up, setup down). The later clock-to-output
+would make hold at the chip look that much better. The arcs carry no derate.
+In the same trial the slow model came out byte for byte the same without the
+SDC's 5% derates, so the chip applies its own derates to the block's arcs.
 
-The main figures of r19's models, in ns, are below. Setup and hold are the
+The main figures of r30's models, in ns, are below. Setup and hold are the
 worst over the ports of each group, relative to the block's clock pin,
 insertion runs from the smallest early to the largest late figure, and
-clock-to-output is at the smallest load (1 fF).
+clock-to-output runs over the rising and falling outputs of the group at the
+smallest load (1 fF).
 
 =======================================  ==============  ==============  ==============
 figure (ns)                              slow            typ             fast
 =======================================  ==============  ==============  ==============
-``clk_core`` insertion                   2.51 to 3.33    1.59 to 2.20    1.07 to 1.52
-``clk_fmt`` insertion                    1.08 to 1.52    0.73 to 1.01    0.51 to 0.71
-``host_*`` inputs, setup                 0.39            0.12            -0.03
-``host_*`` inputs, hold                  2.22            1.44            1.00
-``host_*`` clock-to-output               3.46 to 4.16    2.19 to 2.59    1.49 to 1.74
-``fmt_*`` inputs, setup                  3.07            1.86            1.17
-``fmt_*`` inputs, hold                   0.57            0.40            0.30
-``fmt_*`` clock-to-output                1.66 to 2.88    1.08 to 1.78    0.75 to 1.16
-``scan_in`` hold, ``clk_core`` chains    2.23            1.41            0.96
-``scan_out`` clock-to-output             2.31 to 4.30    1.47 to 2.68    1.00 to 1.78
+``clk_core`` insertion                   2.64 to 3.17    1.69 to 2.03    1.13 to 1.37
+``clk_fmt`` insertion                    1.16 to 1.33    0.78 to 0.90    0.56 to 0.64
+``host_*`` inputs, setup                 0.58            0.33            0.12
+``host_*`` inputs, hold                  2.37            1.48            1.00
+``host_*`` clock-to-output               3.36 to 4.35    2.10 to 2.70    1.40 to 1.79
+``fmt_*`` inputs, setup                  2.79            1.54            0.94
+``fmt_*`` inputs, hold                   0.94            0.64            0.47
+``fmt_*`` clock-to-output                1.65 to 3.05    1.09 to 1.91    0.76 to 1.28
+``scan_in`` hold, ``clk_core`` chains    2.17            1.37            0.94
+``scan_out`` clock-to-output             2.58 to 4.73    1.67 to 2.94    1.15 to 1.95
 =======================================  ==============  ==============  ==============
 
-The worst setup is on ``host_desc_valid`` and ``fmt_chk_data[37]``, the worst
-hold on ``host_desc_data[52]`` and ``fmt_cmd_ready``, and the latest output is
-``host_desc_ready`` (``host_resp_data[17]`` at the fast corner) and
-``fmt_chk_ready``.
+The worst setup is on ``host_desc_valid`` and ``fmt_cmd_ready``
+(``fmt_chk_valid`` at the typical corner), and the worst hold on
+``host_desc_data[22]`` (``host_desc_data[30]`` at the typical and fast
+corners) and ``fmt_chk_data[18]``. The latest outputs are ``host_desc_ready``
+and ``fmt_chk_ready`` at every corner.
 
 The model leaves out:
 
@@ -320,9 +329,9 @@ file                                   content
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 The SDC views stand alone, with no script beside them. For each port budget
 they name as the reference pin the register nearest the mean clock arrival on
-the slow corner's wires. On r19 these are
-``u_slot_manager.g_zone[205].retire_q[3]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_bridge.u_chk_fifo.g_word[1].value[10]$_DFF_P_/CLK`` for ``clk_fmt``.
+the slow corner's wires. On r30 these are
+``u_verify.bitmap_q[1][24]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_bridge.u_chk_fifo.g_word[2].value[22]$_DFF_P_/CLK`` for ``clk_fmt``.
 
 After the views are written, a check confirms that each one is present and not
 empty, that the LEF has every port, the supply pins on TopMetal1 and
@@ -334,69 +343,37 @@ design, and that each SDC has its mode's clocks and case analysis. ``make
 check-views-negative`` shows it failing on a folder without the typical
 Liberty, on one with the fast Liberty in its place, and on one whose fast
 Liberty carries the fast conditions with the slow corner's delays, as a
-session with both corners loaded writes it. On r24's views and on r25's the
-order holds on all 95 outputs (``fmt_chk_ready`` 1.158, 1.777 and 2.882 ns on
-r24).
+session with both corners loaded writes it. On r30's views the order holds on
+all 95 outputs. The check reads each output's rising edge at the smallest
+load, which gives 1.242, 1.866 and 2.959 ns for ``fmt_chk_ready`` at the fast,
+typical and slow corners.
 
-On r19 (``FLOW_DIR`` linking r19's final database and GDS), from an empty
-views folder, the views took 514 s in all and passed the check:
+In r30's own checkout, ``make views-flow`` wrote every view in 431 s in all,
+and the views passed the check:
 
 =====================================  ============
 step                                   time (s)
 =====================================  ============
 GDS copy                               0
 LEF                                    11
-netlist, power netlist                 4 and 4
-SPEF slow, typ, fast                   45, 42, 50
-Liberty slow, typ, fast                73, 82, 92
-SDC func, shift                        55, 56
-=====================================  ============
-
-A flat timing run of r19's views (``wsb.v``, the slow SPEF and
-``wsb_func.sdc``, in OpenSTA with the slow libraries) gave setup WNS
-+0.092 ns with no failing endpoint and hold WNS +0.167 ns, equal to sign-off's
-r19 figures at the slow corner, and ``check_setup`` reported nothing.
-
-The views of the kit-update ECO database (run r25, record
-r25_kit_eco_repair_accuracy) were built by ``make views-eco`` from an empty
-views folder in 590 s, with the SPEF extracted by the kit update's rules, and
-passed the same check:
-
-=====================================  ============
-step                                   time (s)
-=====================================  ============
-GDS copy                               0
-LEF                                    9
 netlist, power netlist                 3 and 3
-SPEF slow, typ, fast                   50, 48, 50
-Liberty slow, typ, fast                80, 81, 81
-SDC func, shift                        52, 59
+SPEF slow, typ, fast                   42, 41, 40
+Liberty slow, typ, fast                69, 72, 71
+SDC func, shift                        41, 38
 =====================================  ============
 
-A flat timing run of the ECO's views (``wsb.v``, the slow SPEF and
-``wsb_func.sdc``, in OpenSTA with the slow libraries) gave setup WNS
-+0.082 ns and hold WNS +0.030 ns, and ``check_setup`` reported nothing. The
-ECO's Liberty models are written as in section Timing model, from wires
-extracted with the updated rules; the figures of that section are r19's
-models, not the ECO's.
+A flat timing run of r30's views (``wsb.v``, the slow SPEF and
+``wsb_func.sdc``, in OpenSTA with the kit's slow libraries) gave setup WNS
++0.237 ns, on desc b1's port B address
+(``u_slot_manager.u_desc_ram_1.u_macro/B_ADDR[6]``), and hold WNS +0.061 ns,
+with no failing endpoint in either. ``check_setup`` reported nothing.
 
-The views of r27, the kit-update ECO of r26 (record r27_kit_eco_fanout), were
-built the same way in 398 s and passed the same check, the clock-to-output
-order included on all 95 outputs (``fmt_chk_ready`` 1.440, 2.287 and
-3.787 ns at fast, typical and slow, against 1.080, 1.632 and 2.604 ns on
-r26's frozen views, since the ECO's trees are of ``sg13g2_buf_4``). A flat timing
-run of them (``wsb.v``, the slow SPEF and ``wsb_func.sdc``, in OpenSTA with the
-slow libraries) gave setup WNS +0.049 ns and hold WNS +0.035 ns, and
-``check_setup`` reported nothing.
-
-The views of r29, the kit-update ECO of r26 on the mended fast-corner
-extraction (record r29_kit_eco_fast_scale), were built by ``make views-eco``
-in 488 s and passed the same check (``fmt_chk_ready`` 1.440, 2.287 and
-3.787 ns at fast, typical and slow). Each view's SPEF is extracted in a
-session of its own with its corner's single factor, so the views were not
-touched by the flow's fast-corner fault. A flat timing run of them, as above,
-gave setup WNS +0.038 ns and hold WNS +0.036 ns at the slow corner, equal to
-sign-off's r29 figures at that corner, and ``check_setup`` reported nothing.
+The views of r30's kit-update ECO database are built in the same way by
+``make views-eco``, with the SPEF extracted by the kit update's rules, and are
+judged by the same check. The figures above are those of r30's frozen
+database, not of its ECO. The ECO views of the former outline (runs r25, r27
+and r29) were built and checked in the same way and no longer describe the
+current design.
 
 Kit update
 ----------
@@ -481,7 +458,7 @@ buffers of drive 1, so both stay usable. The script fails if a family comes
 out empty.
 
 The flow's own list already bars ``sg13g2_dfrbp_2``, so after the update a
-flip-flop that needs ``Q_N`` has no usable ``sg13g2_dfrbp`` drive. r19 uses
+flip-flop that needs ``Q_N`` has no usable ``sg13g2_dfrbp`` drive. r30 uses
 neither ``sg13g2_dfrbp`` drive.
 
 Checks
@@ -502,17 +479,17 @@ Checks
   fails on any count above 0, on a listed name that is no master of the
   database, or on a netlist with no instance.
 * ``make check-banned-negative`` runs the same check on the frozen database,
-  which must fail. On r19's final database and netlist (``FROZEN_DIR``
-  linking r19) it failed on six masters:
+  which must fail. On r30's final database and netlist, with r30's ban list,
+  it fails on six masters:
 
 ==================  ========  =======
 master              database  netlist
 ==================  ========  =======
-sg13g2_buf_16       5,127     5,127
-sg13g2_buf_8        3,906     3,906
-sg13g2_dfrbpq_1     40        40
-sg13g2_sdfrbpq_1    18,133    18,133
-sg13g2_inv_8        6         6
+sg13g2_buf_16       5,176     5,176
+sg13g2_buf_8        4,462     4,462
+sg13g2_dfrbpq_1     38        38
+sg13g2_sdfrbpq_1    18,101    18,101
+sg13g2_inv_8        9         9
 sg13g2_inv_16       3         3
 ==================  ========  =======
 
@@ -557,7 +534,7 @@ Sign-off's routing check with this configuration passed on r09's final
 database (its ``platform`` item too, in 2,250 s). r09's technology layers held
 the wire RC of the flow's last ``set_layer_rc`` per square with no edge
 capacitance, not the LEF's figures, so that item does not show whether a
-database was made with the updated LEF. r19's layers hold the platform LEF's
+database was made with the updated LEF. r30's layers hold the platform LEF's
 figures (Metal3 has 1.20E-05 pF/um2 and an edge capacitance of 4.48E-05
 pF/um). The routing check has not been run with this configuration on r19.
 Sign-off's extraction takes capacitance from the rules alone.

@@ -65,3 +65,46 @@ and repair_design leaves clock nets alone. The repair stage now gives the
 buffer of such a net a clone on its own input net, with the far half of the
 loads (commit 55f98c4), and the run was started again from the repair stage,
 every earlier stage kept by its hash.
+
+In the same rounds four drive-1 cells (two ``sg13g2_inv_1``, two
+``sg13g2_mux2_1``) stayed at 0.32 to 0.35 pF against their 0.30 pF limit:
+repair_design passed their nets on its own estimate. An output still over its
+limit on the extracted wires now takes the next drive of its function (commit
+21a6991), and the repair stage was started a third time:
+
+.. code-block:: text
+
+   eco.sh: round 1 input 8_route.odb:      setup 0.515 hold -0.420 slew 5 capacitance 7 fanout 18
+   ECO: _189271_/Y over its capacitance limit; sg13g2_inv_1 becomes sg13g2_inv_2
+   ECO: _189629_/X over its capacitance limit; sg13g2_mux2_1 becomes sg13g2_mux2_2
+   ECO: _204630_/Y over its capacitance limit; sg13g2_inv_1 becomes sg13g2_inv_2
+   ECO: _189662_/X over its capacitance limit; sg13g2_mux2_1 becomes sg13g2_mux2_2
+   ECO: clock net clknet_3_4_0_u_drain.g_entry\[3\].fill_clk had 10 loads; clkbuf_eco_0 takes 5 of them
+   eco.sh: round 2 input 9_eco_round1.odb: setup 0.237 hold  0.013 slew 0 capacitance 0 fanout 1
+   eco.sh: round 3 input 9_eco_round2.odb: setup 0.237 hold  0.020 slew 0 capacitance 0 fanout 0
+   eco.sh: 9_eco_round2.odb meets its extraction; no further round
+
+Round 1 added 60 hold buffers and round 2 two; the largest legalization move
+was 11.0 um. The final database carries 2,511 hold cells (``hold*``, all but
+six of them ``sg13g2_dlygate*``), against 2,200 on r26. The densest 125 um
+windows after repair are those after the tree: 76.5% at x 0 to 125, y 375 to
+500 um, then 74.8% and 74.5%, with 0 of 276 windows over 80%.
+
+The setup margin falls from +0.515 ns after routing to +0.237 ns in round 1,
+where repair_design and the hold repair buffer long nets. The worst path at
+the round 2 input runs from the drain's winner register through a chain of
+buffers, with a 0.50 pF wire, into desc b1's port B address
+(u_slot_manager.u_desc_ram_1 B_ADDR[6], +0.24 ns), since desc b1 stands in the
+north-west corner and the drain in the centre. The SRAM read paths, which set
+r26's margin (+0.284 ns), no longer bind: the worst capture path there is
+``link_b_q[0][25]`` at +0.52 ns.
+
+Stage times (s), from ``build/flow/times.log``, on a machine that ran CI and
+probe runs beside it:
+
+.. code-block:: text
+
+   synth 88, floorplan 7, scan_replace 4, pdn 3, global_place 488, place 133,
+   cts 322, global_route 806, detail_route 2343, eco 2378, finish 28, gds 14
+
+About 1.8 hours from RTL to GDS, the repair stage's last run included.
