@@ -405,8 +405,10 @@ sign-off run that has not been made yet.
        desc b1 stays in the north-west corner (*Epsomite-WSB plan*, section
        Fit of the rows).
      - floorplan stage of r30; SRAM read paths of the frozen flow's final
-       report and sign-off setup on r30
-     - planned
+       report (worst link b0 capture +0.517 ns, r26: +0.284 ns) and sign-off
+       setup on r30 (+0.2371 ns, on desc b1's port B address; record
+       r30_outline_2730)
+     - run and passed
    * - O2
      - The channel regions ended at the lowest north-row macro edge and the
        highest south-row one, so the new open floor between desc b1 and
@@ -417,8 +419,9 @@ sign-off run that has not been made yet.
      - Channel A, channel B and the centre reach the core's edges, and their
        rows add up to the core's (606,350 + 553,370 + 2,870,737 =
        4,030,457 um2).
-     - channel densities after placement, the tree and routing on r30
-     - planned
+     - channel densities on r30: 48.3%, 48.6% and 48.2% placed, 56.6%,
+       61.0% and 56.5% on the final database (record r30_outline_2730)
+     - run and passed
    * - O3
      - The plan showed r17's channel densities, from the former outline and
        arrangement. Link b1 and its halos now stand in channel B; with r17's
@@ -427,8 +430,10 @@ sign-off run that has not been made yet.
      - medium
      - The table is replaced by the first placement on the new floorplan,
        with densities after the tree and after repair in the run's record.
-     - channel densities and densest 125 um windows on r30
-     - planned
+     - channel densities and densest 125 um windows on r30: channel B at
+       61.0% on the final database, densest window 76.5% after the tree and
+       after repair, none of 276 over 80% (record r30_outline_2730)
+     - run and passed
    * - O4
      - The plan's formula for the keep-out inside the core ignored the
        core's rounded-down east and north edges (216,046 um2 against the
@@ -460,8 +465,12 @@ sign-off run that has not been made yet.
      - low
      - Both databases are built again on the new outline and signed off,
        and the notes and the README are brought up to date from those runs.
-     - ``make signoff`` from a clean checkout (r30), ``make views``
-     - planned
+     - ``make signoff`` from a clean checkout (r30), ``make views``: the
+       frozen design is built and its views and the integration notes are
+       r30's; its ``--record`` run failed only on a stale pending row, and
+       r30's kit-update ECO stopped in its first repair round (record
+       r30_outline_2730)
+     - open
 
 The first review also checked, and found sound, the field widths against the
 ports and RAM words, the admit latency with its one-deep zone-table bypass

@@ -1046,19 +1046,19 @@ the line, and the centre east of it. The three reach the core's edges, so
 that the open floor between row macros is counted too. Their rows cover
 606,350, 553,370 and 2,870,737 um2 on the 2,730 um die. The aim is about 65%
 in each channel, which leaves room to upsize or add cells in place for later
-ECOs. Run r17 placed them at these figures, on the former outline and
-arrangement:
+ECOs. Run r30, the first on this floorplan, gave:
 
-==========  ===============  ===============  =========
-region      cells (um2)      rows (um2)       density
-==========  ===============  ===============  =========
-channel A   182,989          444,699          41.1%
-channel B   302,807          617,759          49.0%
-centre      1,327,586        3,055,811        43.4%
-==========  ===============  ===============  =========
+==========  =============  =============
+region      placed         final
+==========  =============  =============
+channel A   48.3%          56.6%
+channel B   48.6%          61.0%
+centre      48.2%          56.5%
+==========  =============  =============
 
-These are placed figures with r11's netlist; the tree, the repairs and the
-RTL change of review rows R16 and R20 add to them (record r17).
+The final figures take in the tree, the hold buffers and the post-route
+repair. The densest 125 um window stood at 76.5% after the tree and after the
+repair, with none of 276 over 80% (record r30).
 
 Placement timing
 ~~~~~~~~~~~~~~~~

@@ -96,8 +96,23 @@ the round 2 input runs from the drain's winner register through a chain of
 buffers, with a 0.50 pF wire, into desc b1's port B address
 (u_slot_manager.u_desc_ram_1 B_ADDR[6], +0.24 ns), since desc b1 stands in the
 north-west corner and the drain in the centre. The SRAM read paths, which set
-r26's margin (+0.284 ns), no longer bind: the worst capture path there is
-``link_b_q[0][25]`` at +0.52 ns.
+r26's margin (+0.284 ns), no longer bind. The worst read capture per macro,
+from the routed report of each final database (``final_sram.rpt``, slow
+corner):
+
+==============  ==============  ==============
+macro           r26 (ns)        r30 (ns)
+==============  ==============  ==============
+zone table      +2.239          +1.972
+desc b0         +0.697          +0.706
+desc b1         +0.570          +0.559
+free b0         +0.352          +1.152
+free b1         +0.824          +1.201
+link b0         +0.284          +0.517
+link b1         +0.487          +0.617
+bitmap b0       +0.291          +0.811
+bitmap b1       +0.877          +0.814
+==============  ==============  ==============
 
 Stage times (s), from ``build/flow/times.log``, on a machine that ran CI and
 probe runs beside it:
@@ -108,3 +123,107 @@ probe runs beside it:
    cts 322, global_route 806, detail_route 2343, eco 2378, finish 28, gds 14
 
 About 1.8 hours from RTL to GDS, the repair stage's last run included.
+
+Sign-off
+--------
+
+``make -j2 signoff`` ran ``signoff run signoff/wsb.toml --record -j 6`` on the
+final database while the kit-update ECO was built beside it (4,838 s of it in
+the DRC check with the kit's extra rules):
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, bench, antenna, crossings, equiv,
+         parasitics, electrical, corners, slack (39 of 39), grid, coverage, exceptions,
+         constrained, clocks, sdc, power, routing, ir, gatesim, macros, lvs, mutants, rtl,
+         drc, faults
+   FAIL  goals        7 of 8 items passed
+         fail pending/die_area_um2: nothing fails under the pending row wsb:goals:die_area_um2: remove the row
+   N/A   frozen, rebuilt, levels, record (17 figures written to runs/signoff.csv)
+   SIGNOFF FAIL wsb (not signed off): 29 passed; failed: goals
+
+   slack     setup func slow +0.2371 ns (u_drain.winner[5] to u_desc_ram_1 B_ADDR[6]),
+             typ +2.296 ns, fast +3.239 ns; setup shift slow +5.601 ns
+             hold func fast +0.0201 ns (g_zone[29].retire_q[3] to u_verify.bitmap_q[1][46]/SCD),
+             typ +0.044 ns, slow +0.061 ns
+   clocks    clock slew 104.4 ps at typ; port skew at slow 0.158 ns (clk_core), 0.123 ns (clk_fmt)
+   ir        VDD 0.104 %, VSS 0.082 % (est.: SRAM grids as abstracts)
+   power     117.1 mW (test=workload, typ), clock 40.9 mW
+   size      73,284 logic cells, cell area 2.302 mm2, die 5.733 mm2
+
+The die-area rows of ``signoff/pending`` were meant to stand only until the
+new outline was built, and they were still in the checkout. With the die at
+5.733 mm2 the goal passes, so the rows fail the check. They are removed
+(commit 2abf82b), and the ``--record`` run has to be repeated. The figures in
+``runs/signoff.csv`` are this run's.
+
+The own checks, run by ``make signoff`` after the sign-off:
+
+.. code-block:: text
+
+   report-final    PASS (routed picture, SRAM read paths, summary)
+   check-final     PASS utilization 53.4% (routed, 51.5% to 54.5%); keep-out cells and routing,
+                   pin sides, macro pin edges, 8 scan chains, routing layers
+                   channel_A 56.6%, channel_B 61.0%, centre 56.5%
+   clock-report    FAIL clk_core slow: 2.832 to 3.612 ns, mean 3.198 ns, spread 0.481 ns
+                        (targets 0.30 ns and 2.50 ns)
+                        clk_fmt slow: 1.334 to 1.658 ns, spread 0.184 ns (target 0.20 ns)
+   scan-sim-final  PASS 18,211 flip-flops in 8 chains shift back in order
+   xprop-sim       PASS
+
+and ``make signoff`` closed with its summary:
+
+.. code-block:: text
+
+   signoff summary: wsb sign-off: FAIL: SIGNOFF FAIL wsb (not signed off): 29 passed; failed: goals; ...
+   signoff summary: wsb own check report-final: PASS
+   signoff summary: wsb own check check-final: PASS
+   signoff summary: wsb own check clock-report: FAIL
+   signoff summary: wsb own check scan-sim-final: PASS
+   signoff summary: wsb own check xprop-sim: PASS
+   signoff summary: wsb_eco: no status, its build or sign-off did not run to the end: FAIL
+   make signoff: FAIL (wsb: sign-off; wsb: own check clock-report; wsb_eco: not run)
+
+The frozen half ran its sign-off and every own check although the ECO's build
+had stopped, and the summary names each failed check and its half.
+
+The clock report on r30 against r26 (slow corner, 1.12 times the extracted
+capacitance):
+
+==============================  ==============  ==============
+figure                          r26             r30
+==============================  ==============  ==============
+clk_core insertion              2.581-3.629 ns  2.832-3.612 ns
+clk_core late-arrival spread    0.776 ns        0.481 ns
+clk_fmt insertion               1.294-1.514 ns  1.334-1.658 ns
+clk_fmt spread                  0.083 ns        0.184 ns
+==============================  ==============  ==============
+
+The tree stage is unchanged (gates at their registers' centroid, the clk_fmt
+reset synchronizer in its domain, the root at the centre of the sinks). The
+clk_core spread falls with the smaller die, and its insertion still misses
+2.5 ns.
+
+Kit-update ECO
+--------------
+
+The ECO of r30 ran its extraction (338 s), swaps (793 s) and route (1,881 s),
+and its first repair round stopped:
+
+.. code-block:: text
+
+   kit_eco_repair.sh: round 1 input kit_eco_routed.odb: setup -0.326 hold -0.351 slew 20
+                      capacitance 3 fanout 12 antenna 2 clock nets over 150 ps at typ 0
+   kit ECO repair: buffer kit_slew_kit_eco_repair1_0 for u_slot_manager.u_link_ram_1.u_macro/A_DIN[29]
+   kit ECO repair: buffer kit_slew_kit_eco_repair1_1 for u_slot_manager.u_link_ram_1.u_macro/B_ADDR[0]
+   kit ECO repair: buffer kit_slew_kit_eco_repair1_2 for u_slot_manager.u_link_ram_1.u_macro/B_ADDR[3]
+   kit ECO repair: buffer kit_slew_kit_eco_repair1_3 for u_slot_manager.u_link_ram_1.u_macro/B_ADDR[4]
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: kit_eco_repair.tcl, 542 GRT-0703
+
+The error came from the first ``repair_timing -setup`` of the round, inside
+the incremental global route that the round starts before any edit. The four
+buffers at link b1's pins, inserted in that increment, are the round's only
+edits at a macro pin; link b1 now stands in the spine. That they cause it is
+not confirmed. No ECO database, sign-off or release run of r30's ECO exists
+yet.

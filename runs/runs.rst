@@ -122,6 +122,19 @@ r29    6bd5243   kit-update  +0.0380 ns   0.000 ns     +0.0164   0         0    
                  r26,
                  sign-off
                  (35)
+r30    7609df7   global      -0.02 ns     -0.03 ns     -0.22     0         n/a   not reported
+                 route (36)
+r30    21a6991   post-route  +0.237 ns    0.000 ns     +0.020    0         0     not reported
+                 repair      (extracted)               (extracted)
+r30    21a6991   sign-off    +0.2371 ns   0.000 ns     +0.0201   0         0     2.30 mm2
+                 (whole,                               (fast)                    routed
+                 clean
+                 checkout)
+                 (37)
+r30    21a6991   kit-update  -0.326 ns    n/a          -0.351    n/a       n/a   not reported
+                 ECO of r30,                           (slow)
+                 first round
+                 (38)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -240,6 +253,16 @@ r29_kit_eco_fast_scale). Whole sign-off run with ``--record``: SIGNOFF PASS
 wsb_eco, 30 checks, the lock and the kit's extra DRC rules included; figures
 in signoff.csv.
 
+(36) The frozen RTL on the 2,730 x 2,100 um outline (record r30_outline_2730),
+with the SRAM capture flops held beside their pins; placement at 45.1%
+utilization, setup -0.066 ns at placement.
+(37) ``make -j2 signoff`` from a clean checkout: 29 checks passed, the kit's
+extra DRC rules included; SIGNOFF FAIL on the goals check, whose only failure
+was the pending row for the die area, left in place until the outline was
+built. Utilization 53.4% routed.
+(38) The ECO's extraction of its routed swaps on the updated rules; its first
+repair round stopped with GRT-0703 in repair_timing.
+
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
 r08 row is the setup and hold after setup repair on global-route parasitics,
@@ -309,9 +332,13 @@ The records:
 * r29_kit_eco_fast_scale.rst: the cause of that gap (the fast corner's
   capacitance at 0.786 in place of 0.88 times the extraction), its fix and
   check, and the kit-update ECO of r26 on the mended flow.
+* r30_outline_2730.rst: the outline derived again from the frozen RTL's
+  routed design, the macro arrangement, SRAM capture flops at their pins,
+  the clock-net fanout and drive repairs, the clean-checkout build with its
+  sign-off run, and the kit-update ECO's first round.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r26 (r28's
-rebuild has the same layout).
+The picture placed.png is the placed design of r10, and routed.png the GDS of r30, the
+frozen design on the 2,730 x 2,100 um outline.
 
 Sign-off history up to the 2,730 um outline
 -------------------------------------------

@@ -3,19 +3,19 @@ wsb,bench_admit_interval,2
 wsb,bench_admit_latency,5
 wsb,bench_drain_interval,2
 wsb,bench_retire_interval,2
-wsb,cell_area_um2,2.28524e+06
-wsb,core_area_um2,5.78075e+06
-wsb,die_area_um2,5.90223e+06
-wsb,excepted_endpoints,12668
+wsb,cell_area_um2,2.30211e+06
+wsb,core_area_um2,5.61505e+06
+wsb,die_area_um2,5.733e+06
+wsb,excepted_endpoints,12666
 wsb,exceptions,12
-wsb,hold_slack_ns,0.010857
+wsb,hold_slack_ns,0.020088
 wsb,max_delays_ns,8
 wsb,period_ns,8.474
-wsb,power_mw,113.312
-wsb,setup_slack_ns,0.283943
+wsb,power_mw,117.14
+wsb,setup_slack_ns,0.23709
 wsb,synth_cells,152632
-wsb,timed_endpoints,89004
-wsb,wire_length_um,8.58993e+06
+wsb,timed_endpoints,89003
+wsb,wire_length_um,8.97009e+06
 wsb_eco,bench_admit_interval,2
 wsb_eco,bench_admit_latency,5
 wsb_eco,bench_drain_interval,2

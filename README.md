@@ -6,183 +6,106 @@ zone's write pointer, stages every admitted write in one of 1,024 buffer
 slots, drains the slots to the disk formatter in track order and retires them
 once the formatter's adjacent-track check passes. A slot that fails is
 rewritten together with the later slots of its zone. The block is one flat
-level on IHP SG13G2 with nine SRAM macros, a 118 MHz core clock and a 90 MHz
-formatter clock.
+level on IHP SG13G2, 2,730 x 2,100 um, with nine SRAM macros, a 118 MHz core
+clock and a 90 MHz formatter clock. The RTL is frozen at commit 269840d, and
+the kit update that follows sign-off is taken by an ECO on the routed
+database.
 
-![routed GDS of run r26, the current frozen design, on the derived outline, 2,770 x 2,130.77 um](runs/routed.png)
+![routed GDS of run r30, the frozen design on the 2,730 x 2,100 um outline](runs/routed.png)
 
-**State.** The frozen design is run r26: RTL 269840d and the flow of commit
-be0c6dd, which moves the clk_fmt reset synchronizer to its domain before the
-clock tree is built (record `runs/r26_fmt_synchronizer.rst`). `signoff run
-signoff/wsb.toml --record` gave `SIGNOFF PASS wsb` (29 checks; setup +0.2839
-ns, hold +0.0109 ns, DRC clean, LVS match) on its final database, and its
-figures are in `runs/signoff.csv`. Its lock check read N/A, since the clone
-that ran it had no lock folder beside it; CI runs the lock check on every
-commit. r26's release run (`--release`, after the record) passed as well:
-`SIGNOFF PASS wsb`, 30 checks, with the record check matching the 19 figures
-of `runs/signoff.csv`. r28 rebuilt the frozen design from a clean checkout of commit
-462d5af (empty HOME, no build folder, the lock folder beside the clone):
-synthesis to GDS took about 1.8 hours at 8 threads, its final DEF and netlist
-equal r26's byte for byte, and `make signoff-wsb` gave `SIGNOFF PASS wsb`
-(30 checks, the lock check included) with the same 17 figures (record
-`runs/r28_clean_rebuild.rst`). clk_fmt meets its own skew target
-(0.083 ns), but two of the project's own targets are still missed (the
-clk_core tree and the routed utilization, below), so the design is not signed
-off at all of its targets.
+## Signed off
 
-The kit-update ECO of r26 is run r29 (record
-`runs/r29_kit_eco_fast_scale.rst`, ECO flow of commit 6bd5243). `signoff run
-signoff/wsb_eco.toml --record` on it gave `SIGNOFF PASS wsb_eco`: 30 checks,
-the lock check and the kit's extra DRC rules included; setup +0.0380 ns, hold
-+0.0164 ns, clock slew 112.2 ps, port skew 0.365 ns (clk_core) and 0.173 ns
-(clk_fmt), LVS match, IR 0.143% est., power 101.0 mW. Its figures are in
-`runs/signoff.csv`. The project's own ECO checks pass on it (no banned cell,
-macros and supply wiring as frozen, timing on the updated rules in both
-modes), and its hand-off views were built and checked. r29 is r27's ECO
-flow with the fast corner's extraction mended (below).
+The frozen design is run r30 (record `runs/r30_outline_2730.rst`): RTL 269840d
+on the 2,730 x 2,100 um outline, built by `make -j2 signoff` from a clean
+checkout (empty HOME, no build folder, the lock folder beside it) at commit
+21a6991. Synthesis to GDS took about 1.8 hours at 8 threads.
 
-r27 (record `runs/r27_kit_eco_fanout.rst`, ECO flow of commit 7e0f16c) came
-first. r26's first ECO had ended with two pins over
-the fanout limit: a clock split had put a clone on a full net, and a repair
-buffer drove eight antenna diodes. The flow now keeps both within the limit.
-r27's repair rounds met the extraction after three rounds. Sign-off then
-read one hold path at -0.0002 ns, 18 ps under the flow's own reading, and a
-new hold stage after the rounds gave that register input a delay cell.
+| database | run | sign-off | result |
+|---|---|---|---|
+| frozen design (`wsb`) | r30, 21a6991 | `signoff run signoff/wsb.toml --release` | @RELEASE@ |
+| frozen design (`wsb`) | r30, 21a6991 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF FAIL wsb`: 29 checks passed, the kit's extra DRC rules and the lock check included; the goals check failed only on the pending row for the die area, which stood until this outline was built and has since been removed (2abf82b); the figures are in `runs/signoff.csv` |
+| kit-update ECO (`wsb_eco`) | r30's ECO | not reached | the ECO's first repair round stopped with GRT-0703 (below) |
 
-On the result, `signoff run signoff/wsb_eco.toml --release` gave `SIGNOFF
-PASS wsb_eco`: 30 checks; setup +0.0494 ns, hold +0.0106 ns, clock slew
-112.2 ps, port skew 0.356 ns (clk_core) and 0.173 ns (clk_fmt), DRC clean
-(590 rules, the kit's extra rules not run in a release), LVS match, IR 0.143%
-est., power 101.0 mW. A `--record` run on the same database, alone on the
-machine, gave `SIGNOFF PASS wsb_eco` (29 checks, the kit's extra DRC rules
-included, 5,509 s) and wrote r27's figures into `runs/signoff.csv`. Two
-earlier `--record` runs had been ended by the out-of-memory killer beside the
-release run, and a third by the end of its session.
+The own checks of `make signoff` on r30's final database pass except the
+clock report (utilization 53.4%, keep-out, pin sides, macro pin edges, routing
+layers, 8 scan chains flushed, four-state reset). `make signoff` ended with
+`make signoff: FAIL (wsb: sign-off; wsb: own check clock-report; wsb_eco: not
+run)`.
 
-The 18 ps between the flow's hold figure and sign-off's on r27 had a cause in
-the flow: its extraction wrote the fast corner's SPEF at 0.786 times the
-extracted capacitance, not 0.88, since `adjust_rc` scales the extraction and
-not the last adjustment (record `runs/r29_kit_eco_fast_scale.rst`). The
-kit-update ECO's extraction takes 0.88 since commit 6bd5243 and checks each
-corner's scale. On r29, built on that flow, sign-off's worst setup equals the
-flow's (+0.038 ns) and its worst hold reads 3.6 ps under the flow's. The
-frozen flow's post-route repair has the same chain: r26's rounds judged the fast corner on
-0.786 times, and sign-off passed r26 on 0.88. It is left as it built the
-frozen design.
-
-The ECO's clock trees miss the clock report's targets by more than the frozen
-ones (below).
-
-**Release 1.0** stays the RTL, flow and sign-off configuration of commit
-7d139bf, which built and signed off r24 and its ECO r25 in one clean clone.
-r26 and r27 both passed sign-off with `--record` and `--release` in one
-clone: the frozen flow of be0c6dd, with the stages up to placement kept by
-their hashes from r24's clean build, and the ECO flow of 7e0f16c. They are
-not named a release, since the ECO flow has changed since. r28 (the frozen
-design from a clean checkout) and r29 (its ECO, on the current ECO flow) both
-passed with `--record`, but r29 was built from r26's database in another
-clone and neither had a `--release` run, so they are not named a release
-either. `runs/signoff.csv` holds r26's (and r28's, equal) `wsb` rows and r29's
-`wsb_eco` rows (r24's and r25's are in the file's history at commit 6815753,
-r27's at f49cb03).
-
-The RTL is frozen at commit 269840d, changed
-after the first freeze (9083f48) for the two largest timing causes: the
-256-way reads of the per-zone tables are split into registered partial reads,
-and every clock-gate enable comes from centrally predecoded, registered lines
-through a pending-write stage (design review rows N7, N8 and R16). The
-floorplan keeps the die's centre free of macros (row N9). The flow runs from
-synthesis through the clock tree, global and detailed routing, a post-route
-repair in rounds on extracted wires, fill and GDS; `make signoff` builds what
-is missing of both databases and runs the sign-off command on each, with the
-project's own checks beside it.
-
-r24 repeated r19, the first database that passed sign-off (record
-`runs/r19_routed_signoff.rst`), through detailed routing to the last figure
-(record `runs/r24_clean_checkout.rst`). r26 took r24's placed database, since
-no input of those stages changed, and ran the new tree stage and everything
-after it.
-
-Open, with the best figure and cause (rows of `signoff/pending`):
-
-* The project's own clk_core tree targets are missed. On r26's routed wires
-  at the slow corner (1.12 times the extracted capacitance, as sign-off's
-  slow corner) clk_core reaches its registers at 2.581 to 3.629 ns against an
-  insertion target of 2.5 ns, with a spread of 0.776 ns against 0.30 ns; the
-  clock report's former nominal extraction read 2.495 to 3.494 and 0.737 ns
-  (r24: 3.431 and 0.679 ns; design review R17). The builder makes one tree to the clock gates
-  and one to the ungated registers, which it delays by six buffers to match,
-  so the latest registers pass 22 stages from the pin. Sign-off's clock slew
-  and port skew pass. On the ECO's trees of buf_4 the insertion rises further
-  (record r22).
-* The routed utilization is 51.1%, under the 53% from which the locked
-  outline was derived, because the hold repair fell from 13,268 buffers (r09)
-  to 2,200.
-* In the kit-update ECO, a port register's leaf buffer fed from higher up its
-  clock path gains a branch that the router takes a long way round: the
-  receiving clock nets extract at about twice their placement estimate, so a
-  round that moves leaves is followed by an extraction far from its own
-  figures (hold down to -0.49 ns after r25's rounds 1 and 2). The rounds
-  repair it, and the stage took five of them; the estimate itself is not
-  mended (record r25).
-* The frozen flow's post-route repair (`flow/eco_extract.tcl`) writes the
-  fast corner's SPEF at 0.786 times the extracted capacitance, where sign-off
-  takes 0.88 (record r29). r26 was repaired so and passed sign-off; the
-  frozen flow is kept as it built r26, and the next frozen run needs the
-  kit-update ECO's fix. The ECO's hold stage, added for r27's 18 ps, stays.
-* On the ECO's trees of buf_4 (r29, slow corner at 1.12 times the extracted
-  capacitance) clk_core reaches its registers at 3.999 to 5.938 ns (spread
-  1.518 ns) and clk_fmt spreads 0.245 ns, against the targets of 2.5, 0.30
-  and 0.20 ns; sign-off's clock slew and port skew pass.
-* The LEF abstract of the views leaves a 10.71 um strip along the south edge
-  without obstructions (*Epsomite-WSB integration notes*).
-
-The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
-+0.284 ns on r26, against +0.0995 ns on r24.
+So r30 is not signed off as a release yet, and no release 1.1 is named: the
+`--record` run must be repeated without the stale row, and the ECO must be
+built and signed off on r30. Release 1.0 (commit 7d139bf, outline
+2,770 x 2,130.77 um) stays buildable from its commit. The history of the
+databases before this outline is in `runs/runs.rst`.
 
 ## Targets and results
 
-Sign-off figures of the frozen design are from the whole run of `signoff run
-signoff/wsb.toml` on r26's final database (RTL 269840d, flow of commit
-be0c6dd), which r28's run on its clean rebuild repeated to the last digit, slow corner at 1.12 times the extracted capacitance, fast corner at
-0.88 times, 5% OCV. The kit-update ECO rows are from r29, the ECO of r26
-(flow of commit 6bd5243), and its whole sign-off run.
+Sign-off figures are from the `--record` run of `signoff run
+signoff/wsb.toml` on r30's final database (RTL 269840d, flow of commit
+21a6991), slow corner at 1.12 times the extracted capacitance, fast corner at
+0.88 times, 5% OCV. The kit-update ECO rows are from r29, the ECO of r26 on
+the former outline (2,770 x 2,130.77 um), until r30's ECO is built.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| setup, functional mode | not negative at slow, typical and fast | slow +0.2839 ns (no failing endpoint; worst u_link_ram_0 B_DOUT[24] into link_b_q), typical +2.632 ns, fast +3.474 ns; met | sign-off of r26, be0c6dd |
-| setup, shift mode | not negative | slow +3.369 ns; met | sign-off of r26 |
-| hold, both modes | not negative at any corner | +0.0109 ns (fast corner, a discard count into the lookup's partial read), +0.088 ns typical, +0.145 ns slow; met | sign-off of r26 |
-| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner; a port buffer at every switching port | sign-off of r26 |
-| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 79.4 ps at worst; port skew 0.418 ns (clk_core) and 0.048 ns (clk_fmt) at slow; met | sign-off of r26 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.581 to 3.629 ns (spread 0.776 ns), not met; clk_fmt 1.294 to 1.514 ns (spread 0.083 ns), met; slow corner at 1.12 times the extracted capacitance | r26, `make clock-report` at 766a14e |
-| routing | no violation, no antenna fault | 0 router violations, 0 antenna nets, DRC clean (862 KLayout rules, density not checked) | sign-off of r26 |
-| LVS, equivalence | match | LVS passes (SRAMs as black boxes); final netlist equal to the synthesized one and to the RTL | sign-off of r26 |
-| static IR drop | at most 3% per rail | VSS 0.188%, VDD 0.184% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r26 |
-| power | reported | 113.3 mW on the bench workload, typical corner | sign-off of r26 |
-| sustained admit interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
-| sustained drain interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
-| sustained retire interval | at most 2.0 core cycles | 2.00 | bench `test=workload`, commit 269840d |
-| admit latency | at most 7 core cycles | 5 | bench `test=workload`, commit 269840d |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off of r26 |
-| utilization | 53% routed | 51.1%; not met (outline locked, fewer hold buffers than at its derivation) | `make check-final` on r26 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | free of cells, routing blockage in place | `make check-final` on r26 |
-| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r26 |
-| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r26 |
-| reset | no control output unknown after reset | met | `make xprop-sim` on r26 |
+| setup, functional mode | not negative at slow, typical and fast | slow +0.2371 ns (worst u_drain.winner[5] into u_desc_ram_1 B_ADDR[6]), typical +2.296 ns, fast +3.239 ns; met | sign-off of r30, 21a6991 |
+| setup, shift mode | not negative | slow +5.601 ns; met | sign-off of r30 |
+| hold, both modes | not negative at any corner | +0.0201 ns (fast corner, a retire pointer into a bitmap capture's scan input), +0.044 ns typical, +0.061 ns slow; met | sign-off of r30 |
+| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner (19 of 19 items) | sign-off of r30 |
+| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 104.4 ps at typ; port skew 0.158 ns (clk_core) and 0.123 ns (clk_fmt) at slow; met | sign-off of r30 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.832 to 3.612 ns (spread 0.481 ns), not met; clk_fmt 1.334 to 1.658 ns (spread 0.184 ns), met; slow corner at 1.12 times the extracted capacitance | `make clock-report` on r30 |
+| routing | no violation, no antenna fault | 0 router violations, antenna check passed, DRC clean (862 KLayout rules with the kit's extra rules, density not checked) | sign-off of r30 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes, 312,117 instances compared); final netlist equal to the synthesized one and to the RTL | sign-off of r30 |
+| static IR drop | at most 3% per rail | VDD 0.104%, VSS 0.082% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r30 |
+| power | reported | 117.1 mW on the bench workload, typical corner (clock 40.9 mW) | sign-off of r30 |
+| sustained admit, drain and retire intervals | at most 2.0 core cycles | 2.00 each | bench `test=workload`, sign-off of r30 |
+| admit latency | at most 7 core cycles | 5 | bench `test=workload`, sign-off of r30 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off of r30 |
+| outline | 1.3:1, 53% utilization | 2,730 x 2,100 um (5.733 mm2, within the limits' 5.732 to 5.734 mm2); 53.4% routed, within 51.5% to 54.5% | sign-off goals and `make check-final` on r30 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | (2,238.6, 1,638) to (2,730, 2,100) um, free of cells and rows, routing blockage in place | `make check-final` on r30 |
+| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r30 |
+| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r30 |
+| reset | no control output unknown after reset | met | `make xprop-sim` on r30 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
-| standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; 117,714 instances placed, fill aside | sign-off of r26 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed; lock, frozen, rebuilt, levels and record not applicable, the lock for want of a lock folder beside the clone); release run passed (30 checks) | `signoff run` on r26 |
-| kit-update ECO: banned cells | 0 | 0 of the 9 banned masters in the ECO's database and netlist | `make check-banned`, r29 (ECO of r26), 6bd5243 |
-| kit-update ECO: macros and grid | as frozen | macros and supply wiring equal to r26's | `make check-frozen-layout`, r29 |
-| kit-update ECO: equivalence | the ECO's netlist equal to the frozen design | proved by sign-off's equiv and rtl checks | sign-off of r29 |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup +0.0380 ns (slow), hold +0.0164 ns (fast); slew, capacitance and fanout met; clock slew 112.2 ps; port skew 0.365 ns (clk_core) and 0.173 ns (clk_fmt) at slow | sign-off of r29, 6bd5243 |
-| kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF PASS wsb_eco with `--record` (30 checks passed, lock and the kit's extra DRC rules included; DRC clean, LVS match, IR 0.143% est., power 101.0 mW; figures in `runs/signoff.csv`); r27 (7e0f16c) passed with `--record` and `--release` | `signoff run` on r29, 6bd5243 |
+| standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; cell area 2.302 mm2 | sign-off of r30 |
+| sign-off | SIGNOFF PASS | see section Signed off | r30 |
+| kit-update ECO: banned cells | 0 | 0 on r29 (ECO of r26, former outline) | `make check-banned`, r29 |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r30's ECO: not built (first repair round stopped) | sign-off of r29 |
+| kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r30's ECO: not run | `signoff run` on r29, 6bd5243 |
 
-Earlier databases are described in `runs/`: r19 (the first that passed
-sign-off, setup +0.092 ns, hold +0.006 ns), r16 on the old floorplan and r17
-with the centre free, both on the RTL of 9083f48. r16's whole sign-off run
-failed on setup (-0.748 ns), 13 slew and capacitance pins and the port skew.
+The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
++0.237 ns on r30, against +0.284 ns on r26. r30's worst path is the bank-1
+descriptor read address from the drain (section Open items); the SRAM read
+captures, which set r26's margin, now stand beside their pins.
+
+## Open items
+
+Each has a row in `signoff/pending` or a record, with its best figure and
+cause.
+
+* **Kit-update ECO of r30.** Its first repair round stopped in
+  `repair_timing -setup` with `GRT-0703 No segment was found in the routing
+  that connects to the pin position` (`flow/kit_eco_repair.tcl`, line 542).
+  That round had just put buffers of its own on four inputs of link b1 over
+  their slew limit (`A_DIN[29]`, `B_ADDR[0]`, `B_ADDR[3]`, `B_ADDR[4]`),
+  inside the incremental global route; link b1 now stands in the west spine.
+  The round's input read setup -0.326 ns, hold -0.351 ns, 20 slew, 3
+  capacitance and 12 fanout pins on the updated rules. The cause is not
+  confirmed (record r30).
+* **Sign-off record of r30.** It must be run again, since its only failure was
+  the stale pending row.
+* **clk_core tree** (own target): 2.832 to 3.612 ns with a spread of 0.481 ns
+  on r30 at the slow corner, against an insertion of 2.5 ns and a spread of
+  0.30 ns (r26: 2.581 to 3.629 ns, spread 0.776 ns). Four attempts are
+  recorded in the `clock_report` row. clk_fmt meets its 0.20 ns (0.184 ns).
+* **Setup margin for the kit update:** +0.237 ns against about 0.3 ns. The
+  worst path runs from the drain's winner register through a 0.50 pF wire to
+  desc b1's port B address in the north-west corner.
+* In the kit-update ECO, the moved-leaf estimate of its rounds and the LEF
+  abstract's 10.71 um south strip without obstructions stand as before
+  (records r25 and *Epsomite-WSB integration notes*); the `[frozen]` table of
+  the sign-off command cannot hold macros and grid alone (`tool:` row
+  `eco_frozen_macros_grid`, `make check-frozen-layout` stands in).
 
 ## Tools
 
@@ -197,7 +120,8 @@ Verilator 5, the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for `make model`
 
 This is what `.ci/run` calls. It runs the bridge unit test, a unit test of
 the check on each extracted corner's capacitance scale
-(`tests/unit/spef_scale_test.tcl`), the sign-off
+(`tests/unit/spef_scale_test.tcl`), a unit test of `make signoff`'s closing
+summary (`tests/unit/signoff_summary_test.sh`), the sign-off
 function checks (lock, design, bench, coverage, mutants), the flow through
 global placement with its constraint and grid checks in both modes, detailed
 placement with the floorplan check, a scan flush through all eight chains of
@@ -205,23 +129,16 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit f49cb03
-with an empty HOME it printed `11 passed, 0 failed` after about 20 minutes, on
-a machine busy with a sign-off run and an ECO.
+line of the form `N passed, N failed`. On a clean checkout of commit c6ca79c
+with an empty HOME it printed `12 passed, 0 failed` after about 22 minutes,
+on a machine busy with r30's flow.
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
 post-route repair in rounds, each on a fresh extraction: slew, capacitance,
 setup, hold, SRAM input slew, port buffers and the clocks of late port
 registers, then only the touched nets routed again), `make finish` (fill,
-`final.odb`, DEF, netlist and `final.gds`), `make signoff` (both halves:
-`make signoff-wsb` runs the sign-off command on the frozen design's final
-views with `--record`, then with `make -k` the routed reports and picture,
-the floorplan check on the final database, the clock report per domain, the
-scan flush on the final netlist and the four-state reset check;
-`make signoff-eco` does the same for the ECO, below; `make -j2 signoff` runs
-the frozen half while the ECO is built, and `SIGNOFF_ARGS` replaces
-`--record`), `make model` (the two Murphi
+`final.odb`, DEF, netlist and `final.gds`), `make signoff` (both halves, below), `make model` (the two Murphi
 models of the ordering protocol, outside CI), `make bench` (all testbench
 runs), `make views` (the hand-off views of the frozen and the ECO database, with
 their check; `make views-flow` and `make views-eco` build one half, and
@@ -232,6 +149,31 @@ frozen macros and grid, each with a `-negative` target), `make kit-eco` (the
 kit-update ECO, below). Each stage is redone only
 when the contents of its inputs change. The thread count is pinned at 8 so
 that runs repeat, and at 2 for the views.
+
+## make signoff
+
+`make signoff` builds what is missing of both databases, from synthesis on,
+and signs off both halves whatever one of them gives:
+
+* `make signoff-wsb` runs `signoff run signoff/wsb.toml --record` on the
+  frozen design's final views, then each own check in turn: the routed
+  reports and picture (`report-final`), the floorplan check on the final
+  database (`check-final`: utilization, keep-out, pin sides, macro pin edges,
+  scan chains, routing layers), the clock report per domain
+  (`clock-report`), the scan flush through all eight chains of the final
+  netlist (`scan-sim-final`) and the four-state reset check (`xprop-sim`).
+* `make signoff-eco` runs `signoff run signoff/wsb_eco.toml --record` on the
+  kit-update ECO, then `check-banned`, `check-frozen-layout` and
+  `kit-eco-report` (below).
+
+Each half writes one line for its sign-off verdict and one for each own check
+to `build/signoff_wsb.status` and `build/signoff_wsb_eco.status`, and only a
+`SIGNOFF PASS` verdict counts as a pass. `make signoff` ends with
+`scripts/signoff_summary.sh`, which prints every line, then one closing line,
+`make signoff: PASS` or `make signoff: FAIL (...)` naming each failed check
+and its half, and exits with that status. `make -j2 signoff` runs the frozen
+half's sign-off while the ECO is built. `SIGNOFF_ARGS` replaces `--record` for
+both halves, and `SIGNOFF_WSB_ARGS` and `SIGNOFF_ECO_ARGS` for one.
 
 ## Kit-update ECO
 
@@ -276,63 +218,13 @@ Metal1 of the new pin. `make kit-eco-keep-test` checks those procedures on
 boxes of known outcome, and `make kit-eco-keep-test-negative` shows the test
 rejecting three broken copies.
 
-What the runs showed (records r20 to r29 in `runs/`):
-
-* r21 (on r17) and r22 (on r19) strip about a third of the routed nets, nearly
-  all for a Via1 landing that a wider flip-flop or a smaller buffer no longer
-  covers, and route them to 0 violations.
-* The capacitance rise alone takes r19's setup at the slow corner from +0.092
-  to -0.411 ns. On r22's routed wires setup was met (-0.001 ns) but hold was
-  not (-0.406 ns): the buf_4 that replace the trees' buf_16 and buf_8 slow
-  each stage, by different amounts, and clk_core arrives 1.28 to 2.51 ns later
-  than in the frozen design. Keeping the trees' drive with parallel clones
-  (r23) took only 0.24 ns off that, for 14,727 more cells, and was dropped.
-* Without a buf_16 the frozen flow's mend for late port registers is banned,
-  and r22's port skew read 1.024 ns against 0.5 ns. Feeding the leaf buffers
-  from higher up brought it to 0.415 ns and then under 0.40 ns in the next
-  round.
-* A sign-off run of the timing checks on r22's last repaired database (no
-  fill) failed on setup (-0.005 ns, 3 endpoints) and on one capacitance pin
-  (a buf_1 on 307 fF of 300), and passed the clocks check. Both are mended in
-  the repair rounds now (setup margin, drive for capacitance).
-* On r24, the clean rebuild, the ECO has 0 banned cells in its database and
-  netlist, keeps macros and supply wiring (`make check-frozen-layout`), and
-  sign-off proved it equivalent to the frozen synthesized netlist; three
-  rounds left setup at -0.075 ns and hold at -0.025 ns (record r24).
-* r25 found why the rounds had not converged (record r25): repair_design
-  used delay cells as fanout buffers once buf_8 and buf_16 were banned;
-  legalization shifted unchanged neighbours and rerouted their nets;
-  repair_timing judged nets it had tried and taken back on placement
-  estimates (an unchanged hold path read +0.039 ns against -0.025 ns on the
-  extraction); and changed nets kept their old extracted wires. With those
-  mended, the rounds without clock moves end within 0.02 ns of the next
-  extraction, and the stage met setup (+0.082 ns), hold (+0.020 ns), slew,
-  capacitance, fanout, antennas and the clock slew after five rounds.
-* A probe of repair_timing on routed databases stopped this OpenROAD build
-  with signal 11 in the global router's callback unless the incremental
-  global route had been started first; the repair rounds start it.
-* r26's ECO ended with two pins over the fanout limit: a clock split had
-  put a clone on a full net, and a route-stage repair buffer drove 8 antenna
-  diodes that repair_design would not mend. r27 keeps clock splits and
-  port-register moves within the limit and gives such a diode net a buffer
-  for its far sinks. Its rounds met the extraction after three, but
-  sign-off read one hold path 18 ps lower than the flow, at -0.0002 ns, so
-  the hold stage now follows the rounds (record r27). Deleting diodes in a
-  round's session stopped the antenna repair with signal 11, so the rounds
-  move diodes and never delete them.
-* The 18 ps came from the flow's fast-corner SPEF, written at 0.786 times
-  the extracted capacitance where sign-off takes 0.88 (record r29). With
-  that mended, r29's rounds met the extraction after three, the hold stage
-  gave two register inputs a delay cell, and sign-off read setup as the flow
-  did (+0.038 ns) and hold 3.6 ps under it (+0.0164 ns).
-
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench and its reference model |
-| `tests/unit/` | unit test of the clock-crossing bridge |
+| `tests/unit/` | unit tests: the clock-crossing bridge, the SPEF corner scale, the `make signoff` summary, the kit ECO's net keeping |
 | `model/` | Murphi models of the ordering and replay protocol |
 | `flow/` | synthesis configuration, SDC and the flow's Tcl stages |
 | `scripts/` | the project's own checks and the CI script |
