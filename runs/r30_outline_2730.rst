@@ -157,6 +157,18 @@ new outline was built, and they were still in the checkout. With the die at
 (commit 2abf82b), and the ``--record`` run has to be repeated. The figures in
 ``runs/signoff.csv`` are this run's.
 
+``signoff run signoff/wsb.toml -D flow=build/flow --release -j 12`` on the same
+database, with the rows removed, passed in about 22 minutes:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS wsb: 31 passed; not applicable: frozen, rebuilt, levels
+
+It ran 590 KLayout rules, without the kit's extra rules, which a
+release of over 10,000 cells leaves out.
+
 The own checks, run by ``make signoff`` after the sign-off:
 
 .. code-block:: text
@@ -224,6 +236,10 @@ and its first repair round stopped:
 The error came from the first ``repair_timing -setup`` of the round, inside
 the incremental global route that the round starts before any edit. The four
 buffers at link b1's pins, inserted in that increment, are the round's only
-edits at a macro pin; link b1 now stands in the spine. That they cause it is
-not confirmed. No ECO database, sign-off or release run of r30's ECO exists
-yet.
+edits at a macro pin, and link b1 now stands in the spine. A probe ran the
+same round on the same inputs with those four buffers left out (a copy of the
+script, 4 threads, outside the build folder). It stopped in the same place
+with the same error, so the macro-pin buffers are not the cause. The error
+names no net; the first ``repair_timing`` move at the worst endpoint
+(``u_verify.v3_guard_end[1]``) is where it stops. No ECO database, sign-off or
+release run of r30's ECO exists yet.

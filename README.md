@@ -22,7 +22,7 @@ checkout (empty HOME, no build folder, the lock folder beside it) at commit
 
 | database | run | sign-off | result |
 |---|---|---|---|
-| frozen design (`wsb`) | r30, 21a6991 | `signoff run signoff/wsb.toml --release` | @RELEASE@ |
+| frozen design (`wsb`) | r30, 21a6991 | `signoff run signoff/wsb.toml --release`, after the record and with the die-area rows removed | `SIGNOFF PASS wsb`: 31 checks passed, the lock check included, the record check matching the 19 figures of `runs/signoff.csv` (the kit's extra DRC rules are not run in a release) |
 | frozen design (`wsb`) | r30, 21a6991 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF FAIL wsb`: 29 checks passed, the kit's extra DRC rules and the lock check included; the goals check failed only on the pending row for the die area, which stood until this outline was built and has since been removed (2abf82b); the figures are in `runs/signoff.csv` |
 | kit-update ECO (`wsb_eco`) | r30's ECO | not reached | the ECO's first repair round stopped with GRT-0703 (below) |
 
@@ -32,9 +32,9 @@ layers, 8 scan chains flushed, four-state reset). `make signoff` ended with
 `make signoff: FAIL (wsb: sign-off; wsb: own check clock-report; wsb_eco: not
 run)`.
 
-So r30 is not signed off as a release yet, and no release 1.1 is named: the
-`--record` run must be repeated without the stale row, and the ECO must be
-built and signed off on r30. Release 1.0 (commit 7d139bf, outline
+The frozen design r30 is signed off by its release run. No release 1.1 is
+named yet, since the kit-update ECO must be built and signed off on r30, and
+the `--record` run repeated without the stale row. Release 1.0 (commit 7d139bf, outline
 2,770 x 2,130.77 um) stays buildable from its commit. The history of the
 databases before this outline is in `runs/runs.rst`.
 
@@ -88,10 +88,10 @@ cause.
   that connects to the pin position` (`flow/kit_eco_repair.tcl`, line 542).
   That round had just put buffers of its own on four inputs of link b1 over
   their slew limit (`A_DIN[29]`, `B_ADDR[0]`, `B_ADDR[3]`, `B_ADDR[4]`),
-  inside the incremental global route; link b1 now stands in the west spine.
-  The round's input read setup -0.326 ns, hold -0.351 ns, 20 slew, 3
-  capacitance and 12 fanout pins on the updated rules. The cause is not
-  confirmed (record r30).
+  inside the incremental global route. A probe of the round without those
+  buffers stopped the same way, so they are not the cause, which is not found
+  yet. The round's input read setup -0.326 ns, hold -0.351 ns, 20 slew, 3
+  capacitance and 12 fanout pins on the updated rules (record r30).
 * **Sign-off record of r30.** It must be run again, since its only failure was
   the stale pending row.
 * **clk_core tree** (own target): 2.832 to 3.612 ns with a spread of 0.481 ns
