@@ -17,8 +17,10 @@ database.
 
 The frozen design is run r30 (record `runs/r30_outline_2730.rst`): RTL 269840d
 on the 2,730 x 2,100 um outline, built by `make -j2 signoff` from a clean
-checkout (empty HOME, no build folder, the lock folder beside it) at commit
-21a6991. Synthesis to GDS took about 1.8 hours at 8 threads.
+checkout (empty HOME, no build folder, the lock folder beside it) of commit
+7609df7. The checkout was brought up to 21a6991 for the post-route repair,
+which was mended twice on this run, with every earlier stage kept by its
+hash. Synthesis to GDS took about 1.8 hours at 8 threads.
 
 | database | run | sign-off | result |
 |---|---|---|---|
