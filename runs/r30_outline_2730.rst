@@ -241,5 +241,20 @@ same round on the same inputs with those four buffers left out (a copy of the
 script, 4 threads, outside the build folder). It stopped in the same place
 with the same error, so the macro-pin buffers are not the cause. The error
 names no net; the first ``repair_timing`` move at the worst endpoint
-(``u_verify.v3_guard_end[1]``) is where it stops. No ECO database, sign-off or
-release run of r30's ECO exists yet.
+(``u_verify.v3_guard_end[1]``) is where it stops.
+
+A second probe left out repair_design and every edit after it, so that
+``repair_timing -setup`` ran first in the increment. It took setup from
+-0.326 to -0.077 ns in its first moves, with RSZ-0075 warnings
+(``makeBufferedNet failed``) on seven drivers, and then stopped:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_158512_/Y' and net
+   '_084860_' at grid (306000, 766800): found route to 1 pins, expected 2
+
+Both errors say that the global routes which the increment takes from the
+routed wires do not reach every pin of a net. The grid point of the second
+lies at (306, 766.8) um in channel B, 72 um below link b1's pin-edge halo.
+That the spine's new macros cause it is a guess that no run has tested. No
+ECO database, sign-off or release run of r30's ECO exists yet.

@@ -91,8 +91,10 @@ cause.
   That round had just put buffers of its own on four inputs of link b1 over
   their slew limit (`A_DIN[29]`, `B_ADDR[0]`, `B_ADDR[3]`, `B_ADDR[4]`),
   inside the incremental global route. A probe of the round without those
-  buffers stopped the same way, so they are not the cause, which is not found
-  yet. The round's input read setup -0.326 ns, hold -0.351 ns, 20 slew, 3
+  buffers stopped the same way, so they are not the cause. A second probe,
+  with repair_timing first, stopped on RSZ-0074 (a net's global route taken
+  from its wires reaches 1 of its 2 pins, at (306, 766.8) um in channel B).
+  The cause is not found yet. The round's input read setup -0.326 ns, hold -0.351 ns, 20 slew, 3
   capacitance and 12 fanout pins on the updated rules (record r30).
 * **Sign-off record of r30.** It must be run again, since its only failure was
   the stale pending row.
