@@ -49,13 +49,12 @@ foreach corner {slow fast} {
 }
 puts "kit ECO hold: [dict size $pins] register inputs under $hold_fix_margin ns of hold"
 
-# As in the rounds (flow/kit_eco_repair.tcl): the incremental global route starts before
-# any edit, so that the router holds the routed nets.
+# As in the rounds (flow/kit_eco_repair.tcl): no incremental global route; the nets that
+# lose their wires below are routed again with the routed nets standing as blockages.
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental -allow_congestion
 
 proc inst_state {inst} {
   lassign [$inst getLocation] x y
@@ -149,7 +148,10 @@ if {$added} {
   puts "kit ECO hold: $destroyed routed nets lose their wires"
 }
 
-global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/kit_eco_hold_congestion.rpt
+if {$added} {
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $eco_dir/kit_eco_hold_congestion.rpt -verbose
+}
 global_connect
 if {$added} {
   detailed_route -output_drc $eco_dir/kit_eco_hold_drc.rpt -or_seed 42 -droute_end_iter 64 \

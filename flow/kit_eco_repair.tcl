@@ -35,19 +35,21 @@ set_dont_use [concat $dont_use_cells $banned_cells]
 set block [ord::get_db_block]
 if {[banned_counts input] > 0} { error "kit ECO repair: banned cells in $eco_in" }
 
-# INCREMENTAL GLOBAL ROUTING
-# In a session that loads a routed database, the first sizing or pin swap of repair_timing
-# stopped this build with signal 11 in the global router's net callback
-# (grt::GlobalRouter::addDirtyNet), on r22's routed ECO database and, in a probe, on the
-# frozen r19 databases too. The frozen flow's rounds, where repair_design had inserted
-# buffers first, did not stop; the cause was not found. Starting the incremental global
-# route before any edit loads the routed nets into the router (4 s here); the repair then
-# runs, and the nets that it changes are routed again at the end of the increment.
+# GLOBAL ROUTING OF THE TOUCHED NETS ONLY
+# The rounds route again only the nets that they rip up, with the routed nets standing as
+# blockages, as the frozen flow's rounds do (flow/eco.tcl). Earlier builds began an
+# incremental global route here, before any edit, after the first sizing of repair_timing
+# had stopped r22's session with signal 11 in the global router's net callback. On r30's ECO
+# that increment stopped the first round: repair_timing failed with GRT-0703 (no segment of
+# the routing reaches a pin position) and, with the repair run before any other edit, with
+# RSZ-0074 (the global route taken from a routed net in channel B reached 1 of its 2 pins),
+# after many makeBufferedNet failures on such routes. Without the increment the repair
+# estimates the nets that it changes from their placement, as the frozen rounds do; the
+# frozen rounds, where repair_design edits first as here, never stopped in the callback.
 set_routing_layers -signal $route_layers -clock $route_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental -allow_congestion
 
 proc inst_state {inst} {
   lassign [$inst getLocation] x y
@@ -648,9 +650,8 @@ foreach net [$block getNets] {
 puts "kit ECO repair: [dict size $moved] instances added, resized or moved; $destroyed routed nets lose their wires"
 
 # ROUTING OF THE TOUCHED NETS
-# The end of the increment routes the nets that the round changed; the routed nets stand as
-# blockages.
-global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/${eco_tag}_congestion.rpt
+# Global routing of the nets without wires only; the routed nets stand as blockages.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $eco_dir/${eco_tag}_congestion.rpt -verbose
 global_connect
 detailed_route -output_drc $eco_dir/${eco_tag}_drc.rpt -or_seed 42 -droute_end_iter 64 \
   -drc_report_iter_step 8 -verbose 1
