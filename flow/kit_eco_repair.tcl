@@ -499,6 +499,79 @@ foreach iterm [macro_slew_violators] {
   incr macro_buffers
 }
 
+# CHAINS OF REBUFFER CELLS
+# repair_timing can string buffers one after another on a path that it then fails to mend,
+# as sign-off's notes warn. On r30's ECO the placement stage's setup repair, on estimates,
+# left 31 rebuffer buf_1 in series between _158493_ and place52951, each driving 3 to 10 fF,
+# 3.7 ns of the 13.2 ns path into u_verify.v3_guard_end[1] that the first round read at
+# -0.326 ns and could not mend (its passes inserted and took back buffers on it and stayed at
+# -0.301 ns). A chain here is a run of at least rebuffer_chain_min buffers named rebuffer*,
+# each the only load of the one before; every buffer of such a chain is removed, and its
+# input and output nets become one net, rerouted below. A chain is looked for before the
+# passes and after each setup repair.
+set rebuffer_chain_min 4
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} { return "" }
+  return [lindex $loads 0]
+}
+proc rebuffer_cell {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] &&
+                [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
+}
+proc buffer_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+# The chain's first cell is a rebuffer cell whose input net is not a single-load net driven
+# by another rebuffer cell.
+proc remove_rebuffer_chains {label} {
+  global block rebuffer_chain_min
+  set names {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![rebuffer_cell $inst]} continue
+    set in [buffer_input $inst]
+    if {$in eq "NULL"} continue
+    set driver [driver_of $in]
+    if {$driver ne "" && [rebuffer_cell [$driver getInst]] && [single_load $in] ne ""} continue
+    set chain [list $inst]
+    set cell $inst
+    while {1} {
+      set out [buffer_output $cell]
+      if {$out eq "NULL"} break
+      set load [single_load $out]
+      if {$load eq "" || ![rebuffer_cell [$load getInst]]} break
+      set cell [$load getInst]
+      lappend chain $cell
+    }
+    if {[llength $chain] < $rebuffer_chain_min} continue
+    incr chains
+    puts "kit ECO repair: $label: chain of [llength $chain] rebuffer cells from [[lindex $chain 0] getName] to [[lindex $chain end] getName] removed"
+    foreach cell $chain { lappend names [$cell getName] }
+  }
+  # remove_buffers with no argument strips every buffer, the clock trees too.
+  if {[llength $names] == 0} {
+    puts "kit ECO repair: $label: no chain of $rebuffer_chain_min or more rebuffer cells"
+    return 0
+  }
+  remove_buffers {*}$names
+  puts "kit ECO repair: $label: $chains chains, [llength $names] rebuffer cells removed"
+  return [llength $names]
+}
+remove_rebuffer_chains "before the passes"
+
 # TIMING REPAIR IN PASSES ON THE EXTRACTION
 # A move that repair_timing tries and takes back leaves its nets on placement estimates in
 # place of their extracted wires. On r24's three-round database the hold repair read
@@ -527,6 +600,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set_dont_use $delay_cells
     repair_timing -setup -setup_margin $eco_setup_margin -verbose
     unset_dont_use $delay_cells
+    remove_rebuffer_chains "pass $pass"
   }
   if {[kit_worst hold] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
