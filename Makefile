@@ -152,6 +152,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 # check whatever the others give, and writes one line for each to build/signoff_NAME.status.
 # make signoff runs both halves whatever one half gives, and ends with a summary of both
 # (scripts/signoff_summary.sh), whose status is that of the whole.
+# Two sign-off runs side by side have been ended by the out-of-memory killer, so each half's
+# `signoff run` waits for a lock (build/signoff.lock): under make -j2 the ECO's sign-off starts
+# only when the frozen design's has ended.
 .PHONY: signoff signoff-wsb signoff-eco report-final check-final clock-report clock-report-negative scan-sim-final
 # The runs record their figures in runs/signoff.csv; SIGNOFF_ARGS= leaves them as they are.
 SIGNOFF_ARGS ?= --record
@@ -169,7 +172,7 @@ signoff:
 define signoff_half
 	@mkdir -p build
 	@status_file=build/signoff_$(1).status; : > $$status_file; status=0; \
-	signoff run signoff/$(1).toml $(2) 2>&1 | tee build/signoff_$(1).log || status=1; \
+	flock build/signoff.lock signoff run signoff/$(1).toml $(2) 2>&1 | tee build/signoff_$(1).log || status=1; \
 	verdict=$$(grep -E '^SIGNOFF ' build/signoff_$(1).log | tail -1); \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	echo "$(1) sign-off: $$([ $$status = 0 ] && echo PASS || echo FAIL): $${verdict:-no verdict line}" >> $$status_file; \

@@ -176,7 +176,8 @@ to `build/signoff_wsb.status` and `build/signoff_wsb_eco.status`, and only a
 `scripts/signoff_summary.sh`, which prints every line, then one closing line,
 `make signoff: PASS` or `make signoff: FAIL (...)` naming each failed check
 and its half, and exits with that status. `make -j2 signoff` runs the frozen
-half's sign-off while the ECO is built. `SIGNOFF_ARGS` replaces `--record` for
+half's sign-off while the ECO is built; each `signoff run` waits for the lock
+`build/signoff.lock`, so the two sign-offs never run side by side. `SIGNOFF_ARGS` replaces `--record` for
 both halves, and `SIGNOFF_WSB_ARGS` and `SIGNOFF_ECO_ARGS` for one.
 
 ## Kit-update ECO
