@@ -337,6 +337,51 @@ set delay_cells [get_lib_cells */sg13g2_dlygate*]
 if {[llength $delay_cells] == 0} { error "kit ECO repair: no delay cells in the libraries" }
 set_dont_use $delay_cells
 
+# SLEW AT MACRO PINS
+# A detoured wire into an SRAM keeps its extracted slew through repair_design, which judges a
+# net it has touched by its estimate. Each macro input over its limit on the round's
+# extraction gets a buf_4 of its own just outside the macro's halo, as in the frozen flow's
+# repair, before repair_design: on r31's ECO the check ran after repair_design, which had
+# buffered the same nets on their estimates, so rounds 2 and 3 found no violator while their
+# inputs read 9 SRAM inputs over the 0.60 ns limit on the extracted wires (zone table A_ADDR
+# up to 1.22 ns, link b1 port B address, enable and select).
+proc macro_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  set found {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} { lappend found $iterm }
+  }
+  return $found
+}
+set macro_buffers 0
+foreach iterm [macro_slew_violators] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set reach [dbu [expr {$halo_pin_edge + 2.0}]]
+  switch [pin_edge $inst] {
+    N { set y [expr {[$box yMax] + $reach}] }
+    S { set y [expr {[$box yMin] - $reach}] }
+    E { set x [expr {[$box xMax] + $reach}] }
+    W { set x [expr {[$box xMin] - $reach}] }
+  }
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+    -location [list [microns $x] [microns $y]] -buffer_name kit_slew_${eco_tag}_$macro_buffers
+  puts "kit ECO repair: buffer kit_slew_${eco_tag}_$macro_buffers for $name"
+  incr macro_buffers
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # FANOUT FROM ANTENNA DIODES
@@ -456,47 +501,6 @@ foreach name [capacitance_violators] {
   replace_cell [get_name $cell] $chosen
   puts "kit ECO repair: $name over its capacitance limit; $master becomes $chosen"
   incr cap_resized
-}
-
-# SLEW AT MACRO PINS
-# A detoured wire into an SRAM keeps its extracted slew through repair_design, which judges a
-# net it has touched by its estimate. Each macro input still over its limit gets a buf_4 of
-# its own just outside the macro's halo, as in the frozen flow's repair.
-proc macro_slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set pins {}
-  foreach line [split [sta::redirect_string_end] "\n"] {
-    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-  }
-  set found {}
-  foreach name [lsort -unique $pins] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} { lappend found $iterm }
-  }
-  return $found
-}
-set macro_buffers 0
-foreach iterm [macro_slew_violators] {
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set pin [$iterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set reach [dbu [expr {$halo_pin_edge + 2.0}]]
-  switch [pin_edge $inst] {
-    N { set y [expr {[$box yMax] + $reach}] }
-    S { set y [expr {[$box yMin] - $reach}] }
-    E { set x [expr {[$box xMax] + $reach}] }
-    W { set x [expr {[$box xMin] - $reach}] }
-  }
-  set name "[$inst getName]/[[$iterm getMTerm] getName]"
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
-    -location [list [microns $x] [microns $y]] -buffer_name kit_slew_${eco_tag}_$macro_buffers
-  puts "kit ECO repair: buffer kit_slew_${eco_tag}_$macro_buffers for $name"
-  incr macro_buffers
 }
 
 # CHAINS OF REBUFFER CELLS

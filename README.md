@@ -198,7 +198,7 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 | extraction | `flow/kit_eco_extract.tcl`, `flow/spef_scale.tcl` | frozen wires extracted with the platform's and the updated rules, the slow corner at 1.12 and the fast at 0.88 times the extracted capacitance (each file's scale checked), timing per corner |
 | swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers (a net without room for the clones within the fanout limit of 8 has its own driver split first), repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
-| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner or over the fanout limit split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path (from a stage whose net has room for it), slew and capacitance without delay cells (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then setup with 50 ps in hand and hold in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner or over the fanout limit split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then slew and capacitance without delay cells (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then setup with 50 ps in hand and hold in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
 | hold stage | `flow/kit_eco_hold.tcl`, `flow/kit_eco_extract.tcl` | a fresh extraction of the repaired database; each register input under the rounds' 0.02 ns hold margin at either corner, with more than 0.5 ns of setup, gets a delay cell beside its register; the touched nets routed again |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
