@@ -465,11 +465,13 @@ sign-off run that has not been made yet.
      - low
      - Both databases are built again on the new outline and signed off,
        and the notes and the README are brought up to date from those runs.
-     - ``make signoff`` from a clean checkout (r30), ``make views``: the
-       frozen design is built and its views and the integration notes are
-       r30's; its ``--record`` run failed only on a stale pending row, and
-       r30's kit-update ECO stopped in its first repair round (record
-       r30_outline_2730)
+     - ``make signoff`` from a clean checkout (r30, r31), ``make
+       views-flow``: the frozen design is built, its views and the
+       integration notes are r30's, and r31 repeated it with SIGNOFF PASS
+       in its ``--record`` and ``--release`` runs (record
+       r31_release_build); the kit-update ECO of r31 did not meet its
+       timing in its repair rounds, so no ECO database, views or sign-off
+       stand on the new outline
      - open
 
 The first review also checked, and found sound, the field widths against the

@@ -368,10 +368,13 @@ A flat timing run of r30's views (``wsb.v``, the slow SPEF and
 (``u_slot_manager.u_desc_ram_1.u_macro/B_ADDR[6]``), and hold WNS +0.061 ns,
 with no failing endpoint in either. ``check_setup`` reported nothing.
 
-The views of r30's kit-update ECO database are built in the same way by
-``make views-eco``, with the SPEF extracted by the kit update's rules, and are
-judged by the same check. The figures above are those of r30's frozen
-database, not of its ECO. The ECO views of the former outline (runs r25, r27
+r31, a clean rebuild of the same design, wrote the same views in 490 s and
+they passed the same check, with the same clock-to-output figures. The views
+of a kit-update ECO database are built in the same way by ``make
+views-eco``, with the SPEF extracted by the kit update's rules, and are
+judged by the same check. No ECO database on this outline has met its timing
+yet (record r31_release_build), so no ECO views stand; the figures above are
+those of the frozen database. The ECO views of the former outline (runs r25, r27
 and r29) were built and checked in the same way and no longer describe the
 current design.
 

@@ -135,6 +135,16 @@ r30    21a6991   kit-update  -0.326 ns    n/a          -0.351    n/a       n/a  
                  ECO of r30,                           (slow)
                  first round
                  (38)
+r31    17efa32   sign-off    +0.2371 ns   0.000 ns     +0.0201   0         0     2.30 mm2
+                 (whole,                               (fast)                    routed
+                 clean
+                 checkout)
+                 (39)
+r31    17efa32   kit-update  -0.300 ns    -1.16 ns     +0.013    n/a       n/a   not reported
+                 ECO of      (round 4     (endpoints,  (round 4
+                 r31,        input)       slow)        input)
+                 repair
+                 rounds (40)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -262,6 +272,15 @@ was the pending row for the die area, left in place until the outline was
 built. Utilization 53.4% routed.
 (38) The ECO's extraction of its routed swaps on the updated rules; its first
 repair round stopped with GRT-0703 in repair_timing.
+(39) ``make -j2 signoff`` from a clean checkout on a new machine (record
+r31_release_build): the frozen design repeated r30 step by step; sign-off
+with ``--record``: SIGNOFF PASS wsb, 30 checks, the kit's extra DRC rules
+included, the same 17 figures; then ``--release``: SIGNOFF PASS wsb, 31
+checks. Synthesis to GDS 7,096 s at 8 threads.
+(40) r31's kit-update ECO: the rounds ran without GRT-0703 and with the
+rebuffer chains removed, but did not meet the extraction (setup -0.695,
+-0.455, -0.300 ns on the inputs of rounds 2 to 4; nine SRAM inputs over the
+slew limit); no ECO database was signed off.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -336,9 +355,12 @@ The records:
   routed design, the macro arrangement, SRAM capture flops at their pins,
   the clock-net fanout and drive repairs, the clean-checkout build with its
   sign-off run, and the kit-update ECO's first round.
+* r31_release_build.rst: both databases from one clean checkout; the
+  frozen design's record and release sign-off runs, and the kit-update ECO's
+  repair rounds with the causes of their gap to the extraction.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r30, the
-frozen design on the 2,730 x 2,100 um outline.
+The picture placed.png is the placed design of r10, and routed.png the GDS of r31 (the
+same picture as r30's), the frozen design on the 2,730 x 2,100 um outline.
 
 Sign-off history up to the 2,730 um outline
 -------------------------------------------

@@ -11,72 +11,73 @@ clock and a 90 MHz formatter clock. The RTL is frozen at commit 269840d, and
 the kit update that follows sign-off is taken by an ECO on the routed
 database.
 
-![routed GDS of run r30, the frozen design on the 2,730 x 2,100 um outline](runs/routed.png)
+![routed GDS of run r31, the frozen design on the 2,730 x 2,100 um outline](runs/routed.png)
 
 ## Signed off
 
-The frozen design is run r30 (record `runs/r30_outline_2730.rst`): RTL 269840d
-on the 2,730 x 2,100 um outline, built by `make -j2 signoff` from a clean
-checkout (empty HOME, no build folder, the lock folder beside it) of commit
-7609df7. The checkout was brought up to 21a6991 for the post-route repair,
-which was mended twice on this run, with every earlier stage kept by its
-hash. Synthesis to GDS took about 1.8 hours at 8 threads.
+The frozen design is run r31 (record `runs/r31_release_build.rst`): RTL
+269840d on the 2,730 x 2,100 um outline, built by `make -j2 signoff` from a
+clean checkout of commit 17efa32 (empty HOME, no build folder, the lock folder
+beside it) on a machine with nothing kept from an earlier build. Synthesis to
+GDS took 7,096 s (about 2.0 hours) at 8 threads. It repeats r30 (record
+`runs/r30_outline_2730.rst`) step by step: its sign-off wrote the same 17
+figures to `runs/signoff.csv`, digit for digit.
 
 | database | run | sign-off | result |
 |---|---|---|---|
-| frozen design (`wsb`) | r30, 21a6991 | `signoff run signoff/wsb.toml --release`, after the record and with the die-area rows removed | `SIGNOFF PASS wsb`: 31 checks passed, the lock check included, the record check matching the 19 figures of `runs/signoff.csv` (the kit's extra DRC rules are not run in a release) |
-| frozen design (`wsb`) | r30, 21a6991 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF FAIL wsb`: 29 checks passed, the kit's extra DRC rules and the lock check included; the goals check failed only on the pending row for the die area, which stood until this outline was built and has since been removed (2abf82b); the figures are in `runs/signoff.csv` |
-| kit-update ECO (`wsb_eco`) | r30's ECO | not reached | the ECO's first repair round stopped with GRT-0703 (below) |
+| frozen design (`wsb`) | r31, 17efa32 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF PASS wsb`: 30 checks passed, the lock check and the kit's extra DRC rules included; the figures are in `runs/signoff.csv` |
+| frozen design (`wsb`) | r31, 17efa32 | `signoff run signoff/wsb.toml --release`, after the record, on the same database | `SIGNOFF PASS wsb`: 31 checks passed, the record check matching the 19 figures of `runs/signoff.csv` (the kit's extra DRC rules are not run in a release) |
+| kit-update ECO (`wsb_eco`) | r31's ECO | not reached | its repair rounds did not meet the extraction: setup -0.300 ns and nine SRAM inputs over their slew limit at round 4's input (section Open items) |
 
-The own checks of `make signoff` on r30's final database pass except the
+The own checks of `make signoff` on r31's final database pass except the
 clock report (utilization 53.4%, keep-out, pin sides, macro pin edges, routing
-layers, 8 scan chains flushed, four-state reset). `make signoff` ended with
-`make signoff: FAIL (wsb: sign-off; wsb: own check clock-report; wsb_eco: not
-run)`.
+layers, 8 scan chains flushed, four-state reset), as on r30. The hand-off
+views of the frozen database (`make views-flow`) were built and passed their
+check.
 
-The frozen design r30 is signed off by its release run. No release 1.1 is
-named yet, since the kit-update ECO must be built and signed off on r30, and
-the `--record` run repeated without the stale row. Release 1.0 (commit 7d139bf, outline
+No release 1.1 is named yet: the kit-update ECO of this database has not met
+its timing and has no sign-off. Release 1.0 (commit 7d139bf, outline
 2,770 x 2,130.77 um) stays buildable from its commit. The history of the
-databases before this outline is in `runs/runs.rst`.
+databases is in `runs/runs.rst`.
 
 ## Targets and results
 
 Sign-off figures are from the `--record` run of `signoff run
-signoff/wsb.toml` on r30's final database (RTL 269840d, flow of commit
-21a6991), slow corner at 1.12 times the extracted capacitance, fast corner at
-0.88 times, 5% OCV. The kit-update ECO rows are from r29, the ECO of r26 on
-the former outline (2,770 x 2,130.77 um), until r30's ECO is built.
+signoff/wsb.toml` on r31's final database (RTL 269840d, commit 17efa32; the
+same figures as r30's run on commit 21a6991), slow corner at 1.12 times the
+extracted capacitance, fast corner at 0.88 times, 5% OCV. The kit-update ECO
+rows are from r29, the ECO of r26 on the former outline (2,770 x 2,130.77 um),
+until an ECO of r31 meets its timing.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| setup, functional mode | not negative at slow, typical and fast | slow +0.2371 ns (worst u_drain.winner[5] into u_desc_ram_1 B_ADDR[6]), typical +2.296 ns, fast +3.239 ns; met | sign-off of r30, 21a6991 |
-| setup, shift mode | not negative | slow +5.601 ns; met | sign-off of r30 |
-| hold, both modes | not negative at any corner | +0.0201 ns (fast corner, a retire pointer into a bitmap capture's scan input), +0.044 ns typical, +0.061 ns slow; met | sign-off of r30 |
-| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner (19 of 19 items) | sign-off of r30 |
-| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 104.4 ps at typ; port skew 0.158 ns (clk_core) and 0.123 ns (clk_fmt) at slow; met | sign-off of r30 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.832 to 3.612 ns (spread 0.481 ns), not met; clk_fmt 1.334 to 1.658 ns (spread 0.184 ns), met; slow corner at 1.12 times the extracted capacitance | `make clock-report` on r30 |
-| routing | no violation, no antenna fault | 0 router violations, antenna check passed, DRC clean (862 KLayout rules with the kit's extra rules, density not checked) | sign-off of r30 |
-| LVS, equivalence | match | LVS passes (SRAMs as black boxes, 312,117 instances compared); final netlist equal to the synthesized one and to the RTL | sign-off of r30 |
-| static IR drop | at most 3% per rail | VDD 0.104%, VSS 0.082% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r30 |
-| power | reported | 117.1 mW on the bench workload, typical corner (clock 40.9 mW) | sign-off of r30 |
-| sustained admit, drain and retire intervals | at most 2.0 core cycles | 2.00 each | bench `test=workload`, sign-off of r30 |
-| admit latency | at most 7 core cycles | 5 | bench `test=workload`, sign-off of r30 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off of r30 |
-| outline | 1.3:1, 53% utilization | 2,730 x 2,100 um (5.733 mm2, within the limits' 5.732 to 5.734 mm2); 53.4% routed, within 51.5% to 54.5% | sign-off goals and `make check-final` on r30 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | (2,238.6, 1,638) to (2,730, 2,100) um, free of cells and rows, routing blockage in place | `make check-final` on r30 |
-| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r30 |
-| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r30 |
-| reset | no control output unknown after reset | met | `make xprop-sim` on r30 |
+| setup, functional mode | not negative at slow, typical and fast | slow +0.2371 ns (worst u_drain.winner[5] into u_desc_ram_1 B_ADDR[6]), typical +2.296 ns, fast +3.239 ns; met | sign-off of r31, 17efa32 |
+| setup, shift mode | not negative | slow +5.601 ns; met | sign-off of r31 |
+| hold, both modes | not negative at any corner | +0.0201 ns (fast corner, a retire pointer into a bitmap capture's scan input), +0.044 ns typical, +0.061 ns slow; met | sign-off of r31 |
+| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner (19 of 19 items) | sign-off of r31 |
+| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 104.4 ps at typ; port skew 0.158 ns (clk_core) and 0.123 ns (clk_fmt) at slow; met | sign-off of r31 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.832 to 3.612 ns (spread 0.481 ns), not met; clk_fmt 1.334 to 1.658 ns (spread 0.184 ns), met; slow corner at 1.12 times the extracted capacitance | `make clock-report` on r31 |
+| routing | no violation, no antenna fault | 0 router violations, antenna check passed, DRC clean (862 KLayout rules with the kit's extra rules, density not checked) | sign-off of r31 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes, 312,117 instances compared); final netlist equal to the synthesized one and to the RTL | sign-off of r31 |
+| static IR drop | at most 3% per rail | VDD 0.104%, VSS 0.082% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r31 |
+| power | reported | 117.1 mW on the bench workload, typical corner (clock 40.9 mW) | sign-off of r31 |
+| sustained admit, drain and retire intervals | at most 2.0 core cycles | 2.00 each | bench `test=workload`, sign-off of r31 |
+| admit latency | at most 7 core cycles | 5 | bench `test=workload`, sign-off of r31 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off of r31 |
+| outline | 1.3:1, 53% utilization | 2,730 x 2,100 um (5.733 mm2, within the limits' 5.732 to 5.734 mm2); 53.4% routed, within 51.5% to 54.5% | sign-off goals and `make check-final` on r31 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | (2,238.6, 1,638) to (2,730, 2,100) um, free of cells and rows, routing blockage in place | `make check-final` on r31 |
+| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r31 |
+| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r31 |
+| reset | no control output unknown after reset | met | `make xprop-sim` on r31 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
-| standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; cell area 2.302 mm2 | sign-off of r30 |
-| sign-off | SIGNOFF PASS | see section Signed off | r30 |
+| standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; cell area 2.302 mm2 | sign-off of r31 |
+| sign-off | SIGNOFF PASS | frozen design: met; kit-update ECO: not met (section Signed off) | r31 |
 | kit-update ECO: banned cells | 0 | 0 on r29 (ECO of r26, former outline) | `make check-banned`, r29 |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r30's ECO: not built (first repair round stopped) | sign-off of r29 |
-| kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r30's ECO: not run | `signoff run` on r29, 6bd5243 |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r31's ECO: setup -0.300 ns at slow at round 4's input, not met | sign-off of r29 |
+| kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r31's ECO: not run | `signoff run` on r29, 6bd5243 |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
-+0.237 ns on r30, against +0.284 ns on r26. r30's worst path is the bank-1
++0.237 ns on r31 (as r30), against +0.284 ns on r26. Its worst path is the bank-1
 descriptor read address from the drain (section Open items); the SRAM read
 captures, which set r26's margin, now stand beside their pins.
 
@@ -85,21 +86,23 @@ captures, which set r26's margin, now stand beside their pins.
 Each has a row in `signoff/pending` or a record, with its best figure and
 cause.
 
-* **Kit-update ECO of r30.** Its first repair round stopped in
-  `repair_timing -setup` with `GRT-0703 No segment was found in the routing
-  that connects to the pin position` (`flow/kit_eco_repair.tcl`, line 542).
-  That round had just put buffers of its own on four inputs of link b1 over
-  their slew limit (`A_DIN[29]`, `B_ADDR[0]`, `B_ADDR[3]`, `B_ADDR[4]`),
-  inside the incremental global route. A probe of the round without those
-  buffers stopped the same way, so they are not the cause. A second probe,
-  with repair_timing first, stopped on RSZ-0074 (a net's global route taken
-  from its wires reaches 1 of its 2 pins, at (306, 766.8) um in channel B).
-  The cause is not found yet. The round's input read setup -0.326 ns, hold -0.351 ns, 20 slew, 3
-  capacitance and 12 fanout pins on the updated rules (record r30).
-* **Sign-off record of r30.** It must be run again, since its only failure was
-  the stale pending row.
+* **Kit-update ECO of r31.** Its repair rounds do not meet the extraction
+  (record `runs/r31_release_build.rst`): each round closes on its own
+  reading, and the next extraction reads setup -0.695, -0.455 and -0.300 ns
+  at the slow corner on the inputs of rounds 2 to 4. The worst path runs
+  1.5 mm east and back on long wires that the frozen design drove with buf_16 and
+  buf_8, which the kit update bans; the swaps leave buf_4 on them, and a
+  round that changes such a net times it on an estimate far below its
+  routed length (one net: 600 um of pin spread, 0.489 pF extracted, routed
+  round the west spine's macros). A repair that keeps these wires' drive on
+  their routed length is not written yet. Nine SRAM inputs stayed over
+  their slew limit through rounds 2 to 4, since their check ran after
+  repair_design; it now runs before (commit 8c545d9, seen to buffer all
+  nine in a probe of round 3, no full run yet). r30's GRT-0703 stop is
+  mended (no incremental global route) and the chains of rebuffer cells
+  that the swaps stage left (31 buf_1 in series on that path) are removed.
 * **clk_core tree** (own target): 2.832 to 3.612 ns with a spread of 0.481 ns
-  on r30 at the slow corner, against an insertion of 2.5 ns and a spread of
+  on r31 (as r30) at the slow corner, against an insertion of 2.5 ns and a spread of
   0.30 ns (r26: 2.581 to 3.629 ns, spread 0.776 ns). Four attempts are
   recorded in the `clock_report` row. clk_fmt meets its 0.20 ns (0.184 ns).
 * **Setup margin for the kit update:** +0.237 ns against about 0.3 ns. The
@@ -133,9 +136,9 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit c6ca79c
-with an empty HOME it printed `12 passed, 0 failed` after about 22 minutes,
-on a machine busy with r30's flow.
+line of the form `N passed, N failed`. On a clean checkout of commit 17efa32
+with an empty HOME it printed `12 passed, 0 failed` after about 25 minutes,
+on a machine busy with r31's flow.
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
