@@ -94,6 +94,15 @@ on their inputs:
    round 2 input kit_eco_repair1.odb: setup -0.695 hold -0.060 slew 9  capacitance 1 fanout 1  antenna 0
    round 3 input kit_eco_repair2.odb: setup -0.455 hold  0.013 slew 9  capacitance 0 fanout 0  antenna 0
    round 4 input kit_eco_repair3.odb: setup -0.300 hold  0.013 slew 9  capacitance 0 fanout 1  antenna 0
+   round 5 input kit_eco_repair4.odb: setup -1.100 hold  0.013 slew 7  capacitance 0 fanout 2  antenna 0
+
+The run was stopped by hand in round 5's repair, since the rounds had
+stopped converging: round 4 had mended its four failing endpoints on its own
+reading with one pin swap (-0.289 to +0.055 ns), and the next extraction read
+-1.100 ns, seven SRAM inputs over the slew limit and ``u_ingest.busy_zone[7]``
+driving 15 loads against 8. So ``make signoff`` built no ECO database and ended
+without its closing summary; the ECO half has no sign-off, own checks or
+views.
 
 Both mends of r30's stop worked. Round 1 ran without GRT-0703: its touched
 nets were routed by a plain global route around the standing wires (commit
@@ -112,7 +121,8 @@ found.
 
 **SRAM input slew.** Rounds 2 to 4 each read the same nine SRAM inputs over
 the 0.60 ns limit on their inputs (zone table ``A_ADDR[0,1,3,6]``, up to
-1.22 ns; link b1 ``B_ADDR[2,6,7]``, ``B_MEN``, ``B_REN``), and none got the
+1.22 ns; link b1 ``B_ADDR[2,6,7]``, ``B_MEN``, ``B_REN``; seven of them again
+at round 5's input), and none got the
 round's macro-pin buffer: the check for them ran after repair_design, which
 had mended the same nets on their estimates. The four pins that round 1's
 check did buffer (link b1 ``A_DIN[29]``, ``B_ADDR[0,3,4]``) did not come
@@ -126,26 +136,56 @@ build folder, 6 threads) buffered all nine:
    ...
    kit ECO repair: buffer kit_slew_kit_eco_repair3_8 for u_slot_manager.u_link_ram_1.u_macro/B_REN
 
-Whether the nine buffers hold on the routed wires is for the next extraction
-of a full run to show.
+The probe's output, routed and extracted in a session of its own with the
+updated rules, read:
+
+.. code-block:: text
+
+   ECO_STATE setup -0.268 hold 0.013 slew 0 capacitance 0 fanout 0 antenna 0
+
+against the live run's round 4 input from the same round without the fix
+(setup -0.300, slew 9, fanout 1). The nine buffers hold on the routed wires;
+the setup gap is the second cause.
 
 **Setup on detoured wires.** The worst path at round 3's input (-0.455 ns,
-slow corner, into ``u_verify.v3_guard_end[15]``) is the one that carried the
-31-cell chain. It crosses the die twice: from ``_137397_`` at x 170 um east
+slow corner, into ``u_verify.v3_guard_end[15]``) runs through ``_158493_``,
+where the 31-cell chain stood. It runs 1.5 mm east and back: from ``_137397_`` at x 170 um east
 through ``wire61396`` to an inverter at x 1,698 um, back west through
 ``place54359`` (a buf_4 on 0.410 pF, 1,547 um of pin spread) to ``_158493_``
 at x 366 um, and north through ``place45998`` (a buf_4 on 0.489 pF) to
-``_158594_``, whose two loads lie 586 um north of it across the west spine's
-macros. That last net has 600 um of pin spread and 0.489 pF of extracted
-wire, several times what a Steiner estimate of 600 um gives, so its route
-goes round the macros. In round 3 repair_timing took the path from -0.455
-to +0.053 ns with a single pin swap, which put the net on its estimate; the
+``_158594_`` and one other load, 586 um north of the driver. That last net
+has 600 um of pin spread and 0.489 pF of extracted load, about four times
+what 600 um of wire and its pins would give (estimate), which points to a
+route round the west spine's macros; the route itself was not drawn. In
+round 3 repair_timing took the path from -0.455 to +0.053 ns with a single
+pin swap, after which the changed nets were timed on their estimates; the
 next extraction read -0.300 ns. A round that changes such a net reads it
-on an estimate that the router cannot meet, so the rounds close a part of
-the gap each time (-0.695, -0.455, -0.300 ns) instead of all of it. In the
+on an estimate that the router cannot meet, so the rounds closed a part of
+the gap in rounds 2 to 4 (-0.695, -0.455, -0.300 ns) instead of all of it.
+At round 5's input that path read -0.160 ns, and the worst (-1.100 ns) was
+another long one, from ``u_drain.entry_next_valid[20]`` to desc b1's
+``B_MEN`` in the north-west corner, through buffers that round 4's
+repair_design had put in on estimates: ``wire69724`` (buf_4) on 0.383 pF, then
+``fanout69735``, a buf_1, driving ``load_slew69736`` (buf_4) on 0.370 pF, then
+``place49294`` at 0.759 ns (read with ``report_checks`` on
+``kit_eco_repair4.odb`` and round 5's slow SPEF). In the
 frozen database ``place45998``, ``place54359``, ``wire61396`` and
 ``place54727`` are sg13g2_buf_16, ``place61059`` a buf_8 and ``_137399_`` an
 inv_8 (read from r31's ``final.odb``); the kit update bans those drives, and
 the swaps left buf_4 and inv_4 on the same long wires. A repair that keeps
 the drive of such wires on their routed length, not on an estimate, is the
 next step; it is not written yet.
+
+What is open
+------------
+
+* The kit-update ECO on this outline: no database meets its extraction.
+  The rounds mend long wires on estimates that their routes do not meet.
+  The wires at fault are those that the frozen design drove with buf_8 and
+  buf_16, and those that repair_design buffers on estimates. A repair that
+  sets their repeaters on the routed length, or judges a changed net by
+  its old extracted length where its pins have not moved, has not been
+  written or tried.
+* The ``tool:`` row ``eco_frozen_macros_grid`` could not be tried again,
+  since it needs an ECO database.
+* The views, own checks and sign-off runs of the ECO, and release 1.1.

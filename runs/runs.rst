@@ -279,8 +279,8 @@ included, the same 17 figures; then ``--release``: SIGNOFF PASS wsb, 31
 checks. Synthesis to GDS 7,096 s at 8 threads.
 (40) r31's kit-update ECO: the rounds ran without GRT-0703 and with the
 rebuffer chains removed, but did not meet the extraction (setup -0.695,
--0.455, -0.300 ns on the inputs of rounds 2 to 4; nine SRAM inputs over the
-slew limit); no ECO database was signed off.
+-0.455, -0.300 and -1.100 ns on the inputs of rounds 2 to 5; seven to nine
+SRAM inputs over the slew limit); stopped in round 5, no ECO database.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the

@@ -27,7 +27,7 @@ figures to `runs/signoff.csv`, digit for digit.
 |---|---|---|---|
 | frozen design (`wsb`) | r31, 17efa32 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF PASS wsb`: 30 checks passed, the lock check and the kit's extra DRC rules included; the figures are in `runs/signoff.csv` |
 | frozen design (`wsb`) | r31, 17efa32 | `signoff run signoff/wsb.toml --release`, after the record, on the same database | `SIGNOFF PASS wsb`: 31 checks passed, the record check matching the 19 figures of `runs/signoff.csv` (the kit's extra DRC rules are not run in a release) |
-| kit-update ECO (`wsb_eco`) | r31's ECO | not reached | its repair rounds did not meet the extraction: setup -0.300 ns and nine SRAM inputs over their slew limit at round 4's input (section Open items) |
+| kit-update ECO (`wsb_eco`) | r31's ECO | not reached | its repair rounds did not meet the extraction (setup -0.300 ns at round 4's input, -1.100 ns at round 5's, SRAM inputs over their slew limit) and the run was stopped in round 5 (section Open items) |
 
 The own checks of `make signoff` on r31's final database pass except the
 clock report (utilization 53.4%, keep-out, pin sides, macro pin edges, routing
@@ -73,7 +73,7 @@ until an ECO of r31 meets its timing.
 | standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; cell area 2.302 mm2 | sign-off of r31 |
 | sign-off | SIGNOFF PASS | frozen design: met; kit-update ECO: not met (section Signed off) | r31 |
 | kit-update ECO: banned cells | 0 | 0 on r29 (ECO of r26, former outline) | `make check-banned`, r29 |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r31's ECO: setup -0.300 ns at slow at round 4's input, not met | sign-off of r29 |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r31's ECO: setup -0.300 ns and -1.100 ns at slow on the inputs of rounds 4 and 5, not met | sign-off of r29 |
 | kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r31's ECO: not run | `signoff run` on r29, 6bd5243 |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
@@ -88,17 +88,19 @@ cause.
 
 * **Kit-update ECO of r31.** Its repair rounds do not meet the extraction
   (record `runs/r31_release_build.rst`): each round closes on its own
-  reading, and the next extraction reads setup -0.695, -0.455 and -0.300 ns
-  at the slow corner on the inputs of rounds 2 to 4. The worst path runs
-  1.5 mm east and back on long wires that the frozen design drove with buf_16 and
-  buf_8, which the kit update bans; the swaps leave buf_4 on them, and a
-  round that changes such a net times it on an estimate far below its
-  routed length (one net: 600 um of pin spread, 0.489 pF extracted, routed
-  round the west spine's macros). A repair that keeps these wires' drive on
-  their routed length is not written yet. Nine SRAM inputs stayed over
-  their slew limit through rounds 2 to 4, since their check ran after
-  repair_design; it now runs before (commit 8c545d9, seen to buffer all
-  nine in a probe of round 3, no full run yet). r30's GRT-0703 stop is
+  reading, and the next extraction reads setup -0.695, -0.455, -0.300 and
+  -1.100 ns at the slow corner on the inputs of rounds 2 to 5; the run was
+  stopped in round 5. The worst paths run on long wires
+  that the frozen design drove with buf_16 and buf_8, which the kit update
+  bans (the swaps leave buf_4 on them), or that repair_design buffered on
+  estimates; a round that changes such a net times it on an estimate far
+  below its routed load (one net: 600 um of pin spread and 0.489 pF
+  extracted, which points to a route round the west spine's macros). A
+  repair that sets these wires' drive on their routed length is not
+  written yet. Up to nine SRAM inputs stayed over their slew limit through
+  rounds 2 to 5, since their check ran after repair_design; it now runs
+  before (commit 8c545d9): a probe of round 3 with it buffered all nine,
+  and its routed output read slew 0 and setup -0.268 ns (no full run yet). r30's GRT-0703 stop is
   mended (no incremental global route) and the chains of rebuffer cells
   that the swaps stage left (31 buf_1 in series on that path) are removed.
 * **clk_core tree** (own target): 2.832 to 3.612 ns with a spread of 0.481 ns
