@@ -9,7 +9,10 @@ rows R16 to R20 come from a review of the changes for N7 to N9 and of the
 clock-tree design, made before they were taken into the RTL and the floorplan.
 The rows O1 to O7 come from a review of the outline derived again from the
 frozen RTL's routed design and of the new macro arrangement, made before the
-first placement on it.
+first placement on it. Row F1 comes from a bench trial of the refill finder,
+F2 and F3 from a reading of the sign-off configuration's crossing reasons
+against the RTL, and F4 to F7 from a review of the finder's new rule, made
+before the layout run that takes it.
 Each row gives the fix as the design now has it
 (*Epsomite-WSB plan* and *Epsomite-WSB interface*) and the run that covers it.
 Bench runs are named by their plusargs, r01 is the first synthesis and r02 the
@@ -473,6 +476,81 @@ sign-off run that has not been made yet.
        timing in its repair rounds, so no ECO database, views or sign-off
        stand on the new outline
      - open
+   * - F1
+     - Sixteen zones, one in each group at a low member (zone 48 in group
+       3), fail every check at a latency of 4 ``clk_fmt`` cycles, and zone
+       61 (group 3) then has three slots. A rewound zone is eligible again
+       about 20 core cycles after its issue and the group pointer comes
+       round in about 32, so the lowest-first pick within group 3 takes
+       zone 48 at every visit and zone 61 gets no command in 20,000 core
+       cycles.
+     - medium
+     - Each group has a member pointer and picks its next eligible zone in
+       turn (plan, sections Ordering rules and Drain).
+     - ``test=refill`` of the second bench (fails on the RTL before the
+       change: no command for zone 61 in 2,000 core cycles while zone 48
+       failed 79 times; passes after it, zone 61 issued after 31 core
+       cycles), ``test=order`` of the second bench against the new rule
+     - run and passed
+   * - F2
+     - The sign-off record's reasons for the reset crossings said that each
+       reset is asserted asynchronously. ``wsb_reset_sync`` synchronizes
+       assertion too, so with ``rst_core_n`` low and ``clk_core`` stopped
+       nothing in the core is cleared.
+     - low
+     - Both reasons state synchronized assertion and release.
+     - sign-off's crossings check on r32
+     - planned
+   * - F3
+     - The check FIFO's qualified crossing said that its words are read
+       only at written entries, but ``u_verify.r0`` loads the read entry on
+       every ``clk_core`` edge and can sample an entry being written while
+       the FIFO is empty.
+     - low
+     - The reason states the load on every edge and that ``r0_valid`` and
+       the valid bits behind it gate every consumer of ``r0`` and
+       ``read_slot``.
+     - sign-off's crossings check on r32
+     - planned
+   * - F4
+     - The plan did not say that a candidate is held until a refill takes
+       it. Were it replaced at every load, the pointers would count loads,
+       not refills, and a refill timed to one zone could starve another
+       again.
+     - high
+     - The plan states that a load happens only into an empty candidate
+       register, in phase 0, and that the refill empties it, so the
+       pointers move once for each refill (as the RTL does).
+     - ``test=order`` and ``test=refill`` of the second bench
+     - fixed
+   * - F5
+     - The plan did not say that a refill clears the candidate. With zone 5
+       alone parked and two entries free, a candidate left valid would be
+       fetched again and give zone 5 a second entry.
+     - medium
+     - As F4: the refill that takes the candidate empties the register, and
+       a stage with no pick loads nothing.
+     - ``test=order`` (parked zones through the last free entry one at a
+       time) and the bench's check of each zone's chain order in every run
+     - fixed
+   * - F6
+     - The plan's "as they stood two edges before the load" left open
+       whether the load's own pointer update is seen, so a bench could not
+       predict the edges. The group of the last load is dropped at the next
+       load, so one busy group is refilled at most every other frame.
+     - low
+     - The plan names the registers and edges, and states the skipped
+       frame.
+     - ``test=order`` of the second bench predicts every refill
+     - fixed
+   * - F7
+     - The member pointers add a masked find-first and a select to the
+       finder's first stage, about 2 to 3 gate levels (0.3 to 0.6 ns at the
+       slow corner, est.), and the plan gave no slack for that stage.
+     - low
+     - None in the plan. The stage's slack is read in the layout run.
+     - the finder's endpoints in r32's timing reports
+     - planned
 
 The first review also checked, and found sound, the field widths against the
 ports and RAM words, the admit latency with its one-deep zone-table bypass

@@ -118,7 +118,10 @@ what happens to a slot after it is admitted.
 * Across zones the drain issues in C-SCAN order of ``{zone, offset}`` among the
   zones in the window. It takes the smallest key at or above the key last
   issued and wraps to the smallest. Zones that do not fit in the window are
-  parked and refilled round-robin, so the order between zones is free.
+  parked and refilled round-robin over the groups of 16 zones, and round-robin
+  over the zones of each group, so the order between zones is free. While it
+  stays eligible, a parked zone is refilled before any other zone of its group
+  is refilled twice.
 * A zone is not issued while its outstanding count is 31. At one issue every
   two core cycles a single zone therefore keeps full rate only while the time
   from issue to its acted-on last result stays under 62 core cycles. Traffic
@@ -224,7 +227,8 @@ covered by the snoop at the commit (section Hazards).
 next edge:
 
 * initialisation is done
-* the response queue has a credit for every descriptor in flight
+* fewer than three descriptors and packets are accepted and not yet answered,
+  so the three-entry response queue can hold the next response
 * the no-entry count is zero
 * more banks can still give a slot than there are descriptors not yet decided
 
@@ -280,21 +284,37 @@ entry's own issue and overwritten by every verify update of that zone, so the
 cap needs no table lookup.
 
 The finder refills free entries from parked zones in round-robin order over
-16 groups of 16 zones. Group ``g`` holds zones ``16g`` to ``16g + 15`` (zone
-bits 7 to 4). A zone is eligible while its head is valid, its outstanding
-count is below 31 and it is not in the window, not the candidate and not being
-allocated to an entry. In the first stage every group picks its lowest
-eligible zone and reads that zone's head slot and count. The second stage
-drops a group whose pick is the current candidate and takes the first group
-with a pick at or above the round-robin pointer, else the lowest group with a
-pick. The pointer holds the group after that of the last candidate loaded
-(15 is followed by 0, and a core reset sets 0) and moves only at a load. The
-candidate is therefore the lowest eligible zone of the next group in turn,
-with eligibility as sampled two edges before the load and the pointer as it
-stood one edge before. The candidate is loaded in phase 0 and taken in
-phase 1. A zone loaded on one edge is the candidate in the next cycle, where
-its group is dropped, and after the refill its allocation flop and then its
-in-window bit keep it out, so a zone never holds two entries.
+16 groups of 16 zones, and in round-robin order within each group. Group ``g``
+holds zones ``16g`` to ``16g + 15`` (zone bits 7 to 4). A zone is eligible
+while its head is valid, its outstanding count is below 31 and it is not in
+the window, not the candidate and not being allocated to an entry. Each group
+has a member pointer that holds the member after that of the last candidate
+loaded from the group, and a group pointer holds the group after that of the
+last candidate loaded (15 is followed by 0 in both, and a core reset sets 0).
+The pointers move only at a load. In the first stage every group picks its
+lowest eligible zone at or above its member pointer, else its lowest eligible
+zone, and reads that zone's head slot and count. The second stage drops a
+group whose pick is the current candidate and takes the first group with a
+pick at or above the group pointer, else the lowest group with a pick. The
+candidate is therefore the next eligible zone in turn of the next group in
+turn. The first stage's picks are registered two edges before the load, from
+the eligibility and the member pointers of the cycle before that edge, and the
+group select one edge before the load, from the group pointer of the cycle
+before it. A load happens only in phase 0 and only while the candidate
+register is empty, and the refill that takes the candidate in phase 1 empties
+it, so the candidate is held until it is taken and the pointers move once for
+each refill. A zone loaded on one edge is the candidate in the next cycle,
+where its group is dropped, and after the refill its allocation flop and then
+its in-window bit keep it out, so a zone never holds two entries. The picks
+that the next load reads were made before the last load, so the group loaded
+last is dropped at the next load while its pick is still the zone just loaded,
+and a single busy group is refilled at most every other frame.
+
+A fixed lowest-first pick within a group would let a zone that fails at a short
+check latency starve the zones above it in its group. Its rewind makes it
+eligible again about 20 core cycles after its issue, while the group pointer
+takes about 32 core cycles to come round with 16 groups busy, so it would be
+the group's pick at every visit.
 
 Verify
 ~~~~~~
@@ -428,8 +448,8 @@ read                group read              group select                 used
 chain busy          admit edge 0            edge 1, registered           decision, edge 2
 verify counts       p+2, from the slot      p+3                          ``v4_out``, ``v4_discard``
                     word                                                 at p+4
-finder              every cycle, lowest     next cycle, round robin,     candidate load in the cycle
-                    eligible zone           registered                   after
+finder              every cycle, next       next cycle, round robin,     candidate load in the cycle
+                    eligible zone in turn   registered                   after
 walk                cycle before the step   step cycle                   write stage
 ==================  ======================  ===========================  ============================
 
@@ -580,12 +600,13 @@ PRT                      24 x 52             1,248    one gate per entry        
 drain window             32 x 80             2,560    three gates per entry         zone, head, next, offset, length, page, count
 zone order matrix        496                 496      none                          one flop per pair of window entries
 refill candidate         24                  24       none                          finder's zone, head slot and count
+member pointers          16 x 4              64       none                          refill finder, one for each group of 16 zones
 free prefetch            2 x 9               18       one gate per bank             next free slot of each bank
 zone enable lines        7 x 32              224      none                          pending writes, predecoded (section Pending writes)
 word enable lines        2 x 32              64       none                          pending writes, decoded
 pending writes           88                  88       none                          zone, bit position and data of each write port
 split reads              16 groups           817      none                          busy, verify counts, finder and walk
-total                                        15,790
+total                                        15,854
 =======================  ==================  =======  ============================  =================================================
 
 The 256-entry tables are gated per zone rather than per group of eight zones,

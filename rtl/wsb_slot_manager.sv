@@ -242,6 +242,7 @@ module wsb_slot_manager
   logic [9:0]       group_head_now [16];
   logic [4:0]       group_count_now [16];
   logic [3:0]       rr_group;
+  logic [3:0]       rr_member [16];    // member after the last loaded, per group
   logic [3:0]       finder_group;
   logic             finder_found;
   logic             next_found_q;
@@ -909,9 +910,11 @@ module wsb_slot_manager
   assign look_no_entry = no_entry[look_slot[9:5]][look_slot[4:0]];
 
   // REFILL FINDER
-  // Each group of 16 zones picks its lowest eligible zone and reads its head
-  // and count. The next stage drops a group that holds the candidate and picks
-  // a group round-robin. A candidate loads in phase 0 and is taken by a
+  // Each group of 16 zones picks an eligible zone round-robin and reads its
+  // head and count. The next stage drops a group that holds the candidate and
+  // picks a group round-robin. A fixed low-first pick within a group would let
+  // a zone that is rewound and eligible again at every visit of its group keep
+  // the zones above it out of the window. A candidate loads in phase 0 and is taken by a
   // refill in phase 1. Head and count writes that land while a read is in
   // flight are overlaid at each stage.
   for (genvar group = 0; group < 16; group++) begin : g_finder_group
@@ -920,6 +923,11 @@ module wsb_slot_manager
       group_member[group] = 4'd0;
       for (int member = 15; member >= 0; member--) begin
         if (eligible[group*16+member]) begin
+          group_member[group] = 4'(member);
+        end
+      end
+      for (int member = 15; member >= 0; member--) begin
+        if (eligible[group*16+member] && 4'(member) >= rr_member[group]) begin
           group_member[group] = 4'(member);
         end
       end
@@ -968,6 +976,9 @@ module wsb_slot_manager
       group_found_q <= 16'd0;
       next_found_q <= 1'b0;
       rr_group <= 4'd0;
+      for (int group = 0; group < 16; group++) begin
+        rr_member[group] <= 4'd0;
+      end
       cand_valid <= 1'b0;
     end else begin
       group_found_q <= group_found;
@@ -977,6 +988,7 @@ module wsb_slot_manager
       end else if (cand_load) begin
         cand_valid <= 1'b1;
         rr_group <= next_zone_q[7:4] + 4'd1;
+        rr_member[next_zone_q[7:4]] <= next_zone_q[3:0] + 4'd1;
       end else if (alloc_valid) begin
         cand_valid <= 1'b0;
       end

@@ -93,13 +93,13 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_rst.u_sync.meta"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through the core reset synchronizer"
+reason = "the core reset is synchronized to clk_core for both assertion and release by the two-flop core reset synchronizer, so it acts only while clk_core runs"
 [[crossing]]
 scheme = "reset"
 from = ["rst_fmt_n"]
 to = ["u_fmt_rst.u_sync.meta"]
 modes = ["func"]
-reason = "the formatter reset is asserted asynchronously and released through the formatter reset synchronizer"
+reason = "the formatter reset is synchronized to clk_fmt for both assertion and release by the two-flop formatter reset synchronizer, so it acts only while clk_fmt runs"
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.u_cmd_fifo.g_word[*].value"]
@@ -109,4 +109,13 @@ reason = "command FIFO words, read only at entries that the synchronized write p
 scheme = "qualified"
 from = ["u_bridge.u_chk_fifo.g_word[*].value"]
 to = ["u_verify.r0", "u_verify.read_slot"]
-reason = "check FIFO words, read only at entries that the synchronized write pointer shows written"
+reason = "u_verify.r0 loads the check FIFO's read entry on every clk_core edge, so while the FIFO is empty it can sample an entry that the formatter side is writing. r0_valid is set only by a pop at an entry that the synchronized write pointer shows written, and it and the valid bits behind it gate every consumer of r0 and read_slot (bitmap writes, the slot memories' port B enable, the release)"
+
+# SECOND BENCH
+# The locked testbench with the refill finder's member pointers in test=order, and test=refill,
+# which fails the slot of one zone in each group at every check while a zone above one of them
+# waits (make tb-next applies tests/cases/wsb_tb_next.patch to a copy).
+[[extra_bench]]
+top = "wsb_tb_next"
+files = ["tb/wsb_ref_pkg.sv", "build/tb_next/wsb_tb_next.sv"]
+plusargs = ["+test=order", "+test=refill"]

@@ -16,3 +16,12 @@ gds = "$flow/final.gds"
 name = "late_insert_compare"
 patch = "tests/cases/late_insert_compare.patch"
 fails = "bench:run/test=late_insert"
+
+# Without the member pointers the refill finder starves a zone behind a failing lower zone of
+# its group (plan, section Drain), and the second bench's test=refill fails.
+[[fault]]
+name = "finder_lowest_first"
+patch = "tests/cases/finder_lowest_first.patch"
+build = "make tb-next"
+command = "make bench-next"
+says = "refill: zone 61 had no command"
