@@ -56,10 +56,10 @@ The block relies on the formatter keeping these rules:
 * It accepts commands without waiting for ``fmt_chk_ready``, so a full check
   FIFO never stops the command stream.
 * It returns exactly one last result for every command it accepted, in the
-  order in which it accepted them. The block finds the slot that a last result
-  retires from this order, and it discards the results that follow a rewind by
-  counting them. A missing, extra or reordered last result releases the wrong
-  slot.
+  order in which it accepted them. The block takes the slot from the result,
+  and counts off in this order the results that follow a rewind. A missing,
+  extra or reordered last result releases the wrong slot.
+* It returns the command's slot in every result.
 * A slot that passes gets one result with ``last`` and ``all_pass`` set. When a
   sector fails it sends half 0 and then, for slots of more than 32 sectors,
   half 1, each once, with ``last`` on the final one.
@@ -73,10 +73,13 @@ The block relies on the formatter keeping these rules:
 To keep one slot every two core cycles, the formatter must accept a command and
 return a result at 59 million per second on average, one every 1.52 ``clk_fmt``
 cycles. A single zone keeps that rate only while 31 commands cover the round
-trip (62 core cycles, 525 ns). The two clock crossings and the verify pipeline
-take about 110 ns of it (est.), so the formatter's own latency from accepting a
-command to presenting its last result should stay under about 37 ``clk_fmt``
-cycles. Traffic spread over several zones does not depend on this.
+trip (62 core cycles, 525 ns). In the second bench's ``test=workload`` with
+``+fmt_latency=N`` (commit 39da2f8, seed 1), where the formatter presents each last
+result N ``clk_fmt`` cycles after taking the command, one zone alone kept 2.00
+core cycles a slot at N = 33 and 34 and fell to 2.052 at 35. The two clock
+crossings and the verify pipeline therefore take about 147 ns of the round trip,
+and the formatter's own latency must stay at 34 ``clk_fmt`` cycles or below.
+Traffic spread over several zones does not depend on this.
 
 Host
 ----

@@ -39,7 +39,9 @@ port                   dir   width  clock      edge  use
 ``scan_out``           out   8      both       N     chain outputs
 =====================  ====  =====  =========  ====  ==========================================
 
-In functional use ``scan_en`` and ``scan_mode`` are held low. Chains 0 to 6
+Both clocks run at their rated frequencies, with any phase between them.
+Other frequencies are outside this specification. In functional use
+``scan_en`` and ``scan_mode`` are held low. Chains 0 to 6
 are clocked by ``clk_core`` and chain 7 by ``clk_fmt``. In the RTL the scan
 outputs are driven low, and chains exist only in the netlist after stitching.
 
@@ -63,17 +65,17 @@ bits       field   meaning
 
 A configuration packet uses the same type, zone and tag fields:
 
-=========  ======  =========================================================
+=========  ======  ==================================================================
 bits       field   meaning
-=========  ======  =========================================================
+=========  ======  ==================================================================
 [63:62]    type    1
-[61:54]    zone    zone for ``ZONE_RESET`` and ``ZONE_FINISH``
+[61:54]    zone    zone of ``ZONE_RESET`` and ``ZONE_FINISH``, ignored otherwise
 [53:51]    opcode  see below
-[50:34]    value   17-bit operand
+[50:34]    value   operand of ``SET_CAPACITY`` and ``SET_TRACK``, ignored otherwise
 [33:12]    rsvd    ignored
 [11:4]     tag     returned in the response
 [3:0]      rsvd    must be zero, otherwise the packet is invalid
-=========  ======  =========================================================
+=========  ======  ==================================================================
 
 ======  ================  ==============================================================
 opcode  name              action
@@ -164,8 +166,8 @@ entry is removed when the slot is released. A slot that fails again keeps its
 entry. The table holds ``PRT_ENTRIES`` entries (24 in this design).
 
 If a failure finds the table full, the slot gets no entry. ``host_desc_ready``
-is then held low until every slot that failed without an entry has been
-released. The check stream is never held for this. If such a slot fails again
+is then held low, from 24 core cycles after that failing last result at the
+latest, until every slot that failed without an entry has been released. The check stream is never held for this. If such a slot fails again
 while the table has room, it may get an entry or stay without one, and the
 hold lasts until it is released either way.
 
@@ -190,9 +192,9 @@ Check result
 =========  ========  ======================================================
 bits       field     meaning
 =========  ========  ======================================================
-[47:38]    slot
+[47:38]    slot      the command's slot, returned in every result
 [37]       last      final result for this command
-[36]       all_pass  every sector of the slot passed, mask ignored
+[36]       all_pass  every sector of the slot passed, half and mask ignored
 [35]       half      0 for sectors 0 to 31, 1 for sectors 32 to 63
 [34:3]     mask      bit i set: sector ``32*half + i`` of the slot passed
 [2]        rewrite   the command's rewrite flag, echoed
@@ -223,7 +225,9 @@ a zone below the sweep does. A zone never has more than 31 commands issued whose
 last result has not yet arrived, counting only results that the block still
 acts on (below). The block need not reach 31. One zone alone can therefore
 keep the rate of one slot every two core cycles only while the check latency
-stays under 62 core cycles.
+stays under 62 core cycles. The zone issued last goes on while its next slot
+is linked, so another zone can wait for as long as the host keeps that chain
+supplied.
 
 Release and rewrite
 ~~~~~~~~~~~~~~~~~~~
@@ -279,7 +283,8 @@ an entry removal, then an insert on the next edge         The passing and the fa
 ``ZONE_RESET`` and a failing last result of the zone      the reset is refused while any slot of the zone is
                                                           unretired, so the failure always wins
 admit linking behind a tail that is being drained         the new slot is issued after the tail, in chain order
-release of slot S and an admit                            S can be given out only after its release, otherwise free
+release of slot S and an admit                            S is given only to a descriptor accepted after the last
+                                                          result that releases S, otherwise free
 two results of one slot (half 0, half 1)                  acted on in arrival order
 new write and a rewind of its zone                        the new write is issued after all rewrites of the zone
 ``SET_TRACK`` and a failure                               The entry uses the value in force when the failure is
@@ -294,14 +299,17 @@ Flow control and rates
 * ``host_desc_ready`` is low while the core is in reset or initialising, while
   no slot is free, while slots that failed without a pending-rewrite entry are
   unreleased, and while the three-entry response queue could not hold the
-  response. Initialisation clears the memories and fills the free lists, and
-  ``host_desc_ready`` stays low for at least 400 core cycles after
-  ``rst_core_n`` rises (about 520 in this design).
+  response. When none of these holds, ``host_desc_ready`` is high within 24
+  core cycles, apart from the cycle after each transfer. Initialisation clears
+  the memories and fills the free lists, and ``host_desc_ready`` stays low for
+  at least 400 core cycles after ``rst_core_n`` rises (about 520 in this
+  design).
+* At most three descriptors and packets are accepted and not yet answered.
 * Descriptors are accepted at most one every two core cycles.
-* The admit latency is the edge on which the response is transferred, less the
-  edge on which the descriptor was accepted, less one. It is at most 7 core
-  cycles whenever ``host_resp_ready`` has been high from 8 cycles before the
-  acceptance until the transfer.
+* The admit latency of a descriptor or configuration packet is the edge on
+  which the response is transferred, less the edge on which it was accepted,
+  less one. It is at most 7 core cycles whenever ``host_resp_ready`` has been
+  high from 8 cycles before the acceptance until the transfer.
 * Sustained, one descriptor is admitted, one slot drained and one check
   result retired every two core cycles.
 * ``fmt_chk_ready`` may go low when the check FIFO is full, never because of
@@ -313,7 +321,7 @@ Resets
 Both resets are active low. Each is synchronized in its own domain for
 assertion and release. The first edge of a domain's clock that samples its
 reset low counts as the edge on which the reset is seen. From the fourth such
-edge until the second edge after the reset rises, ``host_desc_ready`` and
+edge up to and including the second edge after the reset rises, ``host_desc_ready`` and
 ``host_resp_valid`` (core) or ``fmt_cmd_valid`` and ``fmt_chk_ready``
 (formatter side) are low, and transfers on the first three edges may still
 happen. In ``scan_mode`` the synchronizers are bypassed.
@@ -335,7 +343,9 @@ reset acts are dropped.
   that only the command already presented may appear. The block then sends no
   new command, and accepts and drops check results, until that held command
   and every command that the formatter accepted before the reset have returned
-  their last results.
+  their last results. ``fmt_chk_ready`` is high from 3 core plus 5 formatter
+  periods after ``rst_core_n`` falls until those last results have returned,
+  except for 3 core plus 8 formatter periods after ``rst_core_n`` rises.
 
 ``rst_fmt_n`` alone
   Resets the block's formatter side, and the formatter with it, so every
@@ -347,7 +357,9 @@ reset acts are dropped.
   those slots again, in chain order and with the rewrite flag set, before
   anything newer of the same zone. A slot that was pushed toward the formatter
   but never presented at ``fmt_cmd_data`` may come back with either flag. A
-  slot that was presented comes back with the flag set. Recovery of all 256
+  slot that was presented comes back with the flag set. A slot admitted 24
+  core cycles or more after ``rst_fmt_n`` falls is issued with the flag
+  clear. Recovery of all 256
   zones takes about 290 core cycles, during which no command is sent.
 
 Both together
