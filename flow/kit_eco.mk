@@ -41,7 +41,7 @@ $(ECO_DIR)/frozen_slow.spef: $(FLOW_DIR)/final.gds $(KIT_DIR)/manifest.txt FORCE
 
 $(ECO_DIR)/kit_eco_placed.odb: $(ECO_DIR)/frozen_slow.spef FORCE
 	$(call kit_stage,kit_eco_place,$(FROZEN_DB) $< flow/kit_eco.tcl flow/kit_eco_keep.tcl flow/kit_eco_clock.tcl \
-	  $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco.tcl)
+	  flow/spef_drop_nets.py $(ECO_DIR)/frozen_fast.spef $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco.tcl)
 
 $(ECO_DIR)/kit_eco_routed.odb: $(ECO_DIR)/kit_eco_placed.odb FORCE
 	$(call kit_stage,kit_eco_route,$< flow/kit_eco_route.tcl $(KIT_COMMON),$(KIT_OPENROAD) flow/kit_eco_route.tcl)

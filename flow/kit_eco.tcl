@@ -358,6 +358,31 @@ legalize clock
 set eco_repair_tns [expr {[info exists ::env(ECO_REPAIR_TNS)] ? $::env(ECO_REPAIR_TNS) : 20}]
 estimate_parasitics -placement
 kit_timing_summary "kit ECO before repair, estimated" {slow fast}
+
+# A net that joins the pins it joined before keeps its routed wire, so it is timed on the
+# frozen wire extracted with the updated rules (flow/kit_eco_extract.tcl), and only the split
+# and new nets keep their estimates (flow/spef_drop_nets.py). On r31 every net was estimated
+# here: the long wires whose buf_16 and buf_8 drivers the swaps had made buf_4 (place45998,
+# about 600 um across its pins, 0.489 pF extracted against a far lower estimate) read as met,
+# and the repair rounds then met them on their extracted wires.
+set changed_list $eco_dir/kit_eco_changed_nets.txt
+set file [open $changed_list w]
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+    puts $file $name
+    incr changed
+  }
+}
+close $file
+foreach corner {slow fast} {
+  set copy $eco_dir/kit_eco_placed_$corner.spef
+  puts [exec python3 flow/spef_drop_nets.py $eco_dir/frozen_$corner.spef $changed_list $copy]
+  read_spef -corner $corner $copy
+}
+kit_timing_summary "kit ECO before repair, $changed changed nets estimated, the others extracted" {slow fast}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_repair_tns -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose

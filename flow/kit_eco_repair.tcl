@@ -382,6 +382,70 @@ foreach iterm [macro_slew_violators] {
   incr macro_buffers
 }
 
+# DRIVERS ON EXTRACTED WIRES
+# repair_design mends a slow or overloaded net by buffering it and then judges the new nets
+# by their estimates, which read far below their routed wires: on r31's ECO the worst paths
+# ran on wires that the frozen design drove with buf_16 and buf_8, now buf_4, and through
+# buffers that repair_design had placed on estimates (round 5: fanout69735, a buf_1, drove
+# 0.370 pF of extracted wire on the path into desc b1's B_MEN at -1.100 ns). A resized
+# driver keeps its net and so its extracted wire. Each driver of a data net over its slew or
+# capacitance limit on the extraction therefore first takes the next allowed drive of its
+# cell, in up to three steps with the extraction read again after each, and repair_design
+# buffers only what sizing leaves.
+proc driver_violators {} {
+  set pins {}
+  foreach kind {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators
+    foreach line [split [sta::redirect_string_end] "\n"] {
+      if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+  }
+  set drivers {}
+  foreach name [lsort -unique $pins] {
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [driver_of $net]
+    if {$driver ne ""} { lappend drivers [[$driver getInst] getName] }
+  }
+  return [lsort -unique $drivers]
+}
+proc next_drive {master} {
+  global banned_cells dont_use_cells
+  if {![regexp {^(sg13g2_.*)_(\d+)$} $master -> base drive]} { return "" }
+  foreach candidate {2 4 8 16} {
+    set name ${base}_$candidate
+    if {$candidate <= $drive || $name in $banned_cells} continue
+    if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {!$barred} { return $name }
+  }
+  return ""
+}
+set drivers_resized 0
+for {set step 1} {$step <= 3} {incr step} {
+  set resized 0
+  set left 0
+  foreach name [driver_violators] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set chosen [next_drive $master]
+    if {$chosen eq "" || [string match sg13g2_dlygate* $master]} { incr left; continue }
+    replace_cell $name $chosen
+    incr resized
+  }
+  puts "kit ECO repair: step $step on the extraction: $resized drivers take the next drive, $left have none"
+  if {$resized == 0} break
+  incr drivers_resized $resized
+  kit_reread_extraction
+}
+kit_timing_summary "kit ECO repair $eco_tag after $drivers_resized resized drivers, unchanged nets extracted" {slow fast}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # FANOUT FROM ANTENNA DIODES
@@ -587,6 +651,10 @@ remove_rebuffer_chains "before the passes"
 # nets are back on their extracted wires, and the new and changed ones keep their
 # estimates. The passes stop when that reading keeps half of each margin,
 # or after four; delay cells serve only the hold repair, as above.
+# The setup repair only resizes. A buffer, a clone, a removed buffer or a pin swap changes a
+# net's pins and so puts it on its estimate: on r31's ECO such moves read as mended in each
+# round, and the next extraction found setup at -0.695, -0.455, -0.300 and -1.100 ns on
+# rounds 2 to 5 after -0.326 ns on round 1. A resized cell keeps its nets' extracted wires.
 proc kit_worst {kind} {
   set worst 1e9
   foreach corner {slow fast} {
@@ -602,7 +670,8 @@ set eco_passes 4
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   if {[kit_worst setup] < $eco_setup_margin} {
     set_dont_use $delay_cells
-    repair_timing -setup -setup_margin $eco_setup_margin -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -verbose
     unset_dont_use $delay_cells
     remove_rebuffer_chains "pass $pass"
   }
