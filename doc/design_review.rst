@@ -469,12 +469,14 @@ sign-off run that has not been made yet.
      - Both databases are built again on the new outline and signed off,
        and the notes and the README are brought up to date from those runs.
      - ``make signoff`` from a clean checkout (r30, r31), ``make
-       views-flow``: the frozen design is built, its views and the
-       integration notes are r30's, and r31 repeated it with SIGNOFF PASS
-       in its ``--record`` and ``--release`` runs (record
-       r31_release_build); the kit-update ECO of r31 did not meet its
-       timing in its repair rounds, so no ECO database, views or sign-off
-       stand on the new outline
+       views-flow``: r31 gave SIGNOFF PASS in its ``--record`` and
+       ``--release`` runs (record r31_release_build). r32, the frozen
+       design with the finder's member pointers, is built on the outline,
+       its views and the integration notes are r32's, and its sign-off is
+       open on the locked testbench only (record r32_refill_finder). The
+       kit-update ECOs of r31 and r32 did not meet their timing in their
+       repair rounds, so no ECO database, views or sign-off stand on the
+       new outline
      - open
    * - F1
      - Sixteen zones, one in each group at a low member (zone 48 in group
@@ -499,8 +501,8 @@ sign-off run that has not been made yet.
        nothing in the core is cleared.
      - low
      - Both reasons state synchronized assertion and release.
-     - sign-off's crossings check on r32
-     - planned
+     - sign-off's crossings check on r32 (8 of 8 items)
+     - run and passed
    * - F3
      - The check FIFO's qualified crossing said that its words are read
        only at written entries, but ``u_verify.r0`` loads the read entry on
@@ -510,8 +512,8 @@ sign-off run that has not been made yet.
      - The reason states the load on every edge and that ``r0_valid`` and
        the valid bits behind it gate every consumer of ``r0`` and
        ``read_slot``.
-     - sign-off's crossings check on r32
-     - planned
+     - sign-off's crossings check on r32 (8 of 8 items)
+     - run and passed
    * - F4
      - The plan did not say that a candidate is held until a refill takes
        it. Were it replaced at every load, the pointers would count loads,
@@ -549,8 +551,11 @@ sign-off run that has not been made yet.
        slow corner, est.), and the plan gave no slack for that stage.
      - low
      - None in the plan. The stage's slack is read in the layout run.
-     - the finder's endpoints in r32's timing reports
-     - planned
+     - r32's final database on its last extraction at the slow corner: the
+       first stage's registers at +0.242 ns (``group_head_q``) and +1.525 ns
+       (``group_member_q``), the member pointers at +3.030 ns; the worst
+       path of the design is elsewhere (+0.074 ns)
+     - run and passed
 
 The first review also checked, and found sound, the field widths against the
 ports and RAM words, the admit latency with its one-deep zone-table bypass

@@ -9,21 +9,21 @@ two asynchronous clocks, ``clk_core`` (118 MHz) and ``clk_fmt`` (90 MHz), and
 the ports are specified in *Epsomite-WSB interface*. These notes give what the
 chip needs beyond that.
 
-The figures are those of run r30, the frozen design on the outline of
-2,730 x 2,100 um. It takes the RTL of commit 269840d and was built from a clean
-checkout by the flow of commit 21a6991. Its hand-off views were written by
-``make views-flow`` with the view scripts of the same commit and passed the
-views check. The figures below are measured on r30's final database and views
-unless another run is named. The sign-off figures of r30 are kept in
-``runs/signoff.csv`` and in the README (section Targets and results) and are
-not repeated here.
+The figures are those of run r32, the frozen design on the outline of
+2,730 x 2,100 um. It takes the RTL of commit 39da2f8 and was built by the flow
+of commit 4029d28, whose frozen stages are those of r30 and r31. Its hand-off
+views were written by ``make views-flow`` with the view scripts of the same
+commit and passed the views check. The figures below are measured on r32's
+final database and views unless another run is named. The sign-off figures of
+r32 are kept in ``runs/signoff.csv`` and in the README (section Targets and
+results) and are not repeated here.
 
 Port timing
 -----------
 
 All streams are timed on the rising edge of their clock. The budgets below are
 what the chip may use outside the block, with a minimum of 0 ns for hold. They
-are the same in r30's SDC views.
+are the same in r32's SDC views.
 
 ==================  ======  ============  ============  =============  ================  ========
 ports               edge    clock         input (ns)    output (ns)    driving cell      load
@@ -39,13 +39,13 @@ pin. The block's insertion delay is given in its Liberty model (section Timing
 model). The reset inputs are asynchronous and are synchronized inside the
 block.
 
-The clock pins load the chip's tree as follows in r30's models:
+The clock pins load the chip's tree as follows in r32's models:
 
 =============  ==========  ==========  ==========
 pin (fF)       slow        typ         fast
 =============  ==========  ==========  ==========
-``clk_core``   193.2       178.1       163.5
-``clk_fmt``    143.6       131.0       118.7
+``clk_core``   201.8       185.9       170.3
+``clk_fmt``    151.6       138.2       125.0
 =============  ==========  ==========  ==========
 
 Formatter
@@ -74,12 +74,12 @@ To keep one slot every two core cycles, the formatter must accept a command and
 return a result at 59 million per second on average, one every 1.52 ``clk_fmt``
 cycles. A single zone keeps that rate only while 31 commands cover the round
 trip (62 core cycles, 525 ns). In the second bench's ``test=workload`` with
-``+fmt_latency=N`` (commit 39da2f8, seed 1), where the formatter presents each last
-result N ``clk_fmt`` cycles after taking the command, one zone alone kept 2.00
-core cycles a slot at N = 33 and 34 and fell to 2.052 at 35. The two clock
-crossings and the verify pipeline therefore take about 147 ns of the round trip,
-and the formatter's own latency must stay at 34 ``clk_fmt`` cycles or below.
-Traffic spread over several zones does not depend on this.
+``+fmt_latency=N`` (commit 39da2f8, seed 1), where the formatter presents each
+last result N ``clk_fmt`` cycles after taking the command, one zone alone kept
+2.00 core cycles a slot at N = 33 and 34 and fell to 2.052 at 35. The two clock
+crossings and the verify pipeline therefore take about 147 ns of the round
+trip, and the formatter's own latency must stay at 34 ``clk_fmt`` cycles or
+below. Traffic spread over several zones does not depend on this.
 
 Host
 ----
@@ -116,12 +116,12 @@ Floorplan
 
 The outline is 1.3 times wider than tall, 2,730 x 2,100 um. It was derived
 again from the routed design of the frozen RTL (*Epsomite-WSB plan*, section
-Outline and width), and r30 is built on it. The spans below are those of the
-pin centres in r30's abstract. Every signal pin is 0.2 um wide and reaches
-0.72 um into the block from its edge.
+Outline and width), and r30 to r32 are built on it. The spans below are those
+of the pin centres in r32's DEF, the same as in r30's abstract. Every signal
+pin is 0.2 um wide and reaches 0.72 um into the block from its edge.
 
 =================================================  ==========  ==========  =========  ===========================
-pins                                               edge        count       layer      span on r30 (um)
+pins                                               edge        count       layer      span on r32 (um)
 =================================================  ==========  ==========  =========  ===========================
 ``host_*``                                         west        100         Metal3     y 1,278.5 to 1,486.4
 ``fmt_*``                                          east        116         Metal3     y 272.6 to 1,110.5
@@ -144,37 +144,38 @@ Keep-out
 --------
 
 The keep-out at the northeast corner is 18% of the die width by 22% of its
-height. It is kept for the chip's process and temperature monitor. On r30 its
+height. It is kept for the chip's process and temperature monitor. On r32 its
 lower left corner is at (2,238.6, 1,638.0) um and it measures 491.4 x 462.0
 um, up to the die's northeast corner.
 
 The block places no cells there, cuts its rows and Metal1 rails, and routes
 nothing on Metal1 to Metal3. Its Metal4 and Metal5 signal routes and its
 TopMetal1 supply stripes may cross the corner, so the monitor must be built and
-connected on Metal1 to Metal3. On r30, 13 TopMetal1 stripes run over it (7 of
-``VDD`` and 6 of ``VSS``), and a single signal net (``net57102``) enters it
-with one Metal4 and one Metal5 wire, which reach x 2,249.86 um, 11.3 um inside
-its west edge. The abstract obstructs every layer from Metal1 to TopMetal1
-over the block, except Metal1 to Metal3 inside the keep-out, which are left
-free for the monitor. Note that the obstructions start at y = 10.71 um, where
-the block's lowest shapes begin, so a strip of that height along the south
-edge is free on every layer in r30's abstract. The monitor's cell overlaps the
-block's outline, so the chip's placement must allow that overlap.
+connected on Metal1 to Metal3. On r32, 13 TopMetal1 stripes run over it (7 of
+``VDD`` and 6 of ``VSS``), and 10 signal nets enter it on Metal4 and Metal5,
+seven of them clock nets of the slot manager's issued-bit gates. They reach x
+2,375.5 um at most, 136.9 um inside its west edge (r30: one net, 11.3 um). The
+abstract obstructs every layer from Metal1 to TopMetal1 over the block, except
+Metal1 to Metal3 inside the keep-out, which are left free for the monitor. Note
+that the obstructions start at y = 10.71 um, where the block's lowest shapes
+begin, so a strip of that height along the south edge is free on every layer in
+r30's abstract, whose grid r32 repeats. The monitor's cell overlaps the block's
+outline, so the chip's placement must allow that overlap.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical
-TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um for each net, ``VDD``
-37.8 um east of ``VSS``, and running over the whole core height. On r30 they
-run from y 11.12 um to y 2,086.78 um, except that four ``VSS`` stripes start at
-10.71 um and ten ``VDD`` stripes end at 2,087.19 um. The standard-cell rails
-connect to them directly, and the SRAMs through Metal5 stripes, 2.0 um wide at
-a pitch of 30 um for each net, that run only over the macros. Both SRAM
+TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um for each net, ``VDD`` 37.8
+um east of ``VSS``, and running over the whole core height. On r32, as on r30,
+they run from y 11.12 um to y 2,086.78 um, except that four ``VSS`` stripes
+start at 10.71 um and ten ``VDD`` stripes end at 2,087.19 um. The standard-cell
+rails connect to them directly, and the SRAMs through Metal5 stripes, 2.0 um
+wide at a pitch of 30 um for each net, that run only over the macros. Both SRAM
 supplies (``VDD!`` and ``VDDARRAY!``) are on ``VDD``.
 
 =========  =====================  ==========================  =============================
-net        full-height stripes    centres on r30 (x, um)      short stripe on r30 (um)
+net        full-height stripes    centres on r32 (x, um)      short stripe on r32 (um)
 =========  =====================  ==========================  =============================
 ``VSS``    36                     25.6 to 2,671.6             x 728.78, y 10.71 to 276.57
 ``VDD``    36                     63.4 to 2,709.4             x 1,456.1, y 11.12 to 250.11
@@ -213,8 +214,8 @@ port            dir    width  use
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk_core`` and chain 7 on ``clk_fmt``. No chain crosses a domain, so there
-are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In r30
-the core chains hold 2,536 or 2,537 flops each and the formatter chain 458, and
+are no lockup latches. Shift runs at 25 MHz with both clocks at 40 ns. In r32
+the core chains hold 2,545 or 2,546 flops each and the formatter chain 458, and
 the synchronizer flops are on no chain.
 
 In ``scan_mode`` the reset inputs act on the flops directly. In functional use
@@ -255,7 +256,7 @@ would make hold at the chip look that much better. The arcs carry no derate.
 In the same trial the slow model came out byte for byte the same without the
 SDC's 5% derates, so the chip applies its own derates to the block's arcs.
 
-The main figures of r30's models, in ns, are below. Setup and hold are the
+The main figures of r32's models, in ns, are below. Setup and hold are the
 worst over the ports of each group, relative to the block's clock pin,
 insertion runs from the smallest early to the largest late figure, and
 clock-to-output runs over the rising and falling outputs of the group at the
@@ -264,23 +265,24 @@ smallest load (1 fF).
 =======================================  ==============  ==============  ==============
 figure (ns)                              slow            typ             fast
 =======================================  ==============  ==============  ==============
-``clk_core`` insertion                   2.64 to 3.17    1.69 to 2.03    1.13 to 1.37
-``clk_fmt`` insertion                    1.16 to 1.33    0.78 to 0.90    0.56 to 0.64
-``host_*`` inputs, setup                 0.58            0.33            0.12
-``host_*`` inputs, hold                  2.37            1.48            1.00
-``host_*`` clock-to-output               3.36 to 4.35    2.10 to 2.70    1.40 to 1.79
-``fmt_*`` inputs, setup                  2.79            1.54            0.94
-``fmt_*`` inputs, hold                   0.94            0.64            0.47
-``fmt_*`` clock-to-output                1.65 to 3.05    1.09 to 1.91    0.76 to 1.28
-``scan_in`` hold, ``clk_core`` chains    2.17            1.37            0.94
-``scan_out`` clock-to-output             2.58 to 4.73    1.67 to 2.94    1.15 to 1.95
+``clk_core`` insertion                   2.77 to 3.57    1.76 to 2.32    1.18 to 1.58
+``clk_fmt`` insertion                    1.11 to 1.30    0.75 to 0.88    0.53 to 0.62
+``host_*`` inputs, setup                 0.87            0.61            0.43
+``host_*`` inputs, hold                  2.64            1.66            1.12
+``host_*`` clock-to-output               3.54 to 4.20    2.21 to 2.62    1.49 to 1.75
+``fmt_*`` inputs, setup                  2.42            1.41            0.86
+``fmt_*`` inputs, hold                   0.90            0.61            0.44
+``fmt_*`` clock-to-output                1.61 to 3.47    1.06 to 2.13    0.73 to 1.38
+``scan_in`` hold, ``clk_core`` chains    2.38            1.52            1.06
+``scan_out`` clock-to-output             2.53 to 4.91    1.63 to 3.03    1.11 to 1.99
 =======================================  ==============  ==============  ==============
 
-The worst setup is on ``host_desc_valid`` and ``fmt_cmd_ready``
-(``fmt_chk_valid`` at the typical corner), and the worst hold on
-``host_desc_data[22]`` (``host_desc_data[30]`` at the typical and fast
-corners) and ``fmt_chk_data[18]``. The latest outputs are ``host_desc_ready``
-and ``fmt_chk_ready`` at every corner.
+The worst setup is on ``host_desc_valid``, and on ``fmt_chk_valid``,
+``fmt_chk_data[37]`` and ``fmt_cmd_ready`` at the slow, typical and fast
+corners. The worst hold is on ``host_desc_data[18]`` and ``fmt_chk_data[12]``
+at every corner. The latest rising outputs are ``host_resp_data[19]`` and
+``fmt_chk_ready``. The figures were read from the three Liberty files; the
+clock insertion of r32 is 0.13 to 0.40 ns later than r30's at the slow corner.
 
 The model leaves out:
 
@@ -308,9 +310,9 @@ Hand-off views
 ``make views`` builds the views of the frozen database into
 ``build/flow/views`` (``make views-flow``) and those of the kit-update ECO
 database into ``build/eco/views`` (``make views-eco``). The folders are set by
-``FLOW_DIR`` and ``ECO_DIR``. The ECO views are extracted with the kit
-update's rules, which ``make kit`` writes to ``build/kit/rcx`` (``ECO_RCX_RULES``),
-and the target stops while that file is missing. Every view is written in an
+``FLOW_DIR`` and ``ECO_DIR``. The ECO views are extracted with the kit update's
+rules, which ``make kit`` writes to ``build/kit/rcx`` (``ECO_RCX_RULES``), and
+the target stops while that file is missing. Every view is written in an
 OpenROAD session of its own with 2 threads, is made again only when its inputs
 change, and has its log and time in ``views/logs`` and ``views/times.log``.
 
@@ -332,9 +334,9 @@ file                                   content
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 The SDC views stand alone, with no script beside them. For each port budget
 they name as the reference pin the register nearest the mean clock arrival on
-the slow corner's wires. On r30 these are
-``u_verify.bitmap_q[1][24]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_bridge.u_chk_fifo.g_word[2].value[22]$_DFF_P_/CLK`` for ``clk_fmt``.
+the slow corner's wires. On r32 these are
+``u_slot_manager.g_zone[183].retire_q[4]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_bridge.u_chk_fifo.g_word[3].value[26]$_DFF_P_/CLK`` for ``clk_fmt``.
 
 After the views are written, a check confirms that each one is present and not
 empty, that the LEF has every port, the supply pins on TopMetal1 and
@@ -346,13 +348,13 @@ design, and that each SDC has its mode's clocks and case analysis. ``make
 check-views-negative`` shows it failing on a folder without the typical
 Liberty, on one with the fast Liberty in its place, and on one whose fast
 Liberty carries the fast conditions with the slow corner's delays, as a
-session with both corners loaded writes it. On r30's views the order holds on
+session with both corners loaded writes it. On r32's views the order holds on
 all 95 outputs. The check reads each output's rising edge at the smallest
-load, which gives 1.242, 1.866 and 2.959 ns for ``fmt_chk_ready`` at the fast,
+load, which gives 1.377, 2.131 and 3.474 ns for ``fmt_chk_ready`` at the fast,
 typical and slow corners.
 
-In r30's own checkout, ``make views-flow`` wrote every view in 431 s in all,
-and the views passed the check:
+In r32's build, ``make views-flow`` wrote every view in 426 s in all, at 2
+threads beside the sign-off run, and the views passed the check:
 
 =====================================  ============
 step                                   time (s)
@@ -360,26 +362,22 @@ step                                   time (s)
 GDS copy                               0
 LEF                                    11
 netlist, power netlist                 3 and 3
-SPEF slow, typ, fast                   42, 41, 40
-Liberty slow, typ, fast                69, 72, 71
-SDC func, shift                        41, 38
+SPEF slow, typ, fast                   39, 37, 40
+Liberty slow, typ, fast                64, 69, 73
+SDC func, shift                        42, 45
 =====================================  ============
 
-A flat timing run of r30's views (``wsb.v``, the slow SPEF and
-``wsb_func.sdc``, in OpenSTA with the kit's slow libraries) gave setup WNS
-+0.237 ns, on desc b1's port B address
-(``u_slot_manager.u_desc_ram_1.u_macro/B_ADDR[6]``), and hold WNS +0.061 ns,
-with no failing endpoint in either. ``check_setup`` reported nothing.
+A flat timing run of the views (``wsb.v``, the slow SPEF and ``wsb_func.sdc``,
+in OpenSTA with the kit's slow libraries) was made on r30's views, where it
+gave the sign-off's setup and hold, and was not repeated on r32.
 
-r31, a clean rebuild of the same design, wrote the same views in 490 s and
-they passed the same check, with the same clock-to-output figures. The views
-of a kit-update ECO database are built in the same way by ``make
+The views of a kit-update ECO database are built in the same way by ``make
 views-eco``, with the SPEF extracted by the kit update's rules, and are
 judged by the same check. No ECO database on this outline has met its timing
-yet (record r31_release_build), so no ECO views stand; the figures above are
-those of the frozen database. The ECO views of the former outline (runs r25, r27
-and r29) were built and checked in the same way and no longer describe the
-current design.
+yet (records r31_release_build and r32_refill_finder), so no ECO views stand,
+and the figures above are those of the frozen database. The ECO views of the
+former outline (runs r25, r27 and r29) were built and checked in the same way
+and no longer describe the current design.
 
 Kit update
 ----------

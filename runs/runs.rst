@@ -145,6 +145,18 @@ r31    17efa32   kit-update  -0.300 ns    -1.16 ns     +0.013    n/a       n/a  
                  r31,        input)       slow)        input)
                  repair
                  rounds (40)
+r32    39da2f8   global      -0.50 ns     -1.37 ns     -0.14     0         n/a   not reported
+                 route (41)
+r32    39da2f8   post-route  +0.074 ns    0.000 ns     +0.021    0         0     not reported
+                 repair      (extracted)               (extracted)
+r32    4029d28   sign-off    +0.0739 ns   0.000 ns     +0.0212   0         0     2.33 mm2
+                 (whole)                               (fast)                    routed
+                 (42)
+r32    4029d28   kit-update  -1.124 ns    n/a          -0.597    n/a       n/a   not reported
+                 ECO of      (round 2     (slow)       (round 2
+                 r32,        input)                    input)
+                 repair
+                 rounds (43)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -281,6 +293,17 @@ checks. Synthesis to GDS 7,096 s at 8 threads.
 rebuffer chains removed, but did not meet the extraction (setup -0.695,
 -0.455, -0.300 and -1.100 ns on the inputs of rounds 2 to 5; seven to nine
 SRAM inputs over the slew limit); stopped in round 5, no ECO database.
+(41) The RTL of 39da2f8, whose refill finder has a member pointer in each
+group (record r32_refill_finder); setup after the global route's repair, on
+global-route parasitics, worst host_desc_valid into host_desc_ready.
+(42) ``make -j2 signoff``: SIGNOFF OPEN wsb, 26 checks passed, the kit's extra
+DRC rules included; open: bench (``test=order`` of the locked testbench),
+coverage, mutants and gatesim, which stop on it. Utilization 54.0% routed.
+Synthesis to GDS 8,965 s at 8 threads, with CI and other runs beside it.
+(43) The swaps stage timed unchanged nets on the extraction and the rounds
+resized only; round 1's input read -0.872 ns, its passes -0.417 ns, and the
+next extraction -1.124 ns, through a buf_1 of repair_design on 0.198 pF and
+three hold delay cells. Stopped in round 2, no ECO database.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -358,9 +381,12 @@ The records:
 * r31_release_build.rst: both databases from one clean checkout; the
   frozen design's record and release sign-off runs, and the kit-update ECO's
   repair rounds with the causes of their gap to the extraction.
+* r32_refill_finder.rst: the refill finder's member pointers, the second
+  bench, the frozen design built and signed off on them, and the kit-update
+  ECO's rounds with sizing-only setup repair.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r31 (the
-same picture as r30's), the frozen design on the 2,730 x 2,100 um outline.
+The picture placed.png is the placed design of r10, and routed.png the GDS of r32, the
+frozen design on the 2,730 x 2,100 um outline.
 
 Sign-off history up to the 2,730 um outline
 -------------------------------------------

@@ -7,109 +7,118 @@ slots, drains the slots to the disk formatter in track order and retires them
 once the formatter's adjacent-track check passes. A slot that fails is
 rewritten together with the later slots of its zone. The block is one flat
 level on IHP SG13G2, 2,730 x 2,100 um, with nine SRAM macros, a 118 MHz core
-clock and a 90 MHz formatter clock. The RTL is frozen at commit 269840d, and
+clock and a 90 MHz formatter clock. The RTL is frozen at commit 39da2f8, and
 the kit update that follows sign-off is taken by an ECO on the routed
 database.
 
-![routed GDS of run r31, the frozen design on the 2,730 x 2,100 um outline](runs/routed.png)
+![routed GDS of run r32, the frozen design on the 2,730 x 2,100 um outline](runs/routed.png)
 
 ## Signed off
 
-The frozen design is run r31 (record `runs/r31_release_build.rst`): RTL
-269840d on the 2,730 x 2,100 um outline, built by `make -j2 signoff` from a
-clean checkout of commit 17efa32 (empty HOME, no build folder, the lock folder
-beside it) on a machine with nothing kept from an earlier build. Synthesis to
-GDS took 7,096 s (about 2.0 hours) at 8 threads. It repeats r30 (record
-`runs/r30_outline_2730.rst`) step by step: its sign-off wrote the same 17
-figures to `runs/signoff.csv`, digit for digit.
+Nothing is signed off at commit 39da2f8 and later. The frozen design is run r32
+(record `runs/r32_refill_finder.rst`): the RTL of 39da2f8, whose refill finder
+has a member pointer in each group, on the 2,730 x 2,100 um outline, built by
+the flow of commit 4029d28 (frozen stages as r30 and r31) with `make -j2
+signoff`. Every check of the sign-off command passes on it except four that
+the locked testbench holds open: its `test=order` checks the finder's former
+rule and fails on the new RTL, and coverage, mutants and the gate-level runs
+stop on that run. The second bench (`make bench-next`), the locked one with
+`tests/cases/wsb_tb_next.patch`, checks the new rule and passes.
 
 | database | run | sign-off | result |
 |---|---|---|---|
-| frozen design (`wsb`) | r31, 17efa32 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF PASS wsb`: 30 checks passed, the lock check and the kit's extra DRC rules included; the figures are in `runs/signoff.csv` |
-| frozen design (`wsb`) | r31, 17efa32 | `signoff run signoff/wsb.toml --release`, after the record, on the same database | `SIGNOFF PASS wsb`: 31 checks passed, the record check matching the 19 figures of `runs/signoff.csv` (the kit's extra DRC rules are not run in a release) |
-| kit-update ECO (`wsb_eco`) | r31's ECO | not reached | its repair rounds did not meet the extraction (setup -0.300 ns at round 4's input, -1.100 ns at round 5's, SRAM inputs over their slew limit) and the run was stopped in round 5 (section Open items) |
+| frozen design (`wsb`) | r32, 4029d28 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF OPEN wsb`: 26 checks passed, the lock check and the kit's extra DRC rules included; open: bench (`test=order` of the locked testbench), coverage, mutants, gatesim (section Open items); the figures are in `runs/signoff.csv` |
+| kit-update ECO (`wsb_eco`) | r32's ECO | not reached | its repair rounds did not meet the extraction (setup -0.872 ns at round 1's input and -1.124 ns at round 2's, slow corner); the run was stopped in round 2 (section Open items) |
 
-The own checks of `make signoff` on r31's final database pass except the
-clock report (utilization 53.4%, keep-out, pin sides, macro pin edges, routing
-layers, 8 scan chains flushed, four-state reset), as on r30. The hand-off
-views of the frozen database (`make views-flow`) were built and passed their
-check.
+The own checks of `make signoff` on r32's final database pass except the
+clock report: utilization 54.0%, keep-out, pin sides, macro pin edges, routing
+layers, 8 scan chains flushed, four-state reset. The hand-off views of the
+frozen database (`make views-flow`) were built and passed their check.
 
-No release 1.1 is named yet: the kit-update ECO of this database has not met
-its timing and has no sign-off. Release 1.0 (commit 7d139bf, outline
-2,770 x 2,130.77 um) stays buildable from its commit. The history of the
-databases is in `runs/runs.rst`.
+Release 1.1 is not named: the frozen design's sign-off is open on the locked
+testbench, and the kit-update ECO has not met its timing. Release 1.0 (commit
+7d139bf, outline 2,770 x 2,130.77 um) stays buildable from its commit. r31
+(commit 17efa32, RTL 269840d) gave `SIGNOFF PASS wsb` in its `--record` and
+`--release` runs on the same outline before the finder was mended (record
+`runs/r31_release_build.rst`). The history of the databases is in
+`runs/runs.rst`.
 
 ## Targets and results
 
 Sign-off figures are from the `--record` run of `signoff run
-signoff/wsb.toml` on r31's final database (RTL 269840d, commit 17efa32; the
-same figures as r30's run on commit 21a6991), slow corner at 1.12 times the
-extracted capacitance, fast corner at 0.88 times, 5% OCV. The kit-update ECO
-rows are from r29, the ECO of r26 on the former outline (2,770 x 2,130.77 um),
-until an ECO of r31 meets its timing.
+signoff/wsb.toml` on r32's final database (RTL 39da2f8, commit 4029d28), slow
+corner at 1.12 times the extracted capacitance, fast corner at 0.88 times, 5%
+OCV. The kit-update ECO rows are from r29, the ECO of r26 on the former
+outline (2,770 x 2,130.77 um), and from r32's ECO rounds.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| setup, functional mode | not negative at slow, typical and fast | slow +0.2371 ns (worst u_drain.winner[5] into u_desc_ram_1 B_ADDR[6]), typical +2.296 ns, fast +3.239 ns; met | sign-off of r31, 17efa32 |
-| setup, shift mode | not negative | slow +5.601 ns; met | sign-off of r31 |
-| hold, both modes | not negative at any corner | +0.0201 ns (fast corner, a retire pointer into a bitmap capture's scan input), +0.044 ns typical, +0.061 ns slow; met | sign-off of r31 |
-| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner (19 of 19 items) | sign-off of r31 |
-| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 104.4 ps at typ; port skew 0.158 ns (clk_core) and 0.123 ns (clk_fmt) at slow; met | sign-off of r31 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.832 to 3.612 ns (spread 0.481 ns), not met; clk_fmt 1.334 to 1.658 ns (spread 0.184 ns), met; slow corner at 1.12 times the extracted capacitance | `make clock-report` on r31 |
-| routing | no violation, no antenna fault | 0 router violations, antenna check passed, DRC clean (862 KLayout rules with the kit's extra rules, density not checked) | sign-off of r31 |
-| LVS, equivalence | match | LVS passes (SRAMs as black boxes, 312,117 instances compared); final netlist equal to the synthesized one and to the RTL | sign-off of r31 |
-| static IR drop | at most 3% per rail | VDD 0.104%, VSS 0.082% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r31 |
-| power | reported | 117.1 mW on the bench workload, typical corner (clock 40.9 mW) | sign-off of r31 |
-| sustained admit, drain and retire intervals | at most 2.0 core cycles | 2.00 each | bench `test=workload`, sign-off of r31 |
-| admit latency | at most 7 core cycles | 5 | bench `test=workload`, sign-off of r31 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.4%; mutants 100% (30 of 30) and 100% (20 of 20) | sign-off of r31 |
-| outline | 1.3:1, 53% utilization | 2,730 x 2,100 um (5.733 mm2, within the limits' 5.732 to 5.734 mm2); 53.4% routed, within 51.5% to 54.5% | sign-off goals and `make check-final` on r31 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | (2,238.6, 1,638) to (2,730, 2,100) um, free of cells and rows, routing blockage in place | `make check-final` on r31 |
-| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r31 |
-| scan | 7 core chains and 1 formatter chain | 8 chains (2,536 to 2,537 and 458 flip-flops), all 18,211 flip-flops shifted back in order | `make check-final` and `make scan-sim-final` on r31 |
-| reset | no control output unknown after reset | met | `make xprop-sim` on r31 |
+| setup, functional mode | not negative at slow, typical and fast | slow +0.0739 ns (worst u_ingest.busy_zone[2] into u_slot_manager.busy_part_q[0][7]), typical +1.938 ns, fast +2.846 ns; met | sign-off of r32, 4029d28 |
+| setup, shift mode | not negative | slow +4.588 ns; met | sign-off of r32 |
+| hold, both modes | not negative at any corner | +0.0212 ns (fast corner, a zone head into u_verify.v4_discard[2]'s scan input), +0.043 ns typical, +0.062 ns slow; met | sign-off of r32 |
+| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner (19 of 19 items) | sign-off of r32 |
+| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 110.8 ps at typ; port skew 0.206 ns (clk_core) and 0.135 ns (clk_fmt) at slow; met | sign-off of r32 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.952 to 4.011 ns (spread 0.748 ns), not met; clk_fmt 1.306 to 1.643 ns (spread 0.200 ns), met; slow corner at 1.12 times the extracted capacitance | `make clock-report` on r32 |
+| routing | no violation, no antenna fault | 0 router violations, antenna check passed, DRC clean (862 KLayout rules with the kit's extra rules, density not checked) | sign-off of r32 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes, 312,467 instances compared); final netlist equal to the synthesized one and to the RTL | sign-off of r32 |
+| clock-domain crossings | every crossing through a listed scheme with a true reason | 8 of 8 items passed, the reset and check FIFO reasons as the RTL builds them | sign-off of r32 |
+| static IR drop | at most 3% per rail | VDD 0.111%, VSS 0.117% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r32 |
+| power | reported | 118.1 mW on the bench workload, typical corner | sign-off of r32 |
+| sustained admit, drain and retire intervals | at most 2.0 core cycles | 2.00 each | bench `test=workload`, sign-off of r32 |
+| admit latency | at most 7 core cycles | 5 | bench `test=workload`, sign-off of r32 |
+| bench | every run passes | 11 of the locked testbench's 12 runs pass; `test=order` fails on the finder's former rule (open); the second bench's `test=order` and `test=refill` pass | sign-off of r32, `make bench-next` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | not run by the sign-off while `test=order` fails (open); with the second bench in the locked one's place: lines 99.5%, branches 98.4%, mutants 100% (30 of 30) and 100% (20 of 20) | `signoff run --only design,bench,coverage,mutants` in a copy of the project, 39da2f8 |
+| outline | 1.3:1, 53% utilization | 2,730 x 2,100 um (5.733 mm2, within the limits' 5.732 to 5.734 mm2); 54.0% routed, within 51.5% to 54.5% | sign-off goals and `make check-final` on r32 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | (2,238.6, 1,638) to (2,730, 2,100) um, free of cells and rows, routing blockage in place | `make check-final` on r32 |
+| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r32 |
+| scan | 7 core chains and 1 formatter chain | 8 chains (2,545 to 2,546 and 458 flip-flops), all shifted back in order | `make check-final` and `make scan-sim-final` on r32 |
+| reset | no control output unknown after reset | met | `make xprop-sim` on r32 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
-| standard cells | about 31,000 (estimate) | 73,284 logic cells and 18,251 flip-flops; cell area 2.302 mm2 | sign-off of r31 |
-| sign-off | SIGNOFF PASS | frozen design: met; kit-update ECO: not met (section Signed off) | r31 |
-| kit-update ECO: banned cells | 0 | 0 on r29 (ECO of r26, former outline) | `make check-banned`, r29 |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r31's ECO: setup -0.300 ns and -1.100 ns at slow on the inputs of rounds 4 and 5, not met | sign-off of r29 |
-| kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r31's ECO: not run | `signoff run` on r29, 6bd5243 |
+| standard cells | about 31,000 (estimate) | 74,889 logic cells and 18,315 flip-flops after synthesis; cell area 2.331 mm2 routed | sign-off of r32 |
+| sign-off | SIGNOFF PASS | frozen design: open (the locked testbench); kit-update ECO: not met (section Signed off) | r32 |
+| kit-update ECO: banned cells | 0 | 0 on r29 (ECO of r26, former outline); 0 placed in r32's ECO stages | `make check-banned`, r29; r32's ECO logs |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r32's ECO: setup -0.872 and -1.124 ns, hold -0.397 and -0.597 ns on the inputs of rounds 1 and 2, not met | sign-off of r29; r32's repair rounds |
+| kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r32's ECO: not run | `signoff run` on r29, 6bd5243 |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
-+0.237 ns on r31 (as r30), against +0.284 ns on r26. Its worst path is the bank-1
-descriptor read address from the drain (section Open items); the SRAM read
-captures, which set r26's margin, now stand beside their pins.
++0.074 ns on r32, against +0.237 ns on r31. The frozen wires extracted with
+the updated rules read -0.543 ns at the slow corner before any swap.
 
 ## Open items
 
 Each has a row in `signoff/pending` or a record, with its best figure and
 cause.
 
-* **Kit-update ECO of r31.** Its repair rounds do not meet the extraction
-  (record `runs/r31_release_build.rst`): each round closes on its own
-  reading, and the next extraction reads setup -0.695, -0.455, -0.300 and
-  -1.100 ns at the slow corner on the inputs of rounds 2 to 5; the run was
-  stopped in round 5. The worst paths run on long wires
-  that the frozen design drove with buf_16 and buf_8, which the kit update
-  bans (the swaps leave buf_4 on them), or that repair_design buffered on
-  estimates; a round that changes such a net times it on an estimate far
-  below its routed load (one net: 600 um of pin spread and 0.489 pF
-  extracted, which points to a route round the west spine's macros). A
-  repair that sets these wires' drive on their routed length is not
-  written yet. Up to nine SRAM inputs stayed over their slew limit through
-  rounds 2 to 5, since their check ran after repair_design; it now runs
-  before (commit 8c545d9): a probe of round 3 with it buffered all nine,
-  and its routed output read slew 0 and setup -0.268 ns (no full run yet). r30's GRT-0703 stop is
-  mended (no incremental global route) and the chains of rebuffer cells
-  that the swaps stage left (31 buf_1 in series on that path) are removed.
-* **clk_core tree** (own target): 2.832 to 3.612 ns with a spread of 0.481 ns
-  on r31 (as r30) at the slow corner, against an insertion of 2.5 ns and a spread of
-  0.30 ns (r26: 2.581 to 3.629 ns, spread 0.776 ns). Four attempts are
-  recorded in the `clock_report` row. clk_fmt meets its 0.20 ns (0.184 ns).
-* **Setup margin for the kit update:** +0.237 ns against about 0.3 ns. The
-  worst path runs from the drain's winner register through a 0.50 pF wire to
-  desc b1's port B address in the north-west corner.
+* **The locked testbench's `test=order`** checks the refill finder's former
+  rule (the lowest eligible zone of each group) and reports three picks that
+  the member pointers make differently. Coverage, mutants and the gate-level
+  runs stop on it, so the sign-off is `SIGNOFF OPEN`. The second bench
+  (`tests/cases/wsb_tb_next.patch` on the locked copy, `make bench-next`, in
+  CI) carries `test=order` for the rule as built and `test=refill`, which the
+  testbench README lists; it fails on the RTL before the change and on
+  `tests/cases/finder_lowest_first.patch`. The locked testbench's `run.sh`
+  and its `design.json` runs are unchanged, so `test=refill` runs only in the
+  second bench.
+* **Kit-update ECO of r32.** The frozen wires read -0.543 ns at the slow
+  corner with the updated rules before any swap, since the frozen margin is
+  only +0.074 ns. The swaps stage now times the nets that keep their pins on
+  that extraction, and the rounds resize on it before they buffer and repair
+  setup by resizing only (commit 4029d28). Round 1's input read -0.872 ns;
+  its passes, on the extraction with the changed nets estimated, closed at
+  -0.417 ns, and the next extraction read -1.124 ns (record
+  `runs/r32_refill_finder.rst`). The worst path runs through a buf_1 that
+  `repair_design` placed in the round on a net that routed to 0.198 pF, and
+  through three hold delay cells that the round put in on estimated setup
+  slack. The run was stopped in round 2: no ECO database, sign-off or views.
+  This is the third ECO on this outline that misses its extraction (r30:
+  GRT-0703 in round 1; r31: rounds on estimates, -1.100 ns in round 5;
+  r32).
+* **clk_core tree** (own target): 2.952 to 4.011 ns with a spread of 0.748 ns
+  on r32 at the slow corner, against an insertion of 2.5 ns and a spread of
+  0.30 ns (r31: 2.832 to 3.612 ns, spread 0.481 ns). Four attempts are
+  recorded in the `clock_report` row. clk_fmt meets its 0.20 ns (0.200 ns).
+* **Setup margin for the kit update:** +0.074 ns against about 0.3 ns, on a
+  chain-busy split read (u_ingest.busy_zone[2] into busy_part_q).
 * In the kit-update ECO, the moved-leaf estimate of its rounds and the LEF
   abstract's 10.71 um south strip without obstructions stand as before
   (records r25 and *Epsomite-WSB integration notes*); the `[frozen]` table of
@@ -130,7 +139,9 @@ Verilator 5, the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for `make model`
 This is what `.ci/run` calls. It runs the bridge unit test, a unit test of
 the check on each extracted corner's capacitance scale
 (`tests/unit/spef_scale_test.tcl`), a unit test of `make signoff`'s closing
-summary (`tests/unit/signoff_summary_test.sh`), the sign-off
+summary (`tests/unit/signoff_summary_test.sh`), the second bench's
+`test=order` and `test=refill` (`make bench-next`) with their failure on the
+lowest-first finder (`make bench-next-negative`), the sign-off
 function checks (lock, design, bench, coverage, mutants), the flow through
 global placement with its constraint and grid checks in both modes, detailed
 placement with the floorplan check, a scan flush through all eight chains of
@@ -138,9 +149,11 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit 17efa32
-with an empty HOME it printed `12 passed, 0 failed` after about 25 minutes,
-on a machine busy with r31's flow.
+line of the form `N passed, N failed`. On a clean checkout of commit 4029d28
+with an empty HOME it printed `14 passed, 0 failed` after about 30 minutes,
+on a machine busy with r32's flow. The sign-off function checks end
+`SIGNOFF PARTIAL` there, with bench, coverage and mutants open on the locked
+testbench's `test=order` (section Open items).
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
@@ -148,8 +161,9 @@ post-route repair in rounds, each on a fresh extraction: slew, capacitance,
 setup, hold, SRAM input slew, port buffers and the clocks of late port
 registers, then only the touched nets routed again), `make finish` (fill,
 `final.odb`, DEF, netlist and `final.gds`), `make signoff` (both halves, below), `make model` (the two Murphi
-models of the ordering protocol, outside CI), `make bench` (all testbench
-runs), `make views` (the hand-off views of the frozen and the ECO database, with
+models of the ordering protocol, outside CI), `make bench` (all runs of the
+locked testbench), `make tb-next` and `make bench-next` (the second bench,
+patched from the locked one, and its finder tests), `make views` (the hand-off views of the frozen and the ECO database, with
 their check; `make views-flow` and `make views-eco` build one half, and
 `make check-views-negative` shows the check failing), `make kit` (the kit
 update under `build/kit`, with `make kit-negative`), `make check-banned` and
@@ -235,6 +249,7 @@ rejecting three broken copies.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench and its reference model |
 | `tests/unit/` | unit tests: the clock-crossing bridge, the SPEF corner scale, the `make signoff` summary, the kit ECO's net keeping |
+| `tests/cases/` | the second bench's patch on the locked testbench, the sign-off's fault patches, the scan flush bench |
 | `model/` | Murphi models of the ordering and replay protocol |
 | `flow/` | synthesis configuration, SDC and the flow's Tcl stages |
 | `scripts/` | the project's own checks and the CI script |
