@@ -446,6 +446,12 @@ for {set step 1} {$step <= 3} {incr step} {
 }
 kit_timing_summary "kit ECO repair $eco_tag after $drivers_resized resized drivers, unchanged nets extracted" {slow fast}
 
+# Buffers below drive 4 are kept out of the round's repairs. repair_design sizes a buffer
+# for the net's estimate, and on r32's round 1 it left fanout71950, a buf_1, on a net that
+# routed to 0.198 pF (0.948 ns on the path into group_count_q[1][5], round 2's worst at
+# -1.124 ns).
+set weak_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set_dont_use $weak_buffers
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # FANOUT FROM ANTENNA DIODES
@@ -666,6 +672,11 @@ proc kit_worst {kind} {
 unset_dont_use $delay_cells
 kit_reread_extraction
 kit_timing_summary "kit ECO repair $eco_tag after repair_design, unchanged nets extracted" {slow fast}
+# The hold repair keeps 0.3 ns of setup on the paths it delays. It judges setup on the
+# estimates of the nets that the round changes, and on r32's round 1 it put 539 delay cells
+# in, three of them (0.65 ns each) on the path into group_count_q[1][5], which the next
+# extraction read at -1.124 ns.
+set eco_hold_setup_reserve 0.3
 set eco_passes 4
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   if {[kit_worst setup] < $eco_setup_margin} {
@@ -676,7 +687,8 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     remove_rebuffer_chains "pass $pass"
   }
   if {[kit_worst hold] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_reserve \
+      -max_buffer_percent 2 -verbose
   }
   kit_timing_summary "kit ECO repair $eco_tag pass $pass, as repair_timing left it" {slow fast}
   kit_reread_extraction

@@ -158,4 +158,23 @@ and that drives 0.198 pF of routed wire (0.948 ns), and through three
 put in on the estimated setup slack. Resizing alone therefore did not keep the
 rounds on their extraction: buffers and delay cells remain the moves that put
 nets on estimates. The run was stopped in round 2, with no ECO database.
-PROBE_TEXT
+A probe then ran one round again on the same input (``kit_eco_routed.odb``,
+``ECO_ROUNDS=1``, so the round took the last round's 0.48 ns limit for the
+port-register clocks) with two changes to ``flow/kit_eco_repair.tcl``: buffers
+of drive 1 and 2 are kept out of the round's repairs, and the hold repair keeps
+0.3 ns of setup (``repair_timing -hold -setup_margin 0.3``) on the paths it
+delays:
+
+.. code-block:: text
+
+   round 1 passes: 1,190 hold buffers, setup -0.646, -0.417, -0.417, -0.417 ns; hold -0.090 ns
+   round 2 input kit_eco_repair1.odb: setup -0.541 hold -0.008 slew 2 capacitance 1 fanout 4 antenna 2
+
+The gap between a round's reading and the next extraction fell from 0.707 to
+0.124 ns, and hold from -0.597 to -0.008 ns, so both changes are kept in the
+script. The worst paths left run into desc b1's port B address
+(``B_ADDR[4]`` at -0.54 ns) and ``u_verify.v3_guard_end``. The first passes
+through 26 buffers of earlier repairs, among them a buf_4 (``rebuffer70307``)
+on 0.416 pF, and its register is clocked 1.196 ns after the SRAM. Delaying
+desc b1's clock, or driving that wire from nearer the macro, is not tried yet.
+No ECO database was finished in this session.

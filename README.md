@@ -77,7 +77,7 @@ outline (2,770 x 2,130.77 um), and from r32's ECO rounds.
 | standard cells | about 31,000 (estimate) | 74,889 logic cells and 18,315 flip-flops after synthesis; cell area 2.331 mm2 routed | sign-off of r32 |
 | sign-off | SIGNOFF PASS | frozen design: open (the locked testbench); kit-update ECO: not met (section Signed off) | r32 |
 | kit-update ECO: banned cells | 0 | 0 on r29 (ECO of r26, former outline); 0 placed in r32's ECO stages | `make check-banned`, r29; r32's ECO logs |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r32's ECO: setup -0.872 and -1.124 ns, hold -0.397 and -0.597 ns on the inputs of rounds 1 and 2, not met | sign-off of r29; r32's repair rounds |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r32's ECO: setup -0.872 and -1.124 ns, hold -0.397 and -0.597 ns on the inputs of rounds 1 and 2 (probe with the mended rounds: -0.541 and -0.008 ns at round 2's input), not met | sign-off of r29; r32's repair rounds |
 | kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r32's ECO: not run | `signoff run` on r29, 6bd5243 |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
@@ -110,9 +110,13 @@ cause.
   `repair_design` placed in the round on a net that routed to 0.198 pF, and
   through three hold delay cells that the round put in on estimated setup
   slack. The run was stopped in round 2: no ECO database, sign-off or views.
-  This is the third ECO on this outline that misses its extraction (r30:
-  GRT-0703 in round 1; r31: rounds on estimates, -1.100 ns in round 5;
-  r32).
+  A probe of round 1 without buffers of drive 1 and 2 and with the hold
+  repair keeping 0.3 ns of setup read -0.541 ns and hold -0.008 ns at the
+  next extraction; both changes are now in `flow/kit_eco_repair.tcl`, with no
+  full run yet. Its worst path, into desc b1's port B address, is launched
+  1.196 ns after the SRAM's clock. This is the third ECO on this outline that
+  misses its extraction (r30: GRT-0703 in round 1; r31: rounds on estimates,
+  -1.100 ns in round 5; r32).
 * **clk_core tree** (own target): 2.952 to 4.011 ns with a spread of 0.748 ns
   on r32 at the slow corner, against an insertion of 2.5 ns and a spread of
   0.30 ns (r31: 2.832 to 3.612 ns, spread 0.481 ns). Four attempts are
@@ -215,9 +219,9 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 | step | script | what it does |
 |---|---|---|
 | extraction | `flow/kit_eco_extract.tcl`, `flow/spef_scale.tcl` | frozen wires extracted with the platform's and the updated rules, the slow corner at 1.12 and the fast at 0.88 times the extracted capacitance (each file's scale checked), timing per corner |
-| swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers (a net without room for the clones within the fanout limit of 8 has its own driver split first), repair of slew, setup and hold on the updated RC, wires stripped only from nets whose pins changed or lost their landings |
+| swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers (a net without room for the clones within the fanout limit of 8 has its own driver split first), repair of slew, setup and hold on the updated RC, with the nets that keep their pins timed on the frozen wires extracted with the updated rules and the others estimated, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
-| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner or over the fanout limit split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then slew and capacitance without delay cells (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then setup with 50 ps in hand and hold in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner or over the fanout limit split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then each driver over its slew or capacitance limit on the extraction resized to the next allowed drive, in up to three steps, then slew and capacitance by `repair_design` without delay cells or buffers below drive 4 (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then setup by resizing only, with 50 ps in hand, and hold keeping 0.3 ns of setup, in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
 | hold stage | `flow/kit_eco_hold.tcl`, `flow/kit_eco_extract.tcl` | a fresh extraction of the repaired database; each register input under the rounds' 0.02 ns hold margin at either corner, with more than 0.5 ns of setup, gets a delay cell beside its register; the touched nets routed again |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
