@@ -172,9 +172,19 @@ delays:
 
 The gap between a round's reading and the next extraction fell from 0.707 to
 0.124 ns, and hold from -0.597 to -0.008 ns, so both changes are kept in the
-script. The worst paths left run into desc b1's port B address
+script. A second probe round on that output did not hold the gain:
+
+.. code-block:: text
+
+   round 2 passes: setup -0.429, -0.404, -0.404, -0.404 ns; hold +0.011 ns
+   round 3 input: setup -0.949 hold -0.304 slew 0 capacitance 0 fanout 2 antenna 0
+
+so the mended rounds still do not converge (gap 0.545 ns in their second
+round), and resizing alone stalls at about -0.40 ns.
+
+In the first probe's output the worst paths run into desc b1's port B address
 (``B_ADDR[4]`` at -0.54 ns) and ``u_verify.v3_guard_end``. The first passes
 through 26 buffers of earlier repairs, among them a buf_4 (``rebuffer70307``)
 on 0.416 pF, and its register is clocked 1.196 ns after the SRAM. Delaying
 desc b1's clock, or driving that wire from nearer the macro, is not tried yet.
-No ECO database was finished in this session.
+No ECO database was finished.

@@ -77,7 +77,7 @@ outline (2,770 x 2,130.77 um), and from r32's ECO rounds.
 | standard cells | about 31,000 (estimate) | 74,889 logic cells and 18,315 flip-flops after synthesis; cell area 2.331 mm2 routed | sign-off of r32 |
 | sign-off | SIGNOFF PASS | frozen design: open (the locked testbench); kit-update ECO: not met (section Signed off) | r32 |
 | kit-update ECO: banned cells | 0 | 0 on r29 (ECO of r26, former outline); 0 placed in r32's ECO stages | `make check-banned`, r29; r32's ECO logs |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r32's ECO: setup -0.872 and -1.124 ns, hold -0.397 and -0.597 ns on the inputs of rounds 1 and 2 (probe with the mended rounds: -0.541 and -0.008 ns at round 2's input), not met | sign-off of r29; r32's repair rounds |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r32's ECO: setup -0.872 and -1.124 ns, hold -0.397 and -0.597 ns on the inputs of rounds 1 and 2 (probe with the mended rounds: -0.541 and -0.949 ns setup at the inputs of its rounds 2 and 3), not met | sign-off of r29; r32's repair rounds |
 | kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r32's ECO: not run | `signoff run` on r29, 6bd5243 |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
@@ -112,8 +112,9 @@ cause.
   slack. The run was stopped in round 2: no ECO database, sign-off or views.
   A probe of round 1 without buffers of drive 1 and 2 and with the hold
   repair keeping 0.3 ns of setup read -0.541 ns and hold -0.008 ns at the
-  next extraction; both changes are now in `flow/kit_eco_repair.tcl`, with no
-  full run yet. Its worst path, into desc b1's port B address, is launched
+  next extraction, but its second round read -0.404 ns on its own figures and
+  -0.949 ns (hold -0.304 ns) at the next extraction; both changes are in
+  `flow/kit_eco_repair.tcl`, and the rounds still do not converge. Its worst path, into desc b1's port B address, is launched
   1.196 ns after the SRAM's clock. This is the third ECO on this outline that
   misses its extraction (r30: GRT-0703 in round 1; r31: rounds on estimates,
   -1.100 ns in round 5; r32).
