@@ -124,6 +124,10 @@ close $file
 foreach line $clock_over {
   if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} { error "kit ECO repair: unparsed clock line: $line" }
   set net [$block findNet $name]
+  # The timer and the database may write a bracket in a name with or without its escape.
+  foreach other [list [string map {"\\\[" "\[" "\\\]" "\]"} $name] [string map {"\[" "\\\[" "\]" "\\\]"} $name]] {
+    if {$net eq "NULL"} { set net [$block findNet $other] }
+  }
   if {$net eq "NULL"} { error "kit ECO repair: clock net $name not in $eco_in" }
   set loads {}
   foreach iterm [$net getITerms] {
@@ -184,6 +188,14 @@ kit_timing_summary "kit ECO repair $eco_tag before" {slow fast}
 # fewest stages that bring the leaf to within 0.20 ns of the mean; the whole leaf net, with
 # its other registers, moves earlier with it. A buffer above that is left without a load is
 # removed. Hold is repaired after this step, and the next round's extraction judges it.
+# The leaf is fed through a buf_4 of its own beside the feeder (a tap), so that the long
+# wire to the leaf loads the tap and not the feeder's net: in a probe round on r32's ECO,
+# eight leaves joined three feeder nets directly, clknet_4_1_1_clk_core_regs went from
+# fanout 4 and 0.103 pF to fanout 8 and 0.184 pF of routed wire (+0.23 ns), and every
+# register under those feeders was clocked later, which the round, timing the changed clock
+# nets on estimates, did not see; its next extraction read setup -0.949 ns and hold
+# -0.304 ns where the round's input had read -0.541 and -0.008 ns. The stages skipped must
+# then also make up the tap's delay, taken as clock_tap_delay.
 proc port_registers {clock} {
   set data_inputs {}
   foreach port [all_inputs] {
@@ -244,6 +256,9 @@ set last_round [expr {[regexp {(\d+)\.odb$} $eco_out -> round_number] && $round_
 set late_limit [expr {$last_round ? 0.48 : 0.40}]
 set port_clock_moves 0
 set port_clock_removed 0
+set clock_tap_delay 0.25
+set tap_plans {}
+set tap_loads [dict create]
 foreach clock {clk_core clk_fmt} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock==1"] {
@@ -271,16 +286,18 @@ foreach clock {clk_core clk_fmt} {
     set start [input_arrival $leaf]
     set chosen [llength $chain]
     for {set k 1} {$k < [llength $chain]} {incr k} {
-      if {$start - [input_arrival [lindex $chain $k]] >= $need} { set chosen $k; break }
+      if {$start - [input_arrival [lindex $chain $k]] - $clock_tap_delay >= $need} { set chosen $k; break }
     }
     if {$chosen == [llength $chain]} { set chosen [expr {[llength $chain] - 1}] }
-    # The leaf joins the feeder's input net as one more load, within the fanout limit: the
+    # The tap joins the feeder's input net as one more load, within the fanout limit: the
     # nearest stage up from the chosen one with room, or else the nearest one below it.
     set order [concat [index_range $chosen [llength $chain]] [lreverse [index_range 1 $chosen]]]
     set feeder ""
     foreach k $order {
       set candidate [lindex $chain $k]
-      if {[net_fanout [[[$block findInst $candidate] findITerm A] getNet]] < $clock_fanout_limit} {
+      set input_net [get_name [get_nets -of_objects [get_pins $candidate/A]]]
+      set planned [expr {[dict exists $tap_loads $input_net] ? [dict get $tap_loads $input_net] : 0}]
+      if {[net_fanout [$block findNet $input_net]] + $planned < $clock_fanout_limit} {
         set feeder $candidate
         set chosen $k
         break
@@ -292,27 +309,52 @@ foreach clock {clk_core clk_fmt} {
     }
     set old_net [get_name [get_nets -of_objects [get_pins $leaf/A]]]
     set new_net [get_name [get_nets -of_objects [get_pins $feeder/A]]]
-    disconnect_pin $old_net $leaf/A
-    connect_pin $new_net $leaf/A
-    incr port_clock_moves
-    puts [format "kit ECO repair: %s/CLK %.3f ns late; leaf buffer %s fed from %s, %d stages and %.3f ns skipped" \
-      $name $late $leaf $new_net $chosen [expr {$start - [input_arrival $feeder]}]]
-    # Buffers left without a load, upwards from the leaf's old net.
-    set net [$block findNet $old_net]
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-      set driver [lindex [$net getITerms] 0]
-      if {![$driver isOutputSignal]} break
-      set inst [$driver getInst]
-      if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} break
-      set above [[$inst findITerm A] getNet]
-      set inst_name [$inst getName]
-      set net_name [$net getName]
-      disconnect_pin [$above getName] $inst_name/A
-      delete_instance $inst_name
-      delete_net $net_name
-      incr port_clock_removed
-      set net $above
-    }
+    dict incr tap_loads $new_net
+    lappend tap_plans [list $leaf $feeder $old_net $new_net]
+    puts [format "kit ECO repair: %s/CLK %.3f ns late; leaf buffer %s to be fed from %s through a tap beside %s, %d stages and %.3f ns skipped" \
+      $name $late $leaf $new_net $feeder $chosen [expr {$start - [input_arrival $feeder]}]]
+  }
+}
+# The edits follow the decisions, in three passes: insert_buffer after a connect_pin in the
+# same session stops with EST-0104 (inconsistent parasitics state), so every tap is first
+# put between the leaf and its old net, beside its feeder, and then moved to the feeder's
+# input net; the buffers that this leaves without a load are removed last, so that no net
+# that a later tap joins is deleted first.
+set taps {}
+foreach plan $tap_plans {
+  lassign $plan leaf feeder old_net new_net
+  lassign [[$block findInst $feeder] getLocation] fx fy
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $leaf/A] -location [list [microns $fx] [microns $fy]] \
+    -buffer_name clkbuf_${eco_tag}_tap_$port_clock_moves -net_name clknet_${eco_tag}_tap_$port_clock_moves
+  set tap_net [[[$block findInst $leaf] findITerm A] getNet]
+  $tap_net setSigType CLOCK
+  set tap [[[driver_of $tap_net] getInst] getName]
+  lappend taps [list $tap $old_net $new_net]
+  puts "kit ECO repair: tap $tap drives [$tap_net getName] to $leaf"
+  incr port_clock_moves
+}
+foreach item $taps {
+  lassign $item tap old_net new_net
+  disconnect_pin $old_net $tap/A
+  connect_pin $new_net $tap/A
+}
+foreach item $taps {
+  lassign $item tap old_net new_net
+  # Buffers left without a load, upwards from the leaf's old net.
+  set net [$block findNet $old_net]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} break
+    set inst [$driver getInst]
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} break
+    set above [[$inst findITerm A] getNet]
+    set inst_name [$inst getName]
+    set net_name [$net getName]
+    disconnect_pin [$above getName] $inst_name/A
+    delete_instance $inst_name
+    delete_net $net_name
+    incr port_clock_removed
+    set net $above
   }
 }
 if {$port_clock_moves} {
