@@ -22,6 +22,13 @@ set over [clock_pin_slews "[file tail $database] clock pins at typ" $limit]
 # after it took 0.93 ns on the clock of the registers that launched the worst paths of the
 # rounds (desc b1 B_ADDR, u_verify.v3_guard_end), while every register pin stayed under the
 # target. Six clock nets of that database were over 150 ps at typ, all at such inputs.
+# The rounds' stop count keeps to the register pins, the closure's target: a tree input over
+# it is repaired where a repeater can go, but a wire over a macro may keep it over.
+set register_nets [dict size $over]
+set register_worst 0.0
+dict for {net pins} $over {
+  foreach pin $pins { set register_worst [expr {max($register_worst, [get_property $pin slew_max])}] }
+}
 set registers [dict create]
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] { dict set registers [get_full_name $pin] 1 }
 set tree_over 0
@@ -48,4 +55,4 @@ dict for {net pins} $over {
   puts $file [format "%s %.4f" $net $slew]
 }
 close $file
-puts "CLOCK_STATE over [dict size $over] worst [format %.3f $worst]"
+puts "CLOCK_STATE over $register_nets worst [format %.3f $register_worst]"

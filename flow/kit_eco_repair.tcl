@@ -145,6 +145,26 @@ foreach line $clock_over {
     set added [split_clock_net $net $cell $loads $count]
     puts "kit ECO repair: clock net $name ([format %.3f $slew] ns at typ, [llength $loads] loads) split, $added clones"
   } else {
+    # A repeater goes halfway to the loads, away from the macros and their halos. Where the
+    # wire crosses a macro, clock_site finds no such place and gives the driver's own, where
+    # a repeater only adds a stage: on r33's first round clknet_2_0_0_clk_core_regs (809,1200
+    # to 798,837 um, over link b1) and clknet_kit_501 (569,818 to 600,1298 um, over link b1
+    # and the zone table) got repeaters beside their drivers, the wire stayed on one buf_4,
+    # and the next extraction read hold -0.405 ns into the registers behind them. Such a net
+    # is left, and the port registers behind it are fed from higher up (below).
+    if {$driver ne ""} {
+      lassign [iterm_xy $driver] dx dy
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign [cluster_centre $loads] cx cy
+    lassign [clock_site $dx $dy $cx $cy] sx sy
+    if {$sx == $dx && $sy == $dy} {
+      puts "kit ECO repair: clock net $name ([format %.3f $slew] ns at typ) crosses a macro, no site for a repeater; left"
+      continue
+    }
     set added [repeat_clock_net $net $driver $loads]
     puts "kit ECO repair: clock net $name ([format %.3f $slew] ns at typ) gets $added repeaters"
   }
@@ -267,7 +287,8 @@ foreach clock {clk_core clk_fmt} {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set late_registers {}
-  foreach name [port_registers $clock] {
+  set port_names($clock) [port_registers $clock]
+  foreach name $port_names($clock) {
     set pin [get_pins -quiet $name/CLK]
     if {$pin eq ""} continue
     set late [expr {[get_property $pin arrival_max_rise] - $mean}]
@@ -714,11 +735,137 @@ proc kit_worst {kind} {
 unset_dont_use $delay_cells
 kit_reread_extraction
 kit_timing_summary "kit ECO repair $eco_tag after repair_design, unchanged nets extracted" {slow fast}
+
 # The hold repair keeps 0.3 ns of setup on the paths it delays. It judges setup on the
 # estimates of the nets that the round changes, and on r32's round 1 it put 539 delay cells
 # in, three of them (0.65 ns each) on the path into group_count_q[1][5], which the next
 # extraction read at -1.124 ns.
 set eco_hold_setup_reserve 0.3
+
+# USEFUL SKEW
+# Resizing alone stalled r32's rounds at -0.40 ns and r33's first round at -0.64 ns, on
+# paths that cross the macros on wires that no allowed drive mends (on r32 a buf_4 on
+# 0.416 pF of wire into desc b1's B_ADDR[4]), and buffers or delay cells put in data nets
+# are timed on estimates that their routed wires miss. The register or SRAM port that ends
+# such a path is clocked later instead, as sign-off's notes advise for useful skew: buf_4
+# cells in series on its own clock pin, beside it, as many as its setup need asks, but no
+# more than the setup slack of the paths that it launches and the hold slack at its inputs
+# allow, each less a margin. The new nets are a few microns long, so their estimates stand
+# for their wires, and the leaf net keeps its route to the same place. Port registers,
+# which sign-off holds within 0.5 ns of their clock's mean, and clock gates, whose whole
+# branch would move, are left.
+set skew_cell sg13g2_buf_4
+set skew_step 0.13          ;# ns, a buf_4 on a net of a few microns at the slow corner
+set skew_launch_margin 0.10 ;# ns of setup kept on the paths that the later clock launches
+set skew_hold_margin 0.10   ;# ns of hold kept at the inputs that it captures
+set skew_limit 0.80         ;# ns at most on one clock pin
+proc pin_slack {pin kind} {
+  set value [get_property $pin $kind]
+  if {![string is double -strict $value] || abs($value) > 1e3} { return 1e3 }
+  return $value
+}
+set port_register_set [dict create]
+foreach clock {clk_core clk_fmt} {
+  foreach name $port_names($clock) { dict set port_register_set $name 1 }
+}
+set skew_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+  lappend skew_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set skew_need [dict create]
+set skew_left 0
+# A pin's own name, without the escapes that the timer writes into bus indices.
+proc pin_own_name {pin} {
+  regexp {/([^/]+)$} [get_full_name $pin] -> own
+  return [string map {"\\" ""} $own]
+}
+foreach item $skew_ends {
+  lassign $item name slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set cell [get_cells -of_objects $pin]
+  set full [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock]} {
+    set key [list $full [string index [pin_own_name $pin] 0]]
+  } elseif {[regexp {^sg13g2_s?df} $master] && ![dict exists $port_register_set [get_name $cell]]} {
+    set key [list $full -]
+  } else {
+    incr skew_left
+    continue
+  }
+  set need [expr {$eco_setup_margin - $slack}]
+  if {![dict exists $skew_need $key] || [dict get $skew_need $key] < $need} { dict set skew_need $key $need }
+}
+set skew_buffers 0
+set skew_pins 0
+dict for {key need} $skew_need {
+  lassign $key full port
+  set cell [get_cells $full]
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_name [expr {$port eq "-" ? "CLK" : "${port}_CLK"}]
+  set clock_pin ""
+  set launch 1e3
+  set hold 1e3
+  set hold_pin -
+  foreach pin [get_pins -of_objects $cell] {
+    set own [pin_own_name $pin]
+    if {$own eq $clock_name} { set clock_pin $pin; continue }
+    if {$port ne "-" && [string index $own 0] ne $port} continue
+    switch [get_property $pin direction] {
+      output { set launch [expr {min($launch, [pin_slack $pin slack_max])}] }
+      input  {
+        # An input whose short paths the hold repair can delay without taking its setup
+        # under the repair's reserve does not bound the skew: after a skew of d and the
+        # repair, its setup slack is at least its setup plus hold slack less the hold margin.
+        set pin_hold [pin_slack $pin slack_min]
+        if {[pin_slack $pin slack_max] + $pin_hold >= $skew_hold_margin + $eco_hold_setup_reserve} continue
+        if {$pin_hold < $hold} { set hold $pin_hold; set hold_pin $own }
+      }
+    }
+  }
+  if {$clock_pin eq ""} {
+    puts "kit ECO repair: useful skew: no pin $clock_name on $full; left"
+    continue
+  }
+  set room [expr {min($launch - $eco_setup_margin - $skew_launch_margin, $hold - $skew_hold_margin, $skew_limit)}]
+  set count [expr {min(int(ceil($need / $skew_step)), int(floor($room / $skew_step)))}]
+  if {$count < 1} {
+    puts [format "kit ECO repair: useful skew: %s %s needs %.3f ns; launch slack %.3f, hold slack %.3f (%s) leave no room" \
+      $full $clock_name $need $launch $hold $hold_pin]
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm $clock_name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box [$inst getBBox]
+    set reach [dbu [expr {$halo_pin_edge + 2.0}]]
+    switch [pin_edge $inst] {
+      N { set y [expr {[$box yMax] + $reach}] }
+      S { set y [expr {[$box yMin] - $reach}] }
+      E { set x [expr {[$box xMax] + $reach}] }
+      W { set x [expr {[$box xMin] - $reach}] }
+    }
+  } else {
+    lassign [$inst getLocation] x y
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin -location [list [microns $x] [microns $y]] \
+      -buffer_name clkbuf_${eco_tag}_skew_$skew_buffers -net_name clknet_${eco_tag}_skew_$skew_buffers
+    [[$inst findITerm $clock_name] getNet] setSigType CLOCK
+    incr skew_buffers
+  }
+  incr skew_pins
+  puts [format "kit ECO repair: useful skew: %s %s needs %.3f ns, launch slack %.3f, hold slack %.3f (%s); %d %s" \
+    $full $clock_name $need $launch $hold $hold_pin $count $skew_cell]
+}
+puts "kit ECO repair: useful skew: $skew_buffers buffers on $skew_pins clock pins; $skew_left endpoints under the margin at clock gates, port registers or other cells left"
+if {$skew_buffers} {
+  kit_reread_extraction
+  kit_timing_summary "kit ECO repair $eco_tag after useful skew, unchanged nets extracted" {slow fast}
+}
 set eco_passes 4
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   if {[kit_worst setup] < $eco_setup_margin} {
