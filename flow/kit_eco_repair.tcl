@@ -866,6 +866,54 @@ if {$skew_buffers} {
   kit_reread_extraction
   kit_timing_summary "kit ECO repair $eco_tag after useful skew, unchanged nets extracted" {slow fast}
 }
+
+# WEAK DRIVERS ON SETUP PATHS
+# The sizing-only setup repair stops where a stage's driver has no larger allowed drive:
+# on r33's third round the worst path (-0.266 ns, into lookup_part_out_q[0][13]) ran through
+# a nand4_1 that drove 0.058 pF of routed wire at a 1.07 ns slew (1.075 ns), and the worst
+# clock-gate enables through such stages too. Each output on a path under the setup margin
+# whose slew is over weak_slew at the slow corner on the extraction takes the next allowed
+# drive of its cell; a logic cell or register without one gets a buf_4 beside it that takes
+# all its loads, so that the long wire keeps its ends and the cell drives only a short stub.
+# Buffers, which are at the largest allowed drive, clock nets and macros are left.
+set weak_slew 0.45
+set weak_names {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+  foreach pin [[$path_end path] pins] { lappend weak_names [get_full_name $pin] }
+}
+set weak_resized 0
+set weak_buffered 0
+foreach name [lsort -unique $weak_names] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew < $weak_slew} continue
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf|dlygate|antenna)} $master]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "SIGNAL"} continue
+  set chosen [next_drive $master]
+  if {$chosen ne ""} {
+    replace_cell [$inst getName] $chosen
+    incr weak_resized
+    puts [format "kit ECO repair: weak driver %s (%s, %.3f ns) becomes %s" $name $master $slew $chosen]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$db_net getName] -location [list [microns $x] [microns $y]] \
+    -buffer_name kit_weak_${eco_tag}_$weak_buffered
+  incr weak_buffered
+  puts [format "kit ECO repair: weak driver %s (%s, %.3f ns) drives a buf_4 beside it for its loads" $name $master $slew]
+}
+puts "kit ECO repair: weak drivers on setup paths: $weak_resized resized, $weak_buffered buffered"
+if {$weak_resized || $weak_buffered} {
+  kit_reread_extraction
+  kit_timing_summary "kit ECO repair $eco_tag after the weak drivers, unchanged nets extracted" {slow fast}
+}
 set eco_passes 4
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   if {[kit_worst setup] < $eco_setup_margin} {
