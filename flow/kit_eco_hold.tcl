@@ -85,6 +85,98 @@ dict for {name slack} $pins {
   incr added
 }
 
+# SETUP LEFT BY THE ROUNDS
+# A register input still under 0 ns of setup on the fresh extraction gets one buf_4 on its
+# register's clock pin, beside it, and keeps it only if, timed again with the changed nets
+# on their estimates, every input of that register then meets setup and keeps the hold
+# margin at both corners and every path that it launches still meets setup; otherwise the
+# buffer is taken out again. The rounds skew in steps of a buf_4 with 0.10 ns of hold in
+# hand, on predicted figures; this stage measures instead. On r33 the rounds left two
+# lookup registers at -0.023 and -0.006 ns whose D inputs had 0.14 to 0.18 ns of hold, and
+# the next round found nothing to take.
+set skew_cell sg13g2_buf_4
+set setup_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  lappend setup_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set skews {}
+foreach item $setup_ends {
+  lassign $item name slack
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { puts [format "kit ECO hold: %s setup %.4f ns is a port; left" $name $slack]; continue }
+  set cell [get_cells -of_objects $pin]
+  set full [get_full_name $cell]
+  if {![regexp {^sg13g2_s?df} [get_property $cell ref_name]] || [lsearch -exact -index 0 $skews $full] >= 0} {
+    puts [format "kit ECO hold: %s setup %.4f ns; not a register's, or its register has a buffer already; left" $name $slack]
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $skew_cell -load_pins [get_pins $full/CLK] -location [list [microns $x] [microns $y]] \
+    -buffer_name kit_setup_skew_[llength $skews]
+  set clock_net [[$inst findITerm CLK] getNet]
+  $clock_net setSigType CLOCK
+  lappend skews [list $full [[[driver_of $clock_net] getInst] getName] $slack]
+}
+proc kit_hold_retime {label} {
+  global block before_net eco_dir eco_spef
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} { lappend changed $name }
+  }
+  set list $eco_dir/kit_eco_hold_changed_nets.txt
+  set file [open $list w]
+  foreach name $changed { puts $file $name }
+  close $file
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set copy $eco_dir/kit_eco_hold_reread_$corner.spef
+    puts [exec python3 flow/spef_drop_nets.py ${eco_spef}_$corner.spef $list $copy]
+    read_spef -corner $corner $copy
+  }
+  kit_timing_summary "kit ECO hold stage $label, [llength $changed] changed nets estimated" {slow fast}
+}
+if {[llength $skews]} {
+  kit_hold_retime "after [llength $skews] clock-pin buffers"
+  set kept 0
+  foreach item $skews {
+    lassign $item full buffer before
+    set setup 1e3
+    set hold 1e3
+    foreach pin [get_pins -of_objects [get_cells $full]] {
+      set direction [get_property $pin direction]
+      if {[get_property $pin is_clock]} continue
+      foreach {kind var} {slack_max setup slack_min hold} {
+        if {$kind eq "slack_min" && $direction ne "input"} continue
+        set value [get_property $pin $kind]
+        if {[string is double -strict $value] && abs($value) < 1e3} { set $var [expr {min([set $var], $value)}] }
+      }
+    }
+    if {$setup >= 0 && $hold >= $hold_fix_margin} {
+      puts [format "kit ECO hold: %s setup %.4f ns; %s on its clock pin kept (setup now %.4f ns, hold %.4f ns)" \
+        $full $before $buffer $setup $hold]
+      incr kept
+      continue
+    }
+    # Taken out again: the clock pin goes back to the buffer's input net.
+    set db_buffer [$block findInst $buffer]
+    set in_net [[$db_buffer findITerm A] getNet]
+    set out_net [[$db_buffer findITerm X] getNet]
+    set clock_iterm [[sta::sta_to_db_inst [get_cells $full]] findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $in_net
+    [$db_buffer findITerm A] disconnect
+    odb::dbInst_destroy $db_buffer
+    odb::dbNet_destroy $out_net
+    puts [format "kit ECO hold: %s setup %.4f ns; a clock-pin buffer would leave setup %.4f ns, hold %.4f ns; taken out" \
+      $full $before $setup $hold]
+  }
+  incr added $kept
+  puts "kit ECO hold: $kept of [llength $skews] clock-pin buffers kept"
+}
+
 if {$added} {
   # Timing with the new and changed nets on estimates and the others on the extraction.
   set changed {}
