@@ -169,8 +169,10 @@ sign-off run that has not been made yet.
        bound moved cells up to 297 um (second try) and 174.8 um (third try,
        52 cells beyond 76 um)
      - run on r09 and failed: the old die's rows (58.8% after routing) leave
-       too little ECO room; the derived outline (53%) is meant to answer it,
-       and no routed run of it exists yet
+       too little ECO room; run on r33, the kit-update ECO of the derived
+       outline (54.0% routed), and passed: its repair rounds legalized 2,701,
+       614 and 41 added, resized or moved cells with the other cells locked,
+       the largest move 11.0 um and none beyond 76 um
    * - R14
      - With fewer cells than planned, the 53% outline is narrower than the
        macro rows.

@@ -373,11 +373,11 @@ gave the sign-off's setup and hold, and was not repeated on r32.
 
 The views of a kit-update ECO database are built in the same way by ``make
 views-eco``, with the SPEF extracted by the kit update's rules, and are
-judged by the same check. No ECO database on this outline has met its timing
-yet (records r31_release_build and r32_refill_finder), so no ECO views stand,
-and the figures above are those of the frozen database. The ECO views of the
-former outline (runs r25, r27 and r29) were built and checked in the same way
-and no longer describe the current design.
+judged by the same check. On r33, the ECO of r32, ``make views-eco`` wrote
+them in 584 s at 2 threads, one corner a session, and they passed the check;
+the figures above are those of the frozen database. The ECO views of the
+former outline (runs r25, r27 and r29) no longer describe the current
+design.
 
 Kit update
 ----------

@@ -57,7 +57,8 @@ r15    560e182+  global      -1.61 ns     -144.9 ns    -0.79     0         n/a  
 r16    ef5efb1   global      -0.82 ns     -87.2 ns     -0.59     0         n/a   not reported
                  route (12)
 r16    c2c7e3b   post-route  -0.469 ns    -3.6 ns      +0.020    0         0     not reported
-                 repair (14) (repair's)   (endpoints)  (repair)
+                 repair      (repair's)   (endpoints)  (repair)
+                 (14)
 r16    c2c7e3b   sign-off    -0.748 ns    -32.86 ns    met       0         (15)  not reported
                  (whole)     (slow)       (slow)
 r17    1036ccf+  tree (16)   -0.25 ns     -0.65 ns     +0.08     n/a       n/a   not reported
@@ -157,6 +158,14 @@ r32    4029d28   kit-update  -1.124 ns    n/a          -0.597    n/a       n/a  
                  r32,        input)                    input)
                  repair
                  rounds (43)
+r33    a1c628d   kit-update  -0.023 ns    -0.030 ns    +0.020    n/a       n/a   not reported
+                 ECO of      (round 4     (slow)       (round 4
+                 r32,        input)                    input)
+                 repair
+                 rounds (44)
+r33    70a473d   sign-off    +0.0069 ns   0.000 ns     +0.0205   0         0     not reported
+                 (ECO)                                 (fast)
+                 (45)
 =====  ========  ==========  ===========  ===========  ========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -304,6 +313,14 @@ Synthesis to GDS 8,965 s at 8 threads, with CI and other runs beside it.
 resized only; round 1's input read -0.872 ns, its passes -0.417 ns, and the
 next extraction -1.124 ns, through a buf_1 of repair_design on 0.198 pF and
 three hold delay cells. Stopped in round 2, no ECO database.
+(44) r32's swaps and routing, then rounds with tree-input repeaters, tapped
+port-register leaves and useful skew (cd2d42d): -0.872, -0.371 and -0.266 ns
+at the inputs of rounds 1 to 3; a round with the weak-driver step (a1c628d)
+on round 2's output read -0.023 ns by its own figures and at the next
+extraction (record r33_kit_eco_skew).
+(45) ``signoff run signoff/wsb_eco.toml --record`` after the hold stage's two
+measured clock-pin buffers (70a473d); setup at the slow corner into
+lookup_part_out_q[0][26]. Verdict in the record.
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -384,6 +401,9 @@ The records:
 * r32_refill_finder.rst: the refill finder's member pointers, the second
   bench, the frozen design built and signed off on them, and the kit-update
   ECO's rounds with sizing-only setup repair.
+* r33_kit_eco_skew.rst: the kit-update ECO of r32 with tree-input
+  repeaters, tapped port-register clocks, useful skew, weak-driver repair and
+  measured clock-pin buffers in the hold stage, and its sign-off.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r32, the
 frozen design on the 2,730 x 2,100 um outline.

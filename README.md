@@ -23,12 +23,15 @@ signoff`. Every check of the sign-off command passes on it except four that
 the locked testbench holds open: its `test=order` checks the finder's former
 rule and fails on the new RTL, and coverage, mutants and the gate-level runs
 stop on that run. The second bench (`make bench-next`), the locked one with
-`tests/cases/wsb_tb_next.patch`, checks the new rule and passes.
+`tests/cases/wsb_tb_next.patch`, checks the new rule and passes. The
+kit-update ECO of r32 is run r33 (record `runs/r33_kit_eco_skew.rst`); its
+sign-off is open on the same locked testbench, and its database was built in
+steps that `make kit-eco` does not repeat unattended.
 
 | database | run | sign-off | result |
 |---|---|---|---|
 | frozen design (`wsb`) | r32, 4029d28 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF OPEN wsb`: 26 checks passed, the lock check and the kit's extra DRC rules included; open: bench (`test=order` of the locked testbench), coverage, mutants, gatesim (section Open items); the figures are in `runs/signoff.csv` |
-| kit-update ECO (`wsb_eco`) | r32's ECO | not reached | its repair rounds did not meet the extraction (setup -0.872 ns at round 1's input and -1.124 ns at round 2's, slow corner); the run was stopped in round 2 (section Open items) |
+| kit-update ECO (`wsb_eco`) | r33, the ECO of r32 (rounds of cd2d42d and a1c628d, hold stage of 70a473d) | `signoff run signoff/wsb_eco.toml --record` | run with `--record`: lock, design, placement, size, structure, antenna, equiv, grid, parasitics, crossings, electrical, corners, slack (39 of 39), macros, frozen, exceptions, clocks, constrained, sdc, power, routing, ir, rtl and lvs passed; bench, coverage, mutants and gatesim open on the locked testbench's `test=order` as on the frozen design; DRC, faults and goals had not ended when this was written (record `runs/r33_kit_eco_skew.rst`) |
 
 The own checks of `make signoff` on r32's final database pass except the
 clock report: utilization 54.0%, keep-out, pin sides, macro pin edges, routing
@@ -36,7 +39,8 @@ layers, 8 scan chains flushed, four-state reset. The hand-off views of the
 frozen database (`make views-flow`) were built and passed their check.
 
 Release 1.1 is not named: the frozen design's sign-off is open on the locked
-testbench, and the kit-update ECO has not met its timing. Release 1.0 (commit
+testbench, the kit-update ECO's sign-off is open on the same testbench, and the ECO
+database was built in steps that `make kit-eco` does not repeat unattended (section Open items). Release 1.0 (commit
 7d139bf, outline 2,770 x 2,130.77 um) stays buildable from its commit. r31
 (commit 17efa32, RTL 269840d) gave `SIGNOFF PASS wsb` in its `--record` and
 `--release` runs on the same outline before the finder was mended (record
@@ -48,8 +52,9 @@ testbench, and the kit-update ECO has not met its timing. Release 1.0 (commit
 Sign-off figures are from the `--record` run of `signoff run
 signoff/wsb.toml` on r32's final database (RTL 39da2f8, commit 4029d28), slow
 corner at 1.12 times the extracted capacitance, fast corner at 0.88 times, 5%
-OCV. The kit-update ECO rows are from r29, the ECO of r26 on the former
-outline (2,770 x 2,130.77 um), and from r32's ECO rounds.
+OCV. The kit-update ECO rows are from the `--record` run of `signoff run
+signoff/wsb_eco.toml` on r33, the ECO of r32 (record
+`runs/r33_kit_eco_skew.rst`), with the updated kit's extraction rules.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -58,7 +63,7 @@ outline (2,770 x 2,130.77 um), and from r32's ECO rounds.
 | hold, both modes | not negative at any corner | +0.0212 ns (fast corner, a zone head into u_verify.v4_discard[2]'s scan input), +0.043 ns typical, +0.062 ns slow; met | sign-off of r32 |
 | slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner (19 of 19 items) | sign-off of r32 |
 | clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 110.8 ps at typ; port skew 0.206 ns (clk_core) and 0.135 ns (clk_fmt) at slow; met | sign-off of r32 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.952 to 4.011 ns (spread 0.748 ns), not met; clk_fmt 1.306 to 1.643 ns (spread 0.200 ns), met; slow corner at 1.12 times the extracted capacitance | `make clock-report` on r32 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.952 to 4.011 ns (spread 0.748 ns), not met; clk_fmt 1.306 to 1.643 ns (spread 0.200 ns), met; slow corner at 1.12 times the extracted capacitance. Kit-update ECO (r33, updated rules): clk_core 4.369 to 6.615 ns (spread 1.786 ns, the rounds' useful skew included), clk_fmt 2.485 to 2.996 ns (spread 0.250 ns), not met | `make clock-report` on r32; `make kit-eco-report` on r33 |
 | routing | no violation, no antenna fault | 0 router violations, antenna check passed, DRC clean (862 KLayout rules with the kit's extra rules, density not checked) | sign-off of r32 |
 | LVS, equivalence | match | LVS passes (SRAMs as black boxes, 312,467 instances compared); final netlist equal to the synthesized one and to the RTL | sign-off of r32 |
 | clock-domain crossings | every crossing through a listed scheme with a true reason | 8 of 8 items passed, the reset and check FIFO reasons as the RTL builds them | sign-off of r32 |
@@ -75,10 +80,11 @@ outline (2,770 x 2,130.77 um), and from r32's ECO rounds.
 | reset | no control output unknown after reset | met | `make xprop-sim` on r32 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
 | standard cells | about 31,000 (estimate) | 74,889 logic cells and 18,315 flip-flops after synthesis; cell area 2.331 mm2 routed | sign-off of r32 |
-| sign-off | SIGNOFF PASS | frozen design: open (the locked testbench); kit-update ECO: not met (section Signed off) | r32 |
-| kit-update ECO: banned cells | 0 | 0 on r29 (ECO of r26, former outline); 0 placed in r32's ECO stages | `make check-banned`, r29; r32's ECO logs |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | r29: setup +0.0380 ns, hold +0.0164 ns; r32's ECO: setup -0.872 and -1.124 ns, hold -0.397 and -0.597 ns on the inputs of rounds 1 and 2 (probe with the mended rounds: -0.541 and -0.949 ns setup at the inputs of its rounds 2 and 3), not met | sign-off of r29; r32's repair rounds |
-| kit-update ECO: sign-off | SIGNOFF PASS | r29: SIGNOFF PASS wsb_eco with `--record` (30 checks); r32's ECO: not run | `signoff run` on r29, 6bd5243 |
+| sign-off | SIGNOFF PASS | frozen design: open (the locked testbench); kit-update ECO: not met (section Signed off) | r32, r33 |
+| kit-update ECO: banned cells | 0 | 0 in r33's database and netlist (9 banned masters) | `make check-banned` on r33 |
+| kit-update ECO: macros and supply wiring | unchanged | macro placements and every supply wire, via and pin equal to r32's | `make check-frozen-layout` on r33 |
+| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup slow +0.0069 ns (into lookup_part_out_q[0][26]), typical +1.966 ns, fast +2.978 ns; shift mode slow +2.224 ns; hold +0.0205 ns (fast, into lookup_part_discard_q[1][3]), +0.0406 ns typical, +0.0596 ns slow; met (39 of 39 items) | sign-off of r33 |
+| kit-update ECO: sign-off | SIGNOFF PASS | not signed off: open on the locked testbench (bench, coverage, mutants, gatesim); slack met; DRC, faults and goals not ended when this was written | `signoff run` on r33 |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
 +0.074 ns on r32, against +0.237 ns on r31. The frozen wires extracted with
@@ -99,29 +105,32 @@ cause.
   `tests/cases/finder_lowest_first.patch`. The locked testbench's `run.sh`
   and its `design.json` runs are unchanged, so `test=refill` runs only in the
   second bench.
-* **Kit-update ECO of r32.** The frozen wires read -0.543 ns at the slow
-  corner with the updated rules before any swap, since the frozen margin is
-  only +0.074 ns. The swaps stage now times the nets that keep their pins on
-  that extraction, and the rounds resize on it before they buffer and repair
-  setup by resizing only (commit 4029d28). Round 1's input read -0.872 ns;
-  its passes, on the extraction with the changed nets estimated, closed at
-  -0.417 ns, and the next extraction read -1.124 ns (record
-  `runs/r32_refill_finder.rst`). The worst path runs through a buf_1 that
-  `repair_design` placed in the round on a net that routed to 0.198 pF, and
-  through three hold delay cells that the round put in on estimated setup
-  slack. The run was stopped in round 2: no ECO database, sign-off or views.
-  A probe of round 1 without buffers of drive 1 and 2 and with the hold
-  repair keeping 0.3 ns of setup read -0.541 ns and hold -0.008 ns at the
-  next extraction, but its second round read -0.404 ns on its own figures and
-  -0.949 ns (hold -0.304 ns) at the next extraction; both changes are in
-  `flow/kit_eco_repair.tcl`, and the rounds still do not converge. Its worst path, into desc b1's port B address, is launched
-  1.196 ns after the SRAM's clock. This is the third ECO on this outline that
-  misses its extraction (r30: GRT-0703 in round 1; r31: rounds on estimates,
-  -1.100 ns in round 5; r32).
+* **Kit-update ECO (r33): how its database was built.** The frozen wires
+  read -0.543 ns at the slow corner with the updated rules before any swap,
+  since the frozen margin is only +0.074 ns. r33's rounds reached the
+  extraction they predicted: a repeater on each clock-tree input over the
+  typical slew target that a repeater can mend, late port registers fed
+  through taps beside their feeders, useful skew on the clock pins of the
+  registers and SRAM ports that end setup misses, and weak drivers on setup
+  paths resized or buffered (record `runs/r33_kit_eco_skew.rst`). Setup went
+  from -0.872 ns at round 1's input to -0.371, -0.266 and -0.023 ns, and the
+  hold stage's measured clock-pin buffers took the last two registers to
+  +0.067 and +0.092 ns; sign-off reads +0.0069 ns. But the database was built
+  in steps that `make kit-eco` does not repeat unattended: rounds 1 and 2
+  with the script of cd2d42d, round 3 with that of a1c628d (a probe copied in
+  as the rounds' result), the hold stage with that of 70a473d. A clean `make
+  kit-eco` at 70a473d runs the weak-driver step from round 1 on and builds a
+  database of its own; it has not been run, and a round whose first edit is
+  a resize stopped with signal 11 in the global router's callback, so such a
+  run may stop there (`kit_eco_rebuild` row). The setup margin at sign-off is
+  7 ps.
 * **clk_core tree** (own target): 2.952 to 4.011 ns with a spread of 0.748 ns
   on r32 at the slow corner, against an insertion of 2.5 ns and a spread of
   0.30 ns (r31: 2.832 to 3.612 ns, spread 0.481 ns). Four attempts are
   recorded in the `clock_report` row. clk_fmt meets its 0.20 ns (0.200 ns).
+  On the kit-update ECO (r33) clk_core reads 4.369 to 6.615 ns (spread
+  1.786 ns, with the rounds' useful skew by design) and clk_fmt's spread is
+  0.250 ns, over its 0.20 ns; sign-off's clock slew and port skew pass.
 * **Setup margin for the kit update:** +0.074 ns against about 0.3 ns, on a
   chain-busy split read (u_ingest.busy_zone[2] into busy_part_q).
 * In the kit-update ECO, the moved-leaf estimate of its rounds and the LEF
@@ -222,8 +231,8 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 | extraction | `flow/kit_eco_extract.tcl`, `flow/spef_scale.tcl` | frozen wires extracted with the platform's and the updated rules, the slow corner at 1.12 and the fast at 0.88 times the extracted capacitance (each file's scale checked), timing per corner |
 | swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers (a net without room for the clones within the fanout limit of 8 has its own driver split first), repair of slew, setup and hold on the updated RC, with the nets that keep their pins timed on the frozen wires extracted with the updated rules and the others estimated, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
-| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner or over the fanout limit split or given a repeater, the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then each driver over its slew or capacitance limit on the extraction resized to the next allowed drive, in up to three steps, then slew and capacitance by `repair_design` without delay cells or buffers below drive 4 (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then setup by resizing only, with 50 ps in hand, and hold keeping 0.3 ns of setup, in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
-| hold stage | `flow/kit_eco_hold.tcl`, `flow/kit_eco_extract.tcl` | a fresh extraction of the repaired database; each register input under the rounds' 0.02 ns hold margin at either corner, with more than 0.5 ns of setup, gets a delay cell beside its register; the touched nets routed again |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner at a register or at a tree input (buffer, clock gate, macro clock pin), or over the fanout limit, split or given a repeater halfway (none where the wire crosses a macro and no free site lies between; the stop count keeps to register pins), the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path through a buf_4 tap beside the feeder (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then each driver over its slew or capacitance limit on the extraction resized to the next allowed drive, in up to three steps, then slew and capacitance by `repair_design` without delay cells or buffers below drive 4 (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then useful skew: each register (not a port register) or SRAM port that ends a path under the 50 ps setup margin gets buf_4 cells on its own clock pin, as many as the path needs, bounded by the setup slack of what it launches (less 0.10 ns) and by the hold slack of those inputs whose setup and hold slack together stay under 0.4 ns (less 0.10 ns), at most 0.8 ns, then each output on a path under the setup margin with over 0.45 ns of slew at the slow corner on the extraction resized to the next allowed drive or, for a logic cell or register without one, given a buf_4 beside it for all its loads, then setup by resizing only, with 50 ps in hand, and hold keeping 0.3 ns of setup, in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
+| hold stage | `flow/kit_eco_hold.tcl`, `flow/kit_eco_extract.tcl` | a fresh extraction of the repaired database; each register input under the rounds' 0.02 ns hold margin at either corner, with more than 0.5 ns of setup, gets a delay cell beside its register; each register with an input under 0 ns of setup gets a buf_4 on its clock pin, kept only if, timed again, its inputs meet setup and the hold margin at both corners and its launched paths meet setup; the touched nets routed again |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
 The layer capacitance of the updated LEF is written into the database's
