@@ -183,7 +183,9 @@ kit=build/kit --record`` on the final database, started at 00:24:
          constrained, sdc, power, routing, ir, rtl, lvs (13 of 13)
    OPEN  bench (15 of 16: test=order), coverage, mutants, gatesim (22 of 24: test=order on
          both netlists), as on the frozen design
-   not ended when this record was written: drc, faults, goals, record
+   PASS  drc (3 of 3, 6,182 s, with the kit's extra rules), goals (7 of 7)
+   N/A   rebuilt, levels, faults (none listed for the ECO), record (17 figures written to runs/signoff.csv)
+   SIGNOFF OPEN wsb_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
 
 Timing from its reports (slow corner at 1.12 and fast at 0.88 times the
 extracted capacitance, updated rules, 5% OCV):

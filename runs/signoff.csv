@@ -20,16 +20,16 @@ wsb_eco,bench_admit_interval,2
 wsb_eco,bench_admit_latency,5
 wsb_eco,bench_drain_interval,2
 wsb_eco,bench_retire_interval,2
-wsb_eco,cell_area_um2,2.14454e+06
-wsb_eco,core_area_um2,5.78075e+06
-wsb_eco,die_area_um2,5.90223e+06
-wsb_eco,excepted_endpoints,12676
+wsb_eco,cell_area_um2,2.24598e+06
+wsb_eco,core_area_um2,5.61505e+06
+wsb_eco,die_area_um2,5.733e+06
+wsb_eco,excepted_endpoints,12814
 wsb_eco,exceptions,12
-wsb_eco,hold_slack_ns,0.016405
+wsb_eco,hold_slack_ns,0.020488
 wsb_eco,max_delays_ns,8
 wsb_eco,period_ns,8.474
-wsb_eco,power_mw,101.013
-wsb_eco,setup_slack_ns,0.03801
-wsb_eco,synth_cells,152632
-wsb_eco,timed_endpoints,89008
-wsb_eco,wire_length_um,8.63058e+06
+wsb_eco,power_mw,104.7
+wsb_eco,setup_slack_ns,0.006884
+wsb_eco,synth_cells,155816
+wsb_eco,timed_endpoints,89397
+wsb_eco,wire_length_um,9.17331e+06

@@ -31,7 +31,7 @@ steps that `make kit-eco` does not repeat unattended.
 | database | run | sign-off | result |
 |---|---|---|---|
 | frozen design (`wsb`) | r32, 4029d28 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF OPEN wsb`: 26 checks passed, the lock check and the kit's extra DRC rules included; open: bench (`test=order` of the locked testbench), coverage, mutants, gatesim (section Open items); the figures are in `runs/signoff.csv` |
-| kit-update ECO (`wsb_eco`) | r33, the ECO of r32 (rounds of cd2d42d and a1c628d, hold stage of 70a473d) | `signoff run signoff/wsb_eco.toml --record` | run with `--record`: lock, design, placement, size, structure, antenna, equiv, grid, parasitics, crossings, electrical, corners, slack (39 of 39), macros, frozen, exceptions, clocks, constrained, sdc, power, routing, ir, rtl and lvs passed; bench, coverage, mutants and gatesim open on the locked testbench's `test=order` as on the frozen design; DRC, faults and goals had not ended when this was written (record `runs/r33_kit_eco_skew.rst`) |
+| kit-update ECO (`wsb_eco`) | r33, the ECO of r32 (rounds of cd2d42d and a1c628d, hold stage of 70a473d) | `signoff run signoff/wsb_eco.toml --record` | `SIGNOFF OPEN wsb_eco`: 26 checks passed (DRC with the kit's extra rules, LVS, equivalence, crossings, frozen, slack 39 of 39 among them); open: bench, coverage, mutants, gatesim (the locked testbench's `test=order`, as on the frozen design); the figures are in `runs/signoff.csv` |
 
 The own checks of `make signoff` on r32's final database pass except the
 clock report: utilization 54.0%, keep-out, pin sides, macro pin edges, routing
@@ -84,7 +84,7 @@ signoff/wsb_eco.toml` on r33, the ECO of r32 (record
 | kit-update ECO: banned cells | 0 | 0 in r33's database and netlist (9 banned masters) | `make check-banned` on r33 |
 | kit-update ECO: macros and supply wiring | unchanged | macro placements and every supply wire, via and pin equal to r32's | `make check-frozen-layout` on r33 |
 | kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup slow +0.0069 ns (into lookup_part_out_q[0][26]), typical +1.966 ns, fast +2.978 ns; shift mode slow +2.224 ns; hold +0.0205 ns (fast, into lookup_part_discard_q[1][3]), +0.0406 ns typical, +0.0596 ns slow; met (39 of 39 items) | sign-off of r33 |
-| kit-update ECO: sign-off | SIGNOFF PASS | not signed off: open on the locked testbench (bench, coverage, mutants, gatesim); slack met; DRC, faults and goals not ended when this was written | `signoff run` on r33 |
+| kit-update ECO: sign-off | SIGNOFF PASS | `SIGNOFF OPEN wsb_eco`, 26 checks passed; open only on the locked testbench (bench, coverage, mutants, gatesim) | `signoff run` on r33 |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
 +0.074 ns on r32, against +0.237 ns on r31. The frozen wires extracted with
