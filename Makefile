@@ -115,31 +115,6 @@ bench:
 	@test -x tb/run.sh || { echo "tb/run.sh is missing" >&2; exit 1; }
 	tb/run.sh
 
-# SECOND BENCH
-# The testbench in tb/ is locked as it stands. Its test=order checks the refill finder's rule
-# from before the member pointers, and it has no test=refill. The locked copy with
-# tests/cases/wsb_tb_next.patch applied has both, for the rule as built, and the sign-off runs
-# it as a second bench of the design (signoff/wsb.common.toml).
-TB_NEXT := build/tb_next/wsb_tb_next.sv
-.PHONY: tb-next
-tb-next: $(TB_NEXT)
-
-$(TB_NEXT): tb/wsb_tb.sv tests/cases/wsb_tb_next.patch FORCE
-	@mkdir -p $(dir $@)
-	cp tb/wsb_tb.sv $@.tmp
-	patch -s --no-backup-if-mismatch $@.tmp tests/cases/wsb_tb_next.patch
-	mv $@.tmp $@
-
-# The sign-off counts a second bench only in its coverage and mutants, which cannot run while
-# the locked test=order fails, so its finder tests run here, and must fail on the finder
-# without member pointers.
-.PHONY: bench-next bench-next-negative
-bench-next: $(TB_NEXT)
-	scripts/bench_next.sh
-
-bench-next-negative: $(TB_NEXT)
-	scripts/bench_next_negative.sh
-
 # CLOCK TREE, ROUTING AND FINISH
 cts: $(FLOW_DIR)/6_cts.odb
 global-route: $(FLOW_DIR)/7_global_route.odb

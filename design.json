@@ -64,7 +64,7 @@
       "+test=core_reset,both_reset",
       "+test=fmt_reset",
       "+test=zones",
-      "+test=order",
+      "+test=order,refill",
       "+test=late_insert"
     ],
     "timescale": "1ns/1ps"

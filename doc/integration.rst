@@ -73,8 +73,8 @@ The block relies on the formatter keeping these rules:
 To keep one slot every two core cycles, the formatter must accept a command and
 return a result at 59 million per second on average, one every 1.52 ``clk_fmt``
 cycles. A single zone keeps that rate only while 31 commands cover the round
-trip (62 core cycles, 525 ns). In the second bench's ``test=workload`` with
-``+fmt_latency=N`` (commit 39da2f8, seed 1), where the formatter presents each
+trip (62 core cycles, 525 ns). In the testbench's ``test=workload`` with
+``+fmt_latency=N`` (RTL of commit 39da2f8, seed 1), where the formatter presents each
 last result N ``clk_fmt`` cycles after taking the command, one zone alone kept
 2.00 core cycles a slot at N = 33 and 34 and fell to 2.052 at 35. The two clock
 crossings and the verify pipeline therefore take about 147 ns of the round

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off function checks, second bench, bridge, SPEF-scale and sign-off summary unit tests, flow through placement, early sign-off, floorplan.
+# Landing checks: sign-off function checks, bridge, SPEF-scale and sign-off summary unit tests, flow through placement, early sign-off, floorplan.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -19,9 +19,7 @@ record() {
 }
 
 # SIGNOFF FUNCTION CHECKS
-# Mutants repeat the bench many times, so they run beside the flow. The second bench is
-# patched from the locked one first.
-make tb-next > build/ci/tb_next.log 2>&1 || echo "ci: make tb-next failed (build/ci/tb_next.log)"
+# Mutants repeat the bench many times, so they run beside the flow.
 signoff run signoff/wsb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
   > build/ci/signoff_function.log 2>&1 &
 function_pid=$!
@@ -37,13 +35,6 @@ record unit_spef_scale $?
 # MAKE SIGNOFF SUMMARY UNIT TEST
 tests/unit/signoff_summary_test.sh > build/ci/unit_signoff_summary.log 2>&1
 record unit_signoff_summary $?
-
-# SECOND BENCH
-# The refill finder's tests of the second bench, and its failure on the lowest-first finder.
-make bench-next > build/ci/bench_next.log 2>&1
-record bench_next $?
-make bench-next-negative > build/ci/bench_next_negative.log 2>&1
-record bench_next_negative $?
 
 # FLOW THROUGH GLOBAL PLACEMENT
 make ci-flow > build/ci/flow_global_place.log 2>&1

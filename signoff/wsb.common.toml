@@ -111,11 +111,3 @@ from = ["u_bridge.u_chk_fifo.g_word[*].value"]
 to = ["u_verify.r0", "u_verify.read_slot"]
 reason = "u_verify.r0 loads the check FIFO's read entry on every clk_core edge, so while the FIFO is empty it can sample an entry that the formatter side is writing. r0_valid is set only by a pop at an entry that the synchronized write pointer shows written, and it and the valid bits behind it gate every consumer of r0 and read_slot (bitmap writes, the slot memories' port B enable, the release)"
 
-# SECOND BENCH
-# The locked testbench with the refill finder's member pointers in test=order, and test=refill,
-# which fails the slot of one zone in each group at every check while a zone above one of them
-# waits (make tb-next applies tests/cases/wsb_tb_next.patch to a copy).
-[[extra_bench]]
-top = "wsb_tb_next"
-files = ["tb/wsb_ref_pkg.sv", "build/tb_next/wsb_tb_next.sv"]
-plusargs = ["+test=order", "+test=refill"]

@@ -18,10 +18,9 @@ patch = "tests/cases/late_insert_compare.patch"
 fails = "bench:run/test=late_insert"
 
 # Without the member pointers the refill finder starves a zone behind a failing lower zone of
-# its group (plan, section Drain), and the second bench's test=refill fails.
+# its group (plan, section Drain): test=order finds picks that the rule as built makes
+# differently, and test=refill finds a zone that has no command.
 [[fault]]
 name = "finder_lowest_first"
 patch = "tests/cases/finder_lowest_first.patch"
-build = "make tb-next"
-command = "make bench-next"
-says = "refill: zone 61 had no command"
+fails = "bench:run/test=order,refill"

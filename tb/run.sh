@@ -14,7 +14,7 @@ RUNS=(
   "+test=core_reset,both_reset"
   "+test=fmt_reset"
   "+test=zones"
-  "+test=order"
+  "+test=order,refill"
   "+test=late_insert"
 )
 

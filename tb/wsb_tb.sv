@@ -116,6 +116,7 @@ module wsb_tb;
   int mask_pass_percent = 0;
   bit watch_chk_stall = 1'b0;
   logic [31:0] fail_plan[int];   // by page, bit n fails the n-th command
+  bit fail_always[int];          // pages that fail at every check while listed
   int attempts[int];             // commands taken, by page
   int pair_slots[2] = '{-1, -1}; // slots whose first commands fail, so that both wait without an entry
   int pair_pages[2] = '{-1, -1};
@@ -132,6 +133,8 @@ module wsb_tb;
   int refill_first = -1;
   int refill_last = -1;
   int refill_checked = 0;
+  int refill_group = -1;         // finder's group pointer, or -1 while the bench cannot know it
+  int refill_member[16] = '{default: -1};   // member pointer of each group, or -1 while unknown
 
   // HOST SIDE
 
@@ -521,29 +524,69 @@ module wsb_tb;
   endfunction
 
   // REFILL ORDER
-  // Every window entry but one holds a zone that stays at its issue limit, so the parked zones pass through
-  // the free entry one at a time, in the order of the finder. The next zone is the lowest parked zone of the
-  // first group of 16 above the last zone's group, else the lowest parked zone of all.
+  // Every window entry but one holds a zone that stays in the window, so the parked zones pass through the
+  // free entry one at a time and are issued in the order in which the finder loads them as the candidate.
+  // Each load moves the pointers that choose the next one from the parked zones still waiting.
   function automatic void check_refill_order(logic [63:0] command);
     int zone = int'(command[63:56]);
-    int expected = -1;
+    int expected;
     if (!refill_waiting.exists(zone)) return;
-    if (refill_last < 0) begin
-      expected = refill_first;
-    end else begin
-      foreach (refill_waiting[candidate]) begin
-        if (candidate / 16 > refill_last / 16 && (expected < 0 || candidate < expected)) expected = candidate;
-      end
-      if (expected < 0) begin
-        foreach (refill_waiting[candidate]) if (expected < 0 || candidate < expected) expected = candidate;
-      end
-    end
+    expected = (refill_last < 0) ? refill_first : refill_pick();
     refill_checked++;
-    if (zone != expected) begin
+    if (expected < 0) begin
+      fail("refill order", $sformatf("zone %0d issued after zone %0d with finder pointers that the bench does not know", zone, refill_last));
+    end else if (zone != expected) begin
       fail("refill order", $sformatf("zone %0d issued after zone %0d, round-robin over the parked zones gives zone %0d", zone, refill_last, expected));
     end
     refill_waiting.delete(zone);
     refill_last = zone;
+    refill_loaded(zone);
+  endfunction
+
+  // The first group at or above the group pointer that has a parked zone, else the lowest such group.
+  // Within it the lowest parked zone at or above the group's member pointer, else its lowest parked zone.
+  // A pointer that the bench does not know gives -1 wherever it would decide the pick.
+  function automatic int refill_pick();
+    int offer[16];
+    int groups = 0;
+    int first = -1;
+    int upper = -1;
+    for (int group = 0; group < 16; group++) begin
+      int members = 0;
+      int lowest = -1;
+      int above = -1;
+      for (int member = 15; member >= 0; member--) begin
+        if (refill_waiting.exists(group * 16 + member)) begin
+          members++;
+          lowest = member;
+          if (member >= refill_member[group]) above = member;
+        end
+      end
+      if (members > 1 && refill_member[group] < 0) return -1;
+      offer[group] = (above >= 0) ? group * 16 + above : (lowest >= 0) ? group * 16 + lowest : -1;
+    end
+    foreach (offer[group]) begin
+      if (offer[group] < 0) continue;
+      groups++;
+      if (first < 0) first = offer[group];
+      if (upper < 0 && group >= refill_group) upper = offer[group];
+    end
+    if (groups > 1 && refill_group < 0) return -1;
+    return (upper >= 0) ? upper : first;
+  endfunction
+
+  function automatic void refill_loaded(int zone);
+    refill_member[zone / 16] = (zone + 1) % 16;
+    refill_group = (zone / 16 + 1) % 16;
+  endfunction
+
+  // Zones loaded in an order that the bench does not see. A group's member pointer is known afterwards
+  // only if one of the zones was in that group.
+  function automatic void refill_loaded_unseen(int zones[$]);
+    int count[16] = '{default: 0};
+    foreach (zones[index]) count[zones[index] / 16]++;
+    foreach (zones[index]) refill_member[zones[index] / 16] = (count[zones[index] / 16] == 1) ? (zones[index] + 1) % 16 : -1;
+    refill_group = (zones.size() == 1) ? (zones[0] / 16 + 1) % 16 : -1;
   endfunction
 
   // The result word stays on the port until taken, so only a free port loads the next word.
@@ -597,7 +640,8 @@ module wsb_tb;
     attempts[page] = attempt + 1;
     taken_commands++;
     foreach (pair_slots[index]) if (slot == pair_slots[index] && attempt == 0 && !fail_plan.exists(page)) pair_pages[index] = page;
-    if (fail_plan.exists(page)) fail = attempt < 32 && fail_plan[page][attempt];
+    if (fail_always.exists(page)) fail = 1'b1;
+    else if (fail_plan.exists(page)) fail = attempt < 32 && fail_plan[page][attempt];
     else if (page == pair_pages[0] || page == pair_pages[1]) fail = pair_fails(page, attempt);
     else fail = fail_percent > 0 && fmt_rng.chance(fail_percent);
     mask_pass = !fail && mask_pass_percent > 0 && fmt_rng.chance(mask_pass_percent);
@@ -1698,40 +1742,55 @@ module wsb_tb;
     refill_round_robin();
   endtask
 
-  // Parked zones come in pairs from neighbouring groups with the same member, so that the second of a pair
-  // shares the low four bits of the first zone's number while the first is the candidate that waits for the
-  // entry. Five groups hold two parked zones. Group 12 holds twelve, so it is the last group left, and each
-  // of its last ten zones is picked while the zone before it, of the same group, is still the candidate.
+  // Parked zones come in pairs from neighbouring groups with the same member. Five groups hold two parked
+  // zones, and the member pointers are set so that four of them offer their upper zone first. So in the
+  // pairs 29 and 45, 79 and 95, 120 and 136, 150 and 166, and 221 and 237, the second is picked while the
+  // first is the candidate and shares its low four bits. Group 12 holds twelve and its member pointer starts
+  // at 9, so it is the last group left, wraps from zone 206 to 195, and each of its last nine zones is
+  // picked while the zone before it, of the same group, is still the candidate.
   task automatic refill_round_robin();
     int parked[$] = '{3, 19, 29, 45, 49, 65, 79, 95, 98, 114, 120, 136, 150, 166, 172, 188,
                       195, 196, 197, 198, 199, 200, 201, 202, 203, 204, 205, 206, 211, 221, 237};
+    int pointer_zones[$] = '{23, 72, 116, 200, 215};
     int fillers[$];
+    int offsets[$];
     int plug = 250;
     int previous;
 
-    // 31 zones at their issue limit, each with one more slot in its window entry
+    // member pointers of the groups with more than one parked zone, but group 10, which its one filler sets
+    refill_member = '{default: -1};
+    refill_group = -1;
+    foreach (pointer_zones[index]) void'(write(pointer_zones[index], sb.write_pointer[pointer_zones[index]], 1));
+    wait_settled(4000);
+    refill_loaded_unseen(pointer_zones);
+
+    // 31 fillers of 32 slots, written a slot of each in turn
     for (int zone = 128; fillers.size() < 31; zone++) begin
       bit taken = zone == plug;
       foreach (parked[index]) if (parked[index] == zone) taken = 1'b1;
       if (!taken) fillers.push_back(zone);
     end
+    foreach (fillers[index]) offsets.push_back(sb.write_pointer[fillers[index]]);
     hold_results = 1'b1;
     previous = taken_commands;
-    foreach (fillers[index]) begin
-      int offset = sb.write_pointer[fillers[index]];
-      for (int slot = 0; slot < ZONE_ISSUE_LIMIT + 1; slot++) void'(write(fillers[index], offset + slot, 1));
+    for (int slot = 0; slot < ZONE_ISSUE_LIMIT + 1; slot++) begin
+      foreach (fillers[index]) void'(write(fillers[index], offsets[index] + slot, 1));
     end
-    wait_answered();
-    `WAIT_FOR(taken_commands >= previous + 31 * ZONE_ISSUE_LIMIT - 20, 6000, "the filler zones to near their issue limit")
 
-    // The formatter stops 20 commands short of the fillers' limit, more than the command path holds, so the
-    // fillers fill the path. A plug zone of one slot then keeps the free entry while the parked zones are
-    // admitted. Plug and parked zones take the 32 slots that the fillers leave.
+    // The formatter stops while every filler is still several commands short of its limit, so the fillers
+    // fill the command path and each keeps slots to issue in its entry. A filler that reached its limit
+    // before its last slot was admitted would leave the window and could not come back. A plug zone of one
+    // slot then keeps the free entry while the parked zones are admitted. Plug and parked zones take the 32
+    // slots that the fillers leave.
+    `WAIT_FOR(taken_commands >= previous + 31 * 26, 6000, "806 filler commands")
     cmd_ready_off = 1'b1;
+    wait_answered();
     wait_cycles(60);
+    refill_loaded_unseen(fillers);
     void'(write(plug, sb.write_pointer[plug], 1));
     wait_answered();
     wait_cycles(20);
+    refill_loaded(plug);
     void'(write(parked[0], sb.write_pointer[parked[0]], 1));
     wait_answered();
     wait_cycles(20);
@@ -1739,6 +1798,7 @@ module wsb_tb;
     wait_answered();
     wait_cycles(60);
 
+    // fillers issue up to their limit while the parked zones pass one at a time
     refill_waiting.delete();
     foreach (parked[index]) refill_waiting[parked[index]] = 1'b1;
     refill_first = parked[0];
@@ -1746,11 +1806,55 @@ module wsb_tb;
     refill_checked = 0;
     refill_check = 1'b1;
     cmd_ready_off = 1'b0;
-    `WAIT_FOR(refill_waiting.size() == 0, 4000, "every parked zone to be issued")
+    `WAIT_FOR(refill_waiting.size() == 0, 8000, "every parked zone to be issued")
     refill_check = 1'b0;
     $display("note: refill order checked on %0d parked zones", refill_checked);
     hold_results = 1'b0;
     wait_settled(20000);
+  endtask
+
+  // REFILL PAST A FAILING ZONE
+  // One zone of every group fails at every check and comes back to the finder every 30 core cycles or so.
+  // Zone 61 is above zone 48 of group 3 and must still get an entry, because the 17 busy zones fit in the
+  // window.
+  task automatic test_refill();
+    int failing[$];
+    int seqs[$];
+    int waiting[3];
+    int base = sb.write_pointer[61];
+    int fewest = 1000;
+    longint admitted;
+
+    latency_min = 4;
+    latency_spread = 0;
+    for (int group = 0; group < 16; group++) begin
+      int zone = group * 16 + group / 4;
+      failing.push_back(zone);
+      fail_always[next_seq] = 1'b1;
+      seqs.push_back(write(zone, sb.write_pointer[zone], 8));
+    end
+    foreach (seqs[index]) expect_status(seqs[index], ADMITTED);
+    wait_cycles(500);
+
+    // three slots of zone 61 behind the failing zones
+    foreach (seqs[index]) if (desc_of(seqs[index]).failures < fewest) fewest = desc_of(seqs[index]).failures;
+    if (fewest < 5) fail("directed case", $sformatf("a failing slot failed only %0d times before zone 61 was admitted", fewest));
+    foreach (waiting[index]) waiting[index] = write(61, base + 4 * index, 4);
+    foreach (waiting[index]) expect_status(waiting[index], ADMITTED);
+    admitted = desc_of(waiting[0]).accepted_cycle;
+    while (!attempts.exists(waiting[0]) && core_cycle < admitted + 2000) @(posedge clk_core);
+    if (attempts.exists(waiting[0])) begin
+      $display("note: zone 61 issued %0d core cycles after its admission, its group's failing zone %0d failed %0d times",
+               int'(core_cycle - admitted), failing[3], desc_of(seqs[3]).failures);
+    end else begin
+      fail("refill", $sformatf("zone 61 had no command in 2000 core cycles after its admission, while zone %0d failed %0d times",
+           failing[3], desc_of(seqs[3]).failures));
+    end
+
+    // failures stopped, so that every slot drains
+    fail_always.delete();
+    foreach (waiting[index]) wait_retired(waiting[index]);
+    wait_settled(10000);
   endtask
 
   // LATE PENDING-REWRITE INSERT
@@ -1943,6 +2047,11 @@ module wsb_tb;
     real drain = 0.0;
     real retire = 0.0;
     latency_min = 6;
+    // +fmt_latency sets the formatter's latency in clk_fmt cycles, to find the longest
+    // at which one zone alone keeps the rate
+    if ($value$plusargs("fmt_latency=%d", latency_min)) begin
+      $display("note: formatter latency %0d clk_fmt cycles", latency_min);
+    end
 
     // many zones
     stream_zone_base = 0;
@@ -2028,6 +2137,7 @@ module wsb_tb;
       "zones": test_zones();
       "order": test_order();
       "late_insert": test_late_insert();
+      "refill": test_refill();
       default: fail("bench", $sformatf("unknown test %s", tests[index]));
     endcase
 
