@@ -914,17 +914,32 @@ if {$weak_resized || $weak_buffered} {
   kit_reread_extraction
   kit_timing_summary "kit ECO repair $eco_tag after the weak drivers, unchanged nets extracted" {slow fast}
 }
+# repair_timing sets the parasitics source to detailed_routing when design_is_routed holds,
+# and that source starts the global router's incremental mode in a session that has run no
+# global route. A round whose first edit was repair_timing's own resize (every net still
+# routed) stopped there with signal 11 in grt::GlobalRouter::addDirtyNet; a round that had
+# inserted a cell before it has an unrouted net and kept the placement source. The passes
+# estimate every net that they change from its placement (above), so design_is_routed
+# answers 0 during their repair_timing calls and is restored after each.
+proc kit_repair_timing {args} {
+  rename ::design_is_routed ::kit_design_is_routed
+  proc ::design_is_routed {args} { return 0 }
+  set code [catch {repair_timing {*}$args} result options]
+  rename ::design_is_routed {}
+  rename ::kit_design_is_routed ::design_is_routed
+  return -options $options $result
+}
 set eco_passes 4
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   if {[kit_worst setup] < $eco_setup_margin} {
     set_dont_use $delay_cells
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+    kit_repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal -verbose
     unset_dont_use $delay_cells
     remove_rebuffer_chains "pass $pass"
   }
   if {[kit_worst hold] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_reserve \
+    kit_repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_reserve \
       -max_buffer_percent 2 -verbose
   }
   kit_timing_summary "kit ECO repair $eco_tag pass $pass, as repair_timing left it" {slow fast}
