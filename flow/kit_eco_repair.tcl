@@ -603,7 +603,13 @@ proc capacitance_violators {} {
   }
   return [lsort -unique $pins]
 }
+# kit_resize_after_buffers: replace_cell leaves the resized cell's nets with parasitics that
+# the resizer has not re-estimated, and an insert_buffer after it in the same session stops
+# with EST-0104 (inconsistent parasitics state): a round of the rebuild at f2af431 stopped so
+# in the weak-driver step after two resizes. Where a step both resizes and buffers, its
+# buffers go in first and its resizes follow; the extraction is read again after the step.
 set cap_resized 0
+set cap_resizes {}
 foreach name [capacitance_violators] {
   set pin [get_pins -quiet $name]
   if {$pin eq "" || [get_property $pin direction] ne "output"} continue
@@ -631,10 +637,17 @@ foreach name [capacitance_violators] {
     }
     continue
   }
-  replace_cell [get_name $cell] $chosen
+  lappend cap_resizes [list [get_name $cell] $chosen $name $master]
+}
+# The resizes follow the buffers (see kit_resize_after_buffers).
+foreach item $cap_resizes {
+  lassign $item cell_name chosen name master
+  replace_cell $cell_name $chosen
   puts "kit ECO repair: $name over its capacitance limit; $master becomes $chosen"
   incr cap_resized
 }
+# remove_buffers, next, is a resizer edit too.
+if {[llength $cap_resizes]} { kit_reread_extraction }
 
 # CHAINS OF REBUFFER CELLS
 # repair_timing can string buffers one after another on a path that it then fails to mend,
@@ -883,6 +896,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpo
 }
 set weak_resized 0
 set weak_buffered 0
+set weak_resizes {}
 foreach name [lsort -unique $weak_names] {
   set pin [get_pins -quiet $name]
   if {$pin eq "" || [get_property $pin direction] ne "output"} continue
@@ -898,9 +912,7 @@ foreach name [lsort -unique $weak_names] {
   if {[$db_net getSigType] ne "SIGNAL"} continue
   set chosen [next_drive $master]
   if {$chosen ne ""} {
-    replace_cell [$inst getName] $chosen
-    incr weak_resized
-    puts [format "kit ECO repair: weak driver %s (%s, %.3f ns) becomes %s" $name $master $slew $chosen]
+    lappend weak_resizes [list [$inst getName] $chosen $name $master $slew]
     continue
   }
   lassign [$inst getLocation] x y
@@ -908,6 +920,13 @@ foreach name [lsort -unique $weak_names] {
     -buffer_name kit_weak_${eco_tag}_$weak_buffered
   incr weak_buffered
   puts [format "kit ECO repair: weak driver %s (%s, %.3f ns) drives a buf_4 beside it for its loads" $name $master $slew]
+}
+# The resizes follow the buffers (see kit_resize_after_buffers).
+foreach item $weak_resizes {
+  lassign $item inst_name chosen name master slew
+  replace_cell $inst_name $chosen
+  incr weak_resized
+  puts [format "kit ECO repair: weak driver %s (%s, %.3f ns) becomes %s" $name $master $slew $chosen]
 }
 puts "kit ECO repair: weak drivers on setup paths: $weak_resized resized, $weak_buffered buffered"
 if {$weak_resized || $weak_buffered} {
