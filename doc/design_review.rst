@@ -491,10 +491,11 @@ sign-off run that has not been made yet.
      - medium
      - Each group has a member pointer and picks its next eligible zone in
        turn (plan, sections Ordering rules and Drain).
-     - ``test=refill`` of the second bench (fails on the RTL before the
+     - ``test=refill`` of the testbench (fails on the RTL before the
        change: no command for zone 61 in 2,000 core cycles while zone 48
        failed 79 times; passes after it, zone 61 issued after 31 core
-       cycles), ``test=order`` of the second bench against the new rule
+       cycles), ``test=order`` of the testbench against the new rule, run
+       as ``+test=order,refill`` by sign-off's bench check on r32
      - run and passed
    * - F2
      - The sign-off record's reasons for the reset crossings said that each
@@ -525,7 +526,7 @@ sign-off run that has not been made yet.
      - The plan states that a load happens only into an empty candidate
        register, in phase 0, and that the refill empties it, so the
        pointers move once for each refill (as the RTL does).
-     - ``test=order`` and ``test=refill`` of the second bench
+     - ``test=order`` and ``test=refill`` of the testbench
      - fixed
    * - F5
      - The plan did not say that a refill clears the candidate. With zone 5
@@ -545,7 +546,7 @@ sign-off run that has not been made yet.
      - low
      - The plan names the registers and edges, and states the skipped
        frame.
-     - ``test=order`` of the second bench predicts every refill
+     - ``test=order`` of the testbench predicts every refill
      - fixed
    * - F7
      - The member pointers add a masked find-first and a select to the

@@ -6,167 +6,167 @@ corner (1.08 V, 125 C) with 5% derates and the specified uncertainty, placement
 parasitics and ideal clocks. Area is the standard-cell area after placement,
 without macros.
 
-=====  ========  ==========  ===========  ===========  ========  ========  ====  ================
-run    commit    stage       setup WNS    setup TNS    hold      overflow  DRC   cell area
-=====  ========  ==========  ===========  ===========  ========  ========  ====  ================
-r01    8306099   global      (stopped)    (stopped)    n/a       n/a       n/a   2.11 mm2 movable
-                 placement                                                       in 1.18 mm2
-r02    8306099+  detailed    -10.777 ns   -35,630 ns   -0.477    n/a       n/a   1.74 mm2
+=====  ========  ============  ===========  ===========  ===========  ========  ====  ================
+run    commit    stage         setup WNS    setup TNS    hold         overflow  DRC   cell area
+=====  ========  ============  ===========  ===========  ===========  ========  ====  ================
+r01    8306099   global        (stopped)    (stopped)    n/a          n/a       n/a   2.11 mm2 movable
+                 placement                                                            in 1.18 mm2
+r02    8306099+  detailed      -10.777 ns   -35,630 ns   -0.477       n/a       n/a   1.74 mm2
                  placement
-r03    8306099+  detailed    -8.027 ns    -38,210 ns   -0.493    n/a       n/a   not reported
+r03    8306099+  detailed      -8.027 ns    -38,210 ns   -0.493       n/a       n/a   not reported
                  placement
-r04    ea52c2b+  detailed    -5.79 ns     -34,556 ns   -0.48     n/a       n/a   not reported
+r04    ea52c2b+  detailed      -5.79 ns     -34,556 ns   -0.48        n/a       n/a   not reported
                  placement
-r05    1d2681a   detailed    -1.425 ns    -692 ns      -0.476    n/a       n/a   1.73 mm2
+r05    1d2681a   detailed      -1.425 ns    -692 ns      -0.476       n/a       n/a   1.73 mm2
                  placement
-r06    9e3a42e   detailed    -0.881 ns    -12.1 ns     -0.471    n/a       n/a   1.70 mm2
+r06    9e3a42e   detailed      -0.881 ns    -12.1 ns     -0.471       n/a       n/a   1.70 mm2
                  placement
-r07    9083f48+  detailed    -0.097 ns    -0.277 ns    -0.472    n/a       n/a   1.79 mm2
+r07    9083f48+  detailed      -0.097 ns    -0.277 ns    -0.472       n/a       n/a   1.79 mm2
                  placement
-r08    32a22bf+  global      -0.215 ns    -21.6 ns     -0.25     0         n/a   1.80 mm2
-                 route                                                           placed
-r09    ed7fa33   final       -2.274 ns    -154.6 ns    -0.077    0         0     2.35 mm2
-                 database    (own         (own         (slow)              (1)   at global route
-                             report)      report)
-r10    f0ef2c6   detailed    -2.41 ns     -8.76 ns     -0.10     0         n/a   2.33 mm2
-                 route (2)   at global    at global    at                        at global route
-                             route        route        global
-                                                       route
-r09    507e581   sign-off    -3.103 ns    -480.4 ns    -0.228    0         0     2.35 mm2
-                 (whole)     (slow)       (slow)       (fast)              (3)
-r11    fe92dfe   global      -2.56 ns     -94.0 ns     -0.21     0         n/a   not reported
-                 route (4)   (estimate)   (estimate)
-r12    c46fe16   post-route  -1.242 ns    -76.3 ns     +0.021    0         (5)   r09's +0.2%
-                 repair on   (repair's    (endpoints,  (repair)
-                 r09         own)         repair's)
-r12    b84e515   sign-off    -10.165 ns   -2,032 ns    -0.007    0         (6)   r09's +0.2%
-                 (partial)   (slow)       (slow)       (fast)
-r12    d7cf597   post-route  (stopped)    (stopped)    n/a       (7)       n/a   n/a
+r08    32a22bf+  global        -0.215 ns    -21.6 ns     -0.25        0         n/a   1.80 mm2
+                 route                                                                placed
+r09    ed7fa33   final         -2.274 ns    -154.6 ns    -0.077       0         0     2.35 mm2
+                 database      (own         (own         (slow)                 (1)   at global route
+                               report)      report)
+r10    f0ef2c6   detailed      -2.41 ns     -8.76 ns     -0.10        0         n/a   2.33 mm2
+                 route (2)     at global    at global    at                           at global route
+                               route        route        global
+                                                         route
+r09    507e581   sign-off      -3.103 ns    -480.4 ns    -0.228       0         0     2.35 mm2
+                 (whole)       (slow)       (slow)       (fast)                 (3)
+r11    fe92dfe   global        -2.56 ns     -94.0 ns     -0.21        0         n/a   not reported
+                 route (4)     (estimate)   (estimate)
+r12    c46fe16   post-route    -1.242 ns    -76.3 ns     +0.021       0         (5)   r09's +0.2%
+                 repair on     (repair's    (endpoints,  (repair)
+                 r09           own)         repair's)
+r12    b84e515   sign-off      -10.165 ns   -2,032 ns    -0.007       0         (6)   r09's +0.2%
+                 (partial)     (slow)       (slow)       (fast)
+r12    d7cf597   post-route    (stopped)    (stopped)    n/a          (7)       n/a   n/a
                  repair on
                  r09
-r13    d7cf597   tree        -1.16 ns     -8.68 ns     +0.10     (8)       n/a   not reported
-r14    eb5c4b7   global      (stopped)    (stopped)    n/a       (9)       n/a   not reported
+r13    d7cf597   tree          -1.16 ns     -8.68 ns     +0.10        (8)       n/a   not reported
+r14    eb5c4b7   global        (stopped)    (stopped)    n/a          (9)       n/a   not reported
                  route
-r14    560e182   global      -2.49 ns     -41.5 ns     -0.15     0         n/a   not reported
+r14    560e182   global        -2.49 ns     -41.5 ns     -0.15        0         n/a   not reported
                  route (10)
-r12    560e182   post-route  (stopped)    (stopped)    n/a       n/a       (13)  n/a
+r12    560e182   post-route    (stopped)    (stopped)    n/a          n/a       (13)  n/a
                  repair on
                  r09
-r15    560e182+  global      -1.61 ns     -144.9 ns    -0.79     0         n/a   not reported
+r15    560e182+  global        -1.61 ns     -144.9 ns    -0.79        0         n/a   not reported
                  route (11)
-r16    ef5efb1   global      -0.82 ns     -87.2 ns     -0.59     0         n/a   not reported
+r16    ef5efb1   global        -0.82 ns     -87.2 ns     -0.59        0         n/a   not reported
                  route (12)
-r16    c2c7e3b   post-route  -0.469 ns    -3.6 ns      +0.020    0         0     not reported
-                 repair      (repair's)   (endpoints)  (repair)
+r16    c2c7e3b   post-route    -0.469 ns    -3.6 ns      +0.020       0         0     not reported
+                 repair        (repair's)   (endpoints)  (repair)
                  (14)
-r16    c2c7e3b   sign-off    -0.748 ns    -32.86 ns    met       0         (15)  not reported
-                 (whole)     (slow)       (slow)
-r17    1036ccf+  tree (16)   -0.25 ns     -0.65 ns     +0.08     n/a       n/a   not reported
-r17    1036ccf+  global      -0.30 ns     -14.08 ns    -0.35     0         n/a   not reported
+r16    c2c7e3b   sign-off      -0.748 ns    -32.86 ns    met          0         (15)  not reported
+                 (whole)       (slow)       (slow)
+r17    1036ccf+  tree (16)     -0.25 ns     -0.65 ns     +0.08        n/a       n/a   not reported
+r17    1036ccf+  global        -0.30 ns     -14.08 ns    -0.35        0         n/a   not reported
                  route
-r17    1036ccf+  post-route  (17)         (17)         (17)      0         (17)  not reported
+r17    1036ccf+  post-route    (17)         (17)         (17)         0         (17)  not reported
                  repair
-r18    0fc079e   tree (18)   -0.23 ns     -1.42 ns     +0.09     n/a       n/a   not reported
-r19    e8ed619   tree (19)   -0.00 ns     -0.00 ns     +0.09     n/a       n/a   not reported
-r19    e8ed619   global      -0.07 ns     -0.14 ns     -0.72     0         n/a   not reported
+r18    0fc079e   tree (18)     -0.23 ns     -1.42 ns     +0.09        n/a       n/a   not reported
+r19    e8ed619   tree (19)     -0.00 ns     -0.00 ns     +0.09        n/a       n/a   not reported
+r19    e8ed619   global        -0.07 ns     -0.14 ns     -0.72        0         n/a   not reported
                  route
-r19    e8ed619   detailed    +0.283 ns    0.000 ns     -0.403    0         0     not reported
-                 route (22)  (extracted)               (extracted)
-r19    6bf8453+  post-route  +0.092 ns    0.000 ns     +0.016    0         0     not reported
-                 repair (23) (extracted)               (extracted)
-r19    6bf8453+  sign-off    +0.092 ns    0.000 ns     +0.006    0         0     2.29 mm2
-                 (whole)     (slow)       (slow)       (fast)              (24)  routed
-r20    5255c25   kit-update  -3.736 ns    -5,928 ns    +0.020    0         (20)  not reported
-                 ECO on r09  (estimate)   (estimate)   (fast,
-                                                       estimate)
-r21    0de34aa   kit-update  -2.506 ns    -1,732 ns    +0.016    0         0     not reported
-                 ECO on r17  (estimate)   (estimate)   (slow,    (21)
-                                                       estimate)
-r22    2bdf061   kit-update  -2.266 ns    -1,137 ns    -0.322    n/a       n/a   not reported
-                 ECO on r19  (estimate)   (estimate)   (slow,
-                 (25)                                  estimate)
-r22    2bdf061   ECO         -0.001 ns    -0.001 ns    -0.406    0         0     not reported
-                 routed                                (slow)              (26)
-r22    09fb77a+  ECO repair  -0.006 ns    -0.010 ns    +0.008    0         0     not reported
-                 rounds (27)                           (fast)
-r23    5717308+  ECO with    +0.009 ns    0.000 ns     -0.615    0         0     not reported
-                 drive                                 (slow)
+r19    e8ed619   detailed      +0.283 ns    0.000 ns     -0.403       0         0     not reported
+                 route (22)    (extracted)               (extracted)
+r19    6bf8453+  post-route    +0.092 ns    0.000 ns     +0.016       0         0     not reported
+                 repair (23)   (extracted)               (extracted)
+r19    6bf8453+  sign-off      +0.092 ns    0.000 ns     +0.006       0         0     2.29 mm2
+                 (whole)       (slow)       (slow)       (fast)                 (24)  routed
+r20    5255c25   kit-update    -3.736 ns    -5,928 ns    +0.020       0         (20)  not reported
+                 ECO on r09    (estimate)   (estimate)   (fast,
+                                                         estimate)
+r21    0de34aa   kit-update    -2.506 ns    -1,732 ns    +0.016       0         0     not reported
+                 ECO on r17    (estimate)   (estimate)   (slow,       (21)
+                                                         estimate)
+r22    2bdf061   kit-update    -2.266 ns    -1,137 ns    -0.322       n/a       n/a   not reported
+                 ECO on r19    (estimate)   (estimate)   (slow,
+                 (25)                                    estimate)
+r22    2bdf061   ECO           -0.001 ns    -0.001 ns    -0.406       0         0     not reported
+                 routed                                  (slow)                 (26)
+r22    09fb77a+  ECO repair    -0.006 ns    -0.010 ns    +0.008       0         0     not reported
+                 rounds (27)                             (fast)
+r23    5717308+  ECO with      +0.009 ns    0.000 ns     -0.615       0         0     not reported
+                 drive                                   (slow)
                  clones (28)
-r24    0800f7e   sign-off    +0.0995 ns   0.000 ns     +0.0136   0         0     2.29 mm2
-                 (whole,                               (fast)                    routed
+r24    0800f7e   sign-off      +0.0995 ns   0.000 ns     +0.0136      0         0     2.29 mm2
+                 (whole,                                 (fast)                       routed
                  clean
                  checkout)
                  (29)
-r24    a1cf5c0+  kit-update  -0.075 ns    n/a          -0.025    0         0     not reported
-                 ECO, three                            (slow)
+r24    a1cf5c0+  kit-update    -0.075 ns    n/a          -0.025       0         0     not reported
+                 ECO, three                              (slow)
                  rounds (30)
-r25    f4d7068   kit-update  +0.082 ns    0.000 ns     +0.020    0         0     not reported
-                 ECO, five                             (fast)
+r25    f4d7068   kit-update    +0.082 ns    0.000 ns     +0.020       0         0     not reported
+                 ECO, five                               (fast)
                  rounds,
                  sign-off
                  (31)
-r26    be0c6dd   sign-off    +0.2839 ns   0.000 ns     +0.0109   0         0     2.29 mm2
-                 (whole)                               (fast)                    routed
+r26    be0c6dd   sign-off      +0.2839 ns   0.000 ns     +0.0109      0         0     2.29 mm2
+                 (whole)                                 (fast)                       routed
                  (32)
-r27    7e0f16c   kit-update  +0.0494 ns   0.000 ns     +0.0106   0         0     2.14 mm2
-                 ECO of                                (fast)                    routed
+r27    7e0f16c   kit-update    +0.0494 ns   0.000 ns     +0.0106      0         0     2.14 mm2
+                 ECO of                                  (fast)                       routed
                  r26,
                  release
                  run (33)
-r28    462d5af   sign-off    +0.2839 ns   0.000 ns     +0.0109   0         0     2.29 mm2
-                 (whole,                               (fast)                    routed
+r28    462d5af   sign-off      +0.2839 ns   0.000 ns     +0.0109      0         0     2.29 mm2
+                 (whole,                                 (fast)                       routed
                  clean
                  checkout)
                  (34)
-r29    6bd5243   kit-update  +0.0380 ns   0.000 ns     +0.0164   0         0     2.14 mm2
-                 ECO of                                (fast)                    routed
+r29    6bd5243   kit-update    +0.0380 ns   0.000 ns     +0.0164      0         0     2.14 mm2
+                 ECO of                                  (fast)                       routed
                  r26,
                  sign-off
                  (35)
-r30    7609df7   global      -0.02 ns     -0.03 ns     -0.22     0         n/a   not reported
+r30    7609df7   global        -0.02 ns     -0.03 ns     -0.22        0         n/a   not reported
                  route (36)
-r30    21a6991   post-route  +0.237 ns    0.000 ns     +0.020    0         0     not reported
-                 repair      (extracted)               (extracted)
-r30    21a6991   sign-off    +0.2371 ns   0.000 ns     +0.0201   0         0     2.30 mm2
-                 (whole,                               (fast)                    routed
+r30    21a6991   post-route    +0.237 ns    0.000 ns     +0.020       0         0     not reported
+                 repair        (extracted)               (extracted)
+r30    21a6991   sign-off      +0.2371 ns   0.000 ns     +0.0201      0         0     2.30 mm2
+                 (whole,                                 (fast)                       routed
                  clean
                  checkout)
                  (37)
-r30    21a6991   kit-update  -0.326 ns    n/a          -0.351    n/a       n/a   not reported
-                 ECO of r30,                           (slow)
+r30    21a6991   kit-update    -0.326 ns    n/a          -0.351       n/a       n/a   not reported
+                 ECO of r30,                             (slow)
                  first round
                  (38)
-r31    17efa32   sign-off    +0.2371 ns   0.000 ns     +0.0201   0         0     2.30 mm2
-                 (whole,                               (fast)                    routed
+r31    17efa32   sign-off      +0.2371 ns   0.000 ns     +0.0201      0         0     2.30 mm2
+                 (whole,                                 (fast)                       routed
                  clean
                  checkout)
                  (39)
-r31    17efa32   kit-update  -0.300 ns    -1.16 ns     +0.013    n/a       n/a   not reported
-                 ECO of      (round 4     (endpoints,  (round 4
-                 r31,        input)       slow)        input)
+r31    17efa32   kit-update    -0.300 ns    -1.16 ns     +0.013       n/a       n/a   not reported
+                 ECO of        (round 4     (endpoints,  (round 4
+                 r31,          input)       slow)        input)
                  repair
                  rounds (40)
-r32    39da2f8   global      -0.50 ns     -1.37 ns     -0.14     0         n/a   not reported
+r32    39da2f8   global        -0.50 ns     -1.37 ns     -0.14        0         n/a   not reported
                  route (41)
-r32    39da2f8   post-route  +0.074 ns    0.000 ns     +0.021    0         0     not reported
-                 repair      (extracted)               (extracted)
-r32    4029d28   sign-off    +0.0739 ns   0.000 ns     +0.0212   0         0     2.33 mm2
-                 (whole)                               (fast)                    routed
+r32    39da2f8   post-route    +0.074 ns    0.000 ns     +0.021       0         0     not reported
+                 repair        (extracted)               (extracted)
+r32    4029d28   sign-off      +0.0739 ns   0.000 ns     +0.0212      0         0     2.33 mm2
+                 (whole)                                 (fast)                       routed
                  (42)
-r32    4029d28   kit-update  -1.124 ns    n/a          -0.597    n/a       n/a   not reported
-                 ECO of      (round 2     (slow)       (round 2
-                 r32,        input)                    input)
+r32    4029d28   kit-update    -1.124 ns    n/a          -0.597       n/a       n/a   not reported
+                 ECO of        (round 2     (slow)       (round 2
+                 r32,          input)                    input)
                  repair
                  rounds (43)
-r33    a1c628d   kit-update  -0.023 ns    -0.030 ns    +0.020    n/a       n/a   not reported
-                 ECO of      (round 4     (slow)       (round 4
-                 r32,        input)                    input)
+r33    a1c628d   kit-update    -0.023 ns    -0.030 ns    +0.020       n/a       n/a   not reported
+                 ECO of        (round 4     (slow)       (round 4
+                 r32,          input)                    input)
                  repair
                  rounds (44)
-r33    70a473d   sign-off    +0.0069 ns   0.000 ns     +0.0205   0         0     not reported
-                 (ECO)                                 (fast)
+r33    70a473d   sign-off      +0.0069 ns   0.000 ns     +0.0205      0         0     not reported
+                 (ECO)                                   (fast)
                  (45)
-=====  ========  ==========  ===========  ===========  ========  ========  ====  ================
+=====  ========  ============  ===========  ===========  ===========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
 flow's own report on extracted parasitics, before any sign-off run.

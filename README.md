@@ -153,9 +153,7 @@ Verilator 5, the IHP SG13G2 kit in `$PDK_ROOT`, and rumur for `make model`
 This is what `.ci/run` calls. It runs the bridge unit test, a unit test of
 the check on each extracted corner's capacitance scale
 (`tests/unit/spef_scale_test.tcl`), a unit test of `make signoff`'s closing
-summary (`tests/unit/signoff_summary_test.sh`), the second bench's
-`test=order` and `test=refill` (`make bench-next`) with their failure on the
-lowest-first finder (`make bench-next-negative`), the sign-off
+summary (`tests/unit/signoff_summary_test.sh`), the sign-off
 function checks (lock, design, bench, coverage, mutants), the flow through
 global placement with its constraint and grid checks in both modes, detailed
 placement with the floorplan check, a scan flush through all eight chains of
@@ -176,8 +174,7 @@ setup, hold, SRAM input slew, port buffers and the clocks of late port
 registers, then only the touched nets routed again), `make finish` (fill,
 `final.odb`, DEF, netlist and `final.gds`), `make signoff` (both halves, below), `make model` (the two Murphi
 models of the ordering protocol, outside CI), `make bench` (all runs of the
-locked testbench), `make tb-next` and `make bench-next` (the second bench,
-patched from the locked one, and its finder tests), `make views` (the hand-off views of the frozen and the ECO database, with
+locked testbench), `make views` (the hand-off views of the frozen and the ECO database, with
 their check; `make views-flow` and `make views-eco` build one half, and
 `make check-views-negative` shows the check failing), `make kit` (the kit
 update under `build/kit`, with `make kit-negative`), `make check-banned` and
@@ -231,7 +228,7 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 | extraction | `flow/kit_eco_extract.tcl`, `flow/spef_scale.tcl` | frozen wires extracted with the platform's and the updated rules, the slow corner at 1.12 and the fast at 0.88 times the extracted capacitance (each file's scale checked), timing per corner |
 | swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers (a net without room for the clones within the fanout limit of 8 has its own driver split first), repair of slew, setup and hold on the updated RC, with the nets that keep their pins timed on the frozen wires extracted with the updated rules and the others estimated, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
-| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner at a register or at a tree input (buffer, clock gate, macro clock pin), or over the fanout limit, split or given a repeater halfway (none where the wire crosses a macro and no free site lies between; the stop count keeps to register pins), the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path through a buf_4 tap beside the feeder (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then each driver over its slew or capacitance limit on the extraction resized to the next allowed drive, in up to three steps, then slew and capacitance by `repair_design` without delay cells or buffers below drive 4 (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then useful skew: each register (not a port register) or SRAM port that ends a path under the 50 ps setup margin gets buf_4 cells on its own clock pin, as many as the path needs, bounded by the setup slack of what it launches (less 0.10 ns) and by the hold slack of those inputs whose setup and hold slack together stay under 0.4 ns (less 0.10 ns), at most 0.8 ns, then each output on a path under the setup margin with over 0.45 ns of slew at the slow corner on the extraction resized to the next allowed drive or, for a logic cell or register without one, given a buf_4 beside it for all its loads, then setup by resizing only, with 50 ps in hand, and hold keeping 0.3 ns of setup, in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates; a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner at a register or at a tree input (buffer, clock gate, macro clock pin), or over the fanout limit, split or given a repeater halfway (none where the wire crosses a macro and no free site lies between; the stop count keeps to register pins), the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path through a buf_4 tap beside the feeder (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then each driver over its slew or capacitance limit on the extraction resized to the next allowed drive, in up to three steps, then slew and capacitance by `repair_design` without delay cells or buffers below drive 4 (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then useful skew: each register (not a port register) or SRAM port that ends a path under the 50 ps setup margin gets buf_4 cells on its own clock pin, as many as the path needs, bounded by the setup slack of what it launches (less 0.10 ns) and by the hold slack of those inputs whose setup and hold slack together stay under 0.4 ns (less 0.10 ns), at most 0.8 ns, then each output on a path under the setup margin with over 0.45 ns of slew at the slow corner on the extraction resized to the next allowed drive or, for a logic cell or register without one, given a buf_4 beside it for all its loads, then setup by resizing only, with 50 ps in hand, and hold keeping 0.3 ns of setup, in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates (repair_timing runs with the placement parasitics source: on a routed database it switches to the detailed-routing source, which stopped a round whose first edit was its own resize with signal 11 in the global router); a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
 | hold stage | `flow/kit_eco_hold.tcl`, `flow/kit_eco_extract.tcl` | a fresh extraction of the repaired database; each register input under the rounds' 0.02 ns hold margin at either corner, with more than 0.5 ns of setup, gets a delay cell beside its register; each register with an input under 0 ns of setup gets a buf_4 on its clock pin, kept only if, timed again, its inputs meet setup and the hold margin at both corners and its launched paths meet setup; the touched nets routed again |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
@@ -263,7 +260,7 @@ rejecting three broken copies.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench and its reference model |
 | `tests/unit/` | unit tests: the clock-crossing bridge, the SPEF corner scale, the `make signoff` summary, the kit ECO's net keeping |
-| `tests/cases/` | the second bench's patch on the locked testbench, the sign-off's fault patches, the scan flush bench |
+| `tests/cases/` | the sign-off's fault patches, the scan flush bench |
 | `model/` | Murphi models of the ordering and replay protocol |
 | `flow/` | synthesis configuration, SDC and the flow's Tcl stages |
 | `scripts/` | the project's own checks and the CI script |
