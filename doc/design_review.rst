@@ -473,13 +473,13 @@ sign-off run that has not been made yet.
      - ``make signoff`` from a clean checkout (r30, r31), ``make
        views-flow``: r31 gave SIGNOFF PASS in its ``--record`` and
        ``--release`` runs (record r31_release_build). r32, the frozen
-       design with the finder's member pointers, is built on the outline,
-       its views and the integration notes are r32's, and its sign-off is
-       open on the locked testbench only (record r32_refill_finder). The
-       kit-update ECOs of r31 and r32 did not meet their timing in their
-       repair rounds, so no ECO database, views or sign-off stand on the
-       new outline
-     - open
+       design with the finder's member pointers, is built on the outline
+       and gives SIGNOFF PASS wsb with the locked testbench's finder tests;
+       r33, its kit-update ECO, gives SIGNOFF PASS wsb_eco (record
+       r34_locked_bench_rebuild); the views of both were built by ``make
+       views-flow`` and ``make views-eco`` and passed their check, and the
+       integration notes are r32's and r33's
+     - run and passed
    * - F1
      - Sixteen zones, one in each group at a low member (zone 48 in group
        3), fail every check at a latency of 4 ``clk_fmt`` cycles, and zone

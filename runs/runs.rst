@@ -166,6 +166,17 @@ r33    a1c628d   kit-update    -0.023 ns    -0.030 ns    +0.020       n/a       
 r33    70a473d   sign-off      +0.0069 ns   0.000 ns     +0.0205      0         0     not reported
                  (ECO)                                   (fast)
                  (45)
+r32    0583619   sign-off      +0.0739 ns   0.000 ns     +0.0212      0         0     2.33 mm2
+                 (whole)                                 (fast)                       routed
+                 (46)
+r33    0583619   sign-off      +0.0069 ns   0.000 ns     +0.0205      0         0     not reported
+                 (ECO)                                   (fast)
+                 (47)
+r34    ef48abe   kit-update    -0.018 ns    -0.018 ns    +0.017       n/a       n/a   not reported
+                 ECO of        (round 4     (slow)       (round 4
+                 r32,          input)                    input)
+                 rebuild
+                 (48)
 =====  ========  ============  ===========  ===========  ===========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -321,6 +332,17 @@ extraction (record r33_kit_eco_skew).
 (45) ``signoff run signoff/wsb_eco.toml --record`` after the hold stage's two
 measured clock-pin buffers (70a473d); setup at the slow corner into
 lookup_part_out_q[0][26]. Verdict in the record.
+(46) The same database signed off again with the locked testbench that
+checks the finder's member pointers (``+test=order,refill``): SIGNOFF PASS
+wsb, 30 checks passed, DRC 8,156 s beside other runs (record
+r34_locked_bench_rebuild).
+(47) The same database and testbench: SIGNOFF PASS wsb_eco, 30 checks
+passed, DRC 7,026 s (record r34_locked_bench_rebuild).
+(48) ``make kit-eco`` in its own folder from r32's kept swaps and routing,
+with the rounds' two session stops mended; -0.872, -0.341, -0.192 and
+-0.018 ns at the inputs of rounds 1 to 4; the last miss is a clock gate's
+enable. Still in its rounds when recorded, no database (record
+r34_locked_bench_rebuild).
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -404,6 +426,9 @@ The records:
 * r33_kit_eco_skew.rst: the kit-update ECO of r32 with tree-input
   repeaters, tapped port-register clocks, useful skew, weak-driver repair and
   measured clock-pin buffers in the hold stage, and its sign-off.
+* r34_locked_bench_rebuild.rst: both halves signed off with the locked
+  testbench's finder tests, the rounds' two session stops and their mends,
+  and an unattended rebuild of the kit-update ECO.
 
 The picture placed.png is the placed design of r10, and routed.png the GDS of r32, the
 frozen design on the 2,730 x 2,100 um outline.

@@ -15,46 +15,50 @@ database.
 
 ## Signed off
 
-Nothing is signed off at commit 39da2f8 and later. The frozen design is run r32
-(record `runs/r32_refill_finder.rst`): the RTL of 39da2f8, whose refill finder
-has a member pointer in each group, on the 2,730 x 2,100 um outline, built by
-the flow of commit 4029d28 (frozen stages as r30 and r31) with `make -j2
-signoff`. Every check of the sign-off command passes on it except four that
-the locked testbench holds open: its `test=order` checks the finder's former
-rule and fails on the new RTL, and coverage, mutants and the gate-level runs
-stop on that run. The second bench (`make bench-next`), the locked one with
-`tests/cases/wsb_tb_next.patch`, checks the new rule and passes. The
-kit-update ECO of r32 is run r33 (record `runs/r33_kit_eco_skew.rst`); its
-sign-off is open on the same locked testbench, and its database was built in
-steps that `make kit-eco` does not repeat unattended.
+Both halves are signed off at commit 0583619 and later with the locked
+testbench, whose `test=order` checks the refill finder's member pointers and
+whose `test=refill` is the finder case (run as `+test=order,refill`).
+
+The frozen design is run r32 (record `runs/r32_refill_finder.rst`): the RTL of
+39da2f8, whose refill finder has a member pointer in each group, on the 2,730
+x 2,100 um outline, built by the flow of commit 4029d28 (frozen stages as r30
+and r31). At ef48abe every frozen stage's inputs hash as they did (`make kit-eco` printed each frozen stage kept), so `make`
+keeps that database. The kit-update ECO of r32 is run r33 (record
+`runs/r33_kit_eco_skew.rst`); its database was built in steps that `make
+kit-eco` does not repeat unattended (section Open items). Both sign-off runs
+of this testbench are in record `runs/r34_locked_bench_rebuild.rst`.
 
 | database | run | sign-off | result |
 |---|---|---|---|
-| frozen design (`wsb`) | r32, 4029d28 | `signoff run signoff/wsb.toml --record` (from `make signoff`) | `SIGNOFF OPEN wsb`: 26 checks passed, the lock check and the kit's extra DRC rules included; open: bench (`test=order` of the locked testbench), coverage, mutants, gatesim (section Open items); the figures are in `runs/signoff.csv` |
-| kit-update ECO (`wsb_eco`) | r33, the ECO of r32 (rounds of cd2d42d and a1c628d, hold stage of 70a473d) | `signoff run signoff/wsb_eco.toml --record` | `SIGNOFF OPEN wsb_eco`: 26 checks passed (DRC with the kit's extra rules, LVS, equivalence, crossings, frozen, slack 39 of 39 among them); open: bench, coverage, mutants, gatesim (the locked testbench's `test=order`, as on the frozen design); the figures are in `runs/signoff.csv` |
+| frozen design (`wsb`) | r32, 4029d28; sign-off at 0583619 | `signoff run signoff/wsb.toml --record` | `SIGNOFF PASS wsb`: 30 checks passed (bench 16 of 16, coverage, mutants, gatesim 24 of 24, faults 2 of 2, DRC 3 of 3 with the kit's extra rules, LVS among them); not applicable: frozen, rebuilt, levels, record; the figures are in `runs/signoff.csv` |
+| kit-update ECO (`wsb_eco`) | r33, the ECO of r32 (rounds of cd2d42d and a1c628d, hold stage of 70a473d); sign-off with the configuration of 0583619 | `signoff run signoff/wsb_eco.toml --record` | `SIGNOFF PASS wsb_eco`: 30 checks passed (bench 16 of 16, coverage, mutants, gatesim 24 of 24, DRC 3 of 3 with the kit's extra rules, LVS, equivalence, frozen 8 of 8, slack 39 of 39 among them); not applicable: rebuilt, levels, faults (none listed for the ECO), record; the figures are in `runs/signoff.csv` |
 
 The own checks of `make signoff` on r32's final database pass except the
 clock report: utilization 54.0%, keep-out, pin sides, macro pin edges, routing
-layers, 8 scan chains flushed, four-state reset. The hand-off views of the
-frozen database (`make views-flow`) were built and passed their check.
+layers, 8 scan chains flushed, four-state reset. On r33, `make check-banned`,
+`make check-frozen-layout` and `make kit-eco-report`'s timing pass, and its
+clock report does not (section Open items). The hand-off views of both
+databases (`make views`) were built and passed their check; neither database
+has changed since.
 
-Release 1.1 is not named: the frozen design's sign-off is open on the locked
-testbench, the kit-update ECO's sign-off is open on the same testbench, and the ECO
-database was built in steps that `make kit-eco` does not repeat unattended (section Open items). Release 1.0 (commit
-7d139bf, outline 2,770 x 2,130.77 um) stays buildable from its commit. r31
-(commit 17efa32, RTL 269840d) gave `SIGNOFF PASS wsb` in its `--record` and
-`--release` runs on the same outline before the finder was mended (record
-`runs/r31_release_build.rst`). The history of the databases is in
-`runs/runs.rst`.
+Release 1.1 is not named: the ECO database was built in steps that `make
+kit-eco` does not repeat unattended, and no `--release` run has been made on
+these databases. Release 1.0 (commit 7d139bf, outline 2,770 x 2,130.77 um)
+stays buildable from its commit. r31 (commit 17efa32, RTL 269840d) gave
+`SIGNOFF PASS wsb` in its `--record` and `--release` runs on the same outline
+before the finder was mended (record `runs/r31_release_build.rst`). The
+history of the databases is in `runs/runs.rst`.
 
 ## Targets and results
 
 Sign-off figures are from the `--record` run of `signoff run
-signoff/wsb.toml` on r32's final database (RTL 39da2f8, commit 4029d28), slow
-corner at 1.12 times the extracted capacitance, fast corner at 0.88 times, 5%
-OCV. The kit-update ECO rows are from the `--record` run of `signoff run
+signoff/wsb.toml` on r32's final database (RTL 39da2f8, commit 4029d28) with
+the configuration and locked testbench of commit 0583619, slow corner at 1.12
+times the extracted capacitance, fast corner at 0.88 times, 5% OCV. The
+kit-update ECO rows are from the `--record` run of `signoff run
 signoff/wsb_eco.toml` on r33, the ECO of r32 (record
-`runs/r33_kit_eco_skew.rst`), with the updated kit's extraction rules.
+`runs/r33_kit_eco_skew.rst`), with the updated kit's extraction rules and the
+same configuration (record `runs/r34_locked_bench_rebuild.rst`).
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -71,8 +75,8 @@ signoff/wsb_eco.toml` on r33, the ECO of r32 (record
 | power | reported | 118.1 mW on the bench workload, typical corner | sign-off of r32 |
 | sustained admit, drain and retire intervals | at most 2.0 core cycles | 2.00 each | bench `test=workload`, sign-off of r32 |
 | admit latency | at most 7 core cycles | 5 | bench `test=workload`, sign-off of r32 |
-| bench | every run passes | 11 of the locked testbench's 12 runs pass; `test=order` fails on the finder's former rule (open); the second bench's `test=order` and `test=refill` pass | sign-off of r32, `make bench-next` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | not run by the sign-off while `test=order` fails (open); with the second bench in the locked one's place: lines 99.5%, branches 98.4%, mutants 100% (30 of 30) and 100% (20 of 20) | `signoff run --only design,bench,coverage,mutants` in a copy of the project, 39da2f8 |
+| bench | every run passes | 12 of 12 runs of the locked testbench pass, `+test=order,refill` among them; the netlists pass all 12 from four initial states (gatesim 24 of 24); the faults `finder_lowest_first` and `late_insert_compare` are caught | sign-off of r32 and of r33 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.53% (845 of 849), branches 98.44% (315 of 320), mutants 100% (30 of 30) and control mutants 100% (20 of 20) | sign-off of r32 |
 | outline | 1.3:1, 53% utilization | 2,730 x 2,100 um (5.733 mm2, within the limits' 5.732 to 5.734 mm2); 54.0% routed, within 51.5% to 54.5% | sign-off goals and `make check-final` on r32 |
 | keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | (2,238.6, 1,638) to (2,730, 2,100) um, free of cells and rows, routing blockage in place | `make check-final` on r32 |
 | pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r32 |
@@ -80,11 +84,11 @@ signoff/wsb_eco.toml` on r33, the ECO of r32 (record
 | reset | no control output unknown after reset | met | `make xprop-sim` on r32 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
 | standard cells | about 31,000 (estimate) | 74,889 logic cells and 18,315 flip-flops after synthesis; cell area 2.331 mm2 routed | sign-off of r32 |
-| sign-off | SIGNOFF PASS | frozen design: open (the locked testbench); kit-update ECO: not met (section Signed off) | r32, r33 |
+| sign-off | SIGNOFF PASS | frozen design: `SIGNOFF PASS wsb`, 30 checks passed; met | sign-off of r32 |
 | kit-update ECO: banned cells | 0 | 0 in r33's database and netlist (9 banned masters) | `make check-banned` on r33 |
 | kit-update ECO: macros and supply wiring | unchanged | macro placements and every supply wire, via and pin equal to r32's | `make check-frozen-layout` on r33 |
 | kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup slow +0.0069 ns (into lookup_part_out_q[0][26]), typical +1.966 ns, fast +2.978 ns; shift mode slow +2.224 ns; hold +0.0205 ns (fast, into lookup_part_discard_q[1][3]), +0.0406 ns typical, +0.0596 ns slow; met (39 of 39 items) | sign-off of r33 |
-| kit-update ECO: sign-off | SIGNOFF PASS | `SIGNOFF OPEN wsb_eco`, 26 checks passed; open only on the locked testbench (bench, coverage, mutants, gatesim) | `signoff run` on r33 |
+| kit-update ECO: sign-off | SIGNOFF PASS | `SIGNOFF PASS wsb_eco`, 30 checks passed; met | sign-off of r33 |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
 +0.074 ns on r32, against +0.237 ns on r31. The frozen wires extracted with
@@ -95,16 +99,6 @@ the updated rules read -0.543 ns at the slow corner before any swap.
 Each has a row in `signoff/pending` or a record, with its best figure and
 cause.
 
-* **The locked testbench's `test=order`** checks the refill finder's former
-  rule (the lowest eligible zone of each group) and reports three picks that
-  the member pointers make differently. Coverage, mutants and the gate-level
-  runs stop on it, so the sign-off is `SIGNOFF OPEN`. The second bench
-  (`tests/cases/wsb_tb_next.patch` on the locked copy, `make bench-next`, in
-  CI) carries `test=order` for the rule as built and `test=refill`, which the
-  testbench README lists; it fails on the RTL before the change and on
-  `tests/cases/finder_lowest_first.patch`. The locked testbench's `run.sh`
-  and its `design.json` runs are unchanged, so `test=refill` runs only in the
-  second bench.
 * **Kit-update ECO (r33): how its database was built.** The frozen wires
   read -0.543 ns at the slow corner with the updated rules before any swap,
   since the frozen margin is only +0.074 ns. r33's rounds reached the
@@ -118,12 +112,23 @@ cause.
   +0.067 and +0.092 ns; sign-off reads +0.0069 ns. But the database was built
   in steps that `make kit-eco` does not repeat unattended: rounds 1 and 2
   with the script of cd2d42d, round 3 with that of a1c628d (a probe copied in
-  as the rounds' result), the hold stage with that of 70a473d. A clean `make
-  kit-eco` at 70a473d runs the weak-driver step from round 1 on and builds a
-  database of its own; it has not been run, and a round whose first edit is
-  a resize stopped with signal 11 in the global router's callback, so such a
-  run may stop there (`kit_eco_rebuild` row). The setup margin at sign-off is
+  as the rounds' result), the hold stage with that of 70a473d
+  (`kit_eco_rebuild` row). The two stops of an unattended run are mended
+  (commits f2af431 and ef48abe), and `make kit-eco` at ef48abe ran from r32's
+  kept swaps and routing (record `runs/r34_locked_bench_rebuild.rst`): setup
+  -0.872, -0.341, -0.192 and -0.018 ns at the inputs of rounds 1 to 4, hold
+  +0.017 ns at round 4's. Its last miss is a clock gate's enable
+  (`u_drain.g_entry[7].u_gate`), which neither the useful skew nor the hold
+  stage's clock-pin buffers take, and one net stays over the fanout limit
+  (`fanout75081`, 9 of 8); round 4's passes gained nothing. That run was
+  still in its rounds when the record was written, so no database of it is
+  finished or signed off, and r33's stands. The setup margin at sign-off is
   7 ps.
+* **Weaknesses of the ECO rounds:** the useful skew's hold bound takes an
+  input whose setup and hold slack together reach 0.4 ns as mendable by the
+  hold repair, which assumes that its short and long paths do not share the
+  cells that a delay would slow; the tap delay (0.25 ns) and the skew step
+  (0.13 ns a buf_4) are constants, not measured on the net.
 * **clk_core tree** (own target): 2.952 to 4.011 ns with a spread of 0.748 ns
   on r32 at the slow corner, against an insertion of 2.5 ns and a spread of
   0.30 ns (r31: 2.832 to 3.612 ns, spread 0.481 ns). Four attempts are
@@ -161,11 +166,11 @@ the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
 demonstration for each of these three checks, and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit 4029d28
-with an empty HOME it printed `14 passed, 0 failed` after about 30 minutes,
-on a machine busy with r32's flow. The sign-off function checks end
-`SIGNOFF PARTIAL` there, with bench, coverage and mutants open on the locked
-testbench's `test=order` (section Open items).
+line of the form `N passed, N failed`. On a clean checkout of commit d361ac3
+with an empty HOME it printed `12 passed, 0 failed` after about 32 minutes,
+on a machine busy with a sign-off run and the ECO's rounds. The sign-off
+function checks end `SIGNOFF PARTIAL` there (the other checks not run), with
+lock, design, bench, coverage and mutants passed.
 
 Other targets: `make synth`, `make place` (placed database and reports under
 `build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
