@@ -156,6 +156,25 @@ was written; it is not finished, and no database of it is signed off. The
 hold stage comes after the rounds, so with the gate miss its result would
 not meet setup as it stands.
 
+The tool row on the frozen check
+--------------------------------
+
+The ``eco_frozen_macros_grid`` row was tried again on r33 with signoff 1.6d:
+a copy of ``signoff/wsb_eco.toml`` in the build folder with ``placement``
+added to ``keep`` and ``except = ["*[!o]"]``, meant to leave only the names
+that end as the macros' (``*.u_macro``) do, run with ``--only frozen``:
+
+.. code-block:: text
+
+   FAIL  frozen  8 of 10 items passed, 181 s
+         fail placement: 16031 changes: _133787_ (was 2313.12 608.58 R0, is 2313.6 608.58 R0), ...
+         fail listed: 1 frozen.except names that match no change: *[!o]
+
+The except names are not matched by character class, and the changed cells
+include hierarchical cells under the macros' own prefixes, so an except list
+that leaves only the macros would have to name every shape of standard-cell
+name. The row stands; ``make check-frozen-layout`` passes on r33.
+
 Open
 ----
 

@@ -250,7 +250,8 @@ them between the two databases; the limitation is a `tool:` row in
 `signoff/pending` (`eco_frozen_macros_grid`), tried again with signoff 1.6d,
 whose `[frozen]` keys are the same: with `placement` kept as well, its check
 on r25 counts 15,127 changes, the standard cells that the ECO's legalization
-moved or removed, so it cannot single out the macros. The row stands under a key of the
+moved or removed, so it cannot single out the macros; on r33, an `except`
+meant to leave only the macros' names matched nothing (record r34). The row stands under a key of the
 project's own, since sign-off's frozen check passes and notes that nothing
 fails under a row keyed to it. The stage runs at `NUM_CORES` threads. A net keeps its wires when
 it joins the same pins and every Via1 landing on a changed pin still lies on
