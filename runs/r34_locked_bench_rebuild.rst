@@ -127,7 +127,11 @@ key. The repair rounds ran from round 1:
      useful skew 2 buffers; weak drivers 1 buffered; passes -0.032, -0.025, -0.025, -0.025 ns,
      hold +0.020 ns
    round 4 input kit_eco_repair3.odb: setup -0.018 hold +0.017 slew 0 cap 0 fanout 1 antenna 0
-     no skew, no weak driver; repair_timing ran (no stop); pass 1 -0.018 ns, hold +0.020 ns
+     no skew, no weak driver; repair_timing ran (no stop); passes -0.018 ns, hold +0.020 ns
+   round 5 input kit_eco_repair4.odb: setup -0.018 hold +0.020 slew 0 cap 0 fanout 0 antenna 0
+     passes -0.018 ns
+   round 6 input kit_eco_repair5.odb: setup -0.018 hold +0.020, all else 0
+   kit_eco_repair.sh: 5 rounds done; kit_eco_repair5.odb is the result   (kit_eco_repair 12,663 s)
 
 Round 1 took 62 minutes, rounds 2 and 3 41 and 44 minutes, with the two
 sign-off runs beside them. Against r33's rounds (-0.872, -0.371, -0.266 ns at
@@ -141,7 +145,7 @@ What is left at round 4's input, slow corner on the updated rules:
 .. code-block:: text
 
    u_drain.g_entry[7].u_gate.u_cell/GATE   -0.018 ns   a clock gate's enable (3 endpoints, TNS -0.018 ns)
-   fanout75081/X                           fanout 9 of 8
+   fanout75081/X                           fanout 9 of 8 (mended in round 4)
 
 The useful skew leaves clock gates out, and the hold stage's clock-pin
 buffers serve registers only, so the enable can be mended only on its data
@@ -151,10 +155,11 @@ were registers (``lookup_part_out_q``), which the hold stage mended; the
 clock-gate enables there had been mended in its probe round (weak drivers
 and passes).
 
-The run was still in its rounds (round 4 of up to five) when this record
-was written; it is not finished, and no database of it is signed off. The
-hold stage comes after the rounds, so with the gate miss its result would
-not meet setup as it stands.
+The repair stage ran to its end unattended, with no stop: five rounds,
+-0.018 ns left at the clock gate's enable. The hold stage had begun its
+extraction when the run was stopped by hand to land this work; the hold
+stage serves registers only, so its result would not have met setup. No
+database of the rebuild is finished or signed off.
 
 The tool row on the frozen check
 --------------------------------
@@ -180,7 +185,7 @@ Open
 
 * ``kit_eco_rebuild``: r33's database stands as the signed-off ECO; a
   database that ``make kit-eco`` builds unattended needs the enable of a
-  clock gate (and the one fanout net) mended in the rounds, then a run from
+  clock gate mended in the rounds, then a run from
   round 1 (about 4 hours at 8 threads here) and a sign-off run (about 2
   hours).
 * The useful skew's hold bound takes an input whose setup and hold slack

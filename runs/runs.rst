@@ -340,9 +340,9 @@ r34_locked_bench_rebuild).
 passed, DRC 7,026 s (record r34_locked_bench_rebuild).
 (48) ``make kit-eco`` in its own folder from r32's kept swaps and routing,
 with the rounds' two session stops mended; -0.872, -0.341, -0.192 and
--0.018 ns at the inputs of rounds 1 to 4; the last miss is a clock gate's
-enable. Still in its rounds when recorded, no database (record
-r34_locked_bench_rebuild).
+-0.018 ns at the inputs of rounds 1 to 4, -0.018 ns after five rounds; the
+last miss is a clock gate's enable. Stopped in the hold stage, no database
+(record r34_locked_bench_rebuild).
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the

@@ -119,9 +119,9 @@ cause.
   -0.872, -0.341, -0.192 and -0.018 ns at the inputs of rounds 1 to 4, hold
   +0.017 ns at round 4's. Its last miss is a clock gate's enable
   (`u_drain.g_entry[7].u_gate`), which neither the useful skew nor the hold
-  stage's clock-pin buffers take, and one net stays over the fanout limit
-  (`fanout75081`, 9 of 8); round 4's passes gained nothing. That run was
-  still in its rounds when the record was written, so no database of it is
+  stage's clock-pin buffers take; rounds 4 and 5 gained nothing, and the
+  repair stage ended after five rounds at -0.018 ns with no stop (12,663 s).
+  The run was stopped in the hold stage's extraction, so no database of it is
   finished or signed off, and r33's stands. The setup margin at sign-off is
   7 ps.
 * **Weaknesses of the ECO rounds:** the useful skew's hold bound takes an
