@@ -126,7 +126,7 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
 	$(call stage,cts,$< flow/cts.tcl $(COMMON),$(OPENROAD) flow/cts.tcl)
 
 $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_cts.odb FORCE
-	$(call stage,global_route,$< flow/global_route.tcl $(COMMON),$(OPENROAD) flow/global_route.tcl)
+	$(call stage,global_route,$< flow/global_route.tcl flow/macro_diodes.tcl $(COMMON),$(OPENROAD) flow/global_route.tcl)
 
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
 	$(call stage,detail_route,$< flow/detail_route.tcl $(COMMON),$(OPENROAD) flow/detail_route.tcl)
@@ -160,8 +160,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE
 SIGNOFF_ARGS ?= --record
 SIGNOFF_WSB_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_ECO_ARGS ?= $(SIGNOFF_ARGS)
-WSB_OWN_CHECKS := report-final check-final clock-report scan-sim-final xprop-sim
-ECO_OWN_CHECKS := check-banned check-frozen-layout kit-eco-report
+WSB_OWN_CHECKS := report-final check-final clock-report scan-sim-final xprop-sim antenna-strict
+ECO_OWN_CHECKS := check-banned check-frozen-layout kit-eco-report antenna-strict-eco
 
 signoff:
 	@rm -f build/signoff_wsb.status build/signoff_wsb_eco.status
@@ -188,6 +188,21 @@ signoff-wsb: $(FLOW_DIR)/final.gds $(TB_NEXT)
 
 signoff-eco: $(ECO_DIR)/final.gds $(TB_NEXT)
 	$(call signoff_half,wsb_eco,-D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D kit=$(KIT_DIR) $(SIGNOFF_ECO_ARGS),$(ECO_OWN_CHECKS))
+
+# ANTENNAS IN THE GDS
+# Sign-off's antenna check and the kit's deck both pass a gate whose diode or driver joins it
+# only through a higher metal, and OpenROAD's checks do not see the metal and gates inside the
+# SRAMs. scripts/antenna_strict.sh runs a stricter run-time copy of the kit's deck on the
+# whole GDS (about half an hour); scripts/antenna_strict_negative.sh shows it failing.
+.PHONY: antenna-strict antenna-strict-eco antenna-strict-negative
+antenna-strict: $(FLOW_DIR)/final.gds
+	scripts/antenna_strict.sh $< wsb build/antenna_strict/wsb
+
+antenna-strict-eco: $(ECO_DIR)/final.gds
+	scripts/antenna_strict.sh $< wsb build/antenna_strict/wsb_eco
+
+antenna-strict-negative:
+	scripts/antenna_strict_negative.sh build/antenna_strict/negative
 
 report-final: $(FLOW_DIR)/routed.png
 

@@ -6,6 +6,13 @@ set ::MODE flow
 load_built_stage $flow_dir/6_cts.odb
 set_dont_use $dont_use_cells
 
+# DIODES AT THE MACROS (flow/macro_diodes.tcl), legalized with the rest of the placement.
+source flow/macro_diodes.tcl
+insert_macro_diodes
+detailed_placement
+check_placement -verbose
+global_connect
+
 # GLOBAL ROUTING
 # Metal2 and Metal3 keep room for pin access and the detailed router's detours; Metal4 and
 # Metal5 are nearly free. Metal1 carries the rails and cell pins only.

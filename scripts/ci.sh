@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: sign-off function checks, bridge, SPEF-scale and sign-off summary unit tests, flow through placement, early sign-off, floorplan.
+# Landing checks: sign-off function checks, bridge, SPEF-scale and sign-off summary unit tests, flow through placement, early sign-off, floorplan, and the strict antenna check's negative test.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -59,6 +59,10 @@ make xprop-sim > build/ci/xprop_sim.log 2>&1
 record xprop_sim $?
 make xprop-sim-negative > build/ci/xprop_sim_negative.log 2>&1
 record xprop_sim_negative $?
+
+# STRICT ANTENNA CHECK ON SMALL LAYOUTS
+make antenna-strict-negative > build/ci/antenna_strict_negative.log 2>&1
+record antenna_strict_negative $?
 
 # EARLY SIGNOFF
 signoff run signoff/wsb.toml --early build/flow/5_place.odb --out build/signoff/ci_early \
