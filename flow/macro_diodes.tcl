@@ -1,13 +1,13 @@
 # ANTENNA DIODES AT THE MACROS
 # check_antennas and repair_antennas judge a macro pin by the antenna figures of its LEF, which
-# leave out part of the SRAM's own wire behind the pin, and the layout rule deck judges the
-# whole GDS, the macros' metal and gates included. A net into an SRAM input can therefore pass
-# check_antennas and still break the rule in the GDS (up to 276 against 200 on Metal2, seen
-# with the stricter deck of flow/antenna_strict.sh). A net that an SRAM output drives has the
-# SRAM's driver only from the layer of the SRAM's own wire, so its gates are not protected on
-# the layers below. So that the protection does not depend on the route:
+# leave out part of the SRAM's own wire behind the pin (up to 41% of the limit), while the
+# layout rule deck judges the whole GDS, the macros' metal and gates included. A net that an
+# SRAM output drives has the SRAM's driver only from the layer of the SRAM's own wire, so its
+# gates are not protected on the layers below. So that the protection does not depend on the
+# route (make antenna-strict measures it on the GDS, scripts/antenna_strict.sh):
 #   - each SRAM input pin whose net is not driven by a tie cell gets an sg13g2_antennanp in
-#     the first row beyond the macro's pin-edge halo, below the pin;
+#     the first row beyond the macro's pin-edge halo, below the pin (a tie cell's own
+#     diffusion joins its net on Metal1);
 #   - each gate that an SRAM output drives gets an sg13g2_antennanp beside its cell.
 # The diodes are placed roughly here and legalized by the detailed placement that follows.
 # Names: macro_diode_in_N (SRAM inputs) and macro_diode_out_N (gates driven by an SRAM).
