@@ -765,8 +765,11 @@ set eco_hold_setup_reserve 0.3
 # more than the setup slack of the paths that it launches and the hold slack at its inputs
 # allow, each less a margin. The new nets are a few microns long, so their estimates stand
 # for their wires, and the leaf net keeps its route to the same place. Port registers,
-# which sign-off holds within 0.5 ns of their clock's mean, and clock gates, whose whole
-# branch would move, are left.
+# which sign-off holds within 0.5 ns of their clock's mean, are left. A clock gate whose
+# enable is under the margin is clocked later in the same way, and its whole branch with it:
+# the room is then bounded by the launch and hold slack of every register and SRAM port that
+# the branch clocks, and by the gate's own inputs (clock_gate_branch, below); a branch that
+# reaches a port register or a cell of another kind is left.
 set skew_cell sg13g2_buf_4
 set skew_step 0.13          ;# ns, a buf_4 on a net of a few microns at the slow corner
 set skew_launch_margin 0.10 ;# ns of setup kept on the paths that the later clock launches
@@ -776,6 +779,70 @@ proc pin_slack {pin kind} {
   set value [get_property $pin $kind]
   if {![string is double -strict $value] || abs($value) > 1e3} { return 1e3 }
   return $value
+}
+# The registers and SRAMs that a clock gate's branch clocks, through the tree's buffers and
+# inverters and through further clock gates, as a list of {odb-instance clock-pin-name}; an
+# error names a cell of another kind.
+proc clock_gate_branch {gate} {
+  set found {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock]} {
+        lappend found [list $inst $pin]
+      } elseif {[regexp {^sg13g2_s?df} $master] && $pin eq "CLK"} {
+        lappend found [list $inst $pin]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend pending [$out getNet] }
+        }
+      } elseif {[regexp {^sg13g2_s?lgcp} $master] && $pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[string match "*antenna*" $master]} {
+        continue
+      } else {
+        error "[$inst getName]/$pin ($master) on the branch of [$gate getName]"
+      }
+    }
+  }
+  return $found
+}
+# Launch and hold bounds of one clocked cell ({odb-instance clock-pin-name}), as {launch
+# hold hold-pin}: an SRAM port counts the pins of its port only. An input whose short paths
+# the hold repair can delay without taking its setup under the repair's reserve does not
+# bound the skew: after a skew of d and the repair, its setup slack is at least its setup
+# plus hold slack less the hold margin.
+proc clocked_bounds {inst clock_name} {
+  global skew_hold_margin eco_hold_setup_reserve
+  set cell [sta::find_instance [$inst getName]]
+  if {$cell eq "NULL" || $cell eq ""} { error "no timer instance for [$inst getName]" }
+  set port [expr {[[$inst getMaster] isBlock] ? [string index $clock_name 0] : "-"}]
+  set launch 1e3
+  set hold 1e3
+  set hold_pin -
+  foreach pin [get_pins -of_objects $cell] {
+    set own [pin_own_name $pin]
+    # A clock gate's GCLK is its branch's clock, which launches nothing.
+    if {$own eq $clock_name || $own eq "GCLK"} continue
+    if {$port ne "-" && [string index $own 0] ne $port} continue
+    switch [get_property $pin direction] {
+      output { set launch [expr {min($launch, [pin_slack $pin slack_max])}] }
+      input  {
+        set pin_hold [pin_slack $pin slack_min]
+        if {[pin_slack $pin slack_max] + $pin_hold >= $skew_hold_margin + $eco_hold_setup_reserve} continue
+        if {$pin_hold < $hold} { set hold $pin_hold; set hold_pin "[$inst getName]/$own" }
+      }
+    }
+  }
+  return [list $launch $hold $hold_pin]
 }
 set port_register_set [dict create]
 foreach clock {clk_core clk_fmt} {
@@ -804,6 +871,8 @@ foreach item $skew_ends {
     set key [list $full [string index [pin_own_name $pin] 0]]
   } elseif {[regexp {^sg13g2_s?df} $master] && ![dict exists $port_register_set [get_name $cell]]} {
     set key [list $full -]
+  } elseif {[regexp {^sg13g2_s?lgcp} $master] && [pin_own_name $pin] eq "GATE"} {
+    set key [list $full gate]
   } else {
     incr skew_left
     continue
@@ -813,30 +882,51 @@ foreach item $skew_ends {
 }
 set skew_buffers 0
 set skew_pins 0
+# Cells whose clock this round already moves, by their own pin or by their gate's: a cell
+# takes one skew a round, since each bound was read before any.
+set skew_moved [dict create]
 dict for {key need} $skew_need {
   lassign $key full port
   set cell [get_cells $full]
   set inst [sta::sta_to_db_inst $cell]
-  set clock_name [expr {$port eq "-" ? "CLK" : "${port}_CLK"}]
+  set clock_name [expr {$port in {- gate} ? "CLK" : "${port}_CLK"}]
+  if {[dict exists $skew_moved [$inst getName]/$clock_name]} {
+    puts "kit ECO repair: useful skew: $full left, its clock already moves in this round"
+    continue
+  }
   set clock_pin ""
-  set launch 1e3
-  set hold 1e3
-  set hold_pin -
   foreach pin [get_pins -of_objects $cell] {
-    set own [pin_own_name $pin]
-    if {$own eq $clock_name} { set clock_pin $pin; continue }
-    if {$port ne "-" && [string index $own 0] ne $port} continue
-    switch [get_property $pin direction] {
-      output { set launch [expr {min($launch, [pin_slack $pin slack_max])}] }
-      input  {
-        # An input whose short paths the hold repair can delay without taking its setup
-        # under the repair's reserve does not bound the skew: after a skew of d and the
-        # repair, its setup slack is at least its setup plus hold slack less the hold margin.
-        set pin_hold [pin_slack $pin slack_min]
-        if {[pin_slack $pin slack_max] + $pin_hold >= $skew_hold_margin + $eco_hold_setup_reserve} continue
-        if {$pin_hold < $hold} { set hold $pin_hold; set hold_pin $own }
-      }
+    if {[pin_own_name $pin] eq $clock_name} { set clock_pin $pin }
+  }
+  lassign [clocked_bounds $inst $clock_name] launch hold hold_pin
+  if {$port eq "gate"} {
+    # The gate's own inputs bound the hold; the branch's cells bound launch and hold.
+    if {[catch {clock_gate_branch $inst} branch]} {
+      puts "kit ECO repair: useful skew: $full left, its branch reaches $branch"
+      continue
     }
+    set at_port {}
+    foreach entry $branch {
+      lassign $entry sink sink_clock
+      if {[dict exists $port_register_set [$sink getName]]} { lappend at_port [$sink getName] }
+      lassign [clocked_bounds $sink $sink_clock] sink_launch sink_hold sink_hold_pin
+      set launch [expr {min($launch, $sink_launch)}]
+      if {$sink_hold < $hold} { set hold $sink_hold; set hold_pin $sink_hold_pin }
+    }
+    if {[llength $at_port]} {
+      puts "kit ECO repair: useful skew: $full left, its branch clocks port registers ([lindex $at_port 0] and [expr {[llength $at_port] - 1}] more)"
+      continue
+    }
+    set moved {}
+    foreach entry $branch {
+      set sink_key [[lindex $entry 0] getName]/[lindex $entry 1]
+      if {[dict exists $skew_moved $sink_key]} { lappend moved $sink_key }
+    }
+    if {[llength $moved]} {
+      puts "kit ECO repair: useful skew: $full left, its branch holds [lindex $moved 0], whose clock already moves in this round"
+      continue
+    }
+    puts "kit ECO repair: useful skew: $full clocks [llength $branch] registers and SRAM ports"
   }
   if {$clock_pin eq ""} {
     puts "kit ECO repair: useful skew: no pin $clock_name on $full; left"
@@ -870,11 +960,15 @@ dict for {key need} $skew_need {
     [[$inst findITerm $clock_name] getNet] setSigType CLOCK
     incr skew_buffers
   }
+  dict set skew_moved [$inst getName]/$clock_name 1
+  if {$port eq "gate"} {
+    foreach entry $branch { dict set skew_moved [[lindex $entry 0] getName]/[lindex $entry 1] 1 }
+  }
   incr skew_pins
   puts [format "kit ECO repair: useful skew: %s %s needs %.3f ns, launch slack %.3f, hold slack %.3f (%s); %d %s" \
     $full $clock_name $need $launch $hold $hold_pin $count $skew_cell]
 }
-puts "kit ECO repair: useful skew: $skew_buffers buffers on $skew_pins clock pins; $skew_left endpoints under the margin at clock gates, port registers or other cells left"
+puts "kit ECO repair: useful skew: $skew_buffers buffers on $skew_pins clock pins; $skew_left endpoints under the margin at port registers or other cells left"
 if {$skew_buffers} {
   kit_reread_extraction
   kit_timing_summary "kit ECO repair $eco_tag after useful skew, unchanged nets extracted" {slow fast}
