@@ -26,6 +26,8 @@ out=$3
 fail() { echo "antenna-strict: FAIL: $*" | tee -a "$out/summary.txt"; exit 1; }
 
 mkdir -p "$out"
+# klayout reads relative paths from the input layout's folder, so all paths are made absolute.
+out=$(cd "$out" && pwd)
 : > "$out/summary.txt"
 command -v klayout >/dev/null || fail "klayout is not on PATH"
 command -v python3 >/dev/null || fail "python3 is not on PATH"
@@ -33,6 +35,7 @@ command -v python3 >/dev/null || fail "python3 is not on PATH"
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$deck_dir/antenna.drc" ] || fail "no $deck_dir/antenna.drc"
 [ -f "$gds" ] || fail "no $gds"
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 
 # Each change must match where the kit's deck has it, or the copy would not be the stricter
 # check that this script describes.

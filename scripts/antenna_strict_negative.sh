@@ -8,6 +8,7 @@ set -uo pipefail
 out=${1:?usage: $0 OUTDIR}
 rm -rf "$out"
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 "${PYTHON_EXE:?PYTHON_EXE is not set}" scripts/antenna_test_layouts.py "$out/gds" || exit 1
 status=0
 expect() {
