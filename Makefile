@@ -134,7 +134,7 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
 # Post-route repair on extracted parasitics, with only the touched nets rerouted, in rounds
 # that each start from a fresh extraction (flow/eco.sh).
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb FORCE
-	$(call stage,eco,$< flow/eco.sh flow/eco_extract.tcl flow/spef_scale.tcl flow/eco.tcl $(COMMON),flow/eco.sh)
+	$(call stage,eco,$< flow/eco.sh flow/eco_extract.tcl flow/spef_scale.tcl flow/eco.tcl flow/sdc_parasitics.tcl $(COMMON),flow/eco.sh)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_eco.odb FORCE
 	$(call stage,finish,$< flow/finish.tcl $(COMMON),$(OPENROAD) flow/finish.tcl)
@@ -207,7 +207,7 @@ antenna-strict-negative:
 report-final: $(FLOW_DIR)/routed.png
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.gds FORCE
-	$(call stage,report_final,$< $(FLOW_DIR)/final.odb flow/report_final.tcl flow/draw_layout.py $(COMMON), \
+	$(call stage,report_final,$< $(FLOW_DIR)/final.odb flow/report_final.tcl flow/sdc_parasitics.tcl flow/draw_layout.py $(COMMON), \
 	  $(OPENROAD) flow/report_final.tcl && \
 	  $(PYTHON_EXE) flow/draw_layout.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@)
 

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/util.tcl
+source flow/sdc_parasitics.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 # POST-ROUTE REPAIR
@@ -37,6 +38,7 @@ set block [ord::get_db_block]
 # the unchanged nets (on r17 final: -1.169 ns estimated, -0.691 ns after reading them).
 estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+read_sdc_on_parasitics
 puts "ECO before: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
 
 # What each instance is and where it stands, and which pins each net joins.

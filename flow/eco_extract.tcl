@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/util.tcl
+source flow/sdc_parasitics.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 # EXTRACTION FOR THE POST-ROUTE REPAIR
@@ -25,6 +26,7 @@ check_spef_scale ${spef}_nominal.spef ${spef}_slow.spef 1.12
 check_spef_scale ${spef}_nominal.spef ${spef}_fast.spef 0.88
 file delete ${spef}_nominal.spef
 foreach corner {slow fast} { read_spef -corner $corner ${spef}_$corner.spef }
+read_sdc_on_parasitics
 puts "extracted [file tail $database]: setup WNS [format %.3f [sta::worst_slack -max]] TNS [format %.3f [sta::total_negative_slack -max]] hold WNS [format %.3f [sta::worst_slack -min]]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${spef}_electrical.rpt
 

@@ -5,7 +5,7 @@ export ECO_DIR ?= build/eco
 export KIT_DIR ?= build/kit
 KIT_FILES = $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/dont_use.txt $(KIT_DIR)/rcx/IHP_rcx_patterns.rules \
             $(wildcard $(KIT_DIR)/setRC.tcl)
-KIT_COMMON = $(COMMON) flow/kit.tcl flow/spef_scale.tcl $(KIT_FILES)
+KIT_COMMON = $(COMMON) flow/kit.tcl flow/spef_scale.tcl flow/sdc_parasitics.tcl $(KIT_FILES)
 KIT_OPENROAD = THREADS=$(NUM_CORES) $(OPENROAD)
 # The frozen design is built first: its GDS is a prerequisite, and its stages are kept by
 # the contents of their inputs, so that a built frozen design is only checked. A database of

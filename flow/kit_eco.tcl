@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/util.tcl
+source flow/sdc_parasitics.tcl
 source flow/kit.tcl
 
 set eco_slew_margin 10
@@ -382,6 +383,7 @@ foreach corner {slow fast} {
   puts [exec python3 flow/spef_drop_nets.py $eco_dir/frozen_$corner.spef $changed_list $copy]
   read_spef -corner $corner $copy
 }
+read_sdc_on_parasitics
 kit_timing_summary "kit ECO before repair, $changed changed nets estimated, the others extracted" {slow fast}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_repair_tns -verbose

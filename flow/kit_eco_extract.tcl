@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/util.tcl
+source flow/sdc_parasitics.tcl
 source flow/kit.tcl
 
 # EXTRACTION WITH THE UPDATED KIT
@@ -29,6 +30,7 @@ source flow/spef_scale.tcl
 check_spef_scale ${spef}_typ.spef ${spef}_slow.spef 1.12
 check_spef_scale ${spef}_typ.spef ${spef}_fast.spef 0.88
 foreach corner $corners { read_spef -corner $corner ${spef}_$corner.spef }
+read_sdc_on_parasitics
 kit_timing_summary "extracted [file tail $database] with [file tail [file dirname [file dirname $rules]]]/[file tail $rules]" $corners
 
 # ROUND STATE

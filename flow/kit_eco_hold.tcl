@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/util.tcl
+source flow/sdc_parasitics.tcl
 source flow/kit.tcl
 
 # HOLD MARGIN AFTER THE REPAIR ROUNDS
@@ -32,6 +33,7 @@ set_dont_use [concat $dont_use_cells $banned_cells]
 set block [ord::get_db_block]
 if {[banned_counts input] > 0} { error "kit ECO hold: banned cells in $eco_in" }
 foreach corner {slow fast} { read_spef -corner $corner ${eco_spef}_$corner.spef }
+read_sdc_on_parasitics
 kit_timing_summary "kit ECO hold stage input" {slow fast}
 
 set pins [dict create]
@@ -136,6 +138,7 @@ proc kit_hold_retime {label} {
     puts [exec python3 flow/spef_drop_nets.py ${eco_spef}_$corner.spef $list $copy]
     read_spef -corner $corner $copy
   }
+  read_sdc_on_parasitics
   kit_timing_summary "kit ECO hold stage $label, [llength $changed] changed nets estimated" {slow fast}
 }
 if {[llength $skews]} {
@@ -195,6 +198,7 @@ if {$added} {
     puts [exec python3 flow/spef_drop_nets.py ${eco_spef}_$corner.spef $list $copy]
     read_spef -corner $corner $copy
   }
+  read_sdc_on_parasitics
   kit_timing_summary "kit ECO hold stage after $added delay cells, [llength $changed] changed nets estimated" {slow fast}
   dict for {name slack} $pins {
     puts [format "kit ECO hold: %s now hold %.4f ns, setup %.3f ns (worst corners)" $name \

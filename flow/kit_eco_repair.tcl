@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/util.tcl
+source flow/sdc_parasitics.tcl
 source flow/kit.tcl
 source flow/kit_eco_clock.tcl
 
@@ -99,6 +100,7 @@ proc kit_reread_extraction {} {
     puts [exec python3 flow/spef_drop_nets.py ${eco_spef}_$corner.spef $list $copy]
     read_spef -corner $corner $copy
   }
+  read_sdc_on_parasitics
   puts "kit ECO repair: extraction read again; [llength $changed] changed nets on their estimates"
 }
 

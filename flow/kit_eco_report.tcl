@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/util.tcl
+source flow/sdc_parasitics.tcl
 source flow/kit.tcl
 
 # Timing of one mode on the extracted SPEF of flow/kit_eco_extract.tcl, at every corner that
@@ -11,6 +12,7 @@ set ::MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set ::clock_tree_built 1
 kit_load $database $corners
 foreach corner $corners { read_spef -corner $corner ${spef}_$corner.spef }
+read_sdc_on_parasitics
 
 kit_timing_summary "[file tail $database] $::MODE" $corners
 report_check_types -max_slew -max_capacitance -violators > ${spef}_${::MODE}_electrical.rpt

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/util.tcl
+source flow/sdc_parasitics.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 # The slow corner alone, on parasitics extracted from the routed wires. The kit's extraction
@@ -12,6 +13,7 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $flow_dir/final_report.spef
 read_spef $flow_dir/final_report.spef
+read_sdc_on_parasitics
 
 set report [open $flow_dir/final_summary.rpt w]
 puts $report "slow corner, extracted parasitics times 1.12, propagated clocks, functional mode"
