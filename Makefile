@@ -42,7 +42,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan pdn global-place place reports ci-flow check-floorplan \
-        check-floorplan-negative ci model bench cts global-route route eco finish FORCE
+        check-floorplan-negative ci model bench cts global-route route eco antenna-eco finish FORCE
 all: place
 
 # SYNTHESIS
@@ -120,6 +120,7 @@ cts: $(FLOW_DIR)/6_cts.odb
 global-route: $(FLOW_DIR)/7_global_route.odb
 route: $(FLOW_DIR)/8_route.odb
 eco: $(FLOW_DIR)/9_eco.odb
+antenna-eco: $(FLOW_DIR)/9_antenna.odb
 finish: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb FORCE
@@ -136,7 +137,12 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_global_route.odb FORCE
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/8_route.odb FORCE
 	$(call stage,eco,$< flow/eco.sh flow/eco_extract.tcl flow/spef_scale.tcl flow/eco.tcl flow/sdc_parasitics.tcl $(COMMON),flow/eco.sh)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_eco.odb FORCE
+# Antenna margin on the routed design (flow/antenna_eco.tcl): a diode beside each gate within
+# a tenth of its antenna limit, and those nets routed again.
+$(FLOW_DIR)/9_antenna.odb: $(FLOW_DIR)/9_eco.odb FORCE
+	$(call stage,antenna_eco,$< flow/antenna_eco.tcl $(COMMON),$(OPENROAD) flow/antenna_eco.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_antenna.odb FORCE
 	$(call stage,finish,$< flow/finish.tcl $(COMMON),$(OPENROAD) flow/finish.tcl)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb FORCE

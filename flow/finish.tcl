@@ -3,7 +3,7 @@ source flow/util.tcl
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 set ::MODE flow
-load_built_stage $flow_dir/9_eco.odb
+load_built_stage $flow_dir/9_antenna.odb
 set block [ord::get_db_block]
 
 # FILL
