@@ -478,8 +478,11 @@ sign-off run that has not been made yet.
        r33, its kit-update ECO, gives SIGNOFF PASS wsb_eco (record
        r34_locked_bench_rebuild); the views of both were built by ``make
        views-flow`` and ``make views-eco`` and passed their check, and the
-       integration notes are r32's and r33's
-     - run and passed
+       integration notes are r32's and r33's. r35, which adds antenna
+       diodes to r32, replaces it as the frozen design and gives SIGNOFF
+       PASS wsb, and its views passed their check (record
+       r35_antenna_diodes); its kit-update ECO is not built yet
+     - run; the frozen design passed, the ECO of r35 is open
    * - F1
      - Sixteen zones, one in each group at a low member (zone 48 in group
        3), fail every check at a latency of 4 ``clk_fmt`` cycles, and zone

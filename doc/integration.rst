@@ -18,6 +18,16 @@ final database and views unless another run is named. The sign-off figures of
 r32 are kept in ``runs/signoff.csv`` and in the README (section Targets and
 results) and are not repeated here.
 
+The frozen design is now r35, which r32's figures below do not describe in
+full. r35 has r32's RTL, outline, pins, macro placement and power grid, and
+adds antenna diodes (at the SRAM inputs, at the gates that SRAM outputs
+drive, and on nets routed near their antenna limit) and its own post-route
+repair. Its views were written by ``make views-flow`` at commit 73f3eb9 and
+passed the views check (``fmt_chk_ready`` clock-to-output 1.444, 2.242 and
+3.682 ns at the fast, typical and slow corners, against r32's 1.377, 2.131
+and 3.474 ns); the other figures of these notes have not been measured on
+r35's views. Its sign-off figures are in ``runs/signoff.csv`` and the README.
+
 Port timing
 -----------
 

@@ -177,6 +177,12 @@ r34    ef48abe   kit-update    -0.018 ns    -0.018 ns    +0.017       n/a       
                  r32,          input)                    input)
                  rebuild
                  (48)
+r35    5e720ab   post-route    +0.116 ns    0.000 ns     +0.020       0         0     not reported
+                 repair        (extracted)               (extracted)
+                 (49)
+r35    73f3eb9   sign-off      +0.1183 ns   0.000 ns     +0.0200      0         0     2.34 mm2
+                 (whole)                                 (fast)                       routed
+                 (50)
 =====  ========  ============  ===========  ===========  ===========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -343,6 +349,16 @@ with the rounds' two session stops mended; -0.872, -0.341, -0.192 and
 -0.018 ns at the inputs of rounds 1 to 4, -0.018 ns after five rounds; the
 last miss is a clock gate's enable. Stopped in the hold stage, no database
 (record r34_locked_bench_rebuild).
+(49) r35: the frozen RTL built from an empty folder with antenna diodes at
+the SRAM inputs and at the gates that SRAM outputs drive (990, before global
+routing) and the SDC read again after each extracted SPEF; -0.081, +0.108
+and +0.116 ns setup and -0.323, -0.007 and -0.009 ns hold at the inputs of
+rounds 1 to 3, met at round 4's. The antenna margin stage then added 312
+diodes (record r35_antenna_diodes).
+(50) ``make signoff-wsb``: SIGNOFF PASS wsb, 30 checks passed, DRC 5,785 s
+beside other runs; the strict antenna check of the GDS found no marker. An
+earlier sign-off of the same build, whose rounds read the SDC only at load,
+failed hold by -0.0026 ns on a port path (record r35_antenna_diodes).
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the
@@ -429,8 +445,12 @@ The records:
 * r34_locked_bench_rebuild.rst: both halves signed off with the locked
   testbench's finder tests, the rounds' two session stops and their mends,
   and an unattended rebuild of the kit-update ECO.
+* r35_antenna_diodes.rst: the frozen design with antenna diodes at the
+  SRAMs and a routed antenna margin, the strict antenna check of its GDS, the
+  port budgets' reference register in the post-route rounds, and its
+  sign-off.
 
-The picture placed.png is the placed design of r10, and routed.png the GDS of r32, the
+The picture placed.png is the placed design of r10, and routed.png the GDS of r35, the
 frozen design on the 2,730 x 2,100 um outline.
 
 Sign-off history up to the 2,730 um outline

@@ -3,19 +3,19 @@ wsb,bench_admit_interval,2
 wsb,bench_admit_latency,5
 wsb,bench_drain_interval,2
 wsb,bench_retire_interval,2
-wsb,cell_area_um2,2.33093e+06
+wsb,cell_area_um2,2.33984e+06
 wsb,core_area_um2,5.61505e+06
 wsb,die_area_um2,5.733e+06
-wsb,excepted_endpoints,12808
+wsb,excepted_endpoints,12792
 wsb,exceptions,12
-wsb,hold_slack_ns,0.021244
+wsb,hold_slack_ns,0.019994
 wsb,max_delays_ns,8
 wsb,period_ns,8.474
-wsb,power_mw,118.105
-wsb,setup_slack_ns,0.073867
+wsb,power_mw,118.208
+wsb,setup_slack_ns,0.11825
 wsb,synth_cells,155816
-wsb,timed_endpoints,89394
-wsb,wire_length_um,9.02468e+06
+wsb,timed_endpoints,89386
+wsb,wire_length_um,9.0384e+06
 wsb_eco,bench_admit_interval,2
 wsb_eco,bench_admit_latency,5
 wsb_eco,bench_drain_interval,2

@@ -11,138 +11,124 @@ clock and a 90 MHz formatter clock. The RTL is frozen at commit 39da2f8, and
 the kit update that follows sign-off is taken by an ECO on the routed
 database.
 
-![routed GDS of run r32, the frozen design on the 2,730 x 2,100 um outline](runs/routed.png)
+![routed GDS of run r35, the frozen design on the 2,730 x 2,100 um outline](runs/routed.png)
 
 ## Signed off
 
-Both halves are signed off at commit 0583619 and later with the locked
-testbench, whose `test=order` checks the refill finder's member pointers and
-whose `test=refill` is the finder case (run as `+test=order,refill`).
-
-The frozen design is run r32 (record `runs/r32_refill_finder.rst`): the RTL of
-39da2f8, whose refill finder has a member pointer in each group, on the 2,730
-x 2,100 um outline, built by the flow of commit 4029d28 (frozen stages as r30
-and r31). At ef48abe every frozen stage's inputs hash as they did (`make kit-eco` printed each frozen stage kept), so `make`
-keeps that database. The kit-update ECO of r32 is run r33 (record
-`runs/r33_kit_eco_skew.rst`); its database was built in steps that `make
-kit-eco` does not repeat unattended (section Open items). Both sign-off runs
-of this testbench are in record `runs/r34_locked_bench_rebuild.rst`.
+The frozen design is run r35 (record `runs/r35_antenna_diodes.rst`): the RTL
+of 39da2f8 on the 2,730 x 2,100 um outline, built from an empty build folder
+by the flow of commit 73f3eb9. It differs from r32, the frozen design before
+it, by antenna diodes: one below each SRAM input that no tie cell drives and
+one beside each gate that an SRAM output drives, placed before global routing
+(`flow/macro_diodes.tcl`), and one beside each standard-cell gate of every
+net that the routed design leaves within 10% of its antenna limit
+(`flow/antenna_eco.tcl`); and its post-route rounds read the SDC again after
+the extracted SPEF. r32's GDS has four nets over the antenna limit that
+sign-off does not see (section Open items), so r32 and its kit-update ECO r33
+are replaced.
 
 | database | run | sign-off | result |
 |---|---|---|---|
-| frozen design (`wsb`) | r32, 4029d28; sign-off at 0583619 | `signoff run signoff/wsb.toml --record` | `SIGNOFF PASS wsb`: 30 checks passed (bench 16 of 16, coverage, mutants, gatesim 24 of 24, faults 2 of 2, DRC 3 of 3 with the kit's extra rules, LVS among them); not applicable: frozen, rebuilt, levels, record; the figures are in `runs/signoff.csv` |
-| kit-update ECO (`wsb_eco`) | r33, the ECO of r32 (rounds of cd2d42d and a1c628d, hold stage of 70a473d); sign-off with the configuration of 0583619 | `signoff run signoff/wsb_eco.toml --record` | `SIGNOFF PASS wsb_eco`: 30 checks passed (bench 16 of 16, coverage, mutants, gatesim 24 of 24, DRC 3 of 3 with the kit's extra rules, LVS, equivalence, frozen 8 of 8, slack 39 of 39 among them); not applicable: rebuilt, levels, faults (none listed for the ECO), record; the figures are in `runs/signoff.csv` |
+| frozen design (`wsb`) | r35, 73f3eb9 | `signoff run signoff/wsb.toml --record` | `SIGNOFF PASS wsb`: 30 checks passed (bench 16 of 16, coverage, mutants, gatesim 24 of 24, faults 2 of 2, slack 39 of 39, DRC 3 of 3 with the kit's extra rules, LVS among them); not applicable: frozen, rebuilt, levels, record; the figures are in `runs/signoff.csv` |
+| kit-update ECO (`wsb_eco`) | none of r35 | not run | not signed off: the ECO of r35 has not been built to its end (section Open items) |
 
-The own checks of `make signoff` on r32's final database pass except the
-clock report: utilization 54.0%, keep-out, pin sides, macro pin edges, routing
-layers, 8 scan chains flushed, four-state reset. On r33, `make check-banned`,
-`make check-frozen-layout` and `make kit-eco-report`'s timing pass, and its
-clock report does not (section Open items). The hand-off views of both
-databases (`make views`) were built and passed their check; neither database
-has changed since.
+The own checks of `make signoff` on r35's final database pass except the
+clock report: utilization 54.2%, keep-out, pin sides, macro pin edges,
+routing layers, 8 scan chains flushed, four-state reset, and the strict
+antenna check of the GDS (0 markers). The hand-off views of r35 (`make
+views-flow`) were built and passed their check; the figures of *Epsomite-WSB
+integration notes* are r32's views'.
 
-Release 1.1 is not named: the ECO database was built in steps that `make
-kit-eco` does not repeat unattended, and no `--release` run has been made on
-these databases. Release 1.0 (commit 7d139bf, outline 2,770 x 2,130.77 um)
-stays buildable from its commit. r31 (commit 17efa32, RTL 269840d) gave
-`SIGNOFF PASS wsb` in its `--record` and `--release` runs on the same outline
-before the finder was mended (record `runs/r31_release_build.rst`). The
-history of the databases is in `runs/runs.rst`.
+Release 1.1 is not named: no kit-update ECO of r35 is built or signed off,
+and no `--release` run has been made on r35. Release 1.0 (commit 7d139bf,
+outline 2,770 x 2,130.77 um) stays buildable from its commit. The history of
+the databases is in `runs/runs.rst`.
 
 ## Targets and results
 
 Sign-off figures are from the `--record` run of `signoff run
-signoff/wsb.toml` on r32's final database (RTL 39da2f8, commit 4029d28) with
-the configuration and locked testbench of commit 0583619, slow corner at 1.12
-times the extracted capacitance, fast corner at 0.88 times, 5% OCV. The
-kit-update ECO rows are from the `--record` run of `signoff run
-signoff/wsb_eco.toml` on r33, the ECO of r32 (record
-`runs/r33_kit_eco_skew.rst`), with the updated kit's extraction rules and the
-same configuration (record `runs/r34_locked_bench_rebuild.rst`).
+signoff/wsb.toml` on r35's final database (RTL 39da2f8, commit 73f3eb9), slow
+corner at 1.12 times the extracted capacitance, fast corner at 0.88 times, 5%
+OCV (record `runs/r35_antenna_diodes.rst`).
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| setup, functional mode | not negative at slow, typical and fast | slow +0.0739 ns (worst u_ingest.busy_zone[2] into u_slot_manager.busy_part_q[0][7]), typical +1.938 ns, fast +2.846 ns; met | sign-off of r32, 4029d28 |
-| setup, shift mode | not negative | slow +4.588 ns; met | sign-off of r32 |
-| hold, both modes | not negative at any corner | +0.0212 ns (fast corner, a zone head into u_verify.v4_discard[2]'s scan input), +0.043 ns typical, +0.062 ns slow; met | sign-off of r32 |
-| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner (19 of 19 items) | sign-off of r32 |
-| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 110.8 ps at typ; port skew 0.206 ns (clk_core) and 0.135 ns (clk_fmt) at slow; met | sign-off of r32 |
-| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.952 to 4.011 ns (spread 0.748 ns), not met; clk_fmt 1.306 to 1.643 ns (spread 0.200 ns), met; slow corner at 1.12 times the extracted capacitance. Kit-update ECO (r33, updated rules): clk_core 4.369 to 6.615 ns (spread 1.786 ns, the rounds' useful skew included), clk_fmt 2.485 to 2.996 ns (spread 0.250 ns), not met | `make clock-report` on r32; `make kit-eco-report` on r33 |
-| routing | no violation, no antenna fault | 0 router violations, antenna check passed, DRC clean (862 KLayout rules with the kit's extra rules, density not checked) | sign-off of r32 |
-| LVS, equivalence | match | LVS passes (SRAMs as black boxes, 312,467 instances compared); final netlist equal to the synthesized one and to the RTL | sign-off of r32 |
-| clock-domain crossings | every crossing through a listed scheme with a true reason | 8 of 8 items passed, the reset and check FIFO reasons as the RTL builds them | sign-off of r32 |
-| static IR drop | at most 3% per rail | VDD 0.111%, VSS 0.117% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r32 |
-| power | reported | 118.1 mW on the bench workload, typical corner | sign-off of r32 |
-| sustained admit, drain and retire intervals | at most 2.0 core cycles | 2.00 each | bench `test=workload`, sign-off of r32 |
-| admit latency | at most 7 core cycles | 5 | bench `test=workload`, sign-off of r32 |
-| bench | every run passes | 12 of 12 runs of the locked testbench pass, `+test=order,refill` among them; the netlists pass all 12 from four initial states (gatesim 24 of 24); the faults `finder_lowest_first` and `late_insert_compare` are caught | sign-off of r32 and of r33 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.53% (845 of 849), branches 98.44% (315 of 320), mutants 100% (30 of 30) and control mutants 100% (20 of 20) | sign-off of r32 |
-| outline | 1.3:1, 53% utilization | 2,730 x 2,100 um (5.733 mm2, within the limits' 5.732 to 5.734 mm2); 54.0% routed, within 51.5% to 54.5% | sign-off goals and `make check-final` on r32 |
-| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | (2,238.6, 1,638) to (2,730, 2,100) um, free of cells and rows, routing blockage in place | `make check-final` on r32 |
-| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r32 |
-| scan | 7 core chains and 1 formatter chain | 8 chains (2,545 to 2,546 and 458 flip-flops), all shifted back in order | `make check-final` and `make scan-sim-final` on r32 |
-| reset | no control output unknown after reset | met | `make xprop-sim` on r32 |
+| setup, functional mode | not negative at slow, typical and fast | slow +0.1183 ns (worst u_link_ram_0's B_DOUT[29] into u_slot_manager.link_b_q[0][29]), typical +1.882 ns, fast +2.840 ns; met | sign-off of r35, 73f3eb9 |
+| setup, shift mode | not negative | slow +5.067 ns; met | sign-off of r35 |
+| hold, both modes | not negative at any corner | +0.0200 ns (fast corner, a zone's discard flag into lookup_part_discard_q[1][28]'s scan input), +0.059 ns typical, +0.103 ns slow; met | sign-off of r35 |
+| slew, capacitance, fanout | Liberty and SDC limits, SRAM inputs included | met at every corner (19 of 19 items) | sign-off of r35 |
+| clocks | clock slew at most 150 ps, port registers within 0.5 ns of the mean | clock slew 110.3 ps at typ; port skew 0.287 ns (clk_core) and 0.143 ns (clk_fmt) at slow; met | sign-off of r35 |
+| clock trees (own target) | clk_core skew 0.30 ns and insertion 2.5 ns, clk_fmt skew 0.20 ns, slow corner | clk_core 2.865 to 4.060 ns (spread 0.893 ns), not met; clk_fmt 1.275 to 1.619 ns (spread 0.210 ns), not met; slow corner at 1.12 times the extracted capacitance | `make clock-report` on r35 |
+| routing | no violation, no antenna fault | 0 router violations, sign-off's antenna check passed, DRC clean (862 KLayout rules with the kit's extra rules, density not checked); the strict antenna check of the GDS, macros included, 0 markers | sign-off and `make antenna-strict` on r35 |
+| LVS, equivalence | match | LVS passes (SRAMs as black boxes, 313,115 instances compared); final netlist equal to the synthesized one and to the RTL | sign-off of r35 |
+| clock-domain crossings | every crossing through a listed scheme with a true reason | 8 of 8 items passed, the reset and check FIFO reasons as the RTL builds them | sign-off of r35 |
+| static IR drop | at most 3% per rail | VDD 0.117%, VSS 0.115% (TopMetal1 pin shapes as ideal sources; SRAM grids as abstracts, est.) | sign-off of r35 |
+| power | reported | 118.2 mW on the bench workload, typical corner | sign-off of r35 |
+| sustained admit, drain and retire intervals | at most 2.0 core cycles | 2.00 each | bench `test=workload`, sign-off of r35 |
+| admit latency | at most 7 core cycles | 5 | bench `test=workload`, sign-off of r35 |
+| bench | every run passes | 12 of 12 runs of the locked testbench pass, `+test=order,refill` among them; the netlists pass all 12 from four initial states (gatesim 24 of 24); the faults `finder_lowest_first` and `late_insert_compare` are caught | sign-off of r35 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.53% (845 of 849), branches 98.44% (315 of 320), mutants 100% (30 of 30) and control mutants 100% (20 of 20) | sign-off of r35 |
+| outline | 1.3:1, 53% utilization | 2,730 x 2,100 um (5.733 mm2, within the limits' 5.732 to 5.734 mm2); 54.2% routed, within 51.5% to 54.5% | sign-off goals and `make check-final` on r35 |
+| keep-out | 18% x 22% at the northeast corner, no cells, no Metal1 to Metal3 | (2,238.6, 1,638) to (2,730, 2,100) um, free of cells and rows, routing blockage in place | `make check-final` on r35 |
+| pin sides, macro pin edges, routing layers | as planned | met | `make check-final` on r35 |
+| scan | 7 core chains and 1 formatter chain | 8 chains (2,545 to 2,546 and 458 flip-flops), all shifted back in order | `make check-final` and `make scan-sim-final` on r35 |
+| reset | no control output unknown after reset | met | `make xprop-sim` on r35 |
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
-| standard cells | about 31,000 (estimate) | 74,889 logic cells and 18,315 flip-flops after synthesis; cell area 2.331 mm2 routed | sign-off of r32 |
-| sign-off | SIGNOFF PASS | frozen design: `SIGNOFF PASS wsb`, 30 checks passed; met | sign-off of r32 |
-| kit-update ECO: banned cells | 0 | 0 in r33's database and netlist (9 banned masters) | `make check-banned` on r33 |
-| kit-update ECO: macros and supply wiring | unchanged | macro placements and every supply wire, via and pin equal to r32's | `make check-frozen-layout` on r33 |
-| kit-update ECO: timing on the updated rules | not negative at any corner, both modes | setup slow +0.0069 ns (into lookup_part_out_q[0][26]), typical +1.966 ns, fast +2.978 ns; shift mode slow +2.224 ns; hold +0.0205 ns (fast, into lookup_part_discard_q[1][3]), +0.0406 ns typical, +0.0596 ns slow; met (39 of 39 items) | sign-off of r33 |
-| kit-update ECO: sign-off | SIGNOFF PASS | `SIGNOFF PASS wsb_eco`, 30 checks passed; met | sign-off of r33 |
+| standard cells | about 31,000 (estimate) | 74,889 logic cells and 18,315 flip-flops after synthesis; cell area 2.340 mm2 routed | sign-off of r35 |
+| sign-off | SIGNOFF PASS | frozen design: `SIGNOFF PASS wsb`, 30 checks passed; met | sign-off of r35 |
+| kit-update ECO | banned cells 0, macros and supply wiring unchanged, timing not negative on the updated rules, SIGNOFF PASS | not built on r35; not met | section Open items |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
-+0.074 ns on r32, against +0.237 ns on r31. The frozen wires extracted with
-the updated rules read -0.543 ns at the slow corner before any swap.
++0.118 ns on r35, against +0.074 ns on r32.
 
 ## Open items
 
 Each has a row in `signoff/pending` or a record, with its best figure and
 cause.
 
-* **Kit-update ECO (r33): how its database was built.** The frozen wires
-  read -0.543 ns at the slow corner with the updated rules before any swap,
-  since the frozen margin is only +0.074 ns. r33's rounds reached the
-  extraction they predicted: a repeater on each clock-tree input over the
-  typical slew target that a repeater can mend, late port registers fed
-  through taps beside their feeders, useful skew on the clock pins of the
-  registers and SRAM ports that end setup misses, and weak drivers on setup
-  paths resized or buffered (record `runs/r33_kit_eco_skew.rst`). Setup went
-  from -0.872 ns at round 1's input to -0.371, -0.266 and -0.023 ns, and the
-  hold stage's measured clock-pin buffers took the last two registers to
-  +0.067 and +0.092 ns; sign-off reads +0.0069 ns. But the database was built
-  in steps that `make kit-eco` does not repeat unattended: rounds 1 and 2
-  with the script of cd2d42d, round 3 with that of a1c628d (a probe copied in
-  as the rounds' result), the hold stage with that of 70a473d
-  (`kit_eco_rebuild` row). The two stops of an unattended run are mended
-  (commits f2af431 and ef48abe), and `make kit-eco` at ef48abe ran from r32's
-  kept swaps and routing (record `runs/r34_locked_bench_rebuild.rst`): setup
-  -0.872, -0.341, -0.192 and -0.018 ns at the inputs of rounds 1 to 4, hold
-  +0.017 ns at round 4's. Its last miss is a clock gate's enable
-  (`u_drain.g_entry[7].u_gate`), which neither the useful skew nor the hold
-  stage's clock-pin buffers take; rounds 4 and 5 gained nothing, and the
-  repair stage ended after five rounds at -0.018 ns with no stop (12,663 s).
-  The run was stopped in the hold stage's extraction, so no database of it is
-  finished or signed off, and r33's stands. The setup margin at sign-off is
-  7 ps.
+* **Kit-update ECO of r35: not built or signed off.** `make kit-eco` on r35
+  was started beside r35's sign-off and had not ended when the record was
+  written (rows `kit_eco_rebuild` and
+  `wsb_eco:slack:setup/func/slow_1p08V_125C`). The last ECO to be signed
+  off, r33, is the ECO of r32, which r35 replaces, and was built in steps
+  that `make kit-eco` did not repeat unattended. `make signoff` from a clean
+  checkout of 5014b19 rebuilt the ECO of r32 unattended and failed on
+  `wsb_eco` setup at the slow corner, -0.018282 ns from `_270013_/Q` into the
+  enable of the clock gate `u_drain.g_entry[7].u_gate` (1 of 38,453
+  endpoints), the miss that record r34's rounds ended on. The rounds now
+  give a clock gate whose enable misses setup useful skew on its clock
+  branch (`flow/kit_eco_repair.tcl`), tried on the clock-tree database only,
+  and read the SDC again after each extraction; neither has been through an
+  ECO run to its end. `make signoff` therefore does not pass its ECO half
+  at this commit.
+* **Antennas: sign-off does not see the faults of the GDS** (`tool:` row
+  `antenna_gds`). Sign-off's antenna check judges an SRAM pin by its LEF's
+  figures, without the SRAM's own wire and gates, and the kit's deck takes a
+  gate as protected once any diffusion joins its net through any metal. Both
+  passed r32, whose GDS has four nets over the limit of 200 when a diode or
+  driver counts only from the metal that joins it (276 and 263 on Metal2,
+  222 on Metal3, 221 on Metal2, at SRAM address and data inputs). `make
+  antenna-strict` stands in and is one of `make signoff`'s own checks; on
+  r35 it finds no marker.
 * **Weaknesses of the ECO rounds:** the useful skew's hold bound takes an
   input whose setup and hold slack together reach 0.4 ns as mendable by the
   hold repair, which assumes that its short and long paths do not share the
   cells that a delay would slow; the tap delay (0.25 ns) and the skew step
   (0.13 ns a buf_4) are constants, not measured on the net.
-* **clk_core tree** (own target): 2.952 to 4.011 ns with a spread of 0.748 ns
-  on r32 at the slow corner, against an insertion of 2.5 ns and a spread of
-  0.30 ns (r31: 2.832 to 3.612 ns, spread 0.481 ns). Four attempts are
-  recorded in the `clock_report` row. clk_fmt meets its 0.20 ns (0.200 ns).
-  On the kit-update ECO (r33) clk_core reads 4.369 to 6.615 ns (spread
-  1.786 ns, with the rounds' useful skew by design) and clk_fmt's spread is
-  0.250 ns, over its 0.20 ns; sign-off's clock slew and port skew pass.
-* **Setup margin for the kit update:** +0.074 ns against about 0.3 ns, on a
-  chain-busy split read (u_ingest.busy_zone[2] into busy_part_q).
+* **Clock trees** (own target): clk_core 2.865 to 4.060 ns with a spread of
+  0.893 ns on r35 at the slow corner, against an insertion of 2.5 ns and a
+  spread of 0.30 ns; clk_fmt's spread is 0.210 ns, against 0.20 ns (r32:
+  clk_core 2.952 to 4.011 ns, spread 0.748 ns; clk_fmt 0.200 ns). Four
+  attempts are recorded in the `clock_report` row. Sign-off's clock slew and
+  port skew pass.
+* **Setup margin for the kit update:** +0.118 ns against about 0.3 ns, on an
+  SRAM read (u_link_ram_0's B_DOUT[29] into link_b_q[0][29]).
 * In the kit-update ECO, the moved-leaf estimate of its rounds and the LEF
   abstract's 10.71 um south strip without obstructions stand as before
   (records r25 and *Epsomite-WSB integration notes*); the `[frozen]` table of
   the sign-off command cannot hold macros and grid alone (`tool:` row
-  `eco_frozen_macros_grid`, `make check-frozen-layout` stands in).
+  `eco_frozen_macros_grid`, `make check-frozen-layout` stands in; not tried
+  again on r35, whose ECO database does not exist yet).
 
 ## Tools
 
@@ -164,19 +150,29 @@ global placement with its constraint and grid checks in both modes, detailed
 placement with the floorplan check, a scan flush through all eight chains of
 the placed netlist (`make scan-sim`), a four-state simulation in which no
 control output is unknown after reset (`make xprop-sim`), a failing-input
-demonstration for each of these three checks, and
+demonstration for each of these three checks, the strict antenna check's
+demonstration on three small layouts (`make antenna-strict-negative`: it
+fails a gate with no diode and one whose diode only Metal3 joins, which the
+kit's deck passes, and passes one whose diode Metal1 joins), and
 `signoff run signoff/wsb.toml --early` on the placed database. It ends with a
-line of the form `N passed, N failed`. On a clean checkout of commit d361ac3
-with an empty HOME it printed `12 passed, 0 failed` after about 32 minutes,
-on a machine busy with a sign-off run and the ECO's rounds. The sign-off
-function checks end `SIGNOFF PARTIAL` there (the other checks not run), with
-lock, design, bench, coverage and mutants passed.
+line of the form `N passed, N failed`. On a clean clone of commit 73f3eb9
+with an empty HOME it printed `13 passed, 0 failed` after about 31 minutes,
+on a machine busy with a sign-off run. The sign-off function checks end
+`SIGNOFF PARTIAL` there (the other checks not run), with lock, design, bench,
+coverage and mutants passed.
 
 Other targets: `make synth`, `make place` (placed database and reports under
-`build/flow/`), `make cts`, `make global-route`, `make route`, `make eco` (the
-post-route repair in rounds, each on a fresh extraction: slew, capacitance,
+`build/flow/`), `make cts`, `make global-route` (with an antenna diode below each SRAM
+input that no tie cell drives and beside each gate that an SRAM output
+drives, `flow/macro_diodes.tcl`), `make route`, `make eco` (the
+post-route repair in rounds, each on a fresh extraction, with the SDC read
+again after the extracted SPEF so that the port budgets count from the
+register that sign-off chooses: slew, capacitance,
 setup, hold, SRAM input slew, port buffers and the clocks of late port
-registers, then only the touched nets routed again), `make finish` (fill,
+registers, then only the touched nets routed again), `make antenna-eco` (a
+diode beside each standard-cell gate of every net that has a gate within 10%
+of its antenna limit by check_antennas, those nets routed again, in up to
+three passes), `make finish` (fill,
 `final.odb`, DEF, netlist and `final.gds`), `make signoff` (both halves, below), `make model` (the two Murphi
 models of the ordering protocol, outside CI), `make bench` (all runs of the
 locked testbench), `make views` (the hand-off views of the frozen and the ECO database, with
@@ -200,10 +196,22 @@ and signs off both halves whatever one of them gives:
   database (`check-final`: utilization, keep-out, pin sides, macro pin edges,
   scan chains, routing layers), the clock report per domain
   (`clock-report`), the scan flush through all eight chains of the final
-  netlist (`scan-sim-final`) and the four-state reset check (`xprop-sim`).
+  netlist (`scan-sim-final`), the four-state reset check (`xprop-sim`) and
+  the strict antenna check of the GDS (`antenna-strict`, below).
 * `make signoff-eco` runs `signoff run signoff/wsb_eco.toml --record` on the
-  kit-update ECO, then `check-banned`, `check-frozen-layout` and
-  `kit-eco-report` (below).
+  kit-update ECO, then `check-banned`, `check-frozen-layout`,
+  `kit-eco-report` (below) and the strict antenna check of the ECO's GDS
+  (`antenna-strict-eco`).
+
+`make antenna-strict` (`scripts/antenna_strict.sh`) runs a copy of the kit's
+antenna deck, written under `build/` at run time, on the whole GDS with the
+macros' metal and gates: a diode or driver protects a gate only from the
+metal that joins it, where the kit's deck as installed takes a gate as
+protected on every layer once any diffusion joins its net. The limit (200) is
+the deck's own. It fails on any marker, a missing tool or file, a deck that
+the changes do not fit, or a report that cannot be read, and takes about
+35 minutes. Sign-off's antenna check does not see these faults (`tool:` row
+`antenna_gds` in `signoff/pending`), so this check stands in for it.
 
 Each half writes one line for its sign-off verdict and one for each own check
 to `build/signoff_wsb.status` and `build/signoff_wsb_eco.status`, and only a
