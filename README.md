@@ -36,8 +36,8 @@ The own checks of `make signoff` on r35's final database pass except the
 clock report: utilization 54.2%, keep-out, pin sides, macro pin edges,
 routing layers, 8 scan chains flushed, four-state reset, and the strict
 antenna check of the GDS (0 markers). The hand-off views of r35 (`make
-views-flow`) were built and passed their check; the figures of *Epsomite-WSB
-integration notes* are r32's views'.
+views-flow`) were built and passed their check; most figures of
+*Epsomite-WSB integration notes* are still r32's views', as the notes say.
 
 Release 1.1 is not named: no kit-update ECO of r35 is built or signed off,
 and no `--release` run has been made on r35. Release 1.0 (commit 7d139bf,
