@@ -9,12 +9,20 @@
 # from setup +0.067 and hold -0.573 ns to -0.075 and -0.025 ns, since each round's moves and
 # hold buffers cost what only the next round's extraction shows).
 # The result is ECO_DIR/kit_eco_repaired.odb; with nothing to repair it is the input.
+# ECO_REPAIR_ROUND=N resumes at round N from ECO_DIR/kit_eco_repair<N-1>.odb, which an earlier
+# run of the same scripts wrote (the rounds repeat exactly at a fixed thread count).
 set -euo pipefail
 dir=${ECO_DIR:-build/eco}
 rounds=${ECO_ROUNDS:-5}
 openroad_cmd=(openroad -no_init -no_splash -exit -threads "${NUM_CORES:-8}")
-input=${ECO_REPAIR_INPUT:-$dir/kit_eco_routed.odb}
-round=1
+round=${ECO_REPAIR_ROUND:-1}
+[[ $round =~ ^[1-9][0-9]*$ ]] || { echo "kit_eco_repair.sh: ECO_REPAIR_ROUND '$round' is not a round number" >&2; exit 1; }
+if [ "$round" -gt 1 ]; then
+  input=$dir/kit_eco_repair$((round - 1)).odb
+  [ -f "$input" ] || { echo "kit_eco_repair.sh: no $input to resume round $round from" >&2; exit 1; }
+else
+  input=${ECO_REPAIR_INPUT:-$dir/kit_eco_routed.odb}
+fi
 while :; do
   prefix=$dir/repair${round}_before
   ECO_DB=$input ECO_SPEF=$prefix THREADS=${NUM_CORES:-8} "${openroad_cmd[@]}" flow/kit_eco_extract.tcl \

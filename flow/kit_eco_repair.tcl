@@ -75,9 +75,10 @@ foreach net [$block getNets] { dict set before_net [$net getName] [net_pins $net
 # its estimate: its old extracted wire lacks the branches to its new pins. On r24's repair
 # rounds, where such nets kept their old wires, each round closed at +0.03 to +0.08 ns by its
 # own figures and the next extraction read setup down to -0.45 ns.
+set kit_moved_nets {}
 proc kit_changed_nets {} {
-  global before_net block
-  set changed {}
+  global before_net block kit_moved_nets
+  set changed $kit_moved_nets
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -85,7 +86,7 @@ proc kit_changed_nets {} {
       lappend changed $name
     }
   }
-  return $changed
+  return [lsort -unique $changed]
 }
 proc kit_reread_extraction {} {
   global eco_spef eco_dir eco_tag
@@ -984,14 +985,94 @@ if {$skew_buffers} {
 # whose slew is over weak_slew at the slow corner on the extraction takes the next allowed
 # drive of its cell; a logic cell or register without one gets a buf_4 beside it that takes
 # all its loads, so that the long wire keeps its ends and the cell drives only a short stub.
-# Buffers, which are at the largest allowed drive, clock nets and macros are left.
+# A buf_4, the largest buffer that the updated kit allows, over weak_slew drives a long wire
+# that only a repeater shortens: on r35's ECO, round 2's worst path (-0.587 ns, host_resp_ready
+# into u_ingest.host_desc_ready) ran through wire70146 on 0.349 pF (0.652 ns, 0.542 ns slew)
+# and place52834 on 0.418 pF (0.382 ns, then 0.634 ns in the nor3 that its 0.544 ns slew
+# drives), which no step mended. Such a buffer's loads are grouped by quadrant around it, as
+# a clock net's are (flow/kit_eco_clock.tcl); each group whose farthest load lies more than
+# weak_reach away, and at least half as far as the farthest of all, gets a buf_4 halfway to
+# it, where no macro or halo lies. Before that, a buffer that lies far off the way from its
+# driver to its loads is moved halfway along that way: wire70146 above stood at (811, 1132)
+# um, while its driver stood at (121, 1487) and its loads at (220, 841), so that its two
+# wires ran 1,925 um where 745 would do. A buffer whose two legs together exceed 1.5 times
+# the straight distance plus weak_reach is moved to the first point from halfway outwards
+# that no macro or halo covers; its nets go on their estimates (kit_moved_nets) until the
+# next round's extraction. Delay cells, clock nets and macros are left.
 set weak_slew 0.45
+set weak_reach 100.0
+proc detour_move {inst} {
+  global weak_reach kit_moved_nets weak_moved
+  set in_net ""
+  set out_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+  }
+  if {$in_net eq "" || $in_net eq "NULL" || $out_net eq "" || $out_net eq "NULL"} { return 0 }
+  set driver [driver_of $in_net]
+  set loads [net_loads $out_net]
+  if {$driver eq "" || ![llength $loads]} { return 0 }
+  lassign [iterm_xy $driver] dx dy
+  lassign [cluster_centre $loads] cx cy
+  set box [$inst getBBox]
+  set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set by [expr {([$box yMin] + [$box yMax]) / 2}]
+  set legs [microns [expr {abs($bx - $dx) + abs($by - $dy) + abs($cx - $bx) + abs($cy - $by)}]]
+  set straight [microns [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+  if {$legs <= 1.5 * $straight + $weak_reach} { return 0 }
+  lassign [clock_site $dx $dy $cx $cy] x y
+  if {$x == $dx && $y == $dy} { return 0 }
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend kit_moved_nets [$in_net getName] [$out_net getName]
+  incr weak_moved
+  puts [format "kit ECO repair: buffer %s moved from (%.0f, %.0f) to (%.0f, %.0f) um, halfway from its driver to its loads (%.0f um of wire for %.0f)" \
+    [$inst getName] [microns $bx] [microns $by] [microns $x] [microns $y] $legs $straight]
+  return 1
+}
+proc repeat_signal_net {net driver} {
+  global weak_reach eco_tag weak_repeated
+  lassign [iterm_xy $driver] dx dy
+  set loads [net_loads $net]
+  set groups [dict create]
+  set extent 0.0
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend groups [expr {$x >= $dx}][expr {$y >= $dy}] $load
+    set extent [expr {max($extent, [microns [expr {abs($x - $dx) + abs($y - $dy)}]])}]
+  }
+  set added 0
+  foreach group [dict values $groups] {
+    set far 0.0
+    foreach load $group {
+      lassign $load iterm x y
+      set far [expr {max($far, [microns [expr {abs($x - $dx) + abs($y - $dy)}]])}]
+    }
+    if {$far <= $weak_reach || $far < 0.5 * $extent} continue
+    lassign [cluster_centre $group] cx cy
+    lassign [clock_site $dx $dy $cx $cy] x y
+    if {$x == $dx && $y == $dy} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group {pin_of [lindex $load 0]}] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name kit_wire_${eco_tag}_$weak_repeated -net_name net_kit_wire_${eco_tag}_$weak_repeated
+    incr weak_repeated
+    incr added
+  }
+  return $added
+}
+# Up to five paths an endpoint are read: on r35's ECO the second path into host_desc_ready,
+# from host_desc_valid, ran through place58089, a buf_4 on 0.452 pF (0.707 ns slew), which
+# the worst path alone did not show.
 set weak_names {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 5 -slack_max $eco_setup_margin] {
   foreach pin [[$path_end path] pins] { lappend weak_names [get_full_name $pin] }
 }
 set weak_resized 0
 set weak_buffered 0
+set weak_repeated 0
+set weak_moved 0
 set weak_resizes {}
 foreach name [lsort -unique $weak_names] {
   set pin [get_pins -quiet $name]
@@ -1001,11 +1082,22 @@ foreach name [lsort -unique $weak_names] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf|dlygate|antenna)} $master]} continue
+  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(dlygate|antenna)} $master]} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
   set db_net [sta::sta_to_db_net $net]
   if {[$db_net getSigType] ne "SIGNAL"} continue
+  if {[regexp {^sg13g2_buf_} $master] && [detour_move $inst]} continue
+  if {$master eq "sg13g2_buf_4"} {
+    set driver [driver_of $db_net]
+    if {$driver eq ""} continue
+    set added [repeat_signal_net $db_net $driver]
+    if {$added} {
+      puts [format "kit ECO repair: long wire of %s (%s, %.3f ns) gets %d buf_4 repeaters" $name $master $slew $added]
+    }
+    continue
+  }
+  if {[regexp {^sg13g2_buf_} $master]} continue
   set chosen [next_drive $master]
   if {$chosen ne ""} {
     lappend weak_resizes [list [$inst getName] $chosen $name $master $slew]
@@ -1024,8 +1116,8 @@ foreach item $weak_resizes {
   incr weak_resized
   puts [format "kit ECO repair: weak driver %s (%s, %.3f ns) becomes %s" $name $master $slew $chosen]
 }
-puts "kit ECO repair: weak drivers on setup paths: $weak_resized resized, $weak_buffered buffered"
-if {$weak_resized || $weak_buffered} {
+puts "kit ECO repair: weak drivers on setup paths: $weak_resized resized, $weak_buffered buffered, $weak_repeated repeaters on long wires, $weak_moved buffers moved"
+if {$weak_resized || $weak_buffered || $weak_repeated || $weak_moved} {
   kit_reread_extraction
   kit_timing_summary "kit ECO repair $eco_tag after the weak drivers, unchanged nets extracted" {slow fast}
 }
