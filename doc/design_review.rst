@@ -481,7 +481,8 @@ sign-off run that has not been made yet.
        integration notes are r32's and r33's. r35, which adds antenna
        diodes to r32, replaces it as the frozen design and gives SIGNOFF
        PASS wsb, and its views passed their check (record
-       r35_antenna_diodes); its kit-update ECO is not built yet
+       r35_antenna_diodes); its kit-update ECO is not built to its end
+       (record r36_kit_eco_r35)
      - run; the frozen design passed, the ECO of r35 is open
    * - F1
      - Sixteen zones, one in each group at a low member (zone 48 in group

@@ -183,6 +183,11 @@ r35    5e720ab   post-route    +0.116 ns    0.000 ns     +0.020       0         
 r35    73f3eb9   sign-off      +0.1183 ns   0.000 ns     +0.0200      0         0     2.34 mm2
                  (whole)                                 (fast)                       routed
                  (50)
+r36    5e720ab   kit-update    -0.587 ns    n/a          n/a          n/a       n/a   not reported
+                 ECO of        (round 2     (not kept)   (not kept)
+                 r35,          input)
+                 repair
+                 rounds (51)
 =====  ========  ============  ===========  ===========  ===========  ========  ====  ================
 
 (1) Router violations; 6 antenna nets remained. The r09 figures come from the
@@ -359,6 +364,10 @@ diodes (record r35_antenna_diodes).
 beside other runs; the strict antenna check of the GDS found no marker. An
 earlier sign-off of the same build, whose rounds read the SDC only at load,
 failed hold by -0.0026 ns on a port path (record r35_antenna_diodes).
+(51) ``make kit-eco`` on r35 with the ECO scripts of 5e720ab: -1.195 ns at
+round 1's input (hold -0.191 ns), -0.587 ns at round 2's, through a buf_4
+far off its driver-to-load way; ended in round 2 with its session. Rounds
+with the mend of 1571d4c have not finished (record r36_kit_eco_r35).
 
 A commit marked + means that run used the RTL or flow scripts of the working tree after
 that commit, while they were still being changed. From r08 on, timing after the clock tree uses propagated clocks; the

@@ -30,7 +30,7 @@ are replaced.
 | database | run | sign-off | result |
 |---|---|---|---|
 | frozen design (`wsb`) | r35, 73f3eb9 | `signoff run signoff/wsb.toml --record` | `SIGNOFF PASS wsb`: 30 checks passed (bench 16 of 16, coverage, mutants, gatesim 24 of 24, faults 2 of 2, slack 39 of 39, DRC 3 of 3 with the kit's extra rules, LVS among them); not applicable: frozen, rebuilt, levels, record; the figures are in `runs/signoff.csv` |
-| kit-update ECO (`wsb_eco`) | none of r35 | not run | not signed off: the ECO of r35 has not been built to its end (section Open items) |
+| kit-update ECO (`wsb_eco`) | none of r35 | not run | not signed off: the ECO of r35 has not been built to its end; its last figure is setup -0.587 ns at repair round 2's input (section Open items) |
 
 The own checks of `make signoff` on r35's final database pass except the
 clock report: utilization 54.2%, keep-out, pin sides, macro pin edges,
@@ -76,7 +76,7 @@ OCV (record `runs/r35_antenna_diodes.rst`).
 | macro area | at least 1,086,000 um2 | 1,086,605 um2 (kit LEF sizes) | floorplan |
 | standard cells | about 31,000 (estimate) | 74,889 logic cells and 18,315 flip-flops after synthesis; cell area 2.340 mm2 routed | sign-off of r35 |
 | sign-off | SIGNOFF PASS | frozen design: `SIGNOFF PASS wsb`, 30 checks passed; met | sign-off of r35 |
-| kit-update ECO | banned cells 0, macros and supply wiring unchanged, timing not negative on the updated rules, SIGNOFF PASS | not built on r35; not met | section Open items |
+| kit-update ECO | banned cells 0, macros and supply wiring unchanged, timing not negative on the updated rules, SIGNOFF PASS | not built to its end on r35: setup -0.587 ns at the slow corner at repair round 2's input (the flow's figure, record r36); not met | section Open items |
 
 The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
 +0.118 ns on r35, against +0.074 ns on r32.
@@ -86,21 +86,21 @@ The setup margin kept for the kit update's capacitance rise (about 0.3 ns) is
 Each has a row in `signoff/pending` or a record, with its best figure and
 cause.
 
-* **Kit-update ECO of r35: not built or signed off.** `make kit-eco` on r35
-  was started beside r35's sign-off and had not ended when the record was
-  written (rows `kit_eco_rebuild` and
-  `wsb_eco:slack:setup/func/slow_1p08V_125C`). The last ECO to be signed
-  off, r33, is the ECO of r32, which r35 replaces, and was built in steps
-  that `make kit-eco` did not repeat unattended. `make signoff` from a clean
-  checkout of 5014b19 rebuilt the ECO of r32 unattended and failed on
-  `wsb_eco` setup at the slow corner, -0.018282 ns from `_270013_/Q` into the
-  enable of the clock gate `u_drain.g_entry[7].u_gate` (1 of 38,453
-  endpoints), the miss that record r34's rounds ended on. The rounds now
-  give a clock gate whose enable misses setup useful skew on its clock
-  branch (`flow/kit_eco_repair.tcl`), tried on the clock-tree database only,
-  and read the SDC again after each extraction; neither has been through an
-  ECO run to its end. `make signoff` therefore does not pass its ECO half
-  at this commit.
+* **Kit-update ECO of r35: not built or signed off, and `make signoff`
+  does not pass its ECO half at this commit** (rows `kit_eco_rebuild` and
+  `wsb_eco:slack:setup/func/slow_1p08V_125C`, record
+  `runs/r36_kit_eco_r35.rst`). The last figure of the ECO of r35 is setup
+  -0.587 ns at the slow corner on the updated rules, the flow's own at the
+  input of repair round 2 of `make kit-eco` with the ECO scripts of 5e720ab
+  (round 1's input: -1.195 ns), from `host_resp_ready` into
+  `u_ingest.host_desc_ready` through a buf_4 placed far off the way from
+  its driver to its loads; that run stopped there. The rounds now move
+  such a buffer halfway along that way, give a long buf_4 wire repeaters
+  (commit 1571d4c) and give a clock gate whose enable misses setup useful
+  skew (38feadd); on that run's round-1 database, round 2's weak-driver
+  step took the worst setup from -0.587 to -0.309 ns on estimates, and no
+  round with them has run to its end. The last ECO layout that was finished and signed off is r33, the ECO of the former frozen design
+  r32 (built at 70a473d, signed off again at 0583619); r35 replaces r32.
 * **Antennas: sign-off does not see the faults of the GDS** (`tool:` row
   `antenna_gds`). Sign-off's antenna check judges an SRAM pin by its LEF's
   figures, without the SRAM's own wire and gates, and the kit's deck takes a
@@ -241,7 +241,7 @@ needed (there is no `eco/` folder). The steps, each a session of its own:
 | extraction | `flow/kit_eco_extract.tcl`, `flow/spef_scale.tcl` | frozen wires extracted with the platform's and the updated rules, the slow corner at 1.12 and the fast at 0.88 times the extracted capacitance (each file's scale checked), timing per corner |
 | swaps and repair | `flow/kit_eco.tcl`, `flow/kit_eco_keep.tcl`, `flow/kit_eco_clock.tcl` | banned cells swapped for their allowed twins in places that keep the routed pins, legalization of the rest with the other cells locked, overloaded clock nets split between clones of their drivers (a net without room for the clones within the fanout limit of 8 has its own driver split first), repair of slew, setup and hold on the updated RC, with the nets that keep their pins timed on the frozen wires extracted with the updated rules and the others estimated, wires stripped only from nets whose pins changed or lost their landings |
 | routing | `flow/kit_eco_route.tcl` | global routing of the stripped nets around the standing wires, detailed routing, one antenna round |
-| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner at a register or at a tree input (buffer, clock gate, macro clock pin), or over the fanout limit, split or given a repeater halfway (none where the wire crosses a macro and no free site lies between; the stop count keeps to register pins), the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path through a buf_4 tap beside the feeder (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then each driver over its slew or capacitance limit on the extraction resized to the next allowed drive, in up to three steps, then slew and capacitance by `repair_design` without delay cells or buffers below drive 4 (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then useful skew: each register (not a port register) or SRAM port that ends a path under the 50 ps setup margin gets buf_4 cells on its own clock pin, as many as the path needs, bounded by the setup slack of what it launches (less 0.10 ns) and by the hold slack of those inputs whose setup and hold slack together stay under 0.4 ns (less 0.10 ns), at most 0.8 ns, then each output on a path under the setup margin with over 0.45 ns of slew at the slow corner on the extraction resized to the next allowed drive or, for a logic cell or register without one, given a buf_4 beside it for all its loads, then setup by resizing only, with 50 ps in hand, and hold keeping 0.3 ns of setup, in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates (repair_timing runs with the placement parasitics source: on a routed database it switches to the detailed-routing source, which stopped a round whose first edit was its own resize with signal 11 in the global router); a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
+| repair rounds | `flow/kit_eco_repair.sh`, `flow/kit_eco_repair.tcl`, `flow/kit_eco_clock_check.tcl`, `flow/spef_drop_nets.py` | up to five rounds (`ECO_ROUNDS`), each on a fresh extraction with the updated rules: clock nets over 150 ps at the typical corner at a register or at a tree input (buffer, clock gate, macro clock pin), or over the fanout limit, split or given a repeater halfway (none where the wire crosses a macro and no free site lies between; the stop count keeps to register pins), the leaf buffer of each port register more than 0.40 ns after its clock's mean fed from higher up its clock path through a buf_4 tap beside the feeder (from a stage whose net has room for it), each SRAM input over its slew limit on the extraction given a buffer of its own just outside its macro's halo, then each driver over its slew or capacitance limit on the extraction resized to the next allowed drive, in up to three steps, then slew and capacitance by `repair_design` without delay cells or buffers below drive 4 (an output still over its limit on the extracted wire takes the next allowed drive), a net still over the fanout limit by antenna diodes split by a buffer for its far sinks, chains of four or more single-load rebuffer cells left by an earlier setup repair removed, then useful skew: each register (not a port register) or SRAM port that ends a path under the 50 ps setup margin gets buf_4 cells on its own clock pin, as many as the path needs, bounded by the setup slack of what it launches (less 0.10 ns) and by the hold slack of those inputs whose setup and hold slack together stay under 0.4 ns (less 0.10 ns), at most 0.8 ns, and each clock gate whose enable ends such a path buf_4 cells on its clock branch, bounded by what the branch's registers launch and by their hold, then each output on a path under the setup margin with over 0.45 ns of slew at the slow corner on the extraction resized to the next allowed drive or, for a logic cell or register without one, given a buf_4 beside it for all its loads, a buffer whose wires from its driver and to its loads run more than 1.5 times the straight way plus 100 um moved halfway along that way, and a buf_4 over that slew given a buf_4 repeater halfway to each quadrant of its loads that lies more than 100 um away (five paths an endpoint are read), then setup by resizing only, with 50 ps in hand, and hold keeping 0.3 ns of setup, in up to four passes (each setup repair followed by the same chain removal), each judged with the extraction read again and the changed nets on their estimates (repair_timing runs with the placement parasitics source: on a routed database it switches to the detailed-routing source, which stopped a round whose first edit was its own resize with signal 11 in the global router); a register input still under hold with over 1 ns of setup gets a delay cell; the edits are legalized with the other cells locked, and the touched nets routed again by a global route around the standing wires (no incremental global route, which stopped r30's first round with GRT-0703) and an antenna round |
 | hold stage | `flow/kit_eco_hold.tcl`, `flow/kit_eco_extract.tcl` | a fresh extraction of the repaired database; each register input under the rounds' 0.02 ns hold margin at either corner, with more than 0.5 ns of setup, gets a delay cell beside its register; each register with an input under 0 ns of setup gets a buf_4 on its clock pin, kept only if, timed again, its inputs meet setup and the hold margin at both corners and its launched paths meet setup; the touched nets routed again |
 | finish | `flow/kit_eco_finish.tcl`, `flow/gds.sh` | fill, banned-cell count, `final.odb`, `final.def`, `final.v`, `final.gds` |
 
@@ -261,7 +261,7 @@ on r25 counts 15,127 changes, the standard cells that the ECO's legalization
 moved or removed, so it cannot single out the macros; on r33, an `except`
 meant to leave only the macros' names matched nothing (record r34). The row stands under a key of the
 project's own, since sign-off's frozen check passes and notes that nothing
-fails under a row keyed to it. The stage runs at `NUM_CORES` threads. A net keeps its wires when
+fails under a row keyed to it. The stage runs at `NUM_CORES` threads. `ECO_REPAIR_ROUND=N` makes `flow/kit_eco_repair.sh` resume at round N from `kit_eco_repair<N-1>.odb` of an earlier run of the same scripts; `make kit-eco` always starts at round 1, and a run record says when a database was built so, in steps. A net keeps its wires when
 it joins the same pins and every Via1 landing on a changed pin still lies on
 Metal1 of the new pin. `make kit-eco-keep-test` checks those procedures on
 boxes of known outcome, and `make kit-eco-keep-test-negative` shows the test
