@@ -88,6 +88,29 @@ round finished:
 The build folder of these runs was then lost with the machine, so the ECO
 starts again from the frozen design.
 
+Rebuild of the frozen design
+----------------------------
+
+The frozen design is rebuilt from an empty build folder by ``make finish``
+at 1571d4c, at 8 threads, on a machine whose stages take about twice r35's
+times. Every stage so far gives r35's figures:
+
+.. code-block:: text
+
+   stage          time (s)   result
+   synth               143
+   global_place        824
+   place               235
+   cts                 539
+   global_route       1459   macro diodes 658, 332, 1,624 left out; TNS -7.34 ns, as r35
+   detail_route       5473   0 violations, 5 antenna nets after repair, as r35
+                             (a CI run beside it)
+   eco                8969   round inputs: setup -0.081, +0.108, +0.116, +0.116 ns and
+                             hold -0.323, -0.007, -0.009, +0.020 ns, as r35; met at round 4
+
+The antenna margin stage, finish and GDS were running when this record was
+written; ``make kit-eco`` follows them.
+
 Rounds, worst setup at the slow corner
 --------------------------------------
 
